@@ -1,0 +1,126 @@
+Design review
+=============
+
+The plan was reviewed against the customer's requirements before any
+design work, by reviewers who had only the requirements and the plan. They
+worked concrete cases through it and reported the faults below, each with
+its failing case. The plan was corrected for every one of them and no
+requirement was eased. The last column names the test or run that covers
+the fault; the state of each is in the README's status table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - The ring FIFO drifted across symbols: all ``1536+3D`` slots were
+       sent, only ``1536+2D`` consumed, so at D = 6 six stale slots were
+       left at each strobe and the store overflowed within seven symbols.
+     - serious
+     - Send ring slots 0 to ``1535+2D`` only, mark ring slot 0, consume
+       none before slot D (specification, Ring slots).
+     - Bench run ``workload`` (three consecutive symbols, bit-exact);
+       ring-of-four runs with the ring stores asserted empty at each
+       strobe.
+   * - 2
+     - The last beat before a pause was stranded: with one forwarded edge
+       a beat and capture on the following edge, the last beat of a
+       symbol waited 3,227 cycles for the next symbol.
+     - serious
+     - The forwarded clock's edge follows each launch by one period, and
+       the receiver writes the store and steps its count within that
+       beat's own pulse (specification, Symbol link and store,
+       Transmitters).
+     - Bench run ``holds`` (a hold after each of the 12 beat positions
+       and at symbol end, every symbol finished before the next strobe).
+   * - 3
+     - Reset release spent the first edges of the gated forwarded clocks
+       and of ``spi_sclk``, so slot 0 was lost and the first SPI command
+       decoded two bits off.
+     - serious
+     - Three preamble pulses with frame low before slot 0; receivers
+       take beats only from a frame; slot-0 and tone-0 marks checked at
+       each symbol; ``spi_cs_n`` high holds the SPI shift logic in reset.
+     - Bench run ``resets`` (each domain's reset alone in mid-traffic and
+       a transfer in the first cycle after it ends).
+   * - 4
+     - Six or seven lanes with a fixed west and east split needed 16
+       cycles a slot, so a symbol took 24,864 cycles.
+     - serious
+     - Column and broadcast-half select on lanes 0 to 3 for LANES below
+       8, with the lane table in the specification (Lanes and phases).
+     - Workload with LANES = 6 (``make sim-lanes6``).
+   * - 5
+     - D was bounded wrongly: with no back-pressure a stalled chip's
+       ring store must hold about 4D slots, so D = 11 or more overwrote
+       unread slots, and D below 3 stalled every slot.
+     - serious
+     - D from 3 to 10, refused outside that range at the register
+       (interface, CONFIG).
+     - Bench runs ``delay3``, ``delay10`` and ``spi`` (refused writes);
+       ring-of-four runs at D = 3 and D = 10 with a 40-slot stall of one
+       chip.
+   * - 6
+     - The pipeline could not drain: the last slot's results were still
+       in the lanes and transmitters when the enable dropped, so tone
+       1535 left after the next strobe.
+     - serious
+     - Drain with the enable high and the SRAM reads off until the last
+       output has left; outputs only for slots ``3D`` to ``1535+3D``.
+     - Bench figure ``symbol_cycles`` and the bench's check that every
+       tone of a symbol leaves before the next strobe.
+   * - 7
+     - A DSP pause overflowed the other chips' symbol stores: at D = 6 a
+       pause of about 114 tones overwrote tones still needed by stages 2
+       to 4.
+     - serious
+     - The specification states the longest tolerated pause for each D;
+       both receivers' stores have sticky overflow flags readable over
+       SPI.
+     - Bench run ``overflow`` (a pause beyond the limit sets the flag)
+       and the ring-of-four stall runs (a pause within it stays
+       bit-exact).
+   * - 8
+     - The die was too small for the pad ring: with the pad row 140 um
+       inside the die edge, a 2,600 um die held 24 pads an edge and an
+       opening smaller than the core.
+     - serious
+     - Die about 2,880 um for a 2,140 um core, 28 pads an edge
+       (specification, Sizes).
+     - Floorplan stage's pad report and the CI floorplan check of pad
+       sides.
+   * - 9
+     - All logic in the spine ran it at 74 to 79%, since the column
+       channels could take little more than the read registers.
+     - serious
+     - Banks stacked so that the free area is one piece (south band,
+       spine, one channel a column), with link logic in the band and read
+       registers and hold buffers in the channels.
+     - Density map at global placement (spine at 70% or less) and no
+       global-route overflow at the channel mouths.
+   * - 10
+     - The board's 10 pF is above the output pads' Liberty limit of
+       2.1 pF.
+     - minor
+     - Output pad pins listed under the sign-off's macro-pin cases, held
+       to the pad's tables (up to 15 pF).
+     - Sign-off electrical check.
+   * - 11
+     - SRAM input hold is 1.0 to 1.1 ns at the slow corner with a real
+       clock slew, on about 580 address, control and write-data inputs.
+     - minor
+     - Hold repair with delay cells in the channels and a hold margin.
+     - Hold slack at both corners after the clock tree.
+   * - 12
+     - An in-order prefetch read tone ``s``'s words before the check that
+       tone ``s`` had arrived.
+     - minor
+     - Reads of a tone start only after its arrival check (specification,
+       Symbol link and store).
+     - Bench run ``late`` (the DSP delivers each tone in the last possible
+       cycle).

@@ -1,0 +1,169 @@
+Furth-VP interface
+==================
+
+These notes give what is seen at the chip's pins and in its SPI registers,
+enough to build a board model or a testbench from. The function behind
+them is in the specification (Furth-VP specification, all sections).
+
+Pins
+----
+
+All signal pins are on SG13G2 I/O pads: inputs on ``sg13g2_IOPadIn``,
+outputs on ``sg13g2_IOPadOut16mA`` and ``spi_miso`` on
+``sg13g2_IOPadTriOut16mA``. The board load is up to 10 pF on every output.
+Input and output delays count from the rising edge of the clock named.
+
+===================  =====  ====  ==============  ========================================
+port                 dir    edge  clock           timing at the pin
+===================  =====  ====  ==============  ========================================
+ring_in_clk          in     W     (clock)         87.5 MHz, gated by the upstream chip
+ring_in_data[23:0]   in     W     ring_in_clk     input delay 0 to 5.7 ns
+ring_in_frame        in     W     ring_in_clk     input delay 0 to 5.7 ns
+ring_out_clk         out    E     (clock)         clk through a clock gate
+ring_out_data[23:0]  out    E     ring_out_clk    output delay 0 to 6.2 ns
+ring_out_frame       out    E     ring_out_clk    output delay 0 to 6.2 ns
+sym_in_clk           in     S     (clock)         87.5 MHz, gated by the DSP
+sym_in_data[7:0]     in     S     sym_in_clk      input delay 0 to 4.0 ns
+sym_in_frame         in     S     sym_in_clk      input delay 0 to 4.0 ns
+sym_out_clk          out    S     (clock)         clk through a clock gate
+sym_out_data[9:0]    out    S     sym_out_clk     output delay 0 to 4.0 ns
+sym_out_frame        out    S     sym_out_clk     output delay 0 to 4.0 ns
+clk                  in     N     (clock)         87.5 MHz core clock; 25 MHz in scan shift
+rst_n                in     N     async           low resets every domain
+symbol_start         in     N     async           rising edge starts a symbol; high for two
+                                                  clk periods or more
+spi_sclk             in     N     (clock)         20 MHz at most, SPI mode 0
+spi_cs_n             in     N     spi_sclk        input delay 0 to 40% of the period
+spi_mosi             in     N     spi_sclk        input delay 0 to 40% of the period
+spi_miso             out    N     spi_sclk        driven while spi_cs_n is low; output delay
+                                                  0 to 40% of the period
+test_mode            in     N     static          high selects the scan clocking
+scan_en              in     N     clk (shift)     input delay 0 to 40% in shift
+scan_in[3:0]         in     N     clk (shift)     input delay 0 to 40% in shift
+scan_out[3:0]        out    N     clk (shift)     output delay 0 to 40% in shift
+===================  =====  ====  ==============  ========================================
+
+Links
+-----
+
+Both links carry one beat on each rising edge of the forwarded clock. The
+sender launches a beat on a rising edge of its core clock and gives the
+forwarded clock a rising edge one period later, so each edge captures the
+beat launched a period before it. A sender that holds gives no edge.
+
+========================  ===========================  ===========================
+item                      ring link                    symbol link
+========================  ===========================  ===========================
+beats a unit              12 a ring slot               12 a tone
+data pins                 24                           8 in, 10 out
+frame high on             beat 0 of every slot, and    beat 0 of every tone, and
+                          beat 1 of ring slot 0        beat 1 of tone 0
+preamble                  3 beats, frame low, before   3 beats, frame low, before
+                          ring slot 0 of each symbol   tone 0 of each symbol
+units a symbol            ring slots 0 to 1535+2D      tones 0 to 1535
+========================  ===========================  ===========================
+
+The bit order of each beat is in the specification (Number formats, Link
+beats). A receiver drops beats until frame is high, which it takes as beat
+0. Frame high on beat 1 marks slot 0 or tone 0; frame high on beats 2 to
+11 restarts the unit at beat 0.
+
+The DSP may send tone ``t`` as early as it likes within the store's reach
+(the lead plus ``3D+1`` tones within 128). The chip starts slot ``s`` only
+after the last beat of tone ``s`` has been captured and synchronized, so a
+tone that ends in the cycle before its slot would start is used, at the
+cost of a stall of the synchronizer's two cycles.
+
+SPI
+---
+
+SPI is mode 0 (clock idle low, data sampled on the rising edge), most
+significant bit first. The chip launches ``spi_miso`` on the rising edge
+of ``spi_sclk``, a whole period before the master samples it, and drives
+it only while ``spi_cs_n`` is low.
+
+A transaction starts with ``spi_cs_n`` falling and a command byte
+``{rw, address[6:0]}``, with ``rw`` = 1 for a read. A write continues
+with 16-bit words for ``address``, ``address+1`` and so on. A read
+continues with one dummy byte, in which ``spi_miso`` is low, and then the
+16-bit words of ``address``, ``address+1`` and so on. A write takes
+effect in ``clk`` within eight ``clk`` cycles of the word's last rising
+edge. A read word is sampled from the register in the dummy byte or in
+the word before it. Raising ``spi_cs_n`` ends the transaction; a partial
+word is dropped.
+
+Registers
+---------
+
+All registers are 16 bits. Unused bits read as zero, and writes to them
+are ignored. Addresses not listed read as zero and ignore writes.
+
+=======  ==========  ====  ===========================================================
+addr     name        type  fields
+=======  ==========  ====  ===========================================================
+0x00     ID          RO    16'h5650
+0x01     CONFIG      RW    [1:0] ring position c (reset 0); [7:4] stage delay D
+                           (reset 6)
+0x02     RESET       RW    [0] core, [1] ring receiver, [2] symbol receiver (reset 0)
+0x03     STATUS      W1C   [0] ring_overflow, [1] sym_overflow, [2] ring_mark,
+                           [3] sym_mark, [4] config_refused, [5] coef_refused,
+                           [6] overrun; RO: [8] coef_busy, [9] clear_busy,
+                           [10] symbol_active
+0x04     COEF_ADDR   RW    [13] column (0 west, 1 east), [12:3] tone pair p,
+                           [2:1] own line j, [0] block bit
+0x05     COEF_DATA0  RW    word bits 15:0
+0x06     COEF_DATA1  RW    word bits 31:16
+0x07     COEF_DATA2  RW    word bits 47:32
+0x08     COEF_DATA3  RW    word bits 63:48
+0x09     COEF_CMD    WO    [0] write, [1] read, [2] clear all; reads as zero
+0x0A     SYMBOLS     RO    symbols started since reset, mod 2^16
+=======  ==========  ====  ===========================================================
+
+CONFIG
+  A write whose D field lies outside 3 to 10 is refused whole: CONFIG keeps
+  its value and STATUS.config_refused is set. The scheduler samples CONFIG
+  at each symbol start, so a write during a symbol takes effect at the
+  next one.
+
+RESET
+  Each bit holds its domain in reset while it is 1 (specification, Resets).
+  The register file itself is reset only by ``rst_n``.
+
+STATUS
+  Bits 0 to 6 are set by hardware and cleared by writing 1. A set and a
+  clear in the same cycle leave the bit set.
+
+COEF_CMD
+  Exactly one of the bits may be 1 in a write; a write with none or more
+  than one bit is ignored. A command is refused, with STATUS.coef_refused
+  set, when another command is busy, when the core is in reset, when the
+  tone pair is above 767, or (clear only) while a symbol is active. Write
+  and read take the word at COEF_ADDR; a read leaves the word in
+  COEF_DATA0 to 3, where it can be read once STATUS.coef_busy is low.
+  Clear takes 2,048 ``clk`` cycles.
+
+Where requests meet
+-------------------
+
+===============================================  ===========================================
+requests                                         outcome
+===============================================  ===========================================
+coefficient write against a read of the same     the write lands in an idle cycle of the
+bank                                             bank; reads before it see the old word,
+                                                 reads after it the new one
+coefficient write or read that finds no idle     the enable drops for one cycle and the
+cycle in 12 enabled cycles                       command is carried out then
+SPI write of CONFIG during a symbol              takes effect at the next symbol start
+SPI write of COEF_DATA or COEF_ADDR while a      the command uses the values at its start;
+command is busy                                  the write changes the register only
+two hardware sets of one STATUS bit, or a set    the bit is set
+and a clear in one cycle
+strobe during a symbol (not drained)             the symbol ends, STATUS.overrun is set, a
+                                                 new symbol starts
+strobe during a clear                            held; the symbol starts when the clear ends
+strobe while the core is in reset                ignored
+reset of one domain during a transfer            the transfer in that domain is dropped
+                                                 (specification, Resets)
+ring beat, symbol beat or SPI bit in the first   taken, when it is a frame beat (links) or
+cycle after its domain's reset ends              the first bit of a transaction (SPI)
+===============================================  ===========================================

@@ -1,0 +1,548 @@
+Furth-VP specification
+======================
+
+Furth-VP is the vectoring precoder of a 16-line VDSL2 line card. Four
+chips form a ring, and each chip serves the four lines of one transceiver
+DSP on profile 8b downstream. For every tone a chip multiplies its own four
+lines' symbols by its coefficient columns for all 16 victim lines and adds
+the products to partial sums that arrive from the upstream chip. A victim's
+sum completes at the victim's home chip, which adds the line's own symbol
+and returns the precoded symbol to its DSP.
+
+The chip is built flat in IHP SG13G2 with six 2048x64 single-port SRAMs for
+coefficients and two 512x32 two-port SRAMs as skew buffers, and runs at
+87.5 MHz (11.428 ns). Port and register details that a user sees are in
+the interface notes (Furth-VP interface, all sections); this document
+covers the function, the schedule, the formats and the physical plan.
+
+Ring and lines
+--------------
+
+The ring position ``c`` (0 to 3, register CONFIG) gives the chip its lines
+``4c`` to ``4c+3``. These lines are its own lines (``j`` = 0 to 3) and
+also form victim block ``c``. Victim ``v`` (0 to 3) of block ``b`` is line
+``4b+v``. All block arithmetic is modulo 4.
+
+The chip downstream of ``c`` is ``c+1``. The sum for a victim of home
+block ``h`` starts at chip ``h+1``, passes ``h+2`` and ``h+3`` and
+completes at ``h``.
+
+Tone schedule
+-------------
+
+A symbol has 1,536 tones (0 to 1535). The chip works in tone slots. In
+slot ``s`` it works on four tones at once, one for each stage of the ring:
+
+======  =====  ============  ===========  =============  ===============================
+group   stage  victim block  tone         upstream sum   result
+======  =====  ============  ===========  =============  ===============================
+g0      1      c-1           s            none           ring out
+g1      2      c-2           s-D          ring in        ring out
+g2      3      c+1           s-2D         ring in        ring out
+g3      4      c             s-3D         ring in        symbol out, own symbol added
+======  =====  ============  ===========  =============  ===============================
+
+``D`` is the stage delay in slots (register CONFIG, reset value 6, range 3
+to 10). A group is valid in slot ``s`` when its tone lies in 0 to 1535.
+A symbol runs slots 0 to ``1535+3D``.
+
+Ring slots
+~~~~~~~~~~
+
+The chip sends ring slot ``k`` for each of its slots ``k`` = 0 to
+``1535+2D``. Ring slot ``k`` carries the rounded results of g0 (tone
+``k``), g1 (tone ``k-D``) and g2 (tone ``k-2D``), four victims each, as 12
+beats:
+
+=======  =======  ========
+beats    group    victims
+=======  =======  ========
+0 to 3   g0       0 to 3
+4 to 7   g1       0 to 3
+8 to 11  g2       0 to 3
+=======  =======  ========
+
+The beats of a group that is not valid in that slot carry zero. Every ring
+slot that is sent has at least one valid group.
+
+The downstream chip consumes ring slot ``k`` in its own slot ``k+D``: the
+upstream's g0, g1 and g2 are its g1, g2 and g3 upstream sums. A chip
+consumes one ring slot in each of its slots ``D`` to ``1535+3D``, so the
+number sent and the number consumed are both ``1536+2D`` in every symbol,
+and the ring store holds no slot across a symbol boundary in steady
+operation. Slots ``0`` to ``D-1`` consume nothing.
+
+Precoded outputs
+~~~~~~~~~~~~~~~~
+
+Group g3 of slot ``s`` gives the precoded symbols of tone ``s-3D`` for the
+four own lines. They are sent for slots ``3D`` to ``1535+3D`` only, so
+exactly the 1,536 tones of the symbol leave, in tone order.
+
+Lanes and phases
+----------------
+
+A slot is 12 enabled cycles (see Enable). The multiply-accumulate lanes
+each hold one victim of one group for a phase of four cycles while the
+own-line symbols ``j`` = 0, 1, 2, 3 are broadcast, one a cycle. The
+broadcast bus carries two symbols a cycle: the west half and the east
+half. The west coefficient column holds the odd block offsets (g0 and g2),
+the east column the even ones (g1 and g3), and each column reads at most
+one word a cycle.
+
+LANES is the sizing parameter of ``furth_core`` and ``furth_chip`` (6, 7
+or 8). The build uses 8 (see Sizes).
+
+LANES = 8 takes two phases and leaves cycles 8 to 11 of every slot idle
+for all six banks:
+
+=======  ===========  ===========  ===============  ===============
+phase    cycles       lanes 0-3    lanes 4-7        broadcast W, E
+=======  ===========  ===========  ===============  ===============
+0        0 to 3       g0 v0-v3     g1 v0-v3         s, s-D
+1        4 to 7       g2 v0-v3     g3 v0-v3         s-2D, s-3D
+=======  ===========  ===========  ===============  ===============
+
+LANES = 6 takes three phases and fills all 12 cycles. Lanes 0 to 3 read
+the west column in phases 0 and 1 and the east column in phase 2, so they
+have a column select and a broadcast-half select. Lanes 4 and 5 always
+read the east column and select their victim by phase:
+
+=======  ===========  ===========  ===========  ===============
+phase    cycles       lanes 0-3    lanes 4-5    broadcast W, E
+=======  ===========  ===========  ===========  ===============
+0        0 to 3       g0 v0-v3     g1 v0-v1     s, s-D
+1        4 to 7       g2 v0-v3     g1 v2-v3     s-2D, s-D
+2        8 to 11      g3 v0-v3     idle         (unused), s-3D
+=======  ===========  ===========  ===========  ===============
+
+LANES = 7 uses the LANES = 6 table and leaves lane 6 idle, since no
+schedule of seven lanes fits fewer than three phases with one word per
+column a cycle. A lane always sees the east broadcast symbol when it reads
+the east column. With LANES = 6 or 7 a bank has idle cycles only when its
+column reads another bank, so a coefficient write can wait (see Enable).
+
+Number formats
+--------------
+
+All values are two's complement. A complex value is a pair (re, im).
+
+================  ======  ================  ==================================
+quantity          bits    scale             range
+================  ======  ================  ==================================
+symbol            12+12   2^-11             -1 to 1-2^-11
+mantissa          7+7     2^-6              -1 to 1-2^-6
+exponent          4       unsigned          0 to 15
+partial sum       12+12   2^-11             -1 to 1-2^-11
+precoded output   14+14   2^-11             -4 to 4-2^-11
+================  ======  ================  ==================================
+
+A coefficient is ``m * 2^-e``, a mantissa ``m`` and the shared exponent
+``e`` of its word.
+
+Coefficient word
+~~~~~~~~~~~~~~~~
+
+One 64-bit word holds the coefficients from one own line ``j`` to the four
+victims of one block, for one tone pair (tones ``2p`` and ``2p+1`` use the
+same word):
+
+===========  =======================================
+bits         field
+===========  =======================================
+6:0          victim 0 mantissa, re
+13:7         victim 0 mantissa, im
+27:14        victim 1 (re in 20:14, im in 27:21)
+41:28        victim 2
+55:42        victim 3
+59:56        exponent e
+63:60        zero when written; ignored on reads
+===========  =======================================
+
+Arithmetic
+~~~~~~~~~~
+
+Let ``X_j`` be own line ``j``'s symbol as integers (scale 2^-11) and
+``M`` the integer mantissa (scale 2^-6). For one victim and one tone the
+chip forms, for each own line ``j``, the exact complex product
+
+    ``P_j.re = X_j.re*M.re - X_j.im*M.im``,
+    ``P_j.im = X_j.re*M.im + X_j.im*M.re``
+
+(20 bits, scale 2^-17), shifts it left by ``15-e`` and adds the four
+terms. The accumulator ``A = sum_j P_j * 2^(15-e_j)`` is exact at scale
+2^-32 and fits 37 bits. The merge then forms, for each of re and im,
+
+    ``S = A + U * 2^21`` (stages 1 to 3), or
+    ``S = A + U * 2^21 + X_v * 2^21`` (stage 4),
+
+where ``U`` is the upstream partial sum (zero at stage 1) and ``X_v`` is
+the victim's own symbol (victim ``v`` of block ``c`` is own line ``v``).
+``S`` is rounded once to scale 2^-11, half to even: ``R = floor(S /
+2^21)``, and ``R`` is increased by one when the remainder is above 2^20,
+or equal to 2^20 with ``R`` odd. ``R`` then saturates to 12 bits (-2048 to
+2047) for a partial sum, or to 14 bits (-8192 to 8191) for a precoded
+output. Rounding and saturation happen once a chip and stage, never inside
+the accumulation.
+
+Link beats
+~~~~~~~~~~
+
+A complex 12+12 partial sum on the ring is one 24-bit beat, ``{im, re}``
+(re in bits 11:0). A tone of symbols from the DSP is the 96-bit word
+``{line3, line2, line1, line0}``, each line ``{im, re}`` in 24 bits; beat
+``b`` (0 to 11) of the tone carries bits ``8b+7`` to ``8b``. A tone of
+precoded outputs is the 120-bit word ``{8'b0, line3, line2, line1,
+line0}``, each line ``{im, re}`` in 28 bits; beat ``b`` carries bits
+``10b+9`` to ``10b``.
+
+Coefficient store
+-----------------
+
+Six banks hold the coefficients of the chip's own four lines to all 16
+victims: 768 tone pairs x 4 own lines x 4 blocks. The west banks
+``u_coef_w0`` to ``w2`` hold blocks ``c-1`` (block bit 0) and ``c+1``
+(block bit 1); the east banks ``u_coef_e0`` to ``e2`` hold blocks ``c-2``
+(block bit 0) and ``c`` (block bit 1). Bank ``n`` of a column holds tone
+pairs ``256n`` to ``256n+255``, and the word address in the bank is
+``{p[7:0], j[1:0], block bit}`` for tone pair ``p``. Coefficients are
+stored by block offset, so changing ``c`` needs no rewrite.
+
+Read path
+~~~~~~~~~
+
+The coefficient path from the address register to the lane accumulator is
+five enabled cycles:
+
+=====  =================================  ====================================
+edge   register                           cycle before it
+=====  =================================  ====================================
+E0     address register                   address generation
+E1     SRAM address latch                 wire to the strip pins
+E2     read register at the strip pins    SRAM access
+E3     lane coefficient, symbol registers wire to the spine, bank select
+E4     lane product register              complex multiply
+E5     lane accumulator                   exponent shift and add
+=====  =================================  ====================================
+
+All registers on this path load only in enabled cycles, and the SRAM
+enables are low in a disabled cycle, so a read in flight holds its place
+in every register and in the SRAM output.
+
+Writes and reads from SPI
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coefficient command (COEF_CMD) writes or reads one word in an idle cycle
+of its bank: a cycle in which the pipeline does not read that bank, or a
+disabled cycle. With LANES = 8 every bank is idle in cycles 8 to 11 of
+each slot. A command that has waited 12 enabled cycles makes the
+scheduler drop the enable for one cycle, in which it is carried out.
+
+A write lands in one cycle. Reads of that word before it get the old
+value, and reads after it the new one. Since both tones of a pair and all
+four stages read the same words at different slots, firmware that wants a
+tone pair to change between two symbols writes it after the pair's last
+use in one symbol (its g3, slot ``2p+1+3D``) and before its first use in
+the next (slot ``2p``). The bench does exactly that.
+
+The clear command writes zero to all 2,048 words of the six banks, one
+word a cycle in each bank, while no symbol is active. A strobe during a
+clear is held and starts its symbol when the clear ends.
+
+Symbol link and store
+---------------------
+
+The DSP sends each tone as 12 beats on ``sym_in_data[7:0]`` with a
+forwarded clock ``sym_in_clk``, one beat for each rising edge, and
+``sym_in_frame`` high on beat 0 of every tone and also on beat 1 of tone 0
+of a symbol. Before tone 0 of every symbol it sends three pulses with
+frame low (preamble), which release the receiver's reset synchronizer.
+The clock has no edges while the DSP holds.
+
+The receiver (``sym_rx``) captures each beat on the rising edge of
+``sym_in_clk``. It drops beats until it sees frame high, which is beat 0
+of a tone. From beat 1 to 11 it takes every beat; frame high on beat 1
+marks tone 0. Frame high on beats 2 to 11 restarts the tone at beat 0, and
+frame low where beat 0 is due drops the beat. Four beats pack to one
+32-bit word (the first beat in bits 7:0), written to port A of the symbol
+store on the falling edge of the pulse that brought the fourth beat. Tone
+``n`` (counted mod 256 from the receiver's reset) uses store words
+``{n[6:0], w}`` with ``w`` = 0, 1, 2; word 3 is not used. On the falling
+edge of beat 11 the Gray-coded tone count steps. When the finished tone
+carried the tone-0 mark, the receiver records its count and toggles its
+mark flag.
+
+The core (``sym_store``) synchronizes the count and the mark toggle. At
+slot 0 of a symbol the scheduler waits for a tone-0 mark that it has not
+used yet, and takes that tone's count as the symbol's base. When the base
+is not the previous symbol's base plus 1,536 (mod 256), STATUS.sym_mark
+is set; the first symbol after a reset of the core or of the symbol
+receiver sets nothing. Tone ``t`` of the symbol is store tone
+``base+t``.
+
+The symbol store is read only for a tone that has fully arrived: the
+scheduler starts slot ``s`` only when the synchronized count shows tone
+``s`` complete (for ``s`` up to 1535). Each slot reads the three words of
+tones ``s``, ``s-D``, ``s-2D`` and ``s-3D`` that are valid, 12 reads at
+most, into staging registers that drive the broadcast.
+
+A tone is free once slot ``t+3D`` has read it. STATUS.sym_overflow is set
+when the synchronized count runs more than 128 tones ahead of the oldest
+tone not yet free, which means the DSP has overwritten a tone still in
+use.
+
+Ring link and store
+-------------------
+
+The ring link has the same form with 24 data pins: ``ring_in_data``,
+``ring_in_frame`` and ``ring_in_clk`` from the upstream chip, and
+``ring_out_data``, ``ring_out_frame`` and ``ring_out_clk`` to the
+downstream one. Frame is high on beat 0 of every ring slot and also on
+beat 1 of ring slot 0 of a symbol. Each chip sends three preamble pulses
+with frame low before ring slot 0 of every symbol.
+
+The receiver (``ring_rx``) follows the same framing rules. Each beat is
+one store word, ``{7'b0, frame, data[23:0]}``, written on the falling edge
+of its own pulse at word ``12i+b``, where ``i`` (0 to 41) is the slot's
+place in the store. The receiver counts finished slots mod 64 in Gray code
+and keeps ``i`` beside the count; both step on the falling edge of beat
+11. A finished slot that carried the slot-0 mark records count and place
+and toggles the mark flag.
+
+The core (``ring_store``) reads ring slot ``s-D`` in slot ``s``, one beat
+a cycle, after the scheduler has seen it complete. At slot ``D`` of a
+symbol the scheduler waits for an unused slot-0 mark and moves its read
+pointer to the marked slot; a move other than to the next unread slot
+sets STATUS.ring_mark, except in the first symbol after a reset.
+STATUS.ring_overflow is set when the synchronized count runs more than 42
+slots ahead of the read pointer.
+
+Transmitters
+------------
+
+``ring_tx`` launches one beat in each enabled cycle in which it has a beat,
+on the rising edge of ``clk``. The forwarded clock ``ring_out_clk`` is
+``clk`` through a clock gate that is enabled in the cycle after each
+launch, so its rising edge comes one period after the launch, when the
+beat has been on the pins for a whole period. A disabled cycle launches
+nothing and gives no edge. ``sym_tx`` works the same way on
+``sym_out_data[9:0]``, ``sym_out_frame`` and ``sym_out_clk``. Each
+transmitter sends its three preamble beats (data zero, frame low) in the
+first three enabled cycles after the strobe that starts a symbol.
+
+Enable
+------
+
+The tone-slot enable ``en_q`` is one register. A cycle in which it is high
+is an enabled cycle. In the cycle after it falls, every lane, staging and
+merge register is held through its clock gate, the SRAM read enables are
+low, and neither transmitter launches a beat. Slot and cycle counters
+advance only in enabled cycles.
+
+The scheduler clears ``en_q`` for the next cycle when:
+
+- the next cycle starts slot ``s`` (``s`` up to 1535) and tone ``s`` has
+  not arrived, or it is slot 0 and no unused tone-0 mark has arrived;
+- the next cycle starts slot ``s`` (``D`` up to ``1535+3D``) and ring slot
+  ``s-D`` has not arrived, or it is slot ``D`` and no unused slot-0 mark
+  has arrived;
+- a coefficient command has waited 12 enabled cycles (one cycle);
+- no symbol is active and the pipeline has drained.
+
+After slot ``1535+3D`` the pipeline drains with the enable high and no
+SRAM reads until the last ring beat and precoded output have left.
+
+Symbol start
+~~~~~~~~~~~~
+
+``symbol_start`` is a strobe from the board, asynchronous to ``clk``, high
+for at least two ``clk`` periods once every 250 us. Its synchronized
+rising edge starts a symbol at slot 0. CONFIG (``c`` and ``D``) is sampled
+at that point and holds for the symbol. A strobe that comes before the
+previous symbol has drained ends that symbol: the slots not yet started
+and the beats not yet launched are dropped, STATUS.overrun is set, and
+the new symbol starts. The stores keep their contents, and the marks
+realign both read pointers.
+
+At ``D`` = 6 a symbol takes ``(1536+18)*12 = 18,648`` enabled cycles plus
+the drain, about 18,660 of the 21,875 cycles in 250 us. The remaining
+3,200 cycles absorb holds.
+
+Store sizes and the longest DSP pause
+-------------------------------------
+
+The ring has no back-pressure. When one chip stalls, the three others run
+on by up to ``D``, ``2D`` and ``3D`` slots before they stall for lack of
+ring slots, and the stalled chip's ring store must take what the others
+sent meanwhile, about ``4D`` slots. The 42-slot store gives ``D`` at most
+10. A ring slot needs four hops of about 2.5 slots (the pipeline, the
+link, the receiver's synchronizer and the store) to come round, so ``D``
+below 3 stalls every slot.
+
+The symbol store must hold tone ``s-3D`` while tone ``s`` and the DSP's
+lead arrive. A DSP that pauses stalls its own chip and, within ``3D``
+slots, the whole ring, while the other DSPs keep sending. With a lead of
+``L`` tones, the longest pause that no other store overflows is ``P =
+128 - (3D+1) - L`` tones. For a lead of two tones:
+
+=====  ======================
+D      longest pause (tones)
+=====  ======================
+3      116
+6      107
+10     95
+=====  ======================
+
+A longer pause sets STATUS.sym_overflow in the other chips and corrupts
+their outputs until the next symbol.
+
+Clocks, resets and test
+-----------------------
+
+=============  ================================  ==========  ==============================
+clock          source                            period      domain
+=============  ================================  ==========  ==============================
+clk            pad                               11.428 ns   core, stores' read ports, SPI
+                                                             registers
+ring_in_clk    pad, forwarded by the upstream    11.428 ns   ring_rx, ring store port A
+sym_in_clk     pad, forwarded by the DSP         11.428 ns   sym_rx, symbol store port A
+spi_sclk       pad                               50 ns min.  SPI shift logic
+ring_out_clk   clk through a clock gate          11.428 ns   generated on the output pad
+sym_out_clk    clk through a clock gate          11.428 ns   generated on the output pad
+=============  ================================  ==========  ==============================
+
+The input clocks are asynchronous to ``clk`` and to each other. Crossings
+are the two Gray counts and the two mark toggles with their recorded
+positions (the position is stable for a whole symbol around the toggle
+and is taken only after the toggle is synchronized), the symbol_start
+synchronizer, the SPI toggle handshake and the reset synchronizers. Every
+synchronizer has two stages.
+
+Resets
+~~~~~~
+
+``rst_n`` resets every domain through its own synchronizer (asserted at
+once, released after two edges of the domain's clock). RESET in the SPI
+register file holds one domain at a time:
+
+=============  ==========================================================
+RESET bit      effect
+=============  ==========================================================
+core           Scheduler, stores' read sides, lanes, merge and
+               transmitters in ``clk`` are held. The register file,
+               STATUS and the receivers are not. A symbol in flight ends
+               with no further beats, and coefficient commands are
+               refused (STATUS.coef_refused). After release the next
+               strobe starts a symbol, which realigns at its marks.
+ring receiver  ``ring_rx`` is held through its synchronizer and drops
+               every beat, and the ring store's read side is emptied
+               with it. The current symbol stalls at its next ring slot
+               and is ended by the next strobe (STATUS.overrun). The
+               receiver starts again at the first frame after its
+               synchronizer has released, which needs two pulses.
+sym receiver   The same for ``sym_rx`` and the symbol store.
+=============  ==========================================================
+
+``spi_cs_n`` high holds the SPI shift logic in reset, so the first bit of
+a transaction is never spent releasing a synchronizer. Its register file
+lives in ``clk`` and is reset by ``rst_n`` alone.
+
+Test
+~~~~
+
+There are two modes, func and shift. With ``test_mode`` high, clock muxes
+put ``clk`` on the ``ring_in_clk``, ``sym_in_clk`` and ``spi_sclk``
+domains, and the reset synchronizers pass ``rst_n`` straight through.
+Every flip-flop is a scan flip-flop. Four chains are stitched by location
+after the first global placement, with a lockup latch where a chain
+changes clock domain, and none ends on the first stage of a synchronizer.
+Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
+Scan shift runs at 25 MHz. The scan ports stand in the RTL with the chain
+outputs tied low until stitching.
+
+Sizes
+-----
+
+The first synthesis (see the runs table) counted the cells of each unit
+and set LANES. The memories take 3.25 mm2. With the standard-cell area
+after repair ``A``, the core is ``A/0.56 + 3.25`` mm2, square. For ``A`` =
+0.74 mm2 that is 4.57 mm2, about 2,140 um on a side.
+
+The kit's pad row stands 140 um inside the die edge (70 um of bond pad
+and 70 um of seal-ring offset) and the pads are 180 um deep. With a 40 um
+gap between the pads and the core the die is about ``2140 + 2*(140+180+40)
+= 2860`` um, rounded up to 2,880 um, and each edge takes 28 pads of 80 um
+between its corners. The chip has 91 signal pads and 21 supply pads, 112
+in all: two supply pads on the west and on the east edge, six on the
+south and eleven on the north.
+
+Floorplan
+---------
+
+Two columns of three coefficient banks stand against the core's west and
+east edges. Each bank is 784.48 um wide and 626.7 um high, so the columns
+leave a spine of about 570 um. From the south each column has a band of
+about 130 um, a bank facing down into the band (R0), a bank back to back
+with it facing up (MX), a channel of about 120 um, and the top bank facing
+down into the channel, flush with the north edge. The banks' pins are on
+their bottom edge, so every bank faces free area.
+
+The free area is one piece: the south band, the spine and the two
+channels. The spine holds the lanes (0 to 3 west, 4 to 7 east), the merge,
+the scheduler and the staging registers. The band holds the symbol link
+logic, and the channels hold the read registers, the address registers and
+the SRAMs' hold buffers. The symbol store stands upright (R90) at the
+south end of the spine and the ring store at its north end, with their
+pins toward the lanes.
+
+Ring in enters on the west edge and crosses the west column on Metal5 or
+through the west channel and band. Ring out leaves on the east edge in the
+same way. The symbol link is on the south edge and clock, strobe, SPI and
+test pins are on the north edge.
+
+Standard-cell utilization is the cell area over the core less the macros,
+56% in all. With the banks taking most of the width, the spine and band
+run near 59% and the channels near 45%.
+
+The read register of every bank stands within a few tens of microns of its
+``A_DOUT`` pins, which may carry 64 fF at most. The read path leaves about
+1.3 ns after the 9.0 to 9.15 ns access at the slow corner, OCV and
+uncertainty, so the read registers and the SRAM clock latency decide it.
+
+Power grid
+----------
+
+A core ring and straps on TopMetal1 (vertical) and TopMetal2 (horizontal)
+are fed from the supply pads. Metal1 rails reach the straps through via
+stacks, and Metal5 stripes cross the SRAMs' Metal4 supply pins. Signals
+use Metal1 to Metal5. The static drop is at most 3% of the supply on each
+rail, and every grid segment stays within the technology LEF's DC current
+limits.
+
+Units
+-----
+
+=============  ============  ===============================================
+unit           clock         function
+=============  ============  ===============================================
+sym_rx         sym_in_clk    deframe, pack, write store port A, Gray count
+sym_store      clk           arrival, base and free tracking, 12 reads a
+                             slot, staging, two-symbol broadcast
+coef_store     clk           six banks, address generation, read registers,
+                             bank select, SPI commands and clear
+mac_lane       clk           complex multiply, exponent shift, accumulate
+ring_rx        ring_in_clk   deframe, write store port A, Gray count
+ring_store     clk           arrival and read pointer, 12 reads a slot
+merge          clk           upstream and own-symbol add, rounding,
+                             saturation
+ring_tx        clk           12 beats a slot, preamble, forwarded clock
+sym_tx         clk           12 beats a tone, preamble, forwarded clock
+scheduler      clk           strobe synchronizer, symbol, slot and cycle
+                             counters, the enable register
+spi_port       spi_sclk,     SPI slave, toggle handshake, register file,
+               clk           STATUS
+=============  ============  ===============================================
+
+SRAMs, clock gates, clock muxes, synchronizers and reset synchronizers sit
+behind wrapper modules (``furth_sram_*``, ``furth_clock_gate``,
+``furth_clock_mux``, ``furth_sync``, ``furth_reset_sync``).
