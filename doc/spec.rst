@@ -239,7 +239,9 @@ each slot. A command that has waited 12 enabled cycles makes the
 scheduler drop the enable for one cycle, in which it is carried out.
 
 A write lands in one cycle. Reads of that word before it get the old
-value, and reads after it the new one. Since both tones of a pair and all
+value, and reads after it the new one. A command read replaces the bank's
+output, so it takes only a cycle in which the bank holds no pipeline read
+that its read register has not yet loaded. Since both tones of a pair and all
 four stages read the same words at different slots, firmware that wants a
 tone pair to change between two symbols writes it after the pair's last
 use in one symbol (its g3, slot ``2p+1+3D``) and before its first use in
@@ -309,8 +311,11 @@ and keeps ``i`` beside the count; both step on the falling edge of beat
 11. A finished slot that carried the slot-0 mark records count and place
 and toggles the mark flag.
 
-The core (``ring_store``) reads ring slot ``s-D`` in slot ``s``, one beat
-a cycle, after the scheduler has seen it complete. At slot ``D`` of a
+The core (``ring_store``) reads the beats of ring slot ``s-D`` for slot
+``s``, one beat a cycle, only after the scheduler has seen the slot
+complete at the start of slot ``s``. The reads trail the slot start by a
+fixed number of enabled cycles, so the read side keeps the place of each
+checked slot until its reads are done. At slot ``D`` of a
 symbol the scheduler waits for an unused slot-0 mark and moves its read
 pointer to the marked slot; a move other than to the next unread slot
 sets STATUS.ring_mark, except in the first symbol after a reset.

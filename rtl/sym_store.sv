@@ -1,0 +1,222 @@
+// Symbol store read side with arrival, base and free tracking, staging and the two-symbol broadcast.
+module sym_store #(
+  parameter int LANES = 8
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic             en_q,
+  input  logic             reset_sym,
+  input  logic             restart,
+  input  logic             active,
+  input  logic [3:0]       cycle,
+  input  logic [3:0][11:0] tone,
+  input  logic [3:0]       tone_valid,
+  input  logic             store_clk,
+  input  logic             store_men,
+  input  logic             store_wen,
+  input  logic [8:0]       store_addr,
+  input  logic [31:0]      store_din,
+  input  logic [7:0]       tone_count_gray,
+  input  logic             mark_toggle,
+  input  logic [7:0]       mark_count,
+  output logic             ready,
+  output logic             overflow_set,
+  output logic             mark_set,
+  output logic [23:0]      west_symbol,
+  output logic [23:0]      east_symbol
+);
+
+  localparam logic [11:0] LAST_TONE = 12'd1535;
+
+  logic [7:0]        count_gray;
+  logic [7:0]        count;
+  logic              toggle_sync;
+  logic              mark_new;
+  logic [1:0]        settle_q;      // cycles since reset, until the toggle synchronizer holds real samples
+  logic              mark_used_q;
+  logic [7:0]        base_q;
+  logic              base_ok_q;    // base taken for the running symbol
+  logic              base_seen_q;  // a base was taken since the last reset
+  logic              lost_q;       // receiver was reset during this symbol
+  logic              take_mark;
+  logic [7:0]        check_tone;
+  logic [7:0]        check_lead;
+  logic              ready_q;
+  logic [7:0]        oldest;
+  logic [7:0]        oldest_lead;
+  logic              overflow_q;
+  logic              mark_set_q;
+  logic [1:0]        read_group;
+  logic [1:0]        read_word;
+  logic [6:0]        read_tone;
+  logic              read_men;
+  logic [8:0]        read_addr;
+  logic [31:0]       read_data;
+  logic [11:0]       stage_clk;
+  logic [3:0][95:0]  stage_q;      // staged tone words of groups 0 to 3
+  logic [1:0]        phase;
+  logic [1:0]        line;
+  logic [1:0]        east_group;
+
+  // STORE
+  furth_sram_2p512x32 u_store (
+    .a_clk  (store_clk),
+    .a_men  (store_men),
+    .a_wen  (store_wen),
+    .a_addr (store_addr),
+    .a_din  (store_din),
+    .b_clk  (clk),
+    .b_men  (read_men),
+    .b_ren  (read_men),
+    .b_addr (read_addr),
+    .b_dout (read_data)
+  );
+
+  // TONE COUNT
+  furth_sync #(.WIDTH(8)) u_count_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (tone_count_gray),
+    .q     (count_gray)
+  );
+
+  furth_sync u_mark_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (mark_toggle),
+    .q     (toggle_sync)
+  );
+
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      count[i] = ^(count_gray >> i);
+    end
+  end
+
+  // BASE
+  assign mark_new = toggle_sync != mark_used_q;
+  assign take_mark = active && !base_ok_q && !lost_q && mark_new
+                  && (tone[0] == 12'd0) && (cycle == 4'd0);
+
+  // A core reset leaves the receiver running, so whatever its toggle shows at reset release counts as used.
+  // The mark count is stable around the toggle, so it is read directly once the toggle is through its synchronizer.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle_q <= 2'd0;
+      mark_used_q <= 1'b0;
+      base_q <= 8'd0;
+      base_ok_q <= 1'b0;
+      base_seen_q <= 1'b0;
+      lost_q <= 1'b0;
+      mark_set_q <= 1'b0;
+    end else begin
+      mark_set_q <= 1'b0;
+      if (settle_q != 2'd3) begin
+        settle_q <= settle_q + 2'd1;
+        mark_used_q <= toggle_sync;
+      end else if (reset_sym) begin
+        mark_used_q <= 1'b0;
+        base_ok_q <= 1'b0;
+        base_seen_q <= 1'b0;
+        lost_q <= 1'b1;
+      end else if (restart) begin
+        base_ok_q <= 1'b0;
+        lost_q <= 1'b0;
+      end else if (take_mark) begin
+        mark_used_q <= toggle_sync;
+        base_q <= mark_count;
+        base_ok_q <= 1'b1;
+        base_seen_q <= 1'b1;
+        mark_set_q <= base_seen_q && (mark_count != base_q);
+      end
+    end
+  end
+
+  // ARRIVAL
+  assign check_tone = tone[0][7:0] + {7'd0, cycle != 4'd0};
+  assign check_lead = count - base_q - check_tone;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else if (restart || reset_sym) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= base_ok_q && !lost_q && (check_lead != 8'd0);
+    end
+  end
+
+  // FREE TRACKING
+  assign oldest = base_q + (tone[3][11] ? 8'd0 : tone[3][7:0]);
+  assign oldest_lead = count - oldest;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_q <= 1'b0;
+    end else begin
+      overflow_q <= active && base_ok_q && !lost_q && ($signed(tone[3]) <= $signed(LAST_TONE))
+                 && (oldest_lead > 8'd128);
+    end
+  end
+
+  // READS
+  // Cycles 0 to 5 read groups 0 and 1 alternately, cycles 6 to 11 groups 2 and 3, word by word.
+  always_comb begin
+    read_group = {cycle >= 4'd6, cycle[0]};
+    read_word = (cycle >= 4'd6) ? 2'((cycle - 4'd6) >> 1) : 2'(cycle >> 1);
+  end
+
+  assign read_tone = base_q[6:0] + tone[read_group][6:0];
+  assign read_men = en_q && tone_valid[read_group];
+  assign read_addr = {read_tone[6:0], read_word};
+
+  // STAGING
+  for (genvar g = 0; g < 4; g++) begin : g_group
+    for (genvar w = 0; w < 3; w++) begin : g_word
+      localparam int READ_CYCLE = (g < 2) ? (2 * w + g) : (6 + 2 * w + (g - 2));
+      localparam logic [3:0] LOAD_CYCLE = 4'((READ_CYCLE + 1) % 12);
+
+      furth_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (en_q && cycle == LOAD_CYCLE),
+        .test_enable (scan_en),
+        .gated_clk   (stage_clk[3*g+w])
+      );
+
+      logic [31:0] word_q;
+
+      always_ff @(posedge stage_clk[3*g+w]) begin
+        word_q <= read_data;
+      end
+
+      assign stage_q[g][32*w +: 32] = word_q;
+    end
+  end
+
+  // BROADCAST
+  // Broadcast cycles 7 to 10 carry phase 0, 11 to 2 phase 1 and 3 to 6 phase 2; the line is one ahead of the cycle.
+  always_comb begin
+    if (cycle >= 4'd7 && cycle <= 4'd10) begin
+      phase = 2'd0;
+    end else if (cycle >= 4'd3 && cycle <= 4'd6) begin
+      phase = 2'd2;
+    end else begin
+      phase = 2'd1;
+    end
+    line = cycle[1:0] + 2'd1;
+    if (phase == 2'd0 || (phase == 2'd1 && LANES < 8)) begin
+      east_group = 2'd1;
+    end else begin
+      east_group = 2'd3;
+    end
+  end
+
+  assign west_symbol = stage_q[(phase == 2'd0) ? 0 : 2][24*line +: 24];
+  assign east_symbol = stage_q[east_group][24*line +: 24];
+
+  assign ready = ready_q;
+  assign overflow_set = overflow_q;
+  assign mark_set = mark_set_q;
+
+endmodule
