@@ -35,3 +35,46 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 role = "fast"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# PORTS OUTSIDE THE LOCKED MODES
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["ring_in_data*", "ring_in_frame", "sym_in_data*", "sym_in_frame", "spi_cs_n", "spi_mosi"]
+modes = ["shift"]
+input_pct = [0, 40]
+
+[[timing.port]]
+name = ["spi_miso"]
+modes = ["shift"]
+output_pct = [0, 40]
+
+[[timing.port]]
+name = ["ring_out_data*", "ring_out_frame"]
+modes = ["shift"]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name = ["sym_out_data*", "sym_out_frame"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# BOARD LOAD ON THE OUTPUT PADS
+[[timing.macro_pin]]
+name = ["u_pad_ring_out_*/pad", "u_pad_sym_out_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
+reason = "the board's 10 pF lies above the output pad's Liberty limit of 2.1 pF but inside its delay tables, which reach 15 pF"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"

@@ -1,0 +1,108 @@
+# CORE CLOCK
+# The mode file sets clk_period and test_clocking before it sources this one.
+create_clock -name clk -period $clk_period [get_ports clk]
+
+# FORWARDED CLOCKS
+# Each leaves through a clock gate and an output pad. -combinational keeps the
+# register behind the gate's enable out of the clock's latency.
+create_generated_clock -name ring_out_clk -source [get_ports clk] -divide_by 1 -combinational [get_ports ring_out_clk]
+create_generated_clock -name sym_out_clk -source [get_ports clk] -divide_by 1 -combinational [get_ports sym_out_clk]
+
+# LINK AND SPI CLOCKS
+# In test clocking the clock muxes put clk on these domains, and the pins carry no clock.
+if {!$test_clocking} {
+    create_clock -name ring_in_clk -period 11.428 [get_ports ring_in_clk]
+    create_clock -name sym_in_clk -period 11.428 [get_ports sym_in_clk]
+    create_clock -name spi_sclk -period 50.0 [get_ports spi_sclk]
+}
+
+# MARGINS
+set_clock_uncertainty -setup 0.35 [all_clocks]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# BOARD
+set_load 10.0 [all_outputs]
+
+# Board edges. The input pads' delay hardly depends on them up to their 3.5 ns limit.
+set_input_transition 1.0 [all_inputs]
+
+# Scan shift: the tester drives and strobes each pin against clk.
+set tester_delay [expr {0.4 * $clk_period}]
+
+# RING LINK
+set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
+if {$test_clocking} {
+    set_input_delay -clock clk -min 0.0 $ring_inputs
+    set_input_delay -clock clk -max $tester_delay $ring_inputs
+} else {
+    set_input_delay -clock ring_in_clk -min 0.0 $ring_inputs
+    set_input_delay -clock ring_in_clk -max 5.7 $ring_inputs
+}
+
+# Data counts from the forwarded clock at its pin, which rises one period after the launch.
+set ring_outputs [get_ports {ring_out_data[*] ring_out_frame}]
+set_output_delay -clock ring_out_clk -min 0.0 $ring_outputs
+set_output_delay -clock ring_out_clk -max 6.2 $ring_outputs
+
+# SYMBOL LINK
+set sym_inputs [get_ports {sym_in_data[*] sym_in_frame}]
+if {$test_clocking} {
+    set_input_delay -clock clk -min 0.0 $sym_inputs
+    set_input_delay -clock clk -max $tester_delay $sym_inputs
+} else {
+    set_input_delay -clock sym_in_clk -min 0.0 $sym_inputs
+    set_input_delay -clock sym_in_clk -max 4.0 $sym_inputs
+}
+
+set sym_outputs [get_ports {sym_out_data[*] sym_out_frame}]
+set_output_delay -clock sym_out_clk -min 0.0 $sym_outputs
+set_output_delay -clock sym_out_clk -max 4.0 $sym_outputs
+
+# SPI
+# spi_miso launches on a rising edge and is sampled on the next one.
+set spi_inputs [get_ports {spi_cs_n spi_mosi}]
+set spi_outputs [get_ports spi_miso]
+if {$test_clocking} {
+    set_input_delay -clock clk -min 0.0 $spi_inputs
+    set_input_delay -clock clk -max $tester_delay $spi_inputs
+    set_output_delay -clock clk -min 0.0 $spi_outputs
+    set_output_delay -clock clk -max $tester_delay $spi_outputs
+} else {
+    set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+    set_input_delay -clock spi_sclk -max 20.0 $spi_inputs
+    set_output_delay -clock spi_sclk -min 0.0 $spi_outputs
+    set_output_delay -clock spi_sclk -max 20.0 $spi_outputs
+}
+
+# TEST PORTS
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock clk -min 0.0 $scan_inputs
+set_input_delay -clock clk -max $tester_delay $scan_inputs
+
+set scan_outputs [get_ports {scan_out[*]}]
+set_output_delay -clock clk -min 0.0 $scan_outputs
+set_output_delay -clock clk -max $tester_delay $scan_outputs
+
+# ASYNCHRONOUS INPUTS
+# rst_n and symbol_start have no clock. Each enters through two-stage
+# synchronizers (rst_n also clears registers at once), so only its delay is bounded.
+set asynchronous_inputs [get_ports {rst_n symbol_start}]
+set_max_delay -ignore_clock_latency 11.428 -from $asynchronous_inputs
+set_false_path -hold -from $asynchronous_inputs
+
+# CROSSINGS
+# Between clk and each link or SPI clock only synchronized signals cross: the
+# Gray counts, the mark toggles with their held counts and places, the SPI
+# request and done toggles with their held words, and the domain resets into
+# their synchronizers. The bound keeps each held word's delay under one clk
+# period, well inside the two synchronizer stages of its toggle.
+if {!$test_clocking} {
+    foreach other {ring_in_clk sym_in_clk spi_sclk} {
+        set_max_delay -ignore_clock_latency 11.428 -from [get_clocks $other] -to [get_clocks clk]
+        set_max_delay -ignore_clock_latency 11.428 -from [get_clocks clk] -to [get_clocks $other]
+        set_false_path -hold -from [get_clocks $other] -to [get_clocks clk]
+        set_false_path -hold -from [get_clocks clk] -to [get_clocks $other]
+    }
+}
