@@ -1,0 +1,67 @@
+# DESIGN
+export DESIGN_NAME = furth_chip
+export PLATFORM = ihp-sg13g2
+
+export FLOW_SOURCE := $(abspath $(dir $(DESIGN_CONFIG)))
+export SDC_FILE ?= $(FLOW_SOURCE)/../constraints/flow.sdc
+export VERILOG_FILES ?= $(FLOW_SOURCE)/../build/synth/furth_chip.v
+
+# MEMORIES
+SRAM_VIEWS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_CELLS = RM_IHPSG13_1P_2048x64_c2_bm_bist RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lef/$(cell).lef)
+export ADDITIONAL_GDS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/gds/$(cell).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach cell,$(SRAM_CELLS),$(SRAM_VIEWS)/lib/$(cell)_typ_1p20V_25C.lib)
+
+# CELLS
+# Pads must never stand in for buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+export CORNERS = slow fast
+
+# CONSTRAINTS
+export POST_SYNTH_TCL = $(FLOW_SOURCE)/constraints_check.tcl
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL = $(FLOW_SOURCE)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SOURCE)/pads.tcl
+export MAKE_TRACKS = $(FLOW_SOURCE)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SOURCE)/layers.tcl
+export CELL_UTILIZATION = 0.56
+export PAD_TO_CORE = 40
+export DONT_BUFFER_PORTS = 1
+
+# MACROS
+export MACRO_PLACEMENT_TCL = $(FLOW_SOURCE)/macros.tcl
+export MACRO_HALO = 10 10
+export MACRO_PLACE_HALO = $(MACRO_HALO)
+export BAND_SHARE = 0.28
+export BANK_GAP = 2.0
+export TAPCELL_TCL = $(FLOW_SOURCE)/rows.tcl
+
+# POWER GRID
+export PDN_TCL = $(FLOW_SOURCE)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SOURCE)/supply_check.tcl
+
+# SCAN
+export SCAN_FLOPS = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrbp_2 \
+                    sg13g2_dfrbpq_1:sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2:sg13g2_sdfrbpq_2
+export SCAN_CHAINS = 4
+export SCAN_LOCKUP = sg13g2_dllrq_1
+export SCAN_ENABLE_BUFFER = sg13g2_buf_4
+export SCAN_ENABLE_FANOUT = 8
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/read_registers.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/first_place.tcl
+export POST_RESIZE_TCL = $(FLOW_SOURCE)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/place_report.tcl
+
+# ROUTING
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,11 @@
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(DEF_FILE)
+
+# VIEW
+# Cells, macros and pads; the supply stripes would hide the cells.
+save_image -width 1000 \
+  -display_option {Layers/Metal1 false} -display_option {Layers/Metal5 false} \
+  -display_option {Layers/TopMetal1 false} -display_option {Layers/TopMetal2 false} \
+  $::env(IMAGE_FILE)

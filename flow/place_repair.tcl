@@ -1,0 +1,7 @@
+# SETUP REPAIR AT PLACEMENT
+# Aimed at the functional mode: held low, scan_en and test_mode keep out the
+# scan paths, which the flow's constraints time at the functional period too
+# but which only ever run at the scan clock. Detailed placement follows.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose

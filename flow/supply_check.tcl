@@ -1,0 +1,3 @@
+source $::env(FLOW_SOURCE)/checks.tcl
+check_macros pdn
+check_supplies pdn -floorplanning

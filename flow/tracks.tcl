@@ -1,0 +1,10 @@
+# SIGNAL LAYERS
+# Cells stand on a 0.48 um site in rows of nine 0.42 um steps, so every signal
+# layer gets that grid in both directions and cell pins land on tracks.
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+
+# SUPPLY LAYERS
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
