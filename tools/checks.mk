@@ -1,0 +1,105 @@
+# SCAN AND RESET CHECKS
+
+CHECKS_DIR := $(BUILD)/checks
+CHECKS_DEF ?= $(BUILD)/flow/6_place.def
+CHECKS_CHAINS ?= $(dir $(CHECKS_DEF))scan_chains.tsv
+# CHECKS_LAYOUT= leaves the layout as it is instead of bringing it up to date first.
+CHECKS_LAYOUT ?= $(if $(filter $(CHECKS_DEF),$(BUILD)/flow/6_place.def),place)
+CHECKS_SEED ?= 1
+CHECKS_TIMEOUT := 1200
+CHECKS_CUT_CHAIN ?= 1
+CHECKS_CUT_POSITION ?= 500
+CHECKS_RESET_FILE := ring_tx.sv
+CHECKS_RESET_LINE := frame_q <= 1'b0;
+
+CHECKS_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+CHECKS_PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+CHECKS_TECH_LEF := $(CHECKS_PLATFORM_LEF)/sg13g2_tech.lef
+CHECKS_LEFS := $(CHECKS_PLATFORM_LEF)/sg13g2_stdcell.lef $(CHECKS_PLATFORM_LEF)/sg13g2_io.lef \
+    $(CHECKS_PLATFORM_LEF)/bondpad_70x70.lef \
+    $(CHECKS_KIT)/sg13g2_sram/lef/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+    $(CHECKS_KIT)/sg13g2_sram/lef/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+CHECKS_MODELS := \
+    $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+    $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(CHECKS_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
+    $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+    $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECKS_NETLIST := $(CHECKS_DIR)/furth_chip_place.v
+CHECKS_CUT_NETLIST := $(CHECKS_DIR)/scan/furth_chip_cut.v
+CHECKS_BROKEN_RTL := $(CHECKS_DIR)/reset/broken_rtl
+
+CHECKS_POPPY = timeout $(CHECKS_TIMEOUT) poppy sim --seed $(CHECKS_SEED) --threads $(THREADS)
+CHECKS_SCAN_SIM = $(CHECKS_POPPY) -nospecify --top scan_shift_tb -f $(CHECKS_DIR)/scan/lengths.f
+CHECKS_RESET_SIM = $(CHECKS_POPPY) --top reset_x_tb
+
+.PHONY: scan-shift scan-shift-broken reset-x reset-x-broken reset-x-netlist checks-netlist checks-lengths
+
+# $(call checks_run,LOG,WORD,EXPECTED,COMMAND) runs COMMAND into LOG and prints its WORD lines.
+# A run passes on exit 0 with "WORD PASS", fails on exit 1 with "WORD FAIL";
+# anything else (a time-out, a crash, a compile error) is neither, and the
+# target fails unless the result is EXPECTED.
+define checks_run
+	@mkdir -p $(dir $(1)); start=$$(date +%s%N); \
+	$(4) > $(1) 2>&1; code=$$?; \
+	tenths=$$((($$(date +%s%N) - start) / 100000000)); \
+	grep -E '^(ERROR: .*)?$(2) ' $(1) | head -n 40; \
+	if [ $$code -eq 0 ] && grep -q '^$(2) PASS' $(1) && ! grep -q '$(2) FAIL' $(1); then result=pass; \
+	elif [ $$code -eq 1 ] && grep -q '$(2) FAIL' $(1); then result=fail; \
+	else result=error; tail -n 5 $(1); fi; \
+	echo "$(notdir $(basename $(1))): $$result, expected $(3), exit $$code, $$((tenths / 10)).$$((tenths % 10)) s"; \
+	[ $$result = $(3) ]
+endef
+
+# NETLIST
+checks-netlist: $(CHECKS_LAYOUT)
+	@test -f $(CHECKS_DEF) || { echo "no placed DEF $(CHECKS_DEF)"; exit 1; }
+	@test -f $(CHECKS_CHAINS) || { echo "no chain list $(CHECKS_CHAINS)"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)
+	TECH_LEF=$(CHECKS_TECH_LEF) LEFS="$(CHECKS_LEFS)" DEF=$(CHECKS_DEF) NETLIST=$(CHECKS_NETLIST) \
+	    openroad -no_init -no_splash -exit tests/scan/write_netlist.tcl > $(CHECKS_DIR)/netlist.log 2>&1 \
+	    || { tail -n 5 $(CHECKS_DIR)/netlist.log; exit 1; }
+	@grep -q '^endmodule' $(CHECKS_NETLIST) || { echo "$(CHECKS_NETLIST) is incomplete"; exit 1; }
+
+checks-lengths: checks-netlist
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 tests/scan/chain_lengths.py --chains $(CHECKS_CHAINS) --output $(CHECKS_DIR)/scan/lengths.f
+
+# SCAN SHIFT
+scan-shift: checks-lengths
+	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/shift.f
+	$(call checks_run,$(CHECKS_DIR)/scan/trace.log,TRACE,pass,python3 tests/scan/trace_chains.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS))
+	$(call checks_run,$(CHECKS_DIR)/scan/shift.log,SCAN,pass,$(CHECKS_SCAN_SIM) -f $(CHECKS_DIR)/scan/shift.f)
+
+# One scan flop takes its scan input from the one before its predecessor.
+scan-shift-broken: checks-lengths
+	python3 tests/scan/cut_link.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	    --chain $(CHECKS_CUT_CHAIN) --position $(CHECKS_CUT_POSITION) --output $(CHECKS_CUT_NETLIST)
+	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_CUT_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/shift_cut.f
+	$(call checks_run,$(CHECKS_DIR)/scan/trace_cut.log,TRACE,fail,python3 tests/scan/trace_chains.py --netlist $(CHECKS_CUT_NETLIST) --chains $(CHECKS_CHAINS))
+	$(call checks_run,$(CHECKS_DIR)/scan/shift_cut.log,SCAN,fail,$(CHECKS_SCAN_SIM) -f $(CHECKS_DIR)/scan/shift_cut.f)
+
+# RESET
+reset-x:
+	@mkdir -p $(CHECKS_DIR)/reset
+	@printf '%s\n' +define+FUNCTIONAL $(sort $(wildcard rtl/*.sv)) $(CHECKS_MODELS) tests/reset/reset_x_tb.sv > $(CHECKS_DIR)/reset/rtl.f
+	$(call checks_run,$(CHECKS_DIR)/reset/rtl.log,RESET,pass,$(CHECKS_RESET_SIM) -f $(CHECKS_DIR)/reset/rtl.f)
+
+# One control register's reset is taken out of a copy of the RTL.
+reset-x-broken:
+	@rm -rf $(CHECKS_BROKEN_RTL) && mkdir -p $(CHECKS_BROKEN_RTL) && cp rtl/*.sv $(CHECKS_BROKEN_RTL)/
+	@grep -vF "$(CHECKS_RESET_LINE)" rtl/$(CHECKS_RESET_FILE) > $(CHECKS_BROKEN_RTL)/$(CHECKS_RESET_FILE) || true
+	@removed=$$(diff rtl/$(CHECKS_RESET_FILE) $(CHECKS_BROKEN_RTL)/$(CHECKS_RESET_FILE) | grep -c '^<'); \
+	    [ $$removed -eq 1 ] || { echo "expected to remove one reset line from $(CHECKS_RESET_FILE), removed $$removed"; exit 1; }; \
+	    echo "$(CHECKS_RESET_FILE): removed the reset \"$(CHECKS_RESET_LINE)\""
+	@printf '%s\n' +define+FUNCTIONAL $$(ls $(CHECKS_BROKEN_RTL)/*.sv | LC_ALL=C sort) $(CHECKS_MODELS) tests/reset/reset_x_tb.sv \
+	    > $(CHECKS_DIR)/reset/broken.f
+	$(call checks_run,$(CHECKS_DIR)/reset/broken.log,RESET,fail,$(CHECKS_RESET_SIM) -f $(CHECKS_DIR)/reset/broken.f)
+
+# PLACED NETLIST RESET
+reset-x-netlist: checks-netlist
+	@mkdir -p $(CHECKS_DIR)/reset
+	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_NETLIST) tests/reset/reset_x_tb.sv > $(CHECKS_DIR)/reset/netlist.f
+	$(call checks_run,$(CHECKS_DIR)/reset/netlist.log,RESET,pass,$(CHECKS_RESET_SIM) -nospecify -f $(CHECKS_DIR)/reset/netlist.f)

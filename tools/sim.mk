@@ -1,0 +1,111 @@
+# SIMULATION
+# make sim-bench       every run of furth_tb in Poppy
+# make sim-lanes6      the workload run with the chip's LANES = 6
+# make sim-ring        the ring of four chips
+# make sim-random      every run of furth_tb from a random start of the chip's state
+# make sim-verilator   every run of furth_tb built as the sign-off builds it, with wall times
+# make sim-negative    the workload and ring3 on damaged vectors, which must fail
+
+SIM_DIR := $(BUILD)/tb
+SIM_RTL_DIR ?= rtl
+SIM_SEED ?= 1
+SIM_PERIOD := 11.428
+SIM_RUNS := workload holds resets spi delay3 delay10 late overflow position0 position3
+SIM_RING_RUNS := ring6 ring3 ring10
+SIM_TIMEOUT := 900
+
+SIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SIM_MACROS := \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_2048x64_c2_bm_bist.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_512x32_c2_bm_bist.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+    $(SIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+    $(SIM_KIT)/sg13g2_io/verilog/sg13g2_io.v
+SIM_CELLS_POPPY := $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(SIM_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+SIM_CELLS_VERILATOR := tb/kit_cells.sv
+SIM_RTL = $(sort $(wildcard $(SIM_RTL_DIR)/*.sv))
+SIM_LINKS := tb/furth_link_tx.sv tb/furth_link_rx.sv tb/furth_spi_master.sv
+
+.PHONY: sim-bench sim-lanes6 sim-ring sim-random sim-verilator sim-negative
+
+# $(call sim_list,FILE,CELLS,BENCH) writes a file list
+define sim_list
+	@mkdir -p $(dir $(1))
+	@printf '%s\n' +define+FUNCTIONAL $(SIM_RTL) $(SIM_MACROS) $(2) $(SIM_LINKS) $(3) > $(1)
+endef
+
+# $(call sim_runs,LOGDIR,COMMAND,RUNS) runs COMMAND once a run with +test=RUN, and
+# passes only when every log ends in BENCH PASS with no BENCH FAIL and a clean exit.
+# Verilator's own closing lines, which start with "- ", are not the bench's.
+define sim_runs
+	@mkdir -p $(1); passed=0; failed=0; \
+	for run in $(3); do \
+	    start=$$(date +%s%N); \
+	    timeout $(SIM_TIMEOUT) $(2) +test=$$run +period_ns=$(SIM_PERIOD) > $(1)/$$run.log 2>&1; code=$$?; \
+	    tenths=$$((($$(date +%s%N) - start) / 100000000)); seconds=$$((tenths / 10)).$$((tenths % 10)); \
+	    if [ $$code -eq 0 ] && [ "$$(grep -v '^- ' $(1)/$$run.log | tail -n 1)" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $(1)/$$run.log; then \
+	        passed=$$((passed + 1)); printf 'pass  %-10s %6s s\n' $$run $$seconds; \
+	    else \
+	        failed=$$((failed + 1)); printf 'FAIL  %-10s %6s s  exit %s: %s\n' $$run $$seconds $$code \
+	            "$$(grep -m 1 -E 'BENCH FAIL|Error|error' $(1)/$$run.log || tail -n 1 $(1)/$$run.log)"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+endef
+
+# POPPY
+sim-bench:
+	$(call sim_list,$(SIM_DIR)/poppy/furth_tb.f,$(SIM_CELLS_POPPY),tb/furth_tb.sv)
+	$(call sim_runs,$(SIM_DIR)/poppy,poppy sim -f $(SIM_DIR)/poppy/furth_tb.f --top furth_tb --seed $(SIM_SEED),$(SIM_RUNS))
+
+# Poppy sets parameters of tops only, so a second top sets the chip's LANES by defparam.
+sim-lanes6:
+	$(call sim_list,$(SIM_DIR)/lanes6/furth_tb.f,$(SIM_CELLS_POPPY),tb/furth_tb.sv $(SIM_DIR)/lanes6/furth_lanes6.sv)
+	@printf '%s\n' 'module furth_lanes6;' '  defparam furth_tb.dut.LANES = 6;' \
+	    '  initial $$display("NOTE LANES %0d", furth_tb.dut.LANES);' 'endmodule' > $(SIM_DIR)/lanes6/furth_lanes6.sv
+	$(call sim_runs,$(SIM_DIR)/lanes6,poppy sim -f $(SIM_DIR)/lanes6/furth_tb.f --top furth_tb --top furth_lanes6 --seed $(SIM_SEED),workload)
+	@grep -q '^NOTE LANES 6$$' $(SIM_DIR)/lanes6/workload.log || { echo "LANES = 6 did not reach the chip"; exit 1; }
+
+sim-ring:
+	$(call sim_list,$(SIM_DIR)/ring/ring_tb.f,$(SIM_CELLS_POPPY),tb/ring_tb.sv)
+	$(call sim_runs,$(SIM_DIR)/ring,poppy sim -f $(SIM_DIR)/ring/ring_tb.f --top ring_tb --seed $(SIM_SEED),$(SIM_RING_RUNS))
+
+sim-random:
+	$(call sim_list,$(SIM_DIR)/random/furth_tb.f,$(SIM_CELLS_POPPY),tb/furth_tb.sv)
+	$(call sim_runs,$(SIM_DIR)/random,poppy sim -f $(SIM_DIR)/random/furth_tb.f --top furth_tb --seed $(SIM_SEED) \
+	    --two-state=random:$(SIM_SEED) --two-state-module furth_chip,$(SIM_RUNS))
+
+# VERILATOR
+# Built with the options of the sign-off's bench check; all runs together must stay under 40 s.
+$(SIM_DIR)/verilator/furth_tb: $(SIM_RTL) $(SIM_LINKS) tb/furth_tb.sv $(SIM_CELLS_VERILATOR)
+	$(call sim_list,$(SIM_DIR)/verilator/furth_tb.f,$(SIM_CELLS_VERILATOR),tb/furth_tb.sv)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module furth_tb \
+	    -Mdir $(SIM_DIR)/verilator/obj -o ../furth_tb -f $(SIM_DIR)/verilator/furth_tb.f > $(SIM_DIR)/verilator/build.log 2>&1 \
+	    || { grep -m 10 Error $(SIM_DIR)/verilator/build.log; exit 1; }
+
+sim-verilator: $(SIM_DIR)/verilator/furth_tb
+	$(call sim_runs,$(SIM_DIR)/verilator,$(SIM_DIR)/verilator/furth_tb,$(SIM_RUNS))
+
+# NEGATIVE
+# One output word of w6 and one of ring3 changed: the workload and ring3 must then fail.
+sim-negative: $(SIM_DIR)/verilator/furth_tb
+	$(call sim_list,$(SIM_DIR)/negative/ring_tb.f,$(SIM_CELLS_POPPY),tb/ring_tb.sv)
+	@rm -rf $(SIM_DIR)/negative/cases && mkdir -p $(SIM_DIR)/negative/cases && cp -r tests/cases/w6 tests/cases/ring3 $(SIM_DIR)/negative/cases/
+	@awk 'NR == 2000 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } 1' tests/cases/w6/chip1_sym_out.hex \
+	    > $(SIM_DIR)/negative/cases/w6/chip1_sym_out.hex
+	@awk 'NR == 2500 { $$0 = substr($$0, 1, 27) (substr($$0, 28, 1) == "0" ? "1" : "0") } 1' tests/cases/ring3/chip2_sym_out.hex \
+	    > $(SIM_DIR)/negative/cases/ring3/chip2_sym_out.hex
+	@for file in w6/chip1_sym_out.hex ring3/chip2_sym_out.hex; do \
+	    cmp -s tests/cases/$$file $(SIM_DIR)/negative/cases/$$file && { echo "$$file not changed"; exit 1; }; done; true
+	@timeout $(SIM_TIMEOUT) $(SIM_DIR)/verilator/furth_tb +test=workload +cases=$(SIM_DIR)/negative/cases +period_ns=$(SIM_PERIOD) \
+	    > $(SIM_DIR)/negative/workload.log 2>&1; \
+	timeout $(SIM_TIMEOUT) poppy sim -f $(SIM_DIR)/negative/ring_tb.f --top ring_tb --seed $(SIM_SEED) \
+	    +test=ring3 +cases=$(SIM_DIR)/negative/cases +period_ns=$(SIM_PERIOD) > $(SIM_DIR)/negative/ring3.log 2>&1; \
+	missed=0; \
+	for run in workload ring3; do \
+	    if grep -q "BENCH FAIL" $(SIM_DIR)/negative/$$run.log; then \
+	        echo "caught  $$run: $$(grep -m 1 'BENCH FAIL' $(SIM_DIR)/negative/$$run.log)"; \
+	    else echo "MISSED  $$run"; missed=1; fi; \
+	done; \
+	[ $$missed -eq 0 ]
