@@ -1,0 +1,4 @@
+run,commit,stage reached,mode,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cell_area_um2,record
+first_synthesis,41003c2,synthesis,func,-0.131,,-0.589,,,428000,runs/first_synthesis.rst
+first_placement,4e834b1,placement,func,0.715,0,,1722,,540366,runs/first_placement.rst
+first_placement,4e834b1,placement,shift,0.825,0,,1722,,540366,runs/first_placement.rst
