@@ -63,6 +63,10 @@ checks-netlist: $(CHECKS_LAYOUT)
 	    || { tail -n 5 $(CHECKS_DIR)/netlist.log; exit 1; }
 	@grep -q '^endmodule' $(CHECKS_NETLIST) || { echo "$(CHECKS_NETLIST) is incomplete"; exit 1; }
 
+# A placed netlist left from an older layout fails the check against the
+# current RTL, so the netlist is written anew before it is checked.
+eqcheck: $(if $(filter $(abspath $(CHECKS_NETLIST)),$(abspath $(NETLIST))),checks-netlist)
+
 checks-lengths: checks-netlist
 	@mkdir -p $(CHECKS_DIR)/scan
 	python3 tests/scan/chain_lengths.py --chains $(CHECKS_CHAINS) --output $(CHECKS_DIR)/scan/lengths.f
