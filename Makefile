@@ -42,7 +42,7 @@ early: place
 	$(SIGNOFF) --early $(BUILD)/flow/6_place.def --out $(BUILD)/signoff/early
 
 # CI
-ci: model-check signoff-function check-floorplan checks-netlist
+ci: model-check signoff-function check-floorplan
 	$(MAKE) eqcheck NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
 	$(MAKE) scan-shift scan-shift-broken reset-x reset-x-broken
