@@ -19,7 +19,9 @@ Ring and lines
 --------------
 
 The ring position ``c`` (0 to 3, register CONFIG) gives the chip its lines
-``4c`` to ``4c+3``. These lines are its own lines (``j`` = 0 to 3) and
+``4c`` to ``4c+3``. The datapath never reads ``c``: coefficients are stored
+by block offset, so the register only tells firmware which lines the chip
+serves. These lines are its own lines (``j`` = 0 to 3) and
 also form victim block ``c``. Victim ``v`` (0 to 3) of block ``b`` is line
 ``4b+v``. All block arithmetic is modulo 4.
 
