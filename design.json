@@ -76,7 +76,9 @@
       "+test=late",
       "+test=overflow",
       "+test=position0",
-      "+test=position3"
+      "+test=position3",
+      "+test=testmode",
+      "+test=restarts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -459,7 +459,11 @@ Test
 
 There are two modes, func and shift. With ``test_mode`` high, clock muxes
 put ``clk`` on the ``ring_in_clk``, ``sym_in_clk`` and ``spi_sclk``
-domains, and the reset synchronizers pass ``rst_n`` straight through.
+domains, and the reset synchronizers pass ``rst_n`` straight through. The
+SPI shift logic then takes its reset from ``rst_n`` instead of
+``spi_cs_n``, so that every asynchronous reset is driven from one pin;
+with ``test_mode`` high and ``rst_n`` released it shifts ``spi_mosi`` on
+every ``clk`` edge, and firmware resets the chip after leaving test mode.
 Every flip-flop is a scan flip-flop. Four chains are stitched by location
 after the first global placement, with a lockup latch where a chain
 changes clock domain, and none ends on the first stage of a synchronizer.

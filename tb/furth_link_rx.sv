@@ -41,6 +41,9 @@ module furth_link_rx #(
   int min_spacing;
   longint beats_seen;
 
+  // Beats from beat 0 of unit 0 on, each one period after the one before
+  int steady [MAX_SYMBOLS];
+
   // STATE
   logic [WIDTH-1:0] sampled_data;
   logic sampled_frame;
@@ -55,6 +58,7 @@ module furth_link_rx #(
   logic [WIDTH-1:0] pending_data;
   real pending_ns;
   real unit_start_ns;
+  real beat_ns;
 
   initial begin
     period_ns = 11.428;
@@ -75,6 +79,7 @@ module furth_link_rx #(
     pending_data = '0;
     pending_ns = 0.0;
     unit_start_ns = 0.0;
+    beat_ns = 0.0;
     sampled_data = '0;
     sampled_frame = 1'b0;
     for (int n = 0; n < MAX_SYMBOLS; n++) begin
@@ -85,6 +90,7 @@ module furth_link_rx #(
       start_ns[n] = 0.0;
       first_ns[n] = 0.0;
       last_ns[n] = 0.0;
+      steady[n] = 0;
     end
   end
 
@@ -131,6 +137,11 @@ module furth_link_rx #(
     if (data !== want || frame !== want_frame)
       fail($sformatf("symbol %0d (vector symbol %0d) %s %0d beat %0d: got %h frame %b, expected %h frame %b",
                      current, vector[current], UNIT, unit, beat, data, frame, want, want_frame));
+    if (unit == 0 && beat == 0)
+      steady[current] = 1;
+    else if (steady[current] == 12 * unit + beat && int'((at_ns - beat_ns) / period_ns) == 1)
+      steady[current] = steady[current] + 1;
+    beat_ns = at_ns;
     if (beat == 0) begin
       if (unit > 0 && int'((at_ns - unit_start_ns) / period_ns + 0.5) < min_spacing)
         min_spacing = int'((at_ns - unit_start_ns) / period_ns + 0.5);

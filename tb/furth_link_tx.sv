@@ -51,6 +51,7 @@ module furth_link_tx #(
   int hold_left;
   int idle_pulses;
   longint sent;
+  real began_ns [MAX_SYMBOLS];
 
   assign link_clk = source_clk & gate;
 
@@ -83,6 +84,7 @@ module furth_link_tx #(
       gated[n] = 1'b0;
       silent[n] = 1'b0;
       extra[n] = 0;
+      began_ns[n] = 0.0;
     end
   end
 
@@ -117,6 +119,7 @@ module furth_link_tx #(
       current = next;
       next = next + 1;
       position = 0;
+      began_ns[current] = $realtime;
     end
     if (current < 0) return 1'b0;
 

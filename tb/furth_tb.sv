@@ -41,22 +41,29 @@ module furth_tb;
   logic clk_q;
   logic rst_n_q;
   logic strobe_q;
+  logic test_mode_q;
   wire clk = clk_q;
   wire rst_n = rst_n_q;
   wire symbol_start = strobe_q;
-  wire ring_in_clk, ring_in_frame;
+  wire upstream_clk, dsp_clk, master_sclk;
+  wire ring_in_frame;
   wire [23:0] ring_in_data;
   wire ring_out_clk, ring_out_frame;
   wire [23:0] ring_out_data;
-  wire sym_in_clk, sym_in_frame;
+  wire sym_in_frame;
   wire [7:0] sym_in_data;
   wire sym_out_clk, sym_out_frame;
   wire [9:0] sym_out_data;
-  wire spi_sclk, spi_cs_n, spi_mosi, spi_miso;
-  wire test_mode = 1'b0;
+  wire spi_cs_n, spi_mosi, spi_miso;
+  wire test_mode = test_mode_q;
   wire scan_en = 1'b0;
   wire [3:0] scan_in = 4'b0;
   wire [3:0] scan_out;
+
+  // In test mode clk clocks every domain, so the other clock pins stay low
+  wire ring_in_clk = upstream_clk && !test_mode_q;
+  wire sym_in_clk = dsp_clk && !test_mode_q;
+  wire spi_sclk = master_sclk && !test_mode_q;
 
   furth_chip dut (
     .clk(clk), .rst_n(rst_n), .symbol_start(symbol_start),
@@ -75,11 +82,11 @@ module furth_tb;
   int no_gate_units = 0;
 
   furth_link_tx #(.WIDTH(24), .MAX_SYMBOLS(MAX_SYMBOLS)) u_upstream (
-    .link_clk(ring_in_clk), .link_data(ring_in_data), .link_frame(ring_in_frame),
+    .link_clk(upstream_clk), .link_data(ring_in_data), .link_frame(ring_in_frame),
     .gate_symbol(ring_rx_symbol), .gate_units(ring_rx_units), .busy_symbol(upstream_symbol));
 
   furth_link_tx #(.WIDTH(8), .MAX_SYMBOLS(MAX_SYMBOLS)) u_dsp (
-    .link_clk(sym_in_clk), .link_data(sym_in_data), .link_frame(sym_in_frame),
+    .link_clk(dsp_clk), .link_data(sym_in_data), .link_frame(sym_in_frame),
     .gate_symbol(no_gate_symbol), .gate_units(no_gate_units), .busy_symbol(dsp_symbol));
 
   furth_link_rx #(.WIDTH(24), .MAX_SYMBOLS(MAX_SYMBOLS), .NAME("ring_out"), .UNIT("slot")) u_ring_rx (
@@ -91,7 +98,7 @@ module furth_tb;
     .link_clk(sym_out_clk), .link_data(sym_out_data), .link_frame(sym_out_frame), .core_clk(clk),
     .current(sym_rx_symbol), .units_done(sym_rx_units));
 
-  furth_spi_master u_spi (.sclk(spi_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
+  furth_spi_master u_spi (.sclk(master_sclk), .cs_n(spi_cs_n), .mosi(spi_mosi), .miso(spi_miso));
 
   // RUN SETTINGS
   string test;
@@ -135,6 +142,7 @@ module furth_tb;
     clk_q = 1'b0;
     rst_n_q = 1'b0;
     strobe_q = 1'b0;
+    test_mode_q = 1'b0;
     core_held = 1'b0;
     writer_done = 1'b0;
     deadline_ns = 4.0e6;
@@ -422,6 +430,64 @@ module furth_tb;
     if (data !== want) fail($sformatf("coefficient %h reads %h, expected %h (%s)", address, data, want, what));
   endtask
 
+  // A command read with COEF_DATA set to the inverted word first, so a read that has not landed shows
+  task automatic read_command(logic [15:0] address, logic [63:0] want);
+    for (int i = 0; i < 4; i++) u_spi.words[i] = ~want[16 * i +: 16];
+    u_spi.write(COEF_DATA0, 4);
+    u_spi.words[0] = address;
+    u_spi.write(COEF_ADDR, 1);
+    u_spi.words[0] = 16'h0002;
+    u_spi.write(COEF_CMD, 1);
+  endtask
+
+  task automatic read_result(logic [15:0] address, logic [63:0] want, string what);
+    logic [63:0] data;
+    u_spi.read(COEF_DATA0, 4);
+    for (int i = 0; i < 4; i++) data[16 * i +: 16] = u_spi.words[i];
+    if (data !== want) fail($sformatf("coefficient %h reads %h, expected %h (%s)", address, data, want, what));
+  endtask
+
+  // A read of a bank with a pipeline read in flight, while the chip stalls
+  task automatic stalled_read(logic [15:0] address);
+    logic [63:0] want;
+    want = shadow.exists(address) ? shadow[address] : 64'h0;
+    u_spi.lock();
+    read_command(address, want);
+    u_spi.read(STATUS, 1);
+    if (!u_spi.words[0][COEF_BUSY]) fail($sformatf("coefficient read of %h not busy while the chip stalls", address));
+
+    // A second command while the read is busy
+    u_spi.words[0] = 16'h0001;
+    u_spi.write(COEF_CMD, 1);
+    u_spi.read(STATUS, 1);
+    if (u_spi.words[0][6:0] !== COEF_REFUSED || !u_spi.words[0][COEF_BUSY])
+      fail($sformatf("STATUS %h after a write during a busy read, expected coef_refused and coef_busy", u_spi.words[0]));
+
+    // The word once coef_busy is low
+    for (int tries = 0; ; tries++) begin
+      u_spi.read(STATUS, 1);
+      if (!u_spi.words[0][COEF_BUSY]) break;
+      if (tries > 40) fail($sformatf("coefficient read of %h never finished after the stall", address));
+    end
+    read_result(address, want, "read during a stall");
+    u_spi.words[0] = 16'h007F;
+    u_spi.write(STATUS, 1);
+    u_spi.unlock();
+  endtask
+
+  // A read of a bank with no read in flight, while the chip waits for a symbol's DSP
+  task automatic idle_read(logic [15:0] address, int symbol);
+    logic [63:0] want;
+    want = shadow.exists(address) ? shadow[address] : 64'h0;
+    u_spi.lock();
+    read_command(address, want);
+    u_spi.read(STATUS, 1);
+    if (u_spi.words[0][COEF_BUSY])
+      fail($sformatf("coefficient read of %h still busy while symbol %0d waits for its DSP", address, symbol));
+    read_result(address, want, $sformatf("symbol %0d waits for its DSP", symbol));
+    u_spi.unlock();
+  endtask
+
   task automatic clear_all();
     reg_write(COEF_CMD, 16'h0004);
     wait_not_busy(CLEAR_BUSY, 2600, "clear");
@@ -550,11 +616,20 @@ module furth_tb;
     join_none
   endtask
 
-  task automatic start_senders();
-    u_dsp.period_ns = period_ns * 0.9999;
-    u_upstream.period_ns = period_ns * 1.0001;
-    u_dsp.phase_ns = period_ns * real'($urandom_range(0, 999)) / 1000.0;
-    u_upstream.phase_ns = period_ns * real'($urandom_range(0, 999)) / 1000.0;
+  task automatic start_senders(bit on_clk = 1'b0);
+    if (on_clk) begin
+      // Both senders rise with clk, as test mode needs
+      @(posedge clk);
+      u_dsp.period_ns = period_ns;
+      u_upstream.period_ns = period_ns;
+      u_dsp.phase_ns = period_ns / 2.0;
+      u_upstream.phase_ns = period_ns / 2.0;
+    end else begin
+      u_dsp.period_ns = period_ns * 0.9999;
+      u_upstream.period_ns = period_ns * 1.0001;
+      u_dsp.phase_ns = period_ns * real'($urandom_range(0, 999)) / 1000.0;
+      u_upstream.phase_ns = period_ns * real'($urandom_range(0, 999)) / 1000.0;
+    end
     u_dsp.launch_ns = 1.0 + 2.5 * real'($urandom_range(0, 999)) / 1000.0;
     u_upstream.launch_ns = 1.0 + 4.0 * real'($urandom_range(0, 999)) / 1000.0;
     for (int n = 0; n < MAX_SYMBOLS; n++) u_upstream.gated[n] = 1'b1;
@@ -599,6 +674,16 @@ module furth_tb;
       spent = int'($ceil((u_sym_rx.last_ns[n] - u_sym_rx.strobe_ns[n]) / period_ns));
       if (spent > longest) longest = spent;
     end
+
+    // No ring slot is consumed before slot D, so with the tones there the ring
+    // beats launched in slots 1 to D-1 (up to beat 8 of ring slot D-2) never pause
+    for (int n = 0; n < count; n++) begin
+      if (check_mode[n] != COMPARE || !dsp_ahead(n)) continue;
+      if (u_ring_rx.steady[n] < 12 * (delay - 2) + 9)
+        fail($sformatf("symbol %0d: ring_out paused after %0d beats, before ring slot %0d beat 9", n,
+                       u_ring_rx.steady[n], delay - 2));
+    end
+
     if (test == "workload") begin
       $display("FIGURE tone_cycles %0d", u_sym_rx.min_spacing);
       $display("FIGURE symbol_cycles %0d", longest);
@@ -610,6 +695,16 @@ module furth_tb;
     $display("BENCH PASS");
     $finish(0);
   endtask
+
+  // The DSP began on time and held no beat of tones 0 to D-1
+  function automatic bit dsp_ahead(int symbol);
+    if (u_dsp.unit_gap != 0 || dsp_offset[symbol] > -27 ||
+        u_dsp.began_ns[symbol] > strobe_plan[symbol] + real'(dsp_offset[symbol] + 2) * period_ns)
+      return 1'b0;
+    for (int p = 0; p < u_dsp.unit_beat(symbol, delay, 0); p++)
+      if (u_dsp.hold.exists(u_dsp.hold_key(symbol, p))) return 1'b0;
+    return 1'b1;
+  endfunction
 
   // RUNS
   task automatic run_plain(string name, int position, int symbols, int holds, int longest, bit short_preamble);
@@ -669,6 +764,9 @@ module furth_tb;
       u_dsp.add_hold(1, u_dsp.unit_beat(1, 700 + 13 * b, b), 40 + 5 * b);
       u_upstream.add_hold(1, u_upstream.unit_beat(1, 900 + 13 * b, b), 40 + 5 * b);
     end
+
+    // Ring slot 0 of symbol 0 about twelve slots late, so the chip waits at slot D
+    u_upstream.add_hold(0, 0, 150);
 
     // In the preamble, inside the slot-0 mark and at the symbol end
     u_dsp.add_hold(2, 0, 5);
@@ -833,6 +931,7 @@ module furth_tb;
   task automatic run_spi();
     logic [15:0] odd_commands [5] = '{16'h0000, 16'h0003, 16'h0005, 16'h0006, 16'h0007};
     logic [15:0] value;
+    logic [15:0] word;
     real started;
     int shown;
     configure("w6", 1, 3);
@@ -919,6 +1018,15 @@ module furth_tb;
     coef_expect(16'h37FF, "east word of tone pair 767");
     coef_write(16'h0000, 64'h0555_AAAA_5555_AAAA);
     coef_expect(16'h0000, "west word of tone pair 0");
+
+    // Two words of each bank, read back in the order they were written
+    for (int bank = 0; bank < 6; bank++) begin
+      word = 16'((bank / 3) << 13 | (256 * (bank % 3) + 74) << 3 | 2 << 1);
+      coef_write(word, 64'h0A0A_0000_0000_0000 | 64'(bank));
+      coef_write(word | 16'h0001, 64'h0B0B_0000_0000_0000 | 64'(bank));
+      coef_expect(word, "after a write to another word of its bank");
+      coef_expect(word | 16'h0001, "second word of its bank");
+    end
     status_expect(NONE, "legal coefficient commands");
     reg_write(COEF_ADDR, 16'h1800);
     reg_write(COEF_CMD, 16'h0001);
@@ -968,6 +1076,9 @@ module furth_tb;
     prepare(1'b0);
     dsp_offset[2] = 1700;
     upstream_offset[2] = 1882;
+
+    // Symbol 1 pauses after tone 299, where every group reads bank 0 of its column
+    u_dsp.add_hold(1, u_dsp.unit_beat(1, 299, 11), 1200);
     start_traffic();
     wait_progress(0, 300);
     phase = "commands during traffic";
@@ -985,6 +1096,18 @@ module furth_tb;
     end
     while (!writer_done) cycles(12);
     for (int i = 0; i < writes; i++) if (line_symbol(i) == 1) coef_expect(line_address(i), "written for symbol 1");
+
+    // A read of a bank with a pipeline read in flight waits while the chip stalls,
+    // and a second command in that time is refused
+    phase = "read during a stall";
+    while (!(dsp_symbol == 1 && u_dsp.hold_left > 0)) begin
+      if (dsp_symbol > 1 || (dsp_symbol == 1 && u_dsp.position > u_dsp.unit_beat(1, 300, 0)))
+        fail("the DSP pause of symbol 1 passed before the read");
+      cycles(4);
+    end
+    cycles(60);
+    stalled_read(16'h0000);
+    coef_expect(16'h0000, "after a write refused during a read");
 
     // Symbol 2 starts only when a clear ends, with every word zero
     phase = "strobe during a clear";
@@ -1004,6 +1127,85 @@ module furth_tb;
     shadow.delete();
     status_expect(NONE, "after a strobe during a clear");
     reg_expect(SYMBOLS, 16'd3, "three symbols started");
+    finish_run();
+  endtask
+
+  // In test mode clk drives the receivers, and rst_n passes straight through
+  // the reset synchronizers. The senders run on clk, and the ring_in_clk,
+  // sym_in_clk and spi_sclk pins stay low. The symbol needs the CONFIG and
+  // coefficients written before, so the register file must keep them.
+  task automatic run_test_mode();
+    configure("w3", 2, 1);
+    start_senders(1'b1);
+    prepare(1'b1);
+
+    // Switched while every clock pin is low
+    @(negedge clk);
+    test_mode_q = 1'b1;
+    start_traffic();
+    phase = "test mode";
+    wait_done(0);
+    cycles(300);
+    @(negedge clk);
+    test_mode_q = 1'b0;
+
+    // SPI is not framed by spi_cs_n in test mode, so a reset comes before it is used again
+    reset_chip();
+    finish_run();
+  endtask
+
+  // Twelve symbols, each cut by the next strobe 10 to 21 cycles after its first
+  // ring beat, so in slot 1 or 2, before any east bank is read. While the next
+  // symbol waits for its DSP, the chip is stalled with no read in flight in east
+  // bank 0, so a coefficient read there must finish at once.
+  task automatic run_restarts();
+    logic [15:0] value;
+    configure("w6", 1, 13);
+    start_senders();
+    reset_chip();
+    phase = "setup";
+    clear_all();
+    reg_write(CONFIG, 16'(delay << 4 | chip));
+    coef_write(16'h2008, 64'h0123_4567_89AB_CDEF);
+    writer_done = 1'b1;
+
+    // Only the DSP sends; it drops a cut symbol when the next one starts
+    for (int n = 0; n < count; n++) begin
+      check_mode[n] = SKIP;
+      u_ring_rx.mode[n] = SKIP;
+      u_sym_rx.mode[n] = SKIP;
+      u_dsp.vector[n] = 0;
+      u_dsp.start_ns[n] = 1.0e15;
+    end
+    u_dsp.abandon = 1'b1;
+    u_dsp.symbols = count;
+    deadline_ns = $realtime + real'(count) * 3000.0 * period_ns;
+    phase = "restarts";
+    u_dsp.start_ns[0] = $realtime;
+    cycles(200);
+    for (int n = 0; n < count; n++) begin
+
+      // Strobe n, 10 to 21 cycles after the first ring beat of symbol n-1
+      if (n > 0) begin
+        while (u_ring_rx.start_ns[n - 1] == 0.0) cycles(1);
+        cycles(9 + n);
+      end
+      #(0.3 * period_ns);
+      strobe_q = 1'b1;
+      u_ring_rx.new_symbol(n);
+      u_sym_rx.new_symbol(n);
+      #(3.0 * period_ns);
+      strobe_q = 1'b0;
+      if (n > 0) idle_read(16'h2008, n);
+
+      // The last symbol gets its preamble's first beat only, so no store overflows
+      if (n == count - 1) u_dsp.add_hold(n, 0, 1 << 30);
+      u_dsp.start_ns[n] = $realtime;
+    end
+    cycles(300);
+    reg_read(STATUS, value);
+    if ((value[6:0] & OVERRUN) == NONE) fail($sformatf("STATUS %h after cut symbols, expected overrun", value));
+    status_clear();
     finish_run();
   endtask
 
@@ -1027,6 +1229,8 @@ module furth_tb;
       "overflow": run_overflow();
       "position0": run_plain("w6", 0, 3, 12, 20, 1'b1);
       "position3": run_plain("w6", 3, 3, 12, 20, 1'b0);
+      "testmode": run_test_mode();
+      "restarts": run_restarts();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
