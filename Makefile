@@ -24,6 +24,7 @@ include tools/synth.mk
 include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/signoff_scripts.mk
 
 SIGNOFF = signoff run signoff/furth.toml -j $(THREADS)
 

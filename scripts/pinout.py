@@ -1,0 +1,389 @@
+#!/usr/bin/env python3
+import argparse
+import csv
+import os
+import re
+import sys
+import textwrap
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from port_clocks import Unreadable, mode_of, read_report
+
+EDGES = {"N": "north", "S": "south", "E": "east", "W": "west"}
+SUPPLIES = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
+TURNED = {"E", "W", "FE", "FW"}
+BOND_REACH = 300.0
+
+
+def statements(lines):
+    buffer = []
+    for line in lines:
+        buffer.append(line.strip())
+        if line.rstrip().endswith(";"):
+            yield " ".join(buffer)
+            buffer = []
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        for line in open(path, errors="replace"):
+            words = line.split()
+            if words and words[0] == "MACRO":
+                name = words[1]
+            elif name and words and words[0] == "SIZE":
+                sizes[name] = (float(words[1]), float(words[3]))
+                name = None
+    return sizes
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "special": {}}
+    section = None
+    body = []
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if section is None:
+            if words[0] == "UNITS":
+                design["units"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                design["die"] = [int(value) for value in re.findall(r"-?\d+", line)]
+            elif words[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
+                section = words[0]
+                body = []
+        elif words[0] == "END" and len(words) > 1 and words[1] == section:
+            for statement in statements(body):
+                read_statement(design, section, statement)
+            section = None
+        else:
+            body.append(line)
+    for key in ("units", "die"):
+        if key not in design:
+            raise Unreadable(f"{path}: no {key.upper()}")
+    return design
+
+
+def read_statement(design, section, statement):
+    words = statement.split()
+    if not words or words[0] != "-":
+        raise Unreadable(f"unread {section} statement: {statement[:80]}")
+    name = words[1]
+    if section == "COMPONENTS":
+        match = re.search(r"\+ (?:FIXED|PLACED|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        design["components"][name] = {"master": words[2], "at": match and (int(match.group(1)), int(match.group(2))),
+                                      "orient": match and match.group(3)}
+    elif section == "PINS":
+        net = re.search(r"\+ NET (\S+)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        place = re.search(r"\+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \)", statement)
+        design["pins"][name] = {"net": net.group(1) if net else name,
+                                "direction": direction.group(1).lower() if direction else "",
+                                "at": place and (int(place.group(1)), int(place.group(2)))}
+    elif section in ("NETS", "SPECIALNETS"):
+        head = statement.split(" + ")[0]
+        terminals = re.findall(r"\( (\S+) (\S+) \)", head)
+        design["nets" if section == "NETS" else "special"][name] = terminals
+
+
+def centre(component, sizes, units):
+    width, height = sizes[component["master"]]
+    if component["orient"] in TURNED:
+        width, height = height, width
+    x, y = component["at"]
+    return (x / units + width / 2, y / units + height / 2)
+
+
+def nearest_edge(point, die):
+    x, y = point
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def along(edge, point):
+    return point[1] if edge in ("west", "east") else point[0]
+
+
+def read_interface(path):
+    """The Pins table of the interface notes: port, direction, edge, clock and the timing text."""
+    lines = open(path).read().splitlines()
+    start = lines.index("Pins")
+    borders = [index for index in range(start, len(lines)) if re.fullmatch(r"=+( +=+)+", lines[index])]
+    if len(borders) < 3:
+        raise Unreadable(f"{path}: no Pins table")
+    columns = [(match.start(), match.end()) for match in re.finditer(r"=+", lines[borders[0]])]
+
+    def cells(line):
+        parts = []
+        for number, (begin, end) in enumerate(columns):
+            stop = columns[number + 1][0] if number + 1 < len(columns) else len(line)
+            parts.append(line[begin:stop].strip())
+        return parts
+
+    ports = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        if not line.strip():
+            continue
+        port, direction, edge, clock, timing = cells(line)
+        if not port:
+            if not ports:
+                raise Unreadable(f"{path}: a continuation line before any port: {line}")
+            ports[-1]["timing"] += " " + timing
+            continue
+        if direction not in ("in", "out") or edge not in EDGES:
+            raise Unreadable(f"{path}: unread Pins row: {line}")
+        match = re.fullmatch(r"(\w+)(?:\[(\d+):(\d+)\])?", port)
+        if not match:
+            raise Unreadable(f"{path}: unread port name {port}")
+        name, high, low = match.groups()
+        bits = [name] if high is None else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
+        for bit in bits:
+            ports.append({"port": bit, "direction": direction, "edge": EDGES[edge], "clock": clock, "timing": timing})
+    return ports
+
+
+def window(entry, periods):
+    """The spec's delay window at the pin, in ns."""
+    text = entry["timing"]
+    match = re.search(r"(input|output) delay (\d+(?:\.\d+)?) to (\d+(?:\.\d+)?) ns", text)
+    if match:
+        return f"{match.group(1)} {match.group(2)} to {match.group(3)} ns"
+    match = re.search(r"(input|output) delay (\d+) to (\d+)%", text)
+    if match:
+        clock = entry["clock"].split()[0]
+        mode = "shift" if "shift" in entry["clock"] else "func"
+        period = periods.get((mode, clock))
+        share = f"{match.group(2)} to {match.group(3)}%"
+        if period is None:
+            return f"{match.group(1)} {share} of the {clock} period"
+        return (f"{match.group(1)} {int(match.group(2)) * period / 100:g} to {int(match.group(3)) * period / 100:g} ns "
+                f"({share} of {period:g})")
+    return text
+
+
+def slacks(report, port):
+    record = report["ports"].get(port)
+    if record is None:
+        raise Unreadable(f"{report['path']}: port {port} was not timed")
+    values = {}
+    for delay, name in (("max", "setup"), ("min", "hold")):
+        paths = record.get(delay)
+        if paths is None:
+            raise Unreadable(f"{report['path']}: port {port} has no {delay} report")
+        values[name] = min(path["slack"] for path in paths) if paths else None
+    return values
+
+
+def rst_table(header, rows):
+    widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
+    border = "  ".join("=" * width for width in widths)
+    lines = [border, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), border]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return lines + [border]
+
+
+def point(value):
+    return f"({value[0]:.2f}, {value[1]:.2f})"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Pinout with each pad's I/O timing; every port of the interface notes has one pad on its edge.")
+    parser.add_argument("--def", dest="layout", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="the pads' and bond pads' LEFs")
+    parser.add_argument("--interface", default="doc/interface.rst")
+    parser.add_argument("--timing", nargs="*", default=[], help="reports of scripts/port_clocks.tcl; none for a layout without a clock tree")
+    parser.add_argument("--rst", help="pinout document to write")
+    parser.add_argument("--csv", required=True)
+    parser.add_argument("--command", default="make pinout", help="the command named in the document")
+    arguments = parser.parse_args()
+
+    faults = []
+    try:
+        for path in [arguments.layout, arguments.interface] + arguments.lef:
+            if not os.path.isfile(path):
+                raise Unreadable(f"{path} is missing")
+        interface = read_interface(arguments.interface)
+        sizes = read_sizes(arguments.lef)
+        design = read_def(arguments.layout)
+        # Before the clock tree every register's clock arrives at once, and no slack means anything.
+        reports = [report for report in map(read_report, arguments.timing) if int(report["tree_buffers"]) > 0]
+        units = design["units"]
+        die = [value / units for value in design["die"]]
+        components = design["components"]
+        bonds = {name for name, component in components.items() if component["master"].startswith("bondpad")}
+        pads = {name: component for name, component in components.items() if component["master"].startswith("sg13g2_IOPad")}
+        for name in list(pads) + list(bonds):
+            if components[name]["at"] is None:
+                raise Unreadable(f"pad {name} is not placed")
+            if components[name]["master"] not in sizes:
+                raise Unreadable(f"no LEF gives the size of {components[name]['master']}")
+        if not pads:
+            raise Unreadable(f"{arguments.layout} has no pads")
+        timed = {(mode_of(report), report["corner"]): report for report in reports}
+        periods = {(mode_of(report), clock): period for report in reports for clock, period in report["clocks"].items()}
+    except (Unreadable, OSError, ValueError) as error:
+        print(f"ERROR pinout: {error}")
+        print("PINOUT ERROR")
+        return 2
+
+    def bond_of(pad, net_terminals):
+        """The bond pad on the pad's net that lies nearest to it."""
+        here = centre(components[pad], sizes, units)
+        near = [(abs(here[0] - centre(components[bond], sizes, units)[0]) + abs(here[1] - centre(components[bond], sizes, units)[1]), bond)
+                for bond, _ in net_terminals if bond in bonds]
+        near = [entry for entry in near if entry[0] <= BOND_REACH]
+        if not near:
+            faults.append(f"pad {pad} has no bond pad on its net within {BOND_REACH:g} um")
+            return None
+        return centre(components[min(near)[1]], sizes, units)
+
+    # SIGNAL PADS
+    rows = []
+    served = set()
+    for entry in interface:
+        port = entry["port"]
+        pin = design["pins"].get(port)
+        if pin is None:
+            faults.append(f"port {port} is not in the layout")
+            continue
+        # A routed layout may carry the pad nets as special nets.
+        terminals = design["nets"].get(pin["net"], []) + design["special"].get(pin["net"], [])
+        on_net = [component for component, _ in terminals if component in pads]
+        served.update(on_net)
+        if len(on_net) != 1:
+            faults.append(f"port {port} has {len(on_net)} pads: {', '.join(on_net) or 'none'}")
+            continue
+        pad = on_net[0]
+        master = components[pad]["master"]
+        here = centre(components[pad], sizes, units)
+        edge = nearest_edge(here, die)
+        if edge != entry["edge"]:
+            faults.append(f"pad {pad} of {port} stands on the {edge} edge, not the {entry['edge']}")
+        if entry["direction"] == "in" and master != "sg13g2_IOPadIn":
+            faults.append(f"input {port} has the pad {master}")
+        if entry["direction"] == "out" and not re.match(r"sg13g2_IOPad(Tri)?Out", master):
+            faults.append(f"output {port} has the pad {master}")
+        if pin["at"] and nearest_edge((pin["at"][0] / units, pin["at"][1] / units), die) != entry["edge"]:
+            faults.append(f"the pin of {port} stands on the {nearest_edge((pin['at'][0] / units, pin['at'][1] / units), die)} edge")
+        bond = bond_of(pad, terminals)
+        row = {"pad": pad, "port": port, "direction": entry["direction"], "edge": edge, "cell": master, "x": here[0], "y": here[1],
+               "bond_x": bond[0] if bond else "", "bond_y": bond[1] if bond else "", "clock": entry["clock"],
+               "window": window(entry, periods)}
+        mode = "shift" if "shift" in entry["clock"] else "func"
+        for corner in ("slow", "fast"):
+            report = timed.get((mode, corner))
+            if not reports:
+                values = {"setup": "not timed yet", "hold": "not timed yet"}
+            elif report is None:
+                faults.append(f"no {mode} report at the {corner} corner for {port}")
+                values = {"setup": "", "hold": ""}
+            else:
+                try:
+                    values = slacks(report, port)
+                except Unreadable as error:
+                    print(f"ERROR pinout: {error}")
+                    print("PINOUT ERROR")
+                    return 2
+                if entry["clock"] in ("(clock)", "static"):
+                    values = {name: "clock" if entry["clock"] == "(clock)" else "static" for name in values}
+                elif entry["clock"] == "async":
+                    values = {"setup": "untimed" if values["setup"] is None else f"{values['setup']:+.3f} max delay",
+                              "hold": "async"}
+                else:
+                    values = {name: "untimed" if value is None else f"{value:+.3f}" for name, value in values.items()}
+            row[f"setup_{corner}"] = values["setup"]
+            row[f"hold_{corner}"] = values["hold"]
+        rows.append(row)
+
+    # EVERY PAD A PORT OR A SUPPLY
+    supplies = []
+    for pad, component in sorted(pads.items()):
+        if pad in served:
+            continue
+        net = SUPPLIES.get(component["master"])
+        if net is None:
+            faults.append(f"pad {pad} ({component['master']}) serves no port of the interface notes")
+            continue
+        terminals = design["special"].get(net, [])
+        if not terminals:
+            faults.append(f"supply pad {pad} has no net {net} in the layout")
+            continue
+        here = centre(component, sizes, units)
+        bond = bond_of(pad, terminals)
+        supplies.append({"pad": pad, "net": net, "edge": nearest_edge(here, die), "cell": component["master"], "x": here[0], "y": here[1],
+                         "bond_x": bond[0] if bond else "", "bond_y": bond[1] if bond else ""})
+
+    order = {"west": 0, "south": 1, "east": 2, "north": 3}
+    rows.sort(key=lambda row: (order[row["edge"]], along(row["edge"], (row["x"], row["y"]))))
+    supplies.sort(key=lambda row: (order[row["edge"]], along(row["edge"], (row["x"], row["y"]))))
+
+    # CSV
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.csv)), exist_ok=True)
+    with open(arguments.csv, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["pad", "port_or_net", "direction", "edge", "cell", "pad_x_um", "pad_y_um", "bond_x_um", "bond_y_um",
+                         "clock", "window", "setup_slow_ns", "hold_slow_ns", "setup_fast_ns", "hold_fast_ns"])
+        for row in rows:
+            writer.writerow([row["pad"], row["port"], row["direction"], row["edge"], row["cell"], f"{row['x']:.3f}", f"{row['y']:.3f}",
+                             f"{row['bond_x']:.3f}" if row["bond_x"] != "" else "", f"{row['bond_y']:.3f}" if row["bond_y"] != "" else "",
+                             row["clock"], row["window"], row["setup_slow"], row["hold_slow"], row["setup_fast"], row["hold_fast"]])
+        for row in supplies:
+            writer.writerow([row["pad"], row["net"], "supply", row["edge"], row["cell"], f"{row['x']:.3f}", f"{row['y']:.3f}",
+                             f"{row['bond_x']:.3f}" if row["bond_x"] != "" else "", f"{row['bond_y']:.3f}" if row["bond_y"] != "" else "",
+                             "", "", "", "", "", ""])
+
+    # DOCUMENT
+    if arguments.rst:
+        write_rst(arguments, rows, supplies, reports, die)
+
+    for fault in faults:
+        print(f"PINOUT fault: {fault}")
+    if faults:
+        print(f"PINOUT FAIL {len(faults)} faults among {len(pads)} pads")
+        return 1
+    print(f"PINOUT PASS {len(rows)} signal pads, one for each port on its edge, and {len(supplies)} supply pads")
+    return 0
+
+
+def write_rst(arguments, rows, supplies, reports, die):
+    def paragraph(words):
+        return textwrap.wrap(words, 100) + [""]
+
+    text = ["Furth-VP pinout", "===============", ""]
+    text += paragraph(f"Generated by ``{arguments.command}`` (``scripts/pinout.py``) from ``{arguments.layout}``; "
+                      "do not edit it by hand. ``build/signoff_scripts/pinout.csv`` holds the same rows.")
+    text += paragraph(f"The die is {die[2] - die[0]:g} x {die[3] - die[1]:g} um with its origin at the lower left corner, "
+                      "and centres are in um on the die. Pads run from south to north on the west and east edges and "
+                      "from west to east on the south and north edges.")
+    if reports:
+        sources = sorted({f"{report['corner']}: {report['parasitics']}" for report in reports})
+        text += paragraph("Windows are the interface notes' delays at the pin, counted from the rising edge of the clock "
+                          "named. Slacks are the worst of all paths through the pad, setup and hold, in the functional "
+                          "mode or, for the scan pins, in scan shift, with the derates and uncertainties of the "
+                          "constraints; a negative slack misses the window. ``clock`` marks a clock pin, ``static`` "
+                          "a pin held by case analysis, ``async`` a pin bounded by a maximum delay alone, and "
+                          "``untimed`` a pin that the mode holds constant. Parasitics: " + "; ".join(sources) + ".")
+    else:
+        text += paragraph("Windows are the interface notes' delays at the pin, counted from the rising edge of the clock "
+                          "named. The layout has no clock tree yet, so no pad is timed.")
+    text += ["Signal pads", "-----------", ""]
+    header = ["pad", "port", "dir", "edge", "cell", "pad centre", "bond pad centre", "clock", "window at the pin",
+              "setup slow", "hold slow", "setup fast", "hold fast"]
+    body = [[row["pad"], row["port"], row["direction"], row["edge"], row["cell"], point((row["x"], row["y"])),
+             point((row["bond_x"], row["bond_y"])) if row["bond_x"] != "" else "none", row["clock"], row["window"],
+             row["setup_slow"], row["hold_slow"], row["setup_fast"], row["hold_fast"]] for row in rows]
+    text += rst_table(header, body) + [""]
+    text += ["Supply pads", "-----------", ""]
+    header = ["pad", "net", "edge", "cell", "pad centre", "bond pad centre"]
+    body = [[row["pad"], row["net"], row["edge"], row["cell"], point((row["x"], row["y"])),
+             point((row["bond_x"], row["bond_y"])) if row["bond_x"] != "" else "none"] for row in supplies]
+    text += rst_table(header, body) + [""]
+    os.makedirs(os.path.dirname(os.path.abspath(arguments.rst)), exist_ok=True)
+    with open(arguments.rst, "w") as stream:
+        stream.write("\n".join(text))
+
+
+if __name__ == "__main__":
+    sys.exit(main())
