@@ -1,0 +1,100 @@
+# CHIP CHECKS BESIDE SIGN-OFF
+
+SCRIPTS_DIR := $(BUILD)/signoff_scripts
+# The most finished layout in the flow's folder, unless one is named.
+SCRIPTS_DEF ?= $(firstword $(wildcard $(BUILD)/flow/final.def $(BUILD)/flow/10_eco.def $(BUILD)/flow/9_route.def \
+    $(BUILD)/flow/8_groute.def $(BUILD)/flow/7_cts.def $(BUILD)/flow/6_place.def))
+# A sign-off run that held the ir check; its layout folder has the DEF that it read.
+SCRIPTS_SIGNOFF ?= $(BUILD)/signoff/furth
+SCRIPTS_IR_NETS ?= VDD VSS
+SCRIPTS_TIMEOUT := 1800
+SCRIPTS_CONSTRAINTS := $(wildcard constraints/*.sdc)
+
+SCRIPTS_LEF_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SCRIPTS_SRAM_LEF_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+SCRIPTS_TECH_LEF := $(SCRIPTS_LEF_DIR)/sg13g2_tech.lef
+SCRIPTS_PAD_LEFS := $(SCRIPTS_LEF_DIR)/sg13g2_io.lef $(SCRIPTS_LEF_DIR)/bondpad_70x70.lef
+SCRIPTS_LEFS := $(SCRIPTS_LEF_DIR)/sg13g2_stdcell.lef $(SCRIPTS_PAD_LEFS) \
+    $(SCRIPTS_SRAM_LEF_DIR)/RM_IHPSG13_1P_2048x64_c2_bm_bist.lef \
+    $(SCRIPTS_SRAM_LEF_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist.lef
+
+# Sign-off's extracted parasitics (its parasitics folder) in place of the placement estimate.
+SCRIPTS_SPEF_DIR ?=
+SCRIPTS_CORNER_slow := slow_1p08V_125C
+SCRIPTS_CORNER_fast := fast_1p32V_m40C
+SCRIPTS_TIMING := $(SCRIPTS_DIR)/timing$(if $(SCRIPTS_SPEF_DIR),_extracted)
+SCRIPTS_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(SCRIPTS_TIMING)/$(mode)_$(corner).txt))
+SCRIPTS_BAD := $(SCRIPTS_DIR)/bad
+# The bad clock: a port register of ring_in_data[0] gets this latency at its clock pin.
+SCRIPTS_BAD_LATENCY := 8.0
+SCRIPTS_BAD_PAD := u_pad_ring_in_clk
+
+.PHONY: grid-current grid-current-bad port-clocks port-clocks-bad pinout pinout-bad
+
+# $(call scripts_expect_failure,LOG,WORD,COMMAND) passes only when COMMAND exits 1 with "WORD FAIL".
+define scripts_expect_failure
+	@mkdir -p $(dir $(1)); $(3) > $(1) 2>&1; code=$$?; \
+	grep -E '^$(2) ' $(1) | head -n 20; \
+	if [ $$code -eq 1 ] && grep -q '^$(2) FAIL' $(1); then echo "$(notdir $(1)): failed as it must, exit 1"; \
+	else tail -n 5 $(1); echo "$(notdir $(1)): exit $$code, not the failure expected"; exit 1; fi
+endef
+
+# GRID CURRENT
+grid-current:
+	@test -d $(SCRIPTS_SIGNOFF)/ir || { echo "no ir folder in $(SCRIPTS_SIGNOFF): run sign-off with the ir check first"; exit 1; }
+	python3 scripts/grid_current.py --current $(foreach net,$(SCRIPTS_IR_NETS),$(SCRIPTS_SIGNOFF)/ir/$(net).current.csv) \
+	  --def $(SCRIPTS_SIGNOFF)/layout/final.def --tech-lef $(SCRIPTS_TECH_LEF) --lef $(SCRIPTS_LEFS) \
+	  --report $(SCRIPTS_DIR)/grid_current.tsv
+
+# One segment of a copy of the first net's currents carries one ampere.
+grid-current-bad:
+	@test -d $(SCRIPTS_SIGNOFF)/ir || { echo "no ir folder in $(SCRIPTS_SIGNOFF): run sign-off with the ir check first"; exit 1; }
+	@mkdir -p $(SCRIPTS_BAD)/ir
+	awk -F, 'BEGIN { OFS = "," } NR == 2 { $$7 = "1.0" } { print }' \
+	  $(SCRIPTS_SIGNOFF)/ir/$(firstword $(SCRIPTS_IR_NETS)).current.csv > $(SCRIPTS_BAD)/ir/$(firstword $(SCRIPTS_IR_NETS)).current.csv
+	$(call scripts_expect_failure,$(SCRIPTS_BAD)/grid_current.log,GRID-CURRENT,python3 scripts/grid_current.py \
+	  --current $(SCRIPTS_BAD)/ir/$(firstword $(SCRIPTS_IR_NETS)).current.csv --def $(SCRIPTS_SIGNOFF)/layout/final.def \
+	  --tech-lef $(SCRIPTS_TECH_LEF) --lef $(SCRIPTS_LEFS) --report $(SCRIPTS_BAD)/grid_current.tsv)
+
+# PORT TIMING
+# One session for each mode and corner, as sign-off times them.
+$(SCRIPTS_TIMING)/%.txt: $(SCRIPTS_DEF) scripts/port_clocks.tcl $(SCRIPTS_CONSTRAINTS)
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_TIMING)
+	DEF=$(SCRIPTS_DEF) SDC=constraints/$(word 1,$(subst _, ,$*)).sdc CORNER=$(word 2,$(subst _, ,$*)) REPORT=$@.part \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_$(word 2,$(subst _, ,$*))).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/port_clocks.tcl > $(SCRIPTS_TIMING)/$*.log 2>&1 \
+	  || { tail -n 5 $(SCRIPTS_TIMING)/$*.log; exit 1; }
+	@mv $@.part $@
+
+port-clocks: $(SCRIPTS_REPORTS)
+	python3 scripts/port_clocks.py $(SCRIPTS_REPORTS) --table $(SCRIPTS_DIR)/port_registers.tsv
+
+# A copy of the functional constraints gives one port register of ring_in_data[0] a late clock.
+port-clocks-bad: $(SCRIPTS_TIMING)/func_slow.txt
+	@rm -rf $(SCRIPTS_BAD)/constraints && mkdir -p $(SCRIPTS_BAD)/constraints && cp $(SCRIPTS_CONSTRAINTS) $(SCRIPTS_BAD)/constraints/
+	@register=$$(awk '/^PORT ring_in_data\[0\] input max/ { found = 1 } found && /^Endpoint:/ { print $$2; exit }' $<); \
+	  test -n "$$register" || { echo "no port register of ring_in_data[0] in $<"; exit 1; }; \
+	  echo "set_clock_latency $(SCRIPTS_BAD_LATENCY) [get_pins {$$register/CLK}]" >> $(SCRIPTS_BAD)/constraints/func.sdc; \
+	  echo "$$register/CLK: clock latency $(SCRIPTS_BAD_LATENCY) ns"
+	DEF=$(SCRIPTS_DEF) SDC=$(SCRIPTS_BAD)/constraints/func.sdc CORNER=slow REPORT=$(SCRIPTS_BAD)/func_slow.txt \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/port_clocks.tcl > $(SCRIPTS_BAD)/func_slow.log 2>&1 \
+	  || { tail -n 5 $(SCRIPTS_BAD)/func_slow.log; exit 1; }
+	$(call scripts_expect_failure,$(SCRIPTS_BAD)/port_clocks.log,PORT-CLOCKS,python3 scripts/port_clocks.py \
+	  $(SCRIPTS_BAD)/func_slow.txt --table $(SCRIPTS_BAD)/port_registers.tsv)
+
+# PINOUT
+pinout: $(SCRIPTS_REPORTS)
+	python3 scripts/pinout.py --def $(SCRIPTS_DEF) --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst \
+	  --timing $(SCRIPTS_REPORTS) --rst doc/pinout.rst --csv $(SCRIPTS_DIR)/pinout.csv \
+	  --command "make pinout SCRIPTS_DEF=$(SCRIPTS_DEF)$(if $(SCRIPTS_SPEF_DIR), SCRIPTS_SPEF_DIR=$(SCRIPTS_SPEF_DIR))"
+
+# A copy of the layout with one pad mirrored onto the opposite edge.
+pinout-bad:
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_BAD)
+	awk '/^DIEAREA/ { width = $$7 } \
+	  $$2 == "$(SCRIPTS_BAD_PAD)" && $$4 == "+" && $$6 == "(" { $$7 = width - $$7 - 180000; moved++ } \
+	  { print } END { if (moved != 1) exit 1 }' $(SCRIPTS_DEF) > $(SCRIPTS_BAD)/pad_moved.def
+	$(call scripts_expect_failure,$(SCRIPTS_BAD)/pinout.log,PINOUT,python3 scripts/pinout.py --def $(SCRIPTS_BAD)/pad_moved.def \
+	  --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst --csv $(SCRIPTS_BAD)/pinout.csv)
