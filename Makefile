@@ -25,6 +25,7 @@ include tools/layout.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/signoff_scripts.mk
+include tools/gatesim.mk
 
 SIGNOFF = signoff run signoff/furth.toml -j $(THREADS)
 

@@ -85,3 +85,254 @@ Not checked
 - Internal registers are not checked for X; an unreset register that
   reaches an output only after some traffic is not found.
 - The reset run on the placed netlist has no deliberately broken variant.
+
+Gate-level simulation
+---------------------
+
+The ring of four chips and the workload run of ``furth_tb`` also run on the
+gate-level netlist of the layout. ``make gatesim-netlist GATESIM_DEF=...``
+copies a placed or routed DEF into ``build/gatesim`` and writes its netlist
+with ``tests/scan/write_netlist.tcl`` (bond pads deleted, everything else
+kept: scan flops, lockup latches, clock gates, the clock tree, pads, the
+eight SRAMs and, after routing, the fill cells). The simulator runs the
+netlist from X, four-state, with the kit's cell, pad and SRAM models
+(``FUNCTIONAL``) and no timing; ``test_mode``, ``scan_en`` and ``scan_in``
+are held at 0.
+
+``make gatesim-ring NETLIST=...`` builds ``ring_tb`` with ``GATE_LEVEL``
+defined, all four chips the same netlist. The netlist is flat, so the bench
+reaches the SRAM arrays and the ring store by the escaped names that keep
+the RTL paths:
+
+- The coefficient banks are preloaded with ``$readmemh`` into
+  ``dut.\u_core.u_coef.u_coef_<bank>.u_macro .i_SRAM_1P_behavioral_bm_bist.memory``.
+- The ring store's backlog at each strobe is rebuilt from the Q pins of
+  the 12 counter flops, ``u_core.u_ring_store.u_count_sync.q[5:0]``
+  (Gray code, decoded as the RTL does) and
+  ``u_core.u_ring_store.read_count_q[5:0]``. It must be 0 at every strobe;
+  an unknown bit fails as an unknown count.
+
+``GATESIM_RING`` chooses ring6 (default), ring3 or ring10, and
+``GATESIM_SYMBOLS=N`` (``+symbols=N``) runs only the first N symbols; by
+default every symbol of the case runs. ``make gatesim-workload NETLIST=...``
+runs ``furth_tb`` unchanged with ``+test=workload``, since that bench does not
+reach into the chip. ``make gatesim-ring-negative NETLIST=...`` runs the
+first symbol of ring6 with one output word of chip 2 (tone 699, beat 0)
+changed, and must fail on exactly that beat. Logs go to
+``build/gatesim/<netlist name>``. The runs use seed 1 and 4 threads.
+
+Netlists
+~~~~~~~~
+
+============  ==========================================  =======  ======  ======
+netlist       DEF (MD5 of the copy)                       cells    fill    macros
+============  ==========================================  =======  ======  ======
+placed        ``6_place.def`` (b51908500a20...)           35,357   0       8
+routed 00:25  ``final.def`` of 00:25 (f1cfffebc532...)    37,808   81,018  8
+routed 00:38  ``final.def`` of 00:38 (3488a1c6b41d...)    37,761   80,778  8
+routed 00:41  ``final.def`` of 00:41 (f6aafbbfc85f...)    37,791   80,766  8
+============  ==========================================  =======  ======  ======
+
+Cells count the standard cells without fill, antenna and pad-ring cells
+(232 of those). The routed DEF was still being reworked while these runs
+went; each copy is the one that existed when its runs began, and the one
+of 00:41 is the current ``build/flow/final.def``.
+
+Results
+~~~~~~~
+
+Wall times on a shared machine, with the layout flow running beside them.
+
+==================  ==============  =======  ==========  ====================================
+run                 netlist         result   wall time   notes
+==================  ==============  =======  ==========  ====================================
+workload            placed          pass     22.8 s      55,737 ring and 55,305 output beats;
+                                                         tone_cycles 12, symbol_cycles 19,092
+                                                         (as on RTL in the same simulator)
+workload            routed 00:25    pass     43.0 s      the same counts and figures
+workload            routed 00:38    pass     41.7 s      the same counts and figures
+workload            routed 00:41    pass     39.6 s      the same counts and figures
+ring6, 3 symbols    placed          pass     442.4 s     all 16 lines, 55,305 beats a chip;
+                                                         stores held at most 5, 5, 5, 5 slots
+ring6, 3 symbols    routed 00:25    pass     580.8 s     the same
+ring6, 3 symbols    routed 00:38    pass     546.4 s     the same
+ring6, 3 symbols    routed 00:41    pass     539.1 s     the same
+ring3, 2 symbols    placed          pass     301.7 s     stores at most 2, 4, 2, 2 slots
+ring10, 2 symbols   placed          pass     319.8 s     stores at most 9, 9, 32, 9 slots
+ring6 negative      placed          caught   76.2 s      fails at chip 2, symbol 0, tone 699,
+                                                         beat 0: got 029, expected 020
+==================  ==============  =======  ==========  ====================================
+
+The largest backlogs seen at gate level equal those of the RTL ring runs,
+so the counters rebuilt from the flops follow the RTL ones. The same ring
+on RTL takes 41 s (ring6), 27 s (ring3) and 27 s (ring10).
+
+Choice of simulator
+~~~~~~~~~~~~~~~~~~~
+
+On the placed netlist the four-state simulator ran the workload in 22.8 s
+from start to end. The two-state compiled simulator that the sign-off uses
+for the bench, with cell models written from the kit's Liberty by
+``read_liberty`` and the clock gate's model from ``tb/kit_cells.sv`` (the
+Liberty file has no function for it), needed 250.7 s to build on 4 threads
+and 4.1 s to run, and passed with the same figures from a random start of
+its registers. Its build time outweighs its speed for single runs, and it
+cannot run from X, so the targets use the four-state simulator.
+``ring_tb`` does not build in the compiled simulator at all: it rejects the
+tasks in the generate blocks that call the sibling instances (``u_dsp``,
+``u_sym_rx``, ``u_spi``, ``dut``) and the port connections of pad nets to
+elements of the arrays of wires, so the ring was not measured there.
+
+Not checked
+~~~~~~~~~~~
+
+- Timing: no SDF and no delays, so setup, hold, clock skew behind the tree
+  and the pads' delays are left to static timing. The netlist's zero-delay
+  clock tree and clock gates gave no race here, but the runs do not prove
+  that none can occur.
+- Scan and test mode: ``test_mode``, ``scan_en`` and ``scan_in`` stay 0 and
+  ``scan_out`` is not looked at.
+- The ring-store assertion has not been seen to fail at gate level; only
+  its live values (the largest backlogs) are compared with the RTL runs.
+  The negative run covers the output comparison only.
+- ring3 and ring10 ran on the placed netlist only, and the negative run and
+  the other ``furth_tb`` runs (holds, resets, spi, delays, overflow and the
+  others) did not run on any netlist.
+- One seed. The SRAMs are the kit's behavioural models; their BIST port is
+  held inactive and not exercised.
+- A routed DEF written after 00:41 has not been simulated; the runs repeat
+  with ``make gatesim-netlist GATESIM_DEF=build/flow/final.def`` and the two
+  run targets on its netlist.
+
+Checks beside sign-off
+----------------------
+
+Three scripts measure what the sign-off command leaves to the project. Each
+reads files that the flow or a sign-off run wrote, fails on any line or
+report section it cannot read, and has a target ``-bad`` that runs it on a
+spoiled copy and passes only when the script fails there.
+``tools/signoff_scripts.mk`` holds the targets; they take the most finished
+DEF in ``build/flow`` (``SCRIPTS_DEF``), write under
+``build/signoff_scripts`` and run no layout step.
+
+Grid current
+~~~~~~~~~~~~
+
+``make grid-current`` reads the currents that sign-off's ir check writes,
+``ir/VDD.current.csv`` and ``ir/VSS.current.csv`` of the run in
+``SCRIPTS_SIGNOFF`` (``build/signoff/furth`` by default), with the DEF that
+run read (its ``layout/final.def``). Each row is one resistor of the solver,
+in amperes. A row within a layer is held to the technology LEF's
+``DCCURRENTDENSITY`` in mA per um of the width across the current: the widest
+supply shape on that layer (strap, ring, rail, via enclosure, or a supply pin
+of a cell, pad, bond pad or SRAM) that holds both ends. The solver splits an
+array of cuts into several resistors and puts their nodes on the nearest
+nodes of the two layers, so a row between layers belongs to the nearest array
+of its cut layer, and stands for an equal share of that array's cuts; it is
+held to the limit in mA per cut. The LEF gives one average figure a layer,
+for every temperature, and the script refuses any other form.
+
+On the routed layout of 20 December (sign-off's workload, 48 mW at the typical
+corner), 516,607 rows of the two nets:
+
+=========  ==========================  =================  ==================
+net        worst layer                 share of limit     where (um)
+=========  ==========================  =================  ==================
+VSS        Metal1, a 0.235 um pin      0.315              (431.0, 1837.3)
+VDD        Metal1 rail, 0.44 um        0.144              (425.9, 457.4)
+both       any via                     0.014 at most      Via1 to TopVia2
+both       TopMetal1, TopMetal2        0.016 at most      core ring, pads
+=========  ==========================  =================  ==================
+
+``make grid-current-bad`` sets the first row of a copy of ``VDD.current.csv``
+to one ampere and must fail: 2,273 mA per um on a Metal1 rail, against 1.
+
+Port clocks
+~~~~~~~~~~~
+
+``make port-clocks`` times the layout in one OpenROAD session for each mode
+(``func``, ``shift``) and corner (slow: 1.08 V, 125 C; fast: 1.32 V, -40 C),
+with the kit's Liberty, the committed constraints, propagated clocks and the
+placement's parasitic estimate, or sign-off's extracted parasitics with
+``SCRIPTS_SPEF_DIR`` set to a run's ``parasitics`` folder. For every port it
+reports the paths through it (``scripts/port_clocks.tcl``); the registers on
+them are the first after an input and the last before an output.
+``scripts/port_clocks.py`` groups them by the port's clock and the register's
+clock, and holds each register's clock arrival to the mean of its group,
+within 3% of the register clock's period or 500 ps, whichever is wider, the
+bar sign-off sets for port registers beside macros. It fails on a layout
+without a clock tree. ``build/signoff_scripts/port_registers.tsv`` lists
+every port register with its arrival and skew.
+
+Routed layout, extracted parasitics, 758 port registers, arrival from the
+clock pin in ns:
+
+============  ==========  =====  =====  =====  ===========  ===========
+group         mode        regs   slow   fast   worst skew   bar
+============  ==========  =====  =====  =====  ===========  ===========
+ring inputs   func        41     1.430  0.584  +0.064 slow  0.500
+symbol in     func        41     2.727  1.109  -0.168 slow  0.500
+SPI inputs    func        46     1.465  0.574  -0.020       1.500
+ring outputs  func        25     2.528  1.007  +0.198 slow  0.500
+symbol out    func        11     2.474  1.010  +0.053       0.500
+scan inputs   shift       96     2.180  0.888  +0.965 slow  1.200
+============  ==========  =====  =====  =====  ===========  ===========
+
+The worst in shift is the first flop of chain 0, a falling-edge ring flop
+behind the ring clock mux, 0.97 ns after the mean: inside the bar at 40 ns,
+beyond the 500 ps that a functional period would allow.
+
+The forwarded clocks leave the pad 7.42 ns (``ring_out_clk``) and 7.27 ns
+(``sym_out_clk``) after ``clk`` at the slow corner, 3.00 and 2.97 ns at the
+fast. Their data registers sit at 2.40 to 2.73 ns at the slow corner, and the
+data changes at the pins 2.05 to 4.73 ns (ring) and 2.46 to 6.26 ns (symbol)
+after the forwarded edge of the same ``clk`` edge at the slow corner, 0.59 to
+2.05 and 0.78 to 2.62 ns at the fast; the next forwarded edge captures it.
+
+``make port-clocks-bad`` copies the constraints, gives the port register of
+``ring_in_data[0]`` a clock latency of 8 ns on its clock pin in the copy of
+``func.sdc``, times it at the slow corner and must fail: the register
+arrives 6.1 ns after its group's mean.
+
+Pinout
+~~~~~~
+
+``make pinout`` writes ``doc/pinout.rst`` and
+``build/signoff_scripts/pinout.csv`` from the DEF, the pads' LEF and the
+Pins table of the interface notes: every pad with its port or supply net,
+direction, edge, cell, centre and bond pad centre on the die, and for each
+signal pad its clock, the window the interface notes give at the pin, and
+the worst setup and hold slack through it at both corners from the timing
+reports above (functional mode; scan pins in shift). Before the clock tree
+the slacks read "not timed yet". It fails unless every port of the
+interface notes has exactly one pad, of the kind its direction needs, on its
+edge, with its pin on that edge and a bond pad on its net beside it, and
+every other pad is a supply pad on its net.
+
+On the routed layout all 91 signal pads and 21 supply pads are in place.
+With extracted parasitics the worst setup slack at a pad is +0.212 ns
+(``ring_out_data[16]``, slow) and the worst hold +0.183 ns (``spi_mosi``,
+fast). With the placement estimate instead, all nine symbol link inputs miss
+hold at the fast corner, by up to 0.29 ns (``sym_in_data[5]``).
+
+``make pinout-bad`` mirrors the ``ring_in_clk`` pad onto the east edge in a
+copy of the DEF and must fail: the pad stands on the east edge, away from its
+bond pad.
+
+Not checked
+~~~~~~~~~~~
+
+- Current: only the average DC limit on the supply nets that sign-off
+  analyses (VDD, VSS): no RMS or peak limit, no signal or clock wire, and not
+  IOVDD and IOVSS, which feed no logic. The pads' own current and their inner
+  metal are left out, as in sign-off. Currents come from one static workload
+  at the typical corner; the LEF's figure holds for every temperature.
+- A via row's share of its array assumes the solver splits the cuts evenly.
+- Port clocks: the bar is an early warning only; sign-off's clocks check
+  judges. The placement estimate puts the symbol link registers' clock about
+  0.6 ns later than extraction does, so a run without ``SCRIPTS_SPEF_DIR`` is
+  pessimistic on their hold. The
+  forwarded clocks are reported, not judged.
+- Pinout: the slacks are this script's timing, not sign-off's slack check;
+  ``scan_en`` is held constant in both modes and has no slack. The pad ring's
+  order along an edge is left to ``make check-floorplan``.

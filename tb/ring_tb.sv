@@ -135,12 +135,22 @@ module ring_tb;
       u_sym_rx.units = TONES;
       u_sym_rx.period_ns = period_ns;
       foreach (bank_names[i]) need_file({prefix, "bank_", bank_names[i], ".hex"}, 2048);
+`ifdef GATE_LEVEL
+      // The netlist is flat: each macro instance carries its RTL path as an escaped name
+      $readmemh({prefix, "bank_w0.hex"}, dut.\u_core.u_coef.u_coef_w0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory);
+      $readmemh({prefix, "bank_w1.hex"}, dut.\u_core.u_coef.u_coef_w1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory);
+      $readmemh({prefix, "bank_w2.hex"}, dut.\u_core.u_coef.u_coef_w2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory);
+      $readmemh({prefix, "bank_e0.hex"}, dut.\u_core.u_coef.u_coef_e0.u_macro .i_SRAM_1P_behavioral_bm_bist.memory);
+      $readmemh({prefix, "bank_e1.hex"}, dut.\u_core.u_coef.u_coef_e1.u_macro .i_SRAM_1P_behavioral_bm_bist.memory);
+      $readmemh({prefix, "bank_e2.hex"}, dut.\u_core.u_coef.u_coef_e2.u_macro .i_SRAM_1P_behavioral_bm_bist.memory);
+`else
       $readmemh({prefix, "bank_w0.hex"}, dut.u_core.u_coef.u_coef_w0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory);
       $readmemh({prefix, "bank_w1.hex"}, dut.u_core.u_coef.u_coef_w1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory);
       $readmemh({prefix, "bank_w2.hex"}, dut.u_core.u_coef.u_coef_w2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory);
       $readmemh({prefix, "bank_e0.hex"}, dut.u_core.u_coef.u_coef_e0.u_macro.i_SRAM_1P_behavioral_bm_bist.memory);
       $readmemh({prefix, "bank_e1.hex"}, dut.u_core.u_coef.u_coef_e1.u_macro.i_SRAM_1P_behavioral_bm_bist.memory);
       $readmemh({prefix, "bank_e2.hex"}, dut.u_core.u_coef.u_coef_e2.u_macro.i_SRAM_1P_behavioral_bm_bist.memory);
+`endif
     endtask
 
     // CONFIG over SPI, then a read-back
@@ -175,9 +185,34 @@ module ring_tb;
     endtask
 
     // Unread ring slots in the chip's ring store
+`ifdef GATE_LEVEL
+    // Rebuilt from the Q pins of the store's counter flops, whose instances keep the register names;
+    // -1 stands for an unknown count
+    function automatic int ring_backlog();
+      logic [5:0] gray;
+      logic [5:0] count;
+      logic [5:0] read_count;
+      gray = {dut.\u_core.u_ring_store.u_count_sync.q[5]$_DFF_PN0_ .Q,
+              dut.\u_core.u_ring_store.u_count_sync.q[4]$_DFF_PN0_ .Q,
+              dut.\u_core.u_ring_store.u_count_sync.q[3]$_DFF_PN0_ .Q,
+              dut.\u_core.u_ring_store.u_count_sync.q[2]$_DFF_PN0_ .Q,
+              dut.\u_core.u_ring_store.u_count_sync.q[1]$_DFF_PN0_ .Q,
+              dut.\u_core.u_ring_store.u_count_sync.q[0]$_DFF_PN0_ .Q};
+      read_count = {dut.\u_core.u_ring_store.read_count_q[5]$_DFFE_PN0P_ .Q,
+                    dut.\u_core.u_ring_store.read_count_q[4]$_DFFE_PN0P_ .Q,
+                    dut.\u_core.u_ring_store.read_count_q[3]$_DFFE_PN0P_ .Q,
+                    dut.\u_core.u_ring_store.read_count_q[2]$_DFFE_PN0P_ .Q,
+                    dut.\u_core.u_ring_store.read_count_q[1]$_DFFE_PN0P_ .Q,
+                    dut.\u_core.u_ring_store.read_count_q[0]$_DFFE_PN0P_ .Q};
+      for (int i = 0; i < 6; i++) count[i] = ^(gray >> i);
+      if ($isunknown({gray, read_count})) return -1;
+      return int'(6'(count - read_count));
+    endfunction
+`else
     function automatic int ring_backlog();
       return int'(6'(dut.u_core.u_ring_store.count - dut.u_core.u_ring_store.read_count_q));
     endfunction
+`endif
   end
 
   // WATCHDOG
@@ -201,7 +236,8 @@ module ring_tb;
     backlog[3] = g_chip[3].ring_backlog();
     for (int c = 0; c < CHIPS; c++)
       assert (backlog[c] == 0)
-        else fail($sformatf("chip %0d ring store holds %0d slots at strobe %0d", c, backlog[c], n));
+        else fail($sformatf("chip %0d ring store holds %s at strobe %0d", c,
+                            backlog[c] < 0 ? "an unknown count" : $sformatf("%0d slots", backlog[c]), n));
   endfunction
 
   // Largest backlog seen, to show that the store signal is live
@@ -245,6 +281,11 @@ module ring_tb;
     count = vectors;
     if (delay < 3 || delay > 10 || vectors < 1 || vectors > 3 || params[6] != TONES + 2 * delay)
       fail($sformatf("params.hex of %s out of range", case_name));
+
+    // +symbols=N runs only the first N symbols of the case
+    if ($value$plusargs("symbols=%d", count) && (count < 1 || count > vectors))
+      fail($sformatf("+symbols=%0d outside 1 to %0d", count, vectors));
+    $display("NOTE %0d of %0d symbols", count, vectors);
 
     // rst_n rises and falls once, so that its assertion is an edge on every net behind
     // the pad even from a random start, and reaches the flops of clocks that do not run
