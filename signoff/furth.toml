@@ -43,11 +43,6 @@ modes = ["func"]
 input_pct = [0, 40]
 
 [[timing.port]]
-name = ["scan_out*"]
-modes = ["func"]
-output_pct = [0, 40]
-
-[[timing.port]]
 name = ["ring_in_data*", "ring_in_frame", "sym_in_data*", "sym_in_frame", "spi_cs_n", "spi_mosi"]
 modes = ["shift"]
 input_pct = [0, 40]
