@@ -50,6 +50,9 @@ module furth_link_tx #(
   int position;
   int hold_left;
   int idle_pulses;
+
+  // A stray unit of ones, sent first, whose first two beats carry frame as a unit-0 mark does
+  int stray_pulses;
   longint sent;
   real began_ns [MAX_SYMBOLS];
 
@@ -75,6 +78,7 @@ module furth_link_tx #(
     position = 0;
     hold_left = 0;
     idle_pulses = 0;
+    stray_pulses = 0;
     sent = 0;
     busy_symbol = -1;
     for (int n = 0; n < MAX_SYMBOLS; n++) begin
@@ -161,6 +165,12 @@ module furth_link_tx #(
         #(launch_ns);
         link_data = '0;
         link_frame = 1'b0;
+      end else if (stray_pulses > 0) begin
+        stray_pulses = stray_pulses - 1;
+        launched = 1'b1;
+        #(launch_ns);
+        link_data = '1;
+        link_frame = stray_pulses >= 10;
       end else if (hold_left > 0) begin
         hold_left = hold_left - 1;
       end else if (pick(data, frame)) begin

@@ -120,6 +120,7 @@ module furth_tb;
   bit dead [MAX_SYMBOLS];
   bit core_held;
   bit writer_done;
+  bit stray_after_reset;
   real deadline_ns;
   string phase;
 
@@ -145,6 +146,7 @@ module furth_tb;
     test_mode_q = 1'b0;
     core_held = 1'b0;
     writer_done = 1'b0;
+    stray_after_reset = 1'b1;
     deadline_ns = 4.0e6;
     phase = "start";
     count = 0;
@@ -475,6 +477,17 @@ module furth_tb;
     u_spi.unlock();
   endtask
 
+  // A stalled read in the DSP pause of symbol 1 before the given tone
+  task automatic paused_read(int tone, logic [15:0] address);
+    while (!(dsp_symbol == 1 && u_dsp.position == u_dsp.unit_beat(1, tone, 0) && u_dsp.hold_left > 0)) begin
+      if (dsp_symbol > 1 || (dsp_symbol == 1 && u_dsp.position > u_dsp.unit_beat(1, tone, 0)))
+        fail($sformatf("the DSP pause before tone %0d of symbol 1 passed before the read", tone));
+      cycles(4);
+    end
+    cycles(60);
+    stalled_read(address);
+  endtask
+
   // A read of a bank with no read in flight, while the chip waits for a symbol's DSP
   task automatic idle_read(logic [15:0] address, int symbol);
     logic [63:0] want;
@@ -566,6 +579,13 @@ module furth_tb;
     cycles(8);
     #(0.3 * period_ns);
     rst_n_q = 1'b1;
+
+    // A receiver takes nothing in the two pulses that release its synchronizer,
+    // so a stray mark there starts no unit; the beats after it carry no frame
+    if (stray_after_reset) begin
+      u_dsp.stray_pulses = 12;
+      u_upstream.stray_pulses = 12;
+    end
     cycles(4);
     u_ring_rx.period_ns = period_ns;
     u_sym_rx.period_ns = period_ns;
@@ -706,6 +726,19 @@ module furth_tb;
     return 1'b1;
   endfunction
 
+  // Symbol receiver reset while a symbol waits at slot 0 for its late DSP: the tones
+  // that come after it must not start the symbol, which the next strobe ends
+  task automatic reset_at_slot_zero(int symbol);
+    while ($realtime < strobe_plan[symbol] + 10.0 * period_ns) cycles(1);
+    reg_write(RESET, 16'h0004);
+    reg_write(RESET, 16'h0000);
+    dead[symbol] = 1'b1;
+    if (u_dsp.began_ns[symbol] != 0.0)
+      fail($sformatf("the DSP began symbol %0d before the symbol receiver reset ended", symbol));
+    while (!(dsp_symbol == symbol && u_dsp.position > u_dsp.unit_beat(symbol, 20, 0))) cycles(12);
+    cycles(100);
+  endtask
+
   // RUNS
   task automatic run_plain(string name, int position, int symbols, int holds, int longest, bit short_preamble);
     configure(name, position, symbols);
@@ -715,6 +748,7 @@ module furth_tb;
     if (short_preamble) begin
       u_dsp.preamble[0] = 2;
       u_upstream.preamble[0] = 2;
+      stray_after_reset = 1'b0;
     end
     prepare(1'b1);
     for (int n = 0; n < count; n++) random_holds(n, holds, longest);
@@ -765,8 +799,10 @@ module furth_tb;
       u_upstream.add_hold(1, u_upstream.unit_beat(1, 900 + 13 * b, b), 40 + 5 * b);
     end
 
-    // Ring slot 0 of symbol 0 about twelve slots late, so the chip waits at slot D
+    // Ring slot 0 of symbols 0 and 1 about twelve slots late, so the chip waits at slot D;
+    // in symbol 1 the mark of symbol 0 is already used and must not be taken again
     u_upstream.add_hold(0, 0, 150);
+    u_upstream.add_hold(1, 0, 150);
 
     // In the preamble, inside the slot-0 mark and at the symbol end
     u_dsp.add_hold(2, 0, 5);
@@ -845,15 +881,17 @@ module furth_tb;
   task automatic run_resets();
     logic [15:0] value;
     longint sent;
-    configure("w6", 1, 8);
-    data_vector = '{1, 2, 1, 2, 1, 2, 2, 1, 0, 0, 0, 0, 0, 0, 0, 0};
+    configure("w6", 1, 10);
+    data_vector = '{1, 2, 1, 2, 1, 2, 2, 1, 1, 2, 0, 0, 0, 0, 0, 0};
     coef_vector = data_vector;
+    coef_vector[8] = 2;
     check_mode = '{COMPARE, SKIP, COMPARE, SKIP, COMPARE, SKIP, SILENT, COMPARE,
-                   COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE};
+                   SILENT, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE};
     start_senders();
     u_upstream.preamble[2] = 2;
     u_dsp.preamble[4] = 2;
     u_dsp.silent[6] = 1'b1;
+    dsp_offset[8] = 1500;
     prepare(1'b1);
     start_traffic();
 
@@ -924,6 +962,17 @@ module furth_tb;
     core_held = 1'b0;
     wait_done(7);
     status_expect(COEF_REFUSED, "after the core reset");
+    status_clear();
+
+    // Symbol receiver reset while symbol 8 waits at slot 0 for its late DSP
+    phase = "symbol receiver reset at slot 0";
+    reset_at_slot_zero(8);
+
+    // A reset of both receivers drops the marks that symbol 8 left unused (see the marks run)
+    reg_write(RESET, 16'h0006);
+    reg_write(RESET, 16'h0000);
+    wait_done(9);
+    status_expect(OVERRUN, "after a symbol receiver reset at slot 0");
     status_clear();
     finish_run();
   endtask
@@ -1077,8 +1126,10 @@ module furth_tb;
     dsp_offset[2] = 1700;
     upstream_offset[2] = 1882;
 
-    // Symbol 1 pauses after tone 299, where every group reads bank 0 of its column
+    // Symbol 1 pauses after tone 299, where every group reads bank 0 of its column,
+    // and after tone 899, where every group reads bank 1
     u_dsp.add_hold(1, u_dsp.unit_beat(1, 299, 11), 1200);
+    u_dsp.add_hold(1, u_dsp.unit_beat(1, 899, 11), 1200);
     start_traffic();
     wait_progress(0, 300);
     phase = "commands during traffic";
@@ -1100,14 +1151,12 @@ module furth_tb;
     // A read of a bank with a pipeline read in flight waits while the chip stalls,
     // and a second command in that time is refused
     phase = "read during a stall";
-    while (!(dsp_symbol == 1 && u_dsp.hold_left > 0)) begin
-      if (dsp_symbol > 1 || (dsp_symbol == 1 && u_dsp.position > u_dsp.unit_beat(1, 300, 0)))
-        fail("the DSP pause of symbol 1 passed before the read");
-      cycles(4);
-    end
-    cycles(60);
-    stalled_read(16'h0000);
+    paused_read(300, 16'h0000);
     coef_expect(16'h0000, "after a write refused during a read");
+
+    // The same in west bank 1: tone pair 443, own line 3, block bit 1
+    paused_read(900, 16'h0DDF);
+    coef_expect(16'h0DDF, "after a write refused during a read");
 
     // Symbol 2 starts only when a clear ends, with every word zero
     phase = "strobe during a clear";
@@ -1209,6 +1258,25 @@ module furth_tb;
     finish_run();
   endtask
 
+  // Symbol 1 takes none of its marks, so symbol 2 has two unused marks on each link
+  // and must start at the newest. Not a sign-off run: this design fails it.
+  task automatic run_marks();
+    configure("w6", 1, 3);
+    check_mode[1] = SILENT;
+    dsp_offset[1] = 1500;
+    start_senders();
+    prepare(1'b1);
+    start_traffic();
+    wait_done(0);
+    phase = "symbol receiver reset at slot 0";
+    reset_at_slot_zero(1);
+    phase = "two unused marks";
+    wait_done(2);
+    status_expect(OVERRUN | RING_MARK, "after a symbol that took no marks");
+    status_clear();
+    finish_run();
+  endtask
+
   // MAIN
   // Starts a little after time 0, once every block has set its variables
   initial begin
@@ -1231,6 +1299,7 @@ module furth_tb;
       "position3": run_plain("w6", 3, 3, 12, 20, 1'b0);
       "testmode": run_test_mode();
       "restarts": run_restarts();
+      "marks": run_marks();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
