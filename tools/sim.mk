@@ -5,6 +5,7 @@
 # make sim-random      every run of furth_tb from a random start of the chip's state
 # make sim-verilator   every run of furth_tb built as the sign-off builds it, with wall times
 # make sim-negative    the workload and ring3 on damaged vectors, which must fail
+# make sim-marks       the marks run of furth_tb, which this design fails
 
 SIM_DIR := $(BUILD)/tb
 SIM_RTL_DIR ?= rtl
@@ -26,7 +27,7 @@ SIM_CELLS_VERILATOR := tb/kit_cells.sv
 SIM_RTL = $(sort $(wildcard $(SIM_RTL_DIR)/*.sv))
 SIM_LINKS := tb/furth_link_tx.sv tb/furth_link_rx.sv tb/furth_spi_master.sv
 
-.PHONY: sim-bench sim-lanes6 sim-ring sim-random sim-verilator sim-negative
+.PHONY: sim-bench sim-lanes6 sim-ring sim-random sim-verilator sim-negative sim-marks
 
 # $(call sim_list,FILE,CELLS,BENCH) writes a file list
 define sim_list
@@ -109,3 +110,9 @@ sim-negative: $(SIM_DIR)/verilator/furth_tb
 	    else echo "MISSED  $$run"; missed=1; fi; \
 	done; \
 	[ $$missed -eq 0 ]
+
+# KNOWN FAILURE
+# A symbol after one that took none of its marks: this design starts no symbol there, so the run fails.
+sim-marks:
+	$(call sim_list,$(SIM_DIR)/marks/furth_tb.f,$(SIM_CELLS_POPPY),tb/furth_tb.sv)
+	$(call sim_runs,$(SIM_DIR)/marks,poppy sim -f $(SIM_DIR)/marks/furth_tb.f --top furth_tb --seed $(SIM_SEED),marks)
