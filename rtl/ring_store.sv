@@ -34,7 +34,8 @@ module ring_store (
   logic              toggle_sync;
   logic              mark_new;
   logic [1:0]        settle_q;      // cycles since reset, until the toggle synchronizer holds real samples
-  logic              mark_used_q;
+  logic              toggle_seen_q;
+  logic              mark_fresh_q;       // a mark arrived that no symbol has taken yet
   logic [5:0]        read_count_q;        // count of the ring slot the current or next consuming slot reads
   logic [8:0]        read_base_q;
   logic [8:0]        previous_base_q;
@@ -94,7 +95,7 @@ module ring_store (
   // READ POINTER
   assign consuming = |tone_valid[3:1];
   assign previous_consuming = |previous_valid[3:1];
-  assign mark_new = toggle_sync != mark_used_q;
+  assign mark_new = mark_fresh_q;
   assign take_mark = active && !pointer_ok_q && !lost_q && mark_new
                   && (tone1 == 12'd0) && (cycle == 4'd0);
   assign mark_base = {mark_place, 3'b000} + {1'b0, mark_place, 2'b00};
@@ -103,7 +104,8 @@ module ring_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_q <= 2'd0;
-      mark_used_q <= 1'b0;
+      toggle_seen_q <= 1'b0;
+      mark_fresh_q <= 1'b0;
       read_count_q <= 6'd0;
       read_base_q <= 9'd0;
       previous_base_q <= 9'd0;
@@ -113,14 +115,18 @@ module ring_store (
       mark_set_q <= 1'b0;
     end else begin
       mark_set_q <= 1'b0;
+      toggle_seen_q <= toggle_sync;
+      if (toggle_sync != toggle_seen_q) begin
+        mark_fresh_q <= 1'b1;
+      end
       if (en_q && cycle == 4'd11) begin
         previous_base_q <= read_base_q;
       end
       if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
-        mark_used_q <= toggle_sync;
+        mark_fresh_q <= 1'b0;
       end else if (reset_ring) begin
-        mark_used_q <= 1'b0;
+        mark_fresh_q <= 1'b0;
         pointer_ok_q <= 1'b0;
         pointer_seen_q <= 1'b0;
         lost_q <= 1'b1;
@@ -128,7 +134,7 @@ module ring_store (
         pointer_ok_q <= 1'b0;
         lost_q <= 1'b0;
       end else if (take_mark) begin
-        mark_used_q <= toggle_sync;
+        mark_fresh_q <= 1'b0;
         read_count_q <= mark_count;
         read_base_q <= mark_base;
         pointer_ok_q <= 1'b1;

@@ -34,7 +34,8 @@ module sym_store #(
   logic              toggle_sync;
   logic              mark_new;
   logic [1:0]        settle_q;      // cycles since reset, until the toggle synchronizer holds real samples
-  logic              mark_used_q;
+  logic              toggle_seen_q;
+  logic              mark_fresh_q;       // a mark arrived that no symbol has taken yet
   logic [7:0]        base_q;
   logic              base_ok_q;    // base taken for the running symbol
   logic              base_seen_q;  // a base was taken since the last reset
@@ -95,7 +96,7 @@ module sym_store #(
   end
 
   // BASE
-  assign mark_new = toggle_sync != mark_used_q;
+  assign mark_new = mark_fresh_q;
   assign take_mark = active && !base_ok_q && !lost_q && mark_new
                   && (tone[0] == 12'd0) && (cycle == 4'd0);
 
@@ -104,7 +105,8 @@ module sym_store #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       settle_q <= 2'd0;
-      mark_used_q <= 1'b0;
+      toggle_seen_q <= 1'b0;
+      mark_fresh_q <= 1'b0;
       base_q <= 8'd0;
       base_ok_q <= 1'b0;
       base_seen_q <= 1'b0;
@@ -112,11 +114,15 @@ module sym_store #(
       mark_set_q <= 1'b0;
     end else begin
       mark_set_q <= 1'b0;
+      toggle_seen_q <= toggle_sync;
+      if (toggle_sync != toggle_seen_q) begin
+        mark_fresh_q <= 1'b1;
+      end
       if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
-        mark_used_q <= toggle_sync;
+        mark_fresh_q <= 1'b0;
       end else if (reset_sym) begin
-        mark_used_q <= 1'b0;
+        mark_fresh_q <= 1'b0;
         base_ok_q <= 1'b0;
         base_seen_q <= 1'b0;
         lost_q <= 1'b1;
@@ -124,7 +130,7 @@ module sym_store #(
         base_ok_q <= 1'b0;
         lost_q <= 1'b0;
       end else if (take_mark) begin
-        mark_used_q <= toggle_sync;
+        mark_fresh_q <= 1'b0;
         base_q <= mark_count;
         base_ok_q <= 1'b1;
         base_seen_q <= 1'b1;
