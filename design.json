@@ -85,14 +85,7 @@
   "model": "model/furth_model.py",
   "macros": [
     "RM_IHPSG13_1P_2048x64_c2_bm_bist",
-    "RM_IHPSG13_2P_512x32_c2_bm_bist",
-    "sg13g2_IOPadIn",
-    "sg13g2_IOPadOut16mA",
-    "sg13g2_IOPadTriOut16mA",
-    "sg13g2_IOPadVdd",
-    "sg13g2_IOPadVss",
-    "sg13g2_IOPadIOVdd",
-    "sg13g2_IOPadIOVss"
+    "RM_IHPSG13_2P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
