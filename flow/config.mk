@@ -65,3 +65,28 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/place_report.tcl
 # ROUTING
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# CLOCK TREE
+# Liberty's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export CTS_MAX_SKEW = 0.15
+export PORT_REGISTER_SPREAD = 0.47
+export PORT_REGISTER_BUFFER = sg13g2_buf_2
+export POST_CTS_TCL = $(FLOW_SOURCE)/post_cts.tcl
+export CONSTRAINTS_SDC ?= $(FLOW_SOURCE)/../constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/post_groute.tcl
+
+# DETAILED ROUTE
+# Decap cells break Metal1 spacing (M1.b) beside some cells: plain fill only.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+
+# ROUTED REPAIR
+export HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
+export SHIFT_INPUT_HOLD_MARGIN = 0.35

@@ -1,0 +1,240 @@
+Furth-VP layout from placement to GDS
+=====================================
+
+The stages after placement follow ``doc/floorplan.rst``. Each writes its DEF
+to ``build/flow`` and reruns only when its inputs change:
+
+===========  ===========================  ==================================
+target       DEF                          scripts
+===========  ===========================  ==================================
+``cts``      ``7_cts.def``                ``flow/post_cts.tcl``,
+                                          ``flow/clock_report.tcl``
+``groute``   ``8_groute.def``             ``flow/route.tcl``,
+                                          ``flow/post_groute.tcl``
+``route``    ``9_route.def``              the flow's detailed route and fill
+                                          cells
+``eco``      ``10_eco.def``               ``flow/eco.tcl``
+``final``    ``final.def``                ``flow/final.tcl``
+``gds``      ``final.gds``                ``flow/finish_gds.py``
+===========  ===========================  ==================================
+
+``make picture-final`` draws ``build/route/furth_chip_routed.png`` from
+``final.def`` with ``flow/picture_routed.tcl``. Every figure below comes
+from the run of the current scripts on the current netlist, unless a row
+names an earlier run.
+
+Clock trees
+-----------
+
+Four trees, one for each clock port: ``clk`` (3,938 sinks with the banks
+and stores), and ``ring_in_clk``, ``sym_in_clk`` and ``spi_sclk``, each of
+which reaches its domain through a test clock mux. With ``test_mode`` free
+the flow sees ``clk`` through the muxes too, so the tree below each mux is
+built once and serves both clocks.
+
+- Leaves drive at most 8 pins (``CTS_CLUSTER_SIZE``), the kit's fanout
+  limit, and the tree uses ``sg13g2_buf_2``, ``_4`` and ``_8`` only.
+- Skew is bounded at 150 ps (``CTS_MAX_SKEW``); without a bound the tree
+  builder spends skew on timing.
+- The clock gates (``sg13g2_slgcp_1``) stay as the RTL placed them; their
+  branches are balanced against the free ones.
+- After the tree the constraints are read again with
+  ``::clock_tree_built`` set, the stand-in latency of the forwarded clocks
+  is taken off, and setup and hold are repaired at the slow and the fast
+  corner (0.05 ns setup and 0.1 ns hold margin, the latter for the banks'
+  inputs).
+- The flow leaves ``scan_en`` free, so that shift paths get hold repair.
+  Its setup into the falling-edge flops at the functional period belongs
+  to no mode, and only in the flow's own constraints is it set false.
+
+Banks against their read registers, late arrival at the slow corner on
+the flow's extraction of the routed chip (``clocks_final.txt`` in the
+flow's reports):
+
+=====  ===========  ===================  ===========
+bank   ``A_CLK``    read registers       difference
+=====  ===========  ===================  ===========
+w0     2.042 ns     2.339 ns             0.297 ns
+w1     2.060 ns     2.333 ns             0.273 ns
+w2     2.077 ns     2.387 ns             0.310 ns
+e0     1.975 ns     2.293 ns             0.318 ns
+e1     2.177 ns     2.372 ns             0.195 ns
+e2     2.176 ns     2.367 ns             0.191 ns
+=====  ===========  ===================  ===========
+
+Every bank is clocked before its read registers, which sit behind the read
+clock gate, so the read path gains that difference and the write and
+address paths, with about 5 ns to spare, lose it. The tree needed no hand
+change for this.
+
+Port registers of the link clocks. The input pads rise in about 0.13 ns and
+fall in about 1.15 ns at the slow corner, so the falling-edge half of each
+receiver is clocked about 1.1 ns after its rising half. Sign-off holds the
+registers on port paths, all on the rising edge, within 0.5 ns of the mean
+over both halves; with the tree alone 13 of the 41 port registers of
+``ring_in_clk`` stood up to 26 ps too early. After the tree, leaves that
+carry port registers more than 0.47 ns ahead of the mean get one
+``sg13g2_buf_2`` more, up to three rounds (10 buffers in all, marked
+don't-touch). A spread of 0.4 took three rounds of 7 buffers and delayed
+the ring inputs so far that their functional setup missed by 0.32 ns.
+
+The forwarded clocks leave through their clock gate and pad with the data
+registers behind the launch gate of the same branch, so the data trails
+the clock at the pins by the launch gate's subtree and the flop's clock to
+output. The flow times them with both corners loaded, which mixes the
+corners of a generated clock; sign-off judges each corner alone.
+
+Global route
+------------
+
+The platform's allowance of 0.3 on every layer left 1,564 tracks over
+capacity after placement, almost all within 150 um of the west channel's
+mouth (x 1,000 to 1,300 um, y 1,700 to 1,900 um): there the read and write
+words of banks w1 and w2 turn east into the spine under the ring store,
+and south into the lanes.
+
+Only Metal2 carries cell pins, so the layers above keep back less
+(``flow/route.tcl``):
+
+=======  ==========  =================================
+layer    allowance   why
+=======  ==========  =================================
+Metal2   0.30        pin access, as at placement
+Metal3   0.15        horizontal words out of the mouth
+Metal4   0.05        vertical turns into the lanes
+Metal5   0.05        horizontal, crosses the columns
+=======  ==========  =================================
+
+========================================  ==============  =====================
+run                                       over capacity   outcome
+========================================  ==============  =====================
+0.3 on every layer                        1,564 tracks    mouth of west channel
+Metal3 0.2, Metal4 0.15, Metal5 0.1       159             same place
+Metal3 0.15, Metal5 0.05                  87              Metal4 at the mouth
+Metal4 0.05 (kept)                        54              all edges have free
+                                                          tracks
+density cap of 40% over both channels     not routed      placer emptied the
+                                                          channels: -17.5 ns
+two sites of padding at the mouth         106             spread cells, longer
+                                                          wires: dropped
+========================================  ==============  =====================
+
+The 54 tracks left (39 in the current run, whose tree carries the port
+buffers) are over the adjusted capacity only: every such edge still has
+free tracks, and detailed routing ended with no violation in
+24 s. Antenna repair after global routing found 4 to 6 nets and mended
+them; detailed routing's own check then found none.
+
+Routed repair
+-------------
+
+``flow/eco.tcl`` works on the routed database. It extracts the wires with
+the platform's rules and hands them to the timer through a SPEF file; the
+extraction handed over directly leaves out the coupling capacitance and
+read clock latencies of 1.4 ns where sign-off reads 2.4.
+
+The repair is for hold alone: setup met everywhere on the extracted wires
+but on the scan outputs, whose functional paths the constraints now set
+false, and a setup repair on the repairer's own estimates only made those
+worse. Each endpoint under the margin gets
+an ``sg13g2_dlygate4sd3_1`` in front of it, placed at its pin, one a round:
+first in the flow's constraints (0.1 ns margin), then in the shift mode's
+for paths from inputs. In shift the tester drives the link and SPI inputs
+against ``clk``, which reaches their registers through the test muxes
+about 2.4 ns late; the flow's constraints time these inputs against their
+own clocks, so no earlier stage saw them. Their margin is 0.35 ns, because
+sign-off's slow corner takes the largest RC of the wires and read those
+paths up to 0.3 ns worse than this extraction. The nets whose pins
+changed lose their wires and are routed again incrementally; fill cells
+come back afterwards.
+
+GDS
+---
+
+- The flow streams ``final.def`` with the kit's cells, the SRAMs, pads and
+  bond pads (its KLayout merge, run where it lies).
+- ``flow/finish_gds.py`` runs the kit's ``sealring.py`` over the whole die
+  (2,910 um) and adds its shapes to the top cell.
+- The same script fills, in tiles of 300 um, every layer from Activ to
+  TopMetal2 on datatype 22, inside the seal ring and outside the pads, bond
+  pads and memories. Activ and GatPoly keep 1 um off every cell outline;
+  metals keep 1 um (TopMetal 3 um) off their own shapes and off the
+  outlines of the pads, bond pads and memories. The memories draw nothing
+  above Metal4, so Metal5 and TopMetal fill also covers them. Fill is plain
+  shapes in the top cell, so the GDS holds the same cells, places, wires
+  and vias as the DEF.
+- The kit's ``filler.py`` was not used: on a 3 mm die its Activ step takes
+  far too long.
+- Pins are on the pin datatype 2 already; no copy is needed.
+
+Figures
+-------
+
+Sign-off's timing groups (slack, electrical, clocks) on ``final.def`` of
+the current scripts and netlist, worst slack in ns:
+
+=====  ==========  ========================  ======
+mode   corner      setup                     hold
+=====  ==========  ========================  ======
+func   slow        +0.102 (``ring_out``;     +0.270
+                   registers +0.181)
+func   typical     +1.859                    +0.163
+func   fast        +2.780                    +0.086
+shift  slow        +1.260                    +0.270
+shift  typical     +3.388                    +0.163
+shift  fast        +3.996                    +0.086
+=====  ==========  ========================  ======
+
+- Clocks: clock-pin slew 81 ps at the typical corner; port registers of
+  ``ring_in_clk`` 0.539 ns from the mean (12 of 41 over 0.5) on this
+  netlist, where the netlist before passed with the same scripts (see
+  Open).
+- Electrical: only ``spi_miso``'s pad (see Open).
+- Global routing: 245 tracks over the adjusted capacity on this netlist
+  (39 on the one before), on edges that all keep free tracks; detailed
+  routing and the routed repair end with no violation.
+- Run times on 4 threads: clock tree with its repair 17 s, global route
+  with repair 16 s, detailed route 24 s, routed repair 30 s, final
+  extraction 10 s, GDS merge 15 s, seal ring and fill 4.5 min; from the
+  floorplan to ``final.gds`` 7.7 min. The same scripts give the same DEF
+  run after run.
+- Cells: 567,000 um2 of standard cells, 58% of the core less the memories
+  (55% after placement); the tree, hold and port buffers make up the rest.
+
+Open
+----
+
+- Port skew of ``ring_in_clk``: the port-register buffers of the tree
+  stage stop at 0.47 ns from the flow's estimate of the mean, and sign-off
+  reads 0.539 on this netlist. A smaller ``PORT_REGISTER_SPREAD`` costs the
+  ring inputs' functional setup (0.4 missed it by 0.32 ns on the netlist
+  before); the spread has to be set against sign-off's mean, not tried
+  blind.
+- Global routing overflow over the adjusted capacity rose from 39 to 245
+  tracks with this netlist; the congestion map has not been read again.
+- ``spi_miso``'s tri-state pad sees 10.25 pF at its outside pin: the
+  board's 10 pF and the pad pin's own 0.25 pF, over the 10 pF that its
+  tables reach. The layout adds nothing there; the load or the pad cell
+  has to change.
+- Sign-off's routing check finds no router violation, open or short, but
+  fails ``top_layer``: the 91 signal ports are pins on the bond pads, on
+  TopMetal2, which the pad ring puts there and the limit of Metal5 for
+  signals does not allow for.
+- The kit's DRC deck (main rules, without the extra ones) on the GDS
+  before the last fill change: front end clean; 1,032 ``NW.b1`` markers,
+  all where banks 0 and 1 of each column stand 2 um apart, so the bank gap
+  of the floorplan needs widening; 1,288 ``Pad.fR`` markers of the bond
+  pads against their I/O cells, which sign-off notes and does not count;
+  3,481 fill-to-metal spacing markers (``M1Fil.c`` to ``TM1Fil.c``) at the
+  outlines of the memories and bond pads. Fill now keeps its layer's
+  distance from those outlines too; a check of every fill shape within
+  6 um of them against the drawn metal finds no spacing under 0.42 um
+  (3 um on TopMetal), but the deck has not run on that GDS yet.
+- The density deck on the same GDS: Activ 32.9% (at least 35), GatPoly
+  11.8% (15), Metal2 32.8% (35), and 16 windows of 800 um with Metal5
+  under 25%, all over the east banks; Metal1, 3, 4, 5 and both TopMetals
+  pass. Fill over the memories on Metal5 and TopMetal has been added since
+  and the deck has not run on it. Activ, GatPoly and Metal2 need more room
+  than the fill finds outside the cells: the fill adds 3.9% of the die to
+  Activ, 1.7% to GatPoly and 6.1% to Metal2.
+- LVS and the antenna deck have not run on ``final.gds``.

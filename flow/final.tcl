@@ -1,0 +1,24 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+global_connect
+
+# TIMING ON EXTRACTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/6_final.spef
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set ::clock_stage final
+source $::env(FLOW_SOURCE)/timing_report.tcl
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $::env(REPORTS_DIR)/final_limits.txt
+report_design_area
+
+# FINAL LAYOUT
+# Routing obstructions stay out of the DEF, which the GDS is streamed from.
+orfs_write_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl
+deleteRoutingObstructions
+write_def $::env(RESULTS_DIR)/6_final.def
+write_verilog $::env(RESULTS_DIR)/6_final.v -remove_cells [find_physical_only_masters]
+write_def $::env(DEF_FILE)

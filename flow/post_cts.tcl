@@ -1,0 +1,75 @@
+# TIMING BEHIND THE TREE
+# Port budgets follow the tree's mean arrival, so the constraints are read
+# again now that the tree stands.
+set ::clock_tree_built 1
+source $::env(CONSTRAINTS_SDC)
+set_propagated_clock [all_clocks]
+
+# The placement's constraints still hold the stand-in latency of the
+# forwarded clocks, which reading them again does not take away.
+unset_clock_latency -source [get_clocks {ring_out_clk sym_out_clk}]
+
+# SCAN ENABLE
+# The flow leaves scan_en free so that shift paths get hold repair. Its setup
+# into the falling-edge flops at the functional period belongs to no mode
+# (shift runs at 40 ns) and no layout meets it, so only hold is repaired.
+set_false_path -setup -from [get_ports scan_en]
+
+estimate_parasitics -placement
+set ::clock_stage tree
+source $::env(FLOW_SOURCE)/clock_report.tcl
+
+# PORT REGISTERS OF THE LINK CLOCKS
+# The input pad rises in about 0.13 ns and falls in about 1.15 ns at the slow
+# corner, so the falling-edge half of each receiver is clocked about 1.1 ns
+# after its rising half. Sign-off holds the port registers, all on the rising
+# edge, within 0.5 ns of the mean over both halves: leaves that carry port
+# registers too far ahead of it get one buffer more, until they are within
+# PORT_REGISTER_SPREAD.
+set_case_analysis 0 [get_ports test_mode]
+set captured [dict create]
+foreach register [get_fanout -from [all_inputs] -flat -endpoints_only -only_cells] {
+  dict set captured [get_full_name $register] 1
+}
+set added 0
+foreach clock [get_clocks {ring_in_clk sym_in_clk}] {
+  set half [expr { [get_property $clock period] / 2 }]
+  for { set round 1 } { $round <= 3 } { incr round } {
+    set latency [dict create]
+    foreach {edge offset} [list rise 0 fall $half] {
+      foreach pin [all_registers -${edge}_clock $clock -clock_pins -edge_triggered] {
+        dict set latency $pin [expr { [get_property $pin arrival_max_rise] - $offset }]
+      }
+    }
+    set mean [expr { [tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency] }]
+    set leaves [dict create]
+    dict for {pin time} $latency {
+      set register [get_full_name [get_cells -of_objects $pin]]
+      if { [dict exists $captured $register] && $mean - $time > $::env(PORT_REGISTER_SPREAD) } {
+        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    if { [dict size $leaves] == 0 } {
+      break
+    }
+    dict for {net pins} $leaves {
+      set buffer [insert_buffer -buffer_cell $::env(PORT_REGISTER_BUFFER) -load_pins $pins \
+        -buffer_name clock_port -net_name clock_port]
+      set_dont_touch $buffer
+      incr added
+    }
+    estimate_parasitics -placement
+    utl::info FLW 990 "[get_name $clock] round $round: mean [format %.3f $mean] ns,\
+ [dict size $leaves] leaves of port registers delayed."
+  }
+}
+unset_case_analysis [get_ports test_mode]
+utl::info FLW 991 "$added buffers added before port registers."
+
+# REPAIR AT BOTH CORNERS
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+set ::clock_stage repaired
+source $::env(FLOW_SOURCE)/timing_report.tcl
