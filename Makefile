@@ -4,7 +4,7 @@ BUILD ?= build
 LANES ?= 8
 THREADS ?= 4
 
-.PHONY: all help model model-check signoff-function early ci
+.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad
 all: place
 
 help:
@@ -18,6 +18,7 @@ help:
 	@echo "make scan-shift        shift through every scan chain of the placed netlist"
 	@echo "make reset-x           four-state reset simulation"
 	@echo "make model             regenerate the test vectors from the reference model"
+	@echo "make signoff           everything to GDS, the whole sign-off and the own checks"
 	@echo "make ci                what CI runs"
 
 include tools/synth.mk
@@ -26,6 +27,8 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/signoff_scripts.mk
 include tools/gatesim.mk
+include tools/route.mk
+include tools/handoff.mk
 
 SIGNOFF = signoff run signoff/furth.toml -j $(THREADS)
 
@@ -48,3 +51,45 @@ ci: model-check signoff-function check-floorplan
 	$(MAKE) eqcheck NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
 	$(MAKE) scan-shift scan-shift-broken reset-x reset-x-broken
+
+# WHOLE SIGN-OFF
+# Every step runs even when an earlier one fails, and the summary names the failures.
+SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
+ROUTED_NETLIST = $(BUILD)/gatesim/route/furth_chip_route.v
+SIGNOFF_STEPS = \
+  "signoff:$(SIGNOFF) --out $(BUILD)/signoff/furth" \
+  "scan-shift:$(MAKE) scan-shift scan-shift-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
+  "reset-x:$(MAKE) reset-x reset-x-broken" \
+  "signal-layers:$(MAKE) check-signal-layers check-signal-layers-bad" \
+  "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(BUILD)/signoff/furth" \
+  "port-clocks:$(MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(BUILD)/signoff/furth/parasitics" \
+  "pinout:$(MAKE) pinout pinout-bad SCRIPTS_SPEF_DIR=$(BUILD)/signoff/furth/parasitics" \
+  "gatesim:$(MAKE) gatesim-netlist GATESIM_DEF=$(BUILD)/flow/final.def && $(MAKE) gatesim-ring gatesim-workload NETLIST=$(ROUTED_NETLIST)" \
+  "lanes6:$(MAKE) sim-lanes6" \
+  "ring:$(MAKE) sim-ring"
+
+signoff: gds
+	@mkdir -p $(BUILD)/signoff
+	@: > $(SIGNOFF_SUMMARY)
+	@for step in $(SIGNOFF_STEPS); do \
+	    name=$${step%%:*}; command=$${step#*:}; \
+	    echo "== $$name"; \
+	    if sh -c "$$command"; then echo "pass  $$name" >> $(SIGNOFF_SUMMARY); \
+	    else echo "FAIL  $$name" >> $(SIGNOFF_SUMMARY); fi; \
+	done
+	@cat $(SIGNOFF_SUMMARY)
+	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# SIGNAL LAYERS
+# Sign-off's top-layer check counts the bond pads under the ports; this one
+# holds every routed signal wire to Metal5 and each port to its bond pad.
+check-signal-layers:
+	python3 scripts/check_signal_layers.py --def $(BUILD)/flow/final.def
+
+check-signal-layers-bad:
+	@mkdir -p $(BUILD)/checks/bad
+	awk '/^NETS/ { nets = 1 } nets && !done && sub(/NEW Metal5/, "NEW TopMetal1") { done = 1 } { print }' \
+	    $(BUILD)/flow/final.def > $(BUILD)/checks/bad/top_wire.def
+	@! python3 scripts/check_signal_layers.py --def $(BUILD)/checks/bad/top_wire.def \
+	    || { echo "a wire on TopMetal1 passed"; exit 1; }
+	@echo "bad input rejected as expected"
