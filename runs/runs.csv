@@ -2,3 +2,6 @@ run,commit,stage reached,mode,wns_ns,tns_ns,hold_ns,overflow_tracks,drc,cell_are
 first_synthesis,41003c2,synthesis,func,-0.131,,-0.589,,,428000,runs/first_synthesis.rst
 first_placement,4e834b1,placement,func,0.715,0,,1722,,540366,runs/first_placement.rst
 first_placement,4e834b1,placement,shift,0.825,0,,1722,,540366,runs/first_placement.rst
+route_17,faa883e,signoff timing,func,-1.26,-4.5,0.085,39,,567000,runs/layout_to_gds.rst
+route_19,faa883e,decks,,,,,,4769 back end and 1032 wells,567000,runs/layout_to_gds.rst
+route_22,faa883e,signoff timing,func,0.102,0,0.086,245,,567000,runs/layout_to_gds.rst
