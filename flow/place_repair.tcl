@@ -5,3 +5,8 @@
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100 -verbose
+
+# FANOUT
+# Rebuffering can hang nine loads on one net of the scan_en tree, over the
+# kit's fanout limit of 8, so the design rules are repaired once more.
+repair_design
