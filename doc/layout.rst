@@ -74,9 +74,15 @@ registers on port paths, all on the rising edge, within 0.5 ns of the mean
 over both halves; with the tree alone 13 of the 41 port registers of
 ``ring_in_clk`` stood up to 26 ps too early. After the tree, leaves that
 carry port registers more than 0.47 ns ahead of the mean get one
-``sg13g2_buf_2`` more, up to three rounds (10 buffers in all, marked
-don't-touch). A spread of 0.4 took three rounds of 7 buffers and delayed
-the ring inputs so far that their functional setup missed by 0.32 ns.
+``sg13g2_buf_2`` more, up to three rounds (marked don't-touch). The mean
+is taken as sign-off takes it: every register and latch of the clock on
+either edge, memories left out, each clock edge midway between early and
+late, one corner at a time. An earlier version counted the ring store's
+inverted memory clock and took the latest arrival, which put the mean
+0.07 ns low, so the balancing stopped at a port skew of 0.539 ns; measured
+the right way it adds six buffers on ``ring_in_clk`` and sign-off reads
+0.461 ns. A spread of 0.4 on the earlier netlist delayed the ring inputs
+so far that their functional setup missed by 0.32 ns.
 
 The forwarded clocks leave through their clock gate and pad with the data
 registers behind the launch gate of the same branch, so the data trails
@@ -204,12 +210,6 @@ shift  fast        +3.996                    +0.086
 Open
 ----
 
-- Port skew of ``ring_in_clk``: the port-register buffers of the tree
-  stage stop at 0.47 ns from the flow's estimate of the mean, and sign-off
-  reads 0.539 on this netlist. A smaller ``PORT_REGISTER_SPREAD`` costs the
-  ring inputs' functional setup (0.4 missed it by 0.32 ns on the netlist
-  before); the spread has to be set against sign-off's mean, not tried
-  blind.
 - Global routing overflow over the adjusted capacity rose from 39 to 245
   tracks with this netlist; the congestion map has not been read again.
 - ``spi_miso``'s tri-state pad sees 10.25 pF at its outside pin: the

@@ -25,41 +25,75 @@ source $::env(FLOW_SOURCE)/clock_report.tcl
 # after its rising half. Sign-off holds the port registers, all on the rising
 # edge, within 0.5 ns of the mean over both halves: leaves that carry port
 # registers too far ahead of it get one buffer more, until they are within
-# PORT_REGISTER_SPREAD.
+# PORT_REGISTER_SPREAD at each corner.
+# The mean is sign-off's: each register's active edge midway between early
+# and late, one corner at a time, lockup latches counted, memories left out.
+# A pin's latest rise over both corners counts the store's B_CLK, clocked
+# inverted, 5.7 ns early and takes the mean 0.07 ns down.
 set_case_analysis 0 [get_ports test_mode]
 set captured [dict create]
 foreach register [get_fanout -from [all_inputs] -flat -endpoints_only -only_cells] {
   dict set captured [get_full_name $register] 1
 }
-set added 0
-foreach clock [get_clocks {ring_in_clk sym_in_clk}] {
+
+proc port_register_latencies { clock } {
+  set name [get_name $clock]
   set half [expr { [get_property $clock period] / 2 }]
-  for { set round 1 } { $round <= 3 } { incr round } {
-    set latency [dict create]
-    foreach {edge offset} [list rise 0 fall $half] {
-      foreach pin [all_registers -${edge}_clock $clock -clock_pins -edge_triggered] {
-        dict set latency $pin [expr { [get_property $pin arrival_max_rise] - $offset }]
+  set latency [dict create]
+  foreach {edge mark offset} [list rise {\^} 0 fall v $half] {
+    foreach pin [all_registers -${edge}_clock $clock -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set master [[[ord::get_db_block] findInst [get_full_name $cell]] getMaster]
+      if { [$master isBlock] } {
+        continue
+      }
+      if { 1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] { sta::is_clock $out }] } {
+        continue
+      }
+      foreach scene [sta::scenes] {
+        with_output_to_variable text [list report_arrival -scene [$scene name] -digits 6 $pin]
+        set pattern [format {\(%s %s\) r (\S+):(\S+) f (\S+):(\S+)} $name $mark]
+        if { ![regexp $pattern $text -> rise_early rise_late fall_early fall_late] } {
+          continue
+        }
+        set side [expr { [string is double -strict $rise_early] ? "rise" : "fall" }]
+        set early [set ${side}_early]
+        set late [set ${side}_late]
+        if { [string is double -strict $early] } {
+          dict set latency [$scene name] $pin [expr { ($early + $late) / 2 - $offset }]
+        }
       }
     }
-    set mean [expr { [tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency] }]
+  }
+  return $latency
+}
+
+set added 0
+foreach clock [get_clocks {ring_in_clk sym_in_clk}] {
+  for { set round 1 } { $round <= 3 } { incr round } {
     set leaves [dict create]
-    dict for {pin time} $latency {
-      set register [get_full_name [get_cells -of_objects $pin]]
-      if { [dict exists $captured $register] && $mean - $time > $::env(PORT_REGISTER_SPREAD) } {
-        dict lappend leaves [get_full_name [get_nets -of_objects $pin]] $pin
+    set means {}
+    dict for {scene latency} [port_register_latencies $clock] {
+      set mean [expr { [tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency] }]
+      lappend means [format %.3f $mean]
+      dict for {pin time} $latency {
+        set register [get_full_name [get_cells -of_objects $pin]]
+        if { [dict exists $captured $register] && $mean - $time > $::env(PORT_REGISTER_SPREAD) } {
+          dict set leaves [get_full_name [get_nets -of_objects $pin]] $pin 1
+        }
       }
     }
     if { [dict size $leaves] == 0 } {
       break
     }
     dict for {net pins} $leaves {
-      set buffer [insert_buffer -buffer_cell $::env(PORT_REGISTER_BUFFER) -load_pins $pins \
+      set buffer [insert_buffer -buffer_cell $::env(PORT_REGISTER_BUFFER) -load_pins [dict keys $pins] \
         -buffer_name clock_port -net_name clock_port]
       set_dont_touch $buffer
       incr added
     }
     estimate_parasitics -placement
-    utl::info FLW 990 "[get_name $clock] round $round: mean [format %.3f $mean] ns,\
+    utl::info FLW 990 "[get_name $clock] round $round: means [join $means {, }] ns,\
  [dict size $leaves] leaves of port registers delayed."
   }
 }
