@@ -63,3 +63,55 @@ straight to every register. With ``scan_en`` high the four scan chains
 shift from ``scan_in[3:0]`` to ``scan_out[3:0]`` at up to 25 MHz. The
 chain order and lengths come from the layout (``build/flow/scan_chains.tsv``
 after ``make place``).
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the final layout into
+``build/handoff/`` (``make -f tools/handoff.mk handoff-views`` does the
+same without bringing the layout up to date first). It takes about 40 s
+once the GDS is built.
+
+===================================  ==========================================
+file                                 content
+===================================  ==========================================
+``furth_chip.gds``                   the final GDS, with seal ring and fill, as
+                                     ``make gds`` leaves it
+``furth_chip.lef``                   abstract: die outline, the 95 bond pads
+                                     on TopMetal2 as pins, every metal layer
+                                     blocked over the core
+``furth_chip_CORNER.lib``            timing view of the functional mode, one
+                                     for each sign-off corner
+``furth_chip_CORNER.spef``           extracted parasitics, one for each corner
+``furth_chip.v``                     netlist without supply pins, fill, pad
+                                     fillers, corners and bond pads
+``furth_chip_power.v``               netlist with supply pins and every cell
+``furth_chip.sdc``                   the functional constraints
+                                     (``constraints/func.sdc``) as one file,
+                                     clocks propagated
+===================================  ==========================================
+
+CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+
+- Each view is made from one copy of ``build/flow/final.def``; the target
+  stops if ``final.gds`` is older than it.
+- Parasitics come from OpenROAD's extraction with the platform's IHP rules,
+  as sign-off extracts them. The rules are nominal, so capacitance is
+  scaled by 1.12 at the slow corner (max RC) and 0.88 at the fast one
+  (min RC), as sign-off does; resistance stays nominal. The 91 signal nets
+  between pads and bond pads have no wire and no parasitics.
+- Each timing view is written in a session with only its corner loaded:
+  with several corners loaded, the fast view takes the slow
+  clock-to-output and hides hold misses. The constraints name no driving
+  cell, which every arc of a view would otherwise count. Read with the
+  netlist and the SPEF, the worst hold slack is that of sign-off at every
+  corner (0.284, 0.160 and 0.085 ns on this layout).
+- The timing views leave out exceptions with ``-to`` or ``-through``, so
+  they are tighter than the SDC where those apply (the scan outputs in the
+  functional mode, the crossings to and from the link and SPI clocks).
+  Scan shift has no view of its own; ``constraints/shift.sdc`` holds it.
+- ``make handoff`` fails when a step fails, and checks every view for
+  content: the GDSII header, the macro in the LEF, the module in both
+  netlists, ``clk`` and no driving cell in the SDC, nets of ``furth_chip``
+  in each SPEF, and the cell at its corner's temperature in each Liberty
+  file.
