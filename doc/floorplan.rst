@@ -273,9 +273,10 @@ Open
   -5.8 ns above); the functional and shift modes meet.
 - Global routing after placement still overflows by about 1,700 tracks in
   the west channel's mouth and the spine beside the symbol store.
-- The one-micron gaps between pads and the 2 um gap between banks 0 and 1
-  stand on the kit's notes and the banks' drawn outline; no DRC deck has
-  run on them yet.
+- The one-micron gaps between pads stand on the kit's notes. The 2 um gap
+  between banks 0 and 1 is over the kit's 1.8 um of ``NW.b1``; the deck on
+  two banks of the kit's GDS placed so finds nothing (``doc/layout.rst``,
+  Open).
 - The drop of 1.5% comes from a uniform activity, not from the workload.
 - The core follows the current netlist: with 0.54 mm2 of cells against the
   specification's 0.74, the band is 49 um and the channel 124 um, not 130

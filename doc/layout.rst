@@ -163,9 +163,14 @@ GDS
   (2,910 um) and adds its shapes to the top cell.
 - The same script fills, in tiles of 300 um, every layer from Activ to
   TopMetal2 on datatype 22, inside the seal ring and outside the pads, bond
-  pads and memories. Activ and GatPoly keep 1 um off every cell outline;
-  metals keep 1 um (TopMetal 3 um) off their own shapes and off the
-  outlines of the pads, bond pads and memories. The memories draw nothing
+  pads and memories. Activ fill is 4.6 x 5.0 um on a 6 um pitch, each box
+  crossed by GatPoly fill of 5.0 x 3.6 um (0.2 um past it, GFil.j), as the
+  kit's own fill pattern does; both keep 1.1 um off every cell outline and
+  every drawn Activ and GatPoly. Metal2 fill is 5 x 2 um on a 5.6 x 2.6 um
+  pitch, 0.6 um off its own shapes, and boxes of 2 x 1 um go into the gaps
+  left between the routes. The other metals keep 1 um (TopMetal 3 um) off
+  their own shapes. Every fill keeps the same distance off the outlines of
+  the pads, bond pads and memories. The memories draw nothing
   above Metal4, so Metal5 and TopMetal fill also covers them. Fill is plain
   shapes in the top cell, so the GDS holds the same cells, places, wires
   and vias as the DEF.
@@ -220,21 +225,30 @@ Open
   fails ``top_layer``: the 91 signal ports are pins on the bond pads, on
   TopMetal2, which the pad ring puts there and the limit of Metal5 for
   signals does not allow for.
-- The kit's DRC deck (main rules, without the extra ones) on the GDS
-  before the last fill change: front end clean; 1,032 ``NW.b1`` markers,
-  all where banks 0 and 1 of each column stand 2 um apart, so the bank gap
-  of the floorplan needs widening; 1,288 ``Pad.fR`` markers of the bond
-  pads against their I/O cells, which sign-off notes and does not count;
-  3,481 fill-to-metal spacing markers (``M1Fil.c`` to ``TM1Fil.c``) at the
-  outlines of the memories and bond pads. Fill now keeps its layer's
-  distance from those outlines too; a check of every fill shape within
-  6 um of them against the drawn metal finds no spacing under 0.42 um
-  (3 um on TopMetal), but the deck has not run on that GDS yet.
-- The density deck on the same GDS: Activ 32.9% (at least 35), GatPoly
-  11.8% (15), Metal2 32.8% (35), and 16 windows of 800 um with Metal5
-  under 25%, all over the east banks; Metal1, 3, 4, 5 and both TopMetals
-  pass. Fill over the memories on Metal5 and TopMetal has been added since
-  and the deck has not run on it. Activ, GatPoly and Metal2 need more room
-  than the fill finds outside the cells: the fill adds 3.9% of the die to
-  Activ, 1.7% to GatPoly and 6.1% to Metal2.
+- Density, measured on ``final.gds`` of the current scripts (the fill
+  shares are in ``build/route/gds/density.tsv``):
+
+  =========  =======  ==========  =========================================
+  layer      rule     before      now
+  =========  =======  ==========  =========================================
+  Activ      >= 35%   32.9%       36.0% (fill 7.0% of the die, was 3.9)
+  GatPoly    >= 15%   11.8%       15.6% (fill 5.5%, was 1.7)
+  Metal2     >= 35%   32.8%       35.5% (fill 9.0%, was 6.1); least
+                                  800 um window 25.6% (was 23.5, rule 25)
+  Metal5     800 um   16 windows  none; least window 29.3% (rule 25)
+             windows  under 25%
+  =========  =======  ==========  =========================================
+
+  Activ, GatPoly and Metal2 pass by less than a point: a layout with more
+  cells and less free room round the core can drop under again.
+- ``NW.b1``: the 1,032 markers of the earlier run lie inside banks 0 and 1,
+  between the banks' own NWell stripes (1.66 um apart over the array), not
+  in the gap. Sign-off keeps a black box's wells where another outline
+  comes within 3 um, without the taps that tie them, so each stripe
+  counts as a net of its own; it does not count these markers. The kit's
+  deck on two banks of the kit's GDS, back to back 2 um apart as here, finds
+  no ``NW.b1``: the gap is over the rule's 1.8 um. A gap of 3 um would keep
+  the markers out of the report as well.
+- ``Pad.fR`` markers of the bond pads against their I/O cells are noted by
+  sign-off and not counted.
 - LVS and the antenna deck have not run on ``final.gds``.

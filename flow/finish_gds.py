@@ -10,10 +10,9 @@ import klayout.db as db
 # and whether it may cross the memories, which draw nothing above Metal4.
 # Sizes follow the kit's fill rules (AFil, GFil, MFil, TM1Fil, TM2Fil).
 FILL = {
-    "Activ": ((1, 0), 3.4, 3.4, 5.0, 7.0, 1.0, True, False),
-    "GatPoly": ((5, 0), 3.4, 1.4, 5.0, 7.0, 1.1, True, False),
+    "Activ": ((1, 0), 4.6, 5.0, 6.0, 6.0, 1.1, True, False),
     "Metal1": ((8, 0), 5.0, 2.0, 6.2, 3.2, 1.0, False, False),
-    "Metal2": ((10, 0), 5.0, 2.0, 6.2, 3.2, 1.0, False, False),
+    "Metal2": ((10, 0), 5.0, 2.0, 5.6, 2.6, 0.6, False, False),
     "Metal3": ((30, 0), 5.0, 2.0, 6.2, 3.2, 1.0, False, False),
     "Metal4": ((50, 0), 2.0, 5.0, 3.2, 6.2, 1.0, False, False),
     "Metal5": ((67, 0), 5.0, 2.0, 6.2, 3.2, 1.0, False, True),
@@ -22,8 +21,13 @@ FILL = {
 }
 FILL_DATATYPE = 22
 
-# GatPoly fill sits in the rows between the Activ fill, 1.1 um from it.
-POLY_OFFSET = 4.5
+# GatPoly fill crosses each Activ fill box, as in the kit's own fill: 0.2 um
+# past it on either side (GFil.j) and 0.7 um short of it above and below.
+# The Activ keep-off of 1.1 um covers GatPoly's from cells (GFil.d, GFil.e).
+POLY = ((5, 0), -0.2, 0.7)
+
+# Metal2 fills the gaps between the routes a second time, in smaller boxes.
+SMALL = {"Metal2": (2.0, 1.0, 2.6, 1.6)}
 
 
 def parse_arguments():
@@ -133,7 +137,7 @@ def main():
     inside = db.Region(die.enlarged(-inset, -inset))
     pads = block_outlines(top, PADS)
     blocks = pads + block_outlines(top, MEMORIES)
-    outlines = cell_outlines(top, round(3.0 / dbu)).sized(round(1.0 / dbu))
+    outlines = cell_outlines(top, round(3.0 / dbu))
 
     # FILL IN TILES
     report = []
@@ -141,31 +145,50 @@ def main():
     for name, (layer, width, height, pitch_x, pitch_y, keep, under_cells, over_memories) in FILL.items():
         drawn = layout.layer(*layer)
         filler = layout.layer(layer[0], FILL_DATATYPE)
-        offset_y = POLY_OFFSET if name == "GatPoly" else 0.0
+        poly_filler = layout.layer(POLY[0][0], FILL_DATATYPE)
         keep_dbu = round(keep / dbu)
         kept_out = PADS if over_memories else PADS + MEMORIES
         blocked = (pads if over_memories else blocks).sized(keep_dbu)
+        if under_cells:
+            blocked += outlines.sized(keep_dbu)
         added = 0
         for x in range(die.left, die.right, tile_size):
             for y in range(die.bottom, die.top, tile_size):
                 tile = db.Box(x, y, min(x + tile_size, die.right), min(y + tile_size, die.top))
                 allowed = (inside & db.Region(tile)) - blocked
-                if under_cells:
-                    allowed -= outlines
-                if allowed.is_empty():
-                    continue
                 halo = keep_dbu + round(10.0 / dbu)
                 near = shapes_near(top, drawn, tile.enlarged(halo, halo), kept_out)
+                if name == "Activ":
+                    near += shapes_near(top, layout.layer(*POLY[0]), tile.enlarged(halo, halo), kept_out)
                 allowed -= near.sized(keep_dbu)
                 if allowed.is_empty():
                     continue
-                grid = fill_grid(tile, width, height, pitch_x, pitch_y, offset_y, dbu)
-                shapes = grid.inside(allowed)
-                top.shapes(filler).insert(shapes)
+                if name == "Activ":
+                    # Boxes with the GatPoly that crosses them.
+                    grid = fill_grid(tile, width - 2 * POLY[1], height, pitch_x, pitch_y, 0.0, dbu)
+                    shapes = grid.inside(allowed)
+                    across = round(-POLY[1] / dbu)
+                    along = round(POLY[2] / dbu)
+                    top.shapes(filler).insert(shapes.sized(-across, 0, 2))
+                    top.shapes(poly_filler).insert(shapes.sized(0, -along, 2))
+                else:
+                    grid = fill_grid(tile, width, height, pitch_x, pitch_y, 0.0, dbu)
+                    shapes = grid.inside(allowed)
+                    top.shapes(filler).insert(shapes)
+                    if name in SMALL:
+                        space = round((pitch_x - width) / dbu)
+                        rest = allowed - shapes.sized(space)
+                        small = fill_grid(tile, *SMALL[name][:2], *SMALL[name][2:], 0.0, dbu).inside(rest)
+                        top.shapes(filler).insert(small)
+                        shapes += small
                 added += shapes.count()
         share = db.Region(top.shapes(filler)).area() / die.area()
         report.append(f"{name}\t{added}\t{share * 100:.1f}")
         print(f"fill {name}: {added} shapes, {share * 100:.1f}% of the die", flush=True)
+        if name == "Activ":
+            share = db.Region(top.shapes(poly_filler)).area() / die.area()
+            report.append(f"GatPoly\t{added}\t{share * 100:.1f}")
+            print(f"fill GatPoly: {added} shapes, {share * 100:.1f}% of the die", flush=True)
 
     layout.write(args.out)
     if args.report:
