@@ -6,3 +6,4 @@ route_17,faa883e,signoff timing,func,-1.26,-4.5,0.085,39,,567000,runs/layout_to_
 route_19,faa883e,decks,,,,,,4769 back end and 1032 wells,567000,runs/layout_to_gds.rst
 route_22,faa883e,signoff timing,func,0.102,0,0.086,245,,567000,runs/layout_to_gds.rst
 whole_signoff,97e1e29,signoff,func,0.220,0,0.011,,4 density rules,568996,runs/whole_signoff.rst
+drc_new_fill,bb5e3a2,drc only,,,,,,0,,runs/whole_signoff.rst

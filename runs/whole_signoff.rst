@@ -54,6 +54,13 @@ Before this run the same checks had failed on ``clocks`` (port skew of
 against sign-off's own mean, 0.461 ns after) and on the scan_en tree's
 fanout at placement (nine loads, fixed in db05121).
 
+A run of ``signoff run --only drc`` on a GDS with the new fill (the same
+scripts on the layout of commit 7043404, 48 minutes) passed::
+
+    PASS  drc          3 of 3 items passed, 2868 s
+      note: not counted: 1276 markers inside black boxes, where a bond pad
+        meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+
 Open with reasons in ``signoff/pending``: the top-layer check counts the
 ports on their bond pads (tool), and ``spi_miso``'s three-state pad cannot
 take 10.25 pF within its tables.
