@@ -65,7 +65,7 @@ checks-netlist: $(CHECKS_LAYOUT)
 
 # A placed netlist left from an older layout fails the check against the
 # current RTL, so the netlist is written anew before it is checked.
-eqcheck: $(if $(filter $(abspath $(CHECKS_NETLIST)),$(abspath $(NETLIST))),checks-netlist)
+equivalence: $(if $(filter $(abspath $(CHECKS_NETLIST)),$(abspath $(NETLIST))),checks-netlist)
 
 checks-lengths: checks-netlist
 	@mkdir -p $(CHECKS_DIR)/scan

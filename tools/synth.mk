@@ -2,7 +2,7 @@ SYNTH_DIR := $(BUILD)/synth
 RTL_DIR ?= rtl
 NETLIST ?= $(SYNTH_DIR)/furth_chip.v
 
-.PHONY: synth synth-units eqcheck sdc-check FORCE
+.PHONY: synth synth-units equivalence sdc-check FORCE
 
 FORCE:
 
@@ -28,7 +28,7 @@ synth-units: FORCE
 
 # EQUIVALENCE
 # NETLIST=... checks a later netlist, such as the placed one after scan stitching.
-eqcheck: synth
+equivalence: synth
 	scripts/stage.sh $(BUILD)/eqcheck/.stamp $(BUILD)/eqcheck/pass "$(NETLIST) $(SYNTH_DIR)/rtl tools/eqcheck.sh tools/eqcheck.yml scripts/drop_outputs.py" \
 	    tools/eqcheck.sh $(NETLIST) $(SYNTH_DIR)/rtl $(LANES) $(THREADS) $(SYNTH_DIR)/stages $(BUILD)/eqcheck
 
