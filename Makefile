@@ -11,7 +11,7 @@ help:
 	@echo "make synth             synthesis of furth_chip into $(BUILD)/synth"
 	@echo "make place             floorplan, power grid, scan and placement into $(BUILD)/flow"
 	@echo "make check-floorplan   placed design against the floorplan and scan targets"
-	@echo "make eqcheck           equivalence of a netlist (NETLIST=...) with the RTL"
+	@echo "make equivalence       equivalence of a netlist (NETLIST=...) with the RTL"
 	@echo "make sim-bench         every run of the top-level testbench in the simulator"
 	@echo "make sim-lanes6        the workload with LANES = 6"
 	@echo "make sim-ring          the ring of four chips"
@@ -48,7 +48,7 @@ early: place
 
 # CI
 ci: model-check signoff-function check-floorplan
-	$(MAKE) eqcheck NETLIST=$(BUILD)/checks/furth_chip_place.v
+	$(MAKE) equivalence NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
 	$(MAKE) scan-shift scan-shift-broken reset-x reset-x-broken
 

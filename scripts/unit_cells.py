@@ -35,7 +35,7 @@ top = "furth_chip"
 
 
 def base(module):
-    """The module of the text behind a variant of gatesyn, such as name__hash or name$1."""
+    """The module behind a name that synthesis gives a variant, such as name__hash or name$1."""
     return re.sub(r"(__[0-9a-f]+|\$\d+)$", "", module)
 
 
