@@ -27,15 +27,24 @@ CHECKS_MODELS := \
     $(CHECKS_KIT)/sg13g2_io/verilog/sg13g2_io.v \
     $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
     $(CHECKS_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+CHECKS_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $(CHECKS_KIT)/sg13g2_io/lib/sg13g2_io_dummy.lib \
+    $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_1P_2048x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CHECKS_NETLIST := $(CHECKS_DIR)/furth_chip_place.v
 CHECKS_CUT_NETLIST := $(CHECKS_DIR)/scan/furth_chip_cut.v
+CHECKS_BYPASS_MUX ?= u_core.u_datapath_reset_sync.u_bypass
+CHECKS_BYPASS_NETLIST := $(CHECKS_DIR)/scan/furth_chip_bypass.v
 CHECKS_BROKEN_RTL := $(CHECKS_DIR)/reset/broken_rtl
 
 CHECKS_POPPY = timeout $(CHECKS_TIMEOUT) poppy sim --seed $(CHECKS_SEED) --threads $(THREADS)
 CHECKS_SCAN_SIM = $(CHECKS_POPPY) -nospecify --top scan_shift_tb -f $(CHECKS_DIR)/scan/lengths.f
 CHECKS_RESET_SIM = $(CHECKS_POPPY) --top reset_x_tb
+CHECKS_SCAN_RESETS = python3 scripts/check_scan_resets.py $(addprefix --liberty ,$(CHECKS_LIBERTY)) --netlist
 
-.PHONY: scan-shift scan-shift-broken reset-x reset-x-broken reset-x-netlist checks-netlist checks-lengths
+.PHONY: scan-shift scan-shift-broken check-scan-resets check-scan-resets-bad scan-shift-resets-broken checks-bypass-netlist
+.PHONY: reset-x reset-x-broken reset-x-netlist checks-netlist checks-lengths
 
 # $(call checks_run,LOG,WORD,EXPECTED,COMMAND) runs COMMAND into LOG and prints its WORD lines.
 # A run passes on exit 0 with "WORD PASS", fails on exit 1 with "WORD FAIL";
@@ -84,6 +93,24 @@ scan-shift-broken: checks-lengths
 	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_CUT_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/shift_cut.f
 	$(call checks_run,$(CHECKS_DIR)/scan/trace_cut.log,TRACE,fail,python3 tests/scan/trace_chains.py --netlist $(CHECKS_CUT_NETLIST) --chains $(CHECKS_CHAINS))
 	$(call checks_run,$(CHECKS_DIR)/scan/shift_cut.log,SCAN,fail,$(CHECKS_SCAN_SIM) -f $(CHECKS_DIR)/scan/shift_cut.f)
+
+# RESETS IN SHIFT
+check-scan-resets: checks-netlist
+	$(call checks_run,$(CHECKS_DIR)/scan/resets.log,RESETS,pass,$(CHECKS_SCAN_RESETS) $(CHECKS_NETLIST))
+
+# One reset synchronizer's bypass mux has its select tied low, so its last
+# stage drives the resets in shift again.
+checks-bypass-netlist: checks-netlist
+	@mkdir -p $(CHECKS_DIR)/scan
+	python3 tests/scan/break_reset_bypass.py --netlist $(CHECKS_NETLIST) --instance $(CHECKS_BYPASS_MUX) \
+	    --output $(CHECKS_BYPASS_NETLIST)
+
+check-scan-resets-bad: checks-bypass-netlist
+	$(call checks_run,$(CHECKS_DIR)/scan/resets_bypass.log,RESETS,fail,$(CHECKS_SCAN_RESETS) $(CHECKS_BYPASS_NETLIST))
+
+scan-shift-resets-broken: checks-lengths checks-bypass-netlist
+	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_BYPASS_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/shift_bypass.f
+	$(call checks_run,$(CHECKS_DIR)/scan/shift_bypass.log,SCAN,fail,$(CHECKS_SCAN_SIM) -f $(CHECKS_DIR)/scan/shift_bypass.f)
 
 # RESET
 reset-x:
