@@ -16,6 +16,7 @@ help:
 	@echo "make sim-lanes6        the workload with LANES = 6"
 	@echo "make sim-ring          the ring of four chips"
 	@echo "make scan-shift        shift through every scan chain of the placed netlist"
+	@echo "make check-scan-resets every asynchronous reset follows rst_n in shift"
 	@echo "make reset-x           four-state reset simulation"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make signoff           everything to GDS, the whole sign-off and the own checks"
@@ -50,15 +51,17 @@ early: place
 ci: model-check signoff-function check-floorplan
 	$(MAKE) equivalence NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
-	$(MAKE) scan-shift scan-shift-broken reset-x reset-x-broken
+	$(MAKE) scan-shift scan-shift-broken check-scan-resets check-scan-resets-bad scan-shift-resets-broken
+	$(MAKE) reset-x reset-x-broken
 
 # WHOLE SIGN-OFF
 # Every step runs even when an earlier one fails, and the summary names the failures.
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 ROUTED_NETLIST = $(BUILD)/gatesim/route/furth_chip_route.v
 SIGNOFF_STEPS = \
-  "signoff:$(SIGNOFF) --out $(BUILD)/signoff/furth" \
+  "signoff:$(SIGNOFF) --record --out $(BUILD)/signoff/furth" \
   "scan-shift:$(MAKE) scan-shift scan-shift-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
+  "scan-resets:$(MAKE) check-scan-resets check-scan-resets-bad scan-shift-resets-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
   "reset-x:$(MAKE) reset-x reset-x-broken" \
   "signal-layers:$(MAKE) check-signal-layers check-signal-layers-bad" \
   "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(BUILD)/signoff/furth" \

@@ -37,16 +37,70 @@ first bit half a cycle after it is driven. Lockup latches add no cycle.
 =====  =====  ==================  ==============  ===========
 chain  flops  falling-edge flops  lockup latches  shift cycles
 =====  =====  ==================  ==============  ===========
-0      975    31                  1               974
-1      975    25                  1               974
-2      975    0                   1               975
-3      975    0                   0               975
+0      981    31                  1               980
+1      981    25                  1               980
+2      981    0                   1               981
+3      981    0                   0               981
 =====  =====  ==================  ==============  ===========
 
 ``make scan-shift-broken`` runs both checks on a copy of the netlist in which
 flop 500 of chain 1 takes its scan input from flop 498, so chain 1 is one
 flop short. Both must fail: the trace finds two scan loads on one net, and
 chain 1 in the shift gives its first bit one cycle early and 454 wrong bits.
+
+Resets in shift
+~~~~~~~~~~~~~~~
+
+The reset synchronizers, the RESET control bits and the SPI shift logic
+are all on the chains, so in test mode every asynchronous clear and preset
+must follow the ``rst_n`` pad alone. ``make check-scan-resets`` proves this
+on the same netlist with ``scripts/check_scan_resets.py``. The script takes
+the cell functions and the clear and preset pins from the kit's Liberty
+files (standard cells, pads and the two SRAMs) and evaluates the cone of
+every such pin in three values. ``test_mode`` and ``scan_en`` are 1, and
+every other input pad and every flop, latch, clock gate and SRAM output is
+X. Because X stands for either value, the result holds for any state of
+the chains and any level on ``spi_cs_n`` and the other pads. With ``rst_n``
+at 0 every pin must be active, and with ``rst_n`` at 1 every pin must be
+inactive. A pin that stays inactive with every pad at X is counted as tied
+off. These are the flops without a functional reset and the three lockup
+latches, all held by tie cells. An unknown cell, a cell without a usable
+function in a reset cone, an undriven net or a loop in a cone, and a pin
+left at X all fail the check.
+
+``make check-scan-resets-bad`` and ``make scan-shift-resets-broken`` use a
+copy of the netlist in which the select of
+``u_core.u_datapath_reset_sync.u_bypass`` is tied low, so the
+synchronizer's second stage drives the datapath resets in shift again. The
+static check and the shift must both fail there. The chain trace still
+passes on this copy, since the chains themselves are intact.
+
+We ran the checks on the placed netlist (``6_place.def``, e6693e34380d...)
+and on the routed one (``final.def``, dee4384fdd8a...). Both have 3,989
+sequential cells: 3,924 flops, 3 lockup latches, 54 clock gates and 8
+SRAMs. Of their 3,927 reset pins, 495 follow ``rst_n`` and 3,432 are tied
+off.
+
+=====================  ========  ======  ========================================  ======
+run                    netlist   result  figures                                   time
+=====================  ========  ======  ========================================  ======
+static check           placed    pass    3,927 pins, none failing                  2.7 s
+static check           routed    pass    3,927 pins, none failing                  4.3 s
+static check, bypass   placed    fail    254 pins X, all from                      2.7 s
+                                         ``u_datapath_reset_sync.stage2_q``
+static check, bypass   routed    fail    the same 254 pins                         3.3 s
+shift                  placed    pass    4 chains, 1,045 bits each                 5.4 s
+shift                  routed    pass    4 chains, 1,045 bits each                 4.8 s
+shift, bypass          placed    fail    every chain: first bit at cycle 131       2.5 s
+                                         (325 on chain 3), 502 to 545 bits wrong
+shift, bypass          routed    fail    the same                                  2.6 s
+=====================  ========  ======  ========================================  ======
+
+The times are wall times on the shared machine, and the simulator ran on
+4 threads. We also tried a copy by hand in which the gate that masks
+``spi_cs_n`` in test mode takes ``spi_cs_n`` on both inputs. The static
+check failed with 44 pins X from the ``spi_cs_n`` pad, and chain 2 gave 523
+wrong bits in the shift.
 
 Reset
 ~~~~~
@@ -77,7 +131,17 @@ Not checked
   static timing of the shift mode.
 - Capture is not simulated: the functional path into the scan flops with
   ``scan_en`` low, and the clock gates' behaviour in capture.
-- Only shift with ``rst_n`` high; a reset during shift is not tried.
+- Only shift with ``rst_n`` high is simulated. A reset during shift is
+  covered by the static reset check alone.
+- The reset check covers shift only. Capture (``scan_en`` low in test
+  mode) and functional mode are not evaluated.
+- The reset check's values are static. Glitches while ``test_mode`` or
+  ``rst_n`` change, and recovery and removal in shift, are left to static
+  timing.
+- The reset check keeps every flop output at X, so a design that relied on
+  a flop's state to hold a reset off in shift would fail there even if it
+  worked. A tied-off pin is accepted without asking whether its flop should
+  have a functional reset.
 - ``scan_out`` in functional mode is not checked after reset.
 - The reset run has idle inputs only: no symbol, link traffic or
   register write, and each output is checked for being known, not for its
