@@ -78,7 +78,8 @@
       "+test=position0",
       "+test=position3",
       "+test=testmode",
-      "+test=restarts"
+      "+test=restarts",
+      "+test=lost"
     ]
   },
   "spec": "doc/spec.rst",

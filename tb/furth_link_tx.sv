@@ -41,6 +41,9 @@ module furth_link_tx #(
   int unit_gap;
   bit abandon;
 
+  // Beats lost from given beats on, with their clock edges
+  int drop [longint];
+
   // STATE
   logic source_clk;
   logic launched;
@@ -100,6 +103,10 @@ module furth_link_tx #(
     hold[hold_key(symbol, beat)] = cycles;
   endtask
 
+  task automatic add_drop(int symbol, int beat, int beats);
+    drop[hold_key(symbol, beat)] = beats;
+  endtask
+
   // Beat position of beat b of unit k in symbol n, counting the preamble
   function automatic int unit_beat(int symbol, int unit, int beat);
     return preamble[symbol] + 12 * unit + beat;
@@ -126,6 +133,7 @@ module furth_link_tx #(
       began_ns[current] = $realtime;
     end
     if (current < 0) return 1'b0;
+    if (drop.exists(hold_key(current, position))) position = position + drop[hold_key(current, position)];
 
     if (position >= preamble[current]) begin
       unit = (position - preamble[current]) / 12;

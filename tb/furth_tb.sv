@@ -1258,6 +1258,94 @@ module furth_tb;
     finish_run();
   endtask
 
+  // The DSP has stopped in a hold before the given beat position
+  function automatic bit dsp_paused(int symbol, int position);
+    return dsp_symbol == symbol && u_dsp.position == position && u_dsp.hold_left > 0;
+  endfunction
+
+  task automatic wait_dsp_pause(int symbol, int position);
+    while (!dsp_paused(symbol, position)) begin
+      if (dsp_symbol > symbol || (dsp_symbol == symbol && u_dsp.position > position))
+        fail($sformatf("the DSP passed beat position %0d of symbol %0d without its hold", position, symbol));
+      cycles(4);
+    end
+  endtask
+
+  // A write of RESET that must land while the DSP holds, so that the receiver loses
+  // exactly the beats sent between the two writes
+  task automatic reset_in_pause(int symbol, int position, logic [15:0] value);
+    wait_dsp_pause(symbol, position);
+    reg_write(RESET, value);
+    if (!dsp_paused(symbol, position))
+      fail($sformatf("RESET %h landed after the DSP hold before beat position %0d of symbol %0d",
+                     value, position, symbol));
+  endtask
+
+  // Tones and beats lost on the symbol link. The symbol hit is not compared, and
+  // the one after it must find its base at its own tone-0 mark.
+  task automatic run_lost();
+    configure("w6", 1, 10);
+    data_vector = '{1, 2, 1, 2, 1, 2, 1, 2, 2, 1, 0, 0, 0, 0, 0, 0};
+    coef_vector = '{1, 2, 1, 2, 1, 2, 1, 2, 1, 1, 0, 0, 0, 0, 0, 0};
+    check_mode = '{COMPARE, SKIP, COMPARE, SKIP, COMPARE, COMPARE, SKIP, COMPARE,
+                   SKIP, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE};
+    start_senders();
+
+    // Symbol 1 loses tones 900 to 904, symbol 6 beat 5 of tone 1000 and symbol 8 its tone-0 mark
+    u_dsp.add_drop(1, u_dsp.unit_beat(1, 900, 0), 5 * 12);
+    u_dsp.add_drop(6, u_dsp.unit_beat(6, 1000, 5), 1);
+    u_dsp.add_drop(8, u_dsp.unit_beat(8, 0, 1), 1);
+
+    // Symbol 3: the DSP holds before tone 700 and before beat 10 of tone 704, and the
+    // symbol receiver is held in between. Beats 10 and 11 release its synchronizer,
+    // so it restarts at tone 705 and tones 700 to 704 are lost. No coefficient write
+    // falls near tone 700, so SPI is free for RESET.
+    u_dsp.add_hold(3, u_dsp.unit_beat(3, 699, 11), 600);
+    u_dsp.add_hold(3, u_dsp.unit_beat(3, 704, 9), 600);
+
+    prepare(1'b1);
+    start_traffic();
+    phase = "first symbol";
+    wait_done(0);
+    status_expect(NONE, "after symbol 0");
+
+    // Symbol 1 has 1,531 tones in the receiver's count, so it waits for the first tones
+    // of symbol 2 and strobe 2 ends it
+    phase = "five tones lost";
+    wait_done(2);
+    status_expect(OVERRUN | SYM_MARK | RING_MARK, "after symbol 1 lost tones 900 to 904");
+    status_clear();
+    $display("NOTE %s: symbol 2 in step", phase);
+
+    // The first symbol after a receiver reset sets no sym_mark, the second is in step
+    phase = "symbol receiver reset";
+    reset_in_pause(3, u_dsp.unit_beat(3, 700, 0), 16'h0004);
+    reset_in_pause(3, u_dsp.unit_beat(3, 704, 10), 16'h0000);
+    wait_done(4);
+    status_expect(OVERRUN | RING_MARK, "after a symbol receiver reset in tones 700 to 704 of symbol 3");
+    status_clear();
+    wait_done(5);
+    status_expect(NONE, "in the second symbol after the symbol receiver reset");
+    $display("NOTE %s: symbols 4 and 5 in step", phase);
+
+    // Tone 1000 of symbol 6 misses beat 5, so the receiver restarts it at the frame of tone 1001
+    phase = "one beat lost";
+    wait_done(7);
+    status_expect(OVERRUN | SYM_MARK | RING_MARK, "after symbol 6 lost beat 5 of tone 1000");
+    status_clear();
+    $display("NOTE %s: symbol 7 in step", phase);
+
+    // Symbol 8 has no tone-0 mark, so it waits at slot 0 until strobe 9 ends it,
+    // and symbol 9 must start at its own mark
+    phase = "tone-0 mark lost";
+    wait_done(9);
+    status_expect(OVERRUN | SYM_MARK | RING_MARK, "after symbol 8 lost its tone-0 mark");
+    status_clear();
+    $display("NOTE %s: symbol 9 in step", phase);
+    reg_expect(SYMBOLS, 16'd10, "ten symbols started");
+    finish_run();
+  endtask
+
   // Symbol 1 takes none of its marks, so symbol 2 has two unused marks on each link
   // and must start at the newest. Not a sign-off run: this design fails it.
   task automatic run_marks();
@@ -1299,6 +1387,7 @@ module furth_tb;
       "position3": run_plain("w6", 3, 3, 12, 20, 1'b0);
       "testmode": run_test_mode();
       "restarts": run_restarts();
+      "lost": run_lost();
       "marks": run_marks();
       default: fail($sformatf("unknown test %s", test));
     endcase
