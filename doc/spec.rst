@@ -284,6 +284,17 @@ is set; the first symbol after a reset of the core or of the symbol
 receiver sets nothing. Tone ``t`` of the symbol is store tone
 ``base+t``.
 
+A symbol waits for its mark for 8,192 cycles after its strobe at most.
+If the mark was lost, the symbol takes none after that, sets
+STATUS.sym_mark (except as the first symbol after a reset) and stays at
+slot 0 until the next strobe ends it, and a mark that arrives meanwhile is
+left for the next symbol. The limit lies between the latest start at which
+a symbol can still finish before the next strobe (about 3,200 cycles
+late) and the earliest the DSP can send the next symbol's tone 0, its
+lead of at most 128 tones (1,536 cycles) ahead of the next strobe. Without
+it, a symbol that lost its mark would take the next symbol's mark, and
+every later symbol would do the same and be ended by its strobe.
+
 The symbol store is read only for a tone that has fully arrived: the
 scheduler starts slot ``s`` only when the synchronized count shows tone
 ``s`` complete (for ``s`` up to 1535). Each slot reads the three words of
@@ -459,8 +470,9 @@ Test
 
 There are two modes, func and shift. With ``test_mode`` high, clock muxes
 put ``clk`` on the ``ring_in_clk``, ``sym_in_clk`` and ``spi_sclk``
-domains, and the reset synchronizers pass ``rst_n`` straight through. The
-SPI shift logic then takes its reset from ``rst_n`` instead of
+domains, the reset synchronizers pass ``rst_n`` straight through, and the
+RESET bits reset nothing, so that a pattern shifting through a RESET bit
+or a synchronizer stage never clears a chain. The SPI shift logic then takes its reset from ``rst_n`` instead of
 ``spi_cs_n``, so that every asynchronous reset is driven from one pin;
 with ``test_mode`` high and ``rst_n`` released it shifts ``spi_mosi`` on
 every ``clk`` edge, and firmware resets the chip after leaving test mode.

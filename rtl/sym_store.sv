@@ -40,6 +40,7 @@ module sym_store #(
   logic              base_ok_q;    // base taken for the running symbol
   logic              base_seen_q;  // a base was taken since the last reset
   logic              lost_q;       // receiver was reset during this symbol
+  logic [13:0]       wait_q;       // cycles since the strobe without a base; bit 13 ends the wait
   logic              take_mark;
   logic [7:0]        check_tone;
   logic [7:0]        check_lead;
@@ -97,8 +98,20 @@ module sym_store #(
 
   // BASE
   assign mark_new = mark_fresh_q;
-  assign take_mark = active && !base_ok_q && !lost_q && mark_new
+  assign take_mark = active && !base_ok_q && !lost_q && !wait_q[13] && mark_new
                   && (tone[0] == 12'd0) && (cycle == 4'd0);
+
+  // The DSP sends the next symbol's tone 0 up to its lead ahead of the strobe, so a symbol
+  // whose own mark was lost must stop waiting long before that, or it takes the next one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wait_q <= 14'd0;
+    end else if (restart) begin
+      wait_q <= 14'd0;
+    end else if (active && !base_ok_q && !wait_q[13]) begin
+      wait_q <= wait_q + 14'd1;
+    end
+  end
 
   // A core reset leaves the receiver running, so whatever its toggle shows at reset release counts as used.
   // The mark count is stable around the toggle, so it is read directly once the toggle is through its synchronizer.
@@ -135,6 +148,8 @@ module sym_store #(
         base_ok_q <= 1'b1;
         base_seen_q <= 1'b1;
         mark_set_q <= base_seen_q && (mark_count != base_q);
+      end else if (active && !base_ok_q && !lost_q && wait_q == 14'h1fff) begin
+        mark_set_q <= base_seen_q;
       end
     end
   end
