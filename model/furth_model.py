@@ -258,3 +258,36 @@ def stage_counts(totals):
         counts[group] = (np.count_nonzero(tie & odd), np.count_nonzero(tie & ~odd),
                          np.count_nonzero(rounded > high), np.count_nonzero(rounded < -high - 1))
     return counts
+
+
+# TONE-0 MARKS
+
+MARK_WAIT = 8192
+
+
+def symbol_bases(strobes, marks, wait=MARK_WAIT):
+    """Mark count each symbol takes as its base, or None.
+
+    strobes are the cycles at which symbols start, marks (cycle, count)
+    pairs in arrival order. A symbol takes the newest unused mark at its
+    strobe, or else the first one to arrive within wait cycles of it and
+    before the next strobe. Taking a mark uses every older one too.
+    """
+    bases = []
+    used = 0
+    for index, start in enumerate(strobes):
+        end = start + wait
+        if index + 1 < len(strobes):
+            end = min(end, strobes[index + 1])
+        ready = [i for i in range(used, len(marks)) if marks[i][0] <= start]
+        later = [i for i in range(used, len(marks)) if start < marks[i][0] < end]
+        if ready:
+            taken = ready[-1]
+        elif later:
+            taken = later[0]
+        else:
+            bases.append(None)
+            continue
+        bases.append(marks[taken][1])
+        used = taken + 1
+    return bases

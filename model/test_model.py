@@ -318,6 +318,33 @@ def test_committed_cases_match_generator():
             check(not mismatch and not missing, f"{name}: {mismatch + missing} differ")
 
 
+# TONE-0 MARKS
+
+def dsp_marks(strobes, lead, lost=()):
+    """Marks of a DSP whose tone 0 comes lead cycles before each strobe.
+
+    Each mark carries its symbol's number in place of the tone count, whose
+    value repeats every symbol (1,536 is a multiple of 256).
+    """
+    return [(start - lead, index) for index, start in enumerate(strobes) if index not in lost]
+
+
+def test_each_symbol_takes_its_own_mark():
+    strobes = [21875 * index for index in range(1, 6)]
+    for lead in (24, 1536, -3000):
+        bases = fm.symbol_bases(strobes, dsp_marks(strobes, lead))
+        check(bases == [0, 1, 2, 3, 4], f"lead {lead}: {bases}")
+
+
+def test_lost_mark_leaves_the_next_symbol_in_step():
+    strobes = [21875 * index for index in range(1, 6)]
+    marks = dsp_marks(strobes, 24, lost={2})
+    bases = fm.symbol_bases(strobes, marks)
+    check(bases == [0, 1, None, 3, 4], f"bases {bases}")
+    taken = fm.symbol_bases(strobes, marks, wait=10 ** 9)
+    check(taken == [0, 1, 3, 4, None], f"without the wait: {taken}")
+
+
 # PLAIN RUNNER
 
 def main():
