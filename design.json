@@ -79,7 +79,8 @@
       "+test=position3",
       "+test=testmode",
       "+test=restarts",
-      "+test=lost"
+      "+test=lost",
+      "+test=lostmark"
     ]
   },
   "spec": "doc/spec.rst",

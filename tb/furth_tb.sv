@@ -1346,6 +1346,71 @@ module furth_tb;
     finish_run();
   endtask
 
+  // Lost tone-0 marks at D = 3, where the upstream's slot-0 mark of a symbol lands
+  // about when slot 3 starts. A symbol that waits at slot 0 never reaches slot D, so
+  // its slot-0 mark stays unused, and the next symbol must realign to its own marks.
+  task automatic run_lost_mark();
+    int lost [5] = '{1, 4, 6, 7, 9};
+    configure("w3", 2, 11);
+
+    // Each compared symbol has other data than the lost ones before it, so a pointer
+    // left on a stale mark shows. A lost symbol carries the next one's coefficients.
+    data_vector = '{0, 0, 1, 0, 0, 1, 1, 1, 0, 0, 1, 0, 0, 0, 0, 0};
+    coef_vector = '{0, 1, 1, 0, 1, 1, 0, 0, 0, 1, 1, 0, 0, 0, 0, 0};
+    check_mode = '{COMPARE, SKIP, COMPARE, COMPARE, SKIP, COMPARE, SKIP, SKIP,
+                   COMPARE, SKIP, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE, COMPARE};
+    start_senders();
+
+    // Each lost symbol misses the beat with its tone-0 mark
+    foreach (lost[i]) u_dsp.add_drop(lost[i], u_dsp.unit_beat(lost[i], 0, 1), 1);
+
+    // The DSP starts symbols 3 to 5 late, within the longest pause at D = 3 (116 tones)
+    dsp_offset[3] = 116 * 12;
+    dsp_offset[4] = 100 * 12;
+    dsp_offset[5] = 108 * 12;
+
+    // Ring slot 0 of symbol 10 about five slots late, after its slot 3 has started
+    u_upstream.add_hold(10, 0, 60);
+
+    prepare(1'b1);
+    start_traffic();
+    phase = "first symbol";
+    wait_done(0);
+    status_expect(NONE, "after symbol 0");
+
+    // Symbol 1 stops waiting for its mark and strobe 2 ends it; symbol 2 must
+    // take the DSP's next mark and the upstream's slot-0 mark of symbol 2
+    phase = "tone-0 mark lost";
+    wait_done(2);
+    status_expect(OVERRUN | SYM_MARK | RING_MARK, "after symbol 1 lost its tone-0 mark");
+    status_clear();
+    $display("NOTE %s: symbol 2 in step", phase);
+
+    phase = "late DSP";
+    wait_done(3);
+    status_expect(NONE, "after symbol 3 with the DSP 116 tones late");
+    wait_done(5);
+    status_expect(OVERRUN | SYM_MARK | RING_MARK, "after symbol 4 lost its tone-0 mark with the DSP late");
+    status_clear();
+    $display("NOTE %s: symbols 3 and 5 in step", phase);
+
+    // Symbols 6 and 7 leave two slot-0 marks unused
+    phase = "two marks lost";
+    wait_done(8);
+    status_expect(OVERRUN | SYM_MARK | RING_MARK, "after symbols 6 and 7 lost their tone-0 marks");
+    status_clear();
+    $display("NOTE %s: symbol 8 in step", phase);
+
+    // Symbol 10 reaches slot 3 while symbol 9's slot-0 mark is the only unused one
+    phase = "late ring slot 0";
+    wait_done(10);
+    status_expect(OVERRUN | SYM_MARK | RING_MARK, "after symbol 9 lost its tone-0 mark and ring slot 0 came late");
+    status_clear();
+    $display("NOTE %s: symbol 10 in step", phase);
+    reg_expect(SYMBOLS, 16'd11, "eleven symbols started");
+    finish_run();
+  endtask
+
   // Symbol 1 takes none of its marks, so symbol 2 has two unused marks on each link
   // and must start at the newest. Not a sign-off run: this design fails it.
   task automatic run_marks();
@@ -1388,6 +1453,7 @@ module furth_tb;
       "testmode": run_test_mode();
       "restarts": run_restarts();
       "lost": run_lost();
+      "lostmark": run_lost_mark();
       "marks": run_marks();
       default: fail($sformatf("unknown test %s", test));
     endcase
