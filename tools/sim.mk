@@ -11,7 +11,7 @@ SIM_DIR := $(BUILD)/tb
 SIM_RTL_DIR ?= rtl
 SIM_SEED ?= 1
 SIM_PERIOD := 11.428
-SIM_RUNS := workload holds resets spi delay3 delay10 late overflow position0 position3 testmode restarts lost
+SIM_RUNS := workload holds resets spi delay3 delay10 late overflow position0 position3 testmode restarts lost lostmark
 SIM_RING_RUNS := ring6 ring3 ring10
 SIM_TIMEOUT := 900
 
