@@ -331,8 +331,12 @@ fixed number of enabled cycles, so the read side keeps the place of each
 checked slot until its reads are done. At slot ``D`` of a
 symbol the scheduler waits for an unused slot-0 mark and moves its read
 pointer to the marked slot; a move other than to the next unread slot
-sets STATUS.ring_mark, except in the first symbol after a reset.
-STATUS.ring_overflow is set when the synchronized count runs more than 42
+sets STATUS.ring_mark, except in the first symbol after a reset. A
+slot-0 mark that is still unused at the synchronized strobe is dropped
+then. It belongs to a symbol that never reached slot ``D``, because the
+upstream chip sends slot 0 only after the same strobe, and at small ``D``
+it could otherwise realign the new symbol before that symbol's own mark
+arrives. STATUS.ring_overflow is set when the synchronized count runs more than 42
 slots ahead of the read pointer.
 
 Transmitters

@@ -73,6 +73,7 @@ module furth_core #(
   logic                   preamble;
   logic                   active;
   logic                   restart;
+  logic                   strobe;
   logic                   coef_drop;
   logic                   sym_ready;
   logic                   ring_ready;
@@ -243,6 +244,7 @@ module furth_core #(
     .active           (active),
     .symbol_active    (symbol_active),
     .restart          (restart),
+    .strobe           (strobe),
     .overrun_set      (overrun_set)
   );
 
@@ -293,6 +295,7 @@ module furth_core #(
     .en_q            (en_q),
     .reset_ring      (reset_ring),
     .restart         (restart),
+    .strobe          (strobe),
     .active          (active),
     .cycle           (cycle),
     .tone1           (tone[1]),

@@ -6,6 +6,7 @@ module ring_store (
   input  logic              en_q,
   input  logic              reset_ring,
   input  logic              restart,
+  input  logic              strobe,
   input  logic              active,
   input  logic [3:0]        cycle,
   input  logic [11:0]       tone1,            // ring slot s-D that the current slot consumes
@@ -118,6 +119,11 @@ module ring_store (
       toggle_seen_q <= toggle_sync;
       if (toggle_sync != toggle_seen_q) begin
         mark_fresh_q <= 1'b1;
+      end
+      // The upstream chip sends its slot 0 only after the same strobe, so a mark still unused at the
+      // strobe belongs to a symbol that never reached slot D and must not realign the new one.
+      if (strobe) begin
+        mark_fresh_q <= 1'b0;
       end
       if (en_q && cycle == 4'd11) begin
         previous_base_q <= read_base_q;

@@ -22,6 +22,7 @@ module scheduler (
   output logic             active,
   output logic             symbol_active,     // for command refusal, already high in the start cycle
   output logic             restart,
+  output logic             strobe,            // synchronized strobe edge, also while a clear holds the start
   output logic             overrun_set
 );
 
@@ -80,6 +81,7 @@ module scheduler (
   assign strobe_rise = (settle_q == 2'd3) && strobe_sync && !strobe_last_q;
   assign start_request = strobe_rise || start_held_q;
   assign restart = start_request && !clear_hold;
+  assign strobe = strobe_rise;
   assign overrun_set = restart && active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
