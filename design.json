@@ -78,9 +78,7 @@
       "+test=position0",
       "+test=position3",
       "+test=testmode",
-      "+test=restarts",
-      "+test=lost",
-      "+test=lostmark"
+      "+test=restarts"
     ]
   },
   "spec": "doc/spec.rst",
