@@ -124,3 +124,51 @@ the fault; the state of each is in the README's status table.
        Symbol link and store).
      - Bench run ``late`` (the DSP delivers each tone in the last possible
        cycle).
+
+Second review
+-------------
+
+A second reading of the plan against the requirements found three more
+cases. Each was then tried on the design as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 13
+     - The plan crosses only the Gray counts from the symbol receiver to
+       ``clk``, so the tone-0 mark never reaches the reader. After a
+       receiver reset or lost beats the reader would run out of step by
+       the lost tones, unflagged, in every later symbol. The design already
+       crossed the mark as a toggle with its tone count and realigned at
+       each strobe, but the new tests found two related faults. A symbol
+       whose own mark was lost took the next symbol's mark, which the DSP
+       sends ahead of the strobe, and so did every later symbol. At D = 3
+       the symbol after it realigned the ring to the slot-0 mark that the
+       lost symbol had left unused.
+     - serious
+     - A symbol waits 8,192 cycles at most for its tone-0 mark, then sets
+       STATUS.sym_mark and leaves later marks to the next symbol, and a
+       slot-0 mark still unused at the strobe is dropped (specification,
+       Symbol link and store, Ring link and store).
+     - Bench run ``resets`` (five tones lost, a receiver reset over five
+       tones, one beat lost and the mark lost, each followed by compared
+       symbols) and ``delay3`` (lost marks with the DSP early, late and
+       twice in a row, and a late upstream slot 0); the model's mark test.
+   * - 14
+     - In shift mode a pattern passing through a RESET bit, a reset
+       synchronizer's last stage or ``spi_cs_n`` high would clear flops
+       and destroy the chains.
+     - serious
+     - Already in the design: the synchronizers pass ``rst_n`` through in
+       test mode, the RESET bits are masked and ``spi_cs_n`` no longer
+       resets the SPI shift logic (specification, Test).
+     - ``make check-scan-resets`` (every clear and preset equals
+       ``rst_n`` in shift, in three values) and the scan shift of mixed
+       patterns; both fail with one bypass tied off.
+
