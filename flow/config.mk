@@ -71,7 +71,8 @@ export MAX_ROUTING_LAYER = Metal5
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_LIST = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
 export CTS_MAX_SKEW = 0.15
-export PORT_REGISTER_SPREAD = 0.47
+# Routing moved one port register 34 ps against the tree's estimate.
+export PORT_REGISTER_SPREAD = 0.42
 export PORT_REGISTER_BUFFER = sg13g2_buf_2
 export POST_CTS_TCL = $(FLOW_SOURCE)/post_cts.tcl
 export CONSTRAINTS_SDC ?= $(FLOW_SOURCE)/../constraints/flow.sdc
@@ -89,4 +90,5 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ROUTED REPAIR
 export HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
+export HOLD_DELAY_CELL_SETUP = 0.75
 export SHIFT_INPUT_HOLD_MARGIN = 0.35

@@ -43,6 +43,16 @@ remove_fillers
 global_route -start_incremental
 set micron [$block getDbUnitsPerMicron]
 set added 0
+
+# A delay cell costs its endpoint setup slack too, and the shift margin can
+# stack several on a port register whose functional path is long. Each
+# endpoint's setup slack is taken before the repair, and a cell that would
+# leave less than the setup margin there is not added.
+set setup_left [dict create]
+foreach path [find_timing_paths -path_delay max -slack_max 3.0 -group_path_count 100000 -endpoint_path_count 1] {
+  dict set setup_left [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
+}
+set refused 0
 foreach mode {flow shift} {
   set from {}
   set margin $::env(HOLD_SLACK_MARGIN)
@@ -67,6 +77,16 @@ foreach mode {flow shift} {
       if { $iterm eq "NULL" } {
         continue
       }
+      set name [get_full_name $pin]
+      if { [dict exists $setup_left $name] } {
+        set left [expr { [dict get $setup_left $name] - $::env(HOLD_DELAY_CELL_SETUP) }]
+        if { $left < $::env(SETUP_SLACK_MARGIN) } {
+          utl::info FLW 983 "No delay cell at $name: [format %.3f [dict get $setup_left $name]] ns of setup slack left."
+          incr refused
+          continue
+        }
+        dict set setup_left $name $left
+      }
       lassign [$iterm getAvgXY] found x y
       insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins $pin \
         -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
@@ -76,7 +96,7 @@ foreach mode {flow shift} {
     utl::info FLW 981 "Hold in $mode mode, round $round: [llength $ends] endpoints under $margin ns."
   }
 }
-utl::info FLW 982 "$added delay cells added for hold."
+utl::info FLW 982 "$added delay cells added for hold, $refused refused for setup."
 detailed_placement
 
 # NETS TO ROUTE AGAIN
