@@ -177,7 +177,9 @@ def main():
                     top.shapes(filler).insert(shapes)
                     if name in SMALL:
                         space = round((pitch_x - width) / dbu)
-                        rest = allowed - shapes.sized(space)
+                        # Small boxes keep clear of the tile's edge too, or one may touch a large box
+                        # of the next tile and merge into a shape over the fill's width limit.
+                        rest = (allowed & db.Region(tile.enlarged(-space, -space))) - shapes.sized(space)
                         small = fill_grid(tile, *SMALL[name][:2], *SMALL[name][2:], 0.0, dbu).inside(rest)
                         top.shapes(filler).insert(small)
                         shapes += small
