@@ -11,7 +11,7 @@ set layout [need DEF]
 set constraints [need SDC]
 set corner [need CORNER]
 set report [need REPORT]
-set paths [expr {[info exists ::env(PORT_PATHS)] ? $::env(PORT_PATHS) : 500}]
+set paths [expr {[info exists ::env(PORT_PATHS)] ? $::env(PORT_PATHS) : 2000}]
 set platform [need FLOW_HOME]/platforms/ihp-sg13g2
 set kit [need PDK_ROOT]/ihp-sg13g2/libs.ref
 
