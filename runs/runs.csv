@@ -7,3 +7,7 @@ route_19,faa883e,decks,,,,,,4769 back end and 1032 wells,567000,runs/layout_to_g
 route_22,faa883e,signoff timing,func,0.102,0,0.086,245,,567000,runs/layout_to_gds.rst
 whole_signoff,97e1e29,signoff,func,0.220,0,0.011,,4 density rules,568996,runs/whole_signoff.rst
 drc_new_fill,bb5e3a2,drc only,,,,,,0,,runs/whole_signoff.rst
+whole_signoff_2,5995ea8,signoff,func,0.220,0,0.011,,0,568996,runs/whole_signoff.rst
+whole_signoff_3,012c49e,signoff (stopped in drc),func,-0.020,-0.020,,,,,runs/second_review.rst
+eco_setup_aware,100b3ca,signoff timing,func,0.304,0,0.081,,,,runs/second_review.rst
+whole_signoff_4,100b3ca,signoff,func,0.304,0,0.081,,1 fill width (M2Fil.a2),569987,runs/second_review.rst

@@ -64,3 +64,22 @@ scripts on the layout of commit 7043404, 48 minutes) passed::
 Open with reasons in ``signoff/pending``: the top-layer check counts the
 ports on their bond pads (tool), and ``spi_miso``'s three-state pad cannot
 take 10.25 pF within its tables.
+
+Second whole run
+----------------
+
+``make signoff THREADS=8`` on commit 5995ea8 rebuilt only the GDS with
+the new fill and ran every check again on the same layout. DRC passed,
+density included, and only the four pending rows that no longer matched
+anything failed, so they were removed (012c49e)::
+
+    FAIL  drc          3 of 7 items passed, 3940 s
+      fail pending/rule/AFil.g: nothing fails under the pending row
+        furth:drc:rule/AFil.g: remove the row
+    SIGNOFF FAIL furth (not signed off): 26 passed; failed: drc;
+      open: routing, electrical; not applicable: frozen, rebuilt, levels,
+      faults, record
+
+The run recorded its figures with ``--record``. The project's own checks
+after it were stopped once the RTL had changed for the second review
+(``runs/second_review.rst``), which also holds the runs that followed.
