@@ -4,7 +4,7 @@ BUILD ?= build
 LANES ?= 8
 THREADS ?= 4
 
-.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad
+.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad ssn ssn-bad
 all: place
 
 help:
@@ -18,6 +18,7 @@ help:
 	@echo "make scan-shift        shift through every scan chain of the placed netlist"
 	@echo "make check-scan-resets every asynchronous reset follows rst_n in shift"
 	@echo "make reset-x           four-state reset simulation"
+	@echo "make ssn               simultaneous switching of the east edge in SPICE"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make signoff           everything to GDS, the whole sign-off and the own checks"
 	@echo "make ci                what CI runs"
@@ -69,7 +70,8 @@ SIGNOFF_STEPS = \
   "pinout:$(MAKE) pinout pinout-bad SCRIPTS_SPEF_DIR=$(BUILD)/signoff/furth/parasitics" \
   "gatesim:$(MAKE) gatesim-netlist GATESIM_DEF=$(BUILD)/flow/final.def && $(MAKE) gatesim-ring gatesim-workload NETLIST=$(ROUTED_NETLIST)" \
   "lanes6:$(MAKE) sim-lanes6" \
-  "ring:$(MAKE) sim-ring"
+  "ring:$(MAKE) sim-ring" \
+  "ssn:$(MAKE) -k ssn ssn-bad"
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff
@@ -82,6 +84,17 @@ signoff: gds
 	done
 	@cat $(SIGNOFF_SUMMARY)
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
+
+# SIMULTANEOUS SWITCHING
+# The east edge's ring outputs switch together against the neighbour's input
+# thresholds; the bad case drops the edge's own supply pads and must fail on
+# its criteria, not on an error.
+ssn:
+	python3 scripts/ssn_east.py --out $(BUILD)/ssn/design --jobs $(THREADS)
+
+ssn-bad:
+	@python3 scripts/ssn_east.py --out $(BUILD)/ssn/bad --bad --jobs $(THREADS); code=$$?; \
+	  if [ $$code -eq 1 ]; then echo "bad input rejected as expected"; else echo "bad input gave exit $$code"; exit 1; fi
 
 # SIGNAL LAYERS
 # Sign-off's top-layer check counts the bond pads under the ports; this one

@@ -171,4 +171,18 @@ cases. Each was then tried on the design as it stood.
      - ``make check-scan-resets`` (every clear and preset equals
        ``rst_n`` in shift, in three values) and the scan shift of mixed
        patterns; both fail with one bypass tied off.
-
+   * - 15
+     - All 25 ring data and frame outputs can switch at one ``clk`` edge
+       on an edge with one I/O supply pad of each kind. Ground bounce can
+       lift ``ring_out_clk`` while its gate holds it low, and the
+       neighbour counts every edge as a beat. The plan named the risk but
+       had no check and no countermeasure.
+     - serious
+     - Still open. A SPICE check of the edge with the kit's pad netlists
+       fails at the fast corner: the quiet line beside the clock reaches
+       0.538 V against the neighbour's VIL of 0.553 V less 0.1 V. Supply
+       pads beside the clock do not cure it; a stagger of the data in
+       three groups 0.3 ns apart does in the study, but costs the slow
+       corner's output budget and is not built (``doc/ssn.rst``).
+     - ``make ssn`` and ``make ssn-bad`` (the edge without its own
+       supply pads, which must fail).

@@ -1,0 +1,697 @@
+#!/usr/bin/env python3
+import argparse
+import concurrent.futures
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+
+REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+OUTPUT_CELL = "sg13g2_IOPadOut16mA"
+SUPPLY_CELLS = {"IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
+FILLER_CELL = "sg13g2_Filler200"
+RAIL_LAYERS = ("Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
+OSDI = ("psp103.osdi", "psp103_nqs.osdi", "r3_cmc.osdi", "mosvar.osdi")
+CLOCK = "ring_out_clk"
+QUIET_SLOT = "ring_out_data[12]"
+PERIOD = 11.428
+CLOCK_EDGE = 2.0
+C2P_RAMP = 0.2
+TRACE_SECTIONS = 4
+GMIN = (1e-6, 4e-6)
+
+# Kit model corners. The slow one serves the receiver's thresholds only.
+CORNERS = {
+    "fast": {"mos": "mos_ff", "diode": "dio_ff", "resistor": "res_bcs", "io": 3.6, "core": 1.32, "temperature": -40},
+    "typ": {"mos": "mos_tt", "diode": "dio_tt", "resistor": "res_typ", "io": 3.3, "core": 1.2, "temperature": 25},
+    "slow": {"mos": "mos_ss", "diode": "dio_ss", "resistor": "res_wcs", "io": 3.0, "core": 1.08, "temperature": 125},
+}
+
+
+class CheckError(Exception):
+    pass
+
+
+# INPUTS
+
+def read_tables(path):
+    lines = open(path).read().splitlines()
+    tables = []
+    index = 0
+    while index < len(lines):
+        rule = lines[index]
+        if re.fullmatch(r"=+( +=+)+", rule) and index + 2 < len(lines) and re.fullmatch(r"=+( +=+)+", lines[index + 2]):
+            spans = [match.span() for match in re.finditer(r"=+", rule)]
+            starts = [span[0] for span in spans] + [None]
+
+            def cells(line):
+                return [line[starts[k]:starts[k + 1]].strip() for k in range(len(spans))]
+
+            header = cells(lines[index + 1])
+            rows = []
+            index += 3
+            while index < len(lines) and lines[index] != rule:
+                if lines[index].strip():
+                    rows.append(dict(zip(header, cells(lines[index]))))
+                index += 1
+            tables.append((header, rows))
+        index += 1
+    return tables
+
+
+def centre(text, where):
+    match = re.fullmatch(r"\((-?[\d.]+), (-?[\d.]+)\)", text)
+    if not match:
+        raise CheckError(f"{where}: pad centre '{text}' is not (x, y)")
+    return float(match.group(1)), float(match.group(2))
+
+
+def read_pinout(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"pinout {path} is missing")
+    signals, supplies = [], []
+    for header, rows in read_tables(path):
+        if {"pad", "port", "edge", "cell", "pad centre"} <= set(header):
+            for row in rows:
+                x, y = centre(row["pad centre"], f"{path}: {row['pad']}")
+                signals.append({"pad": row["pad"], "port": row["port"], "edge": row["edge"], "cell": row["cell"], "x": x, "y": y,
+                                "setup": row.get("setup slow", "")})
+        elif {"pad", "net", "edge", "cell", "pad centre"} <= set(header):
+            for row in rows:
+                x, y = centre(row["pad centre"], f"{path}: {row['pad']}")
+                supplies.append({"pad": row["pad"], "net": row["net"], "edge": row["edge"], "cell": row["cell"], "x": x, "y": y})
+    if not signals or not supplies:
+        raise CheckError(f"{path}: no signal or supply pad table found")
+
+    east = [pad for pad in signals if pad["edge"] == "east"]
+    ports = sorted(pad["port"] for pad in east)
+    expected = sorted([f"ring_out_data[{bit}]" for bit in range(24)] + ["ring_out_frame", CLOCK])
+    if ports != expected:
+        raise CheckError(f"{path}: east signal pads are {ports}, not the ring outputs")
+    for pad in east:
+        if pad["cell"] != OUTPUT_CELL:
+            raise CheckError(f"{path}: {pad['port']} is a {pad['cell']}, not a {OUTPUT_CELL}")
+    io_supplies = [pad for pad in supplies if pad["net"] in SUPPLY_CELLS]
+    for pad in io_supplies:
+        if pad["cell"] != SUPPLY_CELLS[pad["net"]]:
+            raise CheckError(f"{path}: {pad['pad']} is a {pad['cell']} on {pad['net']}")
+    return signals, east, io_supplies
+
+
+def read_macro_rails(path, macro):
+    rails = {"iovdd": {}, "iovss": {}}
+    size = None
+    inside = pin = layer = None
+    for number, line in enumerate(open(path), 1):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+        elif not inside:
+            continue
+        elif words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1] if words[1] in rails else None
+        elif words[0] == "LAYER":
+            layer = words[1].rstrip(";").strip()
+        elif words[0] == "RECT" and pin and layer in RAIL_LAYERS:
+            try:
+                x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            except ValueError:
+                raise CheckError(f"{path}:{number}: unread RECT: {line.strip()}")
+            # Only a strip that crosses the whole cell carries the rail to the next one.
+            if size and x0 <= 0.0 and x1 >= size[0]:
+                rails[pin][layer] = rails[pin].get(layer, 0.0) + (y1 - y0)
+        elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+            break
+    if size is None or not all(rails.values()):
+        raise CheckError(f"{path}: no iovdd and iovss rails found in {macro}")
+    return rails
+
+
+def read_sheet_resistance(path):
+    sheet = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer and words[:2] == ["RESISTANCE", "RPERSQ"]:
+            sheet[layer] = float(words[2])
+    missing = [name for name in RAIL_LAYERS if name not in sheet]
+    if missing:
+        raise CheckError(f"{path}: no RESISTANCE RPERSQ for {', '.join(missing)}")
+    return sheet
+
+
+def rail_resistance(io_lef, tech_lef):
+    sheet = read_sheet_resistance(tech_lef)
+    pad = read_macro_rails(io_lef, OUTPUT_CELL)
+    filler = read_macro_rails(io_lef, FILLER_CELL)
+    if pad != filler:
+        raise CheckError(f"{io_lef}: rails of {OUTPUT_CELL} and {FILLER_CELL} differ")
+    per_micron = {}
+    for net, widths in pad.items():
+        conductance = sum(width / sheet[layer] for layer, width in widths.items())
+        per_micron[net] = 1.0 / conductance
+    return per_micron, pad, sheet
+
+
+# RING
+
+def ring_frame(signals, supplies):
+    pads = signals + supplies
+    edges = {}
+    for edge, axis in (("east", "x"), ("west", "x"), ("south", "y"), ("north", "y")):
+        values = {pad[axis] for pad in pads if pad["edge"] == edge}
+        if len(values) != 1:
+            raise CheckError(f"pads of the {edge} edge do not share one {axis}: {sorted(values)}")
+        edges[edge] = values.pop()
+    return edges
+
+
+def ring_position(frame, edge, x, y):
+    height = frame["north"] - frame["south"]
+    width = frame["east"] - frame["west"]
+    if edge == "east":
+        return y - frame["south"]
+    if edge == "north":
+        return height + frame["east"] - x
+    if edge == "west":
+        return height + width + frame["north"] - y
+    return 2 * height + width + x - frame["west"]
+
+
+def short_name(port):
+    if port == CLOCK:
+        return "clk"
+    if port == "ring_out_frame":
+        return "frame"
+    match = re.fullmatch(r"ring_out_data\[(\d+)\]", port)
+    return f"d{match.group(1)}"
+
+
+def east_arrangement(east, supplies, beside_clock, without_supplies):
+    slots = [{"name": short_name(pad["port"]), "port": pad["port"], "y": pad["y"], "kind": "signal"} for pad in east]
+    for pad in supplies:
+        if pad["edge"] == "east":
+            slots.append({"name": pad["pad"], "port": pad["pad"], "y": pad["y"], "kind": pad["net"]})
+    slots.sort(key=lambda slot: slot["y"])
+    if beside_clock:
+        # The supply pads take the slots either side of the clock, and the pads between shift by one slot.
+        positions = [slot["y"] for slot in slots]
+        order = [slot for slot in slots if slot["kind"] == "signal"]
+        grounds = [slot for slot in slots if slot["kind"] == "IOVSS"]
+        powers = [slot for slot in slots if slot["kind"] == "IOVDD"]
+        if len(grounds) != 1 or len(powers) != 1:
+            raise CheckError("the east edge must have exactly one IOVDD and one IOVSS pad to move beside the clock")
+        clock = next(index for index, slot in enumerate(order) if slot["port"] == CLOCK)
+        order = order[:clock] + grounds + [order[clock]] + powers + order[clock + 1:]
+        slots = [dict(slot, y=position) for slot, position in zip(order, positions)]
+    if without_supplies:
+        slots = [slot for slot in slots if slot["kind"] == "signal"]
+    return slots
+
+
+# DECKS
+
+def header(corner, pdk):
+    models = f"{pdk}/libs.tech/ngspice/models"
+    return [
+        f".lib {models}/cornerMOSlv.lib {corner['mos']}",
+        f".lib {models}/cornerMOShv.lib {corner['mos']}",
+        f".lib {models}/cornerRES.lib {corner['resistor']}",
+        f".lib {models}/cornerDIO.lib {corner['diode']}",
+        f".include {pdk}/libs.ref/sg13g2_io/spice/sg13g2_io.spi",
+        # The kit's resistors take their body from the global substrate node.
+        ".global sub!",
+        "vsub sub! 0 0",
+        f".temp {corner['temperature']}",
+        # The series resistance nodes of the kit's antenna and pad diodes stall the time step
+        # at a smaller gmin. It adds 1 uA a volt of leakage to each junction, 4 uA on a repeated run.
+        f".option gmin={GMIN[0]:g} klu method=gear",
+    ]
+
+
+def control(pdk, body):
+    lines = [".control"]
+    lines += [f"pre_osdi {pdk}/libs.tech/ngspice/osdi/{name}" for name in OSDI]
+    lines += ["set num_threads=1"] + body + ["echo ssn-deck-complete", "quit", ".endc", ".end"]
+    return lines
+
+
+def receiver_deck(corner_name, pdk):
+    corner = CORNERS[corner_name]
+    lines = [f"Furth-VP receiver threshold, {corner_name} corner"] + header(corner, pdk)
+    lines += [
+        f"vdd vdd 0 {corner['core']}",
+        f"viovdd iovdd 0 {corner['io']}",
+        "vpad pad 0 0",
+        "xreceiver 0 vdd 0 iovdd p2c pad sg13g2_IOPadIn",
+    ]
+    lines += control(pdk, [
+        f"dc vpad 0 {corner['io']} 1m",
+        "let gain = deriv(v(p2c))",
+        "meas dc vil when gain=1 rise=1",
+        "meas dc vih when gain=1 fall=1",
+    ])
+    return "\n".join(lines) + "\n"
+
+
+def pwl(start, stop, at, ramp):
+    return f"pwl(0 {start} {at:.4f}n {start} {at + ramp:.4f}n {stop})"
+
+
+def edge_deck(case, settings, arrangement, frame, remote, ohms, pdk):
+    corner = CORNERS[case["corner"]]
+    io, core = corner["io"], corner["core"]
+    lines = [f"Furth-VP east edge SSN, {case['label']}"] + header(corner, pdk)
+    lines += [
+        f"vio board_iovdd 0 {io}",
+        f"vcore core_vdd 0 {core}",
+    ]
+
+    # RING RAILS
+    points = [(ring_position(frame, "east", 0, slot["y"]), slot["name"]) for slot in arrangement]
+    points += [(ring_position(frame, pad["edge"], pad["x"], pad["y"]), pad["pad"]) for pad in remote]
+    points.sort()
+    perimeter = 2 * (frame["north"] - frame["south"]) + 2 * (frame["east"] - frame["west"])
+    for index, (position, name) in enumerate(points):
+        following, next_name = points[(index + 1) % len(points)]
+        length = (following - position) % perimeter
+        for net in ("iovss", "iovdd"):
+            prefix = "ss" if net == "iovss" else "dd"
+            resistance = f"{ohms[net] * length:.6g}"
+            if settings.rail_nh_per_mm:
+                lines.append(f"r{prefix}_{index} {prefix}_{name} {prefix}_{index}_mid {resistance}")
+                lines.append(f"l{prefix}_{index} {prefix}_{index}_mid {prefix}_{next_name} {settings.rail_nh_per_mm * length / 1000:.6g}n")
+            else:
+                lines.append(f"r{prefix}_{index} {prefix}_{name} {prefix}_{next_name} {resistance}")
+
+    # SUPPLY PADS
+    supply_pads = [slot for slot in arrangement if slot["kind"] != "signal"]
+    supply_pads += [{"name": pad["pad"], "kind": pad["net"]} for pad in remote]
+    for pad in supply_pads:
+        name = pad["name"]
+        lines.append(f"x{name} 0 core_vdd ss_{name} dd_{name} {SUPPLY_CELLS[pad['kind']]}")
+        die, board = (f"ss_{name}", "0") if pad["kind"] == "IOVSS" else (f"dd_{name}", "board_iovdd")
+        lines += [
+            f"lbond_{name} {die} bond_{name} {settings.package_nh}n",
+            f"rbond_{name} bond_{name} {board} {settings.package_ohms}",
+        ]
+
+    # OUTPUT PADS AND BOARD NETS
+    outputs = [dict(slot) for slot in arrangement if slot["kind"] == "signal"]
+    quiet_slot = next(slot for slot in outputs if slot["port"] == QUIET_SLOT)
+    outputs.append({"name": "quiet", "port": "quiet", "rail": quiet_slot["name"]})
+    falling = case["polarity"] == "fall"
+    trace_nh = settings.trace_ohms * settings.trace_ns / TRACE_SECTIONS
+    trace_pf = settings.trace_ns / settings.trace_ohms * 1000 / TRACE_SECTIONS
+    for slot in outputs:
+        name = slot["name"]
+        rail = slot.get("rail", name)
+        lines += [
+            f"x{name} 0 core_vdd ss_{rail} dd_{rail} c2p_{name} pad_{name} {OUTPUT_CELL}",
+            f"lbond_{name} pad_{name} bond_{name} {settings.package_nh}n",
+            f"rbond_{name} bond_{name} trace_{name}_0 {settings.package_ohms}",
+        ]
+        # The trace is lumped in sections because ngspice's lossless line stalled the time step in these decks.
+        for section in range(TRACE_SECTIONS):
+            end = f"load_{name}" if section == TRACE_SECTIONS - 1 else f"trace_{name}_{section + 1}"
+            lines += [
+                f"ltrace_{name}_{section} trace_{name}_{section} {end} {trace_nh:.6g}n",
+                f"ctrace_{name}_{section} {end} 0 {trace_pf:.6g}p",
+            ]
+        lines.append(f"cload_{name} load_{name} 0 {settings.load_pf}p")
+        if name == "clk":
+            source = pwl(0, core, CLOCK_EDGE, C2P_RAMP)
+        elif name == "quiet":
+            source = f"dc {0 if falling else core}"
+        else:
+            at = CLOCK_EDGE + case["offset"] + case["delays"].get(slot["port"], 0.0)
+            source = pwl(core, 0, at, C2P_RAMP) if falling else pwl(0, core, at, C2P_RAMP)
+        lines.append(f"vc2p_{name} c2p_{name} 0 {source}")
+
+        # A nodeset at the starting state of each level shifter latch spares the operating point its gmin steps.
+        if name == "clk":
+            high = False
+        elif name == "quiet":
+            high = not falling
+        else:
+            high = falling
+        shifted = {"i_n": 0 if high else core, "lvld": 0 if high else io, "lvld_n": io if high else 0}
+        for gate in ("ngate", "pgate"):
+            for node, value in shifted.items():
+                lines.append(f".nodeset v(x{name}.xgatelu.x{gate}_levelup.{node})={value}")
+            lines.append(f".nodeset v(x{name}.{gate})={0 if high else io}")
+        for node in ("pad", "load"):
+            lines.append(f".nodeset v({node}_{name})={io if high else 0}")
+
+    stop = CLOCK_EDGE + PERIOD / 2
+    rail_nodes = [f"v(ss_{slot['name']}) v(dd_{slot['name']})" for slot in arrangement]
+    lines += control(pdk, [
+        f"tran 20p {stop:.4f}n",
+        "meas tran bounce max v(ss_clk)",
+        "meas tran droop min v(dd_clk)",
+        "meas tran quiet_high max v(load_quiet)",
+        "meas tran quiet_low min v(load_quiet)",
+        "set wr_singlescale",
+        "set wr_vecnames",
+        f"wrdata {case['key']}.txt v(load_clk) v(load_quiet) v(pad_clk) v(pad_quiet) {' '.join(rail_nodes)}",
+    ])
+    return "\n".join(lines) + "\n", stop
+
+
+# RUNS
+
+def run_deck(ngspice, folder, key, deck_text, timeout):
+    deck = os.path.join(folder, f"{key}.cir")
+    log = os.path.join(folder, f"{key}.log")
+    environment = dict(os.environ, HOME=folder, OMP_NUM_THREADS="1")
+    started = time.time()
+
+    # A stalled time step is tried once more at a larger gmin. Every other fault ends the deck.
+    for gmin in GMIN:
+        with open(deck, "w") as handle:
+            handle.write(deck_text.replace(f"gmin={GMIN[0]:g} ", f"gmin={gmin:g} "))
+        try:
+            with open(log, "w") as output:
+                result = subprocess.run([ngspice, "-b", deck], cwd=folder, stdout=output, stderr=subprocess.STDOUT,
+                                        env=environment, timeout=timeout)
+        except subprocess.TimeoutExpired:
+            raise CheckError(f"{key}: ngspice passed its time-out of {timeout:g} s (log {log})")
+        text = open(log, errors="replace").read()
+        if "Timestep too small" not in text or gmin == GMIN[-1]:
+            break
+    for pattern in (r"Timestep too small", r"simulation\(s\) aborted", r"[Ee]rror on line", r"Could not find",
+                    r"Unknown model type", r"Can't find", r"unknown subckt", r"too few nodes", r"couldn't be loaded"):
+        if re.search(pattern, text):
+            raise CheckError(f"{key}: ngspice reported '{re.search(pattern, text).group(0)}' (log {log})")
+    if result.returncode != 0 or "ssn-deck-complete" not in text:
+        raise CheckError(f"{key}: ngspice ended with code {result.returncode} before the deck completed (log {log})")
+    return text, time.time() - started, gmin
+
+
+def measurement(text, name, key):
+    match = re.search(rf"^{name}\s*=\s*(\S+)", text, re.MULTILINE)
+    if not match:
+        raise CheckError(f"{key}: measurement {name} is missing")
+    try:
+        return float(match.group(1))
+    except ValueError:
+        raise CheckError(f"{key}: measurement {name} = '{match.group(1)}' is not a number")
+
+
+def read_waves(path, key, stop):
+    if not os.path.isfile(path):
+        raise CheckError(f"{key}: waveform file {path} is missing")
+    lines = open(path).read().split("\n")
+    names = lines[0].split()
+    columns = [[] for _ in names]
+    for number, line in enumerate(lines[1:], 2):
+        if not line.strip():
+            continue
+        try:
+            values = [float(word) for word in line.split()]
+        except ValueError:
+            raise CheckError(f"{path}:{number}: unread line")
+        if len(values) != len(names):
+            raise CheckError(f"{path}:{number}: {len(values)} values for {len(names)} columns")
+        for column, value in zip(columns, values):
+            column.append(value)
+    if not columns or not columns[0] or columns[0][-1] < stop * 1e-9 * (1 - 1e-6):
+        raise CheckError(f"{key}: waveforms end before {stop:.3f} ns")
+    return dict(zip(names, columns))
+
+
+def crossings(times, values, level):
+    found = []
+    for index in range(1, len(values)):
+        before, after = values[index - 1] - level, values[index] - level
+        if (before < 0) != (after < 0):
+            fraction = before / (before - after)
+            found.append((times[index - 1] + fraction * (times[index] - times[index - 1]), "rise" if after > 0 else "fall"))
+    return found
+
+
+def judge(case, text, waves, thresholds, margin, io):
+    key = case["key"]
+    times = waves["time"]
+    clock = waves["v(load_clk)"]
+    result = {
+        "bounce": measurement(text, "bounce", key),
+        "droop": io - measurement(text, "droop", key),
+        "quiet_high": measurement(text, "quiet_high", key),
+        "quiet_low": measurement(text, "quiet_low", key),
+    }
+    bounce_names = [name for name in waves if name.startswith("v(ss_")]
+    droop_names = [name for name in waves if name.startswith("v(dd_")]
+    worst_ground = max(bounce_names, key=lambda name: max(waves[name]))
+    worst_power = min(droop_names, key=lambda name: min(waves[name]))
+    result["edge_bounce"] = (max(waves[worst_ground]), worst_ground[5:-1].replace("u_pad_", ""))
+    result["edge_droop"] = (io - min(waves[worst_power]), worst_power[5:-1].replace("u_pad_", ""))
+
+    failures = []
+    for label, level in (("VIL", thresholds["vil"]), ("VIH", thresholds["vih"])):
+        found = crossings(times, clock, level)
+        result[label] = found
+        if len(found) != 1 or found[0][1] != "rise":
+            failures.append(f"clock crosses {label} {len(found)} times")
+
+    # Margins of the clock edge: the highest bump before it and the lowest point after its first peak.
+    first = result["VIL"][0][0] if result["VIL"] else times[-1]
+    last = result["VIH"][-1][0] if result["VIH"] else times[-1]
+    bump = None
+    peak = clock[0]
+    for moment, value in zip(times, clock):
+        if moment >= first:
+            break
+        peak = max(peak, value)
+        if value < peak - 0.02:
+            bump = peak if bump is None else max(bump, peak)
+    result["bump"] = bump
+    result["after"] = None
+    peak = None
+    for moment, value in zip(times, clock):
+        if moment <= last:
+            continue
+        if peak is None or value > peak:
+            peak = value
+        elif value < peak - 0.02:
+            result["after"] = value if result["after"] is None else min(result["after"], value)
+    if case["polarity"] == "fall":
+        limit = thresholds["vil"] - margin
+        result["quiet"] = result["quiet_high"]
+        if result["quiet_high"] > limit:
+            failures.append(f"quiet low line reaches {result['quiet_high']:.3f} V above {limit:.3f} V")
+    else:
+        limit = thresholds["vih"] + margin
+        result["quiet"] = result["quiet_low"]
+        if result["quiet_low"] < limit:
+            failures.append(f"quiet high line falls to {result['quiet_low']:.3f} V below {limit:.3f} V")
+    result["failures"] = failures
+    return result
+
+
+def parse_stagger(text):
+    if not text:
+        return 1, 0.0
+    match = re.fullmatch(r"(\d+):([\d.]+)", text)
+    if not match or int(match.group(1)) < 1:
+        raise CheckError(f"--stagger {text} is not GROUPS:STEP_NS")
+    return int(match.group(1)), float(match.group(2))
+
+
+def group_delays(east, groups, step):
+    # The outputs with the most slow-corner setup slack take the longest delay.
+    slacks = {}
+    for pad in east:
+        if pad["port"] == CLOCK:
+            continue
+        try:
+            slacks[pad["port"]] = float(pad["setup"])
+        except ValueError:
+            raise CheckError(f"setup slack '{pad['setup']}' of {pad['port']} is not a number")
+    order = sorted(slacks, key=lambda port: -slacks[port])
+    size = -(-len(order) // groups)
+    delays = {port: (groups - 1 - index // size) * step for index, port in enumerate(order)}
+    return delays, slacks
+
+
+def main():
+    parser = argparse.ArgumentParser(
+        description="Simultaneous switching of the east edge's ring outputs, judged at the neighbour's input thresholds.")
+    parser.add_argument("--out", required=True, help="build folder for decks, logs and waveforms")
+    parser.add_argument("--pinout", default=os.path.join(REPOSITORY, "doc", "pinout.rst"))
+    parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
+    parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
+                                                           "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
+    parser.add_argument("--ngspice", default="ngspice")
+    parser.add_argument("--package-nh", type=float, default=5.0, help="bond wire and package lead of each pad, nH")
+    parser.add_argument("--package-ohms", type=float, default=0.15, help="bond wire and package lead of each pad, ohm")
+    parser.add_argument("--rail-nh-per-mm", type=float, default=0.0, help="study: inductance of the ring rails, nH/mm")
+    parser.add_argument("--trace-ohms", type=float, default=50.0)
+    parser.add_argument("--trace-ns", type=float, default=0.2)
+    parser.add_argument("--load-pf", type=float, default=10.0)
+    parser.add_argument("--margin", type=float, default=0.1, help="noise margin of the quiet line, V")
+    parser.add_argument("--corners", default="fast,typ")
+    parser.add_argument("--offsets", default="-1,-0.5,0,0.5,1", help="data edge minus clock edge, ns")
+    parser.add_argument("--bad", action="store_true", help="remove the east edge's IOVDD and IOVSS pads")
+    parser.add_argument("--supplies-beside-clock", action="store_true", help="study: east IOVSS and IOVDD either side of the clock")
+    parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, data and frame delayed in groups")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--timeout", type=float, default=600.0, help="per deck, s")
+    arguments = parser.parse_args()
+
+    started = time.time()
+    try:
+        corners = arguments.corners.split(",")
+        for name in corners:
+            if name not in ("fast", "typ"):
+                raise CheckError(f"corner {name} is not fast or typ")
+        offsets = [float(value) for value in arguments.offsets.split(",")]
+        groups, step = parse_stagger(arguments.stagger)
+        ngspice = shutil.which(arguments.ngspice)
+        if not ngspice:
+            raise CheckError(f"{arguments.ngspice} is not installed")
+        pdk = os.path.join(arguments.pdk_root, "ihp-sg13g2")
+        io_lef = os.path.join(pdk, "libs.ref", "sg13g2_io", "lef", "sg13g2_io.lef")
+        for path in (io_lef, arguments.tech_lef, os.path.join(pdk, "libs.ref", "sg13g2_io", "spice", "sg13g2_io.spi")):
+            if not os.path.isfile(path):
+                raise CheckError(f"{path} is missing")
+        folder = os.path.abspath(arguments.out)
+        os.makedirs(folder, exist_ok=True)
+
+        signals, east, supplies = read_pinout(arguments.pinout)
+        frame = ring_frame(signals, supplies)
+        remote = [pad for pad in supplies if pad["edge"] != "east"]
+        arrangement = east_arrangement(east, supplies, arguments.supplies_beside_clock, arguments.bad)
+        ohms, widths, sheet = rail_resistance(io_lef, arguments.tech_lef)
+        pitch = 81.0
+        delays, slacks = group_delays(east, groups, step) if groups > 1 else ({}, {})
+
+        # MODEL
+        print("Model")
+        for net in ("iovss", "iovdd"):
+            parts = ", ".join(f"{layer} {width:g} um at {sheet[layer]:g} ohm/sq" for layer, width in sorted(widths[net].items()))
+            print(f"  {net} rail: {parts}: {ohms[net] * pitch * 1000:.2f} mohm per {pitch:g} um pitch")
+        print("  east edge, south to north: " + " ".join(
+            f"{slot['name']}@{slot['y']:g}" for slot in arrangement))
+        print("  other I/O supply pads on the ring rail: " + " ".join(f"{pad['pad']}@({pad['x']:g},{pad['y']:g})" for pad in remote))
+        if arguments.rail_nh_per_mm:
+            print(f"  ring rails also {arguments.rail_nh_per_mm:g} nH/mm in series")
+        print(f"  every supply and signal bond {arguments.package_nh:g} nH and {arguments.package_ohms:g} ohm to an ideal board; "
+              "the pads' core vdd and vss are ideal")
+        print(f"  board net: bond, {arguments.trace_ohms:g} ohm trace of {arguments.trace_ns:g} ns in {TRACE_SECTIONS} LC sections, "
+              f"{arguments.load_pf:g} pF to board ground")
+        print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; window to {CLOCK_EDGE + PERIOD / 2:.3f} ns")
+        print(f"  quiet line: one more {OUTPUT_CELL} on the rails at the slot of {QUIET_SLOT}")
+        if groups > 1:
+            for delay in sorted(set(delays.values()), reverse=True):
+                ports = [short_name(port) for port, value in delays.items() if value == delay]
+                print(f"  delayed {delay:g} ns: {' '.join(ports)}")
+            tightest = min(slacks, key=lambda port: slacks[port] - delays[port])
+            print(f"  least slow-corner setup slack left: {slacks[tightest] - delays[tightest]:+.3f} ns ({tightest}), "
+                  "from the pinout's slacks less the added delay")
+        if arguments.bad:
+            print("  bad input: the east edge's IOVDD and IOVSS pads are removed")
+
+        # RECEIVER THRESHOLDS
+        thresholds = {}
+        receivers = {}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {name: pool.submit(run_deck, ngspice, folder, f"receiver_{name}", receiver_deck(name, pdk), arguments.timeout)
+                       for name in ("fast", "typ", "slow")}
+            for name, future in futures.items():
+                text, _, _ = future.result()
+                receivers[name] = (measurement(text, "vil", f"receiver_{name}"), measurement(text, "vih", f"receiver_{name}"))
+        thresholds["vil"] = min(values[0] for values in receivers.values())
+        thresholds["vih"] = max(values[1] for values in receivers.values())
+        print("Receiver (sg13g2_IOPadIn, unity gain points of pad to p2c): " + ", ".join(
+            f"{name} {low:.3f}/{high:.3f} V" for name, (low, high) in receivers.items()))
+        print(f"  VIL {thresholds['vil']:.3f} V, VIH {thresholds['vih']:.3f} V, quiet line margin {arguments.margin:g} V")
+
+        # EDGE RUNS
+        cases = []
+        for corner in corners:
+            for polarity in ("fall", "rise"):
+                for offset in offsets:
+                    key = f"{corner}_{polarity}_{offset:+.2f}".replace("+", "p").replace("-", "m").replace(".", "")
+                    cases.append({"corner": corner, "polarity": polarity, "offset": offset, "delays": delays,
+                                  "key": key, "label": f"{corner} corner, data {polarity}, offset {offset:+g} ns"})
+        results = {}
+        errors = []
+        with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            futures = {}
+            for case in cases:
+                text, stop = edge_deck(case, arguments, arrangement, frame, remote, ohms, pdk)
+                futures[case["key"]] = (case, stop, pool.submit(run_deck, ngspice, folder, case["key"], text, arguments.timeout))
+            for key, (case, stop, future) in futures.items():
+                try:
+                    text, seconds, gmin = future.result()
+                    waves = read_waves(os.path.join(folder, f"{key}.txt"), key, stop)
+                    results[key] = judge(case, text, waves, thresholds, arguments.margin, CORNERS[case["corner"]]["io"])
+                    results[key]["seconds"] = seconds
+                    results[key]["gmin"] = gmin
+                except CheckError as error:
+                    errors.append(str(error))
+    except CheckError as error:
+        print(f"SSN ERROR {error}")
+        return 2
+    except Exception as error:
+        print(f"SSN ERROR {type(error).__name__}: {error}")
+        return 2
+
+    # TABLE
+    print()
+    print(f"{'corner':6} {'data':4} {'offset':>6} {'IOVSS':>6} {'IOVDD':>6} {'worst IOVSS':>18} {'worst IOVDD':>18} "
+          f"{'clk VIL':>13} {'clk VIH':>13} {'bump':>5} {'after':>5} {'quiet':>6} {'run':>4}  verdict")
+    print(f"{'':6} {'':4} {'ns':>6} {'bounce':>6} {'droop':>6} {'on edge':>18} {'on edge':>18} {'ns':>13} {'ns':>13} "
+          f"{'V':>5} {'V':>5} {'V':>6} {'s':>4}")
+    failures = []
+    for case in cases:
+        if case["key"] not in results:
+            print(f"{case['corner']:6} {case['polarity']:4} {case['offset']:>+6.1f}  no result")
+            continue
+        result = results[case["key"]]
+
+        def timing(found):
+            return ",".join(f"{moment * 1e9:.3f}{'' if direction == 'rise' else 'f'}" for moment, direction in found) or "none"
+
+        def volts(value):
+            return "-" if value is None else f"{value:.2f}"
+
+        verdict = "pass" if not result["failures"] else "FAIL: " + "; ".join(result["failures"])
+        print(f"{case['corner']:6} {case['polarity']:4} {case['offset']:>+6.1f} {result['bounce']:>6.3f} {result['droop']:>6.3f} "
+              f"{result['edge_bounce'][0]:>6.3f} {result['edge_bounce'][1]:>11} {result['edge_droop'][0]:>6.3f} {result['edge_droop'][1]:>11} "
+              f"{timing(result['VIL']):>13} {timing(result['VIH']):>13} {volts(result['bump']):>5} {volts(result['after']):>5} "
+              f"{result['quiet']:>6.3f} {result['seconds']:>4.0f}{'r' if result['gmin'] != GMIN[0] else ' '} {verdict}")
+        failures += [f"{case['key']}: {text}" for text in result["failures"]]
+    print()
+    print("Criteria: the clock at its load crosses VIL and VIH once each, rising, and never again in the window;")
+    print(f"  the quiet line stays below VIL - {arguments.margin:g} V when held low and above VIH + {arguments.margin:g} V when held high.")
+    print("Bounce and droop are at the clock's slot, against the board supply. Bump is the clock's highest bump before its edge,")
+    print(f"  after its lowest point after the edge's first peak, both at its load; {len(cases)} runs in {time.time() - started:.0f} s.")
+    if any(result["gmin"] != GMIN[0] for result in results.values()):
+        print(f"  r: the run stalled at gmin {GMIN[0]:g} and was repeated at gmin {GMIN[-1]:g}.")
+    if errors:
+        print("SSN ERROR " + "; ".join(errors))
+        return 2
+    if failures:
+        print(f"SSN FAIL {len(failures)} of {len(cases) * 3} judgements: " + "; ".join(failures[:4]) + ("; ..." if len(failures) > 4 else ""))
+        return 1
+    print("SSN PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        code = main()
+    except Exception as error:
+        print(f"SSN ERROR {type(error).__name__}: {error}")
+        code = 2
+    sys.exit(code)
