@@ -216,16 +216,16 @@ Read path
 The coefficient path from the address register to the lane accumulator is
 five enabled cycles:
 
-=====  =================================  ====================================
-edge   register                           cycle before it
-=====  =================================  ====================================
-E0     address register                   address generation
-E1     SRAM address latch                 wire to the strip pins
-E2     read register at the strip pins    SRAM access
-E3     lane coefficient, symbol registers wire to the spine, bank select
-E4     lane product register              complex multiply
-E5     lane accumulator                   exponent shift and add
-=====  =================================  ====================================
+=====  ==================================  ====================================
+edge   register                            cycle before it
+=====  ==================================  ====================================
+E0     address register                    address generation
+E1     SRAM address latch                  wire to the strip pins
+E2     read register at the strip pins     SRAM access
+E3     lane coefficient, symbol registers  wire to the spine, bank select
+E4     lane product register               complex multiply
+E5     lane accumulator                    exponent shift and add
+=====  ==================================  ====================================
 
 All registers on this path load only in enabled cycles, and the SRAM
 enables are low in a disabled cycle, so a read in flight holds its place

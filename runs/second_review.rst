@@ -132,3 +132,20 @@ static drop                     0.21% (2.54 mV)
 mutants, all and control        100% and 95%
 lines and branches covered      100% and 99.6%
 ==============================  ==================
+
+DRC after the fill fix, and the stricter antenna deck
+-----------------------------------------------------
+
+``signoff run signoff/furth.toml --only drc --out build/signoff/drc`` on
+the GDS that the scripts of 679815c made from the layout of 100b3ca::
+
+    PASS  drc          3 of 3 items passed, 3314 s
+      note: not counted: 1276 markers inside black boxes, where a bond pad
+        meets its I/O cell (Pad.fR_M2 ... Pad.fR_TM2)
+
+The stricter copy of the kit's antenna deck that the sign-off notes give
+(the diode credit taken out with sed, written to a scratch folder, not
+kept in the project) ran by hand in KLayout on the GDS of 100b3ca before
+the fill fix, which changes no routed metal. It took 26 minutes and wrote
+a report with all 31 rule categories and no marker. It is not part of
+``make signoff``, and no spoiled input was tried on it.
