@@ -166,8 +166,9 @@ Results
 
 We ran the check on 2026-12-20 at commits 5d8160b and 84bdc92, which have
 the same pinout. The chip as it stands, the bad input and the studies without
-groups ran at 84bdc92. A run of 20 decks took 4 to 6 minutes with four decks
-at a time, and a fast-corner study of 10 decks 3 to 6 minutes.
+groups ran at 84bdc92. A run of 20 decks took 4 to 6.5 minutes with four
+decks at a time, depending on the machine's load, and a fast-corner study of
+10 decks 3 to 6 minutes.
 
 The chip as it stands
 ~~~~~~~~~~~~~~~~~~~~~
