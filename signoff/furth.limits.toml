@@ -80,3 +80,9 @@ max = 12
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 21875
+
+# OUTLINE
+# The die of the RTL freeze, 2,910 x 2,910 um.
+[[goal]]
+figure = "die_area_um2"
+max = 8468100
