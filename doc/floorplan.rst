@@ -2,31 +2,34 @@ Furth-VP floorplan
 ==================
 
 The floorplan of ``furth_chip`` follows the specification (Sizes,
-Floorplan, Power grid, Test). The scripts in ``flow/`` derive every figure
-below from the netlist and the kit's views at run time; the numbers here
-are those of the current netlist, and ``make place`` writes the layout of
-each stage to ``build/flow`` as DEF.
+Floorplan, Power grid, Test). The outline is fixed; the scripts in
+``flow/`` derive every other figure below from the netlist and the kit's
+views at run time, and ``make place`` writes the layout of each stage to
+``build/flow`` as DEF.
 
 Sizes
 -----
 
-The floorplan step reads the cell area ``A`` off the netlist before the
-core exists. Two changes that follow at once are counted in: each flop at
-the area of its scan twin (``sg13g2_dfrbpq_1`` is 49.0 um2, its twin
-``sg13g2_sdfrbpq_1`` 63.5 um2), and each tie cell once for every pin it
-holds, since the floorplan gives every tied pin a tie cell of its own
-(one per constant SRAM pin and per register without a reset, about
-5,200 in all, 38,000 um2).
+The outline was fixed at RTL freeze (commit c2d0630) and is now set in
+``flow/config.mk`` as ``CORE_SIZE`` and ``DIE_SIDE``, so a netlist change
+moves the utilization and never the outline. It was derived once from the
+netlist of the freeze. The floorplan step still reads the cell area ``A``
+off the netlist before the core exists and reports the utilization. Two
+changes that follow at once are counted in: each flop at the area of its
+scan twin (``sg13g2_dfrbpq_1`` is 49.0 um2, its twin ``sg13g2_sdfrbpq_1``
+63.5 um2), and each tie cell once for every pin it holds, since the
+floorplan gives every tied pin a tie cell of its own (one per constant SRAM
+pin and per register without a reset, about 5,200 in all, 38,000 um2).
 
 ========================  =========================================  ============
-quantity                  rule                                       now
+quantity                  rule                                       figure
 ========================  =========================================  ============
-cell area A               netlist, scan twins, one tie per pin       540,366 um2
+cell area A at freeze     netlist, scan twins, one tie per pin       540,366 um2
 macro area M              six banks and two stores                   3,251,102 um2
 core side                 sqrt(A / 0.56 + M), up to whole rows       2,053 um
-core                      2053.44 x 2056.32 um                       4.22 mm2
+core                      2053.44 x 2056.32 um, fixed                4.22 mm2
 pad ring side             2 x (70 + 70 + 180) + 28 x 81 + 1          2,909 um
-die                       larger of core + 2 x (320 + 40) and the    2,910 um
+die                       larger of core + 2 x (320 + 40) and the    2,910 um, fixed
                           pad ring, up to 10 um
 core corner               centred, on whole sites and rows           (428.16, 423.36)
 ========================  =========================================  ============
@@ -34,13 +37,21 @@ core corner               centred, on whole sites and rows           (428.16, 42
 The ring sets the die. Every pad stands at least one micron (the narrowest
 I/O filler) from its neighbours, because some of the kit's supply pads
 break its rules where they abut another pad; 28 pads of 80 um with such
-gaps need 2,909 um. The core keeps the size the utilization asks for, so
-108 um lie between the pads and the core instead of 40.
+gaps need 2,909 um. The core keeps the size the utilization asked for at
+freeze, so 108 um lie between the pads and the core instead of 40. The
+floorplan step stops if the die is smaller than the pad ring or than the
+core with its margin, or if the core is not whole sites by whole rows.
 
-Utilization is the cell area over the core less the macros: 55.6% after
-the scan swap (rows round the core up) and 55.2% after placement with
-repair. The netlist is smaller than the first estimate of 0.74 mm2, so the
-core is about 85 um narrower than the specification's 2,140 um.
+Utilization is the cell area over the core less the macros. At freeze it
+was 55.6% after the scan swap and 55.2% after placement with repair. The
+two later RTL fixes added about 1,200 um2: the layout of 100b3ca, whose
+floorplan still sized the core from the cell area, came out one site
+(0.48 um) wider. With the fixed outline the netlist of that commit gives
+55.7% at the floorplan and 55.4% after placement (``make check-floorplan``
+on the placed DEF of c622896, whose core was still one site wider; the
+check's outline test failed on it as it should). The netlist is smaller
+than the first estimate of 0.74 mm2, so the core is about 85 um narrower
+than the specification's 2,140 um.
 
 Columns
 -------
@@ -257,13 +268,15 @@ The flow stops on its own faults:
 script once each and sees the floorplan stop with the matching fault.
 
 ``make check-floorplan`` holds the placed DEF to this plan with
-``scripts/check_floorplan.py``: utilization at the floorplan within two
-points of 56% and after repair up to ten above, the banks and stores as in
+``scripts/check_floorplan.py``: the die and core at the fixed outline,
+utilization at the floorplan within two points of 56% and after repair up
+to ten above, the banks and stores as in
 the tables above, the halos, every pad on the edge the interface notes give
 its port, the four chains traced pin by pin through the layout with none
 ending on a first stage, the scan enable tree, and the layers. It also
-spoils a copy of the DEF, flipping bank ``w1`` and moving the
-``ring_in_clk`` pad to the east edge, and must reject it.
+spoils a copy of the DEF, flipping bank ``w1``, moving the
+``ring_in_clk`` pad to the east edge and widening the die by 10 um, and
+must reject it.
 
 Open
 ----
@@ -278,6 +291,6 @@ Open
   two banks of the kit's GDS placed so finds nothing (``doc/layout.rst``,
   Open).
 - The drop of 1.5% comes from a uniform activity, not from the workload.
-- The core follows the current netlist: with 0.54 mm2 of cells against the
-  specification's 0.74, the band is 49 um and the channel 124 um, not 130
-  and 120.
+- The core was sized from the netlist at freeze: with 0.54 mm2 of cells
+  against the specification's 0.74, the band is 49 um and the channel
+  124 um, not 130 and 120.

@@ -30,6 +30,9 @@ export FOOTPRINT_TCL = $(FLOW_SOURCE)/pads.tcl
 export MAKE_TRACKS = $(FLOW_SOURCE)/tracks.tcl
 export FASTROUTE_TCL = $(FLOW_SOURCE)/layers.tcl
 export CELL_UTILIZATION = 0.56
+# Outline of the RTL freeze, derived in the floorplan notes (Sizes)
+export CORE_SIZE = 2053.44 2056.32
+export DIE_SIDE = 2910
 export PAD_TO_CORE = 40
 export DONT_BUFFER_PORTS = 1
 

@@ -46,14 +46,18 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr { double([$site getWidth]) / $micron }]
 set row_height [expr { double([$site getHeight]) / $micron }]
-set core_side [expr { sqrt($cell_area / $::env(CELL_UTILIZATION) + $macro_area) }]
-set core_width [expr { ceil($core_side / $site_width) * $site_width }]
-set core_height [expr { ceil($core_side / $row_height) * $row_height }]
+set core_width [lindex $::env(CORE_SIZE) 0]
+set core_height [lindex $::env(CORE_SIZE) 1]
+if { abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+     || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6 } {
+  utl::error FLW 930 "Core $::env(CORE_SIZE) is not whole sites by whole rows"
+}
+set utilization [expr { $cell_area / ($core_width * $core_height - $macro_area) }]
 
 # DIE
-# The die is the larger of the core with its margin and the pad ring, whose
-# pads stand apart by at least the narrowest I/O filler: some supply pads of
-# the kit break its rules where they abut another pad.
+# The outline is fixed: a netlist change moves the utilization, not the die.
+# The pads must still stand apart by at least the narrowest I/O filler, since
+# some supply pads of the kit break its rules where they abut another pad.
 set ring_depth [expr { $::env(IO_SEALRING_OFFSET) + $::env(IO_BONDPAD_SIZE) + $::env(IO_LENGTH) }]
 set pads_per_edge [expr { int(ceil($pad_count / 4.0)) }]
 set filler_width [tcl::mathfunc::min {*}[lmap name $::env(IO_FILLER_CELLS) {
@@ -62,7 +66,11 @@ set filler_width [tcl::mathfunc::min {*}[lmap name $::env(IO_FILLER_CELLS) {
 set ring_side [expr { 2 * $ring_depth + $pads_per_edge * ($::env(IO_WIDTH) + $filler_width)
                       + $filler_width }]
 set margin_side [expr { max($core_width, $core_height) + 2 * ($ring_depth + $::env(PAD_TO_CORE)) }]
-set die [expr { int(ceil(max($ring_side, $margin_side) / 10.0)) * 10 }]
+set die $::env(DIE_SIDE)
+if { $ring_side > $die || $margin_side > $die } {
+  utl::error FLW 931 [format "Die %d um is smaller than the pad ring (%.0f um) or the core with its margin (%.0f um)" \
+    $die $ring_side $margin_side]
+}
 
 # The core's corner sits on whole sites and rows counted from the die's
 # corner, where the tracks start too.
@@ -72,5 +80,6 @@ set ::env(DIE_AREA) [list 0 0 $die $die]
 set ::env(CORE_AREA) [list [format %.3f $core_x] [format %.3f $core_y] \
   [format %.3f [expr { $core_x + $core_width }]] [format %.3f [expr { $core_y + $core_height }]]]
 
-puts [format "Floorplan: cells %.0f um2 at %.2f, macros %.0f um2, core %.2f x %.2f um, die %d um, %d pads" \
-  $cell_area $::env(CELL_UTILIZATION) $macro_area $core_width $core_height $die $pad_count]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.1f%% (target %.0f%%), die %d um, %d pads" \
+  $cell_area $macro_area $core_width $core_height [expr { 100 * $utilization }] \
+  [expr { 100 * $::env(CELL_UTILIZATION) }] $die $pad_count]

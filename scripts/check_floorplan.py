@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import math
 import os
 import re
 import sys
@@ -194,6 +195,25 @@ def interface_pins(path):
 def nearest_edge(x, y, die):
     distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
     return min(distances, key=distances.get)
+
+
+def check_outline(check, design, site, settings):
+    width, height = (float(value) for value in settings["CORE_SIZE"].split())
+    side = float(settings["DIE_SIDE"])
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    left = math.floor((side - width) / 2 / site[0]) * site[0]
+    bottom = math.floor((side - height) / 2 / site[1]) * site[1]
+    expected = (left, bottom, left + width, bottom + height)
+    core = core_box(design, site)
+    faults = []
+    if any(abs(a - b) > 1e-3 for a, b in zip(die, (0, 0, side, side))):
+        faults.append(f"die {die} is not 0 0 {side:g} {side:g}")
+    if any(abs(a - b) > 1e-3 for a, b in zip(core, expected)):
+        faults.append("core " + " ".join(f"{v:.2f}" for v in core) + " is not "
+                      + " ".join(f"{v:.2f}" for v in expected))
+    check.report("outline", faults, f"core {width:.2f} x {height:.2f} um at ({left:.2f}, {bottom:.2f}), "
+                 f"die {side:g} um")
 
 
 def check_utilization(check, name, design, masters, site, low, high):
@@ -467,8 +487,11 @@ def check_placed(check, design, masters):
 
 
 def spoil(source, target, design):
-    """Flips bank w1 and moves the ring_in_clk pad and pin to the east edge."""
+    """Flips bank w1, moves the ring_in_clk pad and pin to the east edge and widens the die."""
     text = open(source).read()
+    text, widened = re.subn(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",
+                            lambda match: f"DIEAREA ( 0 0 ) ( {int(match.group(1)) + 10000} {match.group(2)} )",
+                            text, count=1)
     text, flips = re.subn(r"(- \S*u_coef_w1\S* RM_IHPSG13_1P_2048x64\S* \+ FIXED \( -?\d+ -?\d+ \) )FS",
                           r"\1N", text)
     die = int(design["die"][2])
@@ -483,7 +506,7 @@ def spoil(source, target, design):
     text = re.sub(r"(- ring_in_clk \+ NET ring_in_clk .*?\+ FIXED )\( (-?\d+) (-?\d+) \)", mirror, text,
                   flags=re.S, count=1)
     open(target, "w").write(text)
-    return flips + moved
+    return flips + moved + widened
 
 
 def main():
@@ -510,16 +533,17 @@ def main():
     layout = options.layout
     design = read_def(layout)
     if options.spoil:
-        if spoil(layout, options.spoil, design) < 2:
+        if spoil(layout, options.spoil, design) < 3:
             print(f"FAIL spoil: {layout} lacks the bank or pad to spoil")
             return 1
         layout = options.spoil
         design = read_def(layout)
-        print(f"Checking {layout}: bank w1 flipped, ring_in_clk pad moved to the east edge")
+        print(f"Checking {layout}: bank w1 flipped, ring_in_clk pad moved to the east edge, die widened")
 
     check = Check()
     target = float(settings["CELL_UTILIZATION"])
     check_placed(check, design, masters)
+    check_outline(check, design, site, settings)
     if options.floorplan_def:
         check_utilization(check, "utilization at floorplan", read_def(options.floorplan_def), masters,
                           site, target - 0.02, target + 0.02)
