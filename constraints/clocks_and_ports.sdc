@@ -89,15 +89,18 @@ set_output_delay -clock clk -max $tester_delay $scan_outputs
 # rst_n and symbol_start have no clock. Each enters through two-stage
 # synchronizers (rst_n also clears registers at once), so only its delay is bounded.
 set asynchronous_inputs [get_ports {rst_n symbol_start}]
-set_max_delay -ignore_clock_latency 11.428 -from $asynchronous_inputs
+set_max_delay -ignore_clock_latency 11.428 -from $asynchronous_inputs -to [all_registers]
 set_false_path -hold -from $asynchronous_inputs
 
 # CROSSINGS
 # Between clk and each link or SPI clock only synchronized signals cross: the
 # Gray counts, the mark toggles with their held counts and places, the SPI
-# request and done toggles with their held words, and the domain resets into
-# their synchronizers. The bound keeps each held word's delay under one clk
-# period, well inside the two synchronizer stages of its toggle.
+# request and done toggles with their held words, the domain resets into
+# their synchronizers and clk's synchronized reset into the SPI shift logic.
+# The bound keeps each held word's delay under one clk period, well inside the
+# two synchronizer stages of its toggle. In func it also covers the scan hops
+# between the domains (scan_in to a chain's first flop, a lockup latch to the
+# next flop's scan input), which carry data only in shift.
 if {!$test_clocking} {
     foreach other {ring_in_clk sym_in_clk spi_sclk} {
         set_max_delay -ignore_clock_latency 11.428 -from [get_clocks $other] -to [get_clocks clk]

@@ -12,5 +12,5 @@ set_case_analysis 0 [get_ports scan_en]
 # With scan_en low, scan_out shows the last flop of each chain, a functional
 # register that nothing outside reads; only shift mode uses these pins. Their
 # pads take 4.8 ns into the board's 10 pF, so a 40% budget at 87.5 MHz is out
-# of reach and meaningless there.
-set_false_path -to [get_ports {scan_out[*]}]
+# of reach and meaningless there. Hold stays timed.
+set_false_path -setup -to [get_ports {scan_out[*]}]

@@ -1,0 +1,161 @@
+Furth-VP constraints and timing exceptions
+==========================================
+
+The chip is timed in two modes. ``constraints/func.sdc`` sets ``clk`` to
+11.428 ns with the link and SPI clocks on their own pins, and
+``constraints/shift.sdc`` sets ``clk`` to 40 ns with the clock muxes putting
+it on every domain. Both set their period and clocking and then source
+``constraints/clocks_and_ports.sdc``, which holds the clocks, the port
+budgets and the exceptions that both modes share. ``constraints/flow.sdc``
+is the layout flow's own and is not a sign-off mode, so it is left out here.
+
+Timing exceptions
+-----------------
+
+Every set_max_delay below also carries ``-ignore_clock_latency``, and a bare
+name after ``-from`` or ``-to`` is a clock. The two asynchronous inputs are
+``rst_n`` and ``symbol_start``. In shift there are no link or SPI clocks, so
+the crossing exceptions do not exist there. Counts are endpoints, setup and
+hold apart, as defined in the next section.
+
+=========================================================  ======================  ======  ====================================  ===========  ===========
+exception                                                  clocks and interface    modes   reason                                func         shift
+=========================================================  ======================  ======  ====================================  ===========  ===========
+``set_max_delay 11.428 -from {rst_n symbol_start}``        asynchronous inputs     both    They have no clock and enter through  16 setup     513 setup
+                                                           into their                      two-stage synchronizers, so only
+                                                           synchronizers                   their delay is bounded.
+``set_false_path -hold -from {rst_n symbol_start}``        as above                both    The hold side of the same bound.      none         none
+``set_max_delay 11.428 -from ring_in_clk -to clk``         ring receiver to ring   func    Only the Gray slot count and the      22 setup     n/a
+                                                           store                           mark toggle with its held count and
+                                                                                           place cross, each held word under
+                                                                                           one clk period.
+``set_max_delay 11.428 -from clk -to ring_in_clk``         RESET bit to the ring   func    The domain reset into its             3 setup      n/a
+                                                           receiver                        synchronizer.
+``set_false_path -hold -from ring_in_clk -to clk``         as the bound            func    The hold side of the crossing bound.  22 hold      n/a
+``set_false_path -hold -from clk -to ring_in_clk``         as the bound            func    The hold side of the crossing bound.  3 hold       n/a
+``set_max_delay 11.428 -from sym_in_clk -to clk``          symbol receiver to      func    Only the Gray tone count and the      19 setup     n/a
+                                                           symbol store                    mark toggle with its held count
+                                                                                           cross.
+``set_max_delay 11.428 -from clk -to sym_in_clk``          RESET bit to the        func    The domain reset into its             3 setup      n/a
+                                                           symbol receiver                 synchronizer.
+``set_false_path -hold -from sym_in_clk -to clk``          as the bound            func    The hold side of the crossing bound.  19 hold      n/a
+``set_false_path -hold -from clk -to sym_in_clk``          as the bound            func    The hold side of the crossing bound.  3 hold       n/a
+``set_max_delay 11.428 -from spi_sclk -to clk``            SPI shift logic to the  func    The request toggle with its held      115 setup    n/a
+                                                           register file                   address, data and write bit.
+``set_max_delay 11.428 -from clk -to spi_sclk``            register file to the    func    The done toggle with its held read    65 setup     n/a
+                                                           SPI shift logic                 word.
+``set_false_path -hold -from spi_sclk -to clk``            as the bound            func    The hold side of the crossing bound.  115 hold     n/a
+``set_false_path -hold -from clk -to spi_sclk``            as the bound            func    The hold side of the crossing bound.  65 hold      n/a
+``set_false_path -to scan_out[*]``                         clk to the scan         func    In func the pins show a register      4 setup,     n/a
+                                                           outputs                         that nothing outside reads, and the   4 hold
+                                                                                           40% budget is out of the pads'
+                                                                                           reach.
+``set_case_analysis 0 test_mode``                          clock muxes, reset      func    Functional clocking.                  see below    n/a
+                                                           bypass, gate enables
+``set_case_analysis 0 scan_en``                            scan enables            func    Functional clocking.                  see below    n/a
+``set_case_analysis 1 test_mode``                          clock muxes, reset      shift   Scan shift clocking.                  n/a          see below
+                                                           bypass, gate enables
+``set_case_analysis 1 scan_en``                            scan enables            shift   Scan shift clocking.                  n/a          see below
+=========================================================  ======================  ======  ====================================  ===========  ===========
+
+Together the exceptions cover 243 endpoints in func (243 setup, 231 hold) of
+the 9,051 that are timed there, and 513 in shift (all setup) of 9,051.
+
+The figures come from ``make exceptions EXCEPTIONS_DEF=build/flow/final.def``,
+with ``BUILD`` set to a folder of its own, at commit c622896 with the
+constraints unchanged. The working tree also had
+uncommitted changes to the floorplan scripts and notes, the switching study
+and the locked limits, besides the script and make targets of this section.
+The run loads the slow corner's Liberty for cells, pads and memories,
+without parasitics, which decide no count.
+
+Counting
+~~~~~~~~
+
+``scripts/exceptions.tcl`` sources one mode's SDC and records every
+exception with its file and line. False paths, multicycle paths and clock
+groups are held back while the SDC is read, and delay limits are applied at
+once, because they alone give the asynchronous inputs a path. We then say
+that an exception covers an endpoint when at least one path that ends there
+matches the exception's ``-from``, ``-through`` and ``-to`` on the side
+that the exception changes:
+
+- setup paths for set_max_delay and for ``-setup``,
+- hold paths for set_min_delay and for ``-hold``,
+- both for a plain false path, a multicycle path (its hold check moves
+  with the setup edge) and clock groups.
+
+The held-back exceptions are searched before any of them is applied, so
+that no false path hides another's paths. Delay limits are searched after
+them, because a false path wins over a delay limit on the same path.
+Endpoints are register data, enable and reset pins, memory pins and output
+ports, and for a set_max_delay without ``-to`` also any pin where the path
+stops. The script fails when an exception cannot be read or applied, when
+one of its ``-from``, ``-through`` or ``-to`` lists is empty, or when no
+path on either side matches it. ``make exceptions-bad`` adds a false path to
+a register pin that the netlist does not have, and the script must fail on
+it. A pattern that matches only part of its names is left to sign-off's
+sdc check.
+
+For case analysis the script counts the endpoints that have no timed path
+with the constant in place and do have one without it:
+
+=================================  =====  =======================================
+constant                           mode   endpoints that lose every path
+=================================  =====  =======================================
+``test_mode`` at 0                 func   none, since the muxes only change which
+                                          clock reaches the link and SPI registers
+``scan_en`` at 0                   func   3,992, the scan enable pin of every
+                                          flop and clock gate
+``test_mode`` at 1                 shift  none
+``scan_en`` at 1                   shift  3,992, the same pins
+=================================  =====  =======================================
+
+Sign-off's count
+~~~~~~~~~~~~~~~~
+
+Sign-off's partial run on the same layout (``signoff run signoff/furth.toml
+--only parasitics,sdc,exceptions,slack -j 4``) passed its
+exceptions check and gave 11 exceptions and 1,516 excepted endpoints, the
+figures recorded in ``runs/signoff.csv``. A second run with ``--only
+constrained`` passed and counted 18,102 timed endpoints, the script's 9,051
+in each mode. The counts of exceptions and excepted endpoints differ in
+three ways:
+
+- Sign-off counts an exception once for each SDC line, so each line of the
+  loop over the three link and SPI clocks counts once. The script lists
+  every call, 17 in func and 4 in shift.
+- Sign-off counts, for each call, the endpoints that any matching path
+  reaches on either side, and adds them up over both modes. The script
+  gives that figure as "matched by call": 490 in func and 1,026 in shift,
+  1,516 in all and equal to sign-off's call by call.
+- The hold false path from the asynchronous inputs matches the 16 and 513
+  endpoints of their bound but changes none of them. These inputs have no
+  input delay, so no hold or removal check starts at them. Sign-off counts
+  the 529 endpoints, and the script does not.
+
+Summed call by call, the script's covered endpoints come to 474 in func and
+513 in shift.
+
+Open
+~~~~
+
+- The crossing bounds also take in the scan chain's hops between clocks in
+  func, where ``scan_en`` is low but the flops keep their SCD checks. From
+  ``scan_in`` to the first flop of a chain in ``ring_in_clk``,
+  ``sym_in_clk`` and ``spi_sclk``, and from each lockup latch to the next
+  flop in ``clk``, there are 6 endpoints, setup and hold. The comment over
+  the crossings does not name them. The flow's own constraints, with
+  ``test_mode`` free, need the bounds between whole clocks, because the
+  clock muxes put both clocks on the same registers there.
+- The bound from ``clk`` to ``spi_sclk`` covers 47 reset pins of the SPI
+  shift logic, which the synchronized ``clk`` reset also clears. The
+  crossing list of the sign-off configuration names this path, but the
+  comment over the crossings does not.
+- The bound on the asynchronous inputs has no ``-to``, so in func it also
+  ends at 7 pins that carry no check: the two bond pads, an antenna diode
+  and the unused input of each of the four reset bypass muxes. In shift it
+  ends at 3 such pins.
+- The false path to ``scan_out`` lies inside ``clk`` and cuts the hold
+  check as well. Its reason is the interface notes' timing of these pins
+  in shift only, and no testbench assertion covers it.
