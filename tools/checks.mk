@@ -134,3 +134,24 @@ reset-x-netlist: checks-netlist
 	@mkdir -p $(CHECKS_DIR)/reset
 	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_NETLIST) tests/reset/reset_x_tb.sv > $(CHECKS_DIR)/reset/netlist.f
 	$(call checks_run,$(CHECKS_DIR)/reset/netlist.log,RESET,pass,$(CHECKS_RESET_SIM) -nospecify -f $(CHECKS_DIR)/reset/netlist.f)
+
+# TIMING EXCEPTIONS
+EXCEPTIONS_DIR := $(BUILD)/exceptions
+EXCEPTIONS_DEF ?= $(BUILD)/flow/final.def
+EXCEPTIONS_BAD_PIN := u_core.u_spi.u_registers.reset_ring_copy/D
+EXCEPTIONS_RUN = timeout $(CHECKS_TIMEOUT) laypnr -no_init -no_splash -threads $(THREADS) -exit scripts/exceptions.tcl
+
+.PHONY: exceptions exceptions-bad
+
+exceptions:
+	@test -f $(EXCEPTIONS_DEF) || { echo "no layout $(EXCEPTIONS_DEF)"; exit 1; }
+	$(call checks_run,$(EXCEPTIONS_DIR)/func.log,EXCEPTIONS,pass,DEF=$(EXCEPTIONS_DEF) SDC=constraints/func.sdc REPORT=$(EXCEPTIONS_DIR)/func.txt $(EXCEPTIONS_RUN))
+	$(call checks_run,$(EXCEPTIONS_DIR)/shift.log,EXCEPTIONS,pass,DEF=$(EXCEPTIONS_DEF) SDC=constraints/shift.sdc REPORT=$(EXCEPTIONS_DIR)/shift.txt $(EXCEPTIONS_RUN))
+
+# A copy of the functional constraints with one more false path, to a register pin that the netlist does not have.
+exceptions-bad:
+	@test -f $(EXCEPTIONS_DEF) || { echo "no layout $(EXCEPTIONS_DEF)"; exit 1; }
+	@mkdir -p $(EXCEPTIONS_DIR)/bad
+	@printf 'source %s\n\n# A register that the netlist does not have.\nset_false_path -to [get_pins {%s}]\n' \
+	    $(abspath constraints/func.sdc) $(EXCEPTIONS_BAD_PIN) > $(EXCEPTIONS_DIR)/bad/func.sdc
+	$(call checks_run,$(EXCEPTIONS_DIR)/bad/func.log,EXCEPTIONS,fail,DEF=$(EXCEPTIONS_DEF) SDC=$(EXCEPTIONS_DIR)/bad/func.sdc REPORT=$(EXCEPTIONS_DIR)/bad/func.txt $(EXCEPTIONS_RUN))
