@@ -19,6 +19,7 @@ help:
 	@echo "make check-scan-resets every asynchronous reset follows rst_n in shift"
 	@echo "make reset-x           four-state reset simulation"
 	@echo "make ssn               simultaneous switching of the east edge in SPICE"
+	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make signoff           everything to GDS, the whole sign-off and the own checks"
 	@echo "make ci                what CI runs"
@@ -71,7 +72,8 @@ SIGNOFF_STEPS = \
   "gatesim:$(MAKE) gatesim-netlist GATESIM_DEF=$(BUILD)/flow/final.def && $(MAKE) gatesim-ring gatesim-workload NETLIST=$(ROUTED_NETLIST)" \
   "lanes6:$(MAKE) sim-lanes6" \
   "ring:$(MAKE) sim-ring" \
-  "ssn:$(MAKE) -k ssn ssn-bad"
+  "exceptions:$(MAKE) exceptions exceptions-bad" \
+  "ssn:$(MAKE) -k ssn ssn-bad SCRIPTS_SPEF_DIR=$(BUILD)/signoff/furth/parasitics"
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff
@@ -87,13 +89,15 @@ signoff: gds
 
 # SIMULTANEOUS SWITCHING
 # The east edge's ring outputs switch together against the neighbour's input
-# thresholds; the bad case drops the edge's own supply pads and must fail on
-# its criteria, not on an error.
-ssn:
-	python3 scripts/ssn_east.py --out $(BUILD)/ssn/design --jobs $(THREADS)
+# thresholds, each from its own arrival; the bad case drops every I/O supply
+# pad off the east edge and must fail on its criteria, not on an error.
+SSN_INPUTS = --def $(SCRIPTS_DEF) --arrivals $(SSN_ARRIVALS)
 
-ssn-bad:
-	@python3 scripts/ssn_east.py --out $(BUILD)/ssn/bad --bad --jobs $(THREADS); code=$$?; \
+ssn: $(SSN_ARRIVALS)
+	python3 scripts/ssn_east.py $(SSN_INPUTS) --out $(BUILD)/ssn/design --jobs $(THREADS)
+
+ssn-bad: $(SSN_ARRIVALS)
+	@python3 scripts/ssn_east.py $(SSN_INPUTS) --out $(BUILD)/ssn/bad --bad --jobs $(THREADS); code=$$?; \
 	  if [ $$code -eq 1 ]; then echo "bad input rejected as expected"; else echo "bad input gave exit $$code"; exit 1; fi
 
 # SIGNAL LAYERS

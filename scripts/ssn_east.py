@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
+import math
 import os
 import re
 import shutil
@@ -8,19 +9,28 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from pinout import centre as pad_centre, read_def, read_sizes  # noqa: E402
+
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 OUTPUT_CELL = "sg13g2_IOPadOut16mA"
 SUPPLY_CELLS = {"IOVDD": "sg13g2_IOPadIOVdd", "IOVSS": "sg13g2_IOPadIOVss"}
+CORE_SUPPLY_CELLS = {"VDD": "sg13g2_IOPadVdd", "VSS": "sg13g2_IOPadVss"}
+MU0_NH_PER_UM = 4e-7 * 3.141592653589793 * 1e3  # henry per metre is nH per um
 FILLER_CELL = "sg13g2_Filler200"
 RAIL_LAYERS = ("Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 OSDI = ("psp103.osdi", "psp103_nqs.osdi", "r3_cmc.osdi", "mosvar.osdi")
 CLOCK = "ring_out_clk"
+SYMBOL_CLOCK = "sym_out_clk"
 QUIET_SLOT = "ring_out_data[12]"
 PERIOD = 11.428
 CLOCK_EDGE = 2.0
 C2P_RAMP = 0.2
 TRACE_SECTIONS = 4
 GMIN = (1e-6, 4e-6)
+# Solver settings of each try at a deck whose time step stalls: the first, a larger gmin, then the first gmin
+# with tighter tolerances.
+ATTEMPTS = (f"gmin={GMIN[0]:g} ", f"gmin={GMIN[1]:g} ", f"gmin={GMIN[0]:g} reltol=0.002 abstol=1e-11 vntol=1e-5 ")
 
 # Kit model corners. The slow one serves the receiver's thresholds only.
 CORNERS = {
@@ -84,7 +94,10 @@ def read_pinout(path):
                 supplies.append({"pad": row["pad"], "net": row["net"], "edge": row["edge"], "cell": row["cell"], "x": x, "y": y})
     if not signals or not supplies:
         raise CheckError(f"{path}: no signal or supply pad table found")
+    return check_pads(path, signals, supplies)
 
+
+def check_pads(path, signals, supplies):
     east = [pad for pad in signals if pad["edge"] == "east"]
     ports = sorted(pad["port"] for pad in east)
     expected = sorted([f"ring_out_data[{bit}]" for bit in range(24)] + ["ring_out_frame", CLOCK])
@@ -98,6 +111,75 @@ def read_pinout(path):
         if pad["cell"] != SUPPLY_CELLS[pad["net"]]:
             raise CheckError(f"{path}: {pad['pad']} is a {pad['cell']} on {pad['net']}")
     return signals, east, io_supplies
+
+
+def read_layout(path, lefs):
+    if not os.path.isfile(path):
+        raise CheckError(f"layout {path} is missing")
+    design = read_def(path)
+    sizes = read_sizes(lefs)
+    units = design["units"]
+    die = [value / units for value in design["die"]]
+    masters = {**{cell: net for net, cell in SUPPLY_CELLS.items()}, **{cell: net for net, cell in CORE_SUPPLY_CELLS.items()}}
+
+    def place(name):
+        component = design["components"][name]
+        if component["master"] not in sizes or not component["at"]:
+            raise CheckError(f"{path}: pad {name} ({component['master']}) has no size or place")
+        x, y = pad_centre(component, sizes, units)
+        distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+        return x, y, min(distances, key=distances.get)
+
+    signals, supplies = [], []
+    for port, pin in design["pins"].items():
+        terminals = design["nets"].get(pin["net"], []) + design["special"].get(pin["net"], [])
+        pads = [name for name, terminal in terminals
+                if name in design["components"] and design["components"][name]["master"].startswith("sg13g2_IOPad")]
+        if len(pads) != 1:
+            continue
+        x, y, edge = place(pads[0])
+        signals.append({"pad": pads[0], "port": port, "edge": edge, "cell": design["components"][pads[0]]["master"],
+                        "x": x, "y": y, "setup": ""})
+    for name, component in design["components"].items():
+        if component["master"] in masters:
+            x, y, edge = place(name)
+            supplies.append({"pad": name, "net": masters[component["master"]], "edge": edge, "cell": component["master"],
+                             "x": x, "y": y})
+    return check_pads(path, signals, supplies)
+
+
+def read_arrivals(path, signals):
+    """Each link output's arrival at its pad's c2p less ring_out_clk's, from the earliest paths."""
+    if not os.path.isfile(path):
+        raise CheckError(f"arrival report {path} is missing")
+    text = open(path).read()
+    if not text.rstrip().endswith("DONE"):
+        raise CheckError(f"{path} is incomplete")
+    pads = {item["port"]: item["pad"] for item in signals}
+    data, clocks = {}, {}
+    for port, _, body in re.findall(r"^PORT (\S+) (rise|fall)\n(.*?)^END PORT$", text, re.MULTILINE | re.DOTALL):
+        found = {}
+        for time, pin in re.findall(r"^\s+-?[\d.]+\s+(-?[\d.]+)\s+[v^]\s+(\S+)/c2p \(", body, re.MULTILINE):
+            found.setdefault(pin, float(time))
+        clock = CLOCK if port.startswith("ring_out_") else SYMBOL_CLOCK
+        if pads.get(port) not in found or pads[clock] not in found:
+            raise CheckError(f"{path}: no c2p arrival of {pads.get(port)} and {pads[clock]} for {port}")
+        data[port] = min(found[pads[port]], data.get(port, found[pads[port]]))
+        clocks.setdefault(clock, set()).add(found[pads[clock]])
+    for clock, times in clocks.items():
+        if max(times) - min(times) > 1e-3:
+            raise CheckError(f"{path}: {clock} reaches its pad at {sorted(times)} in different reports")
+    if CLOCK not in clocks:
+        raise CheckError(f"{path}: no ring output")
+    expected = [port for port in pads if re.fullmatch(r"(ring|sym)_out_(data\[\d+\]|frame)", port)]
+    missing = [port for port in expected if port not in data]
+    if missing:
+        raise CheckError(f"{path}: no arrivals for {', '.join(missing)}")
+    base = min(clocks[CLOCK])
+    offsets = {port: time - base for port, time in data.items()}
+    if SYMBOL_CLOCK in clocks:
+        offsets[SYMBOL_CLOCK] = min(clocks[SYMBOL_CLOCK]) - base
+    return offsets
 
 
 def read_macro_rails(path, macro):
@@ -131,6 +213,98 @@ def read_macro_rails(path, macro):
     if size is None or not all(rails.values()):
         raise CheckError(f"{path}: no iovdd and iovss rails found in {macro}")
     return rails
+
+
+def rail_geometry(path, macro):
+    """Centre and width of each rail's band of full-width strips, counted from the pad's outer edge."""
+    bands = {"iovdd": [], "iovss": []}
+    inside = pin = layer = None
+    size = None
+    for line in open(path):
+        words = line.split()
+        if not words:
+            continue
+        if words[0] == "MACRO":
+            inside = words[1] == macro
+        elif not inside:
+            continue
+        elif words[0] == "SIZE":
+            size = (float(words[1]), float(words[3]))
+        elif words[0] == "PIN":
+            pin = words[1] if words[1] in bands else None
+        elif words[0] == "OBS" or (words[0] == "END" and len(words) > 1 and words[1] == pin):
+            pin = None
+        elif words[0] == "LAYER":
+            layer = words[1].rstrip(";").strip()
+        elif words[0] == "RECT" and pin and layer in RAIL_LAYERS:
+            x0, y0, x1, y1 = (float(value) for value in words[1:5])
+            if size and x0 <= 0.0 and x1 >= size[0]:
+                bands[pin].append((y0, y1))
+        elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+            break
+    geometry = {}
+    for net, strips in bands.items():
+        if not strips:
+            raise CheckError(f"{path}: no {net} strips in {macro}")
+        # The widest group of strips that lie within 3 um of each other carries the rail.
+        strips.sort()
+        groups = [[strips[0]]]
+        for strip in strips[1:]:
+            if strip[0] <= max(end for _, end in groups[-1]) + 3.0:
+                groups[-1].append(strip)
+            else:
+                groups.append([strip])
+        group = max(groups, key=lambda members: max(end for _, end in members) - min(start for start, _ in members))
+        low, high = min(start for start, _ in group), max(end for _, end in group)
+        geometry[net] = {"centre": (low + high) / 2, "width": high - low}
+    return geometry
+
+
+def filament_mutual(first, second, distance):
+    """Partial mutual inductance in nH of two parallel filaments along one axis, spans in um."""
+    def f(x):
+        return x * math.asinh(x / distance) - math.sqrt(x * x + distance * distance)
+    (a0, a1), (b0, b1) = first, second
+    return MU0_NH_PER_UM / (4 * math.pi) * (f(b1 - a0) - f(b1 - a1) - f(b0 - a0) + f(b0 - a1))
+
+
+def rail_inductance(segments, geometry, thickness):
+    """Partial inductance matrix of the rail segments in nH.
+
+    Each segment lies on one edge; parallel segments couple with the sign of their directions, crossing ones not at all.
+    A segment's self term and its coupling to segments of the same rail use the geometric mean distance of the rail's
+    section, 0.2235 (width + thickness)."""
+    count = len(segments)
+    matrix = [[0.0] * count for _ in range(count)]
+    for i, first in enumerate(segments):
+        for j in range(i, count):
+            second = segments[j]
+            if first["axis"] != second["axis"]:
+                continue
+            if first["net"] == second["net"] and first["across"] == second["across"]:
+                distance = 0.2235 * (geometry[first["net"]]["width"] + thickness)
+            else:
+                distance = abs(first["across"] - second["across"])
+            value = filament_mutual(first["span"], second["span"], distance) * first["sign"] * second["sign"]
+            matrix[i][j] = matrix[j][i] = value
+    return matrix
+
+
+def read_stack_thickness(path):
+    """Height of the rail layers' stack, from the bottom of the lowest to the top of the highest, um."""
+    levels = {}
+    layer = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "LAYER":
+            layer = words[1]
+        elif layer in RAIL_LAYERS and len(words) >= 2 and words[0] in ("HEIGHT", "THICKNESS"):
+            levels.setdefault(layer, {})[words[0]] = float(words[1])
+    missing = [name for name in RAIL_LAYERS if set(levels.get(name, {})) != {"HEIGHT", "THICKNESS"}]
+    if missing:
+        raise CheckError(f"{path}: no HEIGHT and THICKNESS for {', '.join(missing)}")
+    return (max(value["HEIGHT"] + value["THICKNESS"] for value in levels.values())
+            - min(value["HEIGHT"] for value in levels.values()))
 
 
 def read_sheet_resistance(path):
@@ -187,33 +361,19 @@ def ring_position(frame, edge, x, y):
 
 
 def short_name(port):
-    if port == CLOCK:
-        return "clk"
-    if port == "ring_out_frame":
-        return "frame"
-    match = re.fullmatch(r"ring_out_data\[(\d+)\]", port)
-    return f"d{match.group(1)}"
+    names = {CLOCK: "clk", "ring_out_frame": "frame", SYMBOL_CLOCK: "sclk", "sym_out_frame": "sframe"}
+    if port in names:
+        return names[port]
+    match = re.fullmatch(r"(ring|sym)_out_data\[(\d+)\]", port)
+    return f"{'d' if match.group(1) == 'ring' else 's'}{match.group(2)}"
 
 
-def east_arrangement(east, supplies, beside_clock, without_supplies):
+def east_arrangement(east, supplies):
     slots = [{"name": short_name(pad["port"]), "port": pad["port"], "y": pad["y"], "kind": "signal"} for pad in east]
     for pad in supplies:
         if pad["edge"] == "east":
             slots.append({"name": pad["pad"], "port": pad["pad"], "y": pad["y"], "kind": pad["net"]})
     slots.sort(key=lambda slot: slot["y"])
-    if beside_clock:
-        # The supply pads take the slots either side of the clock, and the pads between shift by one slot.
-        positions = [slot["y"] for slot in slots]
-        order = [slot for slot in slots if slot["kind"] == "signal"]
-        grounds = [slot for slot in slots if slot["kind"] == "IOVSS"]
-        powers = [slot for slot in slots if slot["kind"] == "IOVDD"]
-        if len(grounds) != 1 or len(powers) != 1:
-            raise CheckError("the east edge must have exactly one IOVDD and one IOVSS pad to move beside the clock")
-        clock = next(index for index, slot in enumerate(order) if slot["port"] == CLOCK)
-        order = order[:clock] + grounds + [order[clock]] + powers + order[clock + 1:]
-        slots = [dict(slot, y=position) for slot, position in zip(order, positions)]
-    if without_supplies:
-        slots = [slot for slot in slots if slot["kind"] == "signal"]
     return slots
 
 
@@ -233,7 +393,8 @@ def header(corner, pdk):
         f".temp {corner['temperature']}",
         # The series resistance nodes of the kit's antenna and pad diodes stall the time step
         # at a smaller gmin. It adds 1 uA a volt of leakage to each junction, 4 uA on a repeated run.
-        f".option gmin={GMIN[0]:g} klu method=gear",
+        # The rails' coupled inductors stalled it at some corner nodes until every node had 1 nA a volt to ground.
+        f".option gmin={GMIN[0]:g} rshunt=1e9 klu method=gear",
     ]
 
 
@@ -266,7 +427,7 @@ def pwl(start, stop, at, ramp):
     return f"pwl(0 {start} {at:.4f}n {start} {at + ramp:.4f}n {stop})"
 
 
-def edge_deck(case, settings, arrangement, frame, remote, ohms, pdk):
+def edge_deck(case, settings, arrangement, south, frame, remote, ohms, geometry, pdk):
     corner = CORNERS[case["corner"]]
     io, core = corner["io"], corner["core"]
     lines = [f"Furth-VP east edge SSN, {case['label']}"] + header(corner, pdk)
@@ -276,21 +437,54 @@ def edge_deck(case, settings, arrangement, frame, remote, ohms, pdk):
     ]
 
     # RING RAILS
+    # Nodes at every east slot, every other I/O supply pad and the four corners, so that each segment lies on one edge.
+    height = frame["north"] - frame["south"]
+    width = frame["east"] - frame["west"]
+    perimeter = 2 * height + 2 * width
     points = [(ring_position(frame, "east", 0, slot["y"]), slot["name"]) for slot in arrangement]
     points += [(ring_position(frame, pad["edge"], pad["x"], pad["y"]), pad["pad"]) for pad in remote]
+    points += [(ring_position(frame, "south", pad["x"], pad["y"]), pad["name"]) for pad in south]
+    if settings.rail != "resistive":
+        points += [(0.0, "corner_se"), (height, "corner_ne"), (height + width, "corner_nw"), (2 * height + width, "corner_sw")]
     points.sort()
-    perimeter = 2 * (frame["north"] - frame["south"]) + 2 * (frame["east"] - frame["west"])
+    segments = []
     for index, (position, name) in enumerate(points):
         following, next_name = points[(index + 1) % len(points)]
         length = (following - position) % perimeter
+        end = position + length
+        middle = (position + end) / 2 % perimeter
         for net in ("iovss", "iovdd"):
-            prefix = "ss" if net == "iovss" else "dd"
-            resistance = f"{ohms[net] * length:.6g}"
-            if settings.rail_nh_per_mm:
-                lines.append(f"r{prefix}_{index} {prefix}_{name} {prefix}_{index}_mid {resistance}")
-                lines.append(f"l{prefix}_{index} {prefix}_{index}_mid {prefix}_{next_name} {settings.rail_nh_per_mm * length / 1000:.6g}n")
+            outward = geometry["depth"] / 2 - geometry[net]["centre"]
+            if middle < height:
+                axis, span, sign, across = "y", (frame["south"] + position, frame["south"] + end), 1, frame["east"] + outward
+            elif middle < height + width:
+                base = frame["east"] - (position - height)
+                axis, span, sign, across = "x", (base - length, base), -1, frame["north"] + outward
+            elif middle < 2 * height + width:
+                base = frame["north"] - (position - height - width)
+                axis, span, sign, across = "y", (base - length, base), -1, frame["west"] - outward
             else:
-                lines.append(f"r{prefix}_{index} {prefix}_{name} {prefix}_{next_name} {resistance}")
+                base = frame["west"] + (position - 2 * height - width) % perimeter
+                axis, span, sign, across = "x", (base, base + length), 1, frame["south"] - outward
+            segments.append({"net": net, "index": index, "start": name, "stop": next_name, "length": length,
+                             "axis": axis, "span": span, "sign": sign, "across": across})
+    inductance = rail_inductance(segments, geometry, settings.rail_thickness) if settings.rail != "resistive" else None
+    for k, segment in enumerate(segments):
+        prefix = "ss" if segment["net"] == "iovss" else "dd"
+        index, name, next_name = segment["index"], segment["start"], segment["stop"]
+        resistance = f"{ohms[segment['net']] * segment['length']:.6g}"
+        if inductance:
+            lines.append(f"r{prefix}_{index} {prefix}_{name} {prefix}_{index}_mid {resistance}")
+            lines.append(f"l{prefix}_{index} {prefix}_{index}_mid {prefix}_{next_name} {inductance[k][k]:.6g}n")
+        else:
+            lines.append(f"r{prefix}_{index} {prefix}_{name} {prefix}_{next_name} {resistance}")
+    if inductance:
+        names = [f"l{'ss' if segment['net'] == 'iovss' else 'dd'}_{segment['index']}" for segment in segments]
+        for i in range(len(segments)):
+            for j in range(i + 1, len(segments)):
+                coupling = inductance[i][j] / math.sqrt(inductance[i][i] * inductance[j][j])
+                if abs(coupling) >= 1e-4:
+                    lines.append(f"k_{names[i]}_{names[j]} {names[i]} {names[j]} {coupling:.6f}")
 
     # SUPPLY PADS
     supply_pads = [slot for slot in arrangement if slot["kind"] != "signal"]
@@ -305,7 +499,7 @@ def edge_deck(case, settings, arrangement, frame, remote, ohms, pdk):
         ]
 
     # OUTPUT PADS AND BOARD NETS
-    outputs = [dict(slot) for slot in arrangement if slot["kind"] == "signal"]
+    outputs = [dict(slot) for slot in arrangement if slot["kind"] == "signal"] + [dict(pad) for pad in south]
     quiet_slot = next(slot for slot in outputs if slot["port"] == QUIET_SLOT)
     outputs.append({"name": "quiet", "port": "quiet", "rail": quiet_slot["name"]})
     falling = case["polarity"] == "fall"
@@ -329,6 +523,8 @@ def edge_deck(case, settings, arrangement, frame, remote, ohms, pdk):
         lines.append(f"cload_{name} load_{name} 0 {settings.load_pf}p")
         if name == "clk":
             source = pwl(0, core, CLOCK_EDGE, C2P_RAMP)
+        elif name == "sclk":
+            source = pwl(0, core, CLOCK_EDGE + case["delays"].get(SYMBOL_CLOCK, 0.0), C2P_RAMP)
         elif name == "quiet":
             source = f"dc {0 if falling else core}"
         else:
@@ -337,7 +533,7 @@ def edge_deck(case, settings, arrangement, frame, remote, ohms, pdk):
         lines.append(f"vc2p_{name} c2p_{name} 0 {source}")
 
         # A nodeset at the starting state of each level shifter latch spares the operating point its gmin steps.
-        if name == "clk":
+        if name in ("clk", "sclk"):
             high = False
         elif name == "quiet":
             high = not falling
@@ -374,10 +570,10 @@ def run_deck(ngspice, folder, key, deck_text, timeout):
     environment = dict(os.environ, HOME=folder, OMP_NUM_THREADS="1")
     started = time.time()
 
-    # A stalled time step is tried once more at a larger gmin. Every other fault ends the deck.
-    for gmin in GMIN:
+    # A stalled time step is tried again with the next settings. Every other fault ends the deck.
+    for attempt, settings in enumerate(ATTEMPTS):
         with open(deck, "w") as handle:
-            handle.write(deck_text.replace(f"gmin={GMIN[0]:g} ", f"gmin={gmin:g} "))
+            handle.write(deck_text.replace(ATTEMPTS[0], settings))
         try:
             with open(log, "w") as output:
                 result = subprocess.run([ngspice, "-b", deck], cwd=folder, stdout=output, stderr=subprocess.STDOUT,
@@ -385,7 +581,7 @@ def run_deck(ngspice, folder, key, deck_text, timeout):
         except subprocess.TimeoutExpired:
             raise CheckError(f"{key}: ngspice passed its time-out of {timeout:g} s (log {log})")
         text = open(log, errors="replace").read()
-        if "Timestep too small" not in text or gmin == GMIN[-1]:
+        if "Timestep too small" not in text or attempt == len(ATTEMPTS) - 1:
             break
     for pattern in (r"Timestep too small", r"simulation\(s\) aborted", r"[Ee]rror on line", r"Could not find",
                     r"Unknown model type", r"Can't find", r"unknown subckt", r"too few nodes", r"couldn't be loaded"):
@@ -393,7 +589,7 @@ def run_deck(ngspice, folder, key, deck_text, timeout):
             raise CheckError(f"{key}: ngspice reported '{re.search(pattern, text).group(0)}' (log {log})")
     if result.returncode != 0 or "ssn-deck-complete" not in text:
         raise CheckError(f"{key}: ngspice ended with code {result.returncode} before the deck completed (log {log})")
-    return text, time.time() - started, gmin
+    return text, time.time() - started, attempt
 
 
 def measurement(text, name, key):
@@ -526,22 +722,25 @@ def main():
     parser = argparse.ArgumentParser(
         description="Simultaneous switching of the east edge's ring outputs, judged at the neighbour's input thresholds.")
     parser.add_argument("--out", required=True, help="build folder for decks, logs and waveforms")
-    parser.add_argument("--pinout", default=os.path.join(REPOSITORY, "doc", "pinout.rst"))
+    parser.add_argument("--def", dest="layout", help="layout DEF whose pads are simulated")
+    parser.add_argument("--pinout", help="study: pinout whose pads are simulated, in place of a layout")
+    parser.add_argument("--arrivals", help="fast-corner c2p arrivals of the ring outputs (scripts/pad_arrivals.tcl); "
+                        "without it every data edge sits at the offset alone (study)")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--ngspice", default="ngspice")
     parser.add_argument("--package-nh", type=float, default=5.0, help="bond wire and package lead of each pad, nH")
     parser.add_argument("--package-ohms", type=float, default=0.15, help="bond wire and package lead of each pad, ohm")
-    parser.add_argument("--rail-nh-per-mm", type=float, default=0.0, help="study: inductance of the ring rails, nH/mm")
+    parser.add_argument("--rail", choices=("partial", "resistive"), default="partial",
+                        help="ring rails with their partial inductance from the geometry, or resistive alone (study)")
     parser.add_argument("--trace-ohms", type=float, default=50.0)
     parser.add_argument("--trace-ns", type=float, default=0.2)
     parser.add_argument("--load-pf", type=float, default=10.0)
     parser.add_argument("--margin", type=float, default=0.1, help="noise margin of the quiet line, V")
     parser.add_argument("--corners", default="fast,typ")
     parser.add_argument("--offsets", default="-1,-0.5,0,0.5,1", help="data edge minus clock edge, ns")
-    parser.add_argument("--bad", action="store_true", help="remove the east edge's IOVDD and IOVSS pads")
-    parser.add_argument("--supplies-beside-clock", action="store_true", help="study: east IOVSS and IOVDD either side of the clock")
+    parser.add_argument("--bad", action="store_true", help="remove every I/O supply pad off the east edge")
     parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, data and frame delayed in groups")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=600.0, help="per deck, s")
@@ -566,13 +765,33 @@ def main():
         folder = os.path.abspath(arguments.out)
         os.makedirs(folder, exist_ok=True)
 
-        signals, east, supplies = read_pinout(arguments.pinout)
+        if bool(arguments.layout) == bool(arguments.pinout):
+            raise CheckError("give exactly one of --def and --pinout")
+        if arguments.layout:
+            platform = os.path.dirname(arguments.tech_lef)
+            signals, east, supplies = read_layout(arguments.layout, [io_lef, os.path.join(platform, "sg13g2_stdcell.lef")])
+        else:
+            signals, east, supplies = read_pinout(arguments.pinout)
         frame = ring_frame(signals, supplies)
-        remote = [pad for pad in supplies if pad["edge"] != "east"]
-        arrangement = east_arrangement(east, supplies, arguments.supplies_beside_clock, arguments.bad)
+        remote = [] if arguments.bad else [pad for pad in supplies if pad["edge"] != "east"]
+        arrangement = east_arrangement(east, supplies)
         ohms, widths, sheet = rail_resistance(io_lef, arguments.tech_lef)
+        geometry = rail_geometry(io_lef, OUTPUT_CELL)
+        geometry["depth"] = read_sizes([io_lef])[OUTPUT_CELL][1]
+        arguments.rail_thickness = read_stack_thickness(arguments.tech_lef)
         pitch = 81.0
-        delays, slacks = group_delays(east, groups, step) if groups > 1 else ({}, {})
+        stagger, slacks = group_delays(east, groups, step) if groups > 1 else ({}, {})
+        if arguments.layout and not arguments.arrivals:
+            raise CheckError("a layout needs its arrivals (--arrivals)")
+        arrivals = read_arrivals(arguments.arrivals, signals) if arguments.arrivals else {}
+        # The symbol outputs launch on the same clk edges and return their current through the south rails.
+        south = []
+        if arrivals:
+            south = [{"name": short_name(pad["port"]), "port": pad["port"], "x": pad["x"], "y": pad["y"]}
+                     for pad in signals if pad["edge"] == "south" and pad["port"].startswith("sym_out_")]
+            if len(south) != 12:
+                raise CheckError(f"{len(south)} symbol outputs on the south edge, not 12")
+        delays = {port: stagger.get(port, 0.0) + arrivals.get(port, 0.0) for port in set(stagger) | set(arrivals)}
 
         # MODEL
         print("Model")
@@ -582,23 +801,41 @@ def main():
         print("  east edge, south to north: " + " ".join(
             f"{slot['name']}@{slot['y']:g}" for slot in arrangement))
         print("  other I/O supply pads on the ring rail: " + " ".join(f"{pad['pad']}@({pad['x']:g},{pad['y']:g})" for pad in remote))
-        if arguments.rail_nh_per_mm:
-            print(f"  ring rails also {arguments.rail_nh_per_mm:g} nH/mm in series")
+        if arguments.rail == "partial":
+            for net in ("iovss", "iovdd"):
+                print(f"  {net} rail inductance: band {geometry[net]['width']:g} um wide at {geometry[net]['centre']:g} um "
+                      f"from the pad's outer edge, stack {arguments.rail_thickness:.2f} um thick")
+            print("  ring rails: partial self and mutual inductance of every segment (parallel filaments at the section's "
+                  "geometric mean distance), corners as nodes")
+            for length in (81.0, 1000.0):
+                probe = [{"net": "iovss", "axis": "y", "span": (0.0, length), "sign": 1, "across": 0.0},
+                         {"net": "iovdd", "axis": "y", "span": (0.0, length), "sign": 1,
+                          "across": geometry["iovdd"]["centre"] - geometry["iovss"]["centre"]}]
+                matrix = rail_inductance(probe, geometry, arguments.rail_thickness)
+                print(f"  a straight {length:g} um of rail: IOVSS {matrix[0][0]:.3f} nH, IOVDD {matrix[1][1]:.3f} nH, "
+                      f"mutual {matrix[0][1]:.3f} nH")
+        else:
+            print("  study: ring rails resistive alone")
         print(f"  every supply and signal bond {arguments.package_nh:g} nH and {arguments.package_ohms:g} ohm to an ideal board; "
               "the pads' core vdd and vss are ideal")
         print(f"  board net: bond, {arguments.trace_ohms:g} ohm trace of {arguments.trace_ns:g} ns in {TRACE_SECTIONS} LC sections, "
               f"{arguments.load_pf:g} pF to board ground")
         print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; window to {CLOCK_EDGE + PERIOD / 2:.3f} ns")
         print(f"  quiet line: one more {OUTPUT_CELL} on the rails at the slot of {QUIET_SLOT}")
+        if arrivals:
+            print(f"  c2p edges after ring_out_clk's, fast corner, from {arguments.arrivals}: "
+                  + " ".join(f"{short_name(port)} {arrivals[port]:.3f}" for port in sorted(arrivals, key=arrivals.get)))
+            print("  symbol outputs switching with the ring's, on the south rails: "
+                  + " ".join(f"{pad['name']}@{pad['x']:g}" for pad in south))
         if groups > 1:
-            for delay in sorted(set(delays.values()), reverse=True):
-                ports = [short_name(port) for port, value in delays.items() if value == delay]
+            for delay in sorted(set(stagger.values()), reverse=True):
+                ports = [short_name(port) for port, value in stagger.items() if value == delay]
                 print(f"  delayed {delay:g} ns: {' '.join(ports)}")
-            tightest = min(slacks, key=lambda port: slacks[port] - delays[port])
-            print(f"  least slow-corner setup slack left: {slacks[tightest] - delays[tightest]:+.3f} ns ({tightest}), "
+            tightest = min(slacks, key=lambda port: slacks[port] - stagger[port])
+            print(f"  least slow-corner setup slack left: {slacks[tightest] - stagger[tightest]:+.3f} ns ({tightest}), "
                   "from the pinout's slacks less the added delay")
         if arguments.bad:
-            print("  bad input: the east edge's IOVDD and IOVSS pads are removed")
+            print("  bad input: every I/O supply pad off the east edge is removed")
 
         # RECEIVER THRESHOLDS
         thresholds = {}
@@ -628,15 +865,15 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = {}
             for case in cases:
-                text, stop = edge_deck(case, arguments, arrangement, frame, remote, ohms, pdk)
+                text, stop = edge_deck(case, arguments, arrangement, south, frame, remote, ohms, geometry, pdk)
                 futures[case["key"]] = (case, stop, pool.submit(run_deck, ngspice, folder, case["key"], text, arguments.timeout))
             for key, (case, stop, future) in futures.items():
                 try:
-                    text, seconds, gmin = future.result()
+                    text, seconds, attempt = future.result()
                     waves = read_waves(os.path.join(folder, f"{key}.txt"), key, stop)
                     results[key] = judge(case, text, waves, thresholds, arguments.margin, CORNERS[case["corner"]]["io"])
                     results[key]["seconds"] = seconds
-                    results[key]["gmin"] = gmin
+                    results[key]["attempt"] = attempt
                 except CheckError as error:
                     errors.append(str(error))
     except CheckError as error:
@@ -669,15 +906,16 @@ def main():
         print(f"{case['corner']:6} {case['polarity']:4} {case['offset']:>+6.1f} {result['bounce']:>6.3f} {result['droop']:>6.3f} "
               f"{result['edge_bounce'][0]:>6.3f} {result['edge_bounce'][1]:>11} {result['edge_droop'][0]:>6.3f} {result['edge_droop'][1]:>11} "
               f"{timing(result['VIL']):>13} {timing(result['VIH']):>13} {volts(result['bump']):>5} {volts(result['after']):>5} "
-              f"{result['quiet']:>6.3f} {result['seconds']:>4.0f}{'r' if result['gmin'] != GMIN[0] else ' '} {verdict}")
+              f"{result['quiet']:>6.3f} {result['seconds']:>4.0f}{'r' * result['attempt'] or ' '} {verdict}")
         failures += [f"{case['key']}: {text}" for text in result["failures"]]
     print()
     print("Criteria: the clock at its load crosses VIL and VIH once each, rising, and never again in the window;")
     print(f"  the quiet line stays below VIL - {arguments.margin:g} V when held low and above VIH + {arguments.margin:g} V when held high.")
     print("Bounce and droop are at the clock's slot, against the board supply. Bump is the clock's highest bump before its edge,")
     print(f"  after its lowest point after the edge's first peak, both at its load; {len(cases)} runs in {time.time() - started:.0f} s.")
-    if any(result["gmin"] != GMIN[0] for result in results.values()):
-        print(f"  r: the run stalled at gmin {GMIN[0]:g} and was repeated at gmin {GMIN[-1]:g}.")
+    if any(result["attempt"] for result in results.values()):
+        print(f"  r: the run stalled and was repeated at gmin {GMIN[1]:g}; rr: it stalled again and was repeated at "
+              f"gmin {GMIN[0]:g} with tighter tolerances ({ATTEMPTS[2].strip()}).")
     if errors:
         print("SSN ERROR " + "; ".join(errors))
         return 2
