@@ -98,3 +98,15 @@ pinout-bad:
 	  { print } END { if (moved != 1) exit 1 }' $(SCRIPTS_DEF) > $(SCRIPTS_BAD)/pad_moved.def
 	$(call scripts_expect_failure,$(SCRIPTS_BAD)/pinout.log,PINOUT,python3 scripts/pinout.py --def $(SCRIPTS_BAD)/pad_moved.def \
 	  --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst --csv $(SCRIPTS_BAD)/pinout.csv)
+
+# RING OUTPUT ARRIVALS
+# The east-edge switching check starts each pad's c2p edge at its fast-corner arrival.
+SSN_ARRIVALS := $(SCRIPTS_TIMING)/ring_out_arrivals_fast.txt
+$(SSN_ARRIVALS): $(SCRIPTS_DEF) scripts/pad_arrivals.tcl scripts/load_layout.tcl $(SCRIPTS_CONSTRAINTS)
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_TIMING)
+	DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=fast REPORT=$@.part \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_fast).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/pad_arrivals.tcl > $(SCRIPTS_TIMING)/ring_out_arrivals.log 2>&1 \
+	  || { tail -n 5 $(SCRIPTS_TIMING)/ring_out_arrivals.log; exit 1; }
+	@mv $@.part $@
