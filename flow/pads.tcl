@@ -45,20 +45,48 @@ make_fake_io_site -name IOLibCSite -width $::env(IO_LENGTH) -height $::env(IO_LE
 make_io_sites -horizontal_site IOLibSite -vertical_site IOLibSite -corner_site IOLibCSite \
   -offset $io_offset
 
+# SUPPLY SLOTS
+# Slots count from the south or west corner. The east edge's ring outputs
+# switch together into the board's load, so the I/O supply pads gather next
+# to the east corners and the east edge carries two IOVSS pads. The core
+# draws little and keeps two adjacent VDD and VSS pairs, on the west and
+# north edges.
+set supply_slots {
+  west {u_pad_west_vdd0 7 u_pad_west_vss0 8}
+  east {u_pad_east_iovss1 9 u_pad_east_iovss0 18}
+  south {
+    u_pad_south_iovdd0 11 u_pad_south_iovss0 16 u_pad_south_iovss3 24 u_pad_south_iovdd1 25
+    u_pad_south_iovss2 26 u_pad_south_iovss1 27
+  }
+  north {
+    u_pad_north_vdd0 12 u_pad_north_vss0 13 u_pad_north_iovss3 19 u_pad_north_iovdd2 20
+    u_pad_north_iovss2 21 u_pad_north_iovdd1 22 u_pad_north_iovss5 23 u_pad_north_iovss1 24
+    u_pad_north_iovdd0 25 u_pad_north_iovss4 26 u_pad_north_iovss0 27
+  }
+}
+
 # PADS BY PORT AND BY NAME
 # A signal pad is the pad instance on its port's net. Supply pads are named
-# u_pad_<edge>_<kind><n>; each edge takes its own, spread evenly among the
-# signal pads, alternating kinds.
+# u_pad_<edge>_<kind><n> and stand at their slots above.
 set block [ord::get_db_block]
 set micron [expr { double([$block getDbUnitsPerMicron]) }]
 set die [expr { [[$block getDieArea] xMax] / $micron }]
 set row_start [expr { $io_offset + $::env(IO_LENGTH) }]
 
-set supply_pads {west {} east {} south {} north {}}
+set supply_pads {}
 foreach inst [$block getInsts] {
   if { [regexp {^u_pad_(west|east|south|north)_(vdd|vss|iovdd|iovss)(\d+)$} [$inst getName] -> side kind n] } {
-    set rank [lsearch {vdd vss iovdd iovss} $kind]
-    dict lappend supply_pads $side [list [format %03d%d $n $rank] [$inst getName]]
+    if { ![dict exists $supply_slots $side [$inst getName]] } {
+      utl::error FLW 924 "Supply pad [$inst getName] has no slot on the $side edge"
+    }
+    dict set supply_pads [$inst getName] 1
+  }
+}
+dict for {side slots} $supply_slots {
+  foreach {pad slot} $slots {
+    if { ![dict exists $supply_pads $pad] } {
+      utl::error FLW 925 "Supply slot $slot of the $side edge names $pad, which the design does not have"
+    }
   }
 }
 
@@ -81,19 +109,19 @@ foreach {side row} $rows {
     }
     lappend signals $pad
   }
-  set supplies [lmap entry [lsort -index 0 [dict get $supply_pads $side]] { lindex $entry 1 }]
-  set slots [expr { [llength $signals] + [llength $supplies] }]
-  set supply_slots {}
-  for { set k 0 } { $k < [llength $supplies] } { incr k } {
-    lappend supply_slots [expr { int(($k + 0.5) * $slots / [llength $supplies]) }]
-  }
+  set supplies [dict get $supply_slots $side]
+  set slots [expr { [llength $signals] + [llength $supplies] / 2 }]
 
   # Slots share the edge between the corners evenly; each pad sits centred
   # in its slot, on whole microns.
   set pitch [expr { ($die - 2 * $row_start) / double($slots) }]
+  set at_slot [dict create]
+  foreach {pad slot} $supplies {
+    dict set at_slot $slot $pad
+  }
   for { set slot 0 } { $slot < $slots } { incr slot } {
-    if { $slot in $supply_slots } {
-      set supplies [lassign $supplies pad]
+    if { [dict exists $at_slot $slot] } {
+      set pad [dict get $at_slot $slot]
     } else {
       set signals [lassign $signals pad]
     }

@@ -217,24 +217,24 @@ module furth_chip #(
   // SUPPLY PADS
   (* keep *) sg13g2_IOPadVdd u_pad_west_vdd0 ();
   (* keep *) sg13g2_IOPadVss u_pad_west_vss0 ();
-  (* keep *) sg13g2_IOPadIOVdd u_pad_east_iovdd0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_east_iovss0 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_south_vdd0 ();
-  (* keep *) sg13g2_IOPadVss u_pad_south_vss0 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_east_iovss1 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_south_iovdd0 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_south_iovdd1 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss1 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss2 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_south_iovss3 ();
   (* keep *) sg13g2_IOPadVdd u_pad_north_vdd0 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_north_vdd1 ();
-  (* keep *) sg13g2_IOPadVdd u_pad_north_vdd2 ();
   (* keep *) sg13g2_IOPadVss u_pad_north_vss0 ();
-  (* keep *) sg13g2_IOPadVss u_pad_north_vss1 ();
-  (* keep *) sg13g2_IOPadVss u_pad_north_vss2 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_north_iovdd0 ();
   (* keep *) sg13g2_IOPadIOVdd u_pad_north_iovdd1 ();
+  (* keep *) sg13g2_IOPadIOVdd u_pad_north_iovdd2 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss0 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss1 ();
   (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss2 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss3 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss4 ();
+  (* keep *) sg13g2_IOPadIOVss u_pad_north_iovss5 ();
 
 endmodule
