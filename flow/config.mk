@@ -94,4 +94,14 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # ROUTED REPAIR
 export HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 export HOLD_DELAY_CELL_SETUP = 0.75
+export HOLD_BUFFER_CELL = sg13g2_buf_1
+export HOLD_BUFFER_CELL_SETUP = 0.2
 export SHIFT_INPUT_HOLD_MARGIN = 0.35
+# Ring output stagger at the fast corner, derived in the specification (Transmitters)
+export RING_STAGGER_GROUPS = 4
+export RING_STAGGER_FIRST = 0.8
+export RING_STAGGER_STEP = 0.2
+export RING_STAGGER_TOLERANCE = 0.03
+export RING_STAGGER_CELL = sg13g2_dlygate4sd3_1
+export RING_STAGGER_CELL_DELAY = 0.24
+export RING_STAGGER_FINE_CELL = sg13g2_buf_1

@@ -31,6 +31,99 @@ set ::clock_stage routed
 source $::env(FLOW_SOURCE)/timing_report.tcl
 set before [net_pins $block]
 
+# RING OUTPUT STAGGER
+# The 25 ring data and frame outputs switch into the board's load at one clk
+# edge. Delay cells before their pads spread them over RING_STAGGER_GROUPS
+# groups, RING_STAGGER_STEP apart at the fast corner, the first group
+# RING_STAGGER_FIRST after the forwarded clock's edge at the pads' c2p pins,
+# early data against the late clock, so that its falling data still meets
+# hold at the pins. The outputs whose data reach their pads earliest at the
+# slow corner, which have the most setup slack, take the latest groups.
+# Until now the repair has left these outputs alone (see the tree's hook).
+proc clk_arrival { pin scene side } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if { ![regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late] } {
+    utl::error FLW 993 "No clk arrival at [get_full_name $pin] in scene $scene: $text"
+  }
+  set values [lmap value [list [set rise_$side] [set fall_$side]] {
+    expr { [string is double -strict $value] ? $value : [continue] }
+  }]
+  return [expr { $side eq "early" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values] }]
+}
+
+proc ring_offsets { ports scene } {
+  set clock [clk_arrival [get_pins u_pad_ring_out_clk/c2p] $scene late]
+  set offsets [dict create]
+  foreach port $ports {
+    set pad [string map {[ _ ] {}} "u_pad_$port"]
+    dict set offsets $port [expr { [clk_arrival [get_pins $pad/c2p] $scene early] - $clock }]
+  }
+  return $offsets
+}
+
+set scene_names [lmap scene [sta::scenes] { $scene name }]
+set fast_scene [lsearch -inline -glob $scene_names *fast*]
+set slow_scene [lsearch -inline -glob $scene_names *slow*]
+set ring_ports [lmap port [get_ports {ring_out_data[*] ring_out_frame}] { get_full_name $port }]
+set order [lsort -real -decreasing -stride 2 -index 1 [ring_offsets $ring_ports $slow_scene]]
+set group_size [expr { int(ceil([llength $ring_ports] / double($::env(RING_STAGGER_GROUPS)))) }]
+set targets [dict create]
+set rank 0
+foreach {port offset} $order {
+  dict set targets $port [expr { $::env(RING_STAGGER_FIRST) + ($rank / $group_size) * $::env(RING_STAGGER_STEP) }]
+  incr rank
+}
+
+remove_fillers
+global_route -start_incremental
+set micron [$block getDbUnitsPerMicron]
+set stagger_cells 0
+for { set round 1 } { $round <= 6 } { incr round } {
+  set offsets [ring_offsets $ring_ports $fast_scene]
+  set short 0
+  foreach port $ring_ports {
+    set missing [expr { [dict get $targets $port] - [dict get $offsets $port] }]
+    if { $missing <= $::env(RING_STAGGER_TOLERANCE) } {
+      continue
+    }
+    incr short
+    set pad [string map {[ _ ] {}} "u_pad_$port"]
+    set count [expr { int($missing / $::env(RING_STAGGER_CELL_DELAY)) }]
+    set cell $::env(RING_STAGGER_CELL)
+    if { $count == 0 } {
+      set count 1
+      set cell $::env(RING_STAGGER_FINE_CELL)
+    }
+
+    # Each cell goes beside the net's driver, inside the core, ahead of the pad.
+    set driver [[[sta::sta_to_db_pin [get_pins $pad/c2p]] getNet] getFirstOutput]
+    lassign [$driver getAvgXY] found x y
+    set location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+    for { set k 0 } { $k < $count } { incr k } {
+      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pad/c2p] -location $location \
+        -buffer_name ring_stagger -net_name ring_stagger]
+      set_dont_touch $buffer
+      incr stagger_cells
+    }
+  }
+  utl::info FLW 994 "Ring stagger round $round: $short outputs short of their group."
+  if { $short == 0 } {
+    break
+  }
+}
+set offsets [ring_offsets $ring_ports $fast_scene]
+set slow_offsets [ring_offsets $ring_ports $slow_scene]
+foreach port $ring_ports {
+  utl::info FLW 995 [format "%s: group at %.3f ns, c2p %.3f ns after the clock's at the fast corner, %.3f ns at the slow one" \
+    $port [dict get $targets $port] [dict get $offsets $port] [dict get $slow_offsets $port]]
+}
+utl::info FLW 996 "$stagger_cells delay cells stagger the ring outputs."
+
+# LOAD LIMITS ON EXTRACTED WIRES
+# A repair buffer that drives a long wire can exceed its load limit at
+# sign-off, whose slow corner takes the wires' largest RC.
+repair_design -cap_margin 10
+
 # HOLD REPAIR ON EXTRACTED WIRES
 # Each endpoint that misses the hold margin on the extracted wires gets a
 # delay cell in front of it, one a round. The flow's constraints leave the
@@ -39,9 +132,6 @@ set before [net_pins $block]
 # These get a wider margin: sign-off's slow corner takes the wires' largest
 # RC, and the long clock path through the mux then ends up to 0.3 ns later
 # than the nominal extraction here reads it.
-remove_fillers
-global_route -start_incremental
-set micron [$block getDbUnitsPerMicron]
 set added 0
 
 # A delay cell costs its endpoint setup slack too, and the shift margin can
@@ -78,17 +168,23 @@ foreach mode {flow shift} {
         continue
       }
       set name [get_full_name $pin]
+      set cell $::env(HOLD_DELAY_CELL)
       if { [dict exists $setup_left $name] } {
-        set left [expr { [dict get $setup_left $name] - $::env(HOLD_DELAY_CELL_SETUP) }]
-        if { $left < $::env(SETUP_SLACK_MARGIN) } {
-          utl::info FLW 983 "No delay cell at $name: [format %.3f [dict get $setup_left $name]] ns of setup slack left."
+        # Where a delay cell would cost too much setup, a small buffer may still fit.
+        set slack [dict get $setup_left $name]
+        if { $slack - $::env(HOLD_DELAY_CELL_SETUP) >= $::env(SETUP_SLACK_MARGIN) } {
+          dict set setup_left $name [expr { $slack - $::env(HOLD_DELAY_CELL_SETUP) }]
+        } elseif { $slack - $::env(HOLD_BUFFER_CELL_SETUP) >= $::env(SETUP_SLACK_MARGIN) } {
+          set cell $::env(HOLD_BUFFER_CELL)
+          dict set setup_left $name [expr { $slack - $::env(HOLD_BUFFER_CELL_SETUP) }]
+        } else {
+          utl::info FLW 983 "No delay cell at $name: [format %.3f $slack] ns of setup slack left."
           incr refused
           continue
         }
-        dict set setup_left $name $left
       }
       lassign [$iterm getAvgXY] found x y
-      insert_buffer -buffer_cell $::env(HOLD_DELAY_CELL) -load_pins $pin \
+      insert_buffer -buffer_cell $cell -load_pins $pin \
         -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
         -buffer_name eco_hold -net_name eco_hold
       incr added
