@@ -178,11 +178,213 @@ cases. Each was then tried on the design as it stood.
        neighbour counts every edge as a beat. The plan named the risk but
        had no check and no countermeasure.
      - serious
-     - Still open. A SPICE check of the edge with the kit's pad netlists
-       fails at the fast corner: the quiet line beside the clock reaches
-       0.538 V against the neighbour's VIL of 0.553 V less 0.1 V. Supply
-       pads beside the clock do not cure it; a stagger of the data in
-       three groups 0.3 ns apart does in the study, but costs the slow
-       corner's output budget and is not built (``doc/ssn.rst``).
-     - ``make ssn`` and ``make ssn-bad`` (the edge without its own
-       supply pads, which must fail).
+     - Fixed by two plan changes, each reviewed below: the I/O supply
+       pads gather next to the east corners, and the ring outputs leave in
+       four groups 0.2 ns apart (specification, Supply pads and
+       Transmitters; east-edge switching notes).
+     - ``make ssn`` and ``make ssn-bad`` (every I/O supply pad off the
+       east edge removed, which must fail), on each layout with its own
+       arrivals; sign-off's output hold and setup.
+
+Reviews of the east-edge changes
+--------------------------------
+
+The fix of case 15 changed the pad ring and the ring outputs' timing. Each
+change was reviewed before it was built, by a reviewer who had only the
+requirements, the changed specification and a note of what changed and why
+(with the study figures). Both reviews ended "accept with conditions". The
+tables give each finding as the reviewer put it, shortened, and what we did.
+"Listed" means that the finding stays open in the README and in the
+east-edge switching notes (Assumptions and limits).
+
+Supply pads
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 52
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+   * - R1
+     - The pass rests on 5 nH bonds without mutual inductance and without
+       a package; bonds of one net side by side couple.
+     - blocking
+     - Listed. The bond figure and the 0.1 V margin are the lead's stated
+       assumptions for chip integration to confirm (integration notes).
+       The check was run with bonds 30% longer as a sensitivity study.
+   * - R2
+     - The symbol outputs switch on the same edges and share the south-east
+       supply pads; they are left out.
+     - blocking
+     - Done. The check now switches the 12 symbol outputs too, at their own
+       arrivals, on the south rails.
+   * - R3
+     - The victim that matters is ``ring_out_clk`` held low by its gate.
+     - major
+     - Already so: the quiet line stands beside the clock as the clock is
+       while its gate holds, and the check also judges the clock's rising
+       edge. The worst bounce along the edge is printed beside it.
+   * - R4
+     - The neighbour's own ground bounce and this chip's own quiet inputs
+       (``scan_en``, ``test_mode``, the link clocks) are not checked.
+     - major
+     - Listed.
+   * - R5
+     - The pass depends on one layout's spread of data edges.
+     - major
+     - Done. The spread is now designed (four groups, see below) and the
+       check reads each layout's own arrivals; it runs in make signoff.
+   * - R6
+     - The board trace is lumped and only 10 pF was run.
+     - major
+     - A 5 pF load was run as a study. The lossless line stalls
+       ngspice (notes); a longer trace is listed.
+   * - R7
+     - The output cell is not named and a weaker drive was not tried.
+     - major
+     - The plan names ``sg13g2_IOPadOut16mA`` (Sizes). The kit's 4 mA
+       pad takes 8.6 ns and a 14.2 ns transition into 10 pF at the slow
+       corner (its Liberty), longer than the 11.428 ns period, so 16 mA is
+       the weakest that serves.
+   * - R8
+     - Core supply noise with 2 + 2 core bonds is not estimated.
+     - major
+     - Listed; no dynamic drop analysis was run.
+   * - R9
+     - The core pads should stand as adjacent VDD and VSS pairs, one pair
+       nearer the middle of an edge; kit rules on clamp distance.
+     - major
+     - Done for the pairs: west slots 7 and 8, north slots 12 and 13. The
+       kit's I/O documents were not searched for clamp distance rules:
+       listed.
+   * - R10
+     - ESD and latch-up spacing of I/O supply pads, with none on the west.
+     - major
+     - Listed (as R9). The west edge had no I/O supply pad before either.
+   * - R11
+     - The model's internals and sources are not written down.
+     - minor
+     - Done in the east-edge switching notes (Model).
+   * - R12
+     - The thresholds have no source.
+     - minor
+     - The notes derive VIL and VIH from a DC sweep of the kit's input pad
+       netlist in each corner (Receiver thresholds).
+   * - R13
+     - Static drop and current limits are claimed, not shown; the clear
+       command draws more than the workload.
+     - minor
+     - The drop and the current check ran on the new layout (run record);
+       the clear command's current was not run: listed.
+   * - R14
+     - Plan text: citations, estimates marked as such.
+     - minor
+     - Done.
+   * - R15
+     - The north signal pads move; the outputs' timing must be rerun.
+     - minor
+     - Done: sign-off timed the new layout, and the pinout is regenerated
+       from it.
+   * - R16
+     - Push-out of the edges under simultaneous switching.
+     - minor
+     - Listed; the check prints the clock's crossing times but does not
+       compare them with a quiet run.
+   * - R17
+     - Board designers' view: two 1.2 V pins, decoupling at the corner
+       groups.
+     - note
+     - Done in the integration notes.
+   * - R18
+     - The east IOVSS pads at slots 9 and 18 instead of 7 and 21.
+     - note
+     - Done after a study (quiet line 0.381 to 0.406 V against 0.395 to
+       0.421 V).
+
+Ring output stagger
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 52
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+   * - S1
+     - With derates the first group's 0.72 ns fails hold at the pins.
+     - blocking
+     - Confirmed on the first trial layout (output hold -0.198 ns at the
+       fast corner). The groups are now measured as early data against
+       the late clock, on extracted wires, the first at 0.8 ns.
+   * - S2
+     - The evidence does not cover lighter loads or longer bonds.
+     - blocking
+     - Studies at 5 pF and with bonds 30% longer ran on the final layout
+       (east-edge switching notes, Results).
+   * - S3
+     - The study's spacing and membership differ from the rule.
+     - major
+     - The check runs on the layout that the rule gives, with its own
+       arrivals.
+   * - S4
+     - Victims: ``ring_out_clk`` held low after a gap, and
+       ``sym_out_clk`` held low.
+     - major
+     - ``ring_out_clk``: as R3. ``sym_out_clk`` as a victim is listed.
+   * - S5
+     - IOVDD droop with all data rising.
+     - major
+     - Already in the check: all data rise with the quiet line held high.
+   * - S6
+     - Assumptions: corner, limit, ranges, package, rail inductance.
+     - major
+     - Stated in the notes; package and rail inductance stay
+       assumptions (R1).
+   * - S7
+     - The root cause (hold repair with both corners) is worked around; the
+       symbol outputs have the same structure.
+     - major
+     - The ring outputs leave the flow's hold repair; the symbol outputs
+       keep its delays (listed) and now switch in the check (R2).
+   * - S8
+     - The groups must survive later steps and be checked on the routed
+       database.
+     - major
+     - Done: the stagger is placed in the routed repair on extracted
+       wires, its cells are don't-touch, and the check reads the routed
+       layout's arrivals. A separate group-tolerance check was not
+       written: listed.
+   * - S9
+     - Hold at the pins assumes equal loads on data and clock.
+     - major
+     - Stated in the integration notes.
+   * - S10
+     - Hold at the slow corner and measured group figures.
+     - minor
+     - Sign-off times hold at every corner; figures in the run record.
+   * - S11
+     - Shift mode.
+     - minor
+     - Sign-off times the ring outputs in shift against ``ring_out_clk``
+       as in func (same output delays).
+   * - S12
+     - Test coverage of the delay cells.
+     - minor
+     - Listed; they are observed only at the ring pins.
+   * - S13
+     - Text inconsistencies.
+     - minor
+     - Done.
+   * - S14
+     - ``ring_out_clk``'s duty cycle at the pins.
+     - note
+     - Listed in the integration notes.
+   * - S15
+     - The two changes depend on each other.
+     - note
+     - The notes cross-reference them; the check reruns on every layout.

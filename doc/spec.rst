@@ -352,6 +352,21 @@ nothing and gives no edge. ``sym_tx`` works the same way on
 transmitter sends its three preamble beats (data zero, frame low) in the
 first three enabled cycles after the strobe that starts a symbol.
 
+The ring's 25 data and frame outputs leave in four groups, so that they
+do not switch together by chance. The layout places delay cells between
+the last register and each pad, on the routed database with extracted
+wires, until each output's data reach the pad's input (c2p) at its
+group's time after the forwarded clock's edge there at the fast corner:
+0.8, 1.0, 1.2 and 1.4 ns, to 0.03 ns, counted from the early data to the
+late clock. The first group's falling data then still meet the 0 ns
+minimum output delay at the pins. The outputs whose data reach their pads
+earliest at the slow corner, which have the most setup slack, take the
+latest groups, 7, 7, 7 and 4 outputs from the first. The pin timing stays
+that of the interface notes (output delay 0 to 6.2 ns against
+``ring_out_clk``), which sign-off checks at every corner. The switching
+check reads the groups from each layout (Furth-VP east-edge switching
+notes), and the supply pads above were chosen with them.
+
 Enable
 ------
 
@@ -502,6 +517,42 @@ gap between the pads and the core the die is about ``2140 + 2*(140+180+40)
 between its corners. The chip has 91 signal pads and 21 supply pads, 112
 in all: two supply pads on the west and on the east edge, six on the
 south and eleven on the north.
+
+Supply pads
+~~~~~~~~~~~
+
+The supply pads follow the current they carry. The core draws about 15 mA
+on the workload (17.5 mW of the 50 mW that sign-off's power check gave
+for the layout of 100b3ca; the rest is the output pads). The 25 ring data
+and frame outputs on the east edge, with the 12 symbol outputs on the
+south, can switch at one ``clk`` edge into the board's 10 pF. The I/O
+rails run round the whole die, but by our estimate from their geometry a
+millimetre of rail has about 0.8 nH, so the bonds near the east edge
+carry most of that current. The I/O supply pads therefore gather next to
+the two east corners, and IOVSS outnumbers IOVDD, because falling data
+lifts the quiet outputs' low level through IOVSS (Furth-VP east-edge
+switching notes).
+
+======  ===========================  =====================================
+edge    supply pads                  slots (0 at the south or west corner)
+======  ===========================  =====================================
+west    VDD, VSS                     7, 8
+east    IOVSS, IOVSS                 9, 18
+south   IOVDD, IOVSS                 11, 16 (amid the symbol outputs)
+        IOVSS, IOVDD, IOVSS, IOVSS   24 to 27, next to the south-east corner
+north   VDD, VSS                     12, 13
+        IOVSS, IOVDD, IOVSS, IOVDD,  19 to 27, the last next to the
+        IOVSS, IOVSS, IOVDD, IOVSS,  north-east corner
+        IOVSS
+======  ===========================  =====================================
+
+That is 4 core supply pads (2 VDD, 2 VSS, as two adjacent pairs), 5 IOVDD
+and 12 IOVSS pads. The signal pads keep their order on each edge and
+fill the other slots. The core supply pads must hold the static drop and
+the grid's DC current limits (Power grid). The east edge's switching is
+checked in SPICE with the kit's pad netlists, the rails' estimated
+inductance and assumed 5 nH bonds; the check and its assumptions are in
+the east-edge switching notes.
 
 Floorplan
 ---------
