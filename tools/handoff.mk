@@ -47,7 +47,8 @@ handoff_run = $(2) > $(1) 2>&1 || { tail -n 20 $(1); echo "handoff: $(notdir $(1
 HANDOFF_LIB_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/furth_chip_$(corner).lib)
 HANDOFF_SPEF_VIEWS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/furth_chip_$(corner).spef)
 HANDOFF_LAYOUT_VIEWS := $(addprefix $(HANDOFF_DIR)/,furth_chip.lef furth_chip.v furth_chip_power.v furth_chip.sdc)
-HANDOFF_VIEWS := $(HANDOFF_DIR)/furth_chip.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_LIB_VIEWS) $(HANDOFF_SPEF_VIEWS)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/furth_chip.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF_DIR)/furth_chip_shift.sdc \
+  $(HANDOFF_LIB_VIEWS) $(HANDOFF_SPEF_VIEWS)
 
 .PHONY: handoff handoff-views
 
@@ -71,6 +72,13 @@ $(HANDOFF_LAYOUT_VIEWS) &: $(HANDOFF_DEF) $(HANDOFF_SDC) flow/handoff_layout.tcl
 	  LEF_VIEW=$(HANDOFF_DIR)/furth_chip.lef NETLIST=$(HANDOFF_DIR)/furth_chip.v \
 	  POWER_NETLIST=$(HANDOFF_DIR)/furth_chip_power.v SDC_VIEW=$(HANDOFF_DIR)/furth_chip.sdc \
 	  $(HANDOFF_LAYPNR) flow/handoff_layout.tcl)
+
+# The scan shift mode's constraints as one file.
+$(HANDOFF_DIR)/furth_chip_shift.sdc: $(HANDOFF_DEF) constraints/shift.sdc constraints/clocks_and_ports.sdc flow/handoff_sdc.tcl
+	$(call handoff_run,$(HANDOFF_WORK)/shift_sdc.log,LEF_FILES="$(HANDOFF_LEFS)" DEF_FILE=$(HANDOFF_DEF) \
+	  SDC_FILE=$(abspath constraints/shift.sdc) LIB_FILES="$(HANDOFF_LIBS_typ_1p20V_25C)" SDC_VIEW=$@.part \
+	  $(HANDOFF_LAYPNR) flow/handoff_sdc.tcl)
+	mv $@.part $@
 
 # CORNERS
 # Parasitics by OpenROAD's extraction, which sign-off uses; each timing view in
@@ -100,8 +108,10 @@ handoff-views: $(HANDOFF_VIEWS)
 	    || { echo "handoff: $$netlist holds no whole module furth_chip"; exit 1; }; \
 	done
 	@grep -q 'VDD' $(HANDOFF_DIR)/furth_chip_power.v || { echo "handoff: furth_chip_power.v has no supply"; exit 1; }
-	@grep -q '^create_clock -name clk ' $(HANDOFF_DIR)/furth_chip.sdc \
-	  || { echo "handoff: furth_chip.sdc has no clk"; exit 1; }
+	@grep -q '^create_clock -name clk -period 11.428' $(HANDOFF_DIR)/furth_chip.sdc \
+	  || { echo "handoff: furth_chip.sdc has no clk at 11.428 ns"; exit 1; }
+	@grep -q '^create_clock -name clk -period 40' $(HANDOFF_DIR)/furth_chip_shift.sdc \
+	  || { echo "handoff: furth_chip_shift.sdc has no clk at 40 ns"; exit 1; }
 	@test "$$(grep -c set_driving_cell $(HANDOFF_DIR)/furth_chip.sdc)" = 0 \
 	  || { echo "handoff: furth_chip.sdc names a driving cell, which every timing arc would count"; exit 1; }
 	@for corner in $(HANDOFF_CORNERS); do \
