@@ -89,8 +89,8 @@ signoff: gds
 
 # SIMULTANEOUS SWITCHING
 # The east edge's ring outputs switch together against the neighbour's input
-# thresholds, each from its own arrival; the bad case drops every I/O supply
-# pad off the east edge and must fail on its criteria, not on an error.
+# thresholds, each from its own arrival; the bad case drops every IOVSS pad
+# off the east edge and must fail on its criteria, not on an error.
 SSN_INPUTS = --def $(SCRIPTS_DEF) --arrivals $(SSN_ARRIVALS)
 
 ssn: $(SSN_ARRIVALS)

@@ -740,7 +740,7 @@ def main():
     parser.add_argument("--margin", type=float, default=0.1, help="noise margin of the quiet line, V")
     parser.add_argument("--corners", default="fast,typ")
     parser.add_argument("--offsets", default="-1,-0.5,0,0.5,1", help="data edge minus clock edge, ns")
-    parser.add_argument("--bad", action="store_true", help="remove every I/O supply pad off the east edge")
+    parser.add_argument("--bad", action="store_true", help="remove every IOVSS pad off the east edge")
     parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, data and frame delayed in groups")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=600.0, help="per deck, s")
@@ -773,7 +773,7 @@ def main():
         else:
             signals, east, supplies = read_pinout(arguments.pinout)
         frame = ring_frame(signals, supplies)
-        remote = [] if arguments.bad else [pad for pad in supplies if pad["edge"] != "east"]
+        remote = [pad for pad in supplies if pad["edge"] != "east" and not (arguments.bad and pad["net"] == "IOVSS")]
         arrangement = east_arrangement(east, supplies)
         ohms, widths, sheet = rail_resistance(io_lef, arguments.tech_lef)
         geometry = rail_geometry(io_lef, OUTPUT_CELL)
@@ -835,7 +835,7 @@ def main():
             print(f"  least slow-corner setup slack left: {slacks[tightest] - stagger[tightest]:+.3f} ns ({tightest}), "
                   "from the pinout's slacks less the added delay")
         if arguments.bad:
-            print("  bad input: every I/O supply pad off the east edge is removed")
+            print("  bad input: every IOVSS pad off the east edge is removed")
 
         # RECEIVER THRESHOLDS
         thresholds = {}
