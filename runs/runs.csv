@@ -11,3 +11,7 @@ whole_signoff_2,5995ea8,signoff,func,0.220,0,0.011,,0,568996,runs/whole_signoff.
 whole_signoff_3,012c49e,signoff (stopped in drc),func,-0.020,-0.020,,,,,runs/second_review.rst
 eco_setup_aware,100b3ca,signoff timing,func,0.304,0,0.081,,,,runs/second_review.rst
 whole_signoff_4,100b3ca,signoff,func,0.304,0,0.081,,1 fill width (M2Fil.a2),569987,runs/second_review.rst
+trial_1,c622896 + working tree,signoff timing,func,0.314,0,-0.546,,,,runs/closure.rst
+trial_2,c622896 + working tree,signoff timing,func,-1.015,-1.015,-0.198,,,,runs/closure.rst
+trial_3,c622896 + working tree,signoff timing,func,0.088,0,0.092,,,575020,runs/closure.rst
+release_1.0,6475e8b,signoff,func,0.088,0,0.092,,0,575020,runs/closure.rst
