@@ -21,9 +21,10 @@ hold apart, as defined in the next section.
 =========================================================  ======================  ======  ====================================  ===========  ===========
 exception                                                  clocks and interface    modes   reason                                func         shift
 =========================================================  ======================  ======  ====================================  ===========  ===========
-``set_max_delay 11.428 -from {rst_n symbol_start}``        asynchronous inputs     both    They have no clock and enter through  16 setup     513 setup
+``set_max_delay 11.428 -from {rst_n symbol_start}``        asynchronous inputs     both    They have no clock and enter through  9 setup      510 setup
                                                            into their                      two-stage synchronizers, so only
-                                                           synchronizers                   their delay is bounded.
+                                                           synchronizers                   their delay is bounded, ``-to`` the
+                                                                                           registers.
 ``set_false_path -hold -from {rst_n symbol_start}``        as above                both    The hold side of the same bound.      none         none
 ``set_max_delay 11.428 -from ring_in_clk -to clk``         ring receiver to ring   func    Only the Gray slot count and the      22 setup     n/a
                                                            store                           mark toggle with its held count and
@@ -46,10 +47,10 @@ exception                                                  clocks and interface 
                                                            SPI shift logic                 word.
 ``set_false_path -hold -from spi_sclk -to clk``            as the bound            func    The hold side of the crossing bound.  115 hold     n/a
 ``set_false_path -hold -from clk -to spi_sclk``            as the bound            func    The hold side of the crossing bound.  65 hold      n/a
-``set_false_path -to scan_out[*]``                         clk to the scan         func    In func the pins show a register      4 setup,     n/a
-                                                           outputs                         that nothing outside reads, and the   4 hold
+``set_false_path -setup -to scan_out[*]``                  clk to the scan         func    In func the pins show a register      4 setup      n/a
+                                                           outputs                         that nothing outside reads, and the
                                                                                            40% budget is out of the pads'
-                                                                                           reach.
+                                                                                           reach; hold stays timed.
 ``set_case_analysis 0 test_mode``                          clock muxes, reset      func    Functional clocking.                  see below    n/a
                                                            bypass, gate enables
 ``set_case_analysis 0 scan_en``                            scan enables            func    Functional clocking.                  see below    n/a
@@ -58,16 +59,29 @@ exception                                                  clocks and interface 
 ``set_case_analysis 1 scan_en``                            scan enables            shift   Scan shift clocking.                  n/a          see below
 =========================================================  ======================  ======  ====================================  ===========  ===========
 
-Together the exceptions cover 243 endpoints in func (243 setup, 231 hold) of
-the 9,051 that are timed there, and 513 in shift (all setup) of 9,051.
+Together the exceptions cover 236 endpoints in func (236 setup, 227 hold) of
+the 9,048 that are timed there, and 510 in shift (all setup) of 9,048.
 
-The figures come from ``make exceptions EXCEPTIONS_DEF=build/flow/final.def``,
-with ``BUILD`` set to a folder of its own, at commit c622896 with the
-constraints unchanged. The working tree also had
-uncommitted changes to the floorplan scripts and notes, the switching study
-and the locked limits, besides the script and make targets of this section.
-The run loads the slow corner's Liberty for cells, pads and memories,
-without parasitics, which decide no count.
+The figures come from ``make exceptions exceptions-bad``, which ``make
+signoff`` runs, in the clean run of the release on commit 6475e8b
+(``runs/closure.rst``). The run loads the slow corner's Liberty for cells,
+pads and memories, without parasitics, which decide no count. Before the
+narrowing below (layout and constraints of c622896) the exceptions covered
+243 endpoints in func and 513 in shift.
+
+Narrowed
+~~~~~~~~
+
+- The bound on the asynchronous inputs had no ``-to``, so it also ended at
+  pins that carry no check: in func the two bond pads, an antenna diode
+  and the unused input of each of the four reset bypass muxes, in shift
+  three such pins. It now ends at registers (16 to 9 endpoints in func,
+  513 to 510 in shift), and no endpoint became unconstrained.
+- The false path to ``scan_out`` in func cut hold as well as setup. It now
+  cuts setup only, and the four hold checks came back (they pass).
+- The crossing bounds stay between whole clocks, since the flow's own
+  constraints, with ``test_mode`` free, need them so, and their comment now
+  names what else they cover (see Open).
 
 Counting
 ~~~~~~~~
@@ -114,13 +128,12 @@ constant                           mode   endpoints that lose every path
 Sign-off's count
 ~~~~~~~~~~~~~~~~
 
-Sign-off's partial run on the same layout (``signoff run signoff/furth.toml
---only parasitics,sdc,exceptions,slack -j 4``) passed its
-exceptions check and gave 11 exceptions and 1,516 excepted endpoints, the
-figures recorded in ``runs/signoff.csv``. A second run with ``--only
-constrained`` passed and counted 18,102 timed endpoints, the script's 9,051
-in each mode. The counts of exceptions and excepted endpoints differ in
-three ways:
+The whole sign-off of the same run passed its exceptions and constrained
+checks and recorded 11 exceptions, 1,496 excepted endpoints and 18,092
+timed endpoints (``runs/signoff.csv``), the script's 9,048 in each mode.
+Before the narrowing its figures were 1,516 and 18,102. The counts of
+exceptions and excepted endpoints differ in three ways (figures of
+c622896, where we compared them call by call):
 
 - Sign-off counts an exception once for each SDC line, so each line of the
   loop over the three link and SPI clocks counts once. The script lists
@@ -134,8 +147,9 @@ three ways:
   input delay, so no hold or removal check starts at them. Sign-off counts
   the 529 endpoints, and the script does not.
 
-Summed call by call, the script's covered endpoints come to 474 in func and
-513 in shift.
+Summed call by call, the script's covered endpoints came to 474 in func and
+513 in shift. In the release run the script matched 476 in func and 1,020
+in shift by call, 1,496 in all, sign-off's figure.
 
 Open
 ~~~~
@@ -144,18 +158,13 @@ Open
   func, where ``scan_en`` is low but the flops keep their SCD checks. From
   ``scan_in`` to the first flop of a chain in ``ring_in_clk``,
   ``sym_in_clk`` and ``spi_sclk``, and from each lockup latch to the next
-  flop in ``clk``, there are 6 endpoints, setup and hold. The comment over
-  the crossings does not name them. The flow's own constraints, with
-  ``test_mode`` free, need the bounds between whole clocks, because the
-  clock muxes put both clocks on the same registers there.
-- The bound from ``clk`` to ``spi_sclk`` covers 47 reset pins of the SPI
-  shift logic, which the synchronized ``clk`` reset also clears. The
-  crossing list of the sign-off configuration names this path, but the
-  comment over the crossings does not.
-- The bound on the asynchronous inputs has no ``-to``, so in func it also
-  ends at 7 pins that carry no check: the two bond pads, an antenna diode
-  and the unused input of each of the four reset bypass muxes. In shift it
-  ends at 3 such pins.
-- The false path to ``scan_out`` lies inside ``clk`` and cuts the hold
-  check as well. Its reason is the interface notes' timing of these pins
-  in shift only, and no testbench assertion covers it.
+  flop in ``clk``, there are 6 endpoints, setup and hold. The bound from
+  ``clk`` to ``spi_sclk`` also covers 47 reset pins of the SPI shift logic,
+  which the synchronized ``clk`` reset clears. Bounds from the launching
+  registers alone would leave these out, but the scan hops depend on where
+  stitching puts the chains' heads and latches, and sign-off's count of
+  exceptions would rise from 11 to 15. The comment over the crossings names
+  both.
+- The setup false path to ``scan_out`` lies inside ``clk``. Its reason is the
+  interface notes' timing of these pins in shift only; no testbench
+  assertion covers it.

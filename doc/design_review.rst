@@ -182,8 +182,8 @@ cases. Each was then tried on the design as it stood.
        pads gather next to the east corners, and the ring outputs leave in
        four groups 0.2 ns apart (specification, Supply pads and
        Transmitters; east-edge switching notes).
-     - ``make ssn`` and ``make ssn-bad`` (every I/O supply pad off the
-       east edge removed, which must fail), on each layout with its own
+     - ``make ssn`` and ``make ssn-bad`` (every IOVSS pad off the east
+       edge removed, which must fail), on each layout with its own
        arrivals; sign-off's output hold and setup.
 
 Reviews of the east-edge changes
@@ -214,7 +214,8 @@ Supply pads
      - blocking
      - Listed. The bond figure and the 0.1 V margin are the lead's stated
        assumptions for chip integration to confirm (integration notes).
-       The check was run with bonds 30% longer as a sensitivity study.
+       With bonds 30% longer the check fails on the release layout (quiet
+       line up to 0.522 V against 0.453 V).
    * - R2
      - The symbol outputs switch on the same edges and share the south-east
        supply pads; they are left out.
@@ -240,8 +241,9 @@ Supply pads
    * - R6
      - The board trace is lumped and only 10 pF was run.
      - major
-     - A 5 pF load was run as a study. The lossless line stalls
-       ngspice (notes); a longer trace is listed.
+     - With 5 pF loads the check fails on the release layout (up to
+       0.482 V): listed. The lossless line stalls ngspice (notes); a
+       longer trace is listed too.
    * - R7
      - The output cell is not named and a weaker drive was not tried.
      - major
@@ -324,8 +326,9 @@ Ring output stagger
    * - S2
      - The evidence does not cover lighter loads or longer bonds.
      - blocking
-     - Studies at 5 pF and with bonds 30% longer ran on the final layout
-       (east-edge switching notes, Results).
+     - Run on the release layout: both fail (0.482 and 0.522 V against
+       0.453 V), since the latest group leaves too little setup slack for a
+       wider spread. Listed (east-edge switching notes, Results).
    * - S3
      - The study's spacing and membership differ from the rule.
      - major

@@ -49,7 +49,9 @@ floorplan still sized the core from the cell area, came out one site
 (0.48 um) wider. With the fixed outline the netlist of that commit gives
 55.7% at the floorplan and 55.4% after placement (``make check-floorplan``
 on the placed DEF of c622896, whose core was still one site wider; the
-check's outline test failed on it as it should). The netlist is smaller
+check's outline test failed on it as it should). The release layout
+(6475e8b) gives the same figures on the fixed outline, and every item of
+the check passes. The netlist is smaller
 than the first estimate of 0.74 mm2, so the core is about 85 um narrower
 than the specification's 2,140 um.
 

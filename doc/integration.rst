@@ -19,18 +19,119 @@ Card
   need no common phase: each link carries its own forwarded clock.
 - ``symbol_start`` reaches all four chips once every 250 us, high for at
   least two ``clk`` periods. The chips synchronize it each on their own.
-- The outputs are 16 mA pads rated for 10 pF of board load.
-- The east edge carries 26 switching outputs with two supply pads beside
-  them. Simultaneous switching on that edge is not analysed by the
-  project's sign-off, so the card's decoupling there should be generous.
+- Every output is a 16 mA pad (``sg13g2_IOPadOut16mA``, ``spi_miso`` the
+  three-state ``sg13g2_IOPadTriOut16mA``) timed into 10 pF of board load.
+
+Supplies and pads
+-----------------
+
+The die has 112 pads: 91 signal pads and 21 supply pads (pinout, Supply
+pads, with each pad's place). The core takes 1.2 V on two VDD and two VSS
+pads, as two adjacent pairs on the west and north edges. The I/O ring
+takes 3.3 V on 5 IOVDD and 12 IOVSS pads, most of them next to the two
+east corners, where the ring and symbol outputs switch (specification,
+Supply pads).
+
+- The die keeps VDD and VSS apart from IOVDD and IOVSS. The card joins
+  VSS and IOVSS in its ground plane.
+- Decoupling for IOVDD belongs at the two east corner groups (north slots
+  19 to 27 and south slots 24 to 27) and at the east edge's two IOVSS pads.
+- The core draws about 15 mA on the workload (17.6 mW at 1.2 V), so two
+  pairs of 1.2 V pins hold the static drop to 0.25% (3.0 mV, sign-off's ir
+  check in the release run); no dynamic drop analysis was made, and the
+  coefficient clear command, which writes six banks a cycle, was not run
+  for power.
+
+Power
+-----
+
+Sign-off's power check gave 48.57 mW at the typical corner on the
+workload, in the release run (``make signoff`` on commit 6475e8b). The
+activity is the bench's ``workload`` run, all four clocks at their
+functional rates (``clk``, ``ring_in_clk`` and ``sym_in_clk`` at 87.5 MHz,
+``spi_sclk`` at 20 MHz), simulated without cell delays, so glitch power is
+left out.
+
+=========================  =========
+part                       mW
+=========================  =========
+output pads into 10 pF     30.95
+SRAMs                      5.09
+registers                  6.78
+clock network              3.80
+logic                      1.96
+leakage                    0.02
+total                      48.57
+=========================  =========
+
+Link timing at the pins
+-----------------------
+
+Each link carries its own forwarded clock, generated on the output pad
+from ``clk`` through a clock gate, so the pin timing is counted from the
+forwarded clock's rising edge at its pin (interface notes, Pins). The ring
+outputs leave in four groups after ``ring_out_clk`` (specification,
+Transmitters), so on the card the 25 ring data and frame lines change at
+different times within the window, never before the clock's edge.
+
+The slacks are sign-off's timing in the release run, worst over each group
+of pins, against the windows of the interface notes (pinout, Signal pads,
+for every pad):
+
+======================================  ===============  ================  ===============
+pins                                    window (ns)      setup, slow (ns)  hold, fast (ns)
+======================================  ===============  ================  ===============
+``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +0.790            +0.614
+``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.087            +0.144
+``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +2.653            +0.328
+``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +1.207            +0.461
+======================================  ===============  ================  ===============
+
+- Hold at the pins assumes the same load on every ring output and on
+  ``ring_out_clk``. A data line much lighter than the clock's would switch
+  earlier against it.
+- The output pad rises about 0.6 ns more slowly than it falls into 10 pF
+  at the fast corner, so ``ring_out_clk`` is high for a little less than
+  half the period at the pins. The neighbour's receiver was timed with
+  the interface's 5.7 ns input window only; its half-cycle paths were not
+  checked against this duty cycle.
+
+Board loads
+-----------
+
+- Every output is timed into 10 pF. ``spi_miso``'s pad adds 0.25 pF of its
+  own, and the kit characterizes every three-state pad to 10 pF in all, so
+  the card should hold the shared MISO line, with the three other chips'
+  pads and the master's input, to 9.75 pF. Sign-off lists the 10.25 pF
+  that it sees as open (README).
+- Lighter loads are allowed by the pin timing but make the output edges
+  faster and the switching noise larger; the switching check ran with
+  10 pF and, as a study, with 5 pF (east-edge switching notes, Results).
+
+Switching noise and package
+---------------------------
+
+The east edge's switching check assumes what the project cannot know
+(east-edge switching notes, Package and board): every bond (wire and
+package lead) 5 nH and 0.15 ohm with no coupling between bonds, a 50 ohm
+trace of 0.2 ns to the neighbour, 10 pF at the neighbour's input, and a
+0.1 V margin below the neighbour's input threshold for what the model
+leaves out. Chip integration must confirm these with the chosen package
+and card, or run the check with their figures (``--package-nh``,
+``--load-pf``). On the release layout the check passes with these
+figures, by 18 to 55 mV, and fails with bonds of 6.5 nH or with 5 pF
+loads (east-edge switching notes, Results).
 
 Bring-up
 --------
 
 Each chip is brought up the same way, over SPI:
 
-1. Hold ``rst_n`` low for a few ``clk`` cycles with ``clk`` running, then
-   release it. Every domain leaves reset through its own synchronizer.
+1. Hold ``rst_n`` low for at least three ``clk`` cycles with ``clk``
+   running, then release it. Every domain leaves reset through its own
+   synchronizer two edges of its clock later; the first SPI transaction
+   may start once ``clk`` has run two more cycles. ``spi_cs_n`` high holds
+   the SPI shift logic in reset, so no transaction needs a dummy bit.
 2. Read ID (0x5650).
 3. Write COEF_CMD with the clear bit and wait until STATUS.clear_busy is
    low (2,048 ``clk`` cycles). Coefficient SRAMs power up with arbitrary
@@ -41,6 +142,11 @@ Each chip is brought up the same way, over SPI:
    followed by COEF_CMD write.
 6. Start the DSPs and the strobe. The first symbol after reset is used to
    find the tone-0 and slot-0 marks and produces no flag.
+
+After a RESET bit is cleared, the core's domain starts the next symbol at
+the next strobe and realigns at its marks; a receiver's domain restarts
+at the first frame after two pulses of its link clock. While the core bit
+is set, coefficient commands are refused (STATUS.coef_refused).
 
 Coefficient updates in operation follow the rule in the specification
 (Coefficient store, Writes and reads from SPI): a tone pair's words are
@@ -59,18 +165,33 @@ Test
 ----
 
 ``test_mode`` high puts ``clk`` on every clock domain and passes ``rst_n``
-straight to every register. With ``scan_en`` high the four scan chains
-shift from ``scan_in[3:0]`` to ``scan_out[3:0]`` at up to 25 MHz. The
-chain order and lengths come from the layout (``build/flow/scan_chains.tsv``
-after ``make place``).
+straight to every register; the clock gates' test enables follow
+``scan_en``. The tester:
+
+- holds ``test_mode`` high for the whole test, and ``rst_n`` high except
+  to reset the chip on purpose, since in test mode ``rst_n`` clears every
+  register at once;
+- runs ``clk`` at 25 MHz at most (40 ns, the shift mode's constraints);
+- drives ``scan_in[3:0]``, ``scan_en``, ``spi_cs_n``, ``spi_mosi`` and the
+  link data inputs within 40% of the period after ``clk`` rises, and
+  strobes ``scan_out[3:0]`` and the outputs 40% of the period after it;
+- shifts with ``scan_en`` high and captures with one or more cycles of it
+  low.
+
+The four chains hold 985, 985, 985 and 983 flops (3,938 in all), with a
+lockup latch in each of chains 0 to 2 where the clock domain changes; the
+order is ``build/flow/scan_chains.tsv`` of the release run. A chain of
+986 elements takes 39.4 us to fill at 25 MHz.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into
 ``build/handoff/`` (``make -f tools/handoff.mk handoff-views`` does the
-same without bringing the layout up to date first). It takes about 40 s
-once the GDS is built.
+same without bringing the layout up to date first). The set of release 1.0
+was made by ``make handoff THREADS=8`` on the build of the clean ``make
+signoff`` run, at the same commit (6475e8b), without rebuilding any
+stage.
 
 ===================================  ==========================================
 file                                 content
@@ -89,9 +210,15 @@ file                                 content
 ``furth_chip.sdc``                   the functional constraints
                                      (``constraints/func.sdc``) as one file,
                                      clocks propagated
+``furth_chip_shift.sdc``             the scan shift constraints
+                                     (``constraints/shift.sdc``) as one file
+``doc/pinout.rst`` (committed)       every pad with its place, cell, window
+                                     and slacks, from the same run
 ===================================  ==========================================
 
 CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
+Nothing built is committed: the views are made by make from the committed
+files.
 
 - Each view is made from one copy of ``build/flow/final.def``; the target
   stops if ``final.gds`` is older than it.
@@ -103,15 +230,15 @@ CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 - Each timing view is written in a session with only its corner loaded:
   with several corners loaded, the fast view takes the slow
   clock-to-output and hides hold misses. The constraints name no driving
-  cell, which every arc of a view would otherwise count. Read with the
-  netlist and the SPEF, the worst hold slack is that of sign-off at every
-  corner (0.284, 0.160 and 0.085 ns on this layout).
+  cell, which every arc of a view would otherwise count. The views were
+  not read back against sign-off's slacks for this release.
 - The timing views leave out exceptions with ``-to`` or ``-through``, so
-  they are tighter than the SDC where those apply (the scan outputs in the
-  functional mode, the crossings to and from the link and SPI clocks).
-  Scan shift has no view of its own; ``constraints/shift.sdc`` holds it.
+  they are tighter than the SDC where those apply: the scan outputs' setup
+  in the functional mode, the asynchronous inputs' bound to the registers,
+  and the crossings to and from the link and SPI clocks. Scan shift has no
+  timing view of its own; ``furth_chip_shift.sdc`` holds it.
 - ``make handoff`` fails when a step fails, and checks every view for
   content: the GDSII header, the macro in the LEF, the module in both
-  netlists, ``clk`` and no driving cell in the SDC, nets of ``furth_chip``
-  in each SPEF, and the cell at its corner's temperature in each Liberty
-  file.
+  netlists, ``clk`` at 11.428 ns in the functional SDC and at 40 ns in the
+  shift one and no driving cell, nets of ``furth_chip`` in each SPEF, and
+  the cell at its corner's temperature in each Liberty file.
