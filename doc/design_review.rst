@@ -212,8 +212,9 @@ Supply pads
      - The pass rests on 5 nH bonds without mutual inductance and without
        a package; bonds of one net side by side couple.
      - blocking
-     - Listed. The bond figure and the 0.1 V margin are the lead's stated
-       assumptions for chip integration to confirm (integration notes).
+     - Listed. The 5 nH bond and the 0.1 V margin are assumptions of the
+       specification (east-edge switching notes, Package and board, and
+       Cases and criteria), for chip integration to confirm.
        With bonds 30% longer the check fails on the release layout (quiet
        line up to 0.522 V against 0.453 V).
    * - R2
@@ -391,3 +392,108 @@ Ring output stagger
      - The two changes depend on each other.
      - note
      - The notes cross-reference them; the check reruns on every layout.
+
+Review of the point-to-point spi_miso
+-------------------------------------
+
+Release 1.1 changes ``spi_miso`` from a shared three-state pad to a
+point-to-point output, by a functional ECO on release 1.0's routed layout
+(specification, Resets). Before it was built, the change was reviewed by a
+reviewer who had only the requirements and the changed plan (the
+specification, the interface notes and the integration notes, with the
+change against release 1.0). The table gives each finding, shortened, and
+what we did.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 52
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+   * - T1
+     - The new pad's wide ``c2p`` pin covers the place of the old
+       ``c2p_en``, so any wire left of the enable would join ``c2p``. The
+       pads' pin sets differ, so a pin-matched swap is not possible.
+     - must fix
+     - Done. The ECO makes the pad again under its own name, place and
+       orientation, deletes the enable net with its wires and vias, and
+       removes the cells that drove only that net, found by query (the
+       inverter and one buffer). Sign-off's LVS, routing and antenna
+       checks run on the result.
+   * - T2
+     - The pin's reset was described in two ways, and the states of the
+       table overlapped with no priority.
+     - must fix
+     - Done. The specification gives one reset of the SPI shift logic in
+       each mode, the interface notes give the states in priority order,
+       and a reset that ends while ``spi_cs_n`` is low is stated (the
+       master raises ``spi_cs_n`` before using SPI again).
+   * - T3
+     - "Low in the command and in writes" conflicts with a register that
+       shifts ``spi_mosi``.
+     - must fix
+     - Done. The pin is driven by the transmit register, which loads read
+       words and shifts zeros; the receive register is a separate one.
+       Both documents now name it.
+   * - T4
+     - Test mode was stated loosely, and the pin's timing in shift was not
+       given.
+     - should fix
+     - Done. The low level is stated for functional mode only, and the pin
+       table gives the output delay against ``clk`` in shift, which
+       sign-off already times.
+   * - T5
+     - "Firmware is unchanged" holds for one board option only, and a
+       4-to-1 multiplexer needs an encoded select.
+     - should fix
+     - Done. The integration notes offer an OR gate of the four lines
+       (firmware unchanged) or four master inputs (firmware or logic
+       changes), and give the board's share of the budget.
+   * - T6
+     - Contention and power-up cases of an always-driven line.
+     - should fix
+     - Done in the integration notes: master inputs from reset,
+       ``spi_cs_n`` pull-ups, both supplies up before SPI, no hot-plug.
+       No supply sequence of the pads themselves was simulated.
+   * - T7
+     - Fast edges into light loads on a short line.
+     - should fix
+     - Done in the integration notes, with the kit's edge rates and a
+       series resistor recommended. Not simulated.
+   * - T8
+     - A deselected ``spi_miso`` is now a quiet low output that ground
+       bounce can disturb.
+     - should fix
+     - ``spi_miso`` is in north slot 5, far from the north-east I/O supply
+       group (slots 19 to 27) and the east edge. It was not added to the
+       switching check as a victim: listed.
+   * - T9
+     - The electrical pass rests on the pad pin's table range and on a
+       Liberty without the pad's own capacitance.
+     - should fix
+     - Done. The integration notes keep the 0.25 pF and the 15 pF table
+       range, and the sign-off configuration lists the pad pins with that
+       reason.
+   * - T10
+     - Timing at the pin is not published.
+     - note
+     - The pinout gives ``spi_miso``'s slack from the release 1.1 run, and
+       the ECO's timing report gives the ``spi_cs_n`` to ``spi_miso``
+       delay.
+   * - T11
+     - The ECO's patch, script, sign-off configuration and equivalence,
+       and the README, pinout and hand-off figures, were not in the plan.
+     - should fix
+     - They are in the repository (eco/, the ECO stage in flow/, the
+       sign-off configuration of release 1.1), and the README, pinout,
+       integration figures and hand-off views come from release 1.1's run.
+   * - T12
+     - The bench must cover the pin in every state and must not join the
+       four chips' pins.
+     - must fix
+     - The ring bench already gives each chip its own MISO line and
+       master. A four-state test of the pin was added (verification
+       notes). A RESET bit written during a read cannot be tested, since
+       a transaction is either a read or a write.

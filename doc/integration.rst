@@ -19,8 +19,13 @@ Card
   need no common phase: each link carries its own forwarded clock.
 - ``symbol_start`` reaches all four chips once every 250 us, high for at
   least two ``clk`` periods. The chips synchronize it each on their own.
-- Every output is a 16 mA pad (``sg13g2_IOPadOut16mA``, ``spi_miso`` the
-  three-state ``sg13g2_IOPadTriOut16mA``) timed into 10 pF of board load.
+- Every output, ``spi_miso`` included, is a 16 mA pad
+  (``sg13g2_IOPadOut16mA``) timed into 10 pF of board load. No pin is
+  three-state.
+- The SPI master has one ``spi_cs_n`` for each chip, and each chip's
+  ``spi_miso`` drives its own line, point to point, since it is driven at
+  all times (low while its ``spi_cs_n`` is high). Board loads has what
+  the master and the card need for it.
 
 Supplies and pads
 -----------------
@@ -99,11 +104,29 @@ pins                                    window (ns)      setup, slow (ns)  hold,
 Board loads
 -----------
 
-- Every output is timed into 10 pF. ``spi_miso``'s pad adds 0.25 pF of its
-  own, and the kit characterizes every three-state pad to 10 pF in all, so
-  the card should hold the shared MISO line, with the three other chips'
-  pads and the master's input, to 9.75 pF. Sign-off lists the 10.25 pF
-  that it sees as open (README).
+- Every output is timed into 10 pF, ``spi_miso`` too. The card has four
+  MISO lines, one from each chip, each with up to 10 pF of load (trace,
+  combiner or master input). The kit's Liberty for
+  ``sg13g2_IOPadOut16mA`` gives the pad no capacitance of its own. The
+  three-state pad's gives 0.25 pF, and with the same ESD structure the
+  pad sees about 10.25 pF at the most, within its tables' 15 pF.
+- A master built for the shared MISO line of release 1.0 must change.
+  Either it takes four MISO inputs and reads the one of the chip that it
+  selects, which changes its firmware or logic, or the card joins the four
+  lines in an OR gate, which works because every deselected chip drives
+  low, and firmware stays as it was. The gate's delay, the trace and the
+  master's setup share the pin's output budget, 40% of the ``spi_sclk``
+  period (20 ns at 20 MHz).
+- The lines can't be wired together, and the master's MISO pins must be
+  inputs from its reset on. Each ``spi_cs_n`` needs a pull-up so that a
+  master still in reset selects no chip. The pad drives a defined level
+  only once VDD and IOVDD are both up, so the card powers the chips
+  before it runs SPI. Hot-plug is not supported.
+- A short line with one input sees far less than 10 pF, and the pad's
+  edges are then fast (about 0.4 to 0.7 ns at 1 to 3 pF at the fast
+  corner, by the kit's Liberty, against about 1.7 ns at 10 pF). A series
+  resistor at the chip is recommended on such a line. As a single
+  asynchronous output, ``spi_miso`` adds little to the switching noise.
 - Lighter loads are allowed by the pin timing but make the output edges
   faster and the switching noise larger; the switching check ran with
   10 pF and, as a study, with 5 pF (east-edge switching notes, Results).

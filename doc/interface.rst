@@ -8,9 +8,9 @@ them is in the specification (Furth-VP specification, all sections).
 Pins
 ----
 
-All signal pins are on SG13G2 I/O pads: inputs on ``sg13g2_IOPadIn``,
-outputs on ``sg13g2_IOPadOut16mA`` and ``spi_miso`` on
-``sg13g2_IOPadTriOut16mA``. The board load is up to 10 pF on every output.
+All signal pins are on SG13G2 I/O pads: inputs on ``sg13g2_IOPadIn`` and
+outputs, ``spi_miso`` among them, on ``sg13g2_IOPadOut16mA``. No pin is
+three-state. The board load is up to 10 pF on every output.
 Input and output delays count from the rising edge of the clock named.
 
 ===================  =====  ====  ==============  ========================================
@@ -35,8 +35,9 @@ symbol_start         in     N     async           rising edge starts a symbol; h
 spi_sclk             in     N     (clock)         20 MHz at most, SPI mode 0
 spi_cs_n             in     N     spi_sclk        input delay 0 to 40% of the period
 spi_mosi             in     N     spi_sclk        input delay 0 to 40% of the period
-spi_miso             out    N     spi_sclk        driven while spi_cs_n is low; output delay
-                                                  0 to 40% of the period
+spi_miso             out    N     spi_sclk        always driven, in func low while spi_cs_n
+                                                  is high; output delay 0 to 40% of the
+                                                  period (of clk in shift)
 test_mode            in     N     static          high selects the scan clocking
 scan_en              in     N     clk (shift)     input delay 0 to 40% in shift
 scan_in[3:0]         in     N     clk (shift)     input delay 0 to 40% in shift
@@ -78,9 +79,35 @@ SPI
 ---
 
 SPI is mode 0 (clock idle low, data sampled on the rising edge), most
-significant bit first. The chip launches ``spi_miso`` on the rising edge
-of ``spi_sclk``, a whole period before the master samples it, and drives
-it only while ``spi_cs_n`` is low.
+significant bit first. Each chip has its own ``spi_cs_n`` and its own MISO
+line to the master. The chip launches ``spi_miso`` on the rising edge of
+``spi_sclk``, a whole period before the master samples it, and drives it
+at all times. It carries the top bit of the SPI transmit register, which
+loads a register's value at the start of each read word and shifts zeros
+in behind it. The first row that applies gives the pin's value:
+
+==========================================  ===================================
+state                                       ``spi_miso``
+==========================================  ===================================
+``test_mode`` high                          the transmit register's top bit, a
+                                            scan flip-flop (0 while ``rst_n``
+                                            is low)
+``rst_n`` low, and two ``clk`` edges after  low
+it rises
+``spi_cs_n`` high                           low, from power-up on
+``spi_cs_n`` low: command, dummy byte and   low
+write words
+``spi_cs_n`` low: words of a read           the word, most significant bit
+                                            first
+``spi_cs_n`` low since power-up with no     0 or 1, without meaning until
+reset, or since a reset ended               ``spi_cs_n`` rises
+==========================================  ===================================
+
+``spi_cs_n`` rising or ``rst_n`` falling clears the transmit register with
+no ``spi_sclk`` edge, so the pin falls within the delay that the pinout
+gives from ``spi_cs_n`` to ``spi_miso``. A reset that ends while
+``spi_cs_n`` is low leaves that transaction's bit count wrong, so the
+master raises ``spi_cs_n`` before it uses SPI after a reset.
 
 A transaction starts with ``spi_cs_n`` falling and a command byte
 ``{rw, address[6:0]}``, with ``rw`` = 1 for a read. A write continues

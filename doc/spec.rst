@@ -484,6 +484,26 @@ sym receiver   The same for ``sym_rx`` and the symbol store.
 a transaction is never spent releasing a synchronizer. Its register file
 lives in ``clk`` and is reset by ``rst_n`` alone.
 
+Each chip drives its own MISO line to the SPI master, point to point, so
+``spi_miso`` leaves through ``sg13g2_IOPadOut16mA`` like every other output
+and is driven at all times. It carries the top bit of the SPI transmit
+register, which loads a register's value at the start of each read word
+and shifts zeros in behind it. The receive register, which takes
+``spi_mosi``, is a separate one. In functional mode the transmit register
+is cleared with the rest of the SPI shift logic while ``spi_cs_n`` is high
+or while the ``clk`` domain's reset is asserted (from ``rst_n`` falling
+until two ``clk`` edges after it rises). The pin is therefore low between
+transactions, during reset, and within a transaction except in the words
+of a read. A reset that ends while ``spi_cs_n`` is low leaves that
+transaction's bit count wrong, so the master raises ``spi_cs_n`` before it
+uses SPI after a reset.
+
+Release 1.0 shared one MISO line between the four chips on a three-state
+pad. Sign-off's electrical report on that release showed the pad at
+10.25 pF (the board's 10 pF and its own 0.25 pF), and the kit characterizes
+no enable-capable pad beyond 10 pF, so the shared line could not meet the
+board load. Release 1.1 removes the enable and its gates.
+
 Test
 ~~~~
 
@@ -495,6 +515,9 @@ or a synchronizer stage never clears a chain. The SPI shift logic then takes its
 ``spi_cs_n``, so that every asynchronous reset is driven from one pin;
 with ``test_mode`` high and ``rst_n`` released it shifts ``spi_mosi`` on
 every ``clk`` edge, and firmware resets the chip after leaving test mode.
+``spi_miso`` stays driven in test mode and shows the top bit of the SPI
+transmit register, which is a scan flip-flop, as scan shifts or captures
+it. In shift it is timed against ``clk`` like ``scan_out``.
 Every flip-flop is a scan flip-flop. Four chains are stitched by location
 after the first global placement, with a lockup latch where a chain
 changes clock domain, and none ends on the first stage of a synchronizer.
