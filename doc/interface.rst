@@ -104,8 +104,9 @@ reset, or since a reset ended               ``spi_cs_n`` rises
 ==========================================  ===================================
 
 ``spi_cs_n`` rising or ``rst_n`` falling clears the transmit register with
-no ``spi_sclk`` edge, so the pin falls within the delay that the pinout
-gives from ``spi_cs_n`` to ``spi_miso``. A reset that ends while
+no ``spi_sclk`` edge, so the pin falls 3.5 to 9.7 ns after ``spi_cs_n``
+rises (fast and slow corner, the ECO stage's timing report on release
+1.1's layout). A reset that ends while
 ``spi_cs_n`` is low leaves that transaction's bit count wrong, so the
 master raises ``spi_cs_n`` before it uses SPI after a reset.
 

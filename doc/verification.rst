@@ -112,16 +112,86 @@ low from the start for 20 ``clk`` cycles, with ``clk``, ``ring_in_clk``,
 input at its idle value (``spi_cs_n`` high, ``test_mode`` and ``scan_en``
 low). From the release on, every change of ``ring_out_clk``,
 ``ring_out_frame``, ``ring_out_data``, ``sym_out_clk``, ``sym_out_frame`` and
-``sym_out_data`` must be 0 or 1. ``spi_miso`` must be Z while ``spi_cs_n`` is
-high. After 400 cycles the bench reads the ID register over SPI; ``spi_miso``
-must be 0 or 1 at each bit while ``spi_cs_n`` is low, and the read must
-return the chip ID, which shows the read reached the register file. The run
-ends 50 cycles after ``spi_cs_n`` rises again.
+``sym_out_data`` must be 0 or 1, and ``spi_miso`` must be 0 while
+``spi_cs_n`` is high. After 400 cycles the bench reads the ID register over
+SPI. ``spi_miso`` must be 0 or 1 at each bit while ``spi_cs_n`` is low, and
+the read must return the chip ID, which shows the read reached the register
+file. The pin must be 0 again 1 ns after ``spi_cs_n`` rises, and the run
+ends 50 cycles later.
 
 ``make reset-x-broken`` runs the same bench on a copy of the RTL in
 ``build/checks`` whose ``ring_tx`` leaves ``frame_q`` out of its reset, and
 must fail on ``ring_out_frame``. ``make reset-x-netlist`` runs the bench on the
 placed netlist.
+
+SPI data out
+~~~~~~~~~~~~
+
+``make miso-x`` holds ``spi_miso`` to its table in the interface notes (SPI),
+on the RTL in four states with the same models as the reset run
+(``tests/spi/miso_x_tb.sv``). ``rst_n`` is low from time 0, so no state of
+the run leaves the pin undefined. ``clk`` runs throughout, the link clocks
+stay low, and the bench drives ``spi_sclk`` as a mode 0 master at 50 ns.
+``spi_mosi`` changes after each falling edge and ``spi_miso`` is taken 1 ns
+before each rising edge.
+
+Where the table gives low, the pin must be 0, and elsewhere 0 or 1. This is
+checked at every edge of ``clk`` and at every change of the pin, and each
+read bit is compared with the expected word. After a change of
+``spi_cs_n``, ``rst_n`` or ``test_mode`` the pin gets 2 ns to follow. The
+RTL has no delays, so it follows in the same time step, and the bound stays
+far inside the 20 ns output window. ``spi_sclk`` stays low over that time,
+so only ``spi_cs_n``, ``rst_n`` or ``test_mode`` can clear the pin.
+
+=============================  ==============================================
+step                           ``spi_miso`` must be
+=============================  ==============================================
+reset from power-up            0, also while ``spi_cs_n`` is low with four
+                               ``spi_sclk`` pulses
+read of ID and CONFIG          0 before ``spi_cs_n`` falls and in the command
+                               and dummy bytes, then 16'h5650 and 16'h0060
+write of CONFIG, write of      0 in every bit
+COEF_DATA0 and COEF_DATA1
+read of CONFIG                 16'h0082, the value written
+read of COEF_DATA0             16'h5A3C, then 0 within 2 ns of ``spi_cs_n``
+                               rising, although the pin shows bit 15 of
+                               COEF_DATA1 (1) at that point
+read of ID cut after 17 bits   0 within 2 ns of ``spi_cs_n`` rising, from
+                               bit 14 of ID (1)
+``rst_n`` while deselected     0, with four ``spi_sclk`` pulses. CONFIG reads
+                               16'h0060 four ``clk`` cycles after the release
+``rst_n`` in a read            the read of ID cut after 17 bits again, then
+                               0 within 2 ns of ``rst_n`` falling and over
+                               four pulses with ``spi_cs_n`` still low. ID and
+                               CONFIG read back four cycles after the release
+``test_mode`` high             0 or 1 while ``clk`` shifts a read of ID in
+                               from ``spi_mosi``. The bench leaves test mode
+                               at the fourth 1, and the pin must be 0 within
+                               2 ns. A reset and a read of ID follow
+=============================  ==============================================
+
+``make miso-x-broken`` runs the bench on two copies of the RTL in
+``build/checks/miso`` and must fail on both. In the held copy the transmit
+register of ``spi_shift`` takes the core reset instead of the transfer
+reset, so ``spi_cs_n`` no longer clears it. In the three-state copy
+``spi_miso`` is back on ``sg13g2_IOPadTriOut16mA``, enabled while
+``spi_cs_n`` is low, as in release 1.0. ``make miso-x CHECKS_MISO_RTL=DIR``
+runs the bench on the RTL in another folder, and we ran it once on the RTL
+of release 1.0. The times are wall times on the shared machine, with the
+simulator on 4 threads.
+
+================  ======  ======================================================  =====
+RTL               result  reports                                                 time
+================  ======  ======================================================  =====
+release 1.1       pass    8 words read and 4 written, the pin cleared from 1      0.2 s
+                          four times, 1 in 4 of 22 ``clk`` cycles in test mode
+held copy         fail    100, the first 2 ns after ``spi_cs_n`` rose at the end  0.2 s
+                          of the read of COEF_DATA0 (9,712 ns), then up to and
+                          into the next read, and after ``test_mode`` fell
+three-state copy  fail    512, Z whenever ``spi_cs_n`` is high, from the first    0.2 s
+                          ``clk`` edge (5.7 ns) on
+release 1.0       fail    512, the same as the three-state copy                   0.4 s
+================  ======  ======================================================  =====
 
 Not checked
 ~~~~~~~~~~~
@@ -145,7 +215,11 @@ Not checked
 - ``scan_out`` in functional mode is not checked after reset.
 - The reset run has idle inputs only: no symbol, link traffic or
   register write, and each output is checked for being known, not for its
-  value (apart from the ID).
+  value (apart from the ID and ``spi_miso``).
+- The ``spi_miso`` run has no delays, so the 2 ns bound says nothing of the
+  pad's own delay, which is left to static timing. It runs on the RTL only,
+  with one ``spi_sclk`` period (50 ns), and in test mode with ``scan_en``
+  low only.
 - Internal registers are not checked for X; an unreset register that
   reaches an output only after some traffic is not found.
 - The reset run on the placed netlist has no deliberately broken variant.
