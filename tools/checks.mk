@@ -135,6 +135,46 @@ reset-x-netlist: checks-netlist
 	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_NETLIST) tests/reset/reset_x_tb.sv > $(CHECKS_DIR)/reset/netlist.f
 	$(call checks_run,$(CHECKS_DIR)/reset/netlist.log,RESET,pass,$(CHECKS_RESET_SIM) -nospecify -f $(CHECKS_DIR)/reset/netlist.f)
 
+# SPI DATA OUT
+# Release 1.1's check: tests/spi/miso_x_tb.sv comes with the ECO's test patch,
+# so these run in the patched copy, as make signoff and make ci do.
+CHECKS_MISO_DIR := $(CHECKS_DIR)/miso
+CHECKS_MISO_RTL ?= rtl
+CHECKS_MISO_SIM = $(CHECKS_POPPY) --top miso_x_tb
+CHECKS_MISO_PAD := sg13g2_IOPadOut16mA u_pad_spi_miso (.pad (spi_miso), .c2p (core_spi_miso));
+CHECKS_MISO_THREE_STATE := sg13g2_IOPadTriOut16mA u_pad_spi_miso (.pad (spi_miso), .c2p (core_spi_miso), .c2p_en (!core_spi_cs_n));
+
+.PHONY: miso-x miso-x-broken
+
+miso-x:
+	@mkdir -p $(CHECKS_MISO_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(sort $(wildcard $(CHECKS_MISO_RTL)/*.sv)) $(CHECKS_MODELS) tests/spi/miso_x_tb.sv \
+	    > $(CHECKS_MISO_DIR)/rtl.f
+	$(call checks_run,$(CHECKS_MISO_DIR)/rtl.log,MISO,pass,$(CHECKS_MISO_SIM) -f $(CHECKS_MISO_DIR)/rtl.f)
+
+# Two copies of the RTL. In the held copy the transmit register of spi_shift takes the core
+# reset instead of the transfer reset, so spi_cs_n no longer clears it. In the three-state
+# copy spi_miso is back on the pad of release 1.0, enabled while spi_cs_n is low.
+miso-x-broken:
+	@rm -rf $(CHECKS_MISO_DIR)/held $(CHECKS_MISO_DIR)/three_state
+	@mkdir -p $(CHECKS_MISO_DIR)/held $(CHECKS_MISO_DIR)/three_state
+	@cp rtl/*.sv $(CHECKS_MISO_DIR)/held/ && cp rtl/*.sv $(CHECKS_MISO_DIR)/three_state/
+	@awk '/^ *\/\/ TRANSMIT/ { transmit = 1 } /^ *assign spi_miso/ { transmit = 0 } \
+	    transmit { changed += gsub(/transfer_rst_n/, "handshake_rst_n") } { print } END { exit changed != 2 }' \
+	    rtl/spi_shift.sv > $(CHECKS_MISO_DIR)/held/spi_shift.sv \
+	    || { echo "expected transfer_rst_n twice in the transmit register of spi_shift.sv"; exit 1; }
+	@old="$(CHECKS_MISO_PAD)" new="$(CHECKS_MISO_THREE_STATE)" awk '{ old = ENVIRON["old"]; at = index($$0, old); \
+	    if (at) { $$0 = substr($$0, 1, at - 1) ENVIRON["new"] substr($$0, at + length(old)); found++ } print } \
+	    END { exit found != 1 }' rtl/furth_chip.sv > $(CHECKS_MISO_DIR)/three_state/furth_chip.sv \
+	    || { echo "expected one line with the spi_miso pad in furth_chip.sv"; exit 1; }
+	@for copy in held three_state; do \
+	    diff rtl $(CHECKS_MISO_DIR)/$$copy | sed -n "s/^> */$$copy: /p"; \
+	    printf '%s\n' +define+FUNCTIONAL $$(ls $(CHECKS_MISO_DIR)/$$copy/*.sv | LC_ALL=C sort) $(CHECKS_MODELS) tests/spi/miso_x_tb.sv \
+	        > $(CHECKS_MISO_DIR)/$$copy.f; \
+	done
+	$(call checks_run,$(CHECKS_MISO_DIR)/held.log,MISO,fail,$(CHECKS_MISO_SIM) -f $(CHECKS_MISO_DIR)/held.f)
+	$(call checks_run,$(CHECKS_MISO_DIR)/three_state.log,MISO,fail,$(CHECKS_MISO_SIM) -f $(CHECKS_MISO_DIR)/three_state.f)
+
 # TIMING EXCEPTIONS
 EXCEPTIONS_DIR := $(BUILD)/exceptions
 EXCEPTIONS_DEF ?= $(BUILD)/flow/final.def

@@ -1,6 +1,9 @@
 SYNTH_DIR := $(BUILD)/synth
 RTL_DIR ?= rtl
 NETLIST ?= $(SYNTH_DIR)/furth_chip.v
+# Synthesis repeats exactly only on the same thread count, so it is pinned
+# to the count of the release runs.
+SYNTH_THREADS := 8
 
 .PHONY: synth synth-units equivalence sdc-check FORCE
 
@@ -15,7 +18,7 @@ $(SYNTH_DIR)/furth_chip.v: FORCE
 	@mkdir -p $(SYNTH_DIR)
 	scripts/stage.sh $(SYNTH_DIR)/.synth.stamp $@ "$(RTL_DIR) constraints tools/synth.tcl" \
 	    sh -c 'rm -rf $(SYNTH_DIR)/rtl && cp -r $(RTL_DIR) $(SYNTH_DIR)/rtl \
-	        && gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl $(SYNTH_DIR) $(LANES) $(THREADS) flat > $(SYNTH_DIR)/synth.log 2>&1 \
+	        && gatesyn tools/synth.tcl $(SYNTH_DIR)/rtl $(SYNTH_DIR) $(LANES) $(SYNTH_THREADS) flat > $(SYNTH_DIR)/synth.log 2>&1 \
 	        || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }'
 
 # Cells by unit, from a run that keeps the hierarchy; make synth-units LANES=6 for the other size.
