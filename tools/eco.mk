@@ -44,12 +44,14 @@ eco-start-bad: final
 	@echo "bad input rejected as expected"
 
 # LAYOUT
+# The ECO touches no flip-flop, so release 1.0's scan chains stand.
 eco-layout: eco-start
 	$(LAYOUT_STAGE) $(ECO_FLOW)/stamps/layout $(ECO_FLOW)/final.def \
 	  "$(LAYOUT_DIR)/final.def flow/config.mk flow/eco.mk flow/eco_spi_miso.tcl flow/timing_report.tcl flow/clock_report.tcl" sh -c '\
 	  mkdir -p $(ECO_RESULTS) && \
 	  cp $(LAYOUT_RESULTS)/6_final.odb $(ECO_RESULTS)/6_0_start.odb && \
 	  cp $(LAYOUT_RESULTS)/5_route.sdc $(ECO_RESULTS)/6_0_start.sdc && \
+	  cp $(LAYOUT_DIR)/scan_chains.tsv $(ECO_FLOW)/scan_chains.tsv && \
 	  DEF_FILE=$(ECO_FLOW)/final.def $(ECO_ORFS) run RUN_SCRIPT=$(abspath flow/eco_spi_miso.tcl) RUN_LOG_NAME_STEM=6_eco'
 
 eco-gds: eco-layout
