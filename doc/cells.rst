@@ -36,7 +36,8 @@ and the gates that ``furth_core`` holds itself.
 
 Beside these cells the LANES = 8 run has 2,303 buffers and tie cells, six
 RM_IHPSG13_1P_2048x64_c2_bm_bist, two RM_IHPSG13_2P_512x32_c2_bm_bist and
-112 pads (48 inputs, 42 outputs, one three-state output, 21 supply). The
+112 pads (48 inputs, 42 outputs, one three-state output, 21 supply; release
+1.1 has 43 outputs and no three-state pad). The
 flat netlist that the flow takes (``make synth``, LANES = 8) has 30,724
 cells: 28,617 logic cells, 1,987 buffers and tie cells, and the 120 pads
 and SRAMs. Its 3,922 registers are all kept under their RTL names.

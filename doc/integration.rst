@@ -43,7 +43,7 @@ Supply pads).
   19 to 27 and south slots 24 to 27) and at the east edge's two IOVSS pads.
 - The core draws about 15 mA on the workload (17.6 mW at 1.2 V), so two
   pairs of 1.2 V pins hold the static drop to 0.25% (3.0 mV, sign-off's ir
-  check in the release run); no dynamic drop analysis was made, and the
+  check in release 1.1's run); no dynamic drop analysis was made, and the
   coefficient clear command, which writes six banks a cycle, was not run
   for power.
 
@@ -51,7 +51,8 @@ Power
 -----
 
 Sign-off's power check gave 48.57 mW at the typical corner on the
-workload, in the release run (``make signoff`` on commit 6475e8b). The
+workload, in release 1.1's run (``make signoff`` on commit 159d546), as in
+release 1.0's. The
 activity is the bench's ``workload`` run, all four clocks at their
 functional rates (``clk``, ``ring_in_clk`` and ``sym_in_clk`` at 87.5 MHz,
 ``spi_sclk`` at 20 MHz), simulated without cell delays, so glitch power is
@@ -79,7 +80,7 @@ outputs leave in four groups after ``ring_out_clk`` (specification,
 Transmitters), so on the card the 25 ring data and frame lines change at
 different times within the window, never before the clock's edge.
 
-The slacks are sign-off's timing in the release run, worst over each group
+The slacks are sign-off's timing in release 1.1's run, worst over each group
 of pins, against the windows of the interface notes (pinout, Signal pads,
 for every pad):
 
@@ -116,7 +117,9 @@ Board loads
   lines in an OR gate, which works because every deselected chip drives
   low, and firmware stays as it was. The gate's delay, the trace and the
   master's setup share the pin's output budget, 40% of the ``spi_sclk``
-  period (20 ns at 20 MHz).
+  period (20 ns at 20 MHz). Into 10 pF the pin keeps +20.972 ns of setup
+  slack at the slow corner and +2.631 ns of hold at the fast one, in
+  release 1.1's run (pinout).
 - The lines can't be wired together, and the master's MISO pins must be
   inputs from its reset on. Each ``spi_cs_n`` needs a pull-up so that a
   master still in reset selects no chip. The pad drives a defined level
@@ -203,18 +206,23 @@ straight to every register; the clock gates' test enables follow
 
 The four chains hold 985, 985, 985 and 983 flops (3,938 in all), with a
 lockup latch in each of chains 0 to 2 where the clock domain changes; the
-order is ``build/flow/scan_chains.tsv`` of the release run. A chain of
-986 elements takes 39.4 us to fill at 25 MHz.
+order is ``build/flow/scan_chains.tsv`` of the release runs. A chain of
+986 elements takes 39.4 us to fill at 25 MHz. The ECO of release 1.1
+touched no flip-flop, so the chains are those of release 1.0.
+
+``spi_miso`` is a primary output in test mode too. It shows the SPI
+transmit register's top bit, position 33 of chain 2 in the chain list
+(position 0 is next to ``scan_in[2]``), and is strobed like ``scan_out``
+(interface notes, Pins).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the final layout into
-``build/handoff/`` (``make -f tools/handoff.mk handoff-views`` does the
-same without bringing the layout up to date first). The set of release 1.0
-was made by ``make handoff THREADS=8`` on the build of the clean ``make
-signoff`` run, at the same commit (6475e8b), without rebuilding any
-stage.
+``make handoff`` writes the views of release 1.1's layout, the ECO's,
+into ``build/eco/handoff/``. The set of release 1.1 was made by ``make
+handoff THREADS=8`` on the build of the clean ``make signoff`` run, at the
+same commit (159d546), without rebuilding any stage. Release 1.0's set
+comes from ``make handoff`` at its own commit.
 
 ===================================  ==========================================
 file                                 content
@@ -243,8 +251,8 @@ CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 Nothing built is committed: the views are made by make from the committed
 files.
 
-- Each view is made from one copy of ``build/flow/final.def``; the target
-  stops if ``final.gds`` is older than it.
+- Each view is made from one copy of ``build/eco/flow/final.def``; the
+  target stops if ``final.gds`` is older than it.
 - Parasitics come from OpenROAD's extraction with the platform's IHP rules,
   as sign-off extracts them. The rules are nominal, so capacitance is
   scaled by 1.12 at the slow corner (max RC) and 0.88 at the fast one

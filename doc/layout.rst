@@ -220,7 +220,7 @@ Open
 - ``spi_miso``'s tri-state pad sees 10.25 pF at its outside pin: the
   board's 10 pF and the pad pin's own 0.25 pF, over the 10 pF that its
   tables reach. The layout adds nothing there; the load or the pad cell
-  has to change.
+  has to change. Closed in release 1.1 (below).
 - Sign-off's routing check finds no router violation, open or short, but
   fails ``top_layer``: the 91 signal ports are pins on the bond pads, on
   TopMetal2, which the pad ring puts there and the limit of Metal5 for
@@ -252,3 +252,38 @@ Open
 - ``Pad.fR`` markers of the bond pads against their I/O cells are noted by
   sign-off and not counted.
 - LVS and the antenna deck have not run on ``final.gds``.
+
+Release 1.1: the ECO on the routed layout
+-----------------------------------------
+
+Release 1.1 leaves release 1.0's layout as it is but for ``spi_miso``'s
+pad (specification, Resets). ``make eco-layout`` rebuilds release 1.0's
+routed layout from the frozen RTL and scripts, checks that its
+``final.def`` has the release run's SHA-256, and runs
+``flow/eco_spi_miso.tcl`` on that database:
+
+- It finds the pad as the instance with a ``c2p`` pin on the port's net,
+  and makes it again as ``sg13g2_IOPadOut16mA`` (80 x 180 um, as the
+  three-state pad) under its own name, origin, orientation and placement
+  status, each kept pin on its old net and with its old special flag. The
+  two pads have different pin sets, so the instance can't swap its master.
+- The net that was on ``c2p_en`` loses its driver, and each driver's input
+  net is looked at in turn. A net with no load goes with its wires and
+  drivers, so the inverter ``_27719_`` and the buffer ``rebuffer7539``,
+  which fed only that inverter, are removed. The script stops if the cone
+  reaches a register, a don't-touch cell or a cell with a second loaded
+  output.
+- ``net7538``, which lost the buffer's input, and ``net8200``, the data
+  net of the new pad's wider ``c2p`` pin, are routed again by an
+  incremental global route and the detailed router. The router put
+  ``net8200`` back on the wires it had. Four fill cells take the sites of
+  the removed cells.
+- The stage writes the list of changes (``build/eco/flow/changes.tsv``),
+  the router's DRC and antenna reports, timing on extracted wires, and
+  the delay from ``spi_cs_n`` to ``spi_miso`` through the transmit
+  register's reset (3.46 ns at the fast corner, 9.73 ns at the slow one).
+
+Sign-off's frozen check on the result keeps placement, the clock tree,
+pins, ports and the outline of release 1.0, with the two removed cells
+listed (``signoff/furth_eco.toml``). The run that released 1.1 is in
+``runs/release_1_1.rst``.

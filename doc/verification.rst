@@ -177,8 +177,10 @@ reset, so ``spi_cs_n`` no longer clears it. In the three-state copy
 ``spi_miso`` is back on ``sg13g2_IOPadTriOut16mA``, enabled while
 ``spi_cs_n`` is low, as in release 1.0. ``make miso-x CHECKS_MISO_RTL=DIR``
 runs the bench on the RTL in another folder, and we ran it once on the RTL
-of release 1.0. The times are wall times on the shared machine, with the
-simulator on 4 threads.
+of release 1.0. The table's rows for release 1.1 and the two copies were
+run on the patched copy before release 1.1's commit, and ``make signoff``
+on commit 159d546 gave the same reports (own check ``miso-x``). The times
+are wall times on the shared machine, with the simulator on 4 threads.
 
 ================  ======  ======================================================  =====
 RTL               result  reports                                                 time

@@ -15,3 +15,4 @@ trial_1,c622896 + working tree,signoff timing,func,0.314,0,-0.546,,,,runs/closur
 trial_2,c622896 + working tree,signoff timing,func,-1.015,-1.015,-0.198,,,,runs/closure.rst
 trial_3,c622896 + working tree,signoff timing,func,0.088,0,0.092,,,575020,runs/closure.rst
 release_1.0,6475e8b,signoff,func,0.088,0,0.092,,0,575020,runs/closure.rst
+release_1.1,159d546,signoff,func,0.088,0,0.092,,0,575007,runs/release_1_1.rst
