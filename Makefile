@@ -21,12 +21,11 @@ help:
 	@echo "make ssn               simultaneous switching of the east edge in SPICE"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
-	@echo "make final             release 1.0's routed layout, from the frozen RTL and scripts"
-	@echo "make eco-src           release 1.1's RTL and tests: a copy with the patches of eco/"
-	@echo "make eco-gds           release 1.1: the ECO on release 1.0's layout, to GDS"
-	@echo "make miso-x            (in the copy) four-state test of spi_miso"
-	@echo "make signoff           release 1.1 to GDS, its whole sign-off and the own checks"
-	@echo "make handoff           release 1.1's hand-off views"
+	@echo "make miso-x            four-state test of spi_miso"
+	@echo "make final             routed layout, ECO stage included"
+	@echo "make gds               sealed and filled GDS of the final layout"
+	@echo "make signoff           everything to GDS, the whole sign-off and the own checks"
+	@echo "make handoff           hand-off views of the final layout"
 	@echo "make ci                what CI runs"
 
 include tools/synth.mk
@@ -37,10 +36,8 @@ include tools/signoff_scripts.mk
 include tools/gatesim.mk
 include tools/route.mk
 include tools/handoff.mk
-include tools/eco.mk
 
 SIGNOFF = signoff run signoff/furth.toml -j $(THREADS)
-SIGNOFF_ECO = signoff run signoff/furth_eco.toml -j $(THREADS)
 
 # MODEL
 model:
@@ -50,53 +47,42 @@ model-check:
 	python3 model/test_model.py
 
 # SIGN-OFF
-# signoff/furth.toml judges the frozen design of release 1.0 and
-# signoff/furth_eco.toml release 1.1, the ECO on its layout.
 signoff-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
-
-signoff-function-eco: eco-src
-	$(SIGNOFF_ECO) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco
 
 early: place
 	$(SIGNOFF) --early $(BUILD)/flow/6_place.def --out $(BUILD)/signoff/early
 
 # CI
-ci: model-check signoff-function signoff-function-eco check-floorplan
+ci: model-check signoff-function check-floorplan
 	$(MAKE) equivalence NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
 	$(MAKE) scan-shift scan-shift-broken check-scan-resets check-scan-resets-bad scan-shift-resets-broken
-	$(MAKE) reset-x reset-x-broken
-	$(ECO_MAKE) reset-x reset-x-broken miso-x miso-x-broken
+	$(MAKE) reset-x reset-x-broken miso-x miso-x-broken
 
-# WHOLE SIGN-OFF OF RELEASE 1.1
-# Every step runs even when an earlier one fails, and the summary names the
-# failures. The own checks run in the patched copy, whose build folder
-# holds the ECO's layout, so that they read release 1.1's RTL, bench and
-# layout together.
-ECO_MAKE = $(MAKE) --no-print-directory -C $(ECO_SRC) BUILD=$(ECO_DIR) THREADS=$(THREADS)
-ECO_SIGNOFF_OUT = $(ECO_DIR)/signoff/furth
-ECO_SPEF_DIR = $(ECO_SIGNOFF_OUT)/parasitics
+# WHOLE SIGN-OFF
+# Every step runs even when an earlier one fails, and the summary names the failures.
+SIGNOFF_OUT = $(BUILD)/signoff/furth
+SIGNOFF_SPEF_DIR = $(SIGNOFF_OUT)/parasitics
 SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
-ROUTED_NETLIST = $(ECO_DIR)/gatesim/route/furth_chip_route.v
+ROUTED_NETLIST = $(BUILD)/gatesim/route/furth_chip_route.v
 SIGNOFF_STEPS = \
-  "signoff:$(SIGNOFF_ECO) --record --out $(ECO_SIGNOFF_OUT)" \
-  "eco-start:$(MAKE) eco-start eco-start-bad" \
-  "scan-shift:$(ECO_MAKE) scan-shift scan-shift-broken CHECKS_DEF=$(ECO_FLOW)/final.def CHECKS_LAYOUT=" \
-  "scan-resets:$(ECO_MAKE) check-scan-resets check-scan-resets-bad scan-shift-resets-broken CHECKS_DEF=$(ECO_FLOW)/final.def CHECKS_LAYOUT=" \
-  "reset-x:$(ECO_MAKE) reset-x reset-x-broken" \
-  "miso-x:$(ECO_MAKE) miso-x miso-x-broken" \
-  "signal-layers:$(ECO_MAKE) check-signal-layers check-signal-layers-bad" \
-  "grid-current:$(ECO_MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(ECO_SIGNOFF_OUT)" \
-  "port-clocks:$(ECO_MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(ECO_SPEF_DIR)" \
-  "pinout:$(ECO_MAKE) pinout pinout-bad SCRIPTS_SPEF_DIR=$(ECO_SPEF_DIR) && cp $(ECO_SRC)/doc/pinout.rst doc/pinout.rst" \
-  "gatesim:$(ECO_MAKE) gatesim-netlist GATESIM_DEF=$(ECO_FLOW)/final.def && $(ECO_MAKE) gatesim-ring gatesim-workload NETLIST=$(ROUTED_NETLIST)" \
-  "lanes6:$(ECO_MAKE) sim-lanes6" \
-  "ring:$(ECO_MAKE) sim-ring" \
-  "exceptions:$(ECO_MAKE) exceptions exceptions-bad" \
-  "ssn:$(ECO_MAKE) -k ssn ssn-bad SCRIPTS_SPEF_DIR=$(ECO_SPEF_DIR)"
+  "signoff:$(SIGNOFF) --record --out $(SIGNOFF_OUT)" \
+  "scan-shift:$(MAKE) scan-shift scan-shift-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
+  "scan-resets:$(MAKE) check-scan-resets check-scan-resets-bad scan-shift-resets-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
+  "reset-x:$(MAKE) reset-x reset-x-broken" \
+  "miso-x:$(MAKE) miso-x miso-x-broken" \
+  "signal-layers:$(MAKE) check-signal-layers check-signal-layers-bad" \
+  "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(SIGNOFF_OUT)" \
+  "port-clocks:$(MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
+  "pinout:$(MAKE) pinout pinout-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
+  "gatesim:$(MAKE) gatesim-netlist GATESIM_DEF=$(BUILD)/flow/final.def && $(MAKE) gatesim-ring gatesim-workload NETLIST=$(ROUTED_NETLIST)" \
+  "lanes6:$(MAKE) sim-lanes6" \
+  "ring:$(MAKE) sim-ring" \
+  "exceptions:$(MAKE) exceptions exceptions-bad" \
+  "ssn:$(MAKE) -k ssn ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
-signoff: eco-gds eco-synth
+signoff: gds
 	@mkdir -p $(BUILD)/signoff
 	@: > $(SIGNOFF_SUMMARY)
 	@for step in $(SIGNOFF_STEPS); do \

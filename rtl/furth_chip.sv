@@ -51,7 +51,6 @@ module furth_chip #(
   logic [9:0]  core_sym_out_data;
   logic        core_sym_out_frame;
   logic        core_spi_miso;
-  logic        core_spi_miso_en;
 
   // PAD SIDE OF THE INPUTS
   // Inputs reach their pads through nets of their own. The pad pin is inout, and simulators reject an input port that it could drive.
@@ -113,8 +112,7 @@ module furth_chip #(
     .spi_sclk       (core_spi_sclk),
     .spi_cs_n       (core_spi_cs_n),
     .spi_mosi       (core_spi_mosi),
-    .spi_miso       (core_spi_miso),
-    .spi_miso_en    (core_spi_miso_en)
+    .spi_miso       (core_spi_miso)
   );
 
   // INPUT PADS
@@ -212,7 +210,7 @@ module furth_chip #(
   (* keep *) sg13g2_IOPadOut16mA u_pad_sym_out_frame (.pad (sym_out_frame), .c2p (core_sym_out_frame));
 
   // SPI DATA OUT
-  (* keep *) sg13g2_IOPadTriOut16mA u_pad_spi_miso (.pad (spi_miso), .c2p (core_spi_miso), .c2p_en (core_spi_miso_en));
+  (* keep *) sg13g2_IOPadOut16mA u_pad_spi_miso (.pad (spi_miso), .c2p (core_spi_miso));
 
   // SUPPLY PADS
   (* keep *) sg13g2_IOPadVdd u_pad_west_vdd0 ();

@@ -24,8 +24,7 @@ module furth_core #(
   input  logic        spi_sclk,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
-  output logic        spi_miso_en
+  output logic        spi_miso
 );
 
   // Clocks and resets
@@ -163,7 +162,6 @@ module furth_core #(
     .spi_cs_n          (spi_cs_n),
     .spi_mosi          (spi_mosi),
     .spi_miso          (spi_miso),
-    .spi_miso_en       (spi_miso_en),
     .cfg_ring_pos      (),
     .cfg_delay         (cfg_delay),
     .reset_core        (reset_core),

@@ -7,7 +7,6 @@ module spi_port (
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
   output logic        spi_miso,
-  output logic        spi_miso_en,
   output logic [1:0]  cfg_ring_pos,
   output logic [3:0]  cfg_delay,
   output logic        reset_core,
@@ -44,7 +43,6 @@ module spi_port (
   // In scan only the core reset reaches the shift logic, so spi_cs_n cannot disturb the chains.
   // Written as a gate pair rather than a choice, so a static test_mode leaves no glitch on the reset.
   assign transfer_rst_n = core_rst_n && (test_mode || !spi_cs_n);
-  assign spi_miso_en = !spi_cs_n;
 
   // SPI_SCLK DOMAIN
   spi_shift u_shift (

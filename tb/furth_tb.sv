@@ -192,6 +192,25 @@ module furth_tb;
     repeat (n) @(posedge clk);
   endtask
 
+  // SPI_MISO WHILE DESELECTED
+  // From a random two-state start the transfer reset may begin low with no edge, so the
+  // check is armed at the first spi_sclk edge that finds spi_cs_n high.
+  bit miso_armed = 1'b0;
+  bit deselected_q = 1'b0;
+  real deselected_ns = 0.0;
+
+  always @(posedge spi_sclk)
+    if (spi_cs_n === 1'b1) miso_armed = 1'b1;
+
+  // Only a deselect that held over the previous clk edge counts, so that spi_cs_n rising in
+  // the same time step as clk is never sampled before the pin follows it.
+  always @(posedge clk) begin
+    if (miso_armed && deselected_q && spi_cs_n === 1'b1 && !test_mode_q && spi_miso !== 1'b0)
+      fail($sformatf("spi_miso %b while spi_cs_n is high (since %0.3f ns)", spi_miso, deselected_ns));
+    if (!deselected_q && spi_cs_n === 1'b1 && !test_mode_q) deselected_ns = $realtime;
+    deselected_q = spi_cs_n === 1'b1 && !test_mode_q;
+  end
+
   // FILES
   // A vector file must exist and hold exactly the lines the contract gives
   function automatic void need_file(string name, int lines);

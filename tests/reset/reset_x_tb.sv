@@ -79,7 +79,7 @@ module reset_x_tb;
     check_bits("sym_out_clk", sym_out_clk, when);
     check_bits("sym_out_frame", sym_out_frame, when);
     check_bits("sym_out_data", sym_out_data, when);
-    if (spi_cs_n === 1'b1 && spi_miso !== 1'bz) report("spi_miso", spi_miso, "driven while spi_cs_n is high");
+    if (spi_cs_n === 1'b1 && spi_miso !== 1'b0) report("spi_miso", spi_miso, "not low while spi_cs_n is high");
     if (spi_cs_n === 1'b0 && $isunknown(spi_miso)) report("spi_miso", spi_miso, "unknown while spi_cs_n is low");
   endtask
 
@@ -95,7 +95,9 @@ module reset_x_tb;
     errors++;
   endtask
 
-  always @(ring_out_clk, ring_out_frame, ring_out_data, sym_out_clk, sym_out_frame, sym_out_data, spi_miso, spi_cs_n)
+  // spi_cs_n is left out, because its rise clears spi_miso only later in the same time step.
+  // The bench checks the pin itself after raising it.
+  always @(ring_out_clk, ring_out_frame, ring_out_data, sym_out_clk, sym_out_frame, sym_out_data, spi_miso)
     if (checking) check_outputs("after reset");
 
   // SEQUENCE
@@ -128,6 +130,8 @@ module reset_x_tb;
     if (read_bits[15:0] !== CHIP_ID) report("spi_miso", read_bits[15:0], "ended the read without the ID");
     spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
+    #1;
+    check_outputs("after the read");
 
     repeat (50) @(posedge clk);
     if (errors != 0) begin

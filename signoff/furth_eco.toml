@@ -1,176 +1,0 @@
-include = "signoff/furth.limits.toml"
-name = "furth"
-design = "eco/design.json"
-patience = 4
-
-[vars]
-build = "build"
-
-# RELEASE 1.1
-# Release 1.0's routed layout with spi_miso's pad swapped and its enable
-# removed, checked against the patched RTL in $build/eco/src.
-[files]
-synth = "$build/eco/synth/furth_chip.v"
-def = "$build/eco/flow/final.def"
-gds = "$build/eco/flow/final.gds"
-
-[frozen]
-start = "$build/flow/final.def"
-keep = ["placement", "clock_tree", "pins", "ports", "outline"]
-except = ["_27719_", "rebuffer7539"]
-reason = "_27719_, the inverter that drove spi_miso's pad enable, and rebuffer7539, a buffer that fed only that inverter, are removed with the enable; the pad u_pad_spi_miso becomes sg13g2_IOPadOut16mA of the same size in its own place, which no kept item counts as a change"
-
-# The ECO's own targets: the pad swapped in place, the enable's two cells
-# removed, and no other cell added, moved or resized. Three nets are routed
-# again: spi_miso's data net to the new pad pin, and the two that lost a
-# load or a pin with the enable.
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 2
-
-[[goal]]
-figure = "cells_resized"
-max = 1
-
-[[goal]]
-figure = "nets_rerouted"
-max = 3
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
-
-[[corner]]
-name = "slow_1p08V_125C"
-role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
-
-[[corner]]
-name = "typ_1p20V_25C"
-role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
-
-[[corner]]
-name = "fast_1p32V_m40C"
-role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
-
-# PORTS OUTSIDE THE LOCKED MODES
-[[timing.port]]
-name = ["scan_in*"]
-modes = ["func"]
-input_pct = [0, 40]
-
-[[timing.port]]
-name = ["ring_in_data*", "ring_in_frame", "sym_in_data*", "sym_in_frame", "spi_cs_n", "spi_mosi"]
-modes = ["shift"]
-input_pct = [0, 40]
-
-[[timing.port]]
-name = ["spi_miso"]
-modes = ["shift"]
-output_pct = [0, 40]
-
-[[timing.port]]
-name = ["ring_out_data*", "ring_out_frame"]
-modes = ["shift"]
-output_ns = [0.0, 6.2]
-
-[[timing.port]]
-name = ["sym_out_data*", "sym_out_frame"]
-modes = ["shift"]
-output_ns = [0.0, 4.0]
-
-# BOARD LOAD ON THE OUTPUT PADS
-[[timing.macro_pin]]
-name = ["u_pad_ring_out_*/pad", "u_pad_sym_out_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
-reason = "the board's 10 pF lies above the output pad's Liberty limit of 2.1 pF but inside its delay tables, which reach 15 pF"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-
-# DECKS
-[decks]
-extra_rules = false
-
-# SCAN
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches where a scan chain passes from one clock domain or edge to the next"
-
-# CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["symbol_start"]
-reason = "the board's symbol strobe, asynchronous to clk"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_ring_rx.slot_count_gray", "u_core.u_sym_rx.tone_count_gray"]
-reason = "Gray counts of finished ring slots and tones, one bit changing a step"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_ring_rx.mark_toggle", "u_core.u_sym_rx.mark_toggle"]
-reason = "toggles that announce a slot-0 or tone-0 mark, at most one a symbol"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_core.u_spi.u_shift.request_toggle", "u_core.u_spi.u_registers.request_done"]
-reason = "the SPI request and done toggles of the handshake between spi_sclk and clk"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "u_core.u_spi.u_registers.reset_ring", "u_core.u_spi.u_registers.reset_sym"]
-reason = "the chip reset, and the register bits that hold one receiver in reset, each through the receiving domain's reset synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_sym_rx.mark_count", "u_core.u_ring_rx.mark_count", "u_core.u_ring_rx.mark_place"]
-reason = "the place of the last mark, stable for a symbol around its toggle and read only after the toggle is synchronized"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.u_shift.request_addr", "u_core.u_spi.u_shift.request_data", "u_core.u_spi.u_shift.request_write"]
-reason = "an SPI request held from its toggle until the done toggle returns"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_core.u_spi.u_registers.read_data"]
-reason = "a register value held in clk from the done toggle on, loaded into the shift register only after that toggle is synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_reset_sync.stage2_q"]
-reason = "the synchronized clk reset also clears the SPI request toggle and its synchronizer; it changes only while rst_n or RESET moves, with spi_cs_n high and no spi_sclk edges"
-
-# PAD RING
-# The layout checks load the kit's core cells only, so the platform's views
-# add the pads and bond pads of the ring.
-[platform]
-lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
-gds = ["$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds", "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"]
