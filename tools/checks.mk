@@ -136,8 +136,6 @@ reset-x-netlist: checks-netlist
 	$(call checks_run,$(CHECKS_DIR)/reset/netlist.log,RESET,pass,$(CHECKS_RESET_SIM) -nospecify -f $(CHECKS_DIR)/reset/netlist.f)
 
 # SPI DATA OUT
-# Release 1.1's check: tests/spi/miso_x_tb.sv comes with the ECO's test patch,
-# so these run in the patched copy, as make signoff and make ci do.
 CHECKS_MISO_DIR := $(CHECKS_DIR)/miso
 CHECKS_MISO_RTL ?= rtl
 CHECKS_MISO_SIM = $(CHECKS_POPPY) --top miso_x_tb

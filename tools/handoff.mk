@@ -52,10 +52,9 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/furth_chip.gds $(HANDOFF_LAYOUT_VIEWS) $(HANDOFF
 
 .PHONY: handoff handoff-views
 
-# A make of its own, so that the views see the layout that eco-gds leaves.
-# Release 1.1's views come from the ECO's layout, in the patched copy.
-handoff: eco-gds eco-src
-	$(ECO_MAKE) -f tools/handoff.mk -j $(HANDOFF_JOBS) handoff-views
+# A make of its own, so that the views see the layout that gds leaves.
+handoff: gds
+	$(MAKE) --no-print-directory -f tools/handoff.mk -j $(HANDOFF_JOBS) handoff-views BUILD=$(BUILD)
 
 # LAYOUT
 # A layout run may rewrite final.def meanwhile: every view reads one copy.
