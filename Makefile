@@ -22,6 +22,8 @@ help:
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make miso-x            four-state test of spi_miso"
+	@echo "make miter-98          ring store against mutant 98 (u_mark_sync inverted), formal proof"
+	@echo "make miter-98-visible  the same miter without the settle cycles, which must fail"
 	@echo "make final             routed layout, ECO stage included"
 	@echo "make gds               sealed and filled GDS of the final layout"
 	@echo "make signoff           everything to GDS, the whole sign-off and the own checks"
@@ -59,6 +61,7 @@ ci: model-check signoff-function check-floorplan
 	$(MAKE) early
 	$(MAKE) scan-shift scan-shift-broken check-scan-resets check-scan-resets-bad scan-shift-resets-broken
 	$(MAKE) reset-x reset-x-broken miso-x miso-x-broken
+	$(MAKE) miter-98 miter-98-visible
 
 # WHOLE SIGN-OFF
 # Every step runs even when an earlier one fails, and the summary names the failures.
@@ -72,6 +75,7 @@ SIGNOFF_STEPS = \
   "scan-resets:$(MAKE) check-scan-resets check-scan-resets-bad scan-shift-resets-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
   "reset-x:$(MAKE) reset-x reset-x-broken" \
   "miso-x:$(MAKE) miso-x miso-x-broken" \
+  "miter-98:$(MAKE) miter-98 miter-98-visible" \
   "signal-layers:$(MAKE) check-signal-layers check-signal-layers-bad" \
   "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(SIGNOFF_OUT)" \
   "port-clocks:$(MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
@@ -120,3 +124,46 @@ check-signal-layers-bad:
 	@! python3 scripts/check_signal_layers.py --def $(BUILD)/checks/bad/top_wire.def \
 	    || { echo "a wire on TopMetal1 passed"; exit 1; }
 	@echo "bad input rejected as expected"
+
+# MARK SYNCHRONIZER MITER
+# Mutant 98 inverts u_mark_sync's output in the ring store. Both sides of the
+# miter are copied from rtl/ring_store.sv, and each edit must match exactly
+# once. The visible case takes the settle cycles out of both sides, which lets
+# the inverted toggle through, so it must end in a counterexample.
+MITER_OUT = $(BUILD)/formal
+MITER_FILES = tests/formal/mark_sync_miter.sby tests/formal/mark_sync_miter.sv tests/formal/store_cut.sv rtl/furth_sync.sv
+MITER_EDIT = awk -f tests/formal/replace_once.awk
+MITER_RENAME = -v from="module ring_store (" -v to="module ring_store_mutant ("
+MITER_INVERT = -v from="furth_sync u_mark_sync (" -v to="furth_sync_inverted u_mark_sync ("
+MITER_NO_SETTLE = -v from="if (settle_q != 2'd3) begin" -v to="if (1'b0) begin"
+MITER_SBY = timeout 600 sby -f mark_sync_miter.sby > sby.log 2>&1
+
+.PHONY: miter-98 miter-98-visible
+
+miter-98:
+	@rm -rf $(MITER_OUT)/proof && mkdir -p $(MITER_OUT)/proof
+	cp $(MITER_FILES) rtl/ring_store.sv $(MITER_OUT)/proof/
+	$(MITER_EDIT) $(MITER_RENAME) rtl/ring_store.sv > $(MITER_OUT)/proof/renamed.sv
+	$(MITER_EDIT) $(MITER_INVERT) $(MITER_OUT)/proof/renamed.sv > $(MITER_OUT)/proof/ring_store_mutant.sv
+	@cd $(MITER_OUT)/proof && start=$$(date +%s); $(MITER_SBY); code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); status=$$(cat mark_sync_miter/status 2>/dev/null); \
+	  if [ $$code -eq 0 ] && [ "$${status%% *}" = PASS ]; then \
+	    echo "miter-98 PASS: proved, the mutant changes no ring store output ($$seconds s)"; \
+	  else \
+	    echo "miter-98 FAIL: sby exit $$code, status '$$status' ($$seconds s, $(MITER_OUT)/proof/sby.log)"; exit 1; \
+	  fi
+
+miter-98-visible:
+	@rm -rf $(MITER_OUT)/visible && mkdir -p $(MITER_OUT)/visible
+	cp $(MITER_FILES) $(MITER_OUT)/visible/
+	$(MITER_EDIT) $(MITER_NO_SETTLE) rtl/ring_store.sv > $(MITER_OUT)/visible/ring_store.sv
+	$(MITER_EDIT) $(MITER_RENAME) $(MITER_OUT)/visible/ring_store.sv > $(MITER_OUT)/visible/renamed.sv
+	$(MITER_EDIT) $(MITER_INVERT) $(MITER_OUT)/visible/renamed.sv > $(MITER_OUT)/visible/ring_store_mutant.sv
+	@cd $(MITER_OUT)/visible && start=$$(date +%s); $(MITER_SBY); code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); status=$$(cat mark_sync_miter/status 2>/dev/null); \
+	  step=$$(grep -o 'failed assertion .* step [0-9]*' sby.log | sed 's/.* step //' | sort -n | head -1); \
+	  if [ $$code -eq 2 ] && [ "$${status%% *}" = FAIL ] && [ -n "$$step" ] && [ -s mark_sync_miter/engine_0/trace.vcd ]; then \
+	    echo "miter-98-visible PASS: counterexample in step $$step as expected ($$seconds s, $(MITER_OUT)/visible/mark_sync_miter/engine_0/trace.vcd)"; \
+	  else \
+	    echo "miter-98-visible FAIL: no counterexample, sby exit $$code, status '$$status' ($$seconds s, $(MITER_OUT)/visible/sby.log)"; exit 1; \
+	  fi
