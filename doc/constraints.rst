@@ -9,6 +9,32 @@ it on every domain. Both set their period and clocking and then source
 budgets and the exceptions that both modes share. ``constraints/flow.sdc``
 is the layout flow's own and is not a sign-off mode, so it is left out here.
 
+Link outputs
+------------
+
+The ring and symbol outputs are timed against their forwarded clocks at
+the pins, each a generated clock on its output port, with the output
+delays of the interface notes (0 to 6.2 ns on the ring, 0 to 4.0 ns on the
+symbol link) into 10 pF. Both modes keep these budgets, and sign-off
+checks them at each corner alone.
+
+The layout flow loads both corners in one session, where a generated
+clock's latency mixes them: the fast corner's hold check then reads the
+forwarded clock with the slow corner's delay and asks for about twice the
+delay that the outputs need. Release 1.1's symbol outputs were repaired
+that way. So the flow's hold repair, after the tree and again on the
+routed layout, leaves every ring and symbol data and frame output out
+(``set_false_path -hold`` to those ports, in the flow's session only). Their
+hold comes from the stagger's first group, which the routed repair
+measures with one corner at a time from the clock arrivals at the pads'
+``c2p`` pins (specification, Stagger). Sign-off's func and shift modes
+carry no such exception.
+
+The pinout reports each output's window against its forwarded clock at
+the link's lightest load (4 pF ring, 2 pF symbol) and at 10 pF, from
+sign-off's extracted parasitics with the output loads set to each value
+in turn.
+
 Timing exceptions
 -----------------
 

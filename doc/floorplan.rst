@@ -125,6 +125,41 @@ two rows just past the halo, alternating by pin order, and fixed there.
 Left to the placer they stood up to a millimetre away, behind two
 capacitance buffers, and missed by 0.6 ns.
 
+Output stage
+------------
+
+The outputs of the two links leave from registers in the free rows nearest
+their pads (specification, Output stage). Before the first global
+placement, after the read registers, ``flow/output_registers.tcl`` takes
+every port that matches ``OUTPUT_STAGE_PORTS`` (``ring_out_*`` and
+``sym_out_*``), finds its pad as the pad on the port's net and the cell
+behind the pad's ``c2p`` pin, back through buffers and inverters, and
+places that cell in the nearest free sites of any row, counted from the
+``c2p`` pin. For a data or frame output the cell is its register, and a
+new ``sg13g2_buf_8`` goes into the nearest free sites after it, between
+register and pad. For a forwarded clock the cell is the transmitter's
+clock gate. Each is fixed, and the buffer is kept from the repair.
+
+=====================  =========================================  ============================
+outputs                rows                                       register to pad pin
+=====================  =========================================  ============================
+``sym_out_*`` (12)     the band, in front of each pad             about 115 um
+``ring_out_*`` south   the band's east end                        up to about 700 um
+``ring_out_*`` north   the channel's east end                     up to about 870 um
+=====================  =========================================  ============================
+
+The east banks leave no rows in front of the east pads, and moving the
+column inwards to make some would take the room from the spine, which is
+the crowded part of the core. The ring's registers therefore stand where
+the band and the channel meet the east edge, and a strong buffer takes
+the long wire instead of the register or a delay cell. In release 1.1 the
+registers stood where the placer left them, up to a millimetre from the
+pads, and the last delay cell of the stagger drove the wire with a slew
+of 0.56 ns, which cost 0.3 ns of pad delay at the slow corner.
+
+The stagger's delay cells are added later, on the routed layout, between
+register and buffer at the buffer's place (layout notes, Routed repair).
+
 Pad ring
 --------
 

@@ -130,23 +130,52 @@ Board loads
   corner, by the kit's Liberty, against about 1.7 ns at 10 pF). A series
   resistor at the chip is recommended on such a line. As a single
   asynchronous output, ``spi_miso`` adds little to the switching noise.
-- Lighter loads are allowed by the pin timing but make the output edges
-  faster and the switching noise larger; the switching check ran with
-  10 pF and, as a study, with 5 pF (east-edge switching notes, Results).
+- The two links' outputs are specified from the lightest load that the
+  card can present up to 10 pF. A load is the trace with the receiver's
+  pin at its end, taken as 1 pF for pin, bond wire and package lead.
+
+  ====  ========  ================================================
+  link  lightest  reason
+  ====  ========  ================================================
+  ring  4 pF      The neighbour chip stands across the card. Its
+                  trace is at least 3 cm of 50 ohm line, about
+                  3 pF on FR-4, plus the neighbour's pin.
+  sym   2 pF      The DSP stands alongside the chip. Its trace can
+                  be as short as 1 cm, about 1 pF, plus the DSP's
+                  pin.
+  ====  ========  ================================================
+
+  A lighter load makes the output edges faster, which adds to the
+  switching noise, and shortens the data's and the forwarded clock's pad
+  delay alike. Sign-off times every output into 10 pF. The switching check
+  runs every case at the lightest load, at 5 pF and at 10 pF, and the
+  pinout gives each output's window against its forwarded clock at the
+  lightest load and at 10 pF. A card whose traces are shorter than the
+  table's is outside what was checked.
 
 Switching noise and package
 ---------------------------
 
-The east edge's switching check assumes what the project cannot know
-(east-edge switching notes, Package and board): every bond (wire and
-package lead) 5 nH and 0.15 ohm with no coupling between bonds, a 50 ohm
-trace of 0.2 ns to the neighbour, 10 pF at the neighbour's input, and a
-0.1 V margin below the neighbour's input threshold for what the model
-leaves out. Chip integration must confirm these with the chosen package
-and card, or run the check with their figures (``--package-nh``,
-``--load-pf``). On the release layout the check passes with these
-figures, by 18 to 55 mV, and fails with bonds of 6.5 nH or with 5 pF
-loads (east-edge switching notes, Results).
+The switching check assumes what the project cannot know (switching
+notes, Package and board): every bond (wire and package lead) 5 nH and
+0.15 ohm with no coupling between bonds, every board net a 50 ohm trace
+lumped in sections with 1 pF at its end, and a 0.1 V margin below the
+receiver's input threshold for what the model leaves out. Release 1.2 is
+checked with bonds of 5 nH and again of 6.5 nH, so a package whose bonds
+and leads are up to 30% longer than assumed is covered. Chip integration
+must confirm the package and card against these figures, or run the check
+with theirs (``--bonds``, ``--ring-lightest-pf``, ``--sym-lightest-pf``).
+
+- The east edge carries 26 outputs (the ring's 24 data, frame and clock)
+  and two IOVSS pads, the south edge 12 outputs among the symbol inputs
+  and six supply pads. Both are checked with a quiet line beside their
+  forwarded clock and with the forwarded clock itself as a victim.
+- The stagger spreads each link's data over 0.9 ns (ring) and 1.5 ns
+  (symbol link) at the fast corner. The receivers must therefore take
+  each line at its own time within the window, which the interface's
+  input window already asks of them.
+- The release's results, with each case's peak and margin, are in the
+  switching notes and the release notes.
 
 Bring-up
 --------

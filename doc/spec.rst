@@ -352,20 +352,108 @@ nothing and gives no edge. ``sym_tx`` works the same way on
 transmitter sends its three preamble beats (data zero, frame low) in the
 first three enabled cycles after the strobe that starts a symbol.
 
-The ring's 25 data and frame outputs leave in four groups, so that they
-do not switch together by chance. The layout places delay cells between
-the last register and each pad, on the routed database with extracted
-wires, until each output's data reach the pad's input (c2p) at its
-group's time after the forwarded clock's edge there at the fast corner:
-0.8, 1.0, 1.2 and 1.4 ns, to 0.03 ns, counted from the early data to the
-late clock. The first group's falling data then still meet the 0 ns
-minimum output delay at the pins. The outputs whose data reach their pads
-earliest at the slow corner, which have the most setup slack, take the
-latest groups, 7, 7, 7 and 4 outputs from the first. The pin timing stays
-that of the interface notes (output delay 0 to 6.2 ns against
-``ring_out_clk``), which sign-off checks at every corner. The switching
-check reads the groups from each layout (Furth-VP east-edge switching
-notes), and the supply pads above were chosen with them.
+Output stage
+~~~~~~~~~~~~
+
+Both links end in the same output stage. Each data and frame output leaves
+from its register, through the stagger's delay cells and one
+``sg13g2_buf_8`` beside the register, which drives the wire to the pad's
+input (``c2p``). The forwarded clock leaves from the transmitter's clock
+gate (``u_clock_gate``). Register, buffer and gate are placed before the
+first global placement in the free rows nearest their pad, found from the
+pad's ``c2p`` pin, and stay there (floorplan notes, Output stage).
+
+- On the south edge the band runs in front of every symbol output pad, so
+  each register stands about 115 um from its pad's pin.
+- On the east edge the east banks stand flush with the core's edge, and
+  the only rows that reach it are the east ends of the band and of the
+  channel. Each ring register takes the nearer of the two, up to about
+  870 um of wire from its pad's pin, which the buffer drives.
+
+The registers are clocked through the transmitter's launch gate
+(``u_launch_gate``) and the forwarded clock through its clock gate. Both
+gates hang on the ``clk`` tree, which the tree builder balances to
+0.15 ns of skew, so each output and its forwarded clock leave the tree
+within that bound of each other, apart from the gate's own delay into the
+pad's pin. In release 1.1's layout the tree reached the ring registers
+1.14 ns after the clock pin at the fast corner and 2.43 ns after it at the
+slow one, and the clock gate's output 0.3 and 0.6 ns later. The layout
+notes give this branch's insertion delay for each release.
+
+Every output, data and clocks alike, uses ``sg13g2_IOPadOut16mA``. The
+4 mA pad's edge into 10 pF takes 14 ns at the slow corner, longer than the
+period, and the 30 mA pad draws about twice the current with no gain in
+delay, so its edges would only add to the switching noise. With one pad
+cell for data and clock, most of the pad's delay is common to both and
+cancels at the pins.
+
+Stagger
+~~~~~~~
+
+A link's data and frame outputs leave in four groups after its forwarded
+clock. The routed repair adds delay cells between each register and its
+buffer until the data reach the pad's ``c2p`` at their group's time after
+the forwarded clock's edge there at the fast corner, to 0.03 ns, counted
+from the early data to the late clock. The groups take the pads in turn
+along the edge (slot order, slot ``k`` in group ``k mod 4``), so that each
+group's current spreads over the edge's supply pads.
+
+====  ========================  =========================  =======
+link  groups at the fast        outputs a group, in slot   budget
+      corner (ns)               order                      (ns)
+====  ========================  =========================  =======
+ring  0.8, 1.1, 1.4, 1.7        7, 6, 6, 6                 6.2
+sym   0.8, 1.3, 1.8, 2.3        3, 3, 3, 2                 4.0
+====  ========================  =========================  =======
+
+The first group is set by hold. The pad rises more slowly than it falls,
+so falling data run ahead of the rising forwarded clock through the pads:
+at the fast corner into 10 pF the pad falls in 1.50 ns and rises in
+1.84 ns (kit Liberty, input slew 0.1 ns). With 5% on-chip variation and
+the 0.05 ns hold uncertainty, the data must reach ``c2p`` at least
+``1.05 x 1.84 - 0.95 x 1.50 + 0.05 = 0.56`` ns after the clock (0.47 ns
+at the ring's lightest load of 4 pF), and 0.8 ns leaves about 0.2 ns for
+the extracted wires.
+
+The last group is set by setup. At the slow corner the data may reach
+``c2p`` at most ``11.428 - OD - 0.35 - 0.1 x 4.27`` ns after the clock,
+where ``OD`` is the link's output delay and 4.27 ns the pad's rise into
+10 pF, whose 5% variation counts on both sides: 4.45 ns on the ring and
+6.65 ns on the symbol link. The stagger's cells, the register and the
+buffer take about 2.25 times as long at the slow corner as at the fast
+one, so the ring's 1.7 ns become about 3.8 ns and leave about 0.6 ns of
+setup slack, and the symbol link's 2.3 ns about 5.2 ns with 1.4 ns left.
+The release's target is +0.3 ns at least on every output.
+
+Budgets
+~~~~~~~
+
+One output path, from the ``clk`` pin to the data pin, against its
+forwarded clock's path to its pin. Figures are estimates from the kit's
+Liberty and release 1.1's extracted layout, before this release's layout.
+
+=============================================  =========  =========  =========  =========
+item                                           ring slow  ring fast  sym slow   sym fast
+=============================================  =========  =========  =========  =========
+``clk`` pin to output register                 2.43       1.14       2.43       1.14
+register, clock to output                      0.36       0.12       0.36       0.12
+stagger cells, first to last group             1.7-3.7    0.9-1.8    1.7-5.1    0.9-2.4
+buffer                                         0.2        0.08       0.2        0.08
+wire to the pad, at most                       0.1        0.05       0.05       0.02
+``clk`` pin to the clock gate's output         3.0        1.46       3.0        1.46
+data ``c2p`` after the clock's ``c2p``         1.8-3.8    0.8-1.7    1.8-5.2    0.8-2.3
+allowed after the clock's, at most             4.45       n/a        6.65       n/a
+allowed after the clock's, at least            n/a        0.56       n/a        0.56
+pad rise, lightest load (4 or 2 pF)            3.23       1.36       2.83       1.17
+pad rise, 10 pF                                4.27       1.84       4.27       1.84
+pad fall, lightest load (4 or 2 pF)            3.09       1.06       2.75       0.90
+pad fall, 10 pF                                4.05       1.50       4.05       1.50
+=============================================  =========  =========  =========  =========
+
+A lighter load shortens the data's and the clock's pad alike, so the
+window at the pins moves little with the load. The pinout gives each
+output's window against its forwarded clock at the link's lightest load
+and at 10 pF.
 
 Enable
 ------
@@ -572,10 +660,23 @@ north   VDD, VSS                     12, 13
 That is 4 core supply pads (2 VDD, 2 VSS, as two adjacent pairs), 5 IOVDD
 and 12 IOVSS pads. The signal pads keep their order on each edge and
 fill the other slots. The core supply pads must hold the static drop and
-the grid's DC current limits (Power grid). The east edge's switching is
-checked in SPICE with the kit's pad netlists, the rails' estimated
-inductance and assumed 5 nH bonds; the check and its assumptions are in
-the east-edge switching notes.
+the grid's DC current limits (Power grid).
+
+Release 1.2 keeps these pads and their slots, and the outline with them.
+It meets the switching criterion at every board load from each link's
+lightest up to 10 pF by the stagger above (Transmitters), not by more
+supply pads, for which the ring has no free slot. The switching check
+covers both output edges in SPICE with the kit's pad netlists and the
+rails' estimated inductance:
+
+- the east edge, with a quiet line beside ``ring_out_clk`` and
+  ``ring_out_clk`` itself as a victim;
+- the south edge, with a quiet line beside ``sym_out_clk`` and
+  ``sym_out_clk`` itself as a victim;
+- at the fast and typical corners, at each link's lightest load, at 5 pF
+  and at 10 pF, each with 5 nH and with 6.5 nH bonds.
+
+The check, its model and its assumptions are in the switching notes.
 
 Floorplan
 ---------
