@@ -60,7 +60,11 @@ export SCAN_ENABLE_FANOUT = 8
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 0
 export GPL_ROUTABILITY_DRIVEN = 1
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/read_registers.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/pre_place.tcl
+# Registers and gates of the link outputs in front of their pads, derived in
+# the specification (Transmitters)
+export OUTPUT_STAGE_PORTS = ring_out_* sym_out_*
+export OUTPUT_DRIVE_CELL = sg13g2_buf_8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SOURCE)/first_place.tcl
 export POST_RESIZE_TCL = $(FLOW_SOURCE)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SOURCE)/place_report.tcl
@@ -92,16 +96,25 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SOURCE)/post_groute.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ROUTED REPAIR
+# Sign-off's capacitance factors for max and min RC
+export SLOW_CAP_SCALE = 1.12
+export FAST_CAP_SCALE = 0.88
+export SETUP_ECO_MARGIN = 0.1
 export HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 export HOLD_DELAY_CELL_SETUP = 0.75
 export HOLD_BUFFER_CELL = sg13g2_buf_1
 export HOLD_BUFFER_CELL_SETUP = 0.2
 export SHIFT_INPUT_HOLD_MARGIN = 0.35
-# Ring output stagger at the fast corner, derived in the specification (Transmitters)
-export RING_STAGGER_GROUPS = 4
-export RING_STAGGER_FIRST = 0.8
-export RING_STAGGER_STEP = 0.2
-export RING_STAGGER_TOLERANCE = 0.03
-export RING_STAGGER_CELL = sg13g2_dlygate4sd3_1
-export RING_STAGGER_CELL_DELAY = 0.24
-export RING_STAGGER_FINE_CELL = sg13g2_buf_1
+# Output stagger at the fast corner, derived in the specification (Transmitters)
+export RING_STAGGER_PORTS = ring_out_clk ring_out_data[*] ring_out_frame
+export RING_STAGGER_GROUPS = 2
+export RING_STAGGER_FIRST = 0.62
+export RING_STAGGER_STEP = 0.74
+export SYM_STAGGER_PORTS = sym_out_clk sym_out_data[*] sym_out_frame
+export SYM_STAGGER_GROUPS = 3
+export SYM_STAGGER_FIRST = 0.62
+export SYM_STAGGER_STEP = 0.68
+export STAGGER_TOLERANCE = 0.03
+export STAGGER_CELL = sg13g2_dlygate4sd3_1
+export STAGGER_CELL_DELAY = 0.24
+export STAGGER_FINE_CELL = sg13g2_buf_1

@@ -3,13 +3,8 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# PARASITICS FROM THE ROUTES
-# The timer takes the coupling capacitance only through the SPEF file: the
-# extraction handed over directly carries about a tenth of the load.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_routed.spef
-read_spef $::env(RESULTS_DIR)/5_4_routed.spef
+source $::env(FLOW_SOURCE)/corner_parasitics.tcl
+read_corner_parasitics 5_4_routed
 
 proc net_pins { block } {
   set pins [dict create]
@@ -31,14 +26,14 @@ set ::clock_stage routed
 source $::env(FLOW_SOURCE)/timing_report.tcl
 set before [net_pins $block]
 
-# RING OUTPUT STAGGER
-# The 25 ring data and frame outputs switch into the board's load at one clk
-# edge. Delay cells before their pads spread them over RING_STAGGER_GROUPS
-# groups, RING_STAGGER_STEP apart at the fast corner, the first group
-# RING_STAGGER_FIRST after the forwarded clock's edge at the pads' c2p pins,
-# early data against the late clock, so that its falling data still meets
-# hold at the pins. The outputs whose data reach their pads earliest at the
-# slow corner, which have the most setup slack, take the latest groups.
+# OUTPUT STAGGER
+# The data and frame outputs of a link switch into the board's load at one
+# clk edge. Delay cells between each output register and its pad buffer
+# spread them over STAGGER_GROUPS groups, STAGGER_STEP apart at the fast
+# corner, the first group STAGGER_FIRST after the forwarded clock's edge at
+# the pads' c2p pins, early data against the late clock, so that the first
+# group still meets hold at the pins. Groups take the pads in turn along the
+# edge, so that each group's current spreads over the edge's supply pads.
 # Until now the repair has left these outputs alone (see the tree's hook).
 proc clk_arrival { pin scene side } {
   with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
@@ -51,73 +46,119 @@ proc clk_arrival { pin scene side } {
   return [expr { $side eq "early" ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values] }]
 }
 
-proc ring_offsets { ports scene } {
-  set clock [clk_arrival [get_pins u_pad_ring_out_clk/c2p] $scene late]
+proc pad_of { port } {
+  return [string map {[ _ ] {}} "u_pad_$port"]
+}
+
+proc output_offsets { clock ports scene } {
+  set clock_arrival [clk_arrival [get_pins [pad_of $clock]/c2p] $scene late]
   set offsets [dict create]
   foreach port $ports {
-    set pad [string map {[ _ ] {}} "u_pad_$port"]
-    dict set offsets $port [expr { [clk_arrival [get_pins $pad/c2p] $scene early] - $clock }]
+    dict set offsets $port [expr { [clk_arrival [get_pins [pad_of $port]/c2p] $scene early] - $clock_arrival }]
   }
   return $offsets
+}
+
+# The buffer that the placement put in front of a pad, perhaps behind
+# repair buffers on the wire
+proc pad_buffer { block port } {
+  set iterm [[$block findInst [pad_of $port]] findITerm c2p]
+  for { set depth 0 } { $depth < 6 } { incr depth } {
+    set inst [[[$iterm getNet] getFirstOutput] getInst]
+    if { [string match output_drive* [$inst getName]] } {
+      return $inst
+    }
+    set iterm [$inst findITerm A]
+    if { $iterm eq "NULL" } {
+      break
+    }
+  }
+  utl::error FLW 992 "No pad buffer in front of $port."
 }
 
 set scene_names [lmap scene [sta::scenes] { $scene name }]
 set fast_scene [lsearch -inline -glob $scene_names *fast*]
 set slow_scene [lsearch -inline -glob $scene_names *slow*]
-set ring_ports [lmap port [get_ports {ring_out_data[*] ring_out_frame}] { get_full_name $port }]
-set order [lsort -real -decreasing -stride 2 -index 1 [ring_offsets $ring_ports $slow_scene]]
-set group_size [expr { int(ceil([llength $ring_ports] / double($::env(RING_STAGGER_GROUPS)))) }]
-set targets [dict create]
-set rank 0
-foreach {port offset} $order {
-  dict set targets $port [expr { $::env(RING_STAGGER_FIRST) + ($rank / $group_size) * $::env(RING_STAGGER_STEP) }]
-  incr rank
-}
+set micron [$block getDbUnitsPerMicron]
 
 remove_fillers
 global_route -start_incremental
-set micron [$block getDbUnitsPerMicron]
-set stagger_cells 0
-for { set round 1 } { $round <= 6 } { incr round } {
-  set offsets [ring_offsets $ring_ports $fast_scene]
-  set short 0
-  foreach port $ring_ports {
-    set missing [expr { [dict get $targets $port] - [dict get $offsets $port] }]
-    if { $missing <= $::env(RING_STAGGER_TOLERANCE) } {
-      continue
-    }
-    incr short
-    set pad [string map {[ _ ] {}} "u_pad_$port"]
-    set count [expr { int($missing / $::env(RING_STAGGER_CELL_DELAY)) }]
-    set cell $::env(RING_STAGGER_CELL)
-    if { $count == 0 } {
-      set count 1
-      set cell $::env(RING_STAGGER_FINE_CELL)
-    }
 
-    # Each cell goes beside the net's driver, inside the core, ahead of the pad.
-    set driver [[[sta::sta_to_db_pin [get_pins $pad/c2p]] getNet] getFirstOutput]
-    lassign [$driver getAvgXY] found x y
-    set location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
-    for { set k 0 } { $k < $count } { incr k } {
-      set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pad/c2p] -location $location \
-        -buffer_name ring_stagger -net_name ring_stagger]
-      set_dont_touch $buffer
-      incr stagger_cells
+# SETUP REPAIR ON EXTRACTED WIRES
+# With each corner's parasitics scaled as sign-off scales them, the timer
+# reads the slow corner as sign-off does, and the repair resizes and
+# buffers what misses SETUP_ECO_MARGIN. It aims at the functional mode, as
+# the placement's repair does. The link outputs wait for the stagger, and
+# the scan outputs' functional paths are false in func.
+set held_outputs [get_ports {ring_out_data[*] ring_out_frame sym_out_data[*] sym_out_frame scan_out[*]}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_false_path -setup -to $held_outputs
+repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+unset_path_exceptions -setup -to $held_outputs
+unset_case_analysis [get_ports {scan_en test_mode}]
+
+set stagger_cells 0
+foreach link {RING SYM} {
+  set clock [lindex $::env(${link}_STAGGER_PORTS) 0]
+  set ports [lmap port [get_ports [lrange $::env(${link}_STAGGER_PORTS) 1 end]] { get_full_name $port }]
+  set groups $::env(${link}_STAGGER_GROUPS)
+
+  # Slot order along the edge, from the pads' places
+  set places {}
+  foreach port $ports {
+    set location [[$block findInst [pad_of $port]] getLocation]
+    lappend places [list $port [expr { [lindex $location 0] + [lindex $location 1] }]]
+  }
+  set targets [dict create]
+  set slot 0
+  foreach entry [lsort -integer -index 1 $places] {
+    dict set targets [lindex $entry 0] [expr { $::env(${link}_STAGGER_FIRST) + ($slot % $groups) * $::env(${link}_STAGGER_STEP) }]
+    incr slot
+  }
+
+  for { set round 1 } { $round <= 8 } { incr round } {
+    set offsets [output_offsets $clock $ports $fast_scene]
+    set short 0
+    foreach port $ports {
+      set missing [expr { [dict get $targets $port] - [dict get $offsets $port] }]
+      if { $missing <= $::env(STAGGER_TOLERANCE) } {
+        continue
+      }
+      incr short
+      set count [expr { int($missing / $::env(STAGGER_CELL_DELAY)) }]
+      set cell $::env(STAGGER_CELL)
+      if { $count == 0 } {
+        set count 1
+        set cell $::env(STAGGER_FINE_CELL)
+      }
+
+      # Each cell goes in front of the pad buffer, beside the register.
+      set drive_inst [pad_buffer $block $port]
+      lassign [[$drive_inst findITerm A] getAvgXY] found x y
+      set location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]]
+      set drive_cell [get_cells [$drive_inst getName]]
+      unset_dont_touch $drive_cell
+      for { set k 0 } { $k < $count } { incr k } {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins [$drive_inst getName]/A] -location $location \
+          -buffer_name output_stagger -net_name output_stagger]
+        set_dont_touch $buffer
+        incr stagger_cells
+      }
+      set_dont_touch $drive_cell
+    }
+    utl::info FLW 994 "[string tolower $link] stagger round $round: $short outputs short of their group."
+    if { $short == 0 } {
+      break
     }
   }
-  utl::info FLW 994 "Ring stagger round $round: $short outputs short of their group."
-  if { $short == 0 } {
-    break
+  set offsets [output_offsets $clock $ports $fast_scene]
+  set slow_offsets [output_offsets $clock $ports $slow_scene]
+  foreach port $ports {
+    utl::info FLW 995 [format "%s: group at %.3f ns, c2p %.3f ns after the clock's at the fast corner, %.3f ns at the slow one" \
+      $port [dict get $targets $port] [dict get $offsets $port] [dict get $slow_offsets $port]]
   }
 }
-set offsets [ring_offsets $ring_ports $fast_scene]
-set slow_offsets [ring_offsets $ring_ports $slow_scene]
-foreach port $ring_ports {
-  utl::info FLW 995 [format "%s: group at %.3f ns, c2p %.3f ns after the clock's at the fast corner, %.3f ns at the slow one" \
-    $port [dict get $targets $port] [dict get $offsets $port] [dict get $slow_offsets $port]]
-}
-utl::info FLW 996 "$stagger_cells delay cells stagger the ring outputs."
+utl::info FLW 996 "$stagger_cells delay cells stagger the link outputs."
 
 # LOAD LIMITS ON EXTRACTED WIRES
 # A repair buffer that drives a long wire can exceed its load limit at
@@ -143,6 +184,11 @@ foreach path [find_timing_paths -path_delay max -slack_max 3.0 -group_path_count
   dict set setup_left [get_full_name [$path pin]] [sta::time_sta_ui [$path slack]]
 }
 set refused 0
+
+# The link outputs have their hold from the stagger's first group. With both
+# corners in one session the forwarded clocks' latency mixes them, so the
+# repair would read these outputs against the wrong corner.
+set_false_path -hold -to [get_ports {ring_out_data[*] ring_out_frame sym_out_data[*] sym_out_frame}]
 foreach mode {flow shift} {
   set from {}
   set margin $::env(HOLD_SLACK_MARGIN)

@@ -4,10 +4,8 @@ set_propagated_clock [all_clocks]
 global_connect
 
 # TIMING ON EXTRACTED WIRES
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
+source $::env(FLOW_SOURCE)/corner_parasitics.tcl
+read_corner_parasitics 6_final
 set ::clock_stage final
 source $::env(FLOW_SOURCE)/timing_report.tcl
 report_check_types -max_slew -max_capacitance -max_fanout -violators \

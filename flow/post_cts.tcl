@@ -101,11 +101,11 @@ unset_case_analysis [get_ports test_mode]
 utl::info FLW 991 "$added buffers added before port registers."
 
 # REPAIR AT BOTH CORNERS
-# With both corners in one session the forwarded clock's latency mixes them,
-# so the repair would delay the ring outputs to twice the hold they need:
+# With both corners in one session the forwarded clocks' latency mixes them,
+# so the repair would delay the link outputs to twice the hold they need:
 # it leaves them to the routed repair's stagger, and sign-off times them one
 # corner at a time.
-set_false_path -hold -to [get_ports {ring_out_data[*] ring_out_frame}]
+set_false_path -hold -to [get_ports {ring_out_data[*] ring_out_frame sym_out_data[*] sym_out_frame}]
 repair_timing_helper
 detailed_placement
 estimate_parasitics -placement

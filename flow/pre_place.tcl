@@ -1,0 +1,3 @@
+# CELLS PLACED BY HAND
+source $::env(FLOW_SOURCE)/read_registers.tcl
+source $::env(FLOW_SOURCE)/output_registers.tcl
