@@ -49,7 +49,7 @@ place: floorplan
 	    RUN_LOG_NAME_STEM=2_5_scan_swap && \
 	  $(LAYOUT_ORFS) do-2_floorplan.sdc'
 	$(LAYOUT_STAGE) $(LAYOUT_STAMPS)/global_place $(LAYOUT_DIR)/4_global_place.def \
-	  "$(LAYOUT_DIR)/3_scan_swap.def flow/config.mk flow/read_registers.tcl flow/first_place.tcl" sh -c '\
+	  "$(LAYOUT_DIR)/3_scan_swap.def flow/config.mk flow/read_registers.tcl flow/pre_place.tcl flow/output_registers.tcl flow/first_place.tcl" sh -c '\
 	  $(LAYOUT_ORFS) do-3_1_place_gp_skip_io && \
 	  ODB_FILE=$(LAYOUT_RESULTS)/3_1_place_gp_skip_io.odb DEF_FILE=$(LAYOUT_DIR)/4_global_place.def $(LAYOUT_DEF)'
 	$(LAYOUT_STAGE) $(LAYOUT_STAMPS)/stitch $(LAYOUT_DIR)/5_stitch.def \

@@ -2,8 +2,8 @@ ROUTE_DIR := $(abspath $(BUILD)/route)
 ROUTE_SOURCES_CTS = flow/config.mk flow/post_cts.tcl flow/timing_report.tcl flow/clock_report.tcl $(LAYOUT_CONSTRAINTS)
 ROUTE_SOURCES_GROUTE = flow/config.mk flow/route.tcl flow/post_groute.tcl
 ROUTE_SOURCES_DROUTE = flow/config.mk
-ROUTE_SOURCES_ECO = flow/config.mk flow/eco.tcl flow/timing_report.tcl flow/clock_report.tcl $(LAYOUT_CONSTRAINTS)
-ROUTE_SOURCES_FINAL = flow/config.mk flow/final.tcl flow/timing_report.tcl flow/clock_report.tcl
+ROUTE_SOURCES_ECO = flow/config.mk flow/eco.tcl flow/corner_parasitics.tcl flow/scale_spef.py flow/timing_report.tcl flow/clock_report.tcl $(LAYOUT_CONSTRAINTS)
+ROUTE_SOURCES_FINAL = flow/config.mk flow/final.tcl flow/corner_parasitics.tcl flow/scale_spef.py flow/timing_report.tcl flow/clock_report.tcl
 ROUTE_SOURCES_GDS = flow/config.mk flow/finish_gds.py
 
 # ROUTER SETTINGS OF ITS OWN
