@@ -497,3 +497,98 @@ what we did.
        master. A four-state test of the pin was added (verification
        notes). A RESET bit written during a read cannot be tested, since
        a transaction is either a read or a write.
+
+Review of the output stage of release 1.2
+-----------------------------------------
+
+Release 1.2 builds the chip again from RTL in release 1.1's outline with
+an output stage designed for margin (specification, Output stage,
+Stagger, Budgets; integration notes, Board loads, Switching noise and
+package; floorplan notes, Output stage; constraints notes, Link outputs).
+Before the layout was built, the plan was reviewed by a reviewer who had
+only the requirements, the changed plan and the kit's Liberty. The
+reviewer rejected the first plan. The table gives each finding, shortened,
+and what we did; the trial layouts and studies named are in
+``runs/release_1_2.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 52
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+   * - R15-1
+     - The stagger's setup budget scaled the wrong quantity by too small a
+       ratio and left out on-chip variation: the ring's last group at
+       1.7 ns would miss setup by about 0.4 ns, and the symbol link's
+       claim of 1.4 ns to spare was wrong.
+     - serious
+     - Agreed. The bounds now come from sign-off's timing of trial
+       layouts: a ring output at 1.4 ns kept +0.28 ns, a symbol output at
+       2.09 ns +0.18 ns, a first group at 0.59 to 0.62 ns +0.10 ns of
+       hold, with a slow-to-fast ratio of 2.34. The groups moved to 0.62
+       and 1.36 ns (ring) and 0.99 to 1.98 ns (symbol link). Every stagger
+       cell is kept from later repair. Run: sign-off's timing in the
+       release run.
+   * - R15-2
+     - Passing the switching check at every load by the stagger rests on
+       no run, and release 1.1's studies point the other way.
+     - serious
+     - Agreed. With the board load as trace plus pin, release 1.1's
+       layout failed at every load at the fast corner (0.482 to 0.644 V),
+       and the first trial of this release too (0.476 to 0.663 V). Studies
+       on the trial layout found three causes and fixes: ring groups
+       closer than the pad's edge add up (two groups at the window's ends
+       instead of four), symbol groups at the ring's times add up at the
+       south-east corner's supply pads (symbol groups between the ring's),
+       and at 6.5 nH no stagger that setup allows is enough without a
+       33 ohm series resistor at each output pin, which the card must now
+       fit. Run: ``make ssn`` over the whole case matrix in the release
+       run.
+   * - R15-3
+     - The load range has no rule between a link's data and clock loads,
+       so hold and setup fail inside it (clock at 10 pF, data at 4 pF:
+       -0.18 ns of hold).
+     - serious
+     - Agreed. The interface and integration notes now require each data
+       and frame line to carry its forwarded clock's load to within
+       1 pF, as a matched group, and state the lightest loads. Sign-off
+       keeps every output at 10 pF; the pinout gives the windows at the
+       lightest load and at 10 pF with equal loads. The customer has not
+       confirmed the lower bounds: listed for chip integration.
+   * - R15-4
+     - The link inputs are timed with 1.0 ns edges. A 16 mA pad into 10 pF
+       gives about 3.5 ns at the slow corner, which delays the input pad's
+       falling output by about 1.2 ns more.
+     - serious
+     - Confirmed by a timing run on the second trial layout with the link
+       inputs' transition set to 1.0, 2.0 and 3.5 ns: the ring inputs'
+       setup slack at the slow corner falls from +1.376 to +0.641 and
+       -0.435 ns, hold is unchanged, and the symbol inputs keep +1.157 ns.
+       Not fixed in this release, which changes no input; listed open.
+       The fix would time the inputs with the sender's edges and delay
+       the ring receivers' clock by about 0.5 ns, which their +0.47 ns of
+       hold at the fast corner allows.
+   * - R15-5
+     - The forwarded clock is driven by its clock gate over 350 um, so
+       its pad sees a slower input than the data's.
+     - minor
+     - Done. The forwarded clocks get the same pad buffer as the data.
+   * - R15-6
+     - The pad's ``max_capacitance`` lies below the loads.
+     - minor
+     - As before, the output pad pins are listed for sign-off's electrical
+       check with the reason (10 pF inside the delay tables); the release
+       run's electrical result is in the run record.
+   * - R15-7
+     - "Slot ``k`` in group ``k mod 4``" contradicts the group sizes if
+       ``k`` counts pad slots.
+     - minor
+     - Done. ``k`` counts the link's data and frame outputs along the edge,
+       as the repair does.
+   * - R15-8
+     - The floorplan's pad-ring table disagrees with the supply pads.
+     - note
+     - Done. The table now follows the specification's supply pads.

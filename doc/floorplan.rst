@@ -163,24 +163,25 @@ register and buffer at the buffer's place (layout notes, Routed repair).
 Pad ring
 --------
 
-Each edge has 28 slots of 81.07 um between the corners. The supply pads of
-an edge take evenly spread slots, and the signal pads fill the rest in the
-order below (west and east from south to north, south and north from west
-to east). Each forwarded or input clock stands in the middle of its bus.
+Each edge has 28 slots of 81.07 um between the corners. The supply pads
+take the slots of the specification's table (Supply pads), and the signal
+pads fill the rest in the order below (west and east from south to north,
+south and north from west to east). Each forwarded or input clock stands
+in the middle of its bus.
 
-=====  ========  =================================================================
-edge   supplies  signal pads in order
-=====  ========  =================================================================
-west   2 core    ring_in_data[0..11], ring_in_frame, ring_in_clk,
-                 ring_in_data[12..23]
-east   2 I/O     ring_out_data[0..11], ring_out_frame, ring_out_clk,
-                 ring_out_data[12..23]
-south  2 core,   sym_in_data[0..3], sym_in_clk, sym_in_frame, sym_in_data[4..7],
-       4 I/O     sym_out_data[0..4], sym_out_clk, sym_out_frame, sym_out_data[5..9]
-north  6 core,   scan_in[0], scan_out[0], spi_sclk, spi_cs_n, spi_mosi, spi_miso,
-       5 I/O     scan_in[1], scan_out[1], clk, rst_n, scan_in[2], scan_out[2],
-                 symbol_start, test_mode, scan_en, scan_in[3], scan_out[3]
-=====  ========  =================================================================
+=====  ==========  ===============================================================
+edge   supplies    signal pads in order
+=====  ==========  ===============================================================
+west   2 core      ring_in_data[0..11], ring_in_frame, ring_in_clk,
+                   ring_in_data[12..23]
+east   2 IOVSS     ring_out_data[0..11], ring_out_frame, ring_out_clk,
+                   ring_out_data[12..23]
+south  6 I/O       sym_in_data[0..3], sym_in_clk, sym_in_frame, sym_in_data[4..7],
+                   sym_out_data[0..4], sym_out_clk, sym_out_frame, sym_out_data[5..9]
+north  2 core,     scan_in[0], scan_out[0], spi_sclk, spi_cs_n, spi_mosi, spi_miso,
+       9 I/O       scan_in[1], scan_out[1], clk, rst_n, scan_in[2], scan_out[2],
+                   symbol_start, test_mode, scan_en, scan_in[3], scan_out[3]
+=====  ==========  ===============================================================
 
 A signal pad is found as the pad on its port's net; the supply pads by
 their names, ``u_pad_<edge>_<kind><n>``. The scan pads pair up along the

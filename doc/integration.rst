@@ -152,14 +152,31 @@ Board loads
   pinout gives each output's window against its forwarded clock at the
   lightest load and at 10 pF. A card whose traces are shorter than the
   table's is outside what was checked.
+- Every ring and symbol output, the two forwarded clocks included, needs a
+  33 ohm resistor in series, placed at the chip's pin, into its 50 ohm
+  trace. It terminates the trace at its source and halves the pad's
+  current edge, which the switching check needs at 6.5 nH bonds
+  (specification, Series resistors). The output windows in the pinout
+  are at the chip's pins, ahead of the resistor. The resistor adds about
+  33 ohm x 1 pF = 0.03 ns at the receiver's pin to data and clock alike.
+- A link's data and frame lines must carry the same load as its forwarded
+  clock, to within 1 pF, as is usual for a source-synchronous bus: route
+  them as a matched group. The windows hold for equal loads. Where the
+  clock is heavier than a data line, that line's falling edge gains on
+  the clock's rising one, and with the clock at 10 pF and the data at
+  4 pF the ring's first group would need about 1.0 ns instead of 0.56 ns
+  at the fast corner to meet hold. Each pF of mismatch moves the edge of
+  the window by up to about 0.16 ns at the slow corner and 0.08 ns at the
+  fast one.
 
 Switching noise and package
 ---------------------------
 
 The switching check assumes what the project cannot know (switching
 notes, Package and board): every bond (wire and package lead) 5 nH and
-0.15 ohm with no coupling between bonds, every board net a 50 ohm trace
-lumped in sections with 1 pF at its end, and a 0.1 V margin below the
+0.15 ohm with no coupling between bonds, every board net the card's 33 ohm
+series resistor and a 50 ohm trace lumped in sections with 1 pF at its
+end, and a 0.1 V margin below the
 receiver's input threshold for what the model leaves out. Release 1.2 is
 checked with bonds of 5 nH and again of 6.5 nH, so a package whose bonds
 and leads are up to 30% longer than assumed is covered. Chip integration
@@ -170,8 +187,9 @@ with theirs (``--bonds``, ``--ring-lightest-pf``, ``--sym-lightest-pf``).
   and two IOVSS pads, the south edge 12 outputs among the symbol inputs
   and six supply pads. Both are checked with a quiet line beside their
   forwarded clock and with the forwarded clock itself as a victim.
-- The stagger spreads each link's data over 0.9 ns (ring) and 1.5 ns
-  (symbol link) at the fast corner. The receivers must therefore take
+- The stagger sends each link's data in groups 0.74 ns apart at the fast
+  corner, two on the ring and three on the symbol link. The receivers
+  must therefore take
   each line at its own time within the window, which the interface's
   input window already asks of them.
 - The release's results, with each case's peak and margin, are in the

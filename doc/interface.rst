@@ -10,8 +10,13 @@ Pins
 
 All signal pins are on SG13G2 I/O pads: inputs on ``sg13g2_IOPadIn`` and
 outputs, ``spi_miso`` among them, on ``sg13g2_IOPadOut16mA``. No pin is
-three-state. The board load is up to 10 pF on every output.
-Input and output delays count from the rising edge of the clock named.
+three-state. The board load is up to 10 pF on every output. On the two
+links it is at least 4 pF (ring) and 2 pF (symbol link), each of their
+outputs drives its trace through a 33 ohm series resistor at the pin, and
+the load of each data and frame line must equal its forwarded clock's to
+within 1 pF; the timing below holds under these conditions, at the pins
+(integration notes, Board loads). Input and output delays count from the rising edge of the clock
+named.
 
 ===================  =====  ====  ==============  ========================================
 port                 dir    edge  clock           timing at the pin

@@ -139,7 +139,17 @@ the platform's rules and hands them to the timer through a SPEF file; the
 extraction handed over directly leaves out the coupling capacitance and
 read clock latencies of 1.4 ns where sign-off reads 2.4.
 
-The repair is for hold alone: setup met everywhere on the extracted wires
+The repair first staggers the link outputs (specification, Stagger). For
+each link it reads the clock's arrival at every data and frame pad's
+``c2p`` pin and at the forwarded clock pad's, early data against the late
+clock, with one corner at a time, and puts ``sg13g2_dlygate4sd3_1`` cells
+(an ``sg13g2_buf_1`` for less than one cell's delay) in front of the pad
+buffer, beside it, until each output stands within 0.03 ns of its group's
+time at the fast corner. The cells are kept from later repair. The hold
+repair below leaves these outputs out, because with both corners loaded
+it would read the forwarded clocks with the wrong corner's latency.
+
+The rest of the repair is for hold alone: setup met everywhere on the extracted wires
 but on the scan outputs, whose functional paths the constraints now set
 false, and a setup repair on the repairer's own estimates only made those
 worse. Each endpoint under the margin gets

@@ -359,7 +359,9 @@ Both links end in the same output stage. Each data and frame output leaves
 from its register, through the stagger's delay cells and one
 ``sg13g2_buf_8`` beside the register, which drives the wire to the pad's
 input (``c2p``). The forwarded clock leaves from the transmitter's clock
-gate (``u_clock_gate``). Register, buffer and gate are placed before the
+gate (``u_clock_gate``) through a buffer of the same kind, so that every
+pad of a link sees the same input slew. Register, buffers and gate are
+placed before the
 first global placement in the free rows nearest their pad, found from the
 pad's ``c2p`` pin, and stay there (floorplan notes, Output stage).
 
@@ -390,21 +392,51 @@ cancels at the pins.
 Stagger
 ~~~~~~~
 
-A link's data and frame outputs leave in four groups after its forwarded
+A link's data and frame outputs leave in groups after its forwarded
 clock. The routed repair adds delay cells between each register and its
 buffer until the data reach the pad's ``c2p`` at their group's time after
 the forwarded clock's edge there at the fast corner, to 0.03 ns, counted
-from the early data to the late clock. The groups take the pads in turn
-along the edge (slot order, slot ``k`` in group ``k mod 4``), so that each
+from the early data to the late clock. The groups take the outputs in turn
+along the edge: the ``k``-th data or frame output from the south (east
+edge) or the west (south edge), counted from 0 and skipping the clock and
+the supply pads, goes into group ``k`` modulo the number of groups. So each
 group's current spreads over the edge's supply pads.
 
 ====  ========================  =========================  =======
-link  groups at the fast        outputs a group, in slot   budget
-      corner (ns)               order                      (ns)
+link  groups at the fast        outputs a group            budget
+      corner (ns)                                          (ns)
 ====  ========================  =========================  =======
-ring  0.8, 1.1, 1.4, 1.7        7, 6, 6, 6                 6.2
-sym   0.8, 1.3, 1.8, 2.3        3, 3, 3, 2                 4.0
+ring  0.62, 1.36                13, 12                     6.2
+sym   0.99, 1.485, 1.98         4, 4, 3                    4.0
 ====  ========================  =========================  =======
+
+A group's current pulse lasts about as long as the pad's output edge, 0.5
+to 0.7 ns into the lightest loads at the fast corner. The ring's two groups
+stand 0.74 ns apart, so the first group's pulse has ended before the
+second's begins. Groups closer than that overlap and add: in a study on
+release 1.1's layout (fast corner, 3 pF, 6.5 nH bonds), four ring groups
+0.233 ns apart between 0.7 and 1.4 ns left the quiet line at 0.494 to
+0.533 V, and two groups at the ends of the same span 0.417 to 0.439 V,
+against 0.453 V. The symbol link's groups fall between and after the
+ring's, because both links return their current through the I/O supply
+pads at the south-east corner: on the trial layout with the board's
+series resistors (below), symbol groups at the ring's times left the
+south quiet line at 0.506 V at its lightest load and 6.5 nH, and groups
+at 0.99, 1.485 and 1.98 ns 0.379 V (``runs/release_1_2.rst``).
+
+Series resistors
+~~~~~~~~~~~~~~~~
+
+Every output of both links, the forwarded clocks included, must have a
+33 ohm resistor in series at the chip's pin on the card (integration
+notes, Board loads). With the pad's own output resistance it makes the
+source about as strong as the 50 ohm trace, so the pad launches about half
+the swing into the trace, the trace is terminated at its source, and the
+pad's current edge into the trace is about half as steep. The switching
+check models it between each signal's bond and its trace. Without it the
+check fails at 6.5 nH bonds on both edges at every load on the trial
+layout (0.444 to 0.521 V at the fast corner with the groups above), and
+with it passes.
 
 The first group is set by hold. The pad rises more slowly than it falls,
 so falling data run ahead of the rising forwarded clock through the pads:
@@ -412,48 +444,53 @@ at the fast corner into 10 pF the pad falls in 1.50 ns and rises in
 1.84 ns (kit Liberty, input slew 0.1 ns). With 5% on-chip variation and
 the 0.05 ns hold uncertainty, the data must reach ``c2p`` at least
 ``1.05 x 1.84 - 0.95 x 1.50 + 0.05 = 0.56`` ns after the clock (0.47 ns
-at the ring's lightest load of 4 pF), and 0.8 ns leaves about 0.2 ns for
-the extracted wires.
+at the ring's lightest load of 4 pF). On the second trial layout of this
+release a first group at 0.7 ns kept +0.21 ns of hold at sign-off, so
+0.62 ns keeps about 0.13 ns. This holds only where data and clock pads
+see the same input slew and the same load, which is why the forwarded
+clock gets a pad buffer like the data, and why the card must match a
+link's loads (integration notes, Board loads).
 
-The last group is set by setup. At the slow corner the data may reach
-``c2p`` at most ``11.428 - OD - 0.35 - 0.1 x 4.27`` ns after the clock,
-where ``OD`` is the link's output delay and 4.27 ns the pad's rise into
-10 pF, whose 5% variation counts on both sides: 4.45 ns on the ring and
-6.65 ns on the symbol link. The stagger's cells, the register and the
-buffer take about 2.25 times as long at the slow corner as at the fast
-one, so the ring's 1.7 ns become about 3.8 ns and leave about 0.6 ns of
-setup slack, and the symbol link's 2.3 ns about 5.2 ns with 1.4 ns left.
-The release's target is +0.3 ns at least on every output.
+The last group is set by setup. Sign-off derates the slow corner's data
+path late and the forwarded clock's path early, stagger cells included,
+and the data's ``c2p`` time after the clock's grows 2.34 times from the
+fast corner to the slow one. On the trial layouts a ring output at 1.4 ns
+kept +0.28 ns of setup at sign-off's slow corner, and a symbol output at
+2.09 ns +0.18 ns. So the last groups stand at 1.36 and 1.98 ns, for
++0.3 ns at least. The window between the two bounds is 0.74 ns on the
+ring and 1.36 ns on the symbol link at the fast corner.
 
 Budgets
 ~~~~~~~
 
 One output path, from the ``clk`` pin to the data pin, against its
-forwarded clock's path to its pin. Figures are estimates from the kit's
-Liberty and release 1.1's extracted layout, before this release's layout.
+forwarded clock's path to its pin. Cell figures are the kit's Liberty,
+tree figures the trial layouts; ``d`` is the data's ``c2p`` time after
+the clock's.
 
 =============================================  =========  =========  =========  =========
 item                                           ring slow  ring fast  sym slow   sym fast
 =============================================  =========  =========  =========  =========
-``clk`` pin to output register                 2.43       1.14       2.43       1.14
-register, clock to output                      0.36       0.12       0.36       0.12
-stagger cells, first to last group             1.7-3.7    0.9-1.8    1.7-5.1    0.9-2.4
-buffer                                         0.2        0.08       0.2        0.08
-wire to the pad, at most                       0.1        0.05       0.05       0.02
-``clk`` pin to the clock gate's output         3.0        1.46       3.0        1.46
-data ``c2p`` after the clock's ``c2p``         1.8-3.8    0.8-1.7    1.8-5.2    0.8-2.3
-allowed after the clock's, at most             4.45       n/a        6.65       n/a
-allowed after the clock's, at least            n/a        0.56       n/a        0.56
+``clk`` pin to output register                 2.7        1.2        2.7        1.2
+register, clock to output                      0.40       0.19       0.40       0.19
+buffer into the wire and pad pin               0.30       0.15       0.30       0.15
+wire to the pad                                0.10       0.04       0.02       0.01
+stagger cells, first to last group             1.1-2.8    0.5-1.2    2.0-4.3    0.85-1.85
+data ``c2p`` after the clock's (``d``)         1.45-3.2   0.62-1.36  2.3-4.6    0.99-1.98
+``d`` needed for hold, 10 pF                   n/a        0.56       n/a        0.56
 pad rise, lightest load (4 or 2 pF)            3.23       1.36       2.83       1.17
 pad rise, 10 pF                                4.27       1.84       4.27       1.84
 pad fall, lightest load (4 or 2 pF)            3.09       1.06       2.75       0.90
 pad fall, 10 pF                                4.05       1.50       4.05       1.50
 =============================================  =========  =========  =========  =========
 
-A lighter load shortens the data's and the clock's pad alike, so the
-window at the pins moves little with the load. The pinout gives each
-output's window against its forwarded clock at the link's lightest load
-and at 10 pF.
+The forwarded clock's own path (``clk`` pin, tree, clock gate and its
+buffer) reaches its ``c2p`` pin about as late as the data's register
+clock plus the register and buffer, so the first group's time is mostly
+stagger. A lighter load shortens the data's and the clock's pad alike, so
+the window at the pins moves little with the load as long as both see the
+same load. The pinout gives each output's window against its forwarded
+clock at the link's lightest load and at 10 pF.
 
 Enable
 ------
