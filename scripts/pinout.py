@@ -7,7 +7,7 @@ import sys
 import textwrap
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from port_clocks import Unreadable, mode_of, read_report
+from port_clocks import FORWARDED, Unreadable, mode_of, read_report
 
 EDGES = {"N": "north", "S": "south", "E": "east", "W": "west"}
 SUPPLIES = {"sg13g2_IOPadVdd": "VDD", "sg13g2_IOPadVss": "VSS", "sg13g2_IOPadIOVdd": "IOVDD", "sg13g2_IOPadIOVss": "IOVSS"}
@@ -176,12 +176,182 @@ def slacks(report, port):
     return values
 
 
+PATH_LINE = re.compile(r"^\s*((?:-?\d+\.\d+\s+){1,3})([v^] )?(.*)$")
+
+
+def read_window_path(lines, where):
+    """One output's path: launch and capture edges, the data and the forwarded clock at c2p and at the pins."""
+    # The timer leaves out a zero uncertainty or reconvergence credit; the slack check below catches a line misread.
+    path = {"sections": [{}, {}], "clock uncertainty": 0.0, "clock reconvergence pessimism": 0.0}
+    section = 0
+    for line in lines:
+        if not line.strip() or set(line.strip()) == {"-"} or line.startswith(("Startpoint:", "Endpoint:", "Path Group:")):
+            continue
+        if line.startswith("Path Type:"):
+            path["type"] = line.split()[2]
+            continue
+        if line.lstrip().startswith("(") or line.split() in (["Cap", "Delay", "Time", "Description"], ["Delay", "Time", "Description"]):
+            continue
+        match = PATH_LINE.match(line)
+        if not match:
+            raise Unreadable(f"{where}: unread line: {line.strip()}")
+        numbers = [float(value) for value in match.group(1).split()]
+        transition = (match.group(2) or "").strip()
+        text = match.group(3).strip()
+        here = path["sections"][section]
+        if text == "data arrival time":
+            path.setdefault("arrival", numbers[-1])
+            section = 1
+        elif text == "data required time":
+            path["required"] = numbers[-1]
+        elif re.fullmatch(r"slack \((MET|VIOLATED)\)", text):
+            path["slack"] = numbers[-1]
+        elif match_edge := re.fullmatch(r"clock (\S+) \((rise|fall) edge\)", text):
+            here["clock"] = (match_edge.group(1), match_edge.group(2), numbers[-1])
+        elif text in ("clock uncertainty", "clock reconvergence pessimism", "output external delay"):
+            path[text] = numbers[0]
+        elif text.endswith(" (out)"):
+            here["port"] = (text.split()[0], transition, numbers[-1])
+        elif re.fullmatch(r"u_pad_\w+/c2p \(\S+\)", text):
+            here["c2p"] = numbers[-1]
+        elif re.fullmatch(r"\S+/pad \(\S+\)", text) and len(numbers) == 3:
+            here["load"] = numbers[0]
+    missing = [key for key in ("type", "arrival", "required", "slack", "clock uncertainty", "clock reconvergence pessimism",
+                               "output external delay") if key not in path]
+    for side, section in zip(("launch", "capture"), path["sections"]):
+        missing += [f"{side} {key}" for key in ("clock", "port", "c2p", "load") if key not in section]
+    if missing:
+        raise Unreadable(f"{where}: the path lacks {', '.join(missing)}")
+    return path
+
+
+def read_windows(path):
+    """A report of scripts/output_windows.tcl: each link output's change after its forwarded clock's edge at the pins."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path} is missing")
+    lines = open(path).read().splitlines()
+    if not lines or lines[-1] != "DONE":
+        raise Unreadable(f"{path} is incomplete: the timing session did not finish")
+    report = {"path": path, "loads": {}, "clocks": {}, "ports": {}}
+    index = 0
+    while index < len(lines) - 1:
+        words = lines[index].split()
+        if words and words[0] in ("LAYOUT", "CONSTRAINTS", "CORNER", "PARASITICS", "TREE_BUFFERS", "DELAY"):
+            report[words[0].lower()] = " ".join(words[1:])
+        elif words and words[0] == "LOAD" and len(words) == 3:
+            report["loads"][words[1]] = float(words[2])
+        elif words and words[0] == "CLOCK" and len(words) == 3:
+            report["clocks"][words[1]] = float(words[2])
+        elif words and words[0] == "PORT" and len(words) == 2:
+            end = lines.index("END PORT", index)
+            report["ports"][words[1]] = read_window_path(lines[index + 1:end], f"{path}, port {words[1]}")
+            index = end
+        else:
+            raise Unreadable(f"{path}:{index + 1}: unread line: {lines[index]}")
+        index += 1
+    for key in ("layout", "constraints", "corner", "parasitics", "tree_buffers", "delay"):
+        if key not in report:
+            raise Unreadable(f"{path}: no {key.upper()} line")
+    if report["delay"] != {"slow": "max", "fast": "min"}.get(report["corner"]):
+        raise Unreadable(f"{path}: {report['delay']} paths at the {report['corner']} corner")
+    if not report["ports"]:
+        raise Unreadable(f"{path}: no port was timed")
+    for port, record in report["ports"].items():
+        change(report, port, record)
+    return report
+
+
+def change(report, port, record):
+    """The data pin's change after the forwarded clock's edge at its pin, without and with the uncertainty."""
+    where = f"{report['path']}, port {port}"
+    (launch_clock, _, launch_edge), (clock, clock_edge, capture_edge) = record["sections"][0]["clock"], record["sections"][1]["clock"]
+    name, transition, arrival = record["sections"][0]["port"]
+    clock_port, _, clock_arrival = record["sections"][1]["port"]
+    period = report["clocks"].get(clock)
+    if name != port or clock_port != clock or clock_edge != "rise" or record["type"] != report["delay"]:
+        raise Unreadable(f"{where}: the path ends at {name} against {clock_port} ({clock} {clock_edge}, {record['type']})")
+    if transition not in ("^", "v"):
+        raise Unreadable(f"{where}: no transition at the pin")
+    if period is None or report["loads"].get(clock) is None:
+        raise Unreadable(f"{where}: no period or load for {clock}")
+    # The capturing edge is the forwarded edge one period after the launch at the slow corner, the same one at the fast.
+    cycles = 1 if report["delay"] == "max" else 0
+    if abs(capture_edge - launch_edge - cycles * period) > 0.001:
+        raise Unreadable(f"{where}: {clock} captures at {capture_edge:g} ns, {launch_clock} launches at {launch_edge:g}")
+    for side in record["sections"]:
+        if abs(side["load"] - report["loads"][clock]) > 0.001:
+            raise Unreadable(f"{where}: a pad drives {side['load']:g} pF, not the {report['loads'][clock]:g} pF set")
+    clock_at_pin = clock_arrival - capture_edge + record["clock reconvergence pessimism"]
+    record["period"] = period
+    record["data_at_pin"] = arrival - launch_edge
+    record["clock_at_pin"] = clock_at_pin
+    record["transition"] = {"^": "rise", "v": "fall"}[transition]
+    record["change"] = arrival - launch_edge - clock_at_pin
+    record["margin"] = record["change"] - record["clock uncertainty"]
+    record["c2p_offset"] = (record["sections"][0]["c2p"] - launch_edge) - (record["sections"][1]["c2p"] - capture_edge)
+    # The window must give back the slack that the timer reported.
+    external = record["output external delay"]
+    slack = (cycles * period + external - record["margin"]) if cycles else (record["margin"] - external)
+    if abs(slack - record["slack"]) > 0.0006:
+        raise Unreadable(f"{where}: the change {record['margin']:.4f} ns gives a slack of {slack:.4f}, the report {record['slack']:.4f}")
+
+
 def rst_table(header, rows):
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     border = "  ".join("=" * width for width in widths)
     lines = [border, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), border]
     lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
     return lines + [border]
+
+
+def output_windows(links, loads, paragraph):
+    def load_name(load):
+        values = [value for _, value in load]
+        return f"{values[0]:g} pF" if len(set(values)) == 1 else "/".join(f"{value:g}" for value in values) + " pF"
+
+    def cell(record):
+        return f"{record['margin']:+.3f} {record['transition']}"
+
+    names = ", ".join(f"{load_name(load)} ({', '.join(f'{clock} {value:g}' for clock, value in load)})" for load in loads)
+    text = ["Output windows", "--------------", ""]
+    text += paragraph("Each data and frame output of the two links changes within a window that is counted from "
+                      "its forwarded clock's rising edge at the pins, the edge made by the same clk edge that "
+                      "launched the data. The earliest change is the minimum path at the fast corner and the latest "
+                      "the maximum path at the slow corner. Both carry the derates and the reconvergence credit of "
+                      "the constraints, and the clock uncertainty is taken off the earliest and added to the latest. "
+                      "The hold slack at the pins is then the earliest change less the minimum output delay, and the "
+                      "setup slack the period less the maximum output delay and the latest change. The receiver sees the data valid "
+                      "from the latest change to one period plus the earliest change after the edge.")
+    text += paragraph(f"Every output of a link and its forwarded clock see the same load: {names}. A data line "
+                      "lighter than its clock changes earlier than the table gives. The word after each value is "
+                      "the data's transition at the pin. The c2p offset is the data's arrival at the pad's input "
+                      "less the forwarded clock's at its pad's input, at the fast corner into the heavier load. "
+                      "The layout sets the ring's groups by this offset.")
+    header = ["port", "clock", "c2p offset fast"]
+    for load in loads:
+        header += [f"earliest fast {load_name(load)}", f"latest slow {load_name(load)}"]
+    body = []
+    for row in links:
+        line = [row["port"], row["clock"], f"{row['windows'][('fast', loads[-1])]['c2p_offset']:+.3f}"]
+        for load in loads:
+            line += [cell(row["windows"][("fast", load)]), cell(row["windows"][("slow", load)])]
+        body.append(line)
+    text += rst_table(header, body) + [""]
+
+    # Whole links
+    header = ["clock", "load", "earliest change", "latest change", "data valid after the edge"]
+    body = []
+    for clock in FORWARDED:
+        ports = [row for row in links if row["clock"] == clock]
+        if not ports:
+            continue
+        for load in loads:
+            earliest = min(row["windows"][("fast", load)]["margin"] for row in ports)
+            latest = max(row["windows"][("slow", load)]["margin"] for row in ports)
+            period = ports[0]["windows"][("slow", load)]["period"]
+            body.append([clock, f"{dict(load)[clock]:g} pF", f"{earliest:+.3f}", f"{latest:+.3f}", f"{latest:.3f} to {period + earliest:.3f}"])
+    text += paragraph("Over each link, in ns after the forwarded clock's edge at the pins:")
+    return text + rst_table(header, body) + [""]
 
 
 def point(value):
@@ -194,6 +364,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True, help="the pads' and bond pads' LEFs")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--timing", nargs="*", default=[], help="reports of scripts/port_clocks.tcl; none for a layout without a clock tree")
+    parser.add_argument("--windows", nargs="*", default=[],
+                        help="reports of scripts/output_windows.tcl, one for each corner and load; needed with --timing")
     parser.add_argument("--rst", help="pinout document to write")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--command", default="make pinout", help="the command named in the document")
@@ -221,6 +393,9 @@ def main():
                 raise Unreadable(f"no LEF gives the size of {components[name]['master']}")
         if not pads:
             raise Unreadable(f"{arguments.layout} has no pads")
+        windows = [report for report in map(read_windows, arguments.windows) if int(report["tree_buffers"]) > 0]
+        if reports and not windows:
+            raise Unreadable("no report of the output windows")
         timed = {(mode_of(report), report["corner"]): report for report in reports}
         periods = {(mode_of(report), clock): period for report in reports for clock, period in report["clocks"].items()}
     except (Unreadable, OSError, ValueError) as error:
@@ -315,6 +490,28 @@ def main():
         supplies.append({"pad": pad, "net": net, "edge": nearest_edge(here, die), "cell": component["master"], "x": here[0], "y": here[1],
                          "bond_x": bond[0] if bond else "", "bond_y": bond[1] if bond else ""})
 
+    # OUTPUT WINDOWS
+    # A window that can't be given stops the pinout before it writes anything.
+    links = [row for row in rows if row["clock"] in FORWARDED]
+    loads = sorted({tuple(sorted(report["loads"].items())) for report in windows}, key=lambda load: sum(value for _, value in load))
+    try:
+        for load in loads:
+            for corner in ("fast", "slow"):
+                found = [report for report in windows if (report["corner"], tuple(sorted(report["loads"].items()))) == (corner, load)]
+                if len(found) != 1:
+                    raise Unreadable(f"{len(found)} output window reports at the {corner} corner into {dict(load)} pF")
+                for row in links:
+                    record = found[0]["ports"].get(row["port"])
+                    if record is None:
+                        raise Unreadable(f"{found[0]['path']}: port {row['port']} was not timed")
+                    if record["sections"][1]["clock"][0] != row["clock"]:
+                        raise Unreadable(f"{found[0]['path']}: {row['port']} is timed against {record['sections'][1]['clock'][0]}")
+                    row.setdefault("windows", {})[(corner, load)] = record
+    except Unreadable as error:
+        print(f"ERROR pinout: {error}")
+        print("PINOUT ERROR")
+        return 2
+
     order = {"west": 0, "south": 1, "east": 2, "north": 3}
     rows.sort(key=lambda row: (order[row["edge"]], along(row["edge"], (row["x"], row["y"]))))
     supplies.sort(key=lambda row: (order[row["edge"]], along(row["edge"], (row["x"], row["y"]))))
@@ -336,7 +533,7 @@ def main():
 
     # DOCUMENT
     if arguments.rst:
-        write_rst(arguments, rows, supplies, reports, die)
+        write_rst(arguments, rows, supplies, reports, die, windows and (links, loads))
 
     for fault in faults:
         print(f"PINOUT fault: {fault}")
@@ -347,7 +544,7 @@ def main():
     return 0
 
 
-def write_rst(arguments, rows, supplies, reports, die):
+def write_rst(arguments, rows, supplies, reports, die, windows):
     def paragraph(words):
         return textwrap.wrap(words, 100) + [""]
 
@@ -375,6 +572,9 @@ def write_rst(arguments, rows, supplies, reports, die):
              point((row["bond_x"], row["bond_y"])) if row["bond_x"] != "" else "none", row["clock"], row["window"],
              row["setup_slow"], row["hold_slow"], row["setup_fast"], row["hold_fast"]] for row in rows]
     text += rst_table(header, body) + [""]
+    if windows:
+        links, loads = windows
+        text += output_windows(links, loads, paragraph)
     text += ["Supply pads", "-----------", ""]
     header = ["pad", "net", "edge", "cell", "pad centre", "bond pad centre"]
     body = [[row["pad"], row["net"], row["edge"], row["cell"], point((row["x"], row["y"])),
