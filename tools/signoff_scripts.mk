@@ -29,7 +29,7 @@ SCRIPTS_BAD := $(SCRIPTS_DIR)/bad
 SCRIPTS_BAD_LATENCY := 8.0
 SCRIPTS_BAD_PAD := u_pad_ring_in_clk
 
-.PHONY: grid-current grid-current-bad port-clocks port-clocks-bad pinout pinout-bad
+.PHONY: grid-current grid-current-bad port-clocks port-clocks-bad pinout pinout-bad output-paths output-paths-bad
 
 # $(call scripts_expect_failure,LOG,WORD,COMMAND) passes only when COMMAND exits 1 with "WORD FAIL".
 define scripts_expect_failure
@@ -83,10 +83,30 @@ port-clocks-bad: $(SCRIPTS_TIMING)/func_slow.txt
 	$(call scripts_expect_failure,$(SCRIPTS_BAD)/port_clocks.log,PORT-CLOCKS,python3 scripts/port_clocks.py \
 	  $(SCRIPTS_BAD)/func_slow.txt --table $(SCRIPTS_BAD)/port_registers.tsv)
 
+# OUTPUT WINDOWS
+# The link outputs against their forwarded clocks at the pins, earliest at the
+# fast corner and latest at the slow one, into the board's lightest load on
+# each link (light) and into the constraints' 10 pF (board).
+SCRIPTS_LOADS_light := 4.0 2.0
+SCRIPTS_LOADS_board := 10.0 10.0
+SCRIPTS_WINDOWS := $(foreach corner,slow fast,$(foreach load,light board,$(SCRIPTS_TIMING)/windows_$(corner)_$(load).txt))
+
+$(SCRIPTS_TIMING)/windows_%.txt: $(SCRIPTS_DEF) scripts/output_windows.tcl scripts/load_layout.tcl $(SCRIPTS_CONSTRAINTS)
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_TIMING)
+	DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=$(word 1,$(subst _, ,$*)) REPORT=$@.part \
+	  RING_LOAD=$(word 1,$(SCRIPTS_LOADS_$(word 2,$(subst _, ,$*)))) SYM_LOAD=$(word 2,$(SCRIPTS_LOADS_$(word 2,$(subst _, ,$*)))) \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_$(word 1,$(subst _, ,$*))).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/output_windows.tcl > $(SCRIPTS_TIMING)/windows_$*.log 2>&1 \
+	  || { tail -n 5 $(SCRIPTS_TIMING)/windows_$*.log; exit 1; }
+	@mv $@.part $@
+
 # PINOUT
-pinout: $(SCRIPTS_REPORTS)
+PINOUT_RST ?= doc/pinout.rst
+
+pinout: $(SCRIPTS_REPORTS) $(SCRIPTS_WINDOWS)
 	python3 scripts/pinout.py --def $(SCRIPTS_DEF) --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst \
-	  --timing $(SCRIPTS_REPORTS) --rst doc/pinout.rst --csv $(SCRIPTS_DIR)/pinout.csv \
+	  --timing $(SCRIPTS_REPORTS) --windows $(SCRIPTS_WINDOWS) --rst $(PINOUT_RST) --csv $(SCRIPTS_DIR)/pinout.csv \
 	  --command "make pinout SCRIPTS_DEF=$(SCRIPTS_DEF)$(if $(SCRIPTS_SPEF_DIR), SCRIPTS_SPEF_DIR=$(SCRIPTS_SPEF_DIR))"
 
 # A copy of the layout with one pad mirrored onto the opposite edge.
@@ -98,6 +118,27 @@ pinout-bad:
 	  { print } END { if (moved != 1) exit 1 }' $(SCRIPTS_DEF) > $(SCRIPTS_BAD)/pad_moved.def
 	$(call scripts_expect_failure,$(SCRIPTS_BAD)/pinout.log,PINOUT,python3 scripts/pinout.py --def $(SCRIPTS_BAD)/pad_moved.def \
 	  --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst --csv $(SCRIPTS_BAD)/pinout.csv)
+
+# OUTPUT PATHS
+# The cells between each link output's pad and the register or clock gate behind it.
+output-paths:
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_DIR)
+	python3 scripts/output_paths.py --def $(SCRIPTS_DEF) --lef $(SCRIPTS_LEF_DIR)/sg13g2_stdcell.lef $(SCRIPTS_PAD_LEFS) \
+	  > $(SCRIPTS_DIR)/output_paths.txt; code=$$?; cat $(SCRIPTS_DIR)/output_paths.txt; exit $$code
+
+# A copy of the layout in which the net into one ring pad's c2p keeps only that pin, so nothing drives it.
+SCRIPTS_BAD_C2P := ( u_pad_ring_out_data_10 c2p )
+output-paths-bad:
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_BAD)
+	awk '$$1 == "-" && index($$0, "$(SCRIPTS_BAD_C2P)") { rest = $$0; kept = ""; \
+	    while (match(rest, /\( [^ ]+ [^ ]+ \)/)) { term = substr(rest, RSTART, RLENGTH); \
+	      kept = kept substr(rest, 1, RSTART - 1) (term == "$(SCRIPTS_BAD_C2P)" ? term : ""); rest = substr(rest, RSTART + RLENGTH) } \
+	    $$0 = kept rest; cut++ } \
+	  { print } END { if (cut != 1) exit 1 }' $(SCRIPTS_DEF) > $(SCRIPTS_BAD)/c2p_undriven.def
+	$(call scripts_expect_failure,$(SCRIPTS_BAD)/output_paths.log,OUTPUT-PATHS,python3 scripts/output_paths.py \
+	  --def $(SCRIPTS_BAD)/c2p_undriven.def --lef $(SCRIPTS_LEF_DIR)/sg13g2_stdcell.lef $(SCRIPTS_PAD_LEFS))
 
 # RING OUTPUT ARRIVALS
 # The east-edge switching check starts each pad's c2p edge at its fast-corner arrival.
