@@ -18,7 +18,8 @@ help:
 	@echo "make scan-shift        shift through every scan chain of the placed netlist"
 	@echo "make check-scan-resets every asynchronous reset follows rst_n in shift"
 	@echo "make reset-x           four-state reset simulation"
-	@echo "make ssn               simultaneous switching of the east edge in SPICE"
+	@echo "make output-paths      cells between each link output's pad and its register"
+	@echo "make ssn               simultaneous switching of both output edges in SPICE"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make miso-x            four-state test of spi_miso"
@@ -80,6 +81,7 @@ SIGNOFF_STEPS = \
   "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(SIGNOFF_OUT)" \
   "port-clocks:$(MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
   "pinout:$(MAKE) pinout pinout-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
+  "output-paths:$(MAKE) output-paths output-paths-bad" \
   "gatesim:$(MAKE) gatesim-netlist GATESIM_DEF=$(BUILD)/flow/final.def && $(MAKE) gatesim-ring gatesim-workload NETLIST=$(ROUTED_NETLIST)" \
   "lanes6:$(MAKE) sim-lanes6" \
   "ring:$(MAKE) sim-ring" \
@@ -99,16 +101,21 @@ signoff: gds
 	@! grep -q '^FAIL' $(SIGNOFF_SUMMARY)
 
 # SIMULTANEOUS SWITCHING
-# The east edge's ring outputs switch together against the neighbour's input
-# thresholds, each from its own arrival; the bad case drops every IOVSS pad
-# off the east edge and must fail on its criteria, not on an error.
+# The ring outputs on the east edge and the symbol outputs on the south edge
+# switch together against the neighbour's input thresholds, each from its own
+# arrival, over two corners, both polarities, five offsets, three board loads
+# and two bond inductances (120 decks of about two minutes each). The bad case
+# drops every IOVSS pad off the east edge and must fail on its criteria, not on
+# an error; it runs the fast corner, the 10pF and lightest loads and 5 nH bonds.
+SSN_JOBS ?= 14
 SSN_INPUTS = --def $(SCRIPTS_DEF) --arrivals $(SSN_ARRIVALS)
 
 ssn: $(SSN_ARRIVALS)
-	python3 scripts/ssn_east.py $(SSN_INPUTS) --out $(BUILD)/ssn/design --jobs $(THREADS)
+	python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/design --jobs $(SSN_JOBS)
 
 ssn-bad: $(SSN_ARRIVALS)
-	@python3 scripts/ssn_east.py $(SSN_INPUTS) --out $(BUILD)/ssn/bad --bad --jobs $(THREADS); code=$$?; \
+	@python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/bad --bad --corners fast --loads 10pF,lightest --bonds 5 \
+	  --jobs $(SSN_JOBS); code=$$?; \
 	  if [ $$code -eq 1 ]; then echo "bad input rejected as expected"; else echo "bad input gave exit $$code"; exit 1; fi
 
 # SIGNAL LAYERS

@@ -1,22 +1,25 @@
-East edge simultaneous switching
-================================
+Simultaneous switching of the link outputs
+==========================================
 
 The east edge carries the ring link: ``ring_out_data[23:0]``,
-``ring_out_frame`` and ``ring_out_clk``, 26 ``sg13g2_IOPadOut16mA`` pads that
-each drive 10 pF on the board. All 25 data and frame outputs can switch at
-the clk edge at which ``ring_out_clk`` rises, and so can the 12 symbol
-outputs on the south edge. The neighbour counts every edge of
-``ring_out_clk`` as a beat, so a clock edge that crosses the receiver's
-threshold twice loses the slot alignment, and a quiet line that bounces
-across the threshold corrupts a beat. Sign-off does not cover this case.
-``scripts/ssn_east.py`` simulates the edge with the kit's transistor-level
-pads and judges the waveforms at the receiver.
+``ring_out_frame`` and ``ring_out_clk``, 26 ``sg13g2_IOPadOut16mA`` pads.
+The south edge carries the symbol link's outputs, ``sym_out_data[9:0]``,
+``sym_out_frame`` and ``sym_out_clk``, 12 more of the same pads beside the
+symbol inputs and supply pads. All 25 ring data and frame outputs can
+switch at the clk edge at which ``ring_out_clk`` rises, and so can the 11
+symbol data and frame outputs. The neighbour counts every edge of a link
+clock as a beat, so a clock edge that crosses the receiver's threshold
+twice loses the slot alignment, and a quiet line that bounces across the
+threshold corrupts a beat. Sign-off does not cover this case.
+``scripts/ssn.py`` simulates both edges in one deck with the kit's
+transistor-level pads and judges the waveforms at the receivers.
 
-Two plan changes made the edge pass (specification, Supply pads and
-Transmitters): the I/O supply pads gather next to the east corners, with
-two IOVSS pads on the east edge itself, and the ring outputs leave in four
-groups 0.2 ns apart. Both were reviewed before they were built (design
-review, Reviews of the east-edge changes).
+Release 1.0 gathered the I/O supply pads next to the east corners, with
+two IOVSS pads on the east edge itself (design review, Reviews of the
+east-edge changes). Release 1.2 adds the output stage, the stagger of both
+links and the card's series resistors (specification, Transmitters), and
+this check's board model, both edges and its case matrix (design review,
+Review of the output stage of release 1.2).
 
 Model
 -----
@@ -28,12 +31,19 @@ The check reads the pads from the layout (``--def``): every signal pad on
 its port's net, and every supply pad by its cell. Each east output and
 each symbol output is the kit's ``sg13g2_IOPadOut16mA`` subcircuit with the
 kit's MOS, diode and resistor models of the corner, on the I/O rails at its
-slot. The quiet line is one more ``sg13g2_IOPadOut16mA`` on the rails at the
-slot of ``ring_out_data[12]``, next to the clock, with its own board net. It
-stands for ``ring_out_clk`` while its gate holds it low, and for any data
-line that keeps its level. The pads' core supply pins (``vdd``, ``vss``)
-are ideal. Each ``c2p`` input ramps linearly over 0.2 ns, as from a core
-buffer.
+slot. The pads' core supply pins (``vdd``, ``vss``) are ideal. Each ``c2p``
+input ramps linearly over 0.2 ns, as from a core buffer.
+
+Each edge has a quiet line, one more ``sg13g2_IOPadOut16mA`` on the rails
+at a slot next to the link clock, with a board net of its own:
+
+- East: the slot of ``ring_out_data[12]``, next to ``ring_out_clk``.
+- South: the symbol output slot nearest to ``sym_out_clk`` in the layout.
+  In release 1.1's layout this is ``sym_out_frame``'s, 81 um away, and the
+  other neighbour is an IOVSS pad.
+
+A quiet line stands for its link clock while the gate holds it low, and
+for any data line that keeps its level.
 
 Edge times
 ~~~~~~~~~~
@@ -42,8 +52,9 @@ Each output's ``c2p`` edge comes at its own arrival at the fast corner,
 counted from ``ring_out_clk``'s arrival at its pad's ``c2p``. The arrivals
 come from ``scripts/pad_arrivals.tcl``: the earliest path to each ring and
 symbol output in func mode, with the forwarded clock's path expanded, on
-the layout with sign-off's extracted fast-corner parasitics. The cases then
-move all data edges together by an offset against the clock.
+the layout with sign-off's extracted fast-corner parasitics. ``sym_out_clk`` comes
+at its own arrival on the same count. The cases then move all ring and
+symbol data edges together by an offset against the clocks.
 
 Ring rails
 ~~~~~~~~~~
@@ -81,16 +92,38 @@ Package and board
 These are assumptions, for chip integration to confirm (integration notes):
 
 - Every bond (bond wire and package lead), supply or signal, is 5 nH and
-  0.15 ohm in series. The project defines no package, and 5 nH is taken as
-  a conservative figure for a wire bond and a package lead. There is no
-  mutual inductance between bonds.
+  0.15 ohm in series, and every case runs again with 6.5 nH (30% more).
+  The project defines no package, and 5 nH is taken as a conservative
+  figure for a wire bond and a package lead. There is no mutual inductance
+  between bonds.
 - Supply bonds end on an ideal board supply: 3.6 V in the fast corner and
   3.3 V in the typical one, and board ground.
-- A signal's board net is its bond, a 50 ohm trace of 0.2 ns lumped in four
-  sections of 2.5 nH and 1 pF, and 10 pF to board ground at the receiver.
+- A board load of L pF on a link is a trace and the receiver's pin. The pin
+  is 1 pF at the far end, and the rest, L - 1 pF, is a 50 ohm trace with a
+  delay of 50 ohm times (L - 1 pF). The trace is lumped in LC sections of
+  0.05 ns at most, one at least. The bond and then the card's 33 ohm
+  series resistor (specification, Series resistors) are in series before
+  the trace, on every link output and quiet line (``--series-ohms``; 0
+  gives the card without them, as a study).
 - The criterion's 0.1 V margin stands for what the model leaves out:
   coupling between bonds, the receiver's own ground noise and a real
   board's reflections.
+
+Each case applies one load to each link in the same deck, and a quiet
+line takes its link's load. The lightest case is the lightest load on
+each link's board.
+
+=========  ============  =============  ======================================
+load case  ring outputs  symbol         trace of each
+                         outputs
+=========  ============  =============  ======================================
+lightest   4 pF          2 pF           ring 0.15 ns in 3 sections, symbol
+                                        0.05 ns in 1
+5pF        5 pF          5 pF           0.2 ns in 4 sections
+10pF       10 pF         10 pF          0.45 ns in 9 sections
+=========  ============  =============  ======================================
+
+Every section is 2.5 nH and 1 pF.
 
 Receiver thresholds
 ~~~~~~~~~~~~~~~~~~~
@@ -116,8 +149,9 @@ used                          0.553     0.616
 Cases and criteria
 ~~~~~~~~~~~~~~~~~~
 
-Each run is one corner, one polarity and one offset of the data edges
-against the clock edge.
+Each run is one deck with both edges: one corner, one polarity, one load
+case, one bond inductance and one offset of the data edges against the
+clock edges.
 
 - Corners: fast (``mos_ff``, ``dio_ff``, ``res_bcs``, 1.32 V core, 3.6 V
   I/O, -40 C), where di/dt is highest, and typical.
@@ -125,17 +159,33 @@ against the clock edge.
   with the quiet line held low, and all rise while the clocks rise, with
   the quiet line held high.
 - Offsets: -1, -0.5, 0, +0.5 and +1 ns added to every data edge.
+- Loads: lightest, 5pF and 10pF (above).
+- Bonds: 5 nH and 6.5 nH.
 
-The clock's ``c2p`` rises at 2 ns and the window ends half a period later,
-at 7.714 ns. A run passes when the clock at its 10 pF load crosses VIL and
-VIH exactly once each, rising, and crosses neither again in the window,
-and when the quiet line at its load stays below VIL - 0.1 V held low and
-above VIH + 0.1 V held high.
+This makes 120 decks. ``ring_out_clk``'s ``c2p`` rises at 2 ns and the
+window ends half a period later, at 7.714 ns. Each edge has two victims,
+judged at their loads:
 
-The script prints for every run the IOVSS bounce and the IOVDD droop at the
-clock's slot against the board supply, the worst of each along the edge,
-the clock's crossing times, the clock's highest bump before its edge, the
-lowest point after its first peak, and the quiet line's peak. A run that
+- The link clock (``ring_out_clk``, ``sym_out_clk``) must cross VIL and
+  VIH exactly once each, rising, and neither again in the window.
+- The quiet line must stay below VIL - 0.1 V held low and above VIH + 0.1
+  V held high.
+
+The script prints a line for every run and edge: the IOVSS bounce and the
+IOVDD droop at the clock's slot against the board supply, the worst of each
+along the edge, the clock's crossing times, the clock's highest bump before
+its edge, the lowest point after its first peak, and the quiet line's peak.
+
+A summary table follows, with one row for each edge, victim, corner,
+polarity, load case and bond, taken over the five offsets:
+
+- Quiet line: the worst peak (the highest held low, the lowest held high)
+  and its margin to the criterion, criterion minus peak held low and peak
+  minus criterion held high. A negative margin fails.
+- Clock: whether every run crossed cleanly, the highest bump before the
+  edge and the lowest point after it.
+
+The same table goes to ``summary.tsv`` in the output folder. A run that
 cannot complete (ngspice missing, a model that does not load, a
 measurement missing, a time-out) ends the check with ``SSN ERROR`` and exit
 code 2. A run whose time step stalls is repeated at a larger ``gmin``
@@ -148,28 +198,47 @@ Running the check
 -----------------
 
 ``make ssn`` writes the arrivals (``ring_out_arrivals_fast.txt`` beside the
-port timing reports) and runs the check on ``build/flow/final.def`` into
-``build/ssn/design``; ``make ssn-bad`` runs it with ``--bad``, which removes
-every IOVSS pad off the east edge and must end in ``SSN FAIL``. make
-signoff runs both with sign-off's parasitics. The last line is ``SSN PASS``
-(exit 0), ``SSN FAIL`` with the failing judgements (exit 1) or ``SSN
-ERROR`` (exit 2).
+port timing reports) and runs the whole matrix on ``build/flow/final.def``
+into ``build/ssn/design``, with the summary in
+``build/ssn/design/summary.tsv``. The decks run in parallel, ``SSN_JOBS``
+at a time (14 by default), each on one core for about two minutes. ``make
+ssn-bad`` runs with ``--bad``, which removes every IOVSS pad off the east
+edge, on the fast corner, the 10pF and lightest loads and 5 nH bonds (20
+decks), and must end in ``SSN FAIL``. make signoff runs both with sign-off's
+parasitics. The last line is ``SSN PASS`` (exit 0), ``SSN FAIL`` with the
+failing judgements (exit 1) or ``SSN ERROR`` (exit 2).
 
-=================================  ==============================================
-option                             effect
-=================================  ==============================================
-``--def``, ``--arrivals``          the layout and its arrivals
-``--pinout``                       study: the pads of a pinout table instead
-``--bad``                          removes every IOVSS pad off the east edge
-``--stagger 4:0.233``              study: data in groups, the most setup slack
-                                   latest, on top of the arrivals
-``--rail resistive``               study: rails without inductance
-``--package-nh``, ``--load-pf``    study: bond inductance (5 nH), load (10 pF)
-``--corners``, ``--offsets``       subsets of the cases
-=================================  ==============================================
+The subset options let a study run part of the matrix, for example one
+load case at one bond and corner:
+``python3 scripts/ssn.py --def DEF --arrivals ARRIVALS --out DIR
+--corners fast --loads lightest --bonds 6.5 --jobs 6``.
+
+====================================  ==============================================
+option                                effect
+====================================  ==============================================
+``--def``, ``--arrivals``             the layout and its arrivals
+``--jobs``                            decks run at a time
+``--corners``                         corners (``fast,typ``)
+``--polarities``                      polarities of the data (``fall,rise``)
+``--offsets``                         offsets in ns (``-1,-0.5,0,0.5,1``)
+``--loads``                           load cases (``lightest,5pF,10pF``); a study
+                                      can give any load, such as ``7pF``
+``--ring-lightest-pf``                the lightest case's ring load (4 pF)
+``--sym-lightest-pf``                 the lightest case's symbol load (2 pF)
+``--bonds``                           bond inductances, one case each (5 and 6.5 nH)
+``--bad``                             removes every IOVSS pad off the east edge
+``--pinout``                          study: the pads of a pinout table instead
+``--stagger 4:0.233``                 study: ring data in groups, the most setup
+                                      slack latest, on top of the arrivals
+``--rail resistive``                  study: rails without inductance
+====================================  ==============================================
 
 Results
 -------
+
+The results below come from releases 1.0 and 1.1 with the old board
+model (east edge only, 5 nH bonds, a 0.2 ns trace and 10 pF at the
+receiver), run by ``scripts/ssn_east.py``.
 
 Before the change
 ~~~~~~~~~~~~~~~~~
@@ -249,8 +318,10 @@ Assumptions and limits
 
 - The 5 nH and 0.15 ohm of each bond are assumed, not taken from a package
   drawing, and bonds do not couple. The verdict rests on them and on the
-  0.1 V margin, and it does not hold with bonds 30% longer or with 5 pF
-  loads (above).
+  0.1 V margin, which is why 6.5 nH is a case of its own.
+- The trace is lossless and lumped, with no stub, via or connector, and the
+  receiver's pin is a bare 1 pF without its own package inductance or
+  clamp diodes.
 - The rails' inductance is our estimate from their geometry, not an
   extraction.
 - The rest of the ring is bare: the other edges' pads carry no current of
@@ -259,12 +330,13 @@ Assumptions and limits
   too. Both omissions make the bounce larger. IOVSS and core VSS are not
   joined through the substrate or the core supply pads.
 - The receiver's thresholds are the worst over its corners, whatever the
-  driver's corner. The slow corner of the driver, the clock's falling
-  edge, the neighbour's own supply noise, this chip's own quiet inputs and
-  ``sym_out_clk`` as a victim were not run.
+  driver's corner. The slow corner of the driver, the clocks' falling
+  edges, the neighbour's own supply noise and this chip's own quiet inputs
+  were not run.
 - ``gmin`` is 1e-6 S (4e-6 S on a repeated run), because the kit's antenna
   and pad diodes stall ngspice's time step below that, and every node has
   1 nA a volt to ground. The lossless line of ngspice stalled in the same
   way, so the trace is lumped.
-- The quiet line is a pad added beside the clock; the worst bounce along
-  the edge is printed beside it.
+- Each quiet line is a pad added beside its clock, on the rail node of the
+  neighbouring slot, so it shares that pad's rail current. The worst bounce
+  along each edge is printed beside it.

@@ -80,7 +80,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 # DECKS
 [decks]
-extra_rules = false
+extra_rules = true
 
 # SCAN
 [[allow]]

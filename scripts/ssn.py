@@ -26,7 +26,15 @@ QUIET_SLOT = "ring_out_data[12]"
 PERIOD = 11.428
 CLOCK_EDGE = 2.0
 C2P_RAMP = 0.2
-TRACE_SECTIONS = 4
+PIN_PF = 1.0  # receiver's pin, lumped at the trace's far end
+SECTION_NS = 0.05  # longest LC section of a trace
+POLARITIES = ("fall", "rise")
+
+# Victims of each edge: the link clock and a quiet pad on the rails beside it. Node names are the deck's.
+EDGES = {
+    "east": {"clock": "clk", "quiet": "quiet", "link": "ring", "port": CLOCK},
+    "south": {"clock": "sclk", "quiet": "squiet", "link": "sym", "port": SYMBOL_CLOCK},
+}
 GMIN = (1e-6, 4e-6)
 # Solver settings of each try at a deck whose time step stalls: the first, a larger gmin, then the first gmin
 # with tighter tolerances.
@@ -427,10 +435,10 @@ def pwl(start, stop, at, ramp):
     return f"pwl(0 {start} {at:.4f}n {start} {at + ramp:.4f}n {stop})"
 
 
-def edge_deck(case, settings, arrangement, south, frame, remote, ohms, geometry, pdk):
+def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, ohms, geometry, pdk):
     corner = CORNERS[case["corner"]]
     io, core = corner["io"], corner["core"]
-    lines = [f"Furth-VP east edge SSN, {case['label']}"] + header(corner, pdk)
+    lines = [f"Furth-VP east and south edge SSN, {case['label']}"] + header(corner, pdk)
     lines += [
         f"vio board_iovdd 0 {io}",
         f"vcore core_vdd 0 {core}",
@@ -494,38 +502,40 @@ def edge_deck(case, settings, arrangement, south, frame, remote, ohms, geometry,
         lines.append(f"x{name} 0 core_vdd ss_{name} dd_{name} {SUPPLY_CELLS[pad['kind']]}")
         die, board = (f"ss_{name}", "0") if pad["kind"] == "IOVSS" else (f"dd_{name}", "board_iovdd")
         lines += [
-            f"lbond_{name} {die} bond_{name} {settings.package_nh}n",
+            f"lbond_{name} {die} bond_{name} {case['bond']:g}n",
             f"rbond_{name} bond_{name} {board} {settings.package_ohms}",
         ]
 
     # OUTPUT PADS AND BOARD NETS
-    outputs = [dict(slot) for slot in arrangement if slot["kind"] == "signal"] + [dict(pad) for pad in south]
-    quiet_slot = next(slot for slot in outputs if slot["port"] == QUIET_SLOT)
-    outputs.append({"name": "quiet", "port": "quiet", "rail": quiet_slot["name"]})
+    outputs = [dict(slot, link="ring") for slot in arrangement if slot["kind"] == "signal"]
+    outputs += [dict(pad, link="sym") for pad in south]
+    for edge, victims in EDGES.items():
+        outputs.append({"name": victims["quiet"], "port": victims["quiet"], "rail": quiet_rails[edge], "link": victims["link"]})
+    quiet_names = {victims["quiet"] for victims in EDGES.values()}
     falling = case["polarity"] == "fall"
-    trace_nh = settings.trace_ohms * settings.trace_ns / TRACE_SECTIONS
-    trace_pf = settings.trace_ns / settings.trace_ohms * 1000 / TRACE_SECTIONS
     for slot in outputs:
         name = slot["name"]
         rail = slot.get("rail", name)
+        # The trace is lumped in sections because ngspice's lossless line stalled the time step in these decks.
+        sections, section_nh, section_pf = trace_sections(case["loads"][slot["link"]], settings.trace_ohms)
+        nodes = [f"trace_{name}_{section}" for section in range(sections)] + [f"load_{name}"]
         lines += [
             f"x{name} 0 core_vdd ss_{rail} dd_{rail} c2p_{name} pad_{name} {OUTPUT_CELL}",
-            f"lbond_{name} pad_{name} bond_{name} {settings.package_nh}n",
-            f"rbond_{name} bond_{name} trace_{name}_0 {settings.package_ohms}",
+            f"lbond_{name} pad_{name} bond_{name} {case['bond']:g}n",
+            f"rbond_{name} bond_{name} series_{name} {settings.package_ohms}",
+            f"rseries_{name} series_{name} {nodes[0]} {settings.series_ohms}",
         ]
-        # The trace is lumped in sections because ngspice's lossless line stalled the time step in these decks.
-        for section in range(TRACE_SECTIONS):
-            end = f"load_{name}" if section == TRACE_SECTIONS - 1 else f"trace_{name}_{section + 1}"
+        for section in range(sections):
             lines += [
-                f"ltrace_{name}_{section} trace_{name}_{section} {end} {trace_nh:.6g}n",
-                f"ctrace_{name}_{section} {end} 0 {trace_pf:.6g}p",
+                f"ltrace_{name}_{section} {nodes[section]} {nodes[section + 1]} {section_nh:.6g}n",
+                f"ctrace_{name}_{section} {nodes[section + 1]} 0 {section_pf:.6g}p",
             ]
-        lines.append(f"cload_{name} load_{name} 0 {settings.load_pf}p")
+        lines.append(f"cpin_{name} load_{name} 0 {PIN_PF:g}p")
         if name == "clk":
             source = pwl(0, core, CLOCK_EDGE, C2P_RAMP)
         elif name == "sclk":
             source = pwl(0, core, CLOCK_EDGE + case["delays"].get(SYMBOL_CLOCK, 0.0), C2P_RAMP)
-        elif name == "quiet":
+        elif name in quiet_names:
             source = f"dc {0 if falling else core}"
         else:
             at = CLOCK_EDGE + case["offset"] + case["delays"].get(slot["port"], 0.0)
@@ -535,7 +545,7 @@ def edge_deck(case, settings, arrangement, south, frame, remote, ohms, geometry,
         # A nodeset at the starting state of each level shifter latch spares the operating point its gmin steps.
         if name in ("clk", "sclk"):
             high = False
-        elif name == "quiet":
+        elif name in quiet_names:
             high = not falling
         else:
             high = falling
@@ -548,18 +558,34 @@ def edge_deck(case, settings, arrangement, south, frame, remote, ohms, geometry,
             lines.append(f".nodeset v({node}_{name})={io if high else 0}")
 
     stop = CLOCK_EDGE + PERIOD / 2
-    rail_nodes = [f"v(ss_{slot['name']}) v(dd_{slot['name']})" for slot in arrangement]
-    lines += control(pdk, [
-        f"tran 20p {stop:.4f}n",
-        "meas tran bounce max v(ss_clk)",
-        "meas tran droop min v(dd_clk)",
-        "meas tran quiet_high max v(load_quiet)",
-        "meas tran quiet_low min v(load_quiet)",
+    rail_nodes = [f"v(ss_{name}) v(dd_{name})" for edge in EDGES for name in sorted(case["rails"][edge])]
+    measures = [f"tran 20p {stop:.4f}n"]
+    probes = []
+    for edge, victims in EDGES.items():
+        clock, quiet = victims["clock"], victims["quiet"]
+        measures += [
+            f"meas tran {edge}_bounce max v(ss_{clock})",
+            f"meas tran {edge}_droop min v(dd_{clock})",
+            f"meas tran {edge}_quiet_high max v(load_{quiet})",
+            f"meas tran {edge}_quiet_low min v(load_{quiet})",
+        ]
+        probes += [f"v(load_{clock}) v(load_{quiet})"]
+    lines += control(pdk, measures + [
         "set wr_singlescale",
         "set wr_vecnames",
-        f"wrdata {case['key']}.txt v(load_clk) v(load_quiet) v(pad_clk) v(pad_quiet) {' '.join(rail_nodes)}",
+        f"wrdata {case['key']}.txt {' '.join(probes)} {' '.join(rail_nodes)}",
     ])
     return "\n".join(lines) + "\n", stop
+
+
+def trace_sections(load_pf, ohms):
+    """Sections, nH and pF of each section of the trace that carries a board load less the receiver's pin."""
+    trace_pf = load_pf - PIN_PF
+    if trace_pf <= 1e-9:
+        return 0, 0.0, 0.0
+    delay_ns = ohms * trace_pf * 1e-3
+    sections = max(1, math.ceil(delay_ns / SECTION_NS - 1e-9))
+    return sections, ohms * ohms * trace_pf * 1e-3 / sections, trace_pf / sections
 
 
 # RUNS
@@ -634,29 +660,34 @@ def crossings(times, values, level):
     return found
 
 
-def judge(case, text, waves, thresholds, margin, io):
+def judge(case, edge, text, waves, thresholds, margin, io):
+    """Verdicts of one edge's clock and quiet line in one run."""
     key = case["key"]
+    victims = EDGES[edge]
     times = waves["time"]
-    clock = waves["v(load_clk)"]
+    clock = waves[f"v(load_{victims['clock']})"]
     result = {
-        "bounce": measurement(text, "bounce", key),
-        "droop": io - measurement(text, "droop", key),
-        "quiet_high": measurement(text, "quiet_high", key),
-        "quiet_low": measurement(text, "quiet_low", key),
+        "bounce": measurement(text, f"{edge}_bounce", key),
+        "droop": io - measurement(text, f"{edge}_droop", key),
+        "quiet_high": measurement(text, f"{edge}_quiet_high", key),
+        "quiet_low": measurement(text, f"{edge}_quiet_low", key),
     }
-    bounce_names = [name for name in waves if name.startswith("v(ss_")]
-    droop_names = [name for name in waves if name.startswith("v(dd_")]
-    worst_ground = max(bounce_names, key=lambda name: max(waves[name]))
-    worst_power = min(droop_names, key=lambda name: min(waves[name]))
-    result["edge_bounce"] = (max(waves[worst_ground]), worst_ground[5:-1].replace("u_pad_", ""))
-    result["edge_droop"] = (io - min(waves[worst_power]), worst_power[5:-1].replace("u_pad_", ""))
+    rails = [name[5:-1] for name in waves if name.startswith("v(ss_") and name[5:-1] in case["rails"][edge]]
+    if not rails:
+        raise CheckError(f"{key}: no rail waveforms of the {edge} edge")
+    worst_ground = max(rails, key=lambda name: max(waves[f"v(ss_{name})"]))
+    worst_power = min(rails, key=lambda name: min(waves[f"v(dd_{name})"]))
+    result["edge_bounce"] = (max(waves[f"v(ss_{worst_ground})"]), worst_ground.replace("u_pad_", ""))
+    result["edge_droop"] = (io - min(waves[f"v(dd_{worst_power})"]), worst_power.replace("u_pad_", ""))
 
     failures = []
+    result["crossing"] = True
     for label, level in (("VIL", thresholds["vil"]), ("VIH", thresholds["vih"])):
         found = crossings(times, clock, level)
         result[label] = found
         if len(found) != 1 or found[0][1] != "rise":
-            failures.append(f"clock crosses {label} {len(found)} times")
+            failures.append(f"{victims['port']} crosses {label} {len(found)} times")
+            result["crossing"] = False
 
     # Margins of the clock edge: the highest bump before it and the lowest point after its first peak.
     first = result["VIL"][0][0] if result["VIL"] else times[-1]
@@ -679,16 +710,19 @@ def judge(case, text, waves, thresholds, margin, io):
             peak = value
         elif value < peak - 0.02:
             result["after"] = value if result["after"] is None else min(result["after"], value)
+
     if case["polarity"] == "fall":
-        limit = thresholds["vil"] - margin
+        result["limit"] = thresholds["vil"] - margin
         result["quiet"] = result["quiet_high"]
-        if result["quiet_high"] > limit:
-            failures.append(f"quiet low line reaches {result['quiet_high']:.3f} V above {limit:.3f} V")
+        result["margin"] = result["limit"] - result["quiet"]
+        if result["margin"] < 0:
+            failures.append(f"{edge} quiet line held low reaches {result['quiet']:.3f} V above {result['limit']:.3f} V")
     else:
-        limit = thresholds["vih"] + margin
+        result["limit"] = thresholds["vih"] + margin
         result["quiet"] = result["quiet_low"]
-        if result["quiet_low"] < limit:
-            failures.append(f"quiet high line falls to {result['quiet_low']:.3f} V below {limit:.3f} V")
+        result["margin"] = result["quiet"] - result["limit"]
+        if result["margin"] < 0:
+            failures.append(f"{edge} quiet line held high falls to {result['quiet']:.3f} V below {result['limit']:.3f} V")
     result["failures"] = failures
     return result
 
@@ -718,41 +752,81 @@ def group_delays(east, groups, step):
     return delays, slacks
 
 
+def parse_list(option, text, convert=str, allowed=None):
+    try:
+        values = [convert(word) for word in text.split(",") if word.strip()]
+    except ValueError:
+        raise CheckError(f"{option} {text} is not a list")
+    if not values or (allowed and any(value not in allowed for value in values)):
+        raise CheckError(f"{option} {text} is not a list of {', '.join(allowed) if allowed else 'values'}")
+    return values
+
+
+def load_cases(text, ring_lightest, symbol_lightest):
+    """Board load of each link in each load case, pF."""
+    cases = {}
+    for name in parse_list("--loads", text):
+        match = re.fullmatch(r"(\d+(?:\.\d+)?)pF", name)
+        if name == "lightest":
+            cases[name] = {"ring": ring_lightest, "sym": symbol_lightest}
+        elif match:
+            cases[name] = {"ring": float(match.group(1)), "sym": float(match.group(1))}
+        else:
+            raise CheckError(f"load case {name} is not lightest or a load such as 5pF")
+        if min(cases[name].values()) < PIN_PF:
+            raise CheckError(f"load case {name} is lighter than the receiver's pin ({PIN_PF:g} pF)")
+    return cases
+
+
+def south_neighbour(south):
+    clock = next((pad for pad in south if pad["port"] == SYMBOL_CLOCK), None)
+    if clock is None:
+        raise CheckError(f"{SYMBOL_CLOCK} is not on the south edge")
+    others = [pad for pad in south if pad is not clock]
+    return min(others, key=lambda pad: (abs(pad["x"] - clock["x"]), pad["port"]))
+
+
 def main():
     parser = argparse.ArgumentParser(
-        description="Simultaneous switching of the east edge's ring outputs, judged at the neighbour's input thresholds.")
-    parser.add_argument("--out", required=True, help="build folder for decks, logs and waveforms")
+        description="Simultaneous switching of the east edge's ring outputs and the south edge's symbol outputs, "
+                    "judged at the neighbour's input thresholds.")
+    parser.add_argument("--out", required=True, help="build folder for decks, logs, waveforms and summary.tsv")
     parser.add_argument("--def", dest="layout", help="layout DEF whose pads are simulated")
     parser.add_argument("--pinout", help="study: pinout whose pads are simulated, in place of a layout")
-    parser.add_argument("--arrivals", help="fast-corner c2p arrivals of the ring outputs (scripts/pad_arrivals.tcl); "
+    parser.add_argument("--arrivals", help="fast-corner c2p arrivals of the link outputs (scripts/pad_arrivals.tcl); "
                         "without it every data edge sits at the offset alone (study)")
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--tech-lef", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "ihp-sg13g2", "lef", "sg13g2_tech.lef"))
     parser.add_argument("--ngspice", default="ngspice")
-    parser.add_argument("--package-nh", type=float, default=5.0, help="bond wire and package lead of each pad, nH")
+    parser.add_argument("--bonds", default="5,6.5", help="bond wire and package lead of every pad, nH, one case each")
     parser.add_argument("--package-ohms", type=float, default=0.15, help="bond wire and package lead of each pad, ohm")
     parser.add_argument("--rail", choices=("partial", "resistive"), default="partial",
                         help="ring rails with their partial inductance from the geometry, or resistive alone (study)")
     parser.add_argument("--trace-ohms", type=float, default=50.0)
-    parser.add_argument("--trace-ns", type=float, default=0.2)
-    parser.add_argument("--load-pf", type=float, default=10.0)
-    parser.add_argument("--margin", type=float, default=0.1, help="noise margin of the quiet line, V")
+    parser.add_argument("--series-ohms", type=float, default=33.0,
+                        help="the card's series resistor at each link output pin, ohm")
+    parser.add_argument("--loads", default="lightest,5pF,10pF",
+                        help="load cases: lightest, or NpF for every output (a study for other values)")
+    parser.add_argument("--ring-lightest-pf", type=float, default=4.0, help="ring outputs' board load in the lightest case")
+    parser.add_argument("--sym-lightest-pf", type=float, default=2.0, help="symbol outputs' board load in the lightest case")
+    parser.add_argument("--margin", type=float, default=0.1, help="noise margin of the quiet lines, V")
     parser.add_argument("--corners", default="fast,typ")
+    parser.add_argument("--polarities", default="fall,rise")
     parser.add_argument("--offsets", default="-1,-0.5,0,0.5,1", help="data edge minus clock edge, ns")
     parser.add_argument("--bad", action="store_true", help="remove every IOVSS pad off the east edge")
-    parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, data and frame delayed in groups")
+    parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, ring data and frame delayed in groups")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--timeout", type=float, default=600.0, help="per deck, s")
+    parser.add_argument("--timeout", type=float, default=900.0, help="per deck, s")
     arguments = parser.parse_args()
 
     started = time.time()
     try:
-        corners = arguments.corners.split(",")
-        for name in corners:
-            if name not in ("fast", "typ"):
-                raise CheckError(f"corner {name} is not fast or typ")
-        offsets = [float(value) for value in arguments.offsets.split(",")]
+        corners = parse_list("--corners", arguments.corners, allowed=("fast", "typ"))
+        polarities = parse_list("--polarities", arguments.polarities, allowed=POLARITIES)
+        offsets = parse_list("--offsets", arguments.offsets, float)
+        bonds = parse_list("--bonds", arguments.bonds, float)
+        loads = load_cases(arguments.loads, arguments.ring_lightest_pf, arguments.sym_lightest_pf)
         groups, step = parse_stagger(arguments.stagger)
         ngspice = shutil.which(arguments.ngspice)
         if not ngspice:
@@ -784,22 +858,24 @@ def main():
         if arguments.layout and not arguments.arrivals:
             raise CheckError("a layout needs its arrivals (--arrivals)")
         arrivals = read_arrivals(arguments.arrivals, signals) if arguments.arrivals else {}
-        # The symbol outputs launch on the same clk edges and return their current through the south rails.
-        south = []
-        if arrivals:
-            south = [{"name": short_name(pad["port"]), "port": pad["port"], "x": pad["x"], "y": pad["y"]}
-                     for pad in signals if pad["edge"] == "south" and pad["port"].startswith("sym_out_")]
-            if len(south) != 12:
-                raise CheckError(f"{len(south)} symbol outputs on the south edge, not 12")
+        south = [{"name": short_name(pad["port"]), "port": pad["port"], "x": pad["x"], "y": pad["y"]}
+                 for pad in signals if pad["edge"] == "south" and pad["port"].startswith("sym_out_")]
+        if len(south) != 12:
+            raise CheckError(f"{len(south)} symbol outputs on the south edge, not 12")
         delays = {port: stagger.get(port, 0.0) + arrivals.get(port, 0.0) for port in set(stagger) | set(arrivals)}
+        quiet_rails = {"east": next(slot["name"] for slot in arrangement if slot["port"] == QUIET_SLOT),
+                       "south": south_neighbour(south)["name"]}
+        rails = {"east": {slot["name"] for slot in arrangement},
+                 "south": {pad["name"] for pad in south} | {pad["pad"] for pad in remote if pad["edge"] == "south"}}
 
         # MODEL
         print("Model")
         for net in ("iovss", "iovdd"):
             parts = ", ".join(f"{layer} {width:g} um at {sheet[layer]:g} ohm/sq" for layer, width in sorted(widths[net].items()))
             print(f"  {net} rail: {parts}: {ohms[net] * pitch * 1000:.2f} mohm per {pitch:g} um pitch")
-        print("  east edge, south to north: " + " ".join(
-            f"{slot['name']}@{slot['y']:g}" for slot in arrangement))
+        print("  east edge, south to north: " + " ".join(f"{slot['name']}@{slot['y']:g}" for slot in arrangement))
+        print("  south symbol outputs, west to east: " + " ".join(
+            f"{pad['name']}@{pad['x']:g}" for pad in sorted(south, key=lambda pad: pad["x"])))
         print("  other I/O supply pads on the ring rail: " + " ".join(f"{pad['pad']}@({pad['x']:g},{pad['y']:g})" for pad in remote))
         if arguments.rail == "partial":
             for net in ("iovss", "iovdd"):
@@ -816,17 +892,24 @@ def main():
                       f"mutual {matrix[0][1]:.3f} nH")
         else:
             print("  study: ring rails resistive alone")
-        print(f"  every supply and signal bond {arguments.package_nh:g} nH and {arguments.package_ohms:g} ohm to an ideal board; "
-              "the pads' core vdd and vss are ideal")
-        print(f"  board net: bond, {arguments.trace_ohms:g} ohm trace of {arguments.trace_ns:g} ns in {TRACE_SECTIONS} LC sections, "
-              f"{arguments.load_pf:g} pF to board ground")
+        print(f"  every supply and signal bond {', '.join(f'{bond:g}' for bond in bonds)} nH (one case each) and "
+              f"{arguments.package_ohms:g} ohm to an ideal board; the pads' core vdd and vss are ideal")
+        print(f"  every link output and quiet line: {arguments.series_ohms:g} ohm in series between its bond and its trace")
+        for name, load in loads.items():
+            parts = []
+            for link, label in (("ring", "ring"), ("sym", "symbol")):
+                sections, section_nh, section_pf = trace_sections(load[link], arguments.trace_ohms)
+                parts.append(f"{label} {load[link]:g} pF = {arguments.trace_ohms:g} ohm trace of "
+                             f"{arguments.trace_ohms * (load[link] - PIN_PF) * 1e-3:g} ns in {sections} sections of "
+                             f"{section_nh:.4g} nH and {section_pf:.4g} pF + {PIN_PF:g} pF pin")
+            print(f"  load {name}: " + "; ".join(parts))
         print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; window to {CLOCK_EDGE + PERIOD / 2:.3f} ns")
-        print(f"  quiet line: one more {OUTPUT_CELL} on the rails at the slot of {QUIET_SLOT}")
+        print(f"  quiet lines: one more {OUTPUT_CELL} on the rails at the slot of {QUIET_SLOT} (east, beside clk) and of "
+              f"{next(pad['port'] for pad in south if pad['name'] == quiet_rails['south'])} (south, beside sclk), "
+              "each with the board net of its link")
         if arrivals:
             print(f"  c2p edges after ring_out_clk's, fast corner, from {arguments.arrivals}: "
                   + " ".join(f"{short_name(port)} {arrivals[port]:.3f}" for port in sorted(arrivals, key=arrivals.get)))
-            print("  symbol outputs switching with the ring's, on the south rails: "
-                  + " ".join(f"{pad['name']}@{pad['x']:g}" for pad in south))
         if groups > 1:
             for delay in sorted(set(stagger.values()), reverse=True):
                 ports = [short_name(port) for port, value in stagger.items() if value == delay]
@@ -836,6 +919,7 @@ def main():
                   "from the pinout's slacks less the added delay")
         if arguments.bad:
             print("  bad input: every IOVSS pad off the east edge is removed")
+        sys.stdout.flush()
 
         # RECEIVER THRESHOLDS
         thresholds = {}
@@ -851,76 +935,145 @@ def main():
         print("Receiver (sg13g2_IOPadIn, unity gain points of pad to p2c): " + ", ".join(
             f"{name} {low:.3f}/{high:.3f} V" for name, (low, high) in receivers.items()))
         print(f"  VIL {thresholds['vil']:.3f} V, VIH {thresholds['vih']:.3f} V, quiet line margin {arguments.margin:g} V")
+        sys.stdout.flush()
 
         # EDGE RUNS
         cases = []
         for corner in corners:
-            for polarity in ("fall", "rise"):
-                for offset in offsets:
-                    key = f"{corner}_{polarity}_{offset:+.2f}".replace("+", "p").replace("-", "m").replace(".", "")
-                    cases.append({"corner": corner, "polarity": polarity, "offset": offset, "delays": delays,
-                                  "key": key, "label": f"{corner} corner, data {polarity}, offset {offset:+g} ns"})
+            for polarity in polarities:
+                for load in loads:
+                    for bond in bonds:
+                        for offset in offsets:
+                            key = f"{corner}_{polarity}_{load}_{bond:g}nH_{offset:+.2f}"
+                            key = key.replace("+", "p").replace("-", "m").replace(".", "")
+                            cases.append({"corner": corner, "polarity": polarity, "load": load, "loads": loads[load],
+                                          "bond": bond, "offset": offset, "delays": delays, "rails": rails, "key": key,
+                                          "label": f"{corner} corner, data {polarity}, load {load}, bonds {bond:g} nH, "
+                                                   f"offset {offset:+g} ns"})
+        print(f"{len(cases)} runs on {arguments.jobs} jobs")
+        sys.stdout.flush()
         results = {}
         errors = []
+
+        def simulate(case):
+            text, stop = edge_deck(case, arguments, arrangement, south, quiet_rails, frame, remote, ohms, geometry, pdk)
+            text, seconds, attempt = run_deck(ngspice, folder, case["key"], text, arguments.timeout)
+            waves = read_waves(os.path.join(folder, f"{case['key']}.txt"), case["key"], stop)
+            judged = {}
+            for edge in EDGES:
+                judged[edge] = judge(case, edge, text, waves, thresholds, arguments.margin, CORNERS[case["corner"]]["io"])
+                judged[edge]["seconds"] = seconds
+                judged[edge]["attempt"] = attempt
+            return judged
+
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-            futures = {}
-            for case in cases:
-                text, stop = edge_deck(case, arguments, arrangement, south, frame, remote, ohms, geometry, pdk)
-                futures[case["key"]] = (case, stop, pool.submit(run_deck, ngspice, folder, case["key"], text, arguments.timeout))
-            for key, (case, stop, future) in futures.items():
+            futures = {case["key"]: pool.submit(simulate, case) for case in cases}
+            for key, future in futures.items():
                 try:
-                    text, seconds, attempt = future.result()
-                    waves = read_waves(os.path.join(folder, f"{key}.txt"), key, stop)
-                    results[key] = judge(case, text, waves, thresholds, arguments.margin, CORNERS[case["corner"]]["io"])
-                    results[key]["seconds"] = seconds
-                    results[key]["attempt"] = attempt
+                    results[key] = future.result()
                 except CheckError as error:
                     errors.append(str(error))
+                except Exception as error:
+                    errors.append(f"{key}: {type(error).__name__}: {error}")
     except CheckError as error:
         print(f"SSN ERROR {error}")
         return 2
-    except Exception as error:
-        print(f"SSN ERROR {type(error).__name__}: {error}")
-        return 2
 
-    # TABLE
+    # RUNS TABLE
     print()
-    print(f"{'corner':6} {'data':4} {'offset':>6} {'IOVSS':>6} {'IOVDD':>6} {'worst IOVSS':>18} {'worst IOVDD':>18} "
-          f"{'clk VIL':>13} {'clk VIH':>13} {'bump':>5} {'after':>5} {'quiet':>6} {'run':>4}  verdict")
-    print(f"{'':6} {'':4} {'ns':>6} {'bounce':>6} {'droop':>6} {'on edge':>18} {'on edge':>18} {'ns':>13} {'ns':>13} "
-          f"{'V':>5} {'V':>5} {'V':>6} {'s':>4}")
+    print(f"{'edge':5} {'corner':6} {'data':4} {'load':8} {'bond':>4} {'offset':>6} {'IOVSS':>6} {'IOVDD':>6} "
+          f"{'worst IOVSS':>18} {'worst IOVDD':>18} {'clk VIL':>13} {'clk VIH':>13} {'bump':>5} {'after':>5} {'quiet':>6} "
+          f"{'run':>4}  verdict")
+    print(f"{'':5} {'':6} {'':4} {'':8} {'nH':>4} {'ns':>6} {'bounce':>6} {'droop':>6} {'on edge':>18} {'on edge':>18} "
+          f"{'ns':>13} {'ns':>13} {'V':>5} {'V':>5} {'V':>6} {'s':>4}")
+
+    def timing(found):
+        return ",".join(f"{moment * 1e9:.3f}{'' if direction == 'rise' else 'f'}" for moment, direction in found) or "none"
+
+    def volts(value):
+        return "-" if value is None else f"{value:.2f}"
+
     failures = []
     for case in cases:
-        if case["key"] not in results:
-            print(f"{case['corner']:6} {case['polarity']:4} {case['offset']:>+6.1f}  no result")
-            continue
-        result = results[case["key"]]
-
-        def timing(found):
-            return ",".join(f"{moment * 1e9:.3f}{'' if direction == 'rise' else 'f'}" for moment, direction in found) or "none"
-
-        def volts(value):
-            return "-" if value is None else f"{value:.2f}"
-
-        verdict = "pass" if not result["failures"] else "FAIL: " + "; ".join(result["failures"])
-        print(f"{case['corner']:6} {case['polarity']:4} {case['offset']:>+6.1f} {result['bounce']:>6.3f} {result['droop']:>6.3f} "
-              f"{result['edge_bounce'][0]:>6.3f} {result['edge_bounce'][1]:>11} {result['edge_droop'][0]:>6.3f} {result['edge_droop'][1]:>11} "
-              f"{timing(result['VIL']):>13} {timing(result['VIH']):>13} {volts(result['bump']):>5} {volts(result['after']):>5} "
-              f"{result['quiet']:>6.3f} {result['seconds']:>4.0f}{'r' * result['attempt'] or ' '} {verdict}")
-        failures += [f"{case['key']}: {text}" for text in result["failures"]]
+        for edge in EDGES:
+            lead = f"{edge:5} {case['corner']:6} {case['polarity']:4} {case['load']:8} {case['bond']:>4g} {case['offset']:>+6.1f}"
+            if case["key"] not in results:
+                print(f"{lead}  no result")
+                continue
+            result = results[case["key"]][edge]
+            verdict = "pass" if not result["failures"] else "FAIL: " + "; ".join(result["failures"])
+            print(f"{lead} {result['bounce']:>6.3f} {result['droop']:>6.3f} "
+                  f"{result['edge_bounce'][0]:>6.3f} {result['edge_bounce'][1]:>11} "
+                  f"{result['edge_droop'][0]:>6.3f} {result['edge_droop'][1]:>11} "
+                  f"{timing(result['VIL']):>13} {timing(result['VIH']):>13} {volts(result['bump']):>5} "
+                  f"{volts(result['after']):>5} {result['quiet']:>6.3f} {result['seconds']:>4.0f}"
+                  f"{'r' * result['attempt'] or ' '} {verdict}")
+            failures += [f"{case['key']} {edge}: {text}" for text in result["failures"]]
     print()
-    print("Criteria: the clock at its load crosses VIL and VIH once each, rising, and never again in the window;")
-    print(f"  the quiet line stays below VIL - {arguments.margin:g} V when held low and above VIH + {arguments.margin:g} V when held high.")
-    print("Bounce and droop are at the clock's slot, against the board supply. Bump is the clock's highest bump before its edge,")
-    print(f"  after its lowest point after the edge's first peak, both at its load; {len(cases)} runs in {time.time() - started:.0f} s.")
-    if any(result["attempt"] for result in results.values()):
+    print("Criteria: each link clock at its load crosses VIL and VIH once each, rising, and never again in the window;")
+    print(f"  each quiet line stays below VIL - {arguments.margin:g} V when held low and above VIH + {arguments.margin:g} V "
+          "when held high.")
+    print("Bounce and droop are at the edge's clock slot, against the board supply. Bump is the clock's highest bump before "
+          "its edge,")
+    print("  after its lowest point after the edge's first peak, both at its load.")
+    if any(result["attempt"] for judged in results.values() for result in judged.values()):
         print(f"  r: the run stalled and was repeated at gmin {GMIN[1]:g}; rr: it stalled again and was repeated at "
               f"gmin {GMIN[0]:g} with tighter tolerances ({ATTEMPTS[2].strip()}).")
+
+    # SUMMARY
+    columns = ["edge", "victim", "corner", "data", "load", "bond_nH", "runs", "peak_V", "criterion_V", "margin_V",
+               "crossing", "bump_V", "after_V", "verdict"]
+    rows = []
+    for edge, victims in EDGES.items():
+        for victim in ("quiet", "clock"):
+            for corner in corners:
+                for polarity in polarities:
+                    for load in loads:
+                        for bond in bonds:
+                            group = [case for case in cases if (case["corner"], case["polarity"], case["load"], case["bond"])
+                                     == (corner, polarity, load, bond)]
+                            found = [results[case["key"]][edge] for case in group if case["key"] in results]
+                            row = {"edge": edge, "victim": "quiet" if victim == "quiet" else victims["port"], "corner": corner, "data": polarity,
+                                   "load": load, "bond_nH": f"{bond:g}", "runs": f"{len(found)}/{len(group)}",
+                                   "peak_V": "-", "criterion_V": "-", "margin_V": "-", "crossing": "-", "bump_V": "-",
+                                   "after_V": "-"}
+                            if len(found) < len(group):
+                                row["verdict"] = "ERROR"
+                            elif victim == "quiet":
+                                worst = min(found, key=lambda result: result["margin"])
+                                row.update(peak_V=f"{worst['quiet']:.3f}", criterion_V=f"{worst['limit']:.3f}",
+                                           margin_V=f"{worst['margin']:+.3f}",
+                                           verdict="pass" if worst["margin"] >= 0 else "FAIL")
+                            else:
+                                bad = sum(1 for result in found if not result["crossing"])
+                                bumps = [result["bump"] for result in found if result["bump"] is not None]
+                                afters = [result["after"] for result in found if result["after"] is not None]
+                                row.update(crossing="pass" if not bad else f"FAIL {bad}/{len(found)}",
+                                           bump_V=f"{max(bumps):.3f}" if bumps else "none",
+                                           after_V=f"{min(afters):.3f}" if afters else "none",
+                                           verdict="pass" if not bad else "FAIL")
+                            rows.append(row)
+    widths = {column: max(len(column), *(len(row[column]) for row in rows)) for column in columns}
+    print()
+    print(f"Summary over the offsets {', '.join(f'{offset:+g}' for offset in offsets)} ns: the quiet line's worst peak "
+          "(highest held low, lowest held high) and its margin to the criterion; the clock's crossings, highest bump "
+          "before its edge and lowest point after it")
+    print("  ".join(column.ljust(widths[column]) for column in columns).rstrip())
+    for row in rows:
+        print("  ".join(row[column].ljust(widths[column]) for column in columns).rstrip())
+    summary = os.path.join(folder, "summary.tsv")
+    with open(summary, "w") as handle:
+        handle.write("\t".join(columns) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[column] for column in columns) + "\n")
+    print(f"{len(cases)} runs in {time.time() - started:.0f} s on {arguments.jobs} jobs; summary in {summary}")
+
     if errors:
-        print("SSN ERROR " + "; ".join(errors))
+        print(f"SSN ERROR {len(errors)} of {len(cases)} runs: " + "; ".join(errors[:4]) + ("; ..." if len(errors) > 4 else ""))
         return 2
     if failures:
-        print(f"SSN FAIL {len(failures)} of {len(cases) * 3} judgements: " + "; ".join(failures[:4]) + ("; ..." if len(failures) > 4 else ""))
+        print(f"SSN FAIL {len(failures)} of {len(cases) * len(EDGES) * 3} judgements: " + "; ".join(failures[:4])
+              + ("; ..." if len(failures) > 4 else ""))
         return 1
     print("SSN PASS")
     return 0
