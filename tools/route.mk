@@ -58,6 +58,7 @@ gds: final
 picture-final: final
 	$(LAYOUT_STAGE) $(LAYOUT_STAMPS)/picture_final $(ROUTE_DIR)/furth_chip_routed.png \
 	  "$(LAYOUT_DIR)/final.def flow/picture_routed.tcl" sh -c '\
+	  mkdir -p $(ROUTE_DIR) && \
 	  DEF_FILE=$(LAYOUT_DIR)/final.def IMAGE_FILE=$(ROUTE_DIR)/furth_chip_routed.png \
 	  QT_QPA_PLATFORM=offscreen $(LAYOUT_ORFS) run RUN_SCRIPT=$(abspath flow/picture_routed.tcl) \
 	    RUN_LOG_NAME_STEM=picture_final OPENROAD_EXE=$(shell command -v openroad)'
