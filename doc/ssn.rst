@@ -189,8 +189,11 @@ The same table goes to ``summary.tsv`` in the output folder. A run that
 cannot complete (ngspice missing, a model that does not load, a
 measurement missing, a time-out) ends the check with ``SSN ERROR`` and exit
 code 2. A run whose time step stalls is repeated at a larger ``gmin``
-(marked ``r``), and once more at the first ``gmin`` with tighter
-tolerances (``rr``). Every node has 1 nA a volt to ground (``rshunt``),
+(marked ``r``), once more at the first ``gmin`` with tighter
+tolerances (``rr``), and a last time with a looser absolute current and
+voltage tolerance (``rrr``: ``abstol`` 1e-10 A, ``vntol`` 0.1 mV), which
+five decks of the release run needed once the card's series resistors
+were in the board nets. Every node has 1 nA a volt to ground (``rshunt``),
 without which the coupled rail inductors stalled the time step at some
 corner nodes.
 
@@ -226,6 +229,8 @@ option                                effect
 ``--ring-lightest-pf``                the lightest case's ring load (4 pF)
 ``--sym-lightest-pf``                 the lightest case's symbol load (2 pF)
 ``--bonds``                           bond inductances, one case each (5 and 6.5 nH)
+``--series-ohms``                     the card's series resistor (33 ohm); 0 for
+                                      a study without it
 ``--bad``                             removes every IOVSS pad off the east edge
 ``--pinout``                          study: the pads of a pinout table instead
 ``--stagger 4:0.233``                 study: ring data in groups, the most setup

@@ -38,7 +38,8 @@ EDGES = {
 GMIN = (1e-6, 4e-6)
 # Solver settings of each try at a deck whose time step stalls: the first, a larger gmin, then the first gmin
 # with tighter tolerances.
-ATTEMPTS = (f"gmin={GMIN[0]:g} ", f"gmin={GMIN[1]:g} ", f"gmin={GMIN[0]:g} reltol=0.002 abstol=1e-11 vntol=1e-5 ")
+ATTEMPTS = (f"gmin={GMIN[0]:g} ", f"gmin={GMIN[1]:g} ", f"gmin={GMIN[0]:g} reltol=0.002 abstol=1e-11 vntol=1e-5 ",
+            f"gmin={GMIN[0]:g} reltol=0.002 abstol=1e-10 vntol=1e-4 chgtol=1e-15 ")
 
 # Kit model corners. The slow one serves the receiver's thresholds only.
 CORNERS = {
