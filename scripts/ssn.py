@@ -1019,7 +1019,8 @@ def main():
     print("  after its lowest point after the edge's first peak, both at its load.")
     if any(result["attempt"] for judged in results.values() for result in judged.values()):
         print(f"  r: the run stalled and was repeated at gmin {GMIN[1]:g}; rr: it stalled again and was repeated at "
-              f"gmin {GMIN[0]:g} with tighter tolerances ({ATTEMPTS[2].strip()}).")
+              f"gmin {GMIN[0]:g} with tighter tolerances ({ATTEMPTS[2].strip()}); rrr: it stalled a third time and was "
+              f"repeated with looser ones ({ATTEMPTS[3].strip()}).")
 
     # SUMMARY
     columns = ["edge", "victim", "corner", "data", "load", "bond_nH", "runs", "peak_V", "criterion_V", "margin_V",
