@@ -545,8 +545,9 @@ and what we did; the trial layouts and studies named are in
        south-east corner's supply pads (symbol groups between the ring's),
        and at 6.5 nH no stagger that setup allows is enough without a
        33 ohm series resistor at each output pin, which the card must now
-       fit. Run: ``make ssn`` over the whole case matrix in the release
-       run.
+       fit. Run: ``make ssn`` over the whole case matrix on the release
+       build passed, 0.388 V (east) and 0.399 V (south) at worst, both at
+       6.5 nH (``runs/release_1_2.rst``).
    * - R15-3
      - The load range has no rule between a link's data and clock loads,
        so hold and setup fail inside it (clock at 10 pF, data at 4 pF:
@@ -580,8 +581,9 @@ and what we did; the trial layouts and studies named are in
      - The pad's ``max_capacitance`` lies below the loads.
      - minor
      - As before, the output pad pins are listed for sign-off's electrical
-       check with the reason (10 pF inside the delay tables); the release
-       run's electrical result is in the run record.
+       check with the reason (10 pF inside the delay tables). The release
+       run's electrical check passed, 19 of 19 items, at 10 pF against the
+       tables' 15 pF.
    * - R15-7
      - "Slot ``k`` in group ``k mod 4``" contradicts the group sizes if
        ``k`` counts pad slots.

@@ -41,34 +41,40 @@ Supply pads).
   VSS and IOVSS in its ground plane.
 - Decoupling for IOVDD belongs at the two east corner groups (north slots
   19 to 27 and south slots 24 to 27) and at the east edge's two IOVSS pads.
-- The core draws about 15 mA on the workload (17.6 mW at 1.2 V), so two
-  pairs of 1.2 V pins hold the static drop to 0.25% (3.0 mV, sign-off's ir
-  check in release 1.1's run); no dynamic drop analysis was made, and the
+- The core draws about 15 mA on the workload (17.4 mW at 1.2 V), so two
+  pairs of 1.2 V pins hold the static drop to 0.26% (3.1 mV, sign-off's ir
+  check in release 1.2's run); no dynamic drop analysis was made, and the
   coefficient clear command, which writes six banks a cycle, was not run
   for power.
 
 Power
 -----
 
-Sign-off's power check gave 48.57 mW at the typical corner on the
-workload, in release 1.1's run (``make signoff`` on commit 159d546), as in
-release 1.0's. The
+Sign-off's power check gave 50.10 mW at the typical corner on the
+workload, in release 1.2's run (``make signoff`` on commit 2112723),
+against 48.57 mW in releases 1.0 and 1.1. The
 activity is the bench's ``workload`` run, all four clocks at their
 functional rates (``clk``, ``ring_in_clk`` and ``sym_in_clk`` at 87.5 MHz,
 ``spi_sclk`` at 20 MHz), simulated without cell delays, so glitch power is
 left out.
 
-=========================  =========
-part                       mW
-=========================  =========
-output pads into 10 pF     30.95
-SRAMs                      5.09
-registers                  6.78
-clock network              3.80
-logic                      1.96
-leakage                    0.02
-total                      48.57
-=========================  =========
+=========================  =========  =========
+part                       1.1 (mW)   1.2 (mW)
+=========================  =========  =========
+output pads into 10 pF     30.95      32.67
+SRAMs                      5.09       5.09
+registers                  6.78       6.79
+clock network              3.80       3.37
+logic                      1.96       2.18
+leakage                    0.02       0.02
+total                      48.57      50.10
+=========================  =========  =========
+
+The output pads take 1.72 mW more with the same activity and load. Their
+inputs now rise and fall in about 0.1 ns behind the pad buffers, where
+release 1.1's weak last cells gave up to 0.56 ns; we did not analyse the
+pads' power tables further, nor the logic's and the clock network's
+changes, which come with the stagger's cells and the new placement.
 
 Link timing at the pins
 -----------------------
@@ -76,22 +82,31 @@ Link timing at the pins
 Each link carries its own forwarded clock, generated on the output pad
 from ``clk`` through a clock gate, so the pin timing is counted from the
 forwarded clock's rising edge at its pin (interface notes, Pins). The ring
-outputs leave in four groups after ``ring_out_clk`` (specification,
-Transmitters), so on the card the 25 ring data and frame lines change at
-different times within the window, never before the clock's edge.
+outputs leave in two groups and the symbol outputs in three after their
+clocks (specification, Stagger), so on the card a link's lines change at
+different times within the window, never before the clock's edge. The
+pinout gives each output's window at the link's lightest load and at
+10 pF (pinout, Output windows).
 
-The slacks are sign-off's timing in release 1.1's run, worst over each group
+The slacks are sign-off's timing in release 1.2's run, worst over each group
 of pins, against the windows of the interface notes (pinout, Signal pads,
 for every pad):
 
 ======================================  ===============  ================  ===============
 pins                                    window (ns)      setup, slow (ns)  hold, fast (ns)
 ======================================  ===============  ================  ===============
-``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +0.790            +0.614
-``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.087            +0.144
-``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +2.653            +0.328
-``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +1.207            +0.461
+``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +1.363            +0.467
+``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.415            +0.103
+``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +2.954            +0.228
+``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.619            +0.507
 ======================================  ===============  ================  ===============
+
+The inputs are timed with 1.0 ns edges at the pins. A sender's
+``sg13g2_IOPadOut16mA`` into 10 pF gives about 3.5 ns at the slow corner,
+and with such edges the ring inputs' setup slack was -0.435 ns on a trial
+layout of this release (design review, R15-4). Until that is fixed, the
+ring inputs' timing holds for edges of 2 ns or faster at the pins
+(+0.641 ns on the same layout); this is listed open.
 
 - Hold at the pins assumes the same load on every ring output and on
   ``ring_out_clk``. A data line much lighter than the clock's would switch
@@ -117,9 +132,9 @@ Board loads
   lines in an OR gate, which works because every deselected chip drives
   low, and firmware stays as it was. The gate's delay, the trace and the
   master's setup share the pin's output budget, 40% of the ``spi_sclk``
-  period (20 ns at 20 MHz). Into 10 pF the pin keeps +20.972 ns of setup
-  slack at the slow corner and +2.631 ns of hold at the fast one, in
-  release 1.1's run (pinout).
+  period (20 ns at 20 MHz). Into 10 pF the pin keeps +23.165 ns of setup
+  slack at the slow corner and +2.024 ns of hold at the fast one, in
+  release 1.2's run (pinout).
 - The lines can't be wired together, and the master's MISO pins must be
   inputs from its reset on. Each ``spi_cs_n`` needs a pull-up so that a
   master still in reset selects no chip. The pad drives a defined level
@@ -265,11 +280,11 @@ transmit register's top bit, position 33 of chain 2 in the chain list
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1's layout, the ECO's,
-into ``build/eco/handoff/``. The set of release 1.1 was made by ``make
-handoff THREADS=8`` on the build of the clean ``make signoff`` run, at the
-same commit (159d546), without rebuilding any stage. Release 1.0's set
-comes from ``make handoff`` at its own commit.
+``make handoff`` writes the views of the final layout into
+``build/handoff/``. The set of release 1.2 was made by ``make handoff
+THREADS=8`` on the build of the clean ``make signoff`` run, at the same
+commit (2112723), without rebuilding any stage: 12 views. The sets of
+releases 1.0 and 1.1 come from ``make handoff`` at their own commits.
 
 ===================================  ==========================================
 file                                 content
@@ -298,7 +313,7 @@ CORNER is ``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C``.
 Nothing built is committed: the views are made by make from the committed
 files.
 
-- Each view is made from one copy of ``build/eco/flow/final.def``; the
+- Each view is made from one copy of ``build/flow/final.def``; the
   target stops if ``final.gds`` is older than it.
 - Parasitics come from OpenROAD's extraction with the platform's IHP rules,
   as sign-off extracts them. The rules are nominal, so capacitance is

@@ -191,42 +191,43 @@ GDS
 Figures
 -------
 
-Sign-off's timing groups (slack, electrical, clocks) on ``final.def`` of
-the current scripts and netlist, worst slack in ns:
+Sign-off's timing in release 1.2's run (``make signoff`` on commit
+2112723, ``runs/release_1_2.rst``), worst slack in ns:
 
 =====  ==========  ========================  ======
 mode   corner      setup                     hold
 =====  ==========  ========================  ======
-func   slow        +0.102 (``ring_out``;     +0.270
-                   registers +0.181)
-func   typical     +1.859                    +0.163
-func   fast        +2.780                    +0.086
-shift  slow        +1.260                    +0.270
-shift  typical     +3.388                    +0.163
-shift  fast        +3.996                    +0.086
+func   slow        +0.235 (a lane's product  +0.255
+                   register; link outputs
+                   +0.415)
+func   typical     +2.057                    +0.163
+func   fast        +2.929                    +0.090
+shift  slow        +2.661                    +0.255
+shift  typical     +4.084                    +0.163
+shift  fast        +3.900                    +0.090
 =====  ==========  ========================  ======
 
-- Clocks: clock-pin slew 81 ps at the typical corner; port registers of
-  ``ring_in_clk`` 0.539 ns from the mean (12 of 41 over 0.5) on this
-  netlist, where the netlist before passed with the same scripts (see
-  Open).
-- Electrical: only ``spi_miso``'s pad (see Open).
-- Global routing: 245 tracks over the adjusted capacity on this netlist
-  (39 on the one before), on edges that all keep free tracks; detailed
-  routing and the routed repair end with no violation.
-- Run times on 4 threads: clock tree with its repair 17 s, global route
-  with repair 16 s, detailed route 24 s, routed repair 30 s, final
-  extraction 10 s, GDS merge 15 s, seal ring and fill 4.5 min; from the
-  floorplan to ``final.gds`` 7.7 min. The same scripts give the same DEF
-  run after run.
-- Cells: 567,000 um2 of standard cells, 58% of the core less the memories
-  (55% after placement); the tree, hold and port buffers make up the rest.
+- Clocks: clock-pin slew 78 ps at the typical corner; every port register
+  within its bar.
+- Electrical: every pin within its limits; the output pads' board load is
+  held to their delay tables (sign-off configuration).
+- The routed repair's setup repair found nothing to do on this layout
+  (``RSZ-0098`` in its log) and added 274 stagger cells and 117 hold
+  cells; 957 nets were routed again, with no violation.
+- The whole flow from the netlist to ``final.def`` takes about 6 minutes
+  on 4 threads, and the GDS with seal ring and fill about 5 more. The same
+  scripts give the same DEF run after run: the release run's ``final.def``
+  equals the last trial's, byte for byte.
+- Cells: 564,351 um2 of standard cells, 58.1% of the core less the
+  memories.
 
 Open
 ----
 
-- Global routing overflow over the adjusted capacity rose from 39 to 245
-  tracks with this netlist; the congestion map has not been read again.
+- Global routing ends 336 tracks over the adjusted capacity on 310 gcell
+  edges in release 1.2's layout (245 before release 1.0's last netlist
+  change), with no edge short of tracks; detailed routing then ends with
+  no violation. The congestion map has not been read again.
 - ``spi_miso``'s tri-state pad sees 10.25 pF at its outside pin: the
   board's 10 pF and the pad pin's own 0.25 pF, over the 10 pF that its
   tables reach. The layout adds nothing there; the load or the pad cell
@@ -261,10 +262,15 @@ Open
   the markers out of the report as well.
 - ``Pad.fR`` markers of the bond pads against their I/O cells are noted by
   sign-off and not counted.
-- LVS and the antenna deck have not run on ``final.gds``.
+- LVS ran in every release run since; the stricter antenna deck of the
+  sign-off notes ran by hand on release 1.2's GDS and found no marker.
 
 Release 1.1: the ECO on the routed layout
 -----------------------------------------
+
+This section describes commit 159d546, where the ECO's targets and
+scripts stay; release 1.2 builds the layout from ``rtl/`` and has no ECO
+of this kind.
 
 Release 1.1 leaves release 1.0's layout as it is but for ``spi_miso``'s
 pad (specification, Resets). ``make eco-layout`` rebuilds release 1.0's

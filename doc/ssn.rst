@@ -241,12 +241,48 @@ option                                effect
 Results
 -------
 
+Release 1.2
+~~~~~~~~~~~
+
+``make ssn ssn-bad`` on the build of release 1.2's clean run (``make
+signoff`` on commit 2112723, whose own ``ssn`` step stalled in five decks
+and ended in an error), at commit 7856ea2 with the fourth solver try,
+with sign-off's parasitics and the layout's arrivals: ``SSN PASS``. The
+ring data reach their pads 0.63 to 0.67 ns and 1.38 to 1.46 ns after
+``ring_out_clk``'s edge at the fast corner, and the symbol data 1.00 to
+1.08, 1.54 to 1.61 and 2.07 to 2.16 ns after ``sym_out_clk``'s. The
+quiet lines' worst peak over the five offsets, in V, held low with
+falling data (criterion 0.453 V at most) and held high with rising data
+(0.716 V at least):
+
+======  ======  ====  ======================  ======================  ======================
+edge    corner  data  lightest, 5 / 6.5 nH    5 pF, 5 / 6.5 nH        10 pF, 5 / 6.5 nH
+======  ======  ====  ======================  ======================  ======================
+east    fast    fall  0.334 / 0.380           0.330 / 0.375           0.327 / 0.388
+east    fast    rise  3.085 / 2.999           3.101 / 3.030           3.066 / 2.983
+east    typ     fall  0.185 / 0.216           0.200 / 0.237           0.203 / 0.245
+east    typ     rise  3.003 / 2.947           3.018 / 2.972           2.987 / 2.934
+south   fast    fall  0.322 / 0.399           0.314 / 0.374           0.322 / 0.394
+south   fast    rise  3.080 / 2.965           3.186 / 3.106           3.115 / 3.023
+south   typ     fall  0.192 / 0.235           0.200 / 0.244           0.196 / 0.242
+south   typ     rise  3.013 / 2.938           3.038 / 2.989           3.022 / 2.966
+======  ======  ====  ======================  ======================  ======================
+
+The worst margins are 65 mV on the east edge (fast corner, 10 pF, 6.5 nH)
+and 54 mV on the south edge (fast corner, lightest load, 6.5 nH). Both
+clocks cross each threshold once, rising, in all 120 runs. The bad input
+fails on its criteria. The studies that chose the groups and the series
+resistor are in ``runs/release_1_2.rst``.
+
+Releases 1.0 and 1.1
+~~~~~~~~~~~~~~~~~~~~
+
 The results below come from releases 1.0 and 1.1 with the old board
 model (east edge only, 5 nH bonds, a 0.2 ns trace and 10 pF at the
 receiver), run by ``scripts/ssn_east.py``.
 
 Before the change
-~~~~~~~~~~~~~~~~~
+^^^^^^^^^^^^^^^^^
 
 On the layout of c622896 (pad ring and output timing as before), with
 this model and that layout's arrivals, the check fails at the fast corner
@@ -266,7 +302,7 @@ as above, four groups 0.233 ns apart (study)            0.366 to 0.383   pass
 ======================================================  ===============  ========
 
 The chip
-~~~~~~~~
+^^^^^^^^
 
 ``make ssn`` in the clean run of the release (``make signoff`` on commit
 6475e8b, ``runs/closure.rst``) passed, with the ring and symbol outputs at

@@ -6,7 +6,11 @@ The function is verified at four levels: the reference model's own checks
 (``tb/README.rst`` lists its runs and what they leave out), the ring of four
 chips on RTL, and the project's own structural simulations below. The
 sign-off command runs the bench, coverage, mutants and the gate-level runs
-itself.
+itself. One control mutant survives the bench because no pin can show it;
+``make miter-98`` proves that with a formal miter of the ring store, and
+``make miter-98-visible`` shows the miter failing on a mutant that a pin
+can see (``tb/README.rst``, Surviving mutants). Both run in ``make ci`` and
+``make signoff``.
 
 Scan shift and reset
 --------------------

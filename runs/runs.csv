@@ -16,3 +16,8 @@ trial_2,c622896 + working tree,signoff timing,func,-1.015,-1.015,-0.198,,,,runs/
 trial_3,c622896 + working tree,signoff timing,func,0.088,0,0.092,,,575020,runs/closure.rst
 release_1.0,6475e8b,signoff,func,0.088,0,0.092,,0,575020,runs/closure.rst
 release_1.1,159d546,signoff,func,0.088,0,0.092,,0,575007,runs/release_1_1.rst
+trial_b12,b3b2b58,signoff timing,func,0.280,0,0.087,,,,runs/release_1_2.rst
+trial_t1,b3b2b58 + working tree,signoff timing,func,-0.222,-0.409,-0.322,,,,runs/release_1_2.rst
+trial_t2,3bb4ac6 + working tree,signoff timing,func,0.165,0,0.073,,,,runs/release_1_2.rst
+trial_t4,3bb4ac6 + working tree,signoff timing,func,0.178,0,0.090,,,,runs/release_1_2.rst
+trial_t5,dfd432c + working tree,signoff timing,func,0.235,0,0.090,,,,runs/release_1_2.rst
