@@ -67,7 +67,8 @@ routing: top_layer         tool: the check counts the 91 ports on their
 Every own check passed in the same run but the switching check, which
 ended in an error: five of its 120 decks stalled in the simulator. With a
 fourth solver try added (commit 4f2acb2), ``make ssn ssn-bad`` ran again on
-the same build at commit 7856ea2 (``runs/release_1_2.rst``). The hand-off
+the same build at commit 7856ea2 and passed in 120 of 120 runs, its bad
+input failing as it must (``runs/release_1_2.rst``). The hand-off
 views (``make handoff``), the pinout and the picture come from the same
 build.
 

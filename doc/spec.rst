@@ -701,8 +701,9 @@ the grid's DC current limits (Power grid).
 
 Release 1.2 keeps these pads and their slots, and the outline with them.
 It meets the switching criterion at every board load from each link's
-lightest up to 10 pF by the stagger above (Transmitters), not by more
-supply pads, for which the ring has no free slot. The switching check
+lightest up to 10 pF by the stagger and the card's series resistors
+(Transmitters), not by more supply pads, for which the ring has no free
+slot. The switching check
 covers both output edges in SPICE with the kit's pad netlists and the
 rails' estimated inductance:
 
