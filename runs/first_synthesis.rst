@@ -33,12 +33,12 @@ smaller than the plan's 2,140 um (see the first placement).
 
 Timing with ideal clocks (``make sdc-check``):
 
-=====  =========  ========
+=====  ==========  =========
 mode   setup (ns)  hold (ns)
-=====  =========  ========
-func   -0.131     -0.589
-shift  +1.461     -0.589
-=====  =========  ========
+=====  ==========  =========
+func   -0.131      -0.589
+shift  +1.461      -0.589
+=====  ==========  =========
 
 The func miss is ``ring_out_data``: with ideal clocks the forwarded clock
 does not yet carry its output pad's 4.6 ns, which a built tree adds. The
