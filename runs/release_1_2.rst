@@ -35,7 +35,10 @@ t5     symbol groups 0.99, 1.485, 1.98 ns              +0.235     +0.090    ring
 =====  ==============================================  =========  ========  ======================================
 
 Setup and hold are sign-off's worst over func and shift at the three
-corners, in ns. t3 was stopped when the stagger changed.
+corners, in ns. t3 was stopped when the stagger changed. b12 and t1 ran
+while the plan was being written, before its commit (3bb4ac6), and t2 to
+t5 while the review's findings were being answered: they are the studies
+behind the revised plan (eed1fc2), which the release run then built.
 
 t1's setup miss was not an output: ``u_core.g_lane[7].u_lane.product_re_q[19]``
 missed by 0.222 ns at sign-off's slow corner, where the flow's own
