@@ -35,6 +35,35 @@ the link's lightest load (4 pF ring, 2 pF symbol) and at 10 pF, from
 sign-off's extracted parasitics with the output loads set to each value
 in turn.
 
+Input edges
+-----------
+
+Every input is timed with the edges of the interface notes (Pins), rising
+and falling apart: the slowest edge as ``set_input_transition -max``,
+which the late paths take, and the fastest as ``-min``, which the early
+paths take, on data and forwarded clocks alike. The timer reads the
+cells' Liberty first, which measures edges from 20 to 80%, and scales an
+edge by 4/3 into the pads' 10 to 90% measure. The constraints therefore
+hold three quarters of each 10 to 90% figure, so that the pad's tables
+see the measured or required edge itself; the ring's measured edges are
+slower than a ramp in their last 10%, so this is the longer reading of
+the two. In scan shift the tester's edges, 0.3 to 2.0 ns, apply to every
+input.
+
+A link's data and clock leave one chip through one pad kind, with loads
+matched within 1 pF, so their edges track: in each run of the switching
+check the ring clock's edge at the pin lies within about 0.5 ns of its
+data's. We take no credit for it, and time each pin over its whole range
+independently, which covers every combination the card allows. Little
+is lost that way, because the receivers capture on the clock's rising
+edge and the pad's rising delay hardly depends on the edge. The paths
+that start on the rising half of a receiver and end on its falling half
+(the store writes) see the clock's falling edge at its slowest against
+its rising edge at its fastest in hold, and the other way round in setup.
+
+The port budgets stay as they were: ring 5.7 ns, symbol link 4.0 ns, SPI
+40% of the ``spi_sclk`` period.
+
 Timing exceptions
 -----------------
 

@@ -101,12 +101,13 @@ pins                                    window (ns)      setup, slow (ns)  hold,
 ``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.619            +0.507
 ======================================  ===============  ================  ===============
 
-The inputs are timed with 1.0 ns edges at the pins. A sender's
-``sg13g2_IOPadOut16mA`` into 10 pF gives about 3.5 ns at the slow corner,
-and with such edges the ring inputs' setup slack was -0.435 ns on a trial
-layout of this release (design review, R15-4). Until that is fixed, the
-ring inputs' timing holds for edges of 2 ns or faster at the pins
-(+0.641 ns on the same layout); this is listed open.
+The inputs are timed with the edges of the interface notes (Pins): the
+ring's as the upstream chip's output stage delivers them into 4 to 7 pF,
+and the symbol link's as the DSP must deliver them, 0.3 to 3.5 ns. With
+release 1.1's and 1.2's 1.0 ns the ring inputs kept +1.363 ns of setup,
+but the same layout with the ring's real edges into 10 pF would not sign
+off at all, since they exceed the input pad's 3.5 ns (specification,
+Receivers).
 
 - Hold at the pins assumes the same load on every ring output and on
   ``ring_out_clk``. A data line much lighter than the clock's would switch
@@ -146,19 +147,27 @@ Board loads
   resistor at the chip is recommended on such a line. As a single
   asynchronous output, ``spi_miso`` adds little to the switching noise.
 - The two links' outputs are specified from the lightest load that the
-  card can present up to 10 pF. A load is the trace with the receiver's
-  pin at its end, taken as 1 pF for pin, bond wire and package lead.
+  card can present to the heaviest. A load is the trace with the
+  receiver's pin at its end, taken as 1 pF for pin, bond wire and package
+  lead.
 
-  ====  ========  ================================================
-  link  lightest  reason
-  ====  ========  ================================================
-  ring  4 pF      The neighbour chip stands across the card. Its
-                  trace is at least 3 cm of 50 ohm line, about
-                  3 pF on FR-4, plus the neighbour's pin.
-  sym   2 pF      The DSP stands alongside the chip. Its trace can
-                  be as short as 1 cm, about 1 pF, plus the DSP's
-                  pin.
-  ====  ========  ================================================
+  ====  ========  ========  ================================================
+  link  lightest  heaviest  reason
+  ====  ========  ========  ================================================
+  ring  4 pF      7 pF      The neighbour chip stands across the card. Its
+                            trace is at least 3 cm of 50 ohm line, about
+                            3 pF on FR-4, plus the neighbour's pin. At most
+                            6 cm (6 pF) keeps the edge at the neighbour's
+                            pin within its input pad's 3.5 ns at the slow
+                            corner.
+  sym   2 pF      10 pF     The DSP stands alongside the chip. Its trace can
+                            be as short as 1 cm, about 1 pF, plus the DSP's
+                            pin.
+  ====  ========  ========  ================================================
+
+  The ring's limit binds the card's layout: chip 3's outputs close the
+  ring to chip 0, so the four chips must stand in a square or a circle,
+  not in a row. Sign-off still times every output into 10 pF.
 
   A lighter load makes the output edges faster, which adds to the
   switching noise, and shortens the data's and the forwarded clock's pad

@@ -396,7 +396,13 @@ A link's data and frame outputs leave in groups after its forwarded
 clock. The routed repair adds delay cells between each register and its
 buffer until the data reach the pad's ``c2p`` at their group's time after
 the forwarded clock's edge there at the fast corner, to 0.03 ns, counted
-from the early data to the late clock. The groups take the outputs in turn
+from the early data to the late clock. In each round the repair adds the
+kit's longest delay cell (``sg13g2_dlygate4sd3_1``, about 0.24 ns at the
+fast corner in front of a pad buffer) as often as it fits in what is
+missing, or else one of the longest that fits once
+(``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``,
+about 0.14, 0.10 and 0.05 ns). Release 1.2 made the last steps of
+``sg13g2_buf_1`` alone, up to seven in a row. The groups take the outputs in turn
 along the edge: the ``k``-th data or frame output from the south (east
 edge) or the west (south edge), counted from 0 and skipping the clock and
 the supply pads, goes into group ``k`` modulo the number of groups. So each
@@ -460,8 +466,84 @@ kept +0.28 ns of setup at sign-off's slow corner, and a symbol output at
 +0.3 ns at least. The window between the two bounds is 0.74 ns on the
 ring and 1.36 ns on the symbol link at the fast corner.
 
+Receivers
+---------
+
+Each link receiver captures its beats on the rising edge of its forwarded
+clock and writes them to its store on the falling edge (Symbol link and
+store, Ring link and store). Data, frame and clock enter on
+``sg13g2_IOPadIn``. The pad switches near 20% of the I/O supply (0.55 to
+0.62 V, the switching check's receiver), so its delay depends on the
+input edge in one direction only. At the slow corner its rising delay
+stays at 0.13 ns for any edge up to 3.5 ns (10 to 90%), while its falling
+delay grows from 0.68 ns at 0.12 ns to 1.18 ns at 1.2 ns, 1.82 ns at
+2.4 ns and 2.39 ns at 3.5 ns, about 0.5 ns for each ns of edge (kit
+Liberty). The tables end at 3.5 ns, the pad's ``max_transition``, and
+sign-off's electrical check fails a slower edge.
+
+A slow falling data edge therefore reaches the receive register late,
+while the capturing rising clock edge does not move. Matched edges on
+data and clock give no credit, since only the data's falling delay
+grows.
+
+Edges at the pins
+~~~~~~~~~~~~~~~~~
+
+The ring inputs come from the upstream chip's output stage, this design's
+(Transmitters). Their edges at the pin are measured in the switching
+check's own circuit, with the pad, the 33 ohm resistor, the trace and the
+1 pF pin, at the fast corner into the lightest load and at the slow
+corner into the heaviest. At the slow corner into 10 pF the edges reach
+4.0 to 4.6 ns, beyond the pad's 3.5 ns (release 1.2's layout): no chip on
+the ring could then sign off the edges that its neighbour sends. The
+slowest edge grows about 0.35 ns for each pF at the slow corner, and
+``ring_in_clk`` rises in 3.35 ns into 7 pF and in 3.60 ns into 8 pF.
+So the ring's board load is limited to 7 pF (integration notes, Board
+loads), and the ring inputs are timed with the edges of 4 pF at the fast
+corner and of 7 pF at the slow one. The symbol inputs come from the DSP,
+whose pads the project does not know: the card must deliver edges of 0.3
+to 3.5 ns at the pins, the pad's range. The interface notes (Pins) give
+every input's edges and their sources.
+
+Capture clock
+~~~~~~~~~~~~~
+
+Release 1.2's layout, timed with these edges in place of 1.0 ns, keeps
++0.489 ns of setup slack on the ring inputs at the slow corner and
++0.455 ns of hold at the fast corner (its sign-off parasitics; +1.363 and
++0.467 ns with 1.0 ns edges). That meets the +0.3 ns target with little
+to spare for a new layout, while hold has more than it needs. The whole
+``ring_in_clk`` domain is therefore clocked a little later: one
+``sg13g2_dlygate4sd2_1`` stands between the clock pad's first tree buffer
+and the functional input (``A0``) of the ring clock mux
+(``u_ring_clock_mux``), about 0.30 ns at the slow corner and 0.14 ns at the
+fast one. That splits the surplus about evenly, for about +0.8 ns of
+setup and +0.3 ns of hold. The clock tree script finds the mux from the
+pad's ``p2c`` pin and adds delay cells until the slow corner's arrival at
+``A0`` has grown by ``RING_CAPTURE_DELAY`` (0.3 ns, flow settings).
+
+- Every register of the domain moves alike, so its internal paths and
+  the port registers' place around the domain's mean arrival, which
+  sign-off holds within 0.5 ns, do not change.
+- Scan shift brings ``clk`` through the mux's other input and does not
+  see the delay. The ring inputs' hold cells are set by shift mode's hold
+  at the fast corner, against ``clk``, and stay as they were; functional
+  hold at the fast corner pays the 0.14 ns from its surplus.
+- The receive registers stay where placement puts them. Moving them into
+  the rows behind the west pads would save about 0.8 ns of wire and
+  buffers at the slow corner, but shift mode's hold needs the same data
+  path delay at the fast corner, so the hold repair would put that delay
+  back as delay cells.
+
+The symbol receivers keep their clock: with 3.5 ns edges release 1.2's
+layout keeps +1.751 ns of setup at the slow corner and +0.212 ns of hold
+at the fast one.
+
 Budgets
-~~~~~~~
+-------
+
+Output paths
+~~~~~~~~~~~~
 
 One output path, from the ``clk`` pin to the data pin, against its
 forwarded clock's path to its pin. Cell figures are the kit's Liberty,
@@ -491,6 +573,43 @@ stagger. A lighter load shortens the data's and the clock's pad alike, so
 the window at the pins moves little with the load as long as both see the
 same load. The pinout gives each output's window against its forwarded
 clock at the link's lightest load and at 10 pF.
+
+Input paths
+~~~~~~~~~~~
+
+The worst path from each link's data pins, from the sender's launch edge
+to the receive register, against the next rising edge of the forwarded
+clock at its pin for setup and the same edge for hold. The figures are
+release 1.2's layout with its sign-off parasitics, timed with the edges
+of the interface notes (Pins): the slowest falling edge for setup and
+the fastest rising edge for hold, since the pad's rising delay is the
+shorter. The capture delay is this release's plan (Capture clock).
+
+=============================================  =========  =========  =========  =========
+item                                           ring slow  ring fast  sym slow   sym fast
+                                               (setup)    (hold)     (setup)    (hold)
+=============================================  =========  =========  =========  =========
+sender's input delay (max, min)                5.70       0.00       4.00       0.00
+input pad (falling 2.9 or 3.5 ns, rising)      2.25       0.07       2.70       0.08
+wire and buffers                               0.61       0.00       0.00       0.00
+hold delay cells                               2.72       1.10       3.24       0.99
+logic                                          0.72       0.00       1.47       0.17
+data at the register                           12.00      1.17       11.41      1.23
+clock pin to register, release 1.2             1.73       0.76       2.41       1.07
+capture delay, this release                    0.30       0.14       n/a        n/a
+uncertainty                                    0.35       0.05       0.35       0.05
+register setup, hold                           0.32       -0.10      0.32       -0.10
+slack, release 1.2's layout                    +0.49      +0.46      +1.75      +0.21
+slack with the capture delay                   +0.79      +0.31      +1.75      +0.21
+=============================================  =========  =========  =========  =========
+
+Setup takes the data at the register against one period plus the clock,
+less uncertainty and setup time; hold takes it against the clock plus
+uncertainty and hold time. The hold delay cells come from shift mode,
+where the tester drives these pins against ``clk`` and ``clk`` reaches
+the receive registers through the test mux at 0.9 ns at the fast corner.
+They make most of the setup path at the slow corner, and shortening the
+wire would only bring more of them.
 
 Enable
 ------
