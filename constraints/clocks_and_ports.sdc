@@ -25,8 +25,35 @@ set_timing_derate -late 1.05
 # BOARD
 set_load 10.0 [all_outputs]
 
-# Board edges. The input pads' delay hardly depends on them up to their 3.5 ns limit.
-set_input_transition 1.0 [all_inputs]
+# BOARD EDGES
+# Each input's fastest and slowest edge at its pin, rising and falling, from
+# the interface notes (Pins). The values are 20 to 80% times, the measure of
+# the cells' Liberty, which the timer reads first; the pads' Liberty counts
+# 10 to 90%, and the timer scales a value by 4/3 into it. The slowest edge
+# times the late paths and the fastest the early ones, on data and clocks
+# alike, so a link's data and clock edges are not taken to track.
+set board_edges {
+    {ring_in_data[*] ring_in_frame}              {0.56 2.36 0.49 2.18}
+    {ring_in_clk}                                {0.68 2.51 0.49 2.18}
+    {sym_in_data[*] sym_in_frame sym_in_clk}     {0.23 2.625 0.23 2.625}
+    {clk}                                        {0.23 0.75 0.23 0.75}
+    {symbol_start rst_n}                         {0.23 2.625 0.23 2.625}
+    {spi_sclk spi_cs_n spi_mosi}                 {0.23 2.625 0.23 2.625}
+    {test_mode scan_en scan_in[*]}               {0.23 1.50 0.23 1.50}
+}
+
+# In scan shift the tester drives every input with its own edges.
+set tester_edges {0.23 1.50 0.23 1.50}
+foreach {ports edges} $board_edges {
+    if {$test_clocking} {
+        set edges $tester_edges
+    }
+    lassign $edges rise_fastest rise_slowest fall_fastest fall_slowest
+    set_input_transition -rise -min $rise_fastest [get_ports $ports]
+    set_input_transition -rise -max $rise_slowest [get_ports $ports]
+    set_input_transition -fall -min $fall_fastest [get_ports $ports]
+    set_input_transition -fall -max $fall_slowest [get_ports $ports]
+}
 
 # Scan shift: the tester drives and strobes each pin against clk.
 set tester_delay [expr {0.4 * $clk_period}]
