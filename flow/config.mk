@@ -81,6 +81,11 @@ export CTS_MAX_SKEW = 0.15
 # Routing moved one port register 34 ps against the tree's estimate.
 export PORT_REGISTER_SPREAD = 0.42
 export PORT_REGISTER_BUFFER = sg13g2_buf_2
+# The ring receivers' capture clock at the slow corner, derived in the
+# specification (Receivers)
+export RING_CAPTURE_DELAY = 0.3
+export RING_CAPTURE_CELL = sg13g2_dlygate4sd2_1
+export RING_CAPTURE_CELL_DELAY = 0.3
 export POST_CTS_TCL = $(FLOW_SOURCE)/post_cts.tcl
 export CONSTRAINTS_SDC ?= $(FLOW_SOURCE)/../constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -115,6 +120,6 @@ export SYM_STAGGER_GROUPS = 3
 export SYM_STAGGER_FIRST = 0.99
 export SYM_STAGGER_STEP = 0.495
 export STAGGER_TOLERANCE = 0.03
-export STAGGER_CELL = sg13g2_dlygate4sd3_1
-export STAGGER_CELL_DELAY = 0.24
-export STAGGER_FINE_CELL = sg13g2_buf_1
+# Delay cells of the stagger, longest first, with their delay at the fast
+# corner in front of a pad buffer
+export STAGGER_CELLS = sg13g2_dlygate4sd3_1:0.24 sg13g2_dlygate4sd2_1:0.14 sg13g2_dlygate4sd1_1:0.10 sg13g2_buf_1:0.05

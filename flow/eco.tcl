@@ -125,11 +125,18 @@ foreach link {RING SYM} {
         continue
       }
       incr short
-      set count [expr { int($missing / $::env(STAGGER_CELL_DELAY)) }]
-      set cell $::env(STAGGER_CELL)
+      # The longest delay cell as often as it fits, else the longest that fits
+      # once, else the shortest
+      lassign [split [lindex $::env(STAGGER_CELLS) 0] :] cell delay
+      set count [expr { int($missing / $delay) }]
       if { $count == 0 } {
         set count 1
-        set cell $::env(STAGGER_FINE_CELL)
+        foreach entry [lrange $::env(STAGGER_CELLS) 1 end] {
+          lassign [split $entry :] cell delay
+          if { $delay <= $missing } {
+            break
+          }
+        }
       }
 
       # Each cell goes in front of the pad buffer, beside the register.

@@ -1,5 +1,5 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco.odb 5_route.sdc
+load_design 5_5_eco_setup.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 global_connect
 

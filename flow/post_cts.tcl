@@ -100,6 +100,68 @@ foreach clock [get_clocks {ring_in_clk sym_in_clk}] {
 unset_case_analysis [get_ports test_mode]
 utl::info FLW 991 "$added buffers added before port registers."
 
+# RING RECEIVERS' CAPTURE CLOCK
+# The ring inputs arrive with the slow falling edges of the upstream chip's
+# output stage, and the input pad's fall delay grows with the edge, so the
+# whole ring_in_clk domain is clocked RING_CAPTURE_DELAY later at the slow
+# corner (specification, Receivers). The delay cells stand between the pad's
+# tree and the clock mux's functional input, so shift mode, where clk
+# comes through the mux's other input, keeps its hold at the ring inputs.
+proc clock_mux_input { block pad } {
+  set net [[[$block findInst $pad] findITerm p2c] getNet]
+  for { set depth 0 } { $depth < 8 } { incr depth } {
+    set next {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set inst [$iterm getInst]
+      if { [$inst findITerm A0] ne "NULL" && [$inst findITerm S] ne "NULL" } {
+        return "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+      set output [$inst findITerm X]
+      if { [string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" } {
+        set next [$output getNet]
+      }
+    }
+    if { $next eq "" } {
+      break
+    }
+    set net $next
+  }
+  utl::error FLW 988 "No clock mux behind $pad."
+}
+
+proc clock_arrival { clock pin scene } {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+  if { ![regexp [format {\(%s \^\) r \S+:(\S+)} $clock] $text -> late] || ![string is double -strict $late] } {
+    utl::error FLW 987 "No $clock arrival at $pin in scene $scene: $text"
+  }
+  return $late
+}
+
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set mux_input [clock_mux_input $block u_pad_ring_in_clk]
+set slow_scene [lsearch -inline -glob [lmap scene [sta::scenes] { $scene name }] *slow*]
+set start [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene]
+set capture_cells 0
+while { [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start
+        < $::env(RING_CAPTURE_DELAY) - $::env(RING_CAPTURE_CELL_DELAY) / 2 } {
+  if { $capture_cells >= 8 } {
+    utl::error FLW 986 "Eight cells did not delay ring_in_clk by $::env(RING_CAPTURE_DELAY) ns."
+  }
+  lassign [[sta::sta_to_db_pin [get_pins $mux_input]] getAvgXY] found x y
+  set cell [insert_buffer -buffer_cell $::env(RING_CAPTURE_CELL) -load_pins [get_pins $mux_input] \
+    -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
+    -buffer_name ring_capture -net_name ring_capture]
+  set_dont_touch $cell
+  incr capture_cells
+  estimate_parasitics -placement
+}
+utl::info FLW 989 [format "ring_in_clk delayed %.3f ns at %s by %d cells before %s." \
+  [expr { [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start }] $slow_scene $capture_cells $mux_input]
+
 # REPAIR AT BOTH CORNERS
 # With both corners in one session the forwarded clocks' latency mixes them,
 # so the repair would delay the link outputs to twice the hold they need:
