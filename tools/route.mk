@@ -3,6 +3,7 @@ ROUTE_SOURCES_CTS = flow/config.mk flow/post_cts.tcl flow/timing_report.tcl flow
 ROUTE_SOURCES_GROUTE = flow/config.mk flow/route.tcl flow/post_groute.tcl
 ROUTE_SOURCES_DROUTE = flow/config.mk
 ROUTE_SOURCES_ECO = flow/config.mk flow/eco.tcl flow/corner_parasitics.tcl flow/scale_spef.py flow/timing_report.tcl flow/clock_report.tcl $(LAYOUT_CONSTRAINTS)
+ROUTE_SOURCES_ECO_SETUP = flow/config.mk flow/eco_setup.tcl flow/corner_parasitics.tcl flow/scale_spef.py $(LAYOUT_CONSTRAINTS)
 ROUTE_SOURCES_FINAL = flow/config.mk flow/final.tcl flow/corner_parasitics.tcl flow/scale_spef.py flow/timing_report.tcl flow/clock_report.tcl
 ROUTE_SOURCES_GDS = flow/config.mk flow/finish_gds.py
 
@@ -17,7 +18,7 @@ ROUTE_ORFS = $(LAYOUT_ORFS) CTS_ARGS="$(ROUTE_TREE_ARGS)" PNR_AIM_PARTS="-noise_
 ROUTE_RUN = $(ROUTE_ORFS) run RUN_SCRIPT=
 
 # STAGES AFTER PLACEMENT
-.PHONY: cts groute route eco final gds picture-final
+.PHONY: cts groute route eco eco-setup final gds picture-final
 
 cts: place
 	$(LAYOUT_STAGE) $(LAYOUT_STAMPS)/cts $(LAYOUT_DIR)/7_cts.def \
@@ -42,9 +43,14 @@ eco: route
 	  "$(LAYOUT_DIR)/9_route.def $(ROUTE_SOURCES_ECO)" sh -c '\
 	  DEF_FILE=$(LAYOUT_DIR)/10_eco.def $(ROUTE_RUN)$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco'
 
-final: eco
+eco-setup: eco
+	$(LAYOUT_STAGE) $(LAYOUT_STAMPS)/eco_setup $(LAYOUT_DIR)/11_eco_setup.def \
+	  "$(LAYOUT_DIR)/10_eco.def $(ROUTE_SOURCES_ECO_SETUP)" sh -c '\
+	  DEF_FILE=$(LAYOUT_DIR)/11_eco_setup.def $(ROUTE_RUN)$(abspath flow/eco_setup.tcl) RUN_LOG_NAME_STEM=5_5_eco_setup'
+
+final: eco-setup
 	$(LAYOUT_STAGE) $(LAYOUT_STAMPS)/final $(LAYOUT_DIR)/final.def \
-	  "$(LAYOUT_DIR)/10_eco.def $(ROUTE_SOURCES_FINAL)" sh -c '\
+	  "$(LAYOUT_DIR)/11_eco_setup.def $(ROUTE_SOURCES_FINAL)" sh -c '\
 	  DEF_FILE=$(LAYOUT_DIR)/final.def $(ROUTE_RUN)$(abspath flow/final.tcl) RUN_LOG_NAME_STEM=6_final'
 
 gds: final
