@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import os
 import re
 import sys
@@ -296,6 +297,168 @@ def change(report, port, record):
         raise Unreadable(f"{where}: the change {record['margin']:.4f} ns gives a slack of {slack:.4f}, the report {record['slack']:.4f}")
 
 
+RECEIVED = ("ring_in_clk", "sym_in_clk")
+SETTINGS = ("slowest", "fastest", "constraints")
+EDGE_COLUMNS = {("rise", "min"): 0, ("rise", "max"): 1, ("fall", "min"): 2, ("fall", "max"): 3}
+TRANSITIONS = {"^": "rise", "v": "fall"}
+PLAIN_LINES = ("clock network delay (propagated)", "clock source latency", "clock uncertainty",
+               "clock reconvergence pessimism", "library setup time", "library hold time")
+
+
+def finite(text, where):
+    value = float(text)
+    if not math.isfinite(value):
+        raise Unreadable(f"{where}: {text} is not a number")
+    return value
+
+
+def read_input_paths(lines, where):
+    """The paths from one input pin: edges, input delay, the slews at the data and clock pins, and the slack."""
+    paths = []
+    path = None
+    section = 0
+    for line in lines:
+        stripped = line.strip()
+        if line.startswith("Startpoint:"):
+            path = {"start": line.split()[1], "sections": [{}, {}]}
+            section = 0
+            paths.append(path)
+            continue
+        if path is None:
+            raise Unreadable(f"{where}: unread line outside a path: {stripped}")
+        if not stripped or set(stripped) == {"-"} or stripped.startswith("(") or stripped.split() == ["Slew", "Delay", "Time", "Description"]:
+            continue
+        if line.startswith(("Endpoint:", "Path Type:")):
+            path[line.split(":")[0].lower()] = line.split()[-1]
+            continue
+        if line.startswith("Path Group:"):
+            continue
+        match = PATH_LINE.match(line)
+        if not match:
+            raise Unreadable(f"{where}: unread line: {stripped}")
+        numbers = [float(value) for value in match.group(1).split()]
+        transition = (match.group(2) or "").strip()
+        text = match.group(3).strip()
+        here = path["sections"][section]
+        if text == "data arrival time":
+            path.setdefault("arrival", numbers[-1])
+            section = 1
+        elif text == "data required time":
+            path.setdefault("required", numbers[-1])
+        elif re.fullmatch(r"slack \((MET|VIOLATED)\)", text):
+            path["slack"] = numbers[-1]
+        elif match_edge := re.fullmatch(r"clock (\S+) \((rise|fall) edge\)", text):
+            here["clock"] = (match_edge.group(1), match_edge.group(2), numbers[-1])
+        elif text == "input external delay":
+            path["input delay"] = numbers[0]
+        elif text.endswith(" (in)"):
+            if len(numbers) != 3:
+                raise Unreadable(f"{where}: no slew at the pin: {stripped}")
+            here["port"] = (text.split()[0], TRANSITIONS.get(transition), numbers[0])
+        elif text not in PLAIN_LINES and not re.fullmatch(r"\S+ \(\S+\)", text):
+            raise Unreadable(f"{where}: unread line: {stripped}")
+    if not paths:
+        raise Unreadable(f"{where}: no path")
+    for path in paths:
+        missing = [key for key in ("endpoint", "path type", "arrival", "required", "slack", "input delay") if key not in path]
+        for side, part in zip(("launch", "capture"), path["sections"]):
+            missing += [f"{side} {key}" for key in ("clock", "port") if key not in part]
+        if missing:
+            raise Unreadable(f"{where}: the path from {path['start']} lacks {', '.join(missing)}")
+    return paths
+
+
+def read_inputs(path):
+    """A report of scripts/input_windows.tcl: the paths from each link input at one corner and edge setting."""
+    if not os.path.isfile(path):
+        raise Unreadable(f"{path} is missing")
+    lines = open(path).read().splitlines()
+    if not lines or lines[-1] != "DONE":
+        raise Unreadable(f"{path} is incomplete: the timing session did not finish")
+    report = {"path": path, "edges": {}, "clocks": {}, "ports": {}}
+    index = 0
+    while index < len(lines) - 1:
+        words = lines[index].split()
+        where = f"{path}:{index + 1}"
+        if words and words[0] in ("LAYOUT", "CONSTRAINTS", "CORNER", "PARASITICS", "TREE_BUFFERS", "DELAY", "PATHS"):
+            report[words[0].lower()] = " ".join(words[1:])
+        elif words and words[0] == "EDGES" and len(words) == 2:
+            report["setting"] = words[1]
+        elif words and words[0] == "EDGE" and len(words) == 6:
+            report["edges"][words[1]] = tuple(finite(value, where) for value in words[2:])
+        elif words and words[0] == "CLOCK" and len(words) == 3:
+            report["clocks"][words[1]] = finite(words[2], where)
+        elif words and words[0] == "PORT" and len(words) == 3 and words[2] in ("rise", "fall"):
+            if "END PORT" not in lines[index:]:
+                raise Unreadable(f"{where}: no END PORT after {lines[index]}")
+            if words[2] in report["ports"].get(words[1], {}):
+                raise Unreadable(f"{where}: a second section for {words[1]} {words[2]}")
+            end = lines.index("END PORT", index)
+            report["ports"].setdefault(words[1], {})[words[2]] = read_input_paths(lines[index + 1:end], f"{path}, port {words[1]} {words[2]}")
+            index = end
+        else:
+            raise Unreadable(f"{where}: unread line: {lines[index]}")
+        index += 1
+    for key in ("layout", "constraints", "corner", "parasitics", "tree_buffers", "delay", "paths", "setting"):
+        if key not in report:
+            raise Unreadable(f"{path}: no {key.upper()} line")
+    if report["delay"] != {"slow": "max", "fast": "min"}.get(report["corner"]):
+        raise Unreadable(f"{path}: {report['delay']} paths at the {report['corner']} corner")
+    if report["setting"] not in SETTINGS:
+        raise Unreadable(f"{path}: unknown edge setting {report['setting']}")
+    if not report["ports"]:
+        raise Unreadable(f"{path}: no port was timed")
+    report["worst"] = {port: requirement(report, port, record) for port, record in report["ports"].items()}
+    return report
+
+
+def requirement(report, port, record):
+    """The worst setup or hold requirement at the pin over the port's rising and falling data and its registers."""
+    delay = report["delay"]
+    worst = None
+    for edge in ("rise", "fall"):
+        paths = record.get(edge)
+        if paths is None:
+            raise Unreadable(f"{report['path']}: port {port} has no {edge} paths")
+        if len(paths) >= int(report["paths"]):
+            raise Unreadable(f"{report['path']}: {port} reached the limit of {report['paths']} paths; raise PORT_PATHS")
+        for path in paths:
+            where = f"{report['path']}, port {port} {edge} to {path['endpoint']}"
+            (launch_clock, launch_edge, launch), (clock, clock_edge, capture) = (part["clock"] for part in path["sections"])
+            name, transition, slew = path["sections"][0]["port"]
+            clock_port, clock_transition, clock_slew = path["sections"][1]["port"]
+            if (path["start"], name, transition, path["path type"]) != (port, port, edge, delay):
+                raise Unreadable(f"{where}: the path starts at {name} ({transition}, {path['path type']})")
+            if (launch_clock, clock_port) != (clock, clock) or (launch_edge, clock_edge, clock_transition) != ("rise", "rise", "rise"):
+                raise Unreadable(f"{where}: {launch_clock} {launch_edge} launches, {clock} {clock_edge} captures through its pin {clock_port}")
+            period = report["clocks"].get(clock)
+            if period is None:
+                raise Unreadable(f"{where}: no period for {clock}")
+            # The setup check captures one period after the launch, the hold check on the same edge.
+            cycles = 1 if delay == "max" else 0
+            if abs(capture - launch - cycles * period) > 0.001:
+                raise Unreadable(f"{where}: {clock} captures at {capture:g} ns after a launch at {launch:g}")
+            # The slews at the pins must be the edges that the report says were set.
+            early = {"max": "min", "min": "max"}[delay]
+            for pin, pin_edge, pin_delay, seen in ((port, edge, delay, slew), (clock, "rise", early, clock_slew)):
+                if pin not in report["edges"]:
+                    raise Unreadable(f"{report['path']}: no EDGE line for {pin}")
+                wanted = report["edges"][pin][EDGE_COLUMNS[(pin_edge, pin_delay)]]
+                if abs(seen - wanted) > 0.0005:
+                    raise Unreadable(f"{where}: {pin} has a {pin_edge} edge of {seen:g} ns, not the {wanted:g} ns set for {pin_delay} paths")
+            check = path["required"] - path["arrival"] if delay == "max" else path["arrival"] - path["required"]
+            if abs(check - path["slack"]) > 0.0006:
+                raise Unreadable(f"{where}: required {path['required']:.4f} and arrival {path['arrival']:.4f} do not give the slack {path['slack']:.4f}")
+            if delay == "max":
+                value = capture - launch - path["input delay"] - path["slack"]
+            else:
+                value = path["input delay"] - path["slack"]
+            if worst is None or value > worst["requirement"]:
+                worst = {"requirement": value, "slack": path["slack"], "clock": clock, "period": period,
+                         "input delay": path["input delay"], "transition": edge, "register": path["endpoint"]}
+    return worst
+
+
 def rst_table(header, rows):
     widths = [max(len(str(row[index])) for row in [header] + rows) for index in range(len(header))]
     border = "  ".join("=" * width for width in widths)
@@ -354,6 +517,129 @@ def output_windows(links, loads, paragraph):
     return text + rst_table(header, body) + [""]
 
 
+def input_requirements(inputs, receivers, timed):
+    """Each link input's worst requirement at every corner and edge setting, checked against the port timing."""
+    if not receivers:
+        raise Unreadable("the interface notes name no link input")
+    found = {}
+    for report in inputs:
+        key = (report["corner"], report["setting"])
+        if mode_of(report) != "func":
+            raise Unreadable(f"{report['path']}: timed with {report['constraints']}, not the functional constraints")
+        if key in found:
+            raise Unreadable(f"{report['path']} and {found[key]['path']} both time the {key[1]} edges at the {key[0]} corner")
+        found[key] = report
+    for corner in ("slow", "fast"):
+        for setting in SETTINGS:
+            report = found.get((corner, setting))
+            if report is None:
+                raise Unreadable(f"no input report for the {setting} edges at the {corner} corner")
+            for row in receivers:
+                record = report["worst"].get(row["port"])
+                if record is None:
+                    raise Unreadable(f"{report['path']}: port {row['port']} was not timed")
+                if record["clock"] != row["clock"]:
+                    raise Unreadable(f"{report['path']}: {row['port']} is timed against {record['clock']}, not {row['clock']}")
+                row.setdefault("inputs", {})[(corner, setting)] = record
+
+    # Every setting and corner must start from the same board edges.
+    written = found[("slow", "constraints")]["edges"]
+    for (corner, setting), report in found.items():
+        for pin, (rise_fastest, rise_slowest, fall_fastest, fall_slowest) in written.items():
+            wanted = {"constraints": (rise_fastest, rise_slowest, fall_fastest, fall_slowest),
+                      "slowest": (rise_slowest, rise_slowest, fall_slowest, fall_slowest),
+                      "fastest": (rise_fastest, rise_fastest, fall_fastest, fall_fastest)}[setting]
+            used = report["edges"].get(pin)
+            if used is None or max(abs(a - b) for a, b in zip(used, wanted)) > 1e-6:
+                raise Unreadable(f"{report['path']}: {pin} has the edges {used}, not the {setting} of {written[pin]}")
+
+    # The constraints' edges must give back the port timing's own slacks.
+    for corner, name in (("slow", "setup"), ("fast", "hold")):
+        report = timed.get(("func", corner))
+        if report is None:
+            raise Unreadable(f"no functional port timing at the {corner} corner to hold the input requirements against")
+        for row in receivers:
+            signoff = slacks(report, row["port"])[name]
+            own = row["inputs"][(corner, "constraints")]["slack"]
+            if signoff is None or abs(signoff - own) > 0.0006:
+                raise Unreadable(f"{row['port']}: the constraints' edges give a {name} slack of {own:+.4f} ns, "
+                                 f"{report['path']} gives {signoff}")
+
+
+def input_section(receivers, inputs, paragraph):
+    def pins(names):
+        return list(dict.fromkeys(re.sub(r"\[\d+\]", "[*]", name) for name in names))
+
+    def spoken(items):
+        return items[0] if len(items) == 1 else ", ".join(items[:-1]) + " and " + items[-1]
+
+    def span(low, high):
+        return f"{low:g} to {high:g} ns"
+
+    written = next(report for report in inputs if (report["corner"], report["setting"]) == ("slow", "constraints"))
+    clocks = [clock for clock in RECEIVED if any(row["clock"] == clock for row in receivers)]
+    delays = []
+    edges = []
+    for clock in clocks:
+        ports = [row for row in receivers if row["clock"] == clock]
+        latest = sorted({row["inputs"][("slow", "constraints")]["input delay"] for row in ports})
+        earliest = sorted({row["inputs"][("fast", "constraints")]["input delay"] for row in ports})
+        delays.append(f"{clock} {'/'.join(f'{value:g}' for value in earliest)} to {'/'.join(f'{value:g}' for value in latest)} ns")
+        groups = {}
+        for pin in [row["port"] for row in ports] + [clock]:
+            groups.setdefault(written["edges"][pin], []).append(pin)
+        for (rise_fastest, rise_slowest, fall_fastest, fall_slowest), names in groups.items():
+            if (rise_fastest, rise_slowest) == (fall_fastest, fall_slowest):
+                values = f"{span(rise_fastest, rise_slowest)} rising and falling"
+            else:
+                values = f"{span(rise_fastest, rise_slowest)} rising and {span(fall_fastest, fall_slowest)} falling"
+            edges.append(f"- {spoken(pins(names))}: {values}")
+    periods = sorted({record["period"] for row in receivers for record in row["inputs"].values()})
+    sources = sorted({f"{report['corner']}: {report['parasitics']}" for report in inputs})
+
+    text = ["Input requirements", "------------------", ""]
+    text += paragraph("Each data and frame input of the two links is captured on the rising edge of its link clock, "
+                      "which the sender drives beside the data. The setup requirement is the time for which the "
+                      "data must be stable at its pin before that edge at the clock's pin, and the hold requirement "
+                      "the time for which it must stay stable after the edge. A negative hold requirement lets the "
+                      "data change that long before the edge.")
+    text += paragraph("Both are read from the functional constraints' own paths through the pads, with their derates, "
+                      "uncertainties and reconvergence credit. The setup requirement is the period less the maximum "
+                      "input delay and the setup slack at the slow corner, and the hold requirement is the minimum "
+                      "input delay less the hold slack at the fast corner. Each is the worst over rising and falling "
+                      "data and over every register behind the pin. The input delays in the reports are "
+                      f"{spoken(delays)}, in a period of {'/'.join(f'{value:g}' for value in periods)} ns. "
+                      "Parasitics: " + "; ".join(sources) + ".")
+    text += paragraph("The pads' delays depend on the board's edges, so every link was timed at three settings of its "
+                      "data, frame and clock pins. These are all pins at the slowest edge, all at the fastest, and the "
+                      "edges as the constraints set them, the slowest on late paths and the fastest on early ones, "
+                      "which is what sign-off times. Each corner and setting was a timing session of its own "
+                      "(``scripts/input_windows.tcl``). The edges, 20 to 80% times read back from the reports, are:")
+    text += edges + [""]
+    text += paragraph("The two slack columns are the sign-off slacks behind the constraints columns. All figures are in ns.")
+    header = ["port", "clock"] + [f"{name} {setting}" for name in ("setup", "hold") for setting in SETTINGS] + ["setup slack", "hold slack"]
+    body = []
+    for row in receivers:
+        line = [row["port"], row["clock"]]
+        line += [f"{row['inputs'][('slow', setting)]['requirement']:+.3f}" for setting in SETTINGS]
+        line += [f"{row['inputs'][('fast', setting)]['requirement']:+.3f}" for setting in SETTINGS]
+        line += [f"{row['inputs'][('slow', 'constraints')]['slack']:+.3f}", f"{row['inputs'][('fast', 'constraints')]['slack']:+.3f}"]
+        body.append(line)
+    text += rst_table(header, body) + [""]
+
+    # Whole links
+    header = ["clock", "edges", "setup", "hold", "stable for"]
+    body = []
+    for clock in clocks:
+        ports = [row for row in receivers if row["clock"] == clock]
+        for setting in SETTINGS:
+            setup = max(row["inputs"][("slow", setting)]["requirement"] for row in ports)
+            hold = max(row["inputs"][("fast", setting)]["requirement"] for row in ports)
+            body.append([clock, setting, f"{setup:+.3f}", f"{hold:+.3f}", f"{setup + hold:.3f}"])
+    text += paragraph("Over each link, the worst pin sets how long the data must be stable around the clock's edge:")
+    return text + rst_table(header, body) + [""]
+
+
 def point(value):
     return f"({value[0]:.2f}, {value[1]:.2f})"
 
@@ -366,6 +652,8 @@ def main():
     parser.add_argument("--timing", nargs="*", default=[], help="reports of scripts/port_clocks.tcl; none for a layout without a clock tree")
     parser.add_argument("--windows", nargs="*", default=[],
                         help="reports of scripts/output_windows.tcl, one for each corner and load; needed with --timing")
+    parser.add_argument("--inputs", nargs="*", default=[],
+                        help="reports of scripts/input_windows.tcl, one for each corner and edge setting; needed with --timing")
     parser.add_argument("--rst", help="pinout document to write")
     parser.add_argument("--csv", required=True)
     parser.add_argument("--command", default="make pinout", help="the command named in the document")
@@ -396,6 +684,9 @@ def main():
         windows = [report for report in map(read_windows, arguments.windows) if int(report["tree_buffers"]) > 0]
         if reports and not windows:
             raise Unreadable("no report of the output windows")
+        inputs = [report for report in map(read_inputs, arguments.inputs) if int(report["tree_buffers"]) > 0]
+        if reports and not inputs:
+            raise Unreadable("no report of the input requirements")
         timed = {(mode_of(report), report["corner"]): report for report in reports}
         periods = {(mode_of(report), clock): period for report in reports for clock, period in report["clocks"].items()}
     except (Unreadable, OSError, ValueError) as error:
@@ -512,6 +803,16 @@ def main():
         print("PINOUT ERROR")
         return 2
 
+    # INPUT REQUIREMENTS
+    receivers = [row for row in rows if row["direction"] == "in" and row["clock"] in RECEIVED]
+    try:
+        if inputs:
+            input_requirements(inputs, receivers, timed)
+    except Unreadable as error:
+        print(f"ERROR pinout: {error}")
+        print("PINOUT ERROR")
+        return 2
+
     order = {"west": 0, "south": 1, "east": 2, "north": 3}
     rows.sort(key=lambda row: (order[row["edge"]], along(row["edge"], (row["x"], row["y"]))))
     supplies.sort(key=lambda row: (order[row["edge"]], along(row["edge"], (row["x"], row["y"]))))
@@ -533,7 +834,7 @@ def main():
 
     # DOCUMENT
     if arguments.rst:
-        write_rst(arguments, rows, supplies, reports, die, windows and (links, loads))
+        write_rst(arguments, rows, supplies, reports, die, windows and (links, loads), inputs and (receivers, inputs))
 
     for fault in faults:
         print(f"PINOUT fault: {fault}")
@@ -544,9 +845,9 @@ def main():
     return 0
 
 
-def write_rst(arguments, rows, supplies, reports, die, windows):
+def write_rst(arguments, rows, supplies, reports, die, windows, inputs):
     def paragraph(words):
-        return textwrap.wrap(words, 100) + [""]
+        return textwrap.wrap(words, 100, break_long_words=False, break_on_hyphens=False) + [""]
 
     text = ["Furth-VP pinout", "===============", ""]
     text += paragraph(f"Generated by ``{arguments.command}`` (``scripts/pinout.py``) from ``{arguments.layout}``; "
@@ -575,6 +876,8 @@ def write_rst(arguments, rows, supplies, reports, die, windows):
     if windows:
         links, loads = windows
         text += output_windows(links, loads, paragraph)
+    if inputs:
+        text += input_section(*inputs, paragraph)
     text += ["Supply pads", "-----------", ""]
     header = ["pad", "net", "edge", "cell", "pad centre", "bond pad centre"]
     body = [[row["pad"], row["net"], row["edge"], row["cell"], point((row["x"], row["y"])),
