@@ -101,12 +101,29 @@ $(SCRIPTS_TIMING)/windows_%.txt: $(SCRIPTS_DEF) scripts/output_windows.tcl scrip
 	  || { tail -n 5 $(SCRIPTS_TIMING)/windows_$*.log; exit 1; }
 	@mv $@.part $@
 
+# INPUT WINDOWS
+# The link inputs against their link clocks at the pins, setup at the slow
+# corner and hold at the fast one, with every pin of a link at its slowest
+# edge, at its fastest, or as the constraints set them.
+SCRIPTS_EDGES := slowest fastest constraints
+SCRIPTS_INPUTS := $(foreach corner,slow fast,$(foreach edges,$(SCRIPTS_EDGES),$(SCRIPTS_TIMING)/inputs_$(corner)_$(edges).txt))
+
+$(SCRIPTS_TIMING)/inputs_%.txt: $(SCRIPTS_DEF) scripts/input_windows.tcl scripts/load_layout.tcl $(SCRIPTS_CONSTRAINTS)
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_TIMING)
+	DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=$(word 1,$(subst _, ,$*)) EDGES=$(word 2,$(subst _, ,$*)) REPORT=$@.part \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_$(word 1,$(subst _, ,$*))).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/input_windows.tcl > $(SCRIPTS_TIMING)/inputs_$*.log 2>&1 \
+	  || { tail -n 5 $(SCRIPTS_TIMING)/inputs_$*.log; exit 1; }
+	@mv $@.part $@
+
 # PINOUT
 PINOUT_RST ?= doc/pinout.rst
+PINOUT_TIMING = --timing $(SCRIPTS_REPORTS) --windows $(SCRIPTS_WINDOWS)
 
-pinout: $(SCRIPTS_REPORTS) $(SCRIPTS_WINDOWS)
+pinout: $(SCRIPTS_REPORTS) $(SCRIPTS_WINDOWS) $(SCRIPTS_INPUTS)
 	python3 scripts/pinout.py --def $(SCRIPTS_DEF) --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst \
-	  --timing $(SCRIPTS_REPORTS) --windows $(SCRIPTS_WINDOWS) --rst $(PINOUT_RST) --csv $(SCRIPTS_DIR)/pinout.csv \
+	  $(PINOUT_TIMING) --inputs $(SCRIPTS_INPUTS) --rst $(PINOUT_RST) --csv $(SCRIPTS_DIR)/pinout.csv \
 	  --command "make pinout SCRIPTS_DEF=$(SCRIPTS_DEF)$(if $(SCRIPTS_SPEF_DIR), SCRIPTS_SPEF_DIR=$(SCRIPTS_SPEF_DIR))"
 
 # A copy of the layout with one pad mirrored onto the opposite edge.
@@ -118,6 +135,25 @@ pinout-bad:
 	  { print } END { if (moved != 1) exit 1 }' $(SCRIPTS_DEF) > $(SCRIPTS_BAD)/pad_moved.def
 	$(call scripts_expect_failure,$(SCRIPTS_BAD)/pinout.log,PINOUT,python3 scripts/pinout.py --def $(SCRIPTS_BAD)/pad_moved.def \
 	  --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst --csv $(SCRIPTS_BAD)/pinout.csv)
+
+# A copy of the slow corner's input report without one port's paths. An
+# unreadable report stops the pinout with PINOUT ERROR and exit 2, not a fault.
+SCRIPTS_BAD_INPUT := sym_in_frame
+SCRIPTS_BAD_INPUTS := $(patsubst $(SCRIPTS_TIMING)/%,$(SCRIPTS_BAD)/%,$(SCRIPTS_INPUTS))
+.PHONY: pinout-inputs-bad
+
+pinout-inputs-bad: $(SCRIPTS_REPORTS) $(SCRIPTS_WINDOWS) $(SCRIPTS_INPUTS)
+	@mkdir -p $(SCRIPTS_BAD)
+	@cp $(SCRIPTS_INPUTS) $(SCRIPTS_BAD)/
+	awk '$$1 == "PORT" && $$2 == "$(SCRIPTS_BAD_INPUT)" { skip = 1; cut++ } !skip { print } $$0 == "END PORT" { skip = 0 } \
+	  END { if (cut != 2) exit 1 }' $(SCRIPTS_TIMING)/inputs_slow_constraints.txt > $(SCRIPTS_BAD)/inputs_slow_constraints.txt
+	@python3 scripts/pinout.py --def $(SCRIPTS_DEF) --lef $(SCRIPTS_PAD_LEFS) --interface doc/interface.rst \
+	  $(PINOUT_TIMING) --inputs $(SCRIPTS_BAD_INPUTS) --csv $(SCRIPTS_BAD)/pinout.csv > $(SCRIPTS_BAD)/pinout_inputs.log 2>&1; \
+	  code=$$?; grep -E '^(ERROR pinout|PINOUT )' $(SCRIPTS_BAD)/pinout_inputs.log | head -n 20; \
+	  if [ $$code -eq 2 ] && grep -q '^PINOUT ERROR' $(SCRIPTS_BAD)/pinout_inputs.log \
+	    && grep -qF 'port $(SCRIPTS_BAD_INPUT) was not timed' $(SCRIPTS_BAD)/pinout_inputs.log; \
+	  then echo "pinout_inputs.log: failed as it must, exit 2"; \
+	  else tail -n 5 $(SCRIPTS_BAD)/pinout_inputs.log; echo "pinout_inputs.log: exit $$code, not the failure expected"; exit 1; fi
 
 # OUTPUT PATHS
 # The cells between each link output's pad and the register or clock gate behind it.
