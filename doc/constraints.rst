@@ -43,12 +43,14 @@ and falling apart: the slowest edge as ``set_input_transition -max``,
 which the late paths take, and the fastest as ``-min``, which the early
 paths take, on data and forwarded clocks alike. The timer reads the
 cells' Liberty first, which measures edges from 20 to 80%, and scales an
-edge by 4/3 into the pads' 10 to 90% measure. The constraints therefore
-hold three quarters of each 10 to 90% figure, so that the pad's tables
-see the measured or required edge itself; the ring's measured edges are
-slower than a ramp in their last 10%, so this is the longer reading of
-the two. In scan shift the tester's edges, 0.3 to 2.0 ns, apply to every
-input.
+edge by 4/3 into the pads' 10 to 90% measure. A measured edge is slower
+than a ramp in its tails, so its two readings differ. The slowest edges
+are given as three quarters of their 10 to 90% time, so that the pad's
+tables see that time itself, and the fastest as their 20 to 80% time,
+which the pad sees as a ramp of 4/3 of it, faster than the edge's own 10
+to 90% time; each is the harsher reading for the paths that take it. A
+required edge is a ramp, for which both readings agree. In scan shift
+the tester's edges, 0.3 to 2.0 ns, apply to every input.
 
 A link's data and clock leave one chip through one pad kind, with loads
 matched within 1 pF, so their edges track: in each run of the switching

@@ -571,7 +571,8 @@ and what we did; the trial layouts and studies named are in
        Not fixed in this release, which changes no input; listed open.
        The fix would time the inputs with the sender's edges and delay
        the ring receivers' clock by about 0.5 ns, which their +0.47 ns of
-       hold at the fast corner allows.
+       hold at the fast corner allows. Release 1.3 does so and closes it
+       (Review of the input edges of release 1.3).
    * - R15-5
      - The forwarded clock is driven by its clock gate over 350 um, so
        its pad sees a slower input than the data's.
@@ -594,3 +595,115 @@ and what we did; the trial layouts and studies named are in
      - The floorplan's pad-ring table disagrees with the supply pads.
      - note
      - Done. The table now follows the specification's supply pads.
+
+Review of the input edges of release 1.3
+----------------------------------------
+
+Release 1.3 times every input with the edges that can reach its pin and
+makes the ring receivers meet them (specification, Receivers, Budgets;
+interface notes, Pins; integration notes, Board loads; constraints notes,
+Input edges). The plan was reviewed before the release layout was built,
+by a reviewer who had only the requirements and the changed plan. Its
+first version held the ring's board load to 7 pF. The reviewer accepted
+it with conditions; the table gives each finding, shortened, and what we
+did. Trials and studies are in ``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 52
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+   * - R18-1
+     - Holding the ring's load to 7 pF lowers the customer's "board loads
+       up to 10 pF".
+     - serious
+     - Agreed, withdrawn. The ring keeps 4 to 10 pF, and its inputs are
+       timed with the edges into 10 pF, up to 4.6 ns. The pad's tables end
+       at 3.5 ns: ``make pad-delay`` simulates the kit's pad to 5 ns and
+       holds its delay to the timer's extrapolation, and the ring input
+       pads' outside pins are listed for sign-off's electrical check with
+       that reason. A trial's electrical check had failed them at 4.573 ns
+       before the listing (trial t6).
+   * - R18-2
+     - The 7 pF rule used 1 pF/cm of trace, and no card placement meeting
+       it was shown.
+     - serious
+     - Withdrawn with R18-1; the card has no ring length rule.
+   * - R18-3
+     - The ring inputs' hold cells exceed what shift mode needs, and the
+       capture delay could bring functional hold repair back on a new
+       layout, costing more setup than it gains.
+     - serious
+     - The surplus is the routed repair's 0.35 ns margin on shift-mode
+       hold at these inputs (layout notes, Routed repair), kept in this
+       release. The delay is now sized from the trials: on trial t8 one
+       0.6 ns cell left +0.341 ns of setup at the slow corner and
+       +0.295 ns of functional and +0.353 ns of shift hold at the fast
+       corner, so 0.8 ns (two cells) stops short of the flow's 0.1 ns
+       hold margin. Setup and hold in both modes and at every corner are
+       in the release record.
+   * - R18-4
+     - The receiving chip's own ground bounce on slow incoming edges, with
+       no hysteresis, is not checked: a second crossing or a push-out.
+     - serious
+     - See the release record, Receiver-side switching.
+   * - R18-5
+     - The pad's Liberty may not fit its trip point; ramps against
+       measured edges; the fastest edges took the longer reading.
+     - minor
+     - ``make pad-delay`` compares the kit's pad in SPICE with its
+       Liberty, rising and falling, 0.12 to 5 ns, at every corner. The
+       fastest edges now take the 20 to 80% reading (constraints notes,
+       Input edges).
+   * - R18-6
+     - Duty cycle and the receivers' falling-edge half are not modelled.
+     - minor
+     - Run on trial t8: the upstream chip's forwarded clock is high for
+       0.5 ns longer than half a period at the slow corner (1.4 ns with
+       sign-off's derates, 0.4 ns shorter at worst), because its ``clk``
+       pad falls more slowly than it rises. With that spread on
+       ``ring_in_clk``'s falling edge, the path from ``slot_place`` on the
+       falling edge to ``store_addr`` on the next rising one, which keeps
+       +0.37 ns with a 50% clock, misses by up to 1.03 ns. The constraints
+       keep a 50% clock, as in every release before; this is listed open.
+   * - R18-7
+     - The edges were measured on release 1.2's layout; bonds and pattern
+       not stated.
+     - minor
+     - The release run's switching check measures the edges at the pins
+       again on this release's layout (6.5 nH, every output switching)
+       and the record compares them with the constraints' values.
+   * - R18-8
+     - The capture delay's rule had no tolerance or limit, and the table
+       left out derates.
+     - minor
+     - The script adds the cell nearest to what is missing, at most three,
+       reading ``ring_in_clk``'s own arrival, which the tree session's two
+       corners do not mix. The table carries the derated figures.
+   * - R18-9
+     - The stagger's new steps are unexplained.
+     - minor
+     - The rule is in the specification (Stagger); the release record gives
+       the cells and both margins before and after.
+   * - R18-10
+     - Inconsistencies in the text.
+     - minor
+     - Fixed with the 10 pF revision: the load sentence, the slopes, the
+       pad's range, the wire figure, the tester's ``clk`` edge, citations by
+       title, and R15-4, which this release closes.
+   * - R18-11
+     - Show that the electrical check fails an edge over 3.5 ns, that the
+       clock ports' edges reach the pads, and that reconvergence credit
+       does not hide the rise and fall spread.
+     - note
+     - The first two were seen on trial t6 (4.573 ns at
+       ``u_pad_ring_in_clk/pad``, failed). The third was not checked.
+   * - R18-12
+     - The card lacks the symbol outputs' edges at the DSP, the ``clk``
+       distribution and the input levels.
+     - note
+     - Added to the interface notes (Pins) and integration notes (Board
+       loads).

@@ -102,11 +102,11 @@ pins                                    window (ns)      setup, slow (ns)  hold,
 ======================================  ===============  ================  ===============
 
 The inputs are timed with the edges of the interface notes (Pins): the
-ring's as the upstream chip's output stage delivers them into 4 to 7 pF,
+ring's as the upstream chip's output stage delivers them into 4 to 10 pF,
 and the symbol link's as the DSP must deliver them, 0.3 to 3.5 ns. With
-release 1.1's and 1.2's 1.0 ns the ring inputs kept +1.363 ns of setup,
-but the same layout with the ring's real edges into 10 pF would not sign
-off at all, since they exceed the input pad's 3.5 ns (specification,
+the 1.0 ns edges of releases 1.1 and 1.2 the ring inputs kept +1.363 ns
+of setup; the same layout with the ring's own edges into 10 pF had
+-0.098 ns, which this release's capture delay makes up (specification,
 Receivers).
 
 - Hold at the pins assumes the same load on every ring output and on
@@ -147,27 +147,19 @@ Board loads
   resistor at the chip is recommended on such a line. As a single
   asynchronous output, ``spi_miso`` adds little to the switching noise.
 - The two links' outputs are specified from the lightest load that the
-  card can present to the heaviest. A load is the trace with the
-  receiver's pin at its end, taken as 1 pF for pin, bond wire and package
-  lead.
+  card can present up to 10 pF. A load is the trace with the receiver's
+  pin at its end, taken as 1 pF for pin, bond wire and package lead.
 
-  ====  ========  ========  ================================================
-  link  lightest  heaviest  reason
-  ====  ========  ========  ================================================
-  ring  4 pF      7 pF      The neighbour chip stands across the card. Its
-                            trace is at least 3 cm of 50 ohm line, about
-                            3 pF on FR-4, plus the neighbour's pin. At most
-                            6 cm (6 pF) keeps the edge at the neighbour's
-                            pin within its input pad's 3.5 ns at the slow
-                            corner.
-  sym   2 pF      10 pF     The DSP stands alongside the chip. Its trace can
-                            be as short as 1 cm, about 1 pF, plus the DSP's
-                            pin.
-  ====  ========  ========  ================================================
-
-  The ring's limit binds the card's layout: chip 3's outputs close the
-  ring to chip 0, so the four chips must stand in a square or a circle,
-  not in a row. Sign-off still times every output into 10 pF.
+  ====  ========  ================================================
+  link  lightest  reason
+  ====  ========  ================================================
+  ring  4 pF      The neighbour chip stands across the card. Its
+                  trace is at least 3 cm of 50 ohm line, about
+                  3 pF on FR-4, plus the neighbour's pin.
+  sym   2 pF      The DSP stands alongside the chip. Its trace can
+                  be as short as 1 cm, about 1 pF, plus the DSP's
+                  pin.
+  ====  ========  ================================================
 
   A lighter load makes the output edges faster, which adds to the
   switching noise, and shortens the data's and the forwarded clock's pad
@@ -176,6 +168,14 @@ Board loads
   pinout gives each output's window against its forwarded clock at the
   lightest load and at 10 pF. A card whose traces are shorter than the
   table's is outside what was checked.
+- The symbol outputs reach the DSP's pins with edges of about 0.4 ns
+  (fast corner, 2 pF) to 4.6 ns (slow corner, 10 pF), 10 to 90%, in the
+  switching check's circuit on release 1.2's layout (runs, release 1.3,
+  Edges); the DSP's inputs must take them. The ring's own edges are the
+  ring inputs' (interface notes, Pins).
+- ``clk`` must reach each chip point to point from a clock buffer, with
+  edges of 0.3 to 1.0 ns at the pin. Inputs switch near 20% of the I/O
+  supply, so every driver's low level must stay below about 0.45 V.
 - Every ring and symbol output, the two forwarded clocks included, needs a
   33 ohm resistor in series, placed at the chip's pin, into its 50 ohm
   trace. It terminates the trace at its source and halves the pad's

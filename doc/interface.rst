@@ -10,14 +10,13 @@ Pins
 
 All signal pins are on SG13G2 I/O pads: inputs on ``sg13g2_IOPadIn`` and
 outputs, ``spi_miso`` among them, on ``sg13g2_IOPadOut16mA``. No pin is
-three-state. The board load is up to 10 pF on every output, and outputs are
-timed into 10 pF. On the ring link it must lie between 4 and 7 pF, and on
-the symbol link between 2 and 10 pF; each link output drives its trace
-through a 33 ohm series resistor at the pin, and the load of each data
-and frame line must equal its forwarded clock's to within 1 pF. The timing
-below holds under these conditions, at the pins (integration notes, Board
-loads). Input and output delays count from the rising edge of the clock
-named.
+three-state. The board load is up to 10 pF on every output. On the two
+links it is at least 4 pF (ring) and 2 pF (symbol link), each link output
+drives its trace through a 33 ohm series resistor at the pin, and the load
+of each data and frame line must equal its forwarded clock's to within
+1 pF. The timing below holds under these conditions, at the pins
+(integration notes, Board loads). Input and output delays count from the
+rising edge of the clock named.
 
 ===================  =====  ====  ==============  ========================================
 port                 dir    edge  clock           timing at the pin
@@ -51,40 +50,42 @@ scan_out[3:0]        out    N     clk (shift)     output delay 0 to 40% in shift
 ===================  =====  ====  ==============  ========================================
 
 Every input is timed with the fastest and the slowest edge that can
-reach its pin, rising and falling, as 10 to 90% times. The input pad's
-Liberty ends at 3.5 ns (its ``max_transition``), so no input may be
-slower. The ring inputs come from the upstream chip's output stage; their
-edges were measured at the pin in the switching check's circuit
-(``sg13g2_IOPadOut16mA``, the card's 33 ohm resistor, a 50 ohm trace and
-a 1 pF pin) with release 1.2's layout, the fastest at the fast corner into
-4 pF and the slowest at the slow corner into 7 pF (``runs/release_1_3.rst``).
-Every other input's edges are what the card must deliver.
+reach its pin, rising and falling, as 10 to 90% times. The ring inputs
+come from the upstream chip's output stage. Their edges were measured at
+the pin in the switching check's circuit (``sg13g2_IOPadOut16mA``, the
+card's 33 ohm resistor, a 50 ohm trace and a 1 pF pin, 6.5 nH bonds, every
+output switching) on release 1.2's layout, the fastest at the fast corner
+into 4 pF and the slowest at the slow corner into 10 pF (runs, release
+1.3, Edges). Every other input's edges are what the card must deliver,
+within the input pad's Liberty, which ends at 3.5 ns.
 
 ====================================  ===========  ===========  =================================
 pins                                  fastest      slowest      source
                                       rise/fall    rise/fall
 ====================================  ===========  ===========  =================================
-``ring_in_data``, ``ring_in_frame``   0.75/0.65    3.15/2.90    upstream chip, measured
-``ring_in_clk``                       0.90/0.65    3.35/2.90    upstream chip, measured
+``ring_in_data``, ``ring_in_frame``   0.80/0.67    4.45/4.00    upstream chip, measured
+``ring_in_clk``                       0.92/0.76    4.60/4.47    upstream chip, measured
 ``sym_in_data``, ``sym_in_frame``,    0.30/0.30    3.50/3.50    required of the DSP
 ``sym_in_clk``
 ``clk``                               0.30/0.30    1.00/1.00    required of the card's clock
-                                                                buffer
+                                                                buffer, point to point
 ``rst_n``, ``symbol_start``           0.30/0.30    3.50/3.50    required of the card
 ``spi_sclk``, ``spi_cs_n``,           0.30/0.30    3.50/3.50    required of the SPI master
 ``spi_mosi``
-``test_mode``, ``scan_en``,           0.30/0.30    2.00/2.00    required of the tester; in scan
-``scan_in``                                                     shift it drives every input so
+``test_mode``, ``scan_en``,           0.30/0.30    2.00/2.00    required of the tester, which
+``scan_in``                                                     drives every input so in scan
+                                                                shift, ``clk`` included
 ====================================  ===========  ===========  =================================
 
-- The pad has no hysteresis and switches near 20% of the I/O supply, so
-  an edge slower than 3.5 ns is outside what was timed, and a slow or
-  noisy ``rst_n`` or ``symbol_start`` must be buffered on the card.
+- The pad switches near 20% of the I/O supply (0.55 to 0.62 V over the
+  corners, the switching check's receiver) and has no hysteresis. A
+  driver must therefore take its low level below about 0.45 V, and the
+  card must keep ``rst_n`` and ``symbol_start`` free of glitches and
+  ringing, since a second crossing is a second edge.
 - ``clk`` is held to 1.0 ns because its falling edge clocks some
   registers and the pad's falling delay grows with the edge.
-- The ring's 7 pF limit keeps its slowest edge, ``ring_in_clk`` rising,
-  at 3.35 ns; at 8 pF it reaches 3.60 ns and at 10 pF 4.6 ns
-  (specification, Receivers).
+- The ring's slowest edges lie beyond the pad's 3.5 ns. The pad's delay
+  there was simulated (specification, Receivers).
 
 Links
 -----

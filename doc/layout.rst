@@ -4,19 +4,20 @@ Furth-VP layout from placement to GDS
 The stages after placement follow ``doc/floorplan.rst``. Each writes its DEF
 to ``build/flow`` and reruns only when its inputs change:
 
-===========  ===========================  ==================================
-target       DEF                          scripts
-===========  ===========================  ==================================
-``cts``      ``7_cts.def``                ``flow/post_cts.tcl``,
-                                          ``flow/clock_report.tcl``
-``groute``   ``8_groute.def``             ``flow/route.tcl``,
-                                          ``flow/post_groute.tcl``
-``route``    ``9_route.def``              the flow's detailed route and fill
-                                          cells
-``eco``      ``10_eco.def``               ``flow/eco.tcl``
-``final``    ``final.def``                ``flow/final.tcl``
-``gds``      ``final.gds``                ``flow/finish_gds.py``
-===========  ===========================  ==================================
+=================  ===========================  ==================================
+target             DEF                          scripts
+=================  ===========================  ==================================
+``cts``            ``7_cts.def``                ``flow/post_cts.tcl``,
+                                                ``flow/clock_report.tcl``
+``groute``         ``8_groute.def``             ``flow/route.tcl``,
+                                                ``flow/post_groute.tcl``
+``route``          ``9_route.def``              the flow's detailed route and fill
+                                                cells
+``eco``            ``10_eco.def``               ``flow/eco.tcl``
+``eco-setup``      ``11_eco_setup.def``         ``flow/eco_setup.tcl``
+``final``          ``final.def``                ``flow/final.tcl``
+``gds``            ``final.gds``                ``flow/finish_gds.py``
+=================  ===========================  ==================================
 
 ``make picture-final`` draws ``build/route/furth_chip_routed.png`` from
 ``final.def`` with ``flow/picture_routed.tcl``. Every figure below comes
@@ -84,6 +85,15 @@ the right way it adds six buffers on ``ring_in_clk`` and sign-off reads
 0.461 ns. A spread of 0.4 on the earlier netlist delayed the ring inputs
 so far that their functional setup missed by 0.32 ns.
 
+Ring receivers' capture clock. Release 1.3 clocks the whole
+``ring_in_clk`` domain later (specification, Receivers). After the port
+registers are balanced, the tree script walks from the ``ring_in_clk``
+pad's ``p2c`` through the tree's buffers to the ring clock mux and puts
+delay cells in front of its functional input, the one nearest to what is
+missing of ``RING_CAPTURE_DELAY`` (0.8 ns at the slow corner) each time,
+at most three, marked don't-touch. Shift mode reaches the domain through
+the mux's other input and does not see them.
+
 The forwarded clocks leave through their clock gate and pad with the data
 registers behind the launch gate of the same branch, so the data trails
 the clock at the pins by the launch gate's subtree and the flop's clock to
@@ -142,10 +152,13 @@ read clock latencies of 1.4 ns where sign-off reads 2.4.
 The repair first staggers the link outputs (specification, Stagger). For
 each link it reads the clock's arrival at every data and frame pad's
 ``c2p`` pin and at the forwarded clock pad's, early data against the late
-clock, with one corner at a time, and puts ``sg13g2_dlygate4sd3_1`` cells
-(an ``sg13g2_buf_1`` for less than one cell's delay) in front of the pad
+clock, with one corner at a time, and puts delay cells in front of the pad
 buffer, beside it, until each output stands within 0.03 ns of its group's
-time at the fast corner. The cells are kept from later repair. The hold
+time at the fast corner: ``sg13g2_dlygate4sd3_1`` as often as it fits in
+what is missing, else the longest of ``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` that fits, else a
+``sg13g2_buf_1``. Release 1.2 used ``sg13g2_buf_1`` alone below one
+``sd3``, up to seven in a row. The cells are kept from later repair. The hold
 repair below leaves these outputs out, because with both corners loaded
 it would read the forwarded clocks with the wrong corner's latency.
 
@@ -163,6 +176,20 @@ sign-off's slow corner takes the largest RC of the wires and read those
 paths up to 0.3 ns worse than this extraction. The nets whose pins
 changed lose their wires and are routed again incrementally; fill cells
 come back afterwards.
+
+Second setup repair
+~~~~~~~~~~~~~~~~~~~
+
+The stagger, the hold cells and their legalisation come after the routed
+setup repair and reroute the nets that they touch. On trial t6 of release
+1.3 that cost a lane's multiplier path 0.3 ns, which missed sign-off by
+0.044 ns. ``flow/eco_setup.tcl`` therefore loads the repaired layout
+afresh in the flow's own constraints, extracts the new routes, repairs
+what misses ``SETUP_ECO_MARGIN`` once more with the link and scan outputs
+held out, and routes the touched nets again. It runs in a session of its
+own because the routed repair leaves the shift mode's constraints loaded
+from its hold repair; a first version inside that session read shift
+timing and resized 653 cells (trial t7, stopped).
 
 GDS
 ---

@@ -492,45 +492,61 @@ Edges at the pins
 The ring inputs come from the upstream chip's output stage, this design's
 (Transmitters). Their edges at the pin are measured in the switching
 check's own circuit, with the pad, the 33 ohm resistor, the trace and the
-1 pF pin, at the fast corner into the lightest load and at the slow
-corner into the heaviest. At the slow corner into 10 pF the edges reach
-4.0 to 4.6 ns, beyond the pad's 3.5 ns (release 1.2's layout): no chip on
-the ring could then sign off the edges that its neighbour sends. The
-slowest edge grows about 0.35 ns for each pF at the slow corner, and
-``ring_in_clk`` rises in 3.35 ns into 7 pF and in 3.60 ns into 8 pF.
-So the ring's board load is limited to 7 pF (integration notes, Board
-loads), and the ring inputs are timed with the edges of 4 pF at the fast
-corner and of 7 pF at the slow one. The symbol inputs come from the DSP,
-whose pads the project does not know: the card must deliver edges of 0.3
-to 3.5 ns at the pins, the pad's range. The interface notes (Pins) give
-every input's edges and their sources.
+1 pF pin, at the fast corner into the lightest load (4 pF) and at the slow
+corner into the heaviest (10 pF), 6.5 nH bonds, every output switching
+(``runs/release_1_3.rst``, Edges). At the slow corner into 10 pF they take
+up to 4.4 ns rising and 4.0 ns falling on data and 4.6 ns rising on
+``ring_in_clk``, beyond the 3.5 ns where the pad's tables end. The board
+load of up to 10 pF is the customer's requirement, so the ring inputs are
+timed with these edges. The timer extrapolates the pad's tables beyond
+3.5 ns, and ``make pad-delay`` simulates the kit's pad with ramps up to
+5 ns at each corner and fails where the pad is slower than the timer's
+extrapolation or switches more than once (verification notes). Sign-off's
+electrical check would stop at the table's end, so the ring input pads'
+outside pins are listed with that reason in the sign-off configuration,
+as the output pads' are for their board load.
+
+The symbol inputs come from the DSP, whose pads the project does not know.
+The card must deliver edges of 0.3 to 3.5 ns at the pins, within the
+pad's tables. The interface notes (Pins) give every input's edges and
+their sources.
 
 Capture clock
 ~~~~~~~~~~~~~
 
-Release 1.2's layout, timed with these edges in place of 1.0 ns, keeps
-+0.489 ns of setup slack on the ring inputs at the slow corner and
-+0.455 ns of hold at the fast corner (its sign-off parasitics; +1.363 and
-+0.467 ns with 1.0 ns edges). That meets the +0.3 ns target with little
-to spare for a new layout, while hold has more than it needs. The whole
-``ring_in_clk`` domain is therefore clocked a little later: one
-``sg13g2_dlygate4sd2_1`` stands between the clock pad's first tree buffer
-and the functional input (``A0``) of the ring clock mux
-(``u_ring_clock_mux``), about 0.30 ns at the slow corner and 0.14 ns at the
-fast one. That splits the surplus about evenly, for about +0.8 ns of
-setup and +0.3 ns of hold. The clock tree script finds the mux from the
-pad's ``p2c`` pin and adds delay cells until the slow corner's arrival at
-``A0`` has grown by ``RING_CAPTURE_DELAY`` (0.3 ns, flow settings).
+Release 1.2's layout, timed with these edges, has -0.098 ns of setup
+slack on the ring inputs at the slow corner (+1.363 ns with 1.0 ns edges)
+and +0.451 ns of hold at the fast corner. A trial layout of this release
+with one ``sg13g2_dlygate4sd3_1`` of capture delay kept +0.341 ns of setup
+and +0.295 ns of hold (``runs/release_1_3.rst``, trial t8). The whole ``ring_in_clk`` domain is therefore clocked
+later, by delay cells between the clock pad's first tree buffer and the
+functional input (``A0``) of the ring clock mux (``u_ring_clock_mux``).
+The clock tree script finds the mux from the pad's ``p2c`` pin and adds,
+one at a time, the delay cell nearest to what is still missing of
+``RING_CAPTURE_DELAY`` at the slow corner, at most three
+(``sg13g2_dlygate4sd3_1``, ``_sd2_1``, ``_sd1_1``, about 0.6, 0.3 and
+0.22 ns). At 0.8 ns that is an ``sd3`` and an ``sd1``. With sign-off's
+derates they add 0.74 ns to the capture clock at the slow corner and
+0.36 ns at the fast one, for about +0.54 ns of setup and +0.19 ns of hold
+on trial t8, and +0.64 and +0.09 ns on release 1.2's layout. The arrival is read from
+``ring_in_clk`` itself, a clock of its own, which the two corners in the
+tree session do not mix.
 
 - Every register of the domain moves alike, so its internal paths and
   the port registers' place around the domain's mean arrival, which
   sign-off holds within 0.5 ns, do not change.
 - Scan shift brings ``clk`` through the mux's other input and does not
-  see the delay. The ring inputs' hold cells are set by shift mode's hold
-  at the fast corner, against ``clk``, and stay as they were; functional
-  hold at the fast corner pays the 0.14 ns from its surplus.
+  see the delay. The ring inputs' hold cells come from shift mode's hold
+  at the fast corner against ``clk``, repaired to a margin of 0.35 ns
+  because sign-off's extraction reads these paths up to 0.3 ns worse than
+  the flow's (layout notes, Routed repair), and they stay as they were.
+  Functional hold at the fast corner pays the capture delay from its
+  surplus. Should it fall under the flow's hold margin of 0.1 ns, the
+  hold repair adds cells, and each 0.1 ns of them at the fast corner
+  costs about 0.22 ns of setup at the slow one, more than the delay
+  gains, so the delay stops short of that.
 - The receive registers stay where placement puts them. Moving them into
-  the rows behind the west pads would save about 0.8 ns of wire and
+  the rows behind the west pads would save about 0.6 ns of wire and
   buffers at the slow corner, but shift mode's hold needs the same data
   path delay at the fast corner, so the hold repair would put that delay
   back as delay cells.
@@ -583,24 +599,25 @@ clock at its pin for setup and the same edge for hold. The figures are
 release 1.2's layout with its sign-off parasitics, timed with the edges
 of the interface notes (Pins): the slowest falling edge for setup and
 the fastest rising edge for hold, since the pad's rising delay is the
-shorter. The capture delay is this release's plan (Capture clock).
+shorter. The capture delay is this release's (Capture clock), with
+sign-off's derates.
 
 =============================================  =========  =========  =========  =========
 item                                           ring slow  ring fast  sym slow   sym fast
                                                (setup)    (hold)     (setup)    (hold)
 =============================================  =========  =========  =========  =========
 sender's input delay (max, min)                5.70       0.00       4.00       0.00
-input pad (falling 2.9 or 3.5 ns, rising)      2.25       0.07       2.70       0.08
+input pad (falling 4.0 or 3.5 ns, rising)      2.83       0.07       2.70       0.08
 wire and buffers                               0.61       0.00       0.00       0.00
 hold delay cells                               2.72       1.10       3.24       0.99
 logic                                          0.72       0.00       1.47       0.17
-data at the register                           12.00      1.17       11.41      1.23
+data at the register                           12.59      1.17       11.41      1.23
 clock pin to register, release 1.2             1.73       0.76       2.41       1.07
-capture delay, this release                    0.30       0.14       n/a        n/a
+capture delay, this release                    0.74       0.36       n/a        n/a
 uncertainty                                    0.35       0.05       0.35       0.05
 register setup, hold                           0.32       -0.10      0.32       -0.10
-slack, release 1.2's layout                    +0.49      +0.46      +1.75      +0.21
-slack with the capture delay                   +0.79      +0.31      +1.75      +0.21
+slack, release 1.2's layout                    -0.10      +0.45      +1.75      +0.21
+slack with the capture delay                   +0.64      +0.09      +1.75      +0.21
 =============================================  =========  =========  =========  =========
 
 Setup takes the data at the register against one period plus the clock,
