@@ -27,23 +27,25 @@ set_load 10.0 [all_outputs]
 
 # BOARD EDGES
 # Each input's fastest and slowest edge at its pin, rising and falling, from
-# the interface notes (Pins). The values are 20 to 80% times, the measure of
-# the cells' Liberty, which the timer reads first; the pads' Liberty counts
-# 10 to 90%, and the timer scales a value by 4/3 into it. The slowest edge
-# times the late paths and the fastest the early ones, on data and clocks
-# alike, so a link's data and clock edges are not taken to track.
+# the interface notes (Pins). The timer reads the cells' Liberty first,
+# which measures edges from 20 to 80%, and scales a value by 4/3 into the
+# pads' 10 to 90%. The slowest edges are given as three quarters of their
+# 10 to 90% time and the fastest as their 20 to 80% time, whichever reading
+# of the measured edge is the harsher for late and early paths. -max times
+# the late paths and -min the early ones, on data and clocks alike, so a
+# link's data and clock edges are not taken to track.
 set board_edges {
-    {ring_in_data[*] ring_in_frame}              {0.56 2.36 0.49 2.18}
-    {ring_in_clk}                                {0.68 2.51 0.49 2.18}
-    {sym_in_data[*] sym_in_frame sym_in_clk}     {0.23 2.625 0.23 2.625}
-    {clk}                                        {0.23 0.75 0.23 0.75}
-    {symbol_start rst_n}                         {0.23 2.625 0.23 2.625}
-    {spi_sclk spi_cs_n spi_mosi}                 {0.23 2.625 0.23 2.625}
-    {test_mode scan_en scan_in[*]}               {0.23 1.50 0.23 1.50}
+    {ring_in_data[*] ring_in_frame}              {0.57 3.32 0.45 2.99}
+    {ring_in_clk}                                {0.65 3.43 0.53 3.35}
+    {sym_in_data[*] sym_in_frame sym_in_clk}     {0.22 2.625 0.22 2.625}
+    {clk}                                        {0.22 0.75 0.22 0.75}
+    {symbol_start rst_n}                         {0.22 2.625 0.22 2.625}
+    {spi_sclk spi_cs_n spi_mosi}                 {0.22 2.625 0.22 2.625}
+    {test_mode scan_en scan_in[*]}               {0.22 1.50 0.22 1.50}
 }
 
 # In scan shift the tester drives every input with its own edges.
-set tester_edges {0.23 1.50 0.23 1.50}
+set tester_edges {0.22 1.50 0.22 1.50}
 foreach {ports edges} $board_edges {
     if {$test_clocking} {
         set edges $tester_edges
