@@ -104,9 +104,10 @@ utl::info FLW 991 "$added buffers added before port registers."
 # The ring inputs arrive with the slow falling edges of the upstream chip's
 # output stage, and the input pad's fall delay grows with the edge, so the
 # whole ring_in_clk domain is clocked RING_CAPTURE_DELAY later at the slow
-# corner (specification, Receivers). The delay cells stand between the pad's
-# tree and the clock mux's functional input, so shift mode, where clk
-# comes through the mux's other input, keeps its hold at the ring inputs.
+# corner, to the nearest cell (specification, Receivers). The delay cells
+# stand between the pad's tree and the clock mux's functional input, so
+# shift mode, where clk comes through the mux's other input, keeps its
+# hold at the ring inputs.
 proc clock_mux_input { block pad } {
   set net [[[$block findInst $pad] findITerm p2c] getNet]
   for { set depth 0 } { $depth < 8 } { incr depth } {
@@ -146,16 +147,29 @@ set mux_input [clock_mux_input $block u_pad_ring_in_clk]
 set slow_scene [lsearch -inline -glob [lmap scene [sta::scenes] { $scene name }] *slow*]
 set start [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene]
 set capture_cells 0
-while { [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start
-        < $::env(RING_CAPTURE_DELAY) - $::env(RING_CAPTURE_CELL_DELAY) / 2 } {
-  if { $capture_cells >= 8 } {
-    utl::error FLW 986 "Eight cells did not delay ring_in_clk by $::env(RING_CAPTURE_DELAY) ns."
+set smallest [tcl::mathfunc::min {*}[lmap entry $::env(RING_CAPTURE_CELLS) { lindex [split $entry :] 1 }]]
+while { 1 } {
+  set missing [expr { $::env(RING_CAPTURE_DELAY) - ([clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start) }]
+  if { $missing < $smallest / 2 } {
+    break
+  }
+  if { $capture_cells >= 3 } {
+    utl::error FLW 986 "Three cells did not delay ring_in_clk by $::env(RING_CAPTURE_DELAY) ns."
+  }
+
+  # The cell nearest to what is missing
+  set best {}
+  foreach entry $::env(RING_CAPTURE_CELLS) {
+    lassign [split $entry :] cell delay
+    if { $best eq "" || abs($missing - $delay) < abs($missing - [lindex $best 1]) } {
+      set best [list $cell $delay]
+    }
   }
   lassign [[sta::sta_to_db_pin [get_pins $mux_input]] getAvgXY] found x y
-  set cell [insert_buffer -buffer_cell $::env(RING_CAPTURE_CELL) -load_pins [get_pins $mux_input] \
+  set inst [insert_buffer -buffer_cell [lindex $best 0] -load_pins [get_pins $mux_input] \
     -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
     -buffer_name ring_capture -net_name ring_capture]
-  set_dont_touch $cell
+  set_dont_touch $inst
   incr capture_cells
   estimate_parasitics -placement
 }
