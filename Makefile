@@ -4,7 +4,7 @@ BUILD ?= build
 LANES ?= 8
 THREADS ?= 4
 
-.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad ssn ssn-bad
+.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad ssn ssn-fall ssn-slow ssn-bad
 all: place
 
 help:
@@ -20,6 +20,8 @@ help:
 	@echo "make reset-x           four-state reset simulation"
 	@echo "make output-paths      cells between each link output's pad and its register"
 	@echo "make ssn               simultaneous switching of both output edges in SPICE"
+	@echo "make ssn-fall          the same with the forwarded clocks' falling edges as victims"
+	@echo "make ssn-slow          the same at the slow corner, both clock edges"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make miso-x            four-state test of spi_miso"
@@ -80,13 +82,13 @@ SIGNOFF_STEPS = \
   "signal-layers:$(MAKE) check-signal-layers check-signal-layers-bad" \
   "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(SIGNOFF_OUT)" \
   "port-clocks:$(MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
-  "pinout:$(MAKE) pinout pinout-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
+  "pinout:$(MAKE) pinout pinout-bad pinout-inputs-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
   "output-paths:$(MAKE) output-paths output-paths-bad" \
   "gatesim:$(MAKE) gatesim-netlist GATESIM_DEF=$(BUILD)/flow/final.def && $(MAKE) gatesim-ring gatesim-workload NETLIST=$(ROUTED_NETLIST)" \
   "lanes6:$(MAKE) sim-lanes6" \
   "ring:$(MAKE) sim-ring" \
   "exceptions:$(MAKE) exceptions exceptions-bad" \
-  "ssn:$(MAKE) -k ssn ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
+  "ssn:$(MAKE) -k ssn ssn-fall ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff
@@ -103,19 +105,31 @@ signoff: gds
 # SIMULTANEOUS SWITCHING
 # The ring outputs on the east edge and the symbol outputs on the south edge
 # switch together against the neighbour's input thresholds, each from its own
-# arrival, over two corners, both polarities, five offsets, three board loads
-# and two bond inductances (120 decks of about two minutes each). The bad case
-# drops every IOVSS pad off the east edge and must fail on its criteria, not on
-# an error; it runs the fast corner, the 10pF and lightest loads and 5 nH bonds.
+# arrival, over both polarities, five offsets, three board loads and two bond
+# inductances. ssn runs release 1.2's cases: the forwarded clocks' rising
+# edges as victims at the fast and typical corners (120 decks). ssn-fall
+# takes their falling edges with the data switching at them, at the fast
+# corner (60 decks), and ssn-slow the slow corner with both clock edges at
+# the lightest load and 10 pF, 6.5 nH and three offsets (24 decks of a whole
+# period). The bad case drops every IOVSS pad off the east edge and must fail
+# on its criteria, not on an error; it runs the fast corner, the 10pF and
+# lightest loads, 5 nH bonds and rising clocks.
 SSN_JOBS ?= 14
 SSN_INPUTS = --def $(SCRIPTS_DEF) --arrivals $(SSN_ARRIVALS)
 
 ssn: $(SSN_ARRIVALS)
-	python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/design --jobs $(SSN_JOBS)
+	python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/design --corners fast,typ --clock-edges rise --jobs $(SSN_JOBS)
+
+ssn-fall: $(SSN_ARRIVALS)
+	python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/fall --corners fast --clock-edges fall --jobs $(SSN_JOBS)
+
+ssn-slow: $(SSN_ARRIVALS)
+	python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/slow --corners slow --clock-edges rise,fall \
+	  --loads lightest,10pF --bonds 6.5 --offsets -1,0,1 --jobs $(SSN_JOBS)
 
 ssn-bad: $(SSN_ARRIVALS)
 	@python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/bad --bad --corners fast --loads 10pF,lightest --bonds 5 \
-	  --jobs $(SSN_JOBS); code=$$?; \
+	  --clock-edges rise --jobs $(SSN_JOBS); code=$$?; \
 	  if [ $$code -eq 1 ]; then echo "bad input rejected as expected"; else echo "bad input gave exit $$code"; exit 1; fi
 
 # SIGNAL LAYERS

@@ -29,6 +29,8 @@ C2P_RAMP = 0.2
 PIN_PF = 1.0  # receiver's pin, lumped at the trace's far end
 SECTION_NS = 0.05  # longest LC section of a trace
 POLARITIES = ("fall", "rise")
+CLOCK_EDGES = ("rise", "fall")
+TRANSITIONS = ((0.1, 0.9), (0.2, 0.8))  # fractions of the corner's I/O supply
 
 # Victims of each edge: the link clock and a quiet pad on the rails beside it. Node names are the deck's.
 EDGES = {
@@ -41,12 +43,21 @@ GMIN = (1e-6, 4e-6)
 ATTEMPTS = (f"gmin={GMIN[0]:g} ", f"gmin={GMIN[1]:g} ", f"gmin={GMIN[0]:g} reltol=0.002 abstol=1e-11 vntol=1e-5 ",
             f"gmin={GMIN[0]:g} reltol=0.002 abstol=1e-10 vntol=1e-4 chgtol=1e-15 ")
 
-# Kit model corners. The slow one serves the receiver's thresholds only.
+# Kit model corners, and the judged window after the clock edge in ns. The slow corner's pads take 2.6 to 4 ns from
+# c2p into these loads, so half a period there would end before most of the data edges reach the receivers.
 CORNERS = {
-    "fast": {"mos": "mos_ff", "diode": "dio_ff", "resistor": "res_bcs", "io": 3.6, "core": 1.32, "temperature": -40},
-    "typ": {"mos": "mos_tt", "diode": "dio_tt", "resistor": "res_typ", "io": 3.3, "core": 1.2, "temperature": 25},
-    "slow": {"mos": "mos_ss", "diode": "dio_ss", "resistor": "res_wcs", "io": 3.0, "core": 1.08, "temperature": 125},
+    "fast": {"mos": "mos_ff", "diode": "dio_ff", "resistor": "res_bcs", "io": 3.6, "core": 1.32, "temperature": -40,
+             "window": PERIOD / 2},
+    "typ": {"mos": "mos_tt", "diode": "dio_tt", "resistor": "res_typ", "io": 3.3, "core": 1.2, "temperature": 25,
+            "window": PERIOD / 2},
+    "slow": {"mos": "mos_ss", "diode": "dio_ss", "resistor": "res_wcs", "io": 3.0, "core": 1.08, "temperature": 125,
+             "window": PERIOD},
 }
+
+
+def stop_of(corner):
+    """End of a deck's run, ns: the end of its corner's judged window."""
+    return CLOCK_EDGE + CORNERS[corner]["window"]
 
 
 class CheckError(Exception):
@@ -514,6 +525,8 @@ def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, oh
         outputs.append({"name": victims["quiet"], "port": victims["quiet"], "rail": quiet_rails[edge], "link": victims["link"]})
     quiet_names = {victims["quiet"] for victims in EDGES.values()}
     falling = case["polarity"] == "fall"
+    clock_high = case["clock"] == "fall"
+    switching = []
     for slot in outputs:
         name = slot["name"]
         rail = slot.get("rail", name)
@@ -532,24 +545,24 @@ def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, oh
                 f"ctrace_{name}_{section} {nodes[section + 1]} 0 {section_pf:.6g}p",
             ]
         lines.append(f"cpin_{name} load_{name} 0 {PIN_PF:g}p")
-        if name == "clk":
-            source = pwl(0, core, CLOCK_EDGE, C2P_RAMP)
-        elif name == "sclk":
-            source = pwl(0, core, CLOCK_EDGE + case["delays"].get(SYMBOL_CLOCK, 0.0), C2P_RAMP)
-        elif name in quiet_names:
+        if name in quiet_names:
             source = f"dc {0 if falling else core}"
         else:
-            at = CLOCK_EDGE + case["offset"] + case["delays"].get(slot["port"], 0.0)
-            source = pwl(core, 0, at, C2P_RAMP) if falling else pwl(0, core, at, C2P_RAMP)
+            if name == "clk":
+                at, high = CLOCK_EDGE, clock_high
+            elif name == "sclk":
+                at, high = CLOCK_EDGE + case["delays"].get(SYMBOL_CLOCK, 0.0), clock_high
+            else:
+                at, high = CLOCK_EDGE + case["offset"] + case["delays"].get(slot["port"], 0.0), falling
+            source = pwl(core, 0, at, C2P_RAMP) if high else pwl(0, core, at, C2P_RAMP)
+            switching.append({"name": name, "port": slot["port"], "link": slot["link"],
+                              "kind": "clock" if name in ("clk", "sclk") else "data",
+                              "direction": "fall" if high else "rise", "at": at})
         lines.append(f"vc2p_{name} c2p_{name} 0 {source}")
 
         # A nodeset at the starting state of each level shifter latch spares the operating point its gmin steps.
-        if name in ("clk", "sclk"):
-            high = False
-        elif name in quiet_names:
+        if name in quiet_names:
             high = not falling
-        else:
-            high = falling
         shifted = {"i_n": 0 if high else core, "lvld": 0 if high else io, "lvld_n": io if high else 0}
         for gate in ("ngate", "pgate"):
             for node, value in shifted.items():
@@ -558,25 +571,26 @@ def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, oh
         for node in ("pad", "load"):
             lines.append(f".nodeset v({node}_{name})={io if high else 0}")
 
-    stop = CLOCK_EDGE + PERIOD / 2
+    window = f"from=0 to={CLOCK_EDGE + corner['window']:.4f}n"
     rail_nodes = [f"v(ss_{name}) v(dd_{name})" for edge in EDGES for name in sorted(case["rails"][edge])]
-    measures = [f"tran 20p {stop:.4f}n"]
+    measures = [f"tran 20p {stop_of(case['corner']):.4f}n"]
     probes = []
     for edge, victims in EDGES.items():
         clock, quiet = victims["clock"], victims["quiet"]
         measures += [
-            f"meas tran {edge}_bounce max v(ss_{clock})",
-            f"meas tran {edge}_droop min v(dd_{clock})",
-            f"meas tran {edge}_quiet_high max v(load_{quiet})",
-            f"meas tran {edge}_quiet_low min v(load_{quiet})",
+            f"meas tran {edge}_bounce max v(ss_{clock}) {window}",
+            f"meas tran {edge}_droop min v(dd_{clock}) {window}",
+            f"meas tran {edge}_quiet_high max v(load_{quiet}) {window}",
+            f"meas tran {edge}_quiet_low min v(load_{quiet}) {window}",
         ]
-        probes += [f"v(load_{clock}) v(load_{quiet})"]
+        probes += [f"v(load_{clock})", f"v(load_{quiet})"]
+    probes += [f"v(load_{output['name']})" for output in switching if f"v(load_{output['name']})" not in probes]
     lines += control(pdk, measures + [
         "set wr_singlescale",
         "set wr_vecnames",
         f"wrdata {case['key']}.txt {' '.join(probes)} {' '.join(rail_nodes)}",
     ])
-    return "\n".join(lines) + "\n", stop
+    return "\n".join(lines) + "\n", switching
 
 
 def trace_sections(load_pf, ohms):
@@ -665,6 +679,16 @@ def judge(case, edge, text, waves, thresholds, margin, io):
     """Verdicts of one edge's clock and quiet line in one run."""
     key = case["key"]
     victims = EDGES[edge]
+
+    # The run goes on past the window, so its end is added by interpolation as the point at which a shorter run
+    # would have stopped.
+    end = (CLOCK_EDGE + CORNERS[case["corner"]]["window"]) * 1e-9
+    times = waves["time"]
+    count = sum(1 for moment in times if moment < end * (1 - 1e-9))
+    if count < len(times):
+        fraction = (end - times[count - 1]) / (times[count] - times[count - 1])
+        waves = {name: values[:count] + [values[count - 1] + fraction * (values[count] - values[count - 1])]
+                 for name, values in waves.items()}
     times = waves["time"]
     clock = waves[f"v(load_{victims['clock']})"]
     result = {
@@ -686,31 +710,36 @@ def judge(case, edge, text, waves, thresholds, margin, io):
     for label, level in (("VIL", thresholds["vil"]), ("VIH", thresholds["vih"])):
         found = crossings(times, clock, level)
         result[label] = found
-        if len(found) != 1 or found[0][1] != "rise":
-            failures.append(f"{victims['port']} crosses {label} {len(found)} times")
+        if len(found) != 1 or found[0][1] != case["clock"]:
+            failures.append(f"{victims['port']} crosses {label} {len(found)} times "
+                            f"({','.join(direction for _, direction in found) or 'never'}), not once {case['clock']}")
             result["crossing"] = False
 
-    # Margins of the clock edge: the highest bump before it and the lowest point after its first peak.
-    first = result["VIL"][0][0] if result["VIL"] else times[-1]
-    last = result["VIH"][-1][0] if result["VIH"] else times[-1]
+    # Margins of the clock edge: the worst bump towards the new level before it, and the worst point back towards
+    # the old level after its first peak. A falling clock is judged on its mirror image.
+    sign = 1 if case["clock"] == "rise" else -1
+    first, last = ("VIL", "VIH") if sign > 0 else ("VIH", "VIL")
+    first = result[first][0][0] if result[first] else times[-1]
+    last = result[last][-1][0] if result[last] else times[-1]
     bump = None
-    peak = clock[0]
+    peak = sign * clock[0]
     for moment, value in zip(times, clock):
         if moment >= first:
             break
-        peak = max(peak, value)
-        if value < peak - 0.02:
+        peak = max(peak, sign * value)
+        if sign * value < peak - 0.02:
             bump = peak if bump is None else max(bump, peak)
-    result["bump"] = bump
-    result["after"] = None
+    result["bump"] = None if bump is None else sign * bump
+    after = None
     peak = None
     for moment, value in zip(times, clock):
         if moment <= last:
             continue
-        if peak is None or value > peak:
-            peak = value
-        elif value < peak - 0.02:
-            result["after"] = value if result["after"] is None else min(result["after"], value)
+        if peak is None or sign * value > peak:
+            peak = sign * value
+        elif sign * value < peak - 0.02:
+            after = sign * value if after is None else min(after, sign * value)
+    result["after"] = None if after is None else sign * after
 
     if case["polarity"] == "fall":
         result["limit"] = thresholds["vil"] - margin
@@ -726,6 +755,75 @@ def judge(case, edge, text, waves, thresholds, margin, io):
             failures.append(f"{edge} quiet line held high falls to {result['quiet']:.3f} V below {result['limit']:.3f} V")
     result["failures"] = failures
     return result
+
+
+class Unfinished(ValueError):
+    pass
+
+
+def transition(times, values, start, end, after):
+    """Times at which one edge crosses its start and end levels, and the widest time step that brackets either.
+
+    The end is the first crossing of the end level after the output's c2p moves. The start is the last crossing of
+    the start level before it, so a bounce that crosses the start level and returns before the edge is skipped and
+    counted, not measured. Later ringing across either level does not count."""
+    rising = end > start
+    moved = next((index for index, moment in enumerate(times) if moment >= after), None)
+    if moved is None:
+        raise ValueError(f"the waveform ends before {after * 1e9:.3f} ns")
+
+    def beyond(value, level):
+        return value >= level if rising else value <= level
+
+    finish = next((index for index in range(max(moved, 1), len(values))
+                   if beyond(values[index], end) and not beyond(values[index - 1], end)), None)
+    if finish is None:
+        raise Unfinished(f"never reaches {end:.3f} V by the end of the run (last {values[-1]:.3f} V)")
+    crossings_start = [index for index in range(max(moved, 1), finish + 1)
+                       if beyond(values[index], start) and not beyond(values[index - 1], start)]
+    if not crossings_start:
+        raise ValueError(f"is past {start:.3f} V already when its c2p moves at {after * 1e9:.3f} ns")
+    begin = crossings_start[-1]
+
+    def moment(index, level):
+        before, now = values[index - 1], values[index]
+        return times[index - 1] + (level - before) / (now - before) * (times[index] - times[index - 1])
+
+    step = max(times[begin] - times[begin - 1], times[finish] - times[finish - 1])
+    return moment(begin, start), moment(finish, end), step, len(crossings_start) - 1
+
+
+def measure_edges(case, switching, waves, io):
+    """10-90 and 20-80 % transition of every switching output at its receiver's pin."""
+    times = waves["time"]
+    measured = []
+    problems = []
+    unfinished = []
+    for output in switching:
+        values = waves.get(f"v(load_{output['name']})")
+        if values is None:
+            problems.append(f"{case['key']}: no waveform at load_{output['name']}")
+            continue
+        entry = dict(output, key=case["key"], corner=case["corner"], load=case["load"])
+        step = 0.0
+        early = 0
+        try:
+            for low, high in TRANSITIONS:
+                start, end = (low, high) if output["direction"] == "rise" else (high, low)
+                begin, finish, widest, skipped = transition(times, values, start * io, end * io, output["at"] * 1e-9)
+                entry[f"{round(low * 100)}-{round(high * 100)}"] = finish - begin
+                step = max(step, widest)
+                early = max(early, skipped)
+        except Unfinished as error:
+            unfinished.append(f"{case['key']}: {output['port']} {output['direction']} {error}")
+            continue
+        except ValueError as error:
+            problems.append(f"{case['key']}: {output['port']} {output['direction']} at load_{output['name']} {error}")
+            continue
+        entry["step"] = step
+        entry["early"] = early
+        measured.append(entry)
+    return measured, problems, unfinished
 
 
 def parse_stagger(text):
@@ -812,8 +910,9 @@ def main():
     parser.add_argument("--ring-lightest-pf", type=float, default=4.0, help="ring outputs' board load in the lightest case")
     parser.add_argument("--sym-lightest-pf", type=float, default=2.0, help="symbol outputs' board load in the lightest case")
     parser.add_argument("--margin", type=float, default=0.1, help="noise margin of the quiet lines, V")
-    parser.add_argument("--corners", default="fast,typ")
+    parser.add_argument("--corners", default="fast,typ,slow")
     parser.add_argument("--polarities", default="fall,rise")
+    parser.add_argument("--clock-edges", default="rise,fall", help="edge of both link clocks that is judged")
     parser.add_argument("--offsets", default="-1,-0.5,0,0.5,1", help="data edge minus clock edge, ns")
     parser.add_argument("--bad", action="store_true", help="remove every IOVSS pad off the east edge")
     parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, ring data and frame delayed in groups")
@@ -823,8 +922,9 @@ def main():
 
     started = time.time()
     try:
-        corners = parse_list("--corners", arguments.corners, allowed=("fast", "typ"))
+        corners = parse_list("--corners", arguments.corners, allowed=tuple(CORNERS))
         polarities = parse_list("--polarities", arguments.polarities, allowed=POLARITIES)
+        clock_edges = parse_list("--clock-edges", arguments.clock_edges, allowed=CLOCK_EDGES)
         offsets = parse_list("--offsets", arguments.offsets, float)
         bonds = parse_list("--bonds", arguments.bonds, float)
         loads = load_cases(arguments.loads, arguments.ring_lightest_pf, arguments.sym_lightest_pf)
@@ -904,13 +1004,22 @@ def main():
                              f"{arguments.trace_ohms * (load[link] - PIN_PF) * 1e-3:g} ns in {sections} sections of "
                              f"{section_nh:.4g} nH and {section_pf:.4g} pF + {PIN_PF:g} pF pin")
             print(f"  load {name}: " + "; ".join(parts))
-        print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; window to {CLOCK_EDGE + PERIOD / 2:.3f} ns")
+        print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; each run judged to its end, "
+              + ", ".join(f"{stop_of(corner):.3f} ns at {corner}" for corner in corners)
+              + "; edges at the receivers measured where they end inside the run")
+        if "fall" in clock_edges:
+            print("  falling clock: both clocks start high and fall at their edge, with the data at the same offsets as "
+                  "for a rising one; in the design the data switch after the rising edge and the clock falls half a "
+                  "period later, so this is harsher")
         print(f"  quiet lines: one more {OUTPUT_CELL} on the rails at the slot of {QUIET_SLOT} (east, beside clk) and of "
               f"{next(pad['port'] for pad in south if pad['name'] == quiet_rails['south'])} (south, beside sclk), "
               "each with the board net of its link")
         if arrivals:
             print(f"  c2p edges after ring_out_clk's, fast corner, from {arguments.arrivals}: "
                   + " ".join(f"{short_name(port)} {arrivals[port]:.3f}" for port in sorted(arrivals, key=arrivals.get)))
+            if [corner for corner in corners if corner != "fast"]:
+                print("  every corner takes these fast-corner arrivals; at the slow corner the groups lie about 2.3 times "
+                      "further apart, so the fast arrivals bunch the edges more, the harsher case")
         if groups > 1:
             for delay in sorted(set(stagger.values()), reverse=True):
                 ports = [short_name(port) for port, value in stagger.items() if value == delay]
@@ -942,36 +1051,45 @@ def main():
         cases = []
         for corner in corners:
             for polarity in polarities:
-                for load in loads:
-                    for bond in bonds:
-                        for offset in offsets:
-                            key = f"{corner}_{polarity}_{load}_{bond:g}nH_{offset:+.2f}"
-                            key = key.replace("+", "p").replace("-", "m").replace(".", "")
-                            cases.append({"corner": corner, "polarity": polarity, "load": load, "loads": loads[load],
-                                          "bond": bond, "offset": offset, "delays": delays, "rails": rails, "key": key,
-                                          "label": f"{corner} corner, data {polarity}, load {load}, bonds {bond:g} nH, "
-                                                   f"offset {offset:+g} ns"})
+                for clock_edge in clock_edges:
+                    for load in loads:
+                        for bond in bonds:
+                            for offset in offsets:
+                                key = f"{corner}_{polarity}_clk{clock_edge}_{load}_{bond:g}nH_{offset:+.2f}"
+                                key = key.replace("+", "p").replace("-", "m").replace(".", "")
+                                cases.append({"corner": corner, "polarity": polarity, "clock": clock_edge, "load": load,
+                                              "loads": loads[load], "bond": bond, "offset": offset, "delays": delays,
+                                              "rails": rails, "key": key,
+                                              "label": f"{corner} corner, data {polarity}, clocks {clock_edge}, "
+                                                       f"load {load}, bonds {bond:g} nH, offset {offset:+g} ns"})
         print(f"{len(cases)} runs on {arguments.jobs} jobs")
         sys.stdout.flush()
         results = {}
+        edges = {}
         errors = []
+        unmeasured = []
+        unfinished = []
 
         def simulate(case):
-            text, stop = edge_deck(case, arguments, arrangement, south, quiet_rails, frame, remote, ohms, geometry, pdk)
+            text, switching = edge_deck(case, arguments, arrangement, south, quiet_rails, frame, remote, ohms, geometry,
+                                        pdk)
             text, seconds, attempt = run_deck(ngspice, folder, case["key"], text, arguments.timeout)
-            waves = read_waves(os.path.join(folder, f"{case['key']}.txt"), case["key"], stop)
+            waves = read_waves(os.path.join(folder, f"{case['key']}.txt"), case["key"], stop_of(case["corner"]))
             judged = {}
             for edge in EDGES:
                 judged[edge] = judge(case, edge, text, waves, thresholds, arguments.margin, CORNERS[case["corner"]]["io"])
                 judged[edge]["seconds"] = seconds
                 judged[edge]["attempt"] = attempt
-            return judged
+            measured, problems, unfinished = measure_edges(case, switching, waves, CORNERS[case["corner"]]["io"])
+            return judged, measured, problems, unfinished
 
         with concurrent.futures.ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
             futures = {case["key"]: pool.submit(simulate, case) for case in cases}
             for key, future in futures.items():
                 try:
-                    results[key] = future.result()
+                    results[key], edges[key], problems, late = future.result()
+                    unmeasured += problems
+                    unfinished += late
                 except CheckError as error:
                     errors.append(str(error))
                 except Exception as error:
@@ -982,10 +1100,10 @@ def main():
 
     # RUNS TABLE
     print()
-    print(f"{'edge':5} {'corner':6} {'data':4} {'load':8} {'bond':>4} {'offset':>6} {'IOVSS':>6} {'IOVDD':>6} "
+    print(f"{'edge':5} {'corner':6} {'data':4} {'clock':5} {'load':8} {'bond':>4} {'offset':>6} {'IOVSS':>6} {'IOVDD':>6} "
           f"{'worst IOVSS':>18} {'worst IOVDD':>18} {'clk VIL':>13} {'clk VIH':>13} {'bump':>5} {'after':>5} {'quiet':>6} "
           f"{'run':>4}  verdict")
-    print(f"{'':5} {'':6} {'':4} {'':8} {'nH':>4} {'ns':>6} {'bounce':>6} {'droop':>6} {'on edge':>18} {'on edge':>18} "
+    print(f"{'':5} {'':6} {'':4} {'':5} {'':8} {'nH':>4} {'ns':>6} {'bounce':>6} {'droop':>6} {'on edge':>18} {'on edge':>18} "
           f"{'ns':>13} {'ns':>13} {'V':>5} {'V':>5} {'V':>6} {'s':>4}")
 
     def timing(found):
@@ -997,7 +1115,8 @@ def main():
     failures = []
     for case in cases:
         for edge in EDGES:
-            lead = f"{edge:5} {case['corner']:6} {case['polarity']:4} {case['load']:8} {case['bond']:>4g} {case['offset']:>+6.1f}"
+            lead = (f"{edge:5} {case['corner']:6} {case['polarity']:4} {case['clock']:5} {case['load']:8} {case['bond']:>4g} "
+                    f"{case['offset']:>+6.1f}")
             if case["key"] not in results:
                 print(f"{lead}  no result")
                 continue
@@ -1011,55 +1130,62 @@ def main():
                   f"{'r' * result['attempt'] or ' '} {verdict}")
             failures += [f"{case['key']} {edge}: {text}" for text in result["failures"]]
     print()
-    print("Criteria: each link clock at its load crosses VIL and VIH once each, rising, and never again in the window;")
+    print("Criteria: each link clock at its load crosses VIL and VIH once each, in the direction of its edge, and never "
+          "again in the window;")
     print(f"  each quiet line stays below VIL - {arguments.margin:g} V when held low and above VIH + {arguments.margin:g} V "
           "when held high.")
-    print("Bounce and droop are at the edge's clock slot, against the board supply. Bump is the clock's highest bump before "
-          "its edge,")
-    print("  after its lowest point after the edge's first peak, both at its load.")
+    print("Bounce and droop are at the edge's clock slot, against the board supply. Bump is the rising clock's highest "
+          "bump before its edge,")
+    print("  after its lowest point after the edge's first peak, both at its load; a falling clock's bump is its lowest "
+          "dip before the edge and after its highest point after the edge's first trough.")
     if any(result["attempt"] for judged in results.values() for result in judged.values()):
         print(f"  r: the run stalled and was repeated at gmin {GMIN[1]:g}; rr: it stalled again and was repeated at "
               f"gmin {GMIN[0]:g} with tighter tolerances ({ATTEMPTS[2].strip()}); rrr: it stalled a third time and was "
               f"repeated with looser ones ({ATTEMPTS[3].strip()}).")
 
     # SUMMARY
-    columns = ["edge", "victim", "corner", "data", "load", "bond_nH", "runs", "peak_V", "criterion_V", "margin_V",
+    columns = ["edge", "victim", "corner", "data", "clock", "load", "bond_nH", "runs", "peak_V", "criterion_V", "margin_V",
                "crossing", "bump_V", "after_V", "verdict"]
     rows = []
     for edge, victims in EDGES.items():
         for victim in ("quiet", "clock"):
             for corner in corners:
                 for polarity in polarities:
-                    for load in loads:
-                        for bond in bonds:
-                            group = [case for case in cases if (case["corner"], case["polarity"], case["load"], case["bond"])
-                                     == (corner, polarity, load, bond)]
-                            found = [results[case["key"]][edge] for case in group if case["key"] in results]
-                            row = {"edge": edge, "victim": "quiet" if victim == "quiet" else victims["port"], "corner": corner, "data": polarity,
-                                   "load": load, "bond_nH": f"{bond:g}", "runs": f"{len(found)}/{len(group)}",
-                                   "peak_V": "-", "criterion_V": "-", "margin_V": "-", "crossing": "-", "bump_V": "-",
-                                   "after_V": "-"}
-                            if len(found) < len(group):
-                                row["verdict"] = "ERROR"
-                            elif victim == "quiet":
-                                worst = min(found, key=lambda result: result["margin"])
-                                row.update(peak_V=f"{worst['quiet']:.3f}", criterion_V=f"{worst['limit']:.3f}",
-                                           margin_V=f"{worst['margin']:+.3f}",
-                                           verdict="pass" if worst["margin"] >= 0 else "FAIL")
-                            else:
-                                bad = sum(1 for result in found if not result["crossing"])
-                                bumps = [result["bump"] for result in found if result["bump"] is not None]
-                                afters = [result["after"] for result in found if result["after"] is not None]
-                                row.update(crossing="pass" if not bad else f"FAIL {bad}/{len(found)}",
-                                           bump_V=f"{max(bumps):.3f}" if bumps else "none",
-                                           after_V=f"{min(afters):.3f}" if afters else "none",
-                                           verdict="pass" if not bad else "FAIL")
-                            rows.append(row)
+                    for clock_edge in clock_edges:
+                        for load in loads:
+                            for bond in bonds:
+                                group = [case for case in cases if (case["corner"], case["polarity"], case["clock"],
+                                                                    case["load"], case["bond"])
+                                         == (corner, polarity, clock_edge, load, bond)]
+                                found = [results[case["key"]][edge] for case in group if case["key"] in results]
+                                row = {"edge": edge, "victim": "quiet" if victim == "quiet" else victims["port"],
+                                       "corner": corner, "data": polarity, "clock": clock_edge, "load": load,
+                                       "bond_nH": f"{bond:g}", "runs": f"{len(found)}/{len(group)}", "peak_V": "-",
+                                       "criterion_V": "-", "margin_V": "-", "crossing": "-", "bump_V": "-", "after_V": "-"}
+                                if len(found) < len(group):
+                                    row["verdict"] = "ERROR"
+                                elif victim == "quiet":
+                                    worst = min(found, key=lambda result: result["margin"])
+                                    row.update(peak_V=f"{worst['quiet']:.3f}", criterion_V=f"{worst['limit']:.3f}",
+                                               margin_V=f"{worst['margin']:+.3f}",
+                                               verdict="pass" if worst["margin"] >= 0 else "FAIL")
+                                else:
+                                    # The worst of a falling clock is its lowest bump and its highest point after.
+                                    worse = max if clock_edge == "rise" else min
+                                    better = min if clock_edge == "rise" else max
+                                    bad = sum(1 for result in found if not result["crossing"])
+                                    bumps = [result["bump"] for result in found if result["bump"] is not None]
+                                    afters = [result["after"] for result in found if result["after"] is not None]
+                                    row.update(crossing="pass" if not bad else f"FAIL {bad}/{len(found)}",
+                                               bump_V=f"{worse(bumps):.3f}" if bumps else "none",
+                                               after_V=f"{better(afters):.3f}" if afters else "none",
+                                               verdict="pass" if not bad else "FAIL")
+                                rows.append(row)
     widths = {column: max(len(column), *(len(row[column]) for row in rows)) for column in columns}
     print()
     print(f"Summary over the offsets {', '.join(f'{offset:+g}' for offset in offsets)} ns: the quiet line's worst peak "
-          "(highest held low, lowest held high) and its margin to the criterion; the clock's crossings, highest bump "
-          "before its edge and lowest point after it")
+          "(highest held low, lowest held high) and its margin to the criterion; the clock's crossings, worst bump "
+          "before its edge and worst point after it")
     print("  ".join(column.ljust(widths[column]) for column in columns).rstrip())
     for row in rows:
         print("  ".join(row[column].ljust(widths[column]) for column in columns).rstrip())
@@ -1068,10 +1194,75 @@ def main():
         handle.write("\t".join(columns) + "\n")
         for row in rows:
             handle.write("\t".join(row[column] for column in columns) + "\n")
-    print(f"{len(cases)} runs in {time.time() - started:.0f} s on {arguments.jobs} jobs; summary in {summary}")
 
-    if errors:
-        print(f"SSN ERROR {len(errors)} of {len(cases)} runs: " + "; ".join(errors[:4]) + ("; ..." if len(errors) > 4 else ""))
+    # EDGES AT THE RECEIVERS
+    columns = ["corner", "load", "link", "kind", "direction", "runs", "edges"]
+    for label in ("10-90", "20-80"):
+        for extreme in ("slowest", "fastest"):
+            columns += [f"{extreme}_{label}_ns", f"{extreme}_{label}_signal", f"{extreme}_{label}_run"]
+    columns += ["widest_step_ps", "early_crossings"]
+    rows = []
+    for corner in corners:
+        for load in loads:
+            for link in ("ring", "sym"):
+                for kind in ("data", "clock"):
+                    for direction in ("rise", "fall"):
+                        group = [case for case in cases if case["corner"] == corner and case["load"] == load
+                                 and (case["polarity"] if kind == "data" else case["clock"]) == direction]
+                        if not group:
+                            continue
+                        found = [entry for case in group for entry in edges.get(case["key"], [])
+                                 if (entry["link"], entry["kind"], entry["direction"]) == (link, kind, direction)]
+                        runs = len({entry["key"] for entry in found})
+                        row = {"corner": corner, "load": load, "link": link, "kind": kind, "direction": direction,
+                               "runs": f"{runs}/{len(group)}", "edges": str(len(found)),
+                               "widest_step_ps": "-", "early_crossings": "-"}
+                        for label in ("10-90", "20-80"):
+                            for extreme, pick in (("slowest", max), ("fastest", min)):
+                                entry = pick(found, key=lambda item: item[label]) if found else None
+                                row[f"{extreme}_{label}_ns"] = f"{entry[label] * 1e9:.3f}" if entry else "-"
+                                row[f"{extreme}_{label}_signal"] = entry["port"] if entry else "-"
+                                row[f"{extreme}_{label}_run"] = entry["key"] if entry else "-"
+                        if found:
+                            row["widest_step_ps"] = f"{max(entry['step'] for entry in found) * 1e12:.1f}"
+                            row["early_crossings"] = str(sum(entry["early"] for entry in found))
+                        else:
+                            unmeasured.append(f"no {link} {kind} {direction} edge ends inside any run at {corner}, "
+                                              f"load {load}")
+                        rows.append(row)
+    widths = {column: max(len(column), *(len(row[column]) for row in rows)) for column in columns}
+    print()
+    print("Edges at the receivers' pins (load nodes), 10-90 and 20-80 % of the corner's I/O supply: from the last "
+          "crossing of the start level before the first crossing of the end level after the output's c2p moves,")
+    print("  each crossing interpolated linearly between the simulator's time points; widest_step_ps is the widest step "
+          "that brackets a crossing used, early_crossings the bounces across the start level that were skipped")
+    print("  ".join(column.ljust(widths[column]) for column in columns).rstrip())
+    for row in rows:
+        print("  ".join(row[column].ljust(widths[column]) for column in columns).rstrip())
+    table = os.path.join(folder, "edges.tsv")
+    with open(table, "w") as handle:
+        handle.write("\t".join(columns) + "\n")
+        for row in rows:
+            handle.write("\t".join(row[column] for column in columns) + "\n")
+
+    # DECK TIMES
+    for corner in corners:
+        seconds = [results[case["key"]]["east"]["seconds"] for case in cases
+                   if case["corner"] == corner and case["key"] in results]
+        if seconds:
+            print(f"{corner} corner: {len(seconds)} decks, {min(seconds):.0f} to {max(seconds):.0f} s, "
+                  f"mean {sum(seconds) / len(seconds):.0f} s each")
+    print(f"{len(cases)} runs in {time.time() - started:.0f} s on {arguments.jobs} jobs; summary in {summary}, edges in {table}")
+
+    if unfinished:
+        print(f"{len(unfinished)} edges still moving when their run ended, left out of the edges table (the fast and "
+              "typical runs end half a period after the clock edge): " + "; ".join(unfinished[:6])
+              + ("; ..." if len(unfinished) > 6 else ""))
+    if unmeasured:
+        print(f"{len(unmeasured)} edges not measured: " + "; ".join(unmeasured))
+    if errors or unmeasured:
+        print(f"SSN ERROR {len(errors)} of {len(cases)} runs, {len(unmeasured)} edges unmeasured: "
+              + "; ".join((errors + unmeasured)[:4]) + ("; ..." if len(errors) + len(unmeasured) > 4 else ""))
         return 2
     if failures:
         print(f"SSN FAIL {len(failures)} of {len(cases) * len(EDGES) * 3} judgements: " + "; ".join(failures[:4])
