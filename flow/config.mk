@@ -81,9 +81,10 @@ export CTS_MAX_SKEW = 0.15
 # Routing moved one port register 34 ps against the tree's estimate.
 export PORT_REGISTER_SPREAD = 0.42
 export PORT_REGISTER_BUFFER = sg13g2_buf_2
+export PORT_REGISTER_ROUNDS = 8
 # The ring receivers' capture clock at the slow corner, derived in the
 # specification (Receivers)
-export RING_CAPTURE_DELAY = 0.8
+export RING_CAPTURE_DELAY = 0.6
 export RING_CAPTURE_CELLS = sg13g2_dlygate4sd3_1:0.6 sg13g2_dlygate4sd2_1:0.3 sg13g2_dlygate4sd1_1:0.22
 export POST_CTS_TCL = $(FLOW_SOURCE)/post_cts.tcl
 export CONSTRAINTS_SDC ?= $(FLOW_SOURCE)/../constraints/flow.sdc
@@ -118,6 +119,9 @@ export SYM_STAGGER_PORTS = sym_out_clk sym_out_data[*] sym_out_frame
 export SYM_STAGGER_GROUPS = 3
 export SYM_STAGGER_FIRST = 0.99
 export SYM_STAGGER_STEP = 0.495
+export RING_STAGGER_SLOW_CEILING = 2.9
+export SYM_STAGGER_SLOW_CEILING = 4.6
+export STAGGER_SLOW_RATIO = 2.3
 export STAGGER_TOLERANCE = 0.03
 # Delay cells of the stagger, longest first, with their delay at the fast
 # corner in front of a pad buffer

@@ -116,28 +116,44 @@ foreach link {RING SYM} {
     incr slot
   }
 
+  # An output whose slow-corner offset has reached the link's ceiling takes
+  # no more cells: the last group's setup at the slow corner depends on
+  # the slow offset, and the delay cells grow about 2.3 times from the fast
+  # corner to the slow one.
+  set ceiling $::env(${link}_STAGGER_SLOW_CEILING)
   for { set round 1 } { $round <= 8 } { incr round } {
     set offsets [output_offsets $clock $ports $fast_scene]
+    set slow_offsets [output_offsets $clock $ports $slow_scene]
     set short 0
     foreach port $ports {
       set missing [expr { [dict get $targets $port] - [dict get $offsets $port] }]
+      set room [expr { $ceiling - [dict get $slow_offsets $port] }]
       if { $missing <= $::env(STAGGER_TOLERANCE) } {
         continue
       }
-      incr short
+
       # The longest delay cell as often as it fits, else the longest that fits
-      # once, else the shortest
+      # once, else the shortest, and none that would pass the ceiling
       lassign [split [lindex $::env(STAGGER_CELLS) 0] :] cell delay
-      set count [expr { int($missing / $delay) }]
-      if { $count == 0 } {
-        set count 1
+      set count [expr { min(int($missing / $delay), int($room / ($delay * $::env(STAGGER_SLOW_RATIO)))) }]
+      if { $count <= 0 } {
+        set count 0
         foreach entry [lrange $::env(STAGGER_CELLS) 1 end] {
           lassign [split $entry :] cell delay
-          if { $delay <= $missing } {
+          if { $delay <= $missing && $delay * $::env(STAGGER_SLOW_RATIO) <= $room } {
+            set count 1
             break
           }
         }
+        if { $count == 0 && $delay * $::env(STAGGER_SLOW_RATIO) <= $room } {
+          set count 1
+        }
       }
+      if { $count == 0 } {
+        utl::info FLW 978 [format "%s held at the slow ceiling: %.3f ns short at the fast corner." $port $missing]
+        continue
+      }
+      incr short
 
       # Each cell goes in front of the pad buffer, beside the register.
       set drive_inst [pad_buffer $block $port]

@@ -25,7 +25,9 @@ source $::env(FLOW_SOURCE)/clock_report.tcl
 # after its rising half. Sign-off holds the port registers, all on the rising
 # edge, within 0.5 ns of the mean over both halves: leaves that carry port
 # registers too far ahead of it get one buffer more, until they are within
-# PORT_REGISTER_SPREAD at each corner.
+# PORT_REGISTER_SPREAD at each corner. The ring's slow falling edge puts
+# its falling half about 1.7 ns after its rising half at the slow corner,
+# so the ring's port registers need several rounds.
 # The mean is sign-off's: each register's active edge midway between early
 # and late, one corner at a time, lockup latches counted, memories left out.
 # A pin's latest rise over both corners counts the store's B_CLK, clocked
@@ -70,7 +72,7 @@ proc port_register_latencies { clock } {
 
 set added 0
 foreach clock [get_clocks {ring_in_clk sym_in_clk}] {
-  for { set round 1 } { $round <= 3 } { incr round } {
+  for { set round 1 } { $round <= $::env(PORT_REGISTER_ROUNDS) } { incr round } {
     set leaves [dict create]
     set means {}
     dict for {scene latency} [port_register_latencies $clock] {
