@@ -36,11 +36,11 @@ set_load 10.0 [all_outputs]
 # link's data and clock edges are not taken to track.
 set board_edges {
     {ring_in_data[*] ring_in_frame}              {0.57 3.32 0.45 2.99}
-    {ring_in_clk}                                {0.65 3.43 0.53 3.35}
-    {sym_in_data[*] sym_in_frame sym_in_clk}     {0.22 2.625 0.22 2.625}
+    {ring_in_clk}                                {0.50 3.43 0.45 3.35}
+    {sym_in_data[*] sym_in_frame sym_in_clk}     {0.22 2.55 0.22 2.55}
     {clk}                                        {0.22 0.75 0.22 0.75}
-    {symbol_start rst_n}                         {0.22 2.625 0.22 2.625}
-    {spi_sclk spi_cs_n spi_mosi}                 {0.22 2.625 0.22 2.625}
+    {symbol_start rst_n}                         {0.22 2.55 0.22 2.55}
+    {spi_sclk spi_cs_n spi_mosi}                 {0.22 2.55 0.22 2.55}
     {test_mode scan_en scan_in[*]}               {0.22 1.50 0.22 1.50}
 }
 
