@@ -639,12 +639,12 @@ did. Trials and studies are in ``runs/release_1_3.rst``.
      - serious
      - The surplus is the routed repair's 0.35 ns margin on shift-mode
        hold at these inputs (layout notes, Routed repair), kept in this
-       release. The delay is now sized from the trials: on trial t8 one
-       0.6 ns cell left +0.341 ns of setup at the slow corner and
-       +0.295 ns of functional and +0.353 ns of shift hold at the fast
-       corner, so 0.8 ns (two cells) stops short of the flow's 0.1 ns
-       hold margin. Setup and hold in both modes and at every corner are
-       in the release record.
+       release. The delay is sized from the trials: one 0.6 ns cell, with
+       the port registers' balancing, left +0.467 ns of setup at the slow
+       corner and +0.238 ns of functional and +0.327 ns of shift hold at
+       the fast corner on trial t11, above the flow's 0.1 ns hold margin,
+       so no hold repair came back. Setup and hold in both modes and at
+       every corner are in the release record.
    * - R18-4
      - The receiving chip's own ground bounce on slow incoming edges, with
        no hysteresis, is not checked: a second crossing or a push-out.
@@ -686,8 +686,11 @@ did. Trials and studies are in ``runs/release_1_3.rst``.
    * - R18-9
      - The stagger's new steps are unexplained.
      - minor
-     - The rule is in the specification (Stagger); the release record gives
-       the cells and both margins before and after.
+     - The rule is in the specification (Stagger). Trial t10 confirmed the
+       concern: the delay cells grow more to the slow corner than the
+       buffers did, and the ring's last group kept +0.110 ns of setup. The
+       stagger now stops at a slow-corner ceiling (t11: +0.539 ns). The
+       release record gives the cells and both margins before and after.
    * - R18-10
      - Inconsistencies in the text.
      - minor

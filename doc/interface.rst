@@ -57,20 +57,20 @@ card's 33 ohm resistor, a 50 ohm trace and a 1 pF pin, 6.5 nH bonds, every
 output switching) on release 1.2's layout, the fastest at the fast corner
 into 4 pF and the slowest at the slow corner into 10 pF (runs, release
 1.3, Edges). Every other input's edges are what the card must deliver,
-within the input pad's Liberty, which ends at 3.5 ns.
+within the input pad's Liberty, which ends at 3.5 ns: at most 3.4 ns.
 
 ====================================  ===========  ===========  =================================
 pins                                  fastest      slowest      source
                                       rise/fall    rise/fall
 ====================================  ===========  ===========  =================================
 ``ring_in_data``, ``ring_in_frame``   0.80/0.67    4.45/4.00    upstream chip, measured
-``ring_in_clk``                       0.92/0.76    4.60/4.47    upstream chip, measured
-``sym_in_data``, ``sym_in_frame``,    0.30/0.30    3.50/3.50    required of the DSP
+``ring_in_clk``                       0.71/0.67    4.60/4.47    upstream chip, measured
+``sym_in_data``, ``sym_in_frame``,    0.30/0.30    3.40/3.40    required of the DSP
 ``sym_in_clk``
 ``clk``                               0.30/0.30    1.00/1.00    required of the card's clock
                                                                 buffer, point to point
-``rst_n``, ``symbol_start``           0.30/0.30    3.50/3.50    required of the card
-``spi_sclk``, ``spi_cs_n``,           0.30/0.30    3.50/3.50    required of the SPI master
+``rst_n``, ``symbol_start``           0.30/0.30    3.40/3.40    required of the card
+``spi_sclk``, ``spi_cs_n``,           0.30/0.30    3.40/3.40    required of the SPI master
 ``spi_mosi``
 ``test_mode``, ``scan_en``,           0.30/0.30    2.00/2.00    required of the tester, which
 ``scan_in``                                                     drives every input so in scan

@@ -74,8 +74,14 @@ receiver is clocked about 1.1 ns after its rising half. Sign-off holds the
 registers on port paths, all on the rising edge, within 0.5 ns of the mean
 over both halves; with the tree alone 13 of the 41 port registers of
 ``ring_in_clk`` stood up to 26 ps too early. After the tree, leaves that
-carry port registers more than 0.47 ns ahead of the mean get one
-``sg13g2_buf_2`` more, up to three rounds (marked don't-touch). The mean
+carry port registers more than 0.42 ns ahead of the mean get one
+``sg13g2_buf_2`` more, in front of the port registers alone, up to
+``PORT_REGISTER_ROUNDS`` rounds (eight since release 1.3; marked
+don't-touch). With the ring's slow falling edge the ring's falling half
+stands about 1.7 ns after its rising half at the slow corner, and each
+round closes only about 0.04 ns of the ring port registers' distance to a
+mean that they move themselves; the ring's port registers are therefore
+listed for sign-off's clock check (specification, Capture clock). The mean
 is taken as sign-off takes it: every register and latch of the clock on
 either edge, memories left out, each clock edge midway between early and
 late, one corner at a time. An earlier version counted the ring store's
@@ -90,7 +96,7 @@ Ring receivers' capture clock. Release 1.3 clocks the whole
 registers are balanced, the tree script walks from the ``ring_in_clk``
 pad's ``p2c`` through the tree's buffers to the ring clock mux and puts
 delay cells in front of its functional input, the one nearest to what is
-missing of ``RING_CAPTURE_DELAY`` (0.8 ns at the slow corner) each time,
+missing of ``RING_CAPTURE_DELAY`` (0.6 ns at the slow corner) each time,
 at most three, marked don't-touch. Shift mode reaches the domain through
 the mux's other input and does not see them.
 
@@ -157,8 +163,11 @@ buffer, beside it, until each output stands within 0.03 ns of its group's
 time at the fast corner: ``sg13g2_dlygate4sd3_1`` as often as it fits in
 what is missing, else the longest of ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_dlygate4sd1_1`` and ``sg13g2_buf_1`` that fits, else a
-``sg13g2_buf_1``. Release 1.2 used ``sg13g2_buf_1`` alone below one
-``sd3``, up to seven in a row. The cells are kept from later repair. The hold
+``sg13g2_buf_1``, and none that would put the output's slow-corner offset
+past its link's ceiling (``RING_STAGGER_SLOW_CEILING``, 2.9 ns; 4.6 ns on
+the symbol link), taking the cells to grow 2.3 times to the slow corner.
+Release 1.2 used ``sg13g2_buf_1`` alone below one ``sd3``, up to seven in a
+row. The cells are kept from later repair. The hold
 repair below leaves these outputs out, because with both corners loaded
 it would read the forwarded clocks with the wrong corner's latency.
 

@@ -402,7 +402,13 @@ fast corner in front of a pad buffer) as often as it fits in what is
 missing, or else one of the longest that fits once
 (``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``,
 about 0.14, 0.10 and 0.05 ns). Release 1.2 made the last steps of
-``sg13g2_buf_1`` alone, up to seven in a row. The groups take the outputs in turn
+``sg13g2_buf_1`` alone, up to seven in a row. The delay cells grow about
+2.3 times from the fast corner to the slow one, more than the clock path,
+so an output also takes no cell that would put its slow corner offset past
+its link's ceiling (2.9 ns on the ring). On trial t10, without it, the
+ring's last group reached 3.14 to 3.19 ns at the slow corner and kept only
++0.110 ns of setup; on trial t11 the ceiling held the last group at 1.26
+to 1.28 ns at the fast corner and left +0.539 ns. The groups take the outputs in turn
 along the edge: the ``k``-th data or frame output from the south (east
 edge) or the west (south edge), counted from 0 and skipping the clock and
 the supply pads, goes into group ``k`` modulo the number of groups. So each
@@ -507,7 +513,7 @@ outside pins are listed with that reason in the sign-off configuration,
 as the output pads' are for their board load.
 
 The symbol inputs come from the DSP, whose pads the project does not know.
-The card must deliver edges of 0.3 to 3.5 ns at the pins, within the
+The card must deliver edges of 0.3 to 3.4 ns at the pins, within the
 pad's tables. The interface notes (Pins) give every input's edges and
 their sources.
 
@@ -525,12 +531,24 @@ The clock tree script finds the mux from the pad's ``p2c`` pin and adds,
 one at a time, the delay cell nearest to what is still missing of
 ``RING_CAPTURE_DELAY`` at the slow corner, at most three
 (``sg13g2_dlygate4sd3_1``, ``_sd2_1``, ``_sd1_1``, about 0.6, 0.3 and
-0.22 ns). At 0.8 ns that is an ``sd3`` and an ``sd1``. With sign-off's
-derates they add 0.74 ns to the capture clock at the slow corner and
-0.36 ns at the fast one, for about +0.54 ns of setup and +0.19 ns of hold
-on trial t8, and +0.64 and +0.09 ns on release 1.2's layout. The arrival is read from
+0.22 ns). At 0.6 ns that is one ``sd3``, 0.54 ns with sign-off's derates
+at the slow corner and 0.26 ns at the fast one. The arrival is read from
 ``ring_in_clk`` itself, a clock of its own, which the two corners in the
 tree session do not mix.
+
+The slow falling edge also moves the receiver's falling half about 1.7 ns
+after its rising half at the slow corner, midway between the fastest and
+the slowest edge, which is how sign-off takes each register's clock. The
+domain's mean arrival rises with it, and the tree script's balancing of
+the port registers against that mean (layout notes, Clock trees) now runs
+up to eight rounds of one ``sg13g2_buf_2`` in front of the port registers
+alone, which delays them by about 0.3 ns more at the slow corner. On trial
+t11 the ring inputs kept +0.467 ns of setup at the slow corner and
++0.238 ns of functional and +0.327 ns of shift hold at the fast corner
+(``runs/release_1_3.rst``). The port registers still stand about 0.6 ns
+before the domain's mean there, so they are listed for sign-off's clock
+check with that reason; ``make port-clocks`` holds them within 0.5 ns of
+their own mean.
 
 - Every register of the domain moves alike, so its internal paths and
   the port registers' place around the domain's mean arrival, which
@@ -613,11 +631,11 @@ hold delay cells                               2.72       1.10       3.24       
 logic                                          0.72       0.00       1.47       0.17
 data at the register                           12.59      1.17       11.41      1.23
 clock pin to register, release 1.2             1.73       0.76       2.41       1.07
-capture delay, this release                    0.74       0.36       n/a        n/a
+capture delay, this release                    0.54       0.26       n/a        n/a
 uncertainty                                    0.35       0.05       0.35       0.05
 register setup, hold                           0.32       -0.10      0.32       -0.10
 slack, release 1.2's layout                    -0.10      +0.45      +1.75      +0.21
-slack with the capture delay                   +0.64      +0.09      +1.75      +0.21
+slack with the capture delay                   +0.44      +0.19      +1.75      +0.21
 =============================================  =========  =========  =========  =========
 
 Setup takes the data at the register against one period plus the clock,
