@@ -103,7 +103,7 @@ pins                                    window (ns)      setup, slow (ns)  hold,
 
 The inputs are timed with the edges of the interface notes (Pins): the
 ring's as the upstream chip's output stage delivers them into 4 to 10 pF,
-and the symbol link's as the DSP must deliver them, 0.3 to 3.5 ns. With
+and the symbol link's as the DSP must deliver them, 0.3 to 3.4 ns. With
 the 1.0 ns edges of releases 1.1 and 1.2 the ring inputs kept +1.363 ns
 of setup; the same layout with the ring's own edges into 10 pF had
 -0.098 ns, which this release's capture delay makes up (specification,
