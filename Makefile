@@ -4,7 +4,7 @@ BUILD ?= build
 LANES ?= 8
 THREADS ?= 4
 
-.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad ssn ssn-fall ssn-slow ssn-bad
+.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad ssn ssn-fall ssn-slow ssn-bad pad-delay pad-delay-bad
 all: place
 
 help:
@@ -22,6 +22,7 @@ help:
 	@echo "make ssn               simultaneous switching of both output edges in SPICE"
 	@echo "make ssn-fall          the same with the forwarded clocks' falling edges as victims"
 	@echo "make ssn-slow          the same at the slow corner, both clock edges"
+	@echo "make pad-delay         the kit's input pad in SPICE against its Liberty"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make miso-x            four-state test of spi_miso"
@@ -88,6 +89,7 @@ SIGNOFF_STEPS = \
   "lanes6:$(MAKE) sim-lanes6" \
   "ring:$(MAKE) sim-ring" \
   "exceptions:$(MAKE) exceptions exceptions-bad" \
+  "pad-delay:$(MAKE) -k pad-delay pad-delay-bad" \
   "ssn:$(MAKE) -k ssn ssn-fall ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
 signoff: gds
@@ -131,6 +133,22 @@ ssn-bad: $(SSN_ARRIVALS)
 	@python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/bad --bad --corners fast --loads 10pF,lightest --bonds 5 \
 	  --clock-edges rise --jobs $(SSN_JOBS); code=$$?; \
 	  if [ $$code -eq 1 ]; then echo "bad input rejected as expected"; else echo "bad input gave exit $$code"; exit 1; fi
+
+# INPUT PAD DELAY
+# The kit's input pad in SPICE against its Liberty, ramps of 0.12 to 5 ns at
+# each corner. The bad case scales the Liberty by 0.8 and must fail on the
+# falling points, which the real table passes.
+PAD_DELAY_OUT = $(BUILD)/pad_delay
+
+pad-delay:
+	python3 scripts/pad_delay.py --out $(PAD_DELAY_OUT)/ramps
+
+pad-delay-bad:
+	@mkdir -p $(PAD_DELAY_OUT)
+	@python3 scripts/pad_delay.py --out $(PAD_DELAY_OUT)/bad --bad > $(PAD_DELAY_OUT)/bad.log 2>&1; code=$$?; \
+	  tail -n 1 $(PAD_DELAY_OUT)/bad.log; \
+	  if [ $$code -eq 1 ] && grep -q 'fall.*over the Liberty' $(PAD_DELAY_OUT)/bad.log; then echo "bad input rejected as expected"; \
+	  else echo "bad input gave exit $$code without a falling point over the Liberty"; exit 1; fi
 
 # SIGNAL LAYERS
 # Sign-off's top-layer check counts the bond pads under the ports; this one

@@ -480,3 +480,131 @@ Not checked
 - Pinout: the slacks are this script's timing, not sign-off's slack check;
   ``scan_en`` is held constant in both modes and has no slack. The pad ring's
   order along an edge is left to ``make check-floorplan``.
+
+Input pad delay
+---------------
+
+The link inputs enter on the kit's ``sg13g2_IOPadIn``, whose Liberty
+tables end at an input edge of 3.5 ns (10 to 90%). The ring's slowest
+edges reach 4.6 ns at the pin (interface notes, Pins), and the timer
+extrapolates the tables linearly beyond their end. ``make pad-delay`` runs
+``scripts/pad_delay.py``, which simulates the kit's pad subcircuit in
+ngspice and holds its delay from ``pad`` to ``p2c`` to the timer's figure.
+
+Method
+~~~~~~
+
+Each corner takes the models, supplies and temperature that its Liberty
+file names (slow 1.08 V and 3.0 V at 125 C, typical 1.2 V and 3.3 V at
+25 C, fast 1.32 V and 3.6 V at -40 C), and the script stops if the file
+says otherwise. An ideal source drives the pad with linear ramps from 0 V
+to the I/O supply, rising and falling, with 10 to 90% times of 0.12, 0.6,
+1.2, 2.4, 3.5, 4.0, 4.6 and 5.0 ns, and ``p2c`` drives 0.06 or 0.09 pF.
+The delay runs from the pad's 50% of the I/O supply to ``p2c``'s 50% of
+the core supply, as in the Liberty file. The Liberty delay at the same
+edge and load is interpolated bilinearly inside the table and extrapolated
+from its last two index points outside it. OpenSTA's ``report_dcalc``
+gives the same figures to 0.1 ps from 0.12 to 5.0 ns at all three corners.
+
+A point fails when
+
+- its delay differs from the Liberty delay by more than 0.05 ns or 5% of
+  the Liberty delay, whichever is larger, either way: a longer delay makes
+  the timer optimistic for late data, a shorter one for a capturing clock
+  edge and for early data in hold, or
+- ``p2c`` crosses 10, 50 or 90% of the core supply other than exactly
+  once, in the direction of the input.
+
+The tolerance comes from the points inside the tables. There the falling
+delay lies between 0.003 ns below and 0.060 ns above the Liberty (3.6% at
+most), and the rising delay at 0.12 ns within 0.012 ns of it. A missing
+file, an unreadable table, a corner that differs from its file, an ngspice
+fault or a missing crossing ends in ``PAD-DELAY ERROR`` (exit 2). A deck
+whose time step stalls after the edge is run again at gmin 4e-6, then
+1e-5. The slow corner's rising ramps up to 4.0 ns need 4e-6, which moves
+their delay by about 0.01 ns.
+
+Results
+~~~~~~~
+
+``make pad-delay`` (``python3 scripts/pad_delay.py`` with its defaults, on
+commit f522383 with this script, ngspice 45 and the kit's 0.3.0 models)
+ran 96 decks in 26 s on 4 jobs. It fails: the falling points pass and 40
+of the 48 rising points lie below the Liberty by more than the tolerance.
+SPICE against Liberty delay in ns at 0.06 pF:
+
+=======  ===========  ===========  ===========  ============  ============  ============
+edge     slow fall    typ fall     fast fall    slow rise     typ rise      fast rise
+=======  ===========  ===========  ===========  ============  ============  ============
+0.12     0.750/0.738  0.491/0.488  0.322/0.324  0.158/0.170   0.101/0.110   0.063/0.070
+0.6      0.948/0.917  0.721/0.696  0.565/0.564  0.126/0.174   0.027/0.110   -0.047/0.070
+1.2      1.263/1.240  1.043/1.031  0.887/0.880  0.027/0.174   -0.110/0.110  -0.221/0.070
+2.4      1.911/1.881  1.698/1.670  1.532/1.523  -0.229/0.174  -0.430/0.110  -0.606/0.070
+3.5      2.509/2.449  2.299/2.261  2.105/2.087  -0.496/0.174  -0.748/0.110  -0.980/0.070
+4.0      2.782/2.707  2.571/2.530  2.359/2.344  -0.624/0.174  -0.897/0.110  -1.154/0.070
+4.6      3.109/3.017  2.895/2.852  2.660/2.652  -0.767/0.174  -1.080/0.110  -1.365/0.070
+5.0      3.326/3.224  3.108/3.067  2.860/2.857  -0.873/0.174  -1.203/0.110  -1.507/0.070
+=======  ===========  ===========  ===========  ============  ============  ============
+
+``p2c`` switches once in every deck. Beyond the tables the falling delay
+stays within 0.103 ns of the extrapolation (slow corner, 5.0 ns), of which
+0.060 ns is already there at 3.5 ns. At 0.09 pF every delay is 0.014 to
+0.041 ns longer, and no difference to the Liberty moves by more than
+0.006 ns. The ``p2c`` transition is up to 0.017 ns faster than the Liberty's
+and never slower.
+
+The rising tables are flat. Each row repeats the one above plus 1e-6 ns,
+from 0.24 ns on at the typical and fast corners and from 0.48 ns on at the
+slow corner. In SPICE ``p2c`` rises while the pad is still near 1.1 V
+(slow) or 0.95 V (fast), well before the input's 50% point, so the rising
+delay shrinks as the edge slows and turns negative. The timer therefore
+places every rising edge at ``p2c`` later than it is, by up to 0.94 ns at
+the slow corner and 1.44 ns at the fast one for a 4.6 ns edge, and this
+includes ``ring_in_clk``'s capturing edge, so sign-off's setup slack on
+the ring inputs is optimistic by about that much at the slowest edges
+(release 1.3's record, Open). This is the check's failure, listed as a
+miss.
+
+Measured edges
+~~~~~~~~~~~~~~
+
+``--waveform CORNER:FILE`` drives the pad with a measured edge (time in s
+and voltage in V, two columns) and runs a ramp of the same 10 to 90% time
+beside it. We took two edges at the pin from a switching-check run at the
+slow corner into 10 pF with 6.5 nH bonds on release 1.2's layout,
+``ring_in_clk`` rising in 4.57 ns and the slowest data line falling in
+3.95 ns, and
+ran them with ``python3 scripts/pad_delay.py --corners slow --waveform
+slow:CLOCK --waveform slow:DATA`` (0.06 pF):
+
+=============  ========  ===========  ============  ===========  =======
+edge           10-90%    measured     ramp          Liberty      verdict
+=============  ========  ===========  ============  ===========  =======
+clock rising   4.57 ns   -0.581 ns    -0.759 ns     0.174 ns     pass
+data falling   3.95 ns   3.407 ns     2.755 ns      2.682 ns     FAIL
+=============  ========  ===========  ============  ===========  =======
+
+At the slow corner ``p2c`` falls only when the pad is close to ground
+(0.12 V on the measured edge), so the slow tail of a real edge below 10%
+adds delay that its 10 to 90% time does not show. With the measured
+falling edge ``p2c`` falls 0.725 ns later than the timer assumes. These files
+were cut from a run outside the build, so ``make pad-delay`` runs the
+ramps alone until the switching check writes such files.
+
+Bad input
+~~~~~~~~~
+
+``make pad-delay-bad`` compares against the Liberty delays scaled by 0.8
+(``--bad``) and must end in ``PAD-DELAY FAIL`` with exit 1 and falling
+points over the scaled Liberty, which the real table passes. It does, with
+every falling point over it.
+
+Not checked
+~~~~~~~~~~~
+
+- The pin's driver, trace and bond wire, and this chip's own supply
+  bounce. The ramps come from an ideal source.
+- ``p2c``'s load is a lumped capacitor, without the wire's resistance.
+- Only the kit's three corners, with no mismatch.
+- The two measured edges come from one run on an older layout and are not
+  part of ``make pad-delay``.
