@@ -56,6 +56,10 @@ the layout with sign-off's extracted fast-corner parasitics. ``sym_out_clk`` com
 at its own arrival on the same count. The cases then move all ring and
 symbol data edges together by an offset against the clocks.
 
+The typical and slow corners take the same fast-corner arrivals. At the
+slow corner the groups really lie further apart, so the fast arrivals
+bunch the edges more, which is the harsher case.
+
 Ring rails
 ~~~~~~~~~~
 
@@ -96,8 +100,8 @@ These are assumptions, for chip integration to confirm (integration notes):
   The project defines no package, and 5 nH is taken as a conservative
   figure for a wire bond and a package lead. There is no mutual inductance
   between bonds.
-- Supply bonds end on an ideal board supply: 3.6 V in the fast corner and
-  3.3 V in the typical one, and board ground.
+- Supply bonds end on an ideal board supply (3.6 V in the fast corner,
+  3.3 V in the typical and 3.0 V in the slow one) and board ground.
 - A board load of L pF on a link is a trace and the receiver's pin. The pin
   is 1 pF at the far end, and the rest, L - 1 pF, is a 50 ohm trace with a
   delay of 50 ohm times (L - 1 pF). The trace is lumped in LC sections of
@@ -149,41 +153,58 @@ used                          0.553     0.616
 Cases and criteria
 ~~~~~~~~~~~~~~~~~~
 
-Each run is one deck with both edges: one corner, one polarity, one load
-case, one bond inductance and one offset of the data edges against the
-clock edges.
+Each run is one deck with both edges: one corner, one polarity, one clock
+edge, one load case, one bond inductance and one offset of the data edges
+against the clock edges.
 
 - Corners: fast (``mos_ff``, ``dio_ff``, ``res_bcs``, 1.32 V core, 3.6 V
-  I/O, -40 C), where di/dt is highest, and typical.
-- Polarities: all ring and symbol data outputs fall while the clocks rise,
-  with the quiet line held low, and all rise while the clocks rise, with
-  the quiet line held high.
+  I/O, -40 C), where di/dt is highest, typical, and slow (``mos_ss``,
+  ``dio_ss``, ``res_wcs``, 1.08 V core, 3.0 V I/O, 125 C), where the
+  edges are slowest.
+- Polarities: all ring and symbol data outputs fall, with the quiet line
+  held low, or all rise, with the quiet line held high.
+- Clock edges: both link clocks start low and rise at their edge, or start
+  high and fall at it. The data switch at the same offsets in both. In the
+  design the data switch after the rising edge and the clock falls half a
+  period later, so the falling case is harsher than the chip.
 - Offsets: -1, -0.5, 0, +0.5 and +1 ns added to every data edge.
 - Loads: lightest, 5pF and 10pF (above).
 - Bonds: 5 nH and 6.5 nH.
 
-This makes 120 decks. ``ring_out_clk``'s ``c2p`` rises at 2 ns and the
-window ends half a period later, at 7.714 ns. Each edge has two victims,
+Together these make 360 decks. ``make ssn`` runs release 1.2's 120 of
+them (fast and typical corners, rising clocks), and two more targets run
+the new cases (below). ``ring_out_clk``'s ``c2p`` moves at 2 ns. At the
+fast and typical corners a deck runs, and is judged, to half a period
+later (7.714 ns), as in release 1.2. At the slow corner it runs a whole
+period, to 13.428 ns, because the pads there take 2.6 ns (1 pF) to 4.1 ns
+(9 pF) from ``c2p`` to pad (the kit's slow Liberty), and most data edges
+would reach the receivers after half a period. Each edge has two victims,
 judged at their loads:
 
 - The link clock (``ring_out_clk``, ``sym_out_clk``) must cross VIL and
-  VIH exactly once each, rising, and neither again in the window.
+  VIH exactly once each, in the direction of its edge, and neither again
+  in the window.
 - The quiet line must stay below VIL - 0.1 V held low and above VIH + 0.1
   V held high.
 
 The script prints a line for every run and edge: the IOVSS bounce and the
 IOVDD droop at the clock's slot against the board supply, the worst of each
-along the edge, the clock's crossing times, the clock's highest bump before
-its edge, the lowest point after its first peak, and the quiet line's peak.
+along the edge, the clock's crossing times, the clock's bump and after
+margins, and the quiet line's peak. A rising clock's bump is its highest
+point before its edge, where it then falls back by 20 mV, and its after
+margin is the lowest point after its first peak. A falling clock is the
+mirror image: its lowest dip before the edge and its highest point after
+its first trough. Both are in volts at the load.
 
 A summary table follows, with one row for each edge, victim, corner,
-polarity, load case and bond, taken over the five offsets:
+polarity, clock edge, load case and bond, taken over the five offsets:
 
 - Quiet line: the worst peak (the highest held low, the lowest held high)
   and its margin to the criterion, criterion minus peak held low and peak
   minus criterion held high. A negative margin fails.
-- Clock: whether every run crossed cleanly, the highest bump before the
-  edge and the lowest point after it.
+- Clock: whether every run crossed cleanly, the worst bump before the
+  edge and the worst point after it (the highest and the lowest for a
+  rising clock, the reverse for a falling one).
 
 The same table goes to ``summary.tsv`` in the output folder. A run that
 cannot complete (ngspice missing, a model that does not load, a
@@ -197,19 +218,64 @@ were in the board nets. Every node has 1 nA a volt to ground (``rshunt``),
 without which the coupled rail inductors stalled the time step at some
 corner nodes.
 
+Edges at the receivers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every deck also writes the load node of each switching output (ring and
+symbol data, both frames and both clocks, not the quiet lines), and the
+script measures each edge there between 10 and 90 % and between 20 and
+80 % of the corner's I/O supply. The end of an edge is the first crossing
+of its end level after the output's ``c2p`` moves, and its start is the
+last crossing of the start level before that. A bounce that crosses the
+start level and returns before the edge is skipped and counted, and
+ringing after the end level does not count. Crossings are interpolated
+linearly between the simulator's time points, which are at most 20 ps
+apart in these decks.
+
+An edge that is still moving when its run ends is listed as unfinished
+and left out of the figures. This happens at the fast and typical corners
+with heavy loads and late offsets, because their runs end at 7.714 ns.
+A row of the table without any finished edge is an error.
+
+The edges table has one row for each corner, load case, link, kind (data
+or clock) and direction, taken over the other cases of the run:
+
+- the runs and edges in the row, and the unfinished edges left out,
+- the slowest and the fastest edge, both 10 to 90 % and 20 to 80 %, each
+  with the signal and run that made it,
+- the widest time step that brackets a crossing used,
+- the count of skipped bounces.
+
+The same table goes to ``edges.tsv``. It is meant for the board edges of
+the link inputs in the interface notes (Pins), which the constraints take
+as 20 to 80 % times. The figures hold for this board model, with its
+lumped lossless trace and bare 1 pF pin.
+
 Running the check
 -----------------
 
 ``make ssn`` writes the arrivals (``ring_out_arrivals_fast.txt`` beside the
-port timing reports) and runs the whole matrix on ``build/flow/final.def``
-into ``build/ssn/design``, with the summary in
-``build/ssn/design/summary.tsv``. The decks run in parallel, ``SSN_JOBS``
-at a time (14 by default), each on one core for about two minutes. ``make
-ssn-bad`` runs with ``--bad``, which removes every IOVSS pad off the east
-edge, on the fast corner, the 10pF and lightest loads and 5 nH bonds (20
-decks), and must end in ``SSN FAIL``. make signoff runs both with sign-off's
-parasitics. The last line is ``SSN PASS`` (exit 0), ``SSN FAIL`` with the
-failing judgements (exit 1) or ``SSN ERROR`` (exit 2).
+port timing reports) and runs release 1.2's cases on
+``build/flow/final.def`` into ``build/ssn/design``, with the summary in
+``build/ssn/design/summary.tsv`` and the edges in ``edges.tsv`` beside it.
+The other targets write to folders of their own:
+
+==================  ==================================================  =====
+target              cases                                               decks
+==================  ==================================================  =====
+``ssn``             fast and typical corners, rising clocks               120
+``ssn-fall``        fast corner, falling clocks                            60
+``ssn-slow``        slow corner, both clock edges, lightest and 10pF       24
+                    loads, 6.5 nH, offsets -1, 0 and +1 ns
+``ssn-bad``         ``--bad`` (every IOVSS pad off the east edge           20
+                    removed), fast corner, rising clocks, 10pF and
+                    lightest loads, 5 nH; must end in ``SSN FAIL``
+==================  ==================================================  =====
+
+The decks run in parallel, ``SSN_JOBS`` at a time (14 by default), each on
+one core. make signoff runs all four with sign-off's parasitics. The last
+line is ``SSN PASS`` (exit 0), ``SSN FAIL`` with the failing judgements
+(exit 1) or ``SSN ERROR`` (exit 2).
 
 The subset options let a study run part of the matrix, for example one
 load case at one bond and corner:
@@ -221,8 +287,9 @@ option                                effect
 ====================================  ==============================================
 ``--def``, ``--arrivals``             the layout and its arrivals
 ``--jobs``                            decks run at a time
-``--corners``                         corners (``fast,typ``)
+``--corners``                         corners (``fast,typ,slow``)
 ``--polarities``                      polarities of the data (``fall,rise``)
+``--clock-edges``                     edges of the link clocks (``rise,fall``)
 ``--offsets``                         offsets in ns (``-1,-0.5,0,0.5,1``)
 ``--loads``                           load cases (``lightest,5pF,10pF``); a study
                                       can give any load, such as ``7pF``
@@ -371,9 +438,13 @@ Assumptions and limits
   too. Both omissions make the bounce larger. IOVSS and core VSS are not
   joined through the substrate or the core supply pads.
 - The receiver's thresholds are the worst over its corners, whatever the
-  driver's corner. The slow corner of the driver, the clocks' falling
-  edges, the neighbour's own supply noise and this chip's own quiet inputs
-  were not run.
+  driver's corner. The neighbour's own supply noise and this chip's own
+  quiet inputs were not run.
+- Every corner takes the fast corner's arrivals, and the falling clock
+  meets the data at the offsets of the rising one. Both are harsher than
+  the chip, and neither gives the slow corner's own timing.
+- The edges at the receivers depend on the trace and pin model above, and
+  a crossing is interpolated between time points at most 20 ps apart.
 - ``gmin`` is 1e-6 S (4e-6 S on a repeated run), because the kit's antenna
   and pad diodes stall ngspice's time step below that, and every node has
   1 nA a volt to ground. The lossless line of ngspice stalled in the same

@@ -815,7 +815,7 @@ def measure_edges(case, switching, waves, io):
                 step = max(step, widest)
                 early = max(early, skipped)
         except Unfinished as error:
-            unfinished.append(f"{case['key']}: {output['port']} {output['direction']} {error}")
+            unfinished.append(dict(entry, reason=str(error)))
             continue
         except ValueError as error:
             problems.append(f"{case['key']}: {output['port']} {output['direction']} at load_{output['name']} {error}")
@@ -1196,7 +1196,7 @@ def main():
             handle.write("\t".join(row[column] for column in columns) + "\n")
 
     # EDGES AT THE RECEIVERS
-    columns = ["corner", "load", "link", "kind", "direction", "runs", "edges"]
+    columns = ["corner", "load", "link", "kind", "direction", "runs", "edges", "unfinished"]
     for label in ("10-90", "20-80"):
         for extreme in ("slowest", "fastest"):
             columns += [f"{extreme}_{label}_ns", f"{extreme}_{label}_signal", f"{extreme}_{label}_run"]
@@ -1213,9 +1213,12 @@ def main():
                             continue
                         found = [entry for case in group for entry in edges.get(case["key"], [])
                                  if (entry["link"], entry["kind"], entry["direction"]) == (link, kind, direction)]
+                        keys = {case["key"] for case in group}
+                        late = [entry for entry in unfinished if entry["key"] in keys
+                                and (entry["link"], entry["kind"], entry["direction"]) == (link, kind, direction)]
                         runs = len({entry["key"] for entry in found})
                         row = {"corner": corner, "load": load, "link": link, "kind": kind, "direction": direction,
-                               "runs": f"{runs}/{len(group)}", "edges": str(len(found)),
+                               "runs": f"{runs}/{len(group)}", "edges": str(len(found)), "unfinished": str(len(late)),
                                "widest_step_ps": "-", "early_crossings": "-"}
                         for label in ("10-90", "20-80"):
                             for extreme, pick in (("slowest", max), ("fastest", min)):
@@ -1235,7 +1238,8 @@ def main():
     print("Edges at the receivers' pins (load nodes), 10-90 and 20-80 % of the corner's I/O supply: from the last "
           "crossing of the start level before the first crossing of the end level after the output's c2p moves,")
     print("  each crossing interpolated linearly between the simulator's time points; widest_step_ps is the widest step "
-          "that brackets a crossing used, early_crossings the bounces across the start level that were skipped")
+          "that brackets a crossing used, early_crossings the bounces across the start level that were skipped,")
+    print("  unfinished the edges still moving when their run ended, which the figures leave out")
     print("  ".join(column.ljust(widths[column]) for column in columns).rstrip())
     for row in rows:
         print("  ".join(row[column].ljust(widths[column]) for column in columns).rstrip())
@@ -1256,7 +1260,9 @@ def main():
 
     if unfinished:
         print(f"{len(unfinished)} edges still moving when their run ended, left out of the edges table (the fast and "
-              "typical runs end half a period after the clock edge): " + "; ".join(unfinished[:6])
+              "typical runs end half a period after the clock edge): "
+              + "; ".join(f"{entry['key']}: {entry['port']} {entry['direction']} {entry['reason']}"
+                          for entry in unfinished[:6])
               + ("; ..." if len(unfinished) > 6 else ""))
     if unmeasured:
         print(f"{len(unmeasured)} edges not measured: " + "; ".join(unmeasured))
