@@ -56,9 +56,13 @@ A link's data and clock leave one chip through one pad kind, with loads
 matched within 1 pF, so their edges track: in each run of the switching
 check the ring clock's edge at the pin lies within about 0.5 ns of its
 data's. We take no credit for it, and time each pin over its whole range
-independently, which covers every combination the card allows. Little
-is lost that way, because the receivers capture on the clock's rising
-edge and the pad's rising delay hardly depends on the edge. The paths
+independently, which covers every combination the card allows in the
+timer's view. Little is lost that way, because the receivers capture on
+the clock's rising edge and the pad's Liberty gives a rising delay that
+hardly depends on the edge. In SPICE the pad's rising delay does depend on
+it, and the timer places a slow clock edge up to 0.94 ns too late at the
+slow corner (verification notes, Input pad delay); the constraints do not
+carry that difference, which is listed open. The paths
 that start on the rising half of a receiver and end on its falling half
 (the store writes) see the clock's falling edge at its slowest against
 its rising edge at its fastest in hold, and the other way round in setup.

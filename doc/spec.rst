@@ -478,19 +478,25 @@ Receivers
 Each link receiver captures its beats on the rising edge of its forwarded
 clock and writes them to its store on the falling edge (Symbol link and
 store, Ring link and store). Data, frame and clock enter on
-``sg13g2_IOPadIn``. The pad switches near 20% of the I/O supply (0.55 to
-0.62 V, the switching check's receiver), so its delay depends on the
-input edge in one direction only. At the slow corner its rising delay
-stays at 0.13 ns for any edge up to 3.5 ns (10 to 90%), while its falling
-delay grows from 0.68 ns at 0.12 ns to 1.18 ns at 1.2 ns, 1.82 ns at
-2.4 ns and 2.39 ns at 3.5 ns, about 0.5 ns for each ns of edge (kit
-Liberty). The tables end at 3.5 ns, the pad's ``max_transition``, and
-sign-off's electrical check fails a slower edge.
+``sg13g2_IOPadIn``. By the kit's Liberty, at the slow corner, its rising
+delay stays at 0.17 ns for any edge up to 3.5 ns (10 to 90%), while its
+falling delay grows from 0.74 ns at 0.12 ns to 1.24 ns at 1.2 ns, 1.88 ns
+at 2.4 ns and 2.45 ns at 3.5 ns. The tables end at 3.5 ns, the pad's
+``max_transition``, and sign-off's electrical check fails a slower edge.
+The timer, and so sign-off, works from these tables: a slow falling data
+edge reaches the receive register late, while the capturing rising clock
+edge does not move.
 
-A slow falling data edge therefore reaches the receive register late,
-while the capturing rising clock edge does not move. Matched edges on
-data and clock give no credit, since only the data's falling delay
-grows.
+The pad itself differs on the rising side. Simulated in SPICE (``make
+pad-delay``, verification notes, Input pad delay), ``p2c`` rises while the
+pad is still near 1.1 V at the slow corner, before the input's 50% point,
+so the rising delay falls as the edge slows: -0.50 ns at 3.5 ns and
+-0.77 ns at 4.6 ns at the slow corner. The timer therefore puts the ring
+clock's capturing edge up to 0.94 ns too late at the slowest edge, and
+sign-off's setup slack on the ring inputs is optimistic by about as much.
+A measured falling data edge, whose tail below 10% is slower than a
+ramp's, adds 0.73 ns more than the table. This was found after the plan's
+review and is not fixed in this release (Open, in the release notes).
 
 Edges at the pins
 ~~~~~~~~~~~~~~~~~
