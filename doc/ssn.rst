@@ -208,13 +208,14 @@ polarity, clock edge, load case and bond, taken over the five offsets:
 
 The same table goes to ``summary.tsv`` in the output folder. A run that
 cannot complete (ngspice missing, a model that does not load, a
-measurement missing, a time-out) ends the check with ``SSN ERROR`` and exit
-code 2. A run whose time step stalls is repeated at a larger ``gmin``
-(marked ``r``), once more at the first ``gmin`` with tighter
-tolerances (``rr``), and a last time with a looser absolute current and
-voltage tolerance (``rrr``: ``abstol`` 1e-10 A, ``vntol`` 0.1 mV), which
-five decks of the release run needed once the card's series resistors
-were in the board nets. Every node has 1 nA a volt to ground (``rshunt``),
+measurement missing, a time-out at every setting below) ends the check
+with ``SSN ERROR`` and exit code 2. A run whose time step stalls, or
+crawls into the time-out of 900 s, is repeated at a larger ``gmin``
+(marked ``r``), once more at the first ``gmin`` with tighter tolerances
+(``rr``), and a last time with a looser absolute current and voltage
+tolerance (``rrr``: ``abstol`` 1e-10 A, ``vntol`` 0.1 mV), which five
+decks of the release run needed once the card's series resistors were in
+the board nets. Every node has 1 nA a volt to ground (``rshunt``),
 without which the coupled rail inductors stalled the time step at some
 corner nodes.
 
@@ -340,6 +341,88 @@ and 54 mV on the south edge (fast corner, lightest load, 6.5 nH). Both
 clocks cross each threshold once, rising, in all 120 runs. The bad input
 fails on its criteria. The studies that chose the groups and the series
 resistor are in ``runs/release_1_2.rst``.
+
+Slow corner, falling clocks and edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the new cases on release 1.2's layout and arrivals, the inputs of
+the release run above, with ``scripts/ssn.py`` of e00e5d7 or the working
+copy just before it (``--def`` and ``--arrivals`` left out below):
+
+===========  ================================================  =====  ===============
+run          options                                           decks  last line
+===========  ================================================  =====  ===============
+edges        ``--corners slow,fast --loads lightest,10pF``        16  ``SSN PASS``
+             ``--offsets 0 --clock-edges rise``
+falling      ``--corners fast,slow --clock-edges fall``          120  ``SSN ERROR``
+slow rising  ``--corners slow --clock-edges rise``                60  ``SSN PASS``
+===========  ================================================  =====  ===============
+
+In the first two runs the fast decks ran on to 13.428 ns and were judged
+to 7.714 ns. The judged part is the same as in a deck that stops there
+(the eight measurements of the deck with falling data, 10 pF, 5 nH and
+offset 0 equal those of the release run), and every fast edge finished.
+
+The falling clocks fail at the fast corner with 10 pF loads, in 5 of the
+20 decks: data falling with 5 nH bonds at offsets 0 and +1 ns and with
+6.5 nH at +0.5 and +1 ns, and data rising with 6.5 nH at -0.5 ns. With
+5 nH, falling data and +1 ns, ``ring_out_clk`` at its load falls to
+0.40 V at 4.57 ns, the ring data falling after it lift it back to 0.64 V
+at 4.79 ns, and it falls again, so it crosses VIL and VIH three times.
+The case is harsher than the chip, where the data do not switch at the
+falling edge, but ``make ssn-fall`` runs exactly these decks and fails on
+this layout. The other 55 fast decks pass.
+
+At the slow corner every clock crosses cleanly, falling and rising. One
+deck of the falling run (data rising, 10 pF, 6.5 nH, +0.5 ns) crawled at
+7.07 ns until the 900 s time-out at the first ``gmin`` and ended that run
+in an error. Run again alone (the falling run's options with
+``--corners slow --polarities rise --loads 10pF --bonds 6.5 --offsets
+0.5``) by the script that moves on after a time-out, it passed at the
+second ``gmin`` (``r``).
+
+The quiet lines pass in every run. Their worst margins over the offsets
+are all held low, with falling data:
+
+===================  =========================  =========================
+runs                 east                       south
+===================  =========================  =========================
+fast, falling clock  62 mV (10 pF, 6.5 nH)      31 mV (lightest, 6.5 nH)
+slow, falling clock  329 mV (5 pF, 6.5 nH)      321 mV (lightest, 6.5 nH)
+slow, rising clock   333 mV (5 pF, 6.5 nH)      324 mV (lightest, 6.5 nH)
+===================  =========================  =========================
+
+The fastest and slowest 20 to 80 % edges at the receivers over the three
+runs, in ns (each run's ``edges.tsv`` names the signal and run of every
+figure):
+
+======  ========  =======  =======  =======  =======
+corner  load      data              clocks
+                  fastest  slowest  fastest  slowest
+======  ========  =======  =======  =======  =======
+fast    lightest  0.271    0.739    0.355    0.869
+fast    5pF       0.498    0.997    0.612    0.864
+fast    10pF      0.997    1.835    1.032    1.994
+slow    lightest  0.649    1.421    0.739    1.539
+slow    5pF       1.287    1.704    1.369    1.873
+slow    10pF      2.485    2.951    2.521    3.310
+======  ========  =======  =======  =======  =======
+
+The fast 5 pF figures come from the falling run alone, which has no
+rising clocks. The slowest edges are rising ones with all data rising,
+except there. The fastest, 0.271 ns, is a falling ``sym_out_frame`` into
+the lightest load (2 pF). The longest 10 to 90 % edge is 4.806 ns
+(``ring_out_clk`` rising, slow corner, 10 pF, 5 nH, +1 ns). No time step
+that brackets a crossing was wider than 20 ps, and no bounce was skipped.
+
+A deck took 139 to 632 s at the fast corner and 130 to 924 s at the slow
+one, with eight or ten at a time on a shared machine, apart from the deck
+that timed out. Nearly half the decks repeated their solve (``r`` or
+``rr``), and three in four of the slow corner's decks with rising data.
+The falling run took 66 minutes and the slow rising run 42. The bad
+input with both clock edges (``--bad --corners fast --loads
+10pF,lightest --bonds 5 --clock-edges rise,fall``, 40 decks) ends in
+``SSN FAIL``, exit code 1.
 
 Releases 1.0 and 1.1
 ~~~~~~~~~~~~~~~~~~~~

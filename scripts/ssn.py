@@ -611,7 +611,8 @@ def run_deck(ngspice, folder, key, deck_text, timeout):
     environment = dict(os.environ, HOME=folder, OMP_NUM_THREADS="1")
     started = time.time()
 
-    # A stalled time step is tried again with the next settings. Every other fault ends the deck.
+    # A stalled time step is tried again with the next settings, and so is one that crawls into the time-out, as a
+    # slow deck did at the first gmin. Every other fault ends the deck.
     for attempt, settings in enumerate(ATTEMPTS):
         with open(deck, "w") as handle:
             handle.write(deck_text.replace(ATTEMPTS[0], settings))
@@ -620,7 +621,9 @@ def run_deck(ngspice, folder, key, deck_text, timeout):
                 result = subprocess.run([ngspice, "-b", deck], cwd=folder, stdout=output, stderr=subprocess.STDOUT,
                                         env=environment, timeout=timeout)
         except subprocess.TimeoutExpired:
-            raise CheckError(f"{key}: ngspice passed its time-out of {timeout:g} s (log {log})")
+            if attempt == len(ATTEMPTS) - 1:
+                raise CheckError(f"{key}: ngspice passed its time-out of {timeout:g} s at every setting (log {log})")
+            continue
         text = open(log, errors="replace").read()
         if "Timestep too small" not in text or attempt == len(ATTEMPTS) - 1:
             break
