@@ -84,6 +84,10 @@ puts $out "TREE_BUFFERS $buffers"
 puts $out "DELAY $delay"
 puts $out "PATHS $paths"
 puts $out "EDGES $setting"
+# The part of the ring's input delay that stands for the pad beyond its tables
+if {[info exists ::ring_pad_margin]} {
+    puts $out "PAD_MARGIN ring_in_clk $::ring_pad_margin"
+}
 foreach port $link_ports {
     puts $out "EDGE $port [dict get $edges $port]"
 }

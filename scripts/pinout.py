@@ -375,7 +375,7 @@ def read_inputs(path):
     lines = open(path).read().splitlines()
     if not lines or lines[-1] != "DONE":
         raise Unreadable(f"{path} is incomplete: the timing session did not finish")
-    report = {"path": path, "edges": {}, "clocks": {}, "ports": {}}
+    report = {"path": path, "edges": {}, "clocks": {}, "ports": {}, "margins": {}}
     index = 0
     while index < len(lines) - 1:
         words = lines[index].split()
@@ -388,6 +388,8 @@ def read_inputs(path):
             report["edges"][words[1]] = tuple(finite(value, where) for value in words[2:])
         elif words and words[0] == "CLOCK" and len(words) == 3:
             report["clocks"][words[1]] = finite(words[2], where)
+        elif words and words[0] == "PAD_MARGIN" and len(words) == 3:
+            report["margins"][words[1]] = finite(words[2], where)
         elif words and words[0] == "PORT" and len(words) == 3 and words[2] in ("rise", "fall"):
             if "END PORT" not in lines[index:]:
                 raise Unreadable(f"{where}: no END PORT after {lines[index]}")
@@ -450,7 +452,8 @@ def requirement(report, port, record):
             if abs(check - path["slack"]) > 0.0006:
                 raise Unreadable(f"{where}: required {path['required']:.4f} and arrival {path['arrival']:.4f} do not give the slack {path['slack']:.4f}")
             if delay == "max":
-                value = capture - launch - path["input delay"] - path["slack"]
+                # The part of the input delay that stands for the pad is not the board's.
+                value = capture - launch - (path["input delay"] - report["margins"].get(clock, 0.0)) - path["slack"]
             else:
                 value = path["input delay"] - path["slack"]
             if worst is None or value > worst["requirement"]:
@@ -609,7 +612,10 @@ def input_section(receivers, inputs, paragraph):
                       "input delay less the hold slack at the fast corner. Each is the worst over rising and falling "
                       "data and over every register behind the pin. The input delays in the reports are "
                       f"{spoken(delays)}, in a period of {'/'.join(f'{value:g}' for value in periods)} ns. "
-                      "Parasitics: " + "; ".join(sources) + ".")
+                      + "".join(f"Of {clock}'s maximum input delay, {value:g} ns stands for the input pad's longer "
+                                "delay beyond its tables (constraints) and is left out of the setup requirement. "
+                                for clock, value in sorted(written["margins"].items()))
+                      + "Parasitics: " + "; ".join(sources) + ".")
     text += paragraph("The pads' delays depend on the board's edges, so every link was timed at three settings of its "
                       "data, frame and clock pins. These are all pins at the slowest edge, all at the fastest, and the "
                       "edges as the constraints set them, the slowest on late paths and the fastest on early ones, "
