@@ -41,9 +41,15 @@ Input edges
 Every input is timed with the edges of the interface notes (Pins), rising
 and falling apart: the slowest edge as ``set_input_transition -max``,
 which the late paths take, and the fastest as ``-min``, which the early
-paths take, on data and forwarded clocks alike. The timer reads the
-cells' Liberty first, which measures edges from 20 to 80%, and scales an
-edge by 4/3 into the pads' 10 to 90% measure. A measured edge is slower
+paths take, on data and forwarded clocks alike, with rising and falling
+edges alike because the constraints that the timer writes back keep no
+separate rise and fall transitions. The ring's slowest edges are held at
+the input pad's 3.5 ns, where its tables end; the pad's longer delay
+beyond that is 0.27 ns of the ring's maximum input delay (5.97 ns in all)
+and a late source latency of 0.53 ns on ``ring_in_clk``'s falling edge
+(specification, Edges at the pins). The timer reads the cells' Liberty
+first, which measures edges from 20 to 80%, and scales an edge by 4/3 into
+the pads' 10 to 90% measure. A measured edge is slower
 than a ramp in its tails, so its two readings differ. The slowest edges
 are given as three quarters of their 10 to 90% time, so that the pad's
 tables see that time itself, and the fastest as their 20 to 80% time,
@@ -68,7 +74,8 @@ that start on the rising half of a receiver and end on its falling half
 its rising edge at its fastest in hold, and the other way round in setup.
 
 The port budgets stay as they were: ring 5.7 ns, symbol link 4.0 ns, SPI
-40% of the ``spi_sclk`` period.
+40% of the ``spi_sclk`` period; the ring's 5.97 ns holds the sender's 5.7 ns
+and the pad's 0.27 ns.
 
 Timing exceptions
 -----------------

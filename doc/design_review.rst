@@ -606,7 +606,7 @@ Input edges). The plan was reviewed before the release layout was built,
 by a reviewer who had only the requirements and the changed plan. Its
 first version held the ring's board load to 7 pF. The reviewer accepted
 it with conditions; the table gives each finding, shortened, and what we
-did. Trials and studies are in ``runs/release_1_3.rst``.
+did. Trials and studies are in the release 1.3 run record.
 
 .. list-table::
    :header-rows: 1
@@ -622,11 +622,11 @@ did. Trials and studies are in ``runs/release_1_3.rst``.
      - serious
      - Agreed, withdrawn. The ring keeps 4 to 10 pF, and its inputs are
        timed with the edges into 10 pF, up to 4.6 ns. The pad's tables end
-       at 3.5 ns: ``make pad-delay`` simulates the kit's pad to 5 ns and
-       holds its delay to the timer's extrapolation, and the ring input
-       pads' outside pins are listed for sign-off's electrical check with
-       that reason. A trial's electrical check had failed them at 4.573 ns
-       before the listing (trial t6).
+       at 3.5 ns (a trial's electrical check failed the ring pads at
+       4.573 ns, t6), so the constraints hold the edges there and carry
+       the pad's longer delay beyond, which ``make pad-delay`` simulates,
+       as input delay and clock latency (specification, Edges at the
+       pins).
    * - R18-2
      - The 7 pF rule used 1 pF/cm of trace, and no card placement meeting
        it was shown.

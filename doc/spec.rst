@@ -243,11 +243,11 @@ scheduler drop the enable for one cycle, in which it is carried out.
 A write lands in one cycle. Reads of that word before it get the old
 value, and reads after it the new one. A command read replaces the bank's
 output, so it takes only a cycle in which the bank holds no pipeline read
-that its read register has not yet loaded. Since both tones of a pair and all
-four stages read the same words at different slots, firmware that wants a
-tone pair to change between two symbols writes it after the pair's last
-use in one symbol (its g3, slot ``2p+1+3D``) and before its first use in
-the next (slot ``2p``). The bench does exactly that.
+that its read register has not yet loaded. Since both tones of a pair and
+all four stages read the same words at different slots, firmware that
+wants a tone pair to change between two symbols writes it after the pair's
+last use in one symbol (its g3, slot ``2p+1+3D``) and before its first use
+in the next (slot ``2p``). The bench does exactly that.
 
 The clear command writes zero to all 2,048 words of the six banks, one
 word a cycle in each bank, while no symbol is active. A strobe during a
@@ -328,15 +328,15 @@ The core (``ring_store``) reads the beats of ring slot ``s-D`` for slot
 ``s``, one beat a cycle, only after the scheduler has seen the slot
 complete at the start of slot ``s``. The reads trail the slot start by a
 fixed number of enabled cycles, so the read side keeps the place of each
-checked slot until its reads are done. At slot ``D`` of a
-symbol the scheduler waits for an unused slot-0 mark and moves its read
-pointer to the marked slot; a move other than to the next unread slot
-sets STATUS.ring_mark, except in the first symbol after a reset. A
-slot-0 mark that is still unused at the synchronized strobe is dropped
-then. It belongs to a symbol that never reached slot ``D``, because the
-upstream chip sends slot 0 only after the same strobe, and at small ``D``
-it could otherwise realign the new symbol before that symbol's own mark
-arrives. STATUS.ring_overflow is set when the synchronized count runs more than 42
+checked slot until its reads are done. At slot ``D`` of a symbol the
+scheduler waits for an unused slot-0 mark and moves its read pointer to
+the marked slot; a move other than to the next unread slot sets
+STATUS.ring_mark, except in the first symbol after a reset. A slot-0 mark
+that is still unused at the synchronized strobe is dropped then. It
+belongs to a symbol that never reached slot ``D``, because the upstream
+chip sends slot 0 only after the same strobe, and at small ``D`` it could
+otherwise realign the new symbol before that symbol's own mark arrives.
+STATUS.ring_overflow is set when the synchronized count runs more than 42
 slots ahead of the read pointer.
 
 Transmitters
@@ -392,27 +392,27 @@ cancels at the pins.
 Stagger
 ~~~~~~~
 
-A link's data and frame outputs leave in groups after its forwarded
-clock. The routed repair adds delay cells between each register and its
-buffer until the data reach the pad's ``c2p`` at their group's time after
-the forwarded clock's edge there at the fast corner, to 0.03 ns, counted
-from the early data to the late clock. In each round the repair adds the
-kit's longest delay cell (``sg13g2_dlygate4sd3_1``, about 0.24 ns at the
-fast corner in front of a pad buffer) as often as it fits in what is
-missing, or else one of the longest that fits once
-(``sg13g2_dlygate4sd2_1``, ``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``,
-about 0.14, 0.10 and 0.05 ns). Release 1.2 made the last steps of
-``sg13g2_buf_1`` alone, up to seven in a row. The delay cells grow about
-2.3 times from the fast corner to the slow one, more than the clock path,
-so an output also takes no cell that would put its slow corner offset past
-its link's ceiling (2.9 ns on the ring). On trial t10, without it, the
-ring's last group reached 3.14 to 3.19 ns at the slow corner and kept only
-+0.110 ns of setup; on trial t11 the ceiling held the last group at 1.26
-to 1.28 ns at the fast corner and left +0.539 ns. The groups take the outputs in turn
-along the edge: the ``k``-th data or frame output from the south (east
-edge) or the west (south edge), counted from 0 and skipping the clock and
-the supply pads, goes into group ``k`` modulo the number of groups. So each
-group's current spreads over the edge's supply pads.
+A link's data and frame outputs leave in groups after its forwarded clock.
+The routed repair adds delay cells between each register and its buffer
+until the data reach the pad's ``c2p`` at their group's time after the
+forwarded clock's edge there at the fast corner, to 0.03 ns, counted from
+the early data to the late clock. In each round the repair adds the kit's
+longest delay cell (``sg13g2_dlygate4sd3_1``, about 0.24 ns at the fast
+corner in front of a pad buffer) as often as it fits in what is missing,
+or else one of the longest that fits once (``sg13g2_dlygate4sd2_1``,
+``sg13g2_dlygate4sd1_1``, ``sg13g2_buf_1``, about 0.14, 0.10 and 0.05 ns).
+Release 1.2 made the last steps of ``sg13g2_buf_1`` alone, up to seven in
+a row. The delay cells grow about 2.3 times from the fast corner to the
+slow one, more than the clock path, so an output also takes no cell that
+would put its slow corner offset past its link's ceiling (2.9 ns on the
+ring). On trial t10, without it, the ring's last group reached 3.14 to
+3.19 ns at the slow corner and kept only +0.110 ns of setup; on trial t11
+the ceiling held the last group at 1.26 to 1.28 ns at the fast corner and
+left +0.539 ns. The groups take the outputs in turn along the edge: the
+``k``-th data or frame output from the south (east edge) or the west
+(south edge), counted from 0 and skipping the clock and the supply pads,
+goes into group ``k`` modulo the number of groups. So each group's current
+spreads over the edge's supply pads.
 
 ====  ========================  =========================  =======
 link  groups at the fast        outputs a group            budget
@@ -506,17 +506,20 @@ The ring inputs come from the upstream chip's output stage, this design's
 check's own circuit, with the pad, the 33 ohm resistor, the trace and the
 1 pF pin, at the fast corner into the lightest load (4 pF) and at the slow
 corner into the heaviest (10 pF), 6.5 nH bonds, every output switching
-(``runs/release_1_3.rst``, Edges). At the slow corner into 10 pF they take
-up to 4.4 ns rising and 4.0 ns falling on data and 4.6 ns rising on
-``ring_in_clk``, beyond the 3.5 ns where the pad's tables end. The board
-load of up to 10 pF is the customer's requirement, so the ring inputs are
-timed with these edges. The timer extrapolates the pad's tables beyond
-3.5 ns, and ``make pad-delay`` simulates the kit's pad with ramps up to
-5 ns at each corner and fails where the pad is slower than the timer's
-extrapolation or switches more than once (verification notes). Sign-off's
-electrical check would stop at the table's end, so the ring input pads'
-outside pins are listed with that reason in the sign-off configuration,
-as the output pads' are for their board load.
+(the release 1.3 run record, Edges at the pins). At the slow corner into
+10 pF they take up to 4.4 ns rising and 4.0 ns falling on data and 4.6 ns
+rising on ``ring_in_clk``, beyond the 3.5 ns where the pad's tables end.
+The board load of up to 10 pF is the customer's requirement, so the ring
+inputs are timed with them. The pad's tables end at 3.5 ns, where
+sign-off's electrical check stops and the written constraints can only
+hold an edge if rise and fall share it, so the constraints hold every ring
+edge at 3.5 ns and carry the pad's longer delay beyond that separately:
+0.27 ns more for the data's 4.0 ns falling edge, in the ring's maximum
+input delay (5.97 ns for the sender's 5.7), and 0.53 ns more for the
+clock's 4.5 ns falling edge, as late source latency on its falling edge.
+Both come from ``make pad-delay``, which simulates the kit's pad with
+ramps up to 5 ns at each corner (verification notes, Input pad delay). The
+pad's rising delay, which the timer takes as flat, is not carried (below).
 
 The symbol inputs come from the DSP, whose pads the project does not know.
 The card must deliver edges of 0.3 to 3.4 ns at the pins, within the
@@ -526,21 +529,21 @@ their sources.
 Capture clock
 ~~~~~~~~~~~~~
 
-Release 1.2's layout, timed with these edges, has -0.098 ns of setup
-slack on the ring inputs at the slow corner (+1.363 ns with 1.0 ns edges)
-and +0.451 ns of hold at the fast corner. A trial layout of this release
-with one ``sg13g2_dlygate4sd3_1`` of capture delay kept +0.341 ns of setup
-and +0.295 ns of hold (``runs/release_1_3.rst``, trial t8). The whole ``ring_in_clk`` domain is therefore clocked
-later, by delay cells between the clock pad's first tree buffer and the
-functional input (``A0``) of the ring clock mux (``u_ring_clock_mux``).
-The clock tree script finds the mux from the pad's ``p2c`` pin and adds,
-one at a time, the delay cell nearest to what is still missing of
-``RING_CAPTURE_DELAY`` at the slow corner, at most three
-(``sg13g2_dlygate4sd3_1``, ``_sd2_1``, ``_sd1_1``, about 0.6, 0.3 and
-0.22 ns). At 0.6 ns that is one ``sd3``, 0.54 ns with sign-off's derates
-at the slow corner and 0.26 ns at the fast one. The arrival is read from
-``ring_in_clk`` itself, a clock of its own, which the two corners in the
-tree session do not mix.
+Release 1.2's layout, timed with these edges, has -0.098 ns of setup slack
+on the ring inputs at the slow corner (+1.363 ns with 1.0 ns edges) and
++0.451 ns of hold at the fast corner. A trial layout of this release with
+one ``sg13g2_dlygate4sd3_1`` of capture delay kept +0.341 ns of setup and
++0.295 ns of hold (the release 1.3 run record, trial t8). The whole
+``ring_in_clk`` domain is therefore clocked later, by delay cells between
+the clock pad's first tree buffer and the functional input (``A0``) of the
+ring clock mux (``u_ring_clock_mux``). The clock tree script finds the mux
+from the pad's ``p2c`` pin and adds, one at a time, the delay cell nearest
+to what is still missing of ``RING_CAPTURE_DELAY`` at the slow corner, at
+most three (``sg13g2_dlygate4sd3_1``, ``_sd2_1``, ``_sd1_1``, about 0.6,
+0.3 and 0.22 ns). At 0.6 ns that is one ``sd3``, 0.54 ns with sign-off's
+derates at the slow corner and 0.26 ns at the fast one. The arrival is
+read from ``ring_in_clk`` itself, a clock of its own, which the two
+corners in the tree session do not mix.
 
 The slow falling edge also moves the receiver's falling half about 1.7 ns
 after its rising half at the slow corner, midway between the fastest and
@@ -551,7 +554,7 @@ up to eight rounds of one ``sg13g2_buf_2`` in front of the port registers
 alone, which delays them by about 0.3 ns more at the slow corner. On trial
 t11 the ring inputs kept +0.467 ns of setup at the slow corner and
 +0.238 ns of functional and +0.327 ns of shift hold at the fast corner
-(``runs/release_1_3.rst``). The port registers still stand about 0.6 ns
+(the release 1.3 run record). The port registers still stand about 0.6 ns
 before the domain's mean there, so they are listed for sign-off's clock
 check with that reason; ``make port-clocks`` holds them within 0.5 ns of
 their own mean.
@@ -796,19 +799,20 @@ There are two modes, func and shift. With ``test_mode`` high, clock muxes
 put ``clk`` on the ``ring_in_clk``, ``sym_in_clk`` and ``spi_sclk``
 domains, the reset synchronizers pass ``rst_n`` straight through, and the
 RESET bits reset nothing, so that a pattern shifting through a RESET bit
-or a synchronizer stage never clears a chain. The SPI shift logic then takes its reset from ``rst_n`` instead of
-``spi_cs_n``, so that every asynchronous reset is driven from one pin;
-with ``test_mode`` high and ``rst_n`` released it shifts ``spi_mosi`` on
-every ``clk`` edge, and firmware resets the chip after leaving test mode.
-``spi_miso`` stays driven in test mode and shows the top bit of the SPI
-transmit register, which is a scan flip-flop, as scan shifts or captures
-it. In shift it is timed against ``clk`` like ``scan_out``.
-Every flip-flop is a scan flip-flop. Four chains are stitched by location
-after the first global placement, with a lockup latch where a chain
-changes clock domain, and none ends on the first stage of a synchronizer.
-Clock gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``.
-Scan shift runs at 25 MHz. The scan ports stand in the RTL with the chain
-outputs tied low until stitching.
+or a synchronizer stage never clears a chain. The SPI shift logic then
+takes its reset from ``rst_n`` instead of ``spi_cs_n``, so that every
+asynchronous reset is driven from one pin; with ``test_mode`` high and
+``rst_n`` released it shifts ``spi_mosi`` on every ``clk`` edge, and
+firmware resets the chip after leaving test mode. ``spi_miso`` stays
+driven in test mode and shows the top bit of the SPI transmit register,
+which is a scan flip-flop, as scan shifts or captures it. In shift it is
+timed against ``clk`` like ``scan_out``. Every flip-flop is a scan
+flip-flop. Four chains are stitched by location after the first global
+placement, with a lockup latch where a chain changes clock domain, and
+none ends on the first stage of a synchronizer. Clock gates are
+``sg13g2_slgcp_1`` with the test enable on ``scan_en``. Scan shift runs at
+25 MHz. The scan ports stand in the RTL with the chain outputs tied low
+until stitching.
 
 Sizes
 -----
