@@ -90,7 +90,7 @@ SIGNOFF_STEPS = \
   "ring:$(MAKE) sim-ring" \
   "exceptions:$(MAKE) exceptions exceptions-bad" \
   "pad-delay:$(MAKE) -k pad-delay pad-delay-bad" \
-  "ssn:$(MAKE) -k ssn ssn-fall ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
+  "ssn:$(MAKE) -k ssn ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
 signoff: gds
 	@mkdir -p $(BUILD)/signoff
@@ -109,11 +109,12 @@ signoff: gds
 # switch together against the neighbour's input thresholds, each from its own
 # arrival, over both polarities, five offsets, three board loads and two bond
 # inductances. ssn runs release 1.2's cases: the forwarded clocks' rising
-# edges as victims at the fast and typical corners (120 decks). ssn-fall
-# takes their falling edges with the data switching at them, at the fast
-# corner (60 decks), and ssn-slow the slow corner with both clock edges at
-# the lightest load and 10 pF, 6.5 nH and three offsets (24 decks of a whole
-# period). The bad case drops every IOVSS pad off the east edge and must fail
+# edges as victims at the fast and typical corners (120 decks), and ssn-slow
+# the slow corner with both clock edges at the lightest load and 10 pF,
+# 6.5 nH and three offsets (24 decks of a whole period); make signoff runs
+# both. ssn-fall takes the clocks' falling edges with the data switching at
+# them, at the fast corner (60 decks), a case harsher than the design, in
+# which the data switch after the rising edge: a study, not in make signoff. The bad case drops every IOVSS pad off the east edge and must fail
 # on its criteria, not on an error; it runs the fast corner, the 10pF and
 # lightest loads, 5 nH bonds and rising clocks.
 SSN_JOBS ?= 14
