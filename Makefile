@@ -128,7 +128,7 @@ ssn-fall: $(SSN_ARRIVALS)
 
 ssn-slow: $(SSN_ARRIVALS)
 	python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/slow --corners slow --clock-edges rise,fall \
-	  --loads lightest,10pF --bonds 6.5 --offsets -1,0,1 --jobs $(SSN_JOBS)
+	  --loads lightest,10pF --bonds 6.5 --offsets=-1,0,1 --jobs $(SSN_JOBS)
 
 ssn-bad: $(SSN_ARRIVALS)
 	@python3 scripts/ssn.py $(SSN_INPUTS) --out $(BUILD)/ssn/bad --bad --corners fast --loads 10pF,lightest --bonds 5 \
