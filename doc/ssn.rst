@@ -166,7 +166,8 @@ against the clock edges.
 - Clock edges: both link clocks start low and rise at their edge, or start
   high and fall at it. The data switch at the same offsets in both. In the
   design the data switch after the rising edge and the clock falls half a
-  period later, so the falling case is harsher than the chip.
+  period later, so the falling case is harsher than the chip. The case of
+  the design, a whole clock period, is run on its own (below).
 - Offsets: -1, -0.5, 0, +0.5 and +1 ns added to every data edge.
 - Loads: lightest, 5pF and 10pF (above).
 - Bonds: 5 nH and 6.5 nH.
@@ -218,6 +219,80 @@ decks of the release run needed once the card's series resistors were in
 the board nets. Every node has 1 nA a volt to ground (``rshunt``),
 without which the coupled rail inductors stalled the time step at some
 corner nodes.
+
+Whole clock period
+~~~~~~~~~~~~~~~~~~
+
+In the chip the data switch after the forwarded clock's rising edge (0.65
+to 2.12 ns after it at the fast corner in release 1.3's layout), and the
+clock falls half a period (5.714 ns) after it rises. ``--clock-edges
+period`` runs this sequence. Both clocks start low and rise at their edge
+as in the rising case (``sym_out_clk`` at its own arrival), and each falls
+5.714 ns after its own rise. The data switch once, at the offsets of the
+rising case. Every corner runs to a whole period (13.428 ns), and the
+quiet lines, bounce and droop are judged over all of it.
+
+Each clock must cross VIL and VIH exactly twice, rising and then falling.
+The falling crossings must come no earlier than 1 ns before the clock's
+falling ``c2p`` edge, and the rising ones before that point. The bump and the
+after margin of the rising edge are taken as for a rising clock, on the
+first half of the period, which ends at the falling ``c2p`` edge. On the
+second half the rebound is the clock's highest point after its first
+falling VIL crossing that stands 20 mV or more above the lowest point
+before it. The runs table and the summary add a rebound column for these
+runs, and the falling clock edges go into the edges table as kind clock,
+direction fall.
+
+We ran the case on release 1.3's layout, with its fast-corner arrivals
+from ``scripts/pad_arrivals.tcl`` on sign-off's extracted parasitics, and
+``scripts/ssn.py`` of the working copy on top of bf7ad9f. Every run below
+has ``--clock-edges period``, and ``--def`` and ``--arrivals`` are left out:
+
+=====  ================================================  =====  ==============
+run    options                                           decks  last line
+=====  ================================================  =====  ==============
+fast   ``--corners fast --loads lightest,10pF``             20  ``SSN PASS``
+       ``--bonds 6.5``
+slow   ``--corners slow --loads lightest,10pF``             12  ``SSN ERROR``
+       ``--bonds 6.5 --offsets -1,0,1``
+bad    ``--bad --corners fast --polarities fall``            2  ``SSN FAIL``
+       ``--loads 10pF,lightest --bonds 5 --offsets 0``
+=====  ================================================  =====  ==============
+
+Both clocks cross each threshold exactly twice in all 32 decks of the
+first two runs. Over both polarities and the offsets, at the clocks' loads:
+
+======  ========  ==============  ============  ========  ===========
+corner  load      falling VIL     high at VIL   bump (V)  rebound (V)
+                  crossing (ns)   (ns)
+======  ========  ==============  ============  ========  ===========
+fast    lightest  8.85 to 9.21    5.72 to 6.08  0.373     0.055
+fast    10pF      10.09 to 10.21  6.60 to 6.76  0.361     0.345
+slow    lightest  10.70 to 11.37  6.26 to 6.80  0.002     none
+slow    10pF      12.71 to 13.03  7.73 to 7.98  0.002     none
+======  ========  ==============  ============  ========  ===========
+
+The worst rebound, 0.345 V (``ring_out_clk``, data rising at +0.5 ns),
+stays 208 mV below VIL. The bumps of up to 0.373 V come before the rising
+edge, from data falling at -1 ns, as in the rising case. Because VIL lies
+near the bottom of the swing, the clock at the receiver stays high longer
+than half a period, by up to 2.3 ns at the slow corner with 10 pF. The
+quiet lines pass, with 37 mV of margin on the east edge (fast, 10 pF,
+falling data) and 53 mV on the south edge (fast, lightest load). Their
+peaks come while the data switch, and a quiet line held low stays below
+0.15 V after the falling clock edge. At the slow corner every margin is
+325 mV or more.
+
+The slow run ends in ``SSN ERROR`` although every judgement passes. With
+10 pF the falling clock edges are still at 0.30 to 0.38 V when the run
+ends, and 11 of the 12 have not reached 10 % of the I/O supply (0.3 V).
+They are left out as unfinished, so the edges table has no falling
+``sym_out_clk`` edge there. The run ends where the next rising ``c2p``
+edge starts, so these edges do not finish within the chip's period. The
+bad input fails on its quiet lines (0.89 to 1.19 V against 0.453 V), and
+its clocks pass. No deck made the clock's own criterion fail. A deck took
+175 to 507 s at the fast corner and 199 to 570 s at the slow one, six at
+a time on a shared machine.
 
 Edges at the receivers
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -290,7 +365,8 @@ option                                effect
 ``--jobs``                            decks run at a time
 ``--corners``                         corners (``fast,typ,slow``)
 ``--polarities``                      polarities of the data (``fall,rise``)
-``--clock-edges``                     edges of the link clocks (``rise,fall``)
+``--clock-edges``                     edges of the link clocks (``rise,fall``);
+                                      ``period`` for a whole period
 ``--offsets``                         offsets in ns (``-1,-0.5,0,0.5,1``)
 ``--loads``                           load cases (``lightest,5pF,10pF``); a study
                                       can give any load, such as ``7pF``

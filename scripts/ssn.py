@@ -29,7 +29,8 @@ C2P_RAMP = 0.2
 PIN_PF = 1.0  # receiver's pin, lumped at the trace's far end
 SECTION_NS = 0.05  # longest LC section of a trace
 POLARITIES = ("fall", "rise")
-CLOCK_EDGES = ("rise", "fall")
+CLOCK_EDGES = ("rise", "fall", "period")
+CLOCK_DIRECTIONS = {"rise": ("rise",), "fall": ("fall",), "period": ("rise", "fall")}
 TRANSITIONS = ((0.1, 0.9), (0.2, 0.8))  # fractions of the corner's I/O supply
 
 # Victims of each edge: the link clock and a quiet pad on the rails beside it. Node names are the deck's.
@@ -55,8 +56,10 @@ CORNERS = {
 }
 
 
-def stop_of(corner):
-    """End of a deck's run, ns: the end of its corner's judged window."""
+def stop_of(corner, clock="rise"):
+    """End of a deck's run, ns: the end of its judged window."""
+    if clock == "period":
+        return CLOCK_EDGE + PERIOD
     return CLOCK_EDGE + CORNERS[corner]["window"]
 
 
@@ -443,8 +446,11 @@ def receiver_deck(corner_name, pdk):
     return "\n".join(lines) + "\n"
 
 
-def pwl(start, stop, at, ramp):
-    return f"pwl(0 {start} {at:.4f}n {start} {at + ramp:.4f}n {stop})"
+def pwl(start, stop, at, ramp, back=None):
+    points = f"0 {start} {at:.4f}n {start} {at + ramp:.4f}n {stop}"
+    if back is not None:
+        points += f" {back:.4f}n {stop} {back + ramp:.4f}n {start}"
+    return f"pwl({points})"
 
 
 def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, ohms, geometry, pdk):
@@ -554,10 +560,14 @@ def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, oh
                 at, high = CLOCK_EDGE + case["delays"].get(SYMBOL_CLOCK, 0.0), clock_high
             else:
                 at, high = CLOCK_EDGE + case["offset"] + case["delays"].get(slot["port"], 0.0), falling
+            kind = "clock" if name in ("clk", "sclk") else "data"
             source = pwl(core, 0, at, C2P_RAMP) if high else pwl(0, core, at, C2P_RAMP)
-            switching.append({"name": name, "port": slot["port"], "link": slot["link"],
-                              "kind": "clock" if name in ("clk", "sclk") else "data",
+            switching.append({"name": name, "port": slot["port"], "link": slot["link"], "kind": kind,
                               "direction": "fall" if high else "rise", "at": at})
+            if kind == "clock" and case["clock"] == "period":
+                source = pwl(0, core, at, C2P_RAMP, back=at + PERIOD / 2)
+                switching.append({"name": name, "port": slot["port"], "link": slot["link"], "kind": kind,
+                                  "direction": "fall", "at": at + PERIOD / 2})
         lines.append(f"vc2p_{name} c2p_{name} 0 {source}")
 
         # A nodeset at the starting state of each level shifter latch spares the operating point its gmin steps.
@@ -571,9 +581,10 @@ def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, oh
         for node in ("pad", "load"):
             lines.append(f".nodeset v({node}_{name})={io if high else 0}")
 
-    window = f"from=0 to={CLOCK_EDGE + corner['window']:.4f}n"
+    stop = stop_of(case["corner"], case["clock"])
+    window = f"from=0 to={stop:.4f}n"
     rail_nodes = [f"v(ss_{name}) v(dd_{name})" for edge in EDGES for name in sorted(case["rails"][edge])]
-    measures = [f"tran 20p {stop_of(case['corner']):.4f}n"]
+    measures = [f"tran 20p {stop:.4f}n"]
     probes = []
     for edge, victims in EDGES.items():
         clock, quiet = victims["clock"], victims["quiet"]
@@ -678,6 +689,33 @@ def crossings(times, values, level):
     return found
 
 
+def bump_before(times, clock, sign, first):
+    """Highest bump towards the new level before the edge's first crossing, where the clock then falls back 20 mV."""
+    bump = None
+    peak = sign * clock[0]
+    for moment, value in zip(times, clock):
+        if moment >= first:
+            break
+        peak = max(peak, sign * value)
+        if sign * value < peak - 0.02:
+            bump = peak if bump is None else max(bump, peak)
+    return None if bump is None else sign * bump
+
+
+def settled_after(times, clock, sign, last):
+    """Lowest point back towards the old level after the edge's last crossing and its first peak."""
+    after = None
+    peak = None
+    for moment, value in zip(times, clock):
+        if moment <= last:
+            continue
+        if peak is None or sign * value > peak:
+            peak = sign * value
+        elif sign * value < peak - 0.02:
+            after = sign * value if after is None else min(after, sign * value)
+    return None if after is None else sign * after
+
+
 def judge(case, edge, text, waves, thresholds, margin, io):
     """Verdicts of one edge's clock and quiet line in one run."""
     key = case["key"]
@@ -685,7 +723,7 @@ def judge(case, edge, text, waves, thresholds, margin, io):
 
     # The run goes on past the window, so its end is added by interpolation as the point at which a shorter run
     # would have stopped.
-    end = (CLOCK_EDGE + CORNERS[case["corner"]]["window"]) * 1e-9
+    end = stop_of(case["corner"], case["clock"]) * 1e-9
     times = waves["time"]
     count = sum(1 for moment in times if moment < end * (1 - 1e-9))
     if count < len(times):
@@ -708,41 +746,51 @@ def judge(case, edge, text, waves, thresholds, margin, io):
     result["edge_bounce"] = (max(waves[f"v(ss_{worst_ground})"]), worst_ground.replace("u_pad_", ""))
     result["edge_droop"] = (io - min(waves[f"v(dd_{worst_power})"]), worst_power.replace("u_pad_", ""))
 
+    # A whole period splits at the clock's own falling c2p edge. Its falling crossings may come 1 ns before that
+    # edge at the earliest.
+    if case["clock"] == "period":
+        rise = CLOCK_EDGE + (case["delays"].get(SYMBOL_CLOCK, 0.0) if victims["clock"] == "sclk" else 0.0)
+        split = (rise + PERIOD / 2) * 1e-9
+        bound = split - 1e-9
+
     failures = []
     result["crossing"] = True
     for label, level in (("VIL", thresholds["vil"]), ("VIH", thresholds["vih"])):
         found = crossings(times, clock, level)
         result[label] = found
-        if len(found) != 1 or found[0][1] != case["clock"]:
+        directions = [direction for _, direction in found]
+        if case["clock"] == "period":
+            clean = directions == ["rise", "fall"] and found[0][0] < bound <= found[1][0]
+            wanted = f"rise, then fall after {bound * 1e9:.3f} ns"
+        else:
+            clean = len(found) == 1 and found[0][1] == case["clock"]
+            wanted = f"once {case['clock']}"
+        if not clean:
             failures.append(f"{victims['port']} crosses {label} {len(found)} times "
-                            f"({','.join(direction for _, direction in found) or 'never'}), not once {case['clock']}")
+                            f"({','.join(directions) or 'never'}), not {wanted}")
             result["crossing"] = False
 
     # Margins of the clock edge: the worst bump towards the new level before it, and the worst point back towards
-    # the old level after its first peak. A falling clock is judged on its mirror image.
-    sign = 1 if case["clock"] == "rise" else -1
-    first, last = ("VIL", "VIH") if sign > 0 else ("VIH", "VIL")
-    first = result[first][0][0] if result[first] else times[-1]
-    last = result[last][-1][0] if result[last] else times[-1]
-    bump = None
-    peak = sign * clock[0]
-    for moment, value in zip(times, clock):
-        if moment >= first:
-            break
-        peak = max(peak, sign * value)
-        if sign * value < peak - 0.02:
-            bump = peak if bump is None else max(bump, peak)
-    result["bump"] = None if bump is None else sign * bump
-    after = None
-    peak = None
-    for moment, value in zip(times, clock):
-        if moment <= last:
-            continue
-        if peak is None or sign * value > peak:
-            peak = sign * value
-        elif sign * value < peak - 0.02:
-            after = sign * value if after is None else min(after, sign * value)
-    result["after"] = None if after is None else sign * after
+    # the old level after its first peak. A falling clock is judged on its mirror image. A whole period gives its
+    # rising edge's margins from the first half, and its rebound from the second half after the first falling VIL
+    # crossing, so that a rebound back over VIL shows its height.
+    result["rebound"] = None
+    if case["clock"] == "period":
+        half = sum(1 for moment in times if moment < split)
+        early = {label: [moment for moment, _ in result[label] if moment < split] for label in ("VIL", "VIH")}
+        first = early["VIL"][0] if early["VIL"] else times[half - 1]
+        last = early["VIH"][-1] if early["VIH"] else times[half - 1]
+        result["bump"] = bump_before(times[:half], clock[:half], 1, first)
+        result["after"] = settled_after(times[:half], clock[:half], 1, last)
+        falling = [moment for moment, _ in result["VIL"] if moment >= split]
+        result["rebound"] = settled_after(times[half:], clock[half:], -1, falling[0] if falling else times[-1])
+    else:
+        sign = 1 if case["clock"] == "rise" else -1
+        first, last = ("VIL", "VIH") if sign > 0 else ("VIH", "VIL")
+        first = result[first][0][0] if result[first] else times[-1]
+        last = result[last][-1][0] if result[last] else times[-1]
+        result["bump"] = bump_before(times, clock, sign, first)
+        result["after"] = settled_after(times, clock, sign, last)
 
     if case["polarity"] == "fall":
         result["limit"] = thresholds["vil"] - margin
@@ -915,13 +963,22 @@ def main():
     parser.add_argument("--margin", type=float, default=0.1, help="noise margin of the quiet lines, V")
     parser.add_argument("--corners", default="fast,typ,slow")
     parser.add_argument("--polarities", default="fall,rise")
-    parser.add_argument("--clock-edges", default="rise,fall", help="edge of both link clocks that is judged")
+    parser.add_argument("--clock-edges", default="rise,fall",
+                        help="edge of both link clocks that is judged: rise, fall, or period (rise, then fall half a "
+                             "period later, over a whole period)")
     parser.add_argument("--offsets", default="-1,-0.5,0,0.5,1", help="data edge minus clock edge, ns")
     parser.add_argument("--bad", action="store_true", help="remove every IOVSS pad off the east edge")
     parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, ring data and frame delayed in groups")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=900.0, help="per deck, s")
-    arguments = parser.parse_args()
+    # argparse takes a list such as -1,0,1 for an option, so each --offsets is joined to its value first.
+    words = []
+    for word in sys.argv[1:]:
+        if words and words[-1] == "--offsets":
+            words[-1] = f"--offsets={word}"
+        else:
+            words.append(word)
+    arguments = parser.parse_args(words)
 
     started = time.time()
     try:
@@ -1007,13 +1064,19 @@ def main():
                              f"{arguments.trace_ohms * (load[link] - PIN_PF) * 1e-3:g} ns in {sections} sections of "
                              f"{section_nh:.4g} nH and {section_pf:.4g} pF + {PIN_PF:g} pF pin")
             print(f"  load {name}: " + "; ".join(parts))
-        print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; each run judged to its end, "
-              + ", ".join(f"{stop_of(corner):.3f} ns at {corner}" for corner in corners)
-              + "; edges at the receivers measured where they end inside the run")
+        ends = ", ".join(f"{stop_of(corner):.3f} ns at {corner}" for corner in corners)
+        if clock_edges == ["period"]:
+            ends = f"{stop_of(corners[0], 'period'):.3f} ns at every corner"
+        print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; each run judged to its end, {ends}; "
+              "edges at the receivers measured where they end inside the run")
         if "fall" in clock_edges:
             print("  falling clock: both clocks start high and fall at their edge, with the data at the same offsets as "
                   "for a rising one; in the design the data switch after the rising edge and the clock falls half a "
                   "period later, so this is harsher")
+        if "period" in clock_edges:
+            print(f"  whole period: both clocks rise at their edge and fall {PERIOD / 2:g} ns later, the data switch "
+                  f"once at the offsets of a rising clock, and every corner runs and is judged to "
+                  f"{stop_of('fast', 'period'):.3f} ns")
         print(f"  quiet lines: one more {OUTPUT_CELL} on the rails at the slot of {QUIET_SLOT} (east, beside clk) and of "
               f"{next(pad['port'] for pad in south if pad['name'] == quiet_rails['south'])} (south, beside sclk), "
               "each with the board net of its link")
@@ -1077,7 +1140,8 @@ def main():
             text, switching = edge_deck(case, arguments, arrangement, south, quiet_rails, frame, remote, ohms, geometry,
                                         pdk)
             text, seconds, attempt = run_deck(ngspice, folder, case["key"], text, arguments.timeout)
-            waves = read_waves(os.path.join(folder, f"{case['key']}.txt"), case["key"], stop_of(case["corner"]))
+            waves = read_waves(os.path.join(folder, f"{case['key']}.txt"), case["key"],
+                               stop_of(case["corner"], case["clock"]))
             judged = {}
             for edge in EDGES:
                 judged[edge] = judge(case, edge, text, waves, thresholds, arguments.margin, CORNERS[case["corner"]]["io"])
@@ -1102,12 +1166,14 @@ def main():
         return 2
 
     # RUNS TABLE
+    period = "period" in clock_edges
+    wide = 6 if period else 5
     print()
-    print(f"{'edge':5} {'corner':6} {'data':4} {'clock':5} {'load':8} {'bond':>4} {'offset':>6} {'IOVSS':>6} {'IOVDD':>6} "
-          f"{'worst IOVSS':>18} {'worst IOVDD':>18} {'clk VIL':>13} {'clk VIH':>13} {'bump':>5} {'after':>5} {'quiet':>6} "
-          f"{'run':>4}  verdict")
-    print(f"{'':5} {'':6} {'':4} {'':5} {'':8} {'nH':>4} {'ns':>6} {'bounce':>6} {'droop':>6} {'on edge':>18} {'on edge':>18} "
-          f"{'ns':>13} {'ns':>13} {'V':>5} {'V':>5} {'V':>6} {'s':>4}")
+    print(f"{'edge':5} {'corner':6} {'data':4} {'clock':{wide}} {'load':8} {'bond':>4} {'offset':>6} {'IOVSS':>6} {'IOVDD':>6} "
+          f"{'worst IOVSS':>18} {'worst IOVDD':>18} {'clk VIL':>13} {'clk VIH':>13} {'bump':>5} {'after':>5} "
+          + (f"{'rebound':>7} " if period else "") + f"{'quiet':>6} {'run':>4}  verdict")
+    print(f"{'':5} {'':6} {'':4} {'':{wide}} {'':8} {'nH':>4} {'ns':>6} {'bounce':>6} {'droop':>6} {'on edge':>18} {'on edge':>18} "
+          f"{'ns':>13} {'ns':>13} {'V':>5} {'V':>5} " + (f"{'V':>7} " if period else "") + f"{'V':>6} {'s':>4}")
 
     def timing(found):
         return ",".join(f"{moment * 1e9:.3f}{'' if direction == 'rise' else 'f'}" for moment, direction in found) or "none"
@@ -1118,7 +1184,7 @@ def main():
     failures = []
     for case in cases:
         for edge in EDGES:
-            lead = (f"{edge:5} {case['corner']:6} {case['polarity']:4} {case['clock']:5} {case['load']:8} {case['bond']:>4g} "
+            lead = (f"{edge:5} {case['corner']:6} {case['polarity']:4} {case['clock']:{wide}} {case['load']:8} {case['bond']:>4g} "
                     f"{case['offset']:>+6.1f}")
             if case["key"] not in results:
                 print(f"{lead}  no result")
@@ -1129,18 +1195,27 @@ def main():
                   f"{result['edge_bounce'][0]:>6.3f} {result['edge_bounce'][1]:>11} "
                   f"{result['edge_droop'][0]:>6.3f} {result['edge_droop'][1]:>11} "
                   f"{timing(result['VIL']):>13} {timing(result['VIH']):>13} {volts(result['bump']):>5} "
-                  f"{volts(result['after']):>5} {result['quiet']:>6.3f} {result['seconds']:>4.0f}"
+                  f"{volts(result['after']):>5} " + (f"{volts(result['rebound']):>7} " if period else "")
+                  + f"{result['quiet']:>6.3f} {result['seconds']:>4.0f}"
                   f"{'r' * result['attempt'] or ' '} {verdict}")
             failures += [f"{case['key']} {edge}: {text}" for text in result["failures"]]
     print()
-    print("Criteria: each link clock at its load crosses VIL and VIH once each, in the direction of its edge, and never "
-          "again in the window;")
+    if clock_edges != ["period"]:
+        print("Criteria: each link clock at its load crosses VIL and VIH once each, in the direction of its edge, and "
+              "never again in the window;")
+    if period:
+        print(f"{'  a' if clock_edges != ['period'] else 'Criteria: a'} whole period's clock at its load crosses VIL "
+              "and VIH twice each, rising and then falling, the falling crossings no earlier than 1 ns before its "
+              f"falling c2p edge ({PERIOD / 2:g} ns after its rising one), and never again;")
     print(f"  each quiet line stays below VIL - {arguments.margin:g} V when held low and above VIH + {arguments.margin:g} V "
           "when held high.")
     print("Bounce and droop are at the edge's clock slot, against the board supply. Bump is the rising clock's highest "
           "bump before its edge,")
     print("  after its lowest point after the edge's first peak, both at its load; a falling clock's bump is its lowest "
           "dip before the edge and after its highest point after the edge's first trough.")
+    if period:
+        print("  a whole period's bump and after are taken on its first half, up to the falling c2p edge, and its "
+              "rebound is the highest point after the falling edge's first VIL crossing and trough, on the second half.")
     if any(result["attempt"] for judged in results.values() for result in judged.values()):
         print(f"  r: the run stalled and was repeated at gmin {GMIN[1]:g}; rr: it stalled again and was repeated at "
               f"gmin {GMIN[0]:g} with tighter tolerances ({ATTEMPTS[2].strip()}); rrr: it stalled a third time and was "
@@ -1148,7 +1223,7 @@ def main():
 
     # SUMMARY
     columns = ["edge", "victim", "corner", "data", "clock", "load", "bond_nH", "runs", "peak_V", "criterion_V", "margin_V",
-               "crossing", "bump_V", "after_V", "verdict"]
+               "crossing", "bump_V", "after_V"] + (["rebound_V"] if period else []) + ["verdict"]
     rows = []
     for edge, victims in EDGES.items():
         for victim in ("quiet", "clock"):
@@ -1164,7 +1239,8 @@ def main():
                                 row = {"edge": edge, "victim": "quiet" if victim == "quiet" else victims["port"],
                                        "corner": corner, "data": polarity, "clock": clock_edge, "load": load,
                                        "bond_nH": f"{bond:g}", "runs": f"{len(found)}/{len(group)}", "peak_V": "-",
-                                       "criterion_V": "-", "margin_V": "-", "crossing": "-", "bump_V": "-", "after_V": "-"}
+                                       "criterion_V": "-", "margin_V": "-", "crossing": "-", "bump_V": "-", "after_V": "-",
+                                       "rebound_V": "-"}
                                 if len(found) < len(group):
                                     row["verdict"] = "ERROR"
                                 elif victim == "quiet":
@@ -1174,8 +1250,9 @@ def main():
                                                verdict="pass" if worst["margin"] >= 0 else "FAIL")
                                 else:
                                     # The worst of a falling clock is its lowest bump and its highest point after.
-                                    worse = max if clock_edge == "rise" else min
-                                    better = min if clock_edge == "rise" else max
+                                    # A whole period's rising edge counts as a rising clock's.
+                                    worse = min if clock_edge == "fall" else max
+                                    better = max if clock_edge == "fall" else min
                                     bad = sum(1 for result in found if not result["crossing"])
                                     bumps = [result["bump"] for result in found if result["bump"] is not None]
                                     afters = [result["after"] for result in found if result["after"] is not None]
@@ -1183,12 +1260,16 @@ def main():
                                                bump_V=f"{worse(bumps):.3f}" if bumps else "none",
                                                after_V=f"{better(afters):.3f}" if afters else "none",
                                                verdict="pass" if not bad else "FAIL")
+                                    if clock_edge == "period":
+                                        rebounds = [result["rebound"] for result in found if result["rebound"] is not None]
+                                        row["rebound_V"] = f"{max(rebounds):.3f}" if rebounds else "none"
                                 rows.append(row)
     widths = {column: max(len(column), *(len(row[column]) for row in rows)) for column in columns}
     print()
     print(f"Summary over the offsets {', '.join(f'{offset:+g}' for offset in offsets)} ns: the quiet line's worst peak "
           "(highest held low, lowest held high) and its margin to the criterion; the clock's crossings, worst bump "
-          "before its edge and worst point after it")
+          "before its edge and worst point after it" + (", and a whole period's highest rebound after its falling "
+                                                        "edge" if period else ""))
     print("  ".join(column.ljust(widths[column]) for column in columns).rstrip())
     for row in rows:
         print("  ".join(row[column].ljust(widths[column]) for column in columns).rstrip())
@@ -1211,7 +1292,8 @@ def main():
                 for kind in ("data", "clock"):
                     for direction in ("rise", "fall"):
                         group = [case for case in cases if case["corner"] == corner and case["load"] == load
-                                 and (case["polarity"] if kind == "data" else case["clock"]) == direction]
+                                 and direction in ((case["polarity"],) if kind == "data"
+                                                   else CLOCK_DIRECTIONS[case["clock"]])]
                         if not group:
                             continue
                         found = [entry for case in group for entry in edges.get(case["key"], [])
@@ -1262,8 +1344,10 @@ def main():
     print(f"{len(cases)} runs in {time.time() - started:.0f} s on {arguments.jobs} jobs; summary in {summary}, edges in {table}")
 
     if unfinished:
-        print(f"{len(unfinished)} edges still moving when their run ended, left out of the edges table (the fast and "
-              "typical runs end half a period after the clock edge): "
+        ends = "the fast and typical runs end half a period after the clock edge"
+        if clock_edges == ["period"]:
+            ends = f"a whole period ends at {stop_of(corners[0], 'period'):.3f} ns, where the next rising c2p edge starts"
+        print(f"{len(unfinished)} edges still moving when their run ended, left out of the edges table ({ends}): "
               + "; ".join(f"{entry['key']}: {entry['port']} {entry['direction']} {entry['reason']}"
                           for entry in unfinished[:6])
               + ("; ..." if len(unfinished) > 6 else ""))
