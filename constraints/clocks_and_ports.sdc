@@ -32,16 +32,16 @@ set_load 10.0 [all_outputs]
 # The slowest edges are given as three quarters of their 10 to 90% time and
 # the fastest as their 20 to 80% time, the harsher reading of a measured
 # edge for the late and the early paths. Rising and falling take the same
-# values, the fastest and the slowest of the two, because the written
-# constraints keep no separate rise and fall transitions. The ring's
-# slowest edges, 4.0 to 4.6 ns, lie beyond the input pad's tables, which
-# end at 3.5 ns: they are held at 3.5 ns, and the pad's longer delay beyond
-# that is carried in the ring's input delay and clock latency (RING LINK).
+# values, because the written constraints keep no separate rise and fall
+# transitions: the slowest falling edge, since the input pad's rising delay
+# does not depend on the edge in its Liberty. The ring's slowest edges,
+# 4.0 and 4.5 ns, lie beyond the pad's tables, which end at 3.5 ns; the
+# timer extrapolates them, and make pad-delay holds the pad to that.
 # -max times the late paths and -min the early ones, on data and clocks
 # alike, so a link's data and clock edges are not taken to track.
 set board_edges {
-    {ring_in_data[*] ring_in_frame}              {0.45 2.62 0.45 2.62}
-    {ring_in_clk}                                {0.45 2.62 0.45 2.62}
+    {ring_in_data[*] ring_in_frame}              {0.45 2.99 0.45 2.99}
+    {ring_in_clk}                                {0.45 3.35 0.45 3.35}
     {sym_in_data[*] sym_in_frame sym_in_clk}     {0.22 2.55 0.22 2.55}
     {clk}                                        {0.22 0.75 0.22 0.75}
     {symbol_start rst_n}                         {0.22 2.55 0.22 2.55}
@@ -66,20 +66,13 @@ foreach {ports edges} $board_edges {
 set tester_delay [expr {0.4 * $clk_period}]
 
 # RING LINK
-# The input pad falls 0.27 ns later with the ring data's slowest falling
-# edge (4.0 ns) than with 3.5 ns, and 0.53 ns later with ring_in_clk's (4.5
-# ns), at the slow corner (make pad-delay). The data's share widens the
-# input delay beyond the sender's 5.7 ns, and the clock's delays the late
-# falling edge of ring_in_clk.
-set ring_pad_margin 0.27
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 if {$test_clocking} {
     set_input_delay -clock clk -min 0.0 $ring_inputs
     set_input_delay -clock clk -max $tester_delay $ring_inputs
 } else {
     set_input_delay -clock ring_in_clk -min 0.0 $ring_inputs
-    set_input_delay -clock ring_in_clk -max [expr {5.7 + $ring_pad_margin}] $ring_inputs
-    set_clock_latency -source -fall -late 0.53 [get_clocks ring_in_clk]
+    set_input_delay -clock ring_in_clk -max 5.7 $ring_inputs
 }
 
 # Data counts from the forwarded clock at its pin, which rises one period after the launch.

@@ -70,6 +70,10 @@ output_ns = [0.0, 4.0]
 name = ["u_pad_ring_out_*/pad", "u_pad_sym_out_*/pad", "u_pad_spi_miso/pad", "u_pad_scan_out_*/pad"]
 reason = "the board's 10 pF lies above the output pad's Liberty limit of 2.1 pF but inside its delay tables, which reach 15 pF"
 
+[[timing.macro_pin]]
+name = ["u_pad_ring_in_*/pad"]
+reason = "the upstream chip's output stage into the board's 10 pF gives edges of up to 4.5 ns at the slow corner, above the input pad's 3.5 ns tables; make pad-delay simulates the pad to 5 ns, where its falling delay stays within 0.1 ns of the timer's extrapolation"
+
 # RING RECEIVER'S PORT REGISTERS
 [[timing.offset]]
 name = ["u_core.u_ring_rx.beat_count*", "u_core.u_ring_rx.slot_end*", "u_core.u_ring_rx.slot_marked*", "u_core.u_ring_rx.store_addr*", "u_core.u_ring_rx.store_word*", "u_core.u_ring_rx.store_write*"]
