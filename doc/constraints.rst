@@ -43,20 +43,20 @@ and falling apart: the slowest edge as ``set_input_transition -max``,
 which the late paths take, and the fastest as ``-min``, which the early
 paths take, on data and forwarded clocks alike, with rising and falling
 edges alike because the constraints that the timer writes back keep no
-separate rise and fall transitions. The ring's slowest edges are held at
-the input pad's 3.5 ns, where its tables end; the pad's longer delay
-beyond that is 0.27 ns of the ring's maximum input delay (5.97 ns in all)
-and a late source latency of 0.53 ns on ``ring_in_clk``'s falling edge
-(specification, Edges at the pins). The timer reads the cells' Liberty
-first, which measures edges from 20 to 80%, and scales an edge by 4/3 into
-the pads' 10 to 90% measure. A measured edge is slower
-than a ramp in its tails, so its two readings differ. The slowest edges
-are given as three quarters of their 10 to 90% time, so that the pad's
-tables see that time itself, and the fastest as their 20 to 80% time,
-which the pad sees as a ramp of 4/3 of it, faster than the edge's own 10
-to 90% time; each is the harsher reading for the paths that take it. A
-required edge is a ramp, for which both readings agree. In scan shift
-the tester's edges, 0.3 to 2.0 ns, apply to every input.
+separate rise and fall transitions: the slowest falling edge, since the
+pad's Liberty gives a rising delay that does not depend on the edge. The
+ring's slowest edges, 4.0 ns on data and 4.5 ns on ``ring_in_clk``, lie
+beyond the pad's tables, which end at 3.5 ns, and the timer extrapolates
+them (specification, Edges at the pins). The timer reads the cells'
+Liberty first, which measures edges from 20 to 80%, and scales an edge by
+4/3 into the pads' 10 to 90% measure. A measured edge is slower than a
+ramp in its tails, so its two readings differ. The slowest edges are given
+as three quarters of their 10 to 90% time, so that the pad's tables see
+that time itself, and the fastest as their 20 to 80% time, which the pad
+sees as a ramp of 4/3 of it, faster than the edge's own 10 to 90% time;
+each is the harsher reading for the paths that take it. A required edge is
+a ramp, for which both readings agree. In scan shift the tester's edges,
+0.3 to 2.0 ns, apply to every input.
 
 A link's data and clock leave one chip through one pad kind, with loads
 matched within 1 pF, so their edges track: in each run of the switching
@@ -74,8 +74,7 @@ that start on the rising half of a receiver and end on its falling half
 its rising edge at its fastest in hold, and the other way round in setup.
 
 The port budgets stay as they were: ring 5.7 ns, symbol link 4.0 ns, SPI
-40% of the ``spi_sclk`` period; the ring's 5.97 ns holds the sender's 5.7 ns
-and the pad's 0.27 ns.
+40% of the ``spi_sclk`` period.
 
 Timing exceptions
 -----------------

@@ -623,10 +623,9 @@ did. Trials and studies are in the release 1.3 run record.
      - Agreed, withdrawn. The ring keeps 4 to 10 pF, and its inputs are
        timed with the edges into 10 pF, up to 4.6 ns. The pad's tables end
        at 3.5 ns (a trial's electrical check failed the ring pads at
-       4.573 ns, t6), so the constraints hold the edges there and carry
-       the pad's longer delay beyond, which ``make pad-delay`` simulates,
-       as input delay and clock latency (specification, Edges at the
-       pins).
+       4.573 ns, t6): ``make pad-delay`` simulates the pad beyond them,
+       and the ring pads' outside pins are listed for the electrical
+       check with that reason (specification, Edges at the pins).
    * - R18-2
      - The 7 pF rule used 1 pF/cm of trace, and no card placement meeting
        it was shown.
@@ -649,7 +648,14 @@ did. Trials and studies are in the release 1.3 run record.
      - The receiving chip's own ground bounce on slow incoming edges, with
        no hysteresis, is not checked: a second crossing or a push-out.
      - serious
-     - See the release record, Receiver-side switching.
+     - Run (``scripts/ssn_receivers.py`` on release 1.2's layout, fast and
+       slow corners, both data polarities, lightest and 10 pF, 6.5 nH,
+       eight phases from -2 to +6 ns): ``ring_in_clk``, ``ring_in_frame``
+       and two data pins, driven with the slowest edges, switch once at
+       ``p2c`` in all 512 runs, with at most 7.3 ps of push-out, though
+       the west rails bounce by up to 0.51 V; the pad's inverters run from
+       the core supply. A bad case that ties the receivers' ground to the
+       I/O rail and removes the east IOVSS pads fails, as it must.
    * - R18-5
      - The pad's Liberty may not fit its trip point; ramps against
        measured edges; the fastest edges took the longer reading.

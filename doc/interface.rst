@@ -85,8 +85,7 @@ pins                                  fastest      slowest      source
 - ``clk`` is held to 1.0 ns because its falling edge clocks some
   registers and the pad's falling delay grows with the edge.
 - The ring's slowest edges lie beyond the pad's 3.5 ns tables. The pad's
-  delay there was simulated and is carried in the constraints
-  (specification, Edges at the pins).
+  delay there was simulated (specification, Edges at the pins).
 
 Links
 -----

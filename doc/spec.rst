@@ -510,15 +510,19 @@ corner into the heaviest (10 pF), 6.5 nH bonds, every output switching
 10 pF they take up to 4.4 ns rising and 4.0 ns falling on data and 4.6 ns
 rising on ``ring_in_clk``, beyond the 3.5 ns where the pad's tables end.
 The board load of up to 10 pF is the customer's requirement, so the ring
-inputs are timed with them. The pad's tables end at 3.5 ns, where
-sign-off's electrical check stops and the written constraints can only
-hold an edge if rise and fall share it, so the constraints hold every ring
-edge at 3.5 ns and carry the pad's longer delay beyond that separately:
-0.27 ns more for the data's 4.0 ns falling edge, in the ring's maximum
-input delay (5.97 ns for the sender's 5.7), and 0.53 ns more for the
-clock's 4.5 ns falling edge, as late source latency on its falling edge.
-Both come from ``make pad-delay``, which simulates the kit's pad with
-ramps up to 5 ns at each corner (verification notes, Input pad delay). The
+inputs are timed with them. The pad's tables end at 3.5 ns, and the timer
+extrapolates them beyond. ``make pad-delay`` simulates the kit's pad with
+ramps up to 5 ns at each corner and holds its falling delay to that
+extrapolation (verification notes, Input pad delay), and the ring input
+pads' outside pins are listed for sign-off's electrical check, which would
+stop at the tables' end, with that reason. The constraints give rising and
+falling edges one value, the slowest falling one, because the constraints
+that the timer writes back keep no separate rise and fall transitions; the
+pad's rising delay does not depend on the edge in its Liberty. A first
+version held the ring's edges at 3.5 ns and carried the pad's longer delay
+as 0.27 ns of input delay and 0.53 ns of clock latency. It left the ring's
+port registers too little setup for their hold cells, and the release run
+of commit 8e11ca9 failed hold on 14 of them (release 1.3 run record). The
 pad's rising delay, which the timer takes as flat, is not carried (below).
 
 The symbol inputs come from the DSP, whose pads the project does not know.
