@@ -119,3 +119,31 @@ Open
   falling edges were not run.
 - The stagger's fine steps use up to seven ``sg13g2_buf_1`` on one output.
 - The older open items stand as the README lists them.
+
+RTL since the freeze
+--------------------
+
+The RTL was frozen at commit c2d0630 with the outline of the first full
+pass, and the outline is now fixed in the flow's settings (core 2,053.44 x
+2,056.32 um, die 2,910 x 2,910 um, ``doc/floorplan.rst``), so a netlist
+change moves the utilization and never the outline. The RTL changed three
+times after the freeze, each for a failing test or a review, and each ran
+the bench, coverage, mutants and equivalence again in the release run:
+
+- e8484c8: a symbol waits 8,192 cycles at most for its tone-0 mark, so
+  that a lost mark no longer makes every later symbol take its
+  successor's mark (``runs/second_review.rst``).
+- b4c05db: a slot-0 ring mark still unused at the strobe is dropped, so
+  that the symbol after one that never reached slot ``D`` realigns to its
+  own upstream mark.
+- b8314d1: the supply pad instances of ``furth_chip`` changed kind and
+  place for the east edge's switching (specification, Supply pads); no
+  logic changed.
+
+Release 1.1 changed the RTL once more, by a patch applied to a copy of
+the project: ``spi_miso``'s enable was removed and the pin put on
+``sg13g2_IOPadOut16mA``. Release 1.2 folds that patch and its test patch
+into ``rtl/``, ``tb/`` and ``tests/`` (commit 0e177df), whose bench files
+equal the locked ones. Release 1.2 changes no RTL beyond that; its output
+stage is the layout's. Release 1.3 changes no RTL either. This section
+stood in the README until release 1.2.

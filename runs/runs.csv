@@ -21,3 +21,10 @@ trial_t1,b3b2b58 + working tree,signoff timing,func,-0.222,-0.409,-0.322,,,,runs
 trial_t2,3bb4ac6 + working tree,signoff timing,func,0.165,0,0.073,,,,runs/release_1_2.rst
 trial_t4,3bb4ac6 + working tree,signoff timing,func,0.178,0,0.090,,,,runs/release_1_2.rst
 trial_t5,dfd432c + working tree,signoff timing,func,0.235,0,0.090,,,,runs/release_1_2.rst
+trial_t6,1413621 + working tree,signoff timing,func,-0.044,,0.084,,,,runs/release_1_3.rst
+trial_t8,13a2270 + working tree,signoff timing,func,0.063,,0.090,,,,runs/release_1_3.rst
+trial_t10,8c55fae + working tree,signoff timing,func,0.069,,0.093,,,,runs/release_1_3.rst
+trial_t11,f522383 + working tree,signoff timing,func,0.161,,0.092,,,,runs/release_1_3.rst
+release_8e11ca9,8e11ca9,whole signoff,func and shift,0.203,,-1.074,,pass,568083,runs/release_1_3.rst
+trial_t12,2ba4236,signoff timing,func and shift,0.099,,0.083,,,,runs/release_1_3.rst
+trial_t13,2ba4236 + capture 0.9,signoff timing,func and shift,0.028,,0.089,,,,runs/release_1_3.rst
