@@ -55,9 +55,10 @@ rules, LVS, electrical and timing in func and shift at three corners
 (the check counts the 91 ports on their bond pads as signal nets above
 Metal5). The session ended while the run's own checks went on: scan
 shift, the shift-mode resets, four-state reset and ``spi_miso`` and the
-mutant 98 miter had passed. The pinout, port timing, output paths and the
-switching check (``make ssn``, ``ssn-slow``, ``ssn-bad``: pass, pass and
-failing as it must) ran on trial t12, whose ``final.def`` is the same file.
+mutant 98 miter, the signal layers, the grid current, the port registers'
+clocks, the pinout and the output paths had passed. The switching check
+(``make ssn``, ``ssn-slow``, ``ssn-bad``: pass, pass and failing as it must)
+ran on trial t12, whose ``final.def`` is the same file.
 ``make handoff`` and the picture come from the run's build.
 
 The whole run of 8e11ca9 before it ended SIGNOFF FAIL, hold missing at 14

@@ -224,9 +224,10 @@ named, with ``build/`` an empty link, beside the locked limits.
   Setup +0.099 ns (a ring input, func, slow corner), hold +0.083 ns, power
   50.31 mW, 37,866 cells placed. The session ended during the run's own
   checks, after scan shift, the shift-mode resets, four-state reset and
-  ``spi_miso`` and the mutant 98 miter had passed; the switching check,
-  pinout, port timing and output paths ran on trial t12's identical
-  layout instead: ``make ssn`` SSN PASS (120 of 120 runs, 0.402 V east and
+  ``spi_miso``, the mutant 98 miter, the signal layers, the grid current
+  (0.202 of its limit), the port registers' clocks, the pinout and the
+  output paths had passed, with the same figures as on trial t12's
+  identical layout; the switching check ran on t12 instead: ``make ssn`` SSN PASS (120 of 120 runs, 0.402 V east and
   0.400 V south at worst against 0.453 V), ``make ssn-slow`` SSN PASS (24
   of 24, +0.322 V of margin at worst), ``make ssn-bad`` failing as it
   must.
