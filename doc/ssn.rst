@@ -245,7 +245,7 @@ direction fall.
 
 We ran the case on release 1.3's layout, with its fast-corner arrivals
 from ``scripts/pad_arrivals.tcl`` on sign-off's extracted parasitics, and
-``scripts/ssn.py`` of the working copy on top of bf7ad9f. Every run below
+``scripts/ssn.py`` of commit b25b0ba. Every run below
 has ``--clock-edges period``, and ``--def`` and ``--arrivals`` are left out:
 
 =====  ================================================  =====  ==============
