@@ -96,7 +96,7 @@ Ring receivers' capture clock. Release 1.3 clocks the whole
 registers are balanced, the tree script walks from the ``ring_in_clk``
 pad's ``p2c`` through the tree's buffers to the ring clock mux and puts
 delay cells in front of its functional input, the one nearest to what is
-missing of ``RING_CAPTURE_DELAY`` (0.6 ns at the slow corner) each time,
+missing of ``RING_CAPTURE_DELAY`` (0.9 ns at the slow corner) each time,
 at most three, marked don't-touch. Shift mode reaches the domain through
 the mux's other input and does not see them.
 

@@ -544,8 +544,12 @@ ring clock mux (``u_ring_clock_mux``). The clock tree script finds the mux
 from the pad's ``p2c`` pin and adds, one at a time, the delay cell nearest
 to what is still missing of ``RING_CAPTURE_DELAY`` at the slow corner, at
 most three (``sg13g2_dlygate4sd3_1``, ``_sd2_1``, ``_sd1_1``, about 0.6,
-0.3 and 0.22 ns). At 0.6 ns that is one ``sd3``, 0.54 ns with sign-off's
-derates at the slow corner and 0.26 ns at the fast one. The arrival is
+0.3 and 0.22 ns). Release 1.3's first runs took 0.6 ns, one ``sd3``,
+0.54 ns with sign-off's derates at the slow corner and 0.26 ns at the fast
+one, and kept +0.099 ns of setup (commit 2ba4236). At 0.9 ns it is an
+``sd3`` and an ``sd2``, 0.892 ns at the slow corner, and trial t13 kept
++0.708 ns of setup and +0.155 ns of hold at the fast corner (the release
+1.3 run record). The arrival is
 read from ``ring_in_clk`` itself, a clock of its own, which the two
 corners in the tree session do not mix.
 
