@@ -565,6 +565,27 @@ the ring inputs is optimistic by about that much at the slowest edges
 (release 1.3's record, Open). This is the check's failure, listed as a
 miss.
 
+Cross-check of the deck
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's antenna diodes carry a 700 ns transit time, and with the decks'
+gmin of 1 uS a reverse-biased diode then stores about 0.7 pF that the
+junction does not have; one of them sits at the input inverter's gate in
+the pad's secondary protection (the release 1.3 run record, Receiver-side
+switching). To see
+whether the rising delay's shortfall comes from that, ``python3
+scripts/pad_delay.py --storage-free --gmin 1e-9`` runs the same 96 decks
+with copies of the pad whose antenna diodes have no transit time (the
+copies of ``scripts/ssn_receivers.py``) and a gmin of 1 nS (on the commit
+that added the two options, 26 s on 4 jobs). Every deck converged at 1 nS. The result is the
+same: ``PAD-DELAY FAIL``, 40 of 96 points, all rising. At 0.06 pF the
+rising delay at the slow corner is 0.158, 0.127, 0.029, -0.226, -0.491,
+-0.618, -0.774 and -0.880 ns from 0.12 to 5.0 ns (above: 0.158 to
+-0.873 ns), and the falling delay moves 0.01 to 0.05 ns closer to the
+Liberty (3.5 ns: 2.460 ns against 2.449 ns; 4.6 ns: 3.057 ns against
+3.017 ns). The rising shortfall is therefore the pad model's, not the
+deck's.
+
 Measured edges
 ~~~~~~~~~~~~~~
 

@@ -28,6 +28,10 @@ BAD_SCALE = 0.8
 # stalled deck is run again at the next gmin. Going from 1e-6 to 4e-6 moved the slow corner's 3.5 ns delays by 0.01 ns.
 GMIN = (1e-6, 4e-6, 1e-5)
 
+# With --storage-free (a cross-check) the decks take copies of the pad whose antenna diodes have no transit time
+# (scripts/ssn_receivers.py), and --gmin sets the first gmin; both are None by default.
+SETTINGS = {"copies": None, "gmin": None}
+
 
 class CheckError(Exception):
     pass
@@ -210,11 +214,15 @@ def deck(point, pdk, gmin):
     io, core = corner["io"], corner["core"]
     lines = [f"Furth-VP input pad delay, {point['label']}"]
     lines += [line for line in header(corner, pdk) if not line.startswith(".option")]
+    cell = CELL
+    if SETTINGS["copies"]:
+        lines += SETTINGS["copies"]
+        cell = f"rx_{CELL}"
     lines += [
         f".option gmin={gmin:g} rshunt=1e9 klu method=gear",
         f"vdd vdd 0 {core}",
         f"viovdd iovdd 0 {io}",
-        f"xpad 0 vdd 0 iovdd p2c pad {CELL}",
+        f"xpad 0 vdd 0 iovdd p2c pad {cell}",
         f"cload p2c 0 {point['load']:g}p",
     ]
     if point["waveform"]:
@@ -245,7 +253,7 @@ def run(ngspice, folder, point, pdk, timeout):
     log = os.path.join(folder, f"{point['key']}.log")
     environment = dict(os.environ, HOME=folder, OMP_NUM_THREADS="1")
     started = time.time()
-    for gmin in GMIN:
+    for gmin in ((SETTINGS["gmin"],) if SETTINGS["gmin"] else ()) + GMIN:
         text, stop = deck(point, pdk, gmin)
         with open(deck_path, "w") as handle:
             handle.write(text)
@@ -334,6 +342,9 @@ def main():
                         help="a measured input edge, two columns of time (s) and voltage (V), run at CORNER "
                              "beside a ramp of its 10-90 %% time")
     parser.add_argument("--bad", action="store_true", help=f"compare against the Liberty delays scaled by {BAD_SCALE:g}")
+    parser.add_argument("--storage-free", action="store_true",
+                        help="cross-check: copies of the pad whose antenna diodes have no transit time")
+    parser.add_argument("--gmin", type=float, help="cross-check: first gmin to try, before the usual ones")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=300.0, help="per deck, s")
     arguments = parser.parse_args()
@@ -358,6 +369,18 @@ def main():
         pdk = os.path.join(arguments.pdk_root, "ihp-sg13g2")
         if not os.path.isfile(os.path.join(pdk, "libs.ref", "sg13g2_io", "spice", "sg13g2_io.spi")):
             raise CheckError(f"{pdk}: the I/O cells' SPICE netlist is missing")
+        if arguments.gmin is not None and arguments.gmin <= 0:
+            raise CheckError("--gmin must be positive")
+        SETTINGS["gmin"] = arguments.gmin
+        if arguments.storage_free:
+            try:
+                from ssn_receivers import storage_free_cells
+                SETTINGS["copies"] = storage_free_cells(pdk)
+            except Exception as error:
+                raise CheckError(f"--storage-free: the pad's copies could not be made: {type(error).__name__}: {error}")
+            print("cross-check: the pad's antenna diodes without transit time")
+        if arguments.gmin:
+            print(f"cross-check: gmin {arguments.gmin:g} first")
         folder = os.path.abspath(arguments.out)
         os.makedirs(folder, exist_ok=True)
 
