@@ -23,6 +23,7 @@ help:
 	@echo "make ssn-fall          the same with the forwarded clocks' falling edges as victims"
 	@echo "make ssn-slow          the same at the slow corner, both clock edges"
 	@echo "make pad-delay         the kit's input pad in SPICE against its Liberty"
+	@echo "make ring-pad-study    study: the ring receivers with the input pad as simulated (SCRIPTS_SPEF_DIR=...)"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make miso-x            four-state test of spi_miso"
