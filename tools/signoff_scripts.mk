@@ -67,6 +67,22 @@ $(SCRIPTS_TIMING)/%.txt: $(SCRIPTS_DEF) scripts/port_clocks.tcl $(SCRIPTS_CONSTR
 	  || { tail -n 5 $(SCRIPTS_TIMING)/$*.log; exit 1; }
 	@mv $@.part $@
 
+# RING RECEIVERS WITH THE PAD AS SIMULATED
+# A study with figures and no verdict: scripts/ring_pad_study.tcl at each corner.
+.PHONY: ring-pad-study
+ring-pad-study: $(foreach corner,slow fast,$(SCRIPTS_TIMING)/ring_pad_study_$(corner).txt)
+	@for report in $^; do grep -E '^(corner|slow|fast) ' $$report; grep -q '^DONE' $$report || { echo "$$report is incomplete"; exit 1; }; done
+
+$(SCRIPTS_TIMING)/ring_pad_study_%.txt: $(SCRIPTS_DEF) scripts/ring_pad_study.tcl scripts/load_layout.tcl $(SCRIPTS_CONSTRAINTS)
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_TIMING)
+	DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=$* REPORT=$@.part \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_$*).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/ring_pad_study.tcl > $(SCRIPTS_TIMING)/ring_pad_study_$*.log 2>&1 \
+	  || { tail -n 5 $(SCRIPTS_TIMING)/ring_pad_study_$*.log; exit 1; }
+	@grep -q '^DONE' $@.part || { echo "$@: the study did not finish"; exit 1; }
+	@mv $@.part $@
+
 port-clocks: $(SCRIPTS_REPORTS)
 	python3 scripts/port_clocks.py $(SCRIPTS_REPORTS) --table $(SCRIPTS_DIR)/port_registers.tsv
 
