@@ -71,7 +71,7 @@ $(SCRIPTS_TIMING)/%.txt: $(SCRIPTS_DEF) scripts/port_clocks.tcl $(SCRIPTS_CONSTR
 # A study with figures and no verdict: scripts/ring_pad_study.tcl at each corner.
 .PHONY: ring-pad-study
 ring-pad-study: $(foreach corner,slow fast,$(SCRIPTS_TIMING)/ring_pad_study_$(corner).txt)
-	@for report in $^; do grep -E '^(corner|slow|fast) ' $$report; grep -q '^DONE' $$report || { echo "$$report is incomplete"; exit 1; }; done
+	@for report in $^; do grep -E '^(link|ring|sym) ' $$report; grep -q '^DONE' $$report || { echo "$$report is incomplete"; exit 1; }; done
 
 $(SCRIPTS_TIMING)/ring_pad_study_%.txt: $(SCRIPTS_DEF) scripts/ring_pad_study.tcl scripts/load_layout.tcl $(SCRIPTS_CONSTRAINTS)
 	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
