@@ -294,6 +294,24 @@ its clocks pass. No deck made the clock's own criterion fail. A deck took
 175 to 507 s at the fast corner and 199 to 570 s at the slow one, six at
 a time on a shared machine.
 
+To finish the slow corner, ``--settle 4`` lets each whole-period run go on
+4 ns after the period's end with both clocks held low, where only the
+edges are measured; the judgements still end at the period's end, as
+before. We ran the slow case again with it on release 1.3's final layout
+(``final.def`` of commit 293c9da's release run, the same file as trial
+t13's), with its fast-corner arrivals on sign-off's parasitics and
+``scripts/ssn.py`` of the commit that added the option: ``--corners slow
+--loads lightest,10pF --bonds 6.5 --offsets=-1,0,1 --clock-edges period
+--settle 4``, 12 decks in 1,197 s on 4 jobs. It ends in ``SSN PASS``. Every
+clock crosses each threshold exactly twice, the quiet lines keep +0.322 V
+of margin at worst (south, lightest load, falling data) and every edge
+ends inside its run: the falling clocks take 3.43 to 3.70 ns (10 to 90%)
+into 10 pF and 1.69 to 1.76 ns into the lightest load (ring; the symbol
+clock 3.42 to 3.70 and 1.11 to 1.17 ns). Where the next rising ``c2p`` edge
+would start, the falling clocks stand at 0.25 to 0.36 V into 10 pF, below
+10% of the I/O supply in some runs and above it in others, and at 0.02 to
+0.04 V into the lightest load; 0.25 V lies 0.30 V below VIL.
+
 Edges at the receivers
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -380,6 +398,10 @@ option                                effect
 ``--stagger 4:0.233``                 study: ring data in groups, the most setup
                                       slack latest, on top of the arrivals
 ``--rail resistive``                  study: rails without inductance
+``--settle 4``                        whole period only: each run goes on 4 ns
+                                      after the period's end with the clocks held
+                                      low, so that slow falling edges end inside
+                                      it; judgements still end at the period's end
 ====================================  ==============================================
 
 Results

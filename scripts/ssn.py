@@ -56,6 +56,11 @@ CORNERS = {
 }
 
 
+def settle_of(settings, case):
+    """Time a whole-period run goes on after the period's end, ns."""
+    return getattr(settings, "settle", 0.0) if case["clock"] == "period" else 0.0
+
+
 def stop_of(corner, clock="rise"):
     """End of a deck's run, ns: the end of its judged window."""
     if clock == "period":
@@ -584,7 +589,9 @@ def edge_deck(case, settings, arrangement, south, quiet_rails, frame, remote, oh
     stop = stop_of(case["corner"], case["clock"])
     window = f"from=0 to={stop:.4f}n"
     rail_nodes = [f"v(ss_{name}) v(dd_{name})" for edge in EDGES for name in sorted(case["rails"][edge])]
-    measures = [f"tran 20p {stop:.4f}n"]
+    # --settle runs a whole period on with the clocks held low, so that slow falling edges end inside the run;
+    # the judgements still end at the period's end (judge).
+    measures = [f"tran 20p {stop + settle_of(settings, case):.4f}n"]
     probes = []
     for edge, victims in EDGES.items():
         clock, quiet = victims["clock"], victims["quiet"]
@@ -856,6 +863,15 @@ def measure_edges(case, switching, waves, io):
             problems.append(f"{case['key']}: no waveform at load_{output['name']}")
             continue
         entry = dict(output, key=case["key"], corner=case["corner"], load=case["load"])
+        if case["clock"] == "period" and output["kind"] == "clock" and output["direction"] == "fall":
+            # The level at the period's end, where the next rising c2p edge would start.
+            end = stop_of(case["corner"], "period") * 1e-9
+            index = next((index for index, moment in enumerate(times) if moment >= end), None)
+            if index is None or index == 0:
+                problems.append(f"{case['key']}: {output['port']} has no waveform at the period's end")
+                continue
+            fraction = (end - times[index - 1]) / (times[index] - times[index - 1])
+            entry["at_period_end"] = values[index - 1] + fraction * (values[index] - values[index - 1])
         step = 0.0
         early = 0
         try:
@@ -971,6 +987,9 @@ def main():
     parser.add_argument("--stagger", help="study: GROUPS:STEP_NS, ring data and frame delayed in groups")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=900.0, help="per deck, s")
+    parser.add_argument("--settle", type=float, default=0.0,
+                        help="whole period only: ns that each run goes on after the period's end with the clocks held "
+                             "low, so that slow falling edges end inside it; judgements still end at the period's end")
     # argparse takes a list such as -1,0,1 for an option, so each --offsets is joined to its value first.
     words = []
     for word in sys.argv[1:]:
@@ -985,6 +1004,8 @@ def main():
         corners = parse_list("--corners", arguments.corners, allowed=tuple(CORNERS))
         polarities = parse_list("--polarities", arguments.polarities, allowed=POLARITIES)
         clock_edges = parse_list("--clock-edges", arguments.clock_edges, allowed=CLOCK_EDGES)
+        if arguments.settle < 0 or (arguments.settle and clock_edges != ["period"]):
+            raise CheckError("--settle takes 0 ns or more, and only with --clock-edges period")
         offsets = parse_list("--offsets", arguments.offsets, float)
         bonds = parse_list("--bonds", arguments.bonds, float)
         loads = load_cases(arguments.loads, arguments.ring_lightest_pf, arguments.sym_lightest_pf)
@@ -1067,6 +1088,9 @@ def main():
         ends = ", ".join(f"{stop_of(corner):.3f} ns at {corner}" for corner in corners)
         if clock_edges == ["period"]:
             ends = f"{stop_of(corners[0], 'period'):.3f} ns at every corner"
+            if arguments.settle:
+                ends += (f", run on {arguments.settle:g} ns after it with the clocks held low, where only the edges "
+                         "are measured")
         print(f"  c2p ramps over {C2P_RAMP:g} ns; clock edge at {CLOCK_EDGE:g} ns; each run judged to its end, {ends}; "
               "edges at the receivers measured where they end inside the run")
         if "fall" in clock_edges:
@@ -1141,7 +1165,7 @@ def main():
                                         pdk)
             text, seconds, attempt = run_deck(ngspice, folder, case["key"], text, arguments.timeout)
             waves = read_waves(os.path.join(folder, f"{case['key']}.txt"), case["key"],
-                               stop_of(case["corner"], case["clock"]))
+                               stop_of(case["corner"], case["clock"]) + settle_of(arguments, case))
             judged = {}
             for edge in EDGES:
                 judged[edge] = judge(case, edge, text, waves, thresholds, arguments.margin, CORNERS[case["corner"]]["io"])
@@ -1328,6 +1352,27 @@ def main():
     print("  ".join(column.ljust(widths[column]) for column in columns).rstrip())
     for row in rows:
         print("  ".join(row[column].ljust(widths[column]) for column in columns).rstrip())
+    if period:
+        print()
+        print("Falling clocks at their receivers' pins at the period's end, where the next rising c2p edge would "
+              f"start ({stop_of(corners[0], 'period'):.3f} ns), lowest and highest over the runs, V"
+              + (f"; each run went on {arguments.settle:g} ns after it with the clocks held low" if arguments.settle
+                 else ""))
+        for corner in corners:
+            for load in loads:
+                for link in ("ring", "sym"):
+                    keys = {case["key"] for case in cases if case["corner"] == corner and case["load"] == load
+                            and case["clock"] == "period"}
+                    levels = [entry["at_period_end"] for key in keys
+                              for entry in edges.get(key, []) + [item for item in unfinished if item["key"] == key]
+                              if entry["link"] == link and "at_period_end" in entry]
+                    if not keys:
+                        continue
+                    if not levels:
+                        unmeasured.append(f"no {link} falling clock level at the period's end at {corner}, load {load}")
+                        continue
+                    print(f"  {corner:<5} {load:<9} {link:<5} {min(levels):.3f} to {max(levels):.3f} V "
+                          f"({len(levels)} runs; 10 % of the I/O supply is {0.1 * CORNERS[corner]['io']:.2f} V)")
     table = os.path.join(folder, "edges.tsv")
     with open(table, "w") as handle:
         handle.write("\t".join(columns) + "\n")
