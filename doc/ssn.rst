@@ -312,6 +312,16 @@ would start, the falling clocks stand at 0.25 to 0.36 V into 10 pF, below
 10% of the I/O supply in some runs and above it in others, and at 0.02 to
 0.04 V into the lightest load; 0.25 V lies 0.30 V below VIL.
 
+The typical corner of the whole period, not run before, ran the same way
+on the same layout (``--corners typ --loads lightest,10pF --bonds 6.5
+--clock-edges period --settle 4``, the five offsets, 20 decks in 1,188 s
+on 4 jobs): ``SSN PASS``. Every clock crosses each threshold exactly
+twice; the quiet lines keep +0.213 V of margin at worst (east, 10 pF,
+falling data), and the highest rebound after a falling clock edge is
+0.036 V. The falling clocks take 2.10 to 2.29 ns into 10 pF and 0.79 to
+1.14 ns into the lightest load, and stand at 0.04 V or less at the
+period's end.
+
 Edges at the receivers
 ~~~~~~~~~~~~~~~~~~~~~~
 
