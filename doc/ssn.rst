@@ -318,9 +318,9 @@ on the same layout (``--corners typ --loads lightest,10pF --bonds 6.5
 on 4 jobs): ``SSN PASS``. Every clock crosses each threshold exactly
 twice; the quiet lines keep +0.213 V of margin at worst (east, 10 pF,
 falling data), and the highest rebound after a falling clock edge is
-0.036 V. The falling clocks take 2.10 to 2.29 ns into 10 pF and 0.79 to
-1.14 ns into the lightest load, and stand at 0.04 V or less at the
-period's end.
+0.036 V. The falling clocks take 2.09 to 2.29 ns (10 to 90%) into 10 pF, and 1.04
+to 1.14 ns (ring) and 0.69 to 0.79 ns (symbol link) into the lightest
+load, and stand at 0.04 V or less at the period's end.
 
 Edges at the receivers
 ~~~~~~~~~~~~~~~~~~~~~~
