@@ -643,7 +643,10 @@ did. Trials and studies are in the release 1.3 run record.
        corner and +0.238 ns of functional and +0.327 ns of shift hold at
        the fast corner on trial t11, above the flow's 0.1 ns hold margin,
        so no hold repair came back. Setup and hold in both modes and at
-       every corner are in the release record.
+       every corner are in the release record. The release (293c9da)
+       takes 0.9 ns, an ``sd3`` and an ``sd2``, after 0.6 ns left
+       +0.099 ns on 2ba4236's layout: +0.708 ns of setup, +0.155 ns of
+       functional and +0.283 ns of shift hold.
    * - R18-4
      - The receiving chip's own ground bounce on slow incoming edges, with
        no hysteresis, is not checked: a second crossing or a push-out.
@@ -663,7 +666,12 @@ did. Trials and studies are in the release 1.3 run record.
      - ``make pad-delay`` compares the kit's pad in SPICE with its
        Liberty, rising and falling, 0.12 to 5 ns, at every corner. The
        fastest edges now take the 20 to 80% reading (constraints notes,
-       Input edges).
+       Input edges). The finding holds: the falling delay fits, but the
+       rising delay falls far below the flat Liberty as the edge slows
+       (0.94 ns at 4.6 ns, slow corner), with a deck free of the antenna
+       diodes' stored charge too. ``make ring-pad-study`` times the
+       receivers with it (specification, Receivers); the constraints do
+       not carry it, and it is open.
    * - R18-6
      - Duty cycle and the receivers' falling-edge half are not modelled.
      - minor
@@ -675,6 +683,10 @@ did. Trials and studies are in the release 1.3 run record.
        falling edge to ``store_addr`` on the next rising one, which keeps
        +0.37 ns with a 50% clock, misses by up to 1.03 ns. The constraints
        keep a 50% clock, as in every release before; this is listed open.
+       On the release's layout with the pad's rising delay as simulated
+       the same path misses by 0.54 ns with a 50% clock and 2.67 ns with
+       the duty cycle (``make ring-pad-study``); its fix is a change of
+       the receiver.
    * - R18-7
      - The edges were measured on release 1.2's layout; bonds and pattern
        not stated.

@@ -114,9 +114,17 @@ Receivers).
   earlier against it.
 - The output pad rises about 0.6 ns more slowly than it falls into 10 pF
   at the fast corner, so ``ring_out_clk`` is high for a little less than
-  half the period at the pins. The neighbour's receiver was timed with
-  the interface's 5.7 ns input window only; its half-cycle paths were not
-  checked against this duty cycle.
+  half the period at the pins. At the slow corner the upstream chip's
+  ``clk`` pad makes it high up to 1.40 ns longer than half the period.
+  Sign-off times the neighbour's receiver with a 50% clock; a study with
+  that duty cycle and the input pad as simulated in SPICE finds the ring
+  receiver's half-cycle store path missing by up to 2.67 ns at the slow
+  corner into 10 pF (specification, Receivers). This is open.
+- The input pad's rising delay in SPICE is far shorter than its Liberty
+  for slow edges, so hold at the link inputs relies on each link's data
+  and clock edges tracking: loads matched within 1 pF. A data line much
+  more heavily loaded than its clock, at the fast corner, would miss hold
+  by up to 0.40 ns.
 
 Board loads
 -----------

@@ -495,8 +495,26 @@ so the rising delay falls as the edge slows: -0.50 ns at 3.5 ns and
 clock's capturing edge up to 0.94 ns too late at the slowest edge, and
 sign-off's setup slack on the ring inputs is optimistic by about as much.
 A measured falling data edge, whose tail below 10% is slower than a
-ramp's, adds 0.73 ns more than the table. This was found after the plan's
-review and is not fixed in this release (Open, in the release notes).
+ramp's, adds 0.73 ns more than the table. The same delays came out of the
+pad with its antenna diodes free of transit time and a gmin of 1 nS, so
+they are the pad model's. This was found after the plan's review and is
+not fixed in this release (Open, in the release notes).
+
+``make ring-pad-study`` times the receivers of the final layout with these
+delays (release 1.3 run record, The receivers with the pad as simulated).
+Against the interface's 5.7 ns window the ring inputs' +0.708 ns of setup
+becomes -0.047 to -0.772 ns at the slow corner, and since hold at the fast
+corner has only +0.155 ns to give, no capture delay restores both within
+that window; between two Furth-VP chips, whose own output window is
+narrower, +0.28 to +0.93 ns remain. The ring receiver's store side
+(``slot_place`` on the falling edge to ``store_addr`` on the next rising
+one) loses the clock's low half to the pad's asymmetry: -0.541 to
+-1.266 ns with a 50% clock at the pin and -2.666 ns with the upstream
+chip's duty cycle, at the slow corner into 10 pF. Its fix is a change of
+the receiver, the slot count and place on the rising edge, for a later
+release. The symbol link keeps +0.814 ns of setup and +1.060 ns on its
+store side at the card's slowest 3.4 ns edges. Hold holds where data and
+clock edges track, as on a card whose link loads match within 1 pF.
 
 Edges at the pins
 ~~~~~~~~~~~~~~~~~

@@ -27,4 +27,7 @@ trial_t10,8c55fae + working tree,signoff timing,func,0.069,,0.093,,,,runs/releas
 trial_t11,f522383 + working tree,signoff timing,func,0.161,,0.092,,,,runs/release_1_3.rst
 release_8e11ca9,8e11ca9,whole signoff,func and shift,0.203,,-1.074,,pass,568083,runs/release_1_3.rst
 trial_t12,2ba4236,signoff timing,func and shift,0.099,,0.083,,,,runs/release_1_3.rst
+release_2ba4236,2ba4236,whole signoff,func and shift,0.099,,0.083,,pass,569508,runs/release_1_3.rst
 trial_t13,2ba4236 + capture 0.9,signoff timing,func and shift,0.028,,0.089,,,,runs/release_1_3.rst
+study_period_slow_typ,66e1f08 on 293c9da layout,switching check,whole period,,,,,,,runs/release_1_3.rst
+release_293c9da,293c9da,whole signoff,func and shift,0.028,,0.089,,pass,569825,runs/release_1_3.rst
