@@ -298,10 +298,14 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into
-``build/handoff/``. The set of release 1.2 was made by ``make handoff
+``build/handoff/``. The set of release 1.3 was made by ``make handoff
 THREADS=8`` on the build of the clean ``make signoff`` run, at the same
-commit (2112723), without rebuilding any stage: 12 views. The sets of
-releases 1.0 and 1.1 come from ``make handoff`` at their own commits.
+commit (293c9da), without rebuilding any stage: 12 views, whose
+constraints carry the card's edges (the ring's 0.45 to 2.99 ns and
+``ring_in_clk``'s 0.45 to 3.35 ns among them). Its timing views read
++0.027 ns of setup and +0.089 ns of hold at their slow and fast corners.
+The set of release 1.2 came the same way from 2112723's run, and the sets
+of releases 1.0 and 1.1 from ``make handoff`` at their own commits.
 
 ===================================  ==========================================
 file                                 content
