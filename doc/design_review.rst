@@ -693,7 +693,13 @@ did. Trials and studies are in the release 1.3 run record.
      - minor
      - The release run's switching check measures the edges at the pins
        again on this release's layout (6.5 nH, every output switching)
-       and the record compares them with the constraints' values.
+       and the record compares them with the constraints' values. In
+       293c9da's run the fastest ring edges were 0.450 ns on data and
+       0.498 ns on the clock (20 to 80%, against 0.45 ns), and the slowest
+       2.933 ns on data (against 2.99 ns) and 3.364 ns on the clock's
+       rising edge, 0.014 ns over the constraints' 3.35 ns; the pad's
+       rising delay does not depend on the edge in its Liberty, so
+       sign-off's timing does not move with it.
    * - R18-8
      - The capture delay's rule had no tolerance or limit, and the table
        left out derates.

@@ -84,7 +84,7 @@ t12    2ba4236: edges at the measured slowest,     +0.099     +0.083   ring in +
        shared by rise and fall, no margins                             +0.553/+0.097; electrical, clocks,
                                                                        sdc pass
 t13    t12 with a capture delay of 0.9 ns          +0.028     +0.089   ring in +0.708/+0.155; ring out
-                                                                       +0.565/+0.108; slack only
+       (the setting of commit 293c9da)                                 +0.565/+0.108; slack only
 =====  ==========================================  =========  =======  ==================================
 
 After the release runs, trial t13 took 2ba4236 with ``RING_CAPTURE_DELAY``
@@ -93,8 +93,8 @@ slack check passed (39 of 39; setup +0.028 ns, hold +0.089 ns), and on its
 parasitics the ring inputs kept +0.708 ns of setup at the slow corner and
 +0.155 ns of hold at the fast one (shift +0.283 ns), the symbol inputs
 +1.513/+0.250 ns, the ring outputs +0.565/+0.108 ns and the symbol outputs
-+0.632/+0.516 ns. Its other checks and a whole sign-off were not run; it
-is the setting for the next release run.
++0.632/+0.516 ns. Commit 293c9da took this setting, and its release run
+(below) made the same ``final.def`` as t13's, sha256 5cb3bacb....
 
 The clock check's listing of the ring's port registers was tried on t10's
 layout with ``--only clocks``: 16 of 16 items passed. On t11 a switching
@@ -177,6 +177,77 @@ the switching check's own slow edges about 0.4 ns slower than without it
 ring's measured slowest edges are, if anything, too slow. That was not
 run through the switching check itself.
 
+The receivers with the pad as simulated
+---------------------------------------
+
+``make pad-delay`` finds the input pad's rising delay far below its flat
+Liberty for slow edges, and a cross-check with antenna diodes free of
+transit time and a gmin of 1 nS gave the same delays (verification notes,
+Input pad delay), so the shortfall is the pad model's. ``make
+ring-pad-study`` (``scripts/ring_pad_study.tcl``) times both links'
+receivers on the final layout with sign-off's parasitics after moving the
+forwarded clock's edges at ``p2c`` by the pad's simulated delay (source
+latency, rising and falling apart, with the data's input delay given the
+clock's rising change back, so that only the clock's pad moves for them)
+and the data's edges by their own (input delay, rising and falling apart).
+The changes are SPICE minus Liberty at 0.06 pF from ``make pad-delay``'s
+decks; the upstream chip's duty cycle is the t8 figure above. The study
+reports figures and has no verdict. On 293c9da's layout (the same
+``final.def`` as trial t13's) with sign-off's parasitics of its release
+run (``make ring-pad-study`` with ``SCRIPTS_DEF`` and ``SCRIPTS_SPEF_DIR``
+set to them, the script of commit 00b5fa8), in ns:
+
+====  ======  ===============================  ======  ======  ======  ======  =====  =======  =========  ======
+link  corner  case                             clock   clock   data    data    duty   input    falling    input
+                                               rise    fall    fall    rise           setup    to rising  hold
+====  ======  ===============================  ======  ======  ======  ======  =====  =======  =========  ======
+ring  slow    the Liberty, as sign-off         0       0       0       0       0      +0.708   +0.214     n/a
+ring  slow    the clock's rising delay at its  -0.755  0       0       0       0      -0.047   -0.541     n/a
+              measured 4.57 ns edge
+ring  slow    and the falling delay at a       -0.755  +0.073  +0.073  0       0      -0.120   -0.614     n/a
+              3.95 ns ramp
+ring  slow    and at the measured 3.95 ns      -0.755  +0.725  +0.725  0       0      -0.772   -1.266     n/a
+              falling edge
+ring  slow    and the upstream chip's duty     -0.755  +0.725  +0.725  0       +1.40  -0.772   -2.666     n/a
+              cycle
+sym   slow    the Liberty, as sign-off         0       0       0       0       0      +1.513   +1.759     n/a
+sym   slow    the rising delay at 3.4 ns       -0.641  0       0       0       0      +0.872   +1.118     n/a
+sym   slow    and the falling delay at 3.4 ns  -0.641  +0.058  +0.058  0       0      +0.814   +1.060     n/a
+ring  fast    the Liberty, as sign-off         0       0       0       0       0      n/a      n/a        +0.155
+ring  fast    edges that track, 0.6 ns         -0.117  0       0       -0.117  0      n/a      n/a        +0.155
+ring  fast    data rising in 2.4 ns, the       -0.117  0       0       -0.676  0      n/a      n/a        -0.404
+              clock in 0.6 ns
+sym   fast    the Liberty, as sign-off         0       0       0       0       0      n/a      n/a        +0.250
+sym   fast    edges that track, 0.6 ns         -0.117  0       0       -0.117  0      n/a      n/a        +0.250
+sym   fast    data rising in 2.4 ns, the       -0.117  0       0       -0.676  0      n/a      n/a        -0.309
+              clock in 0.6 ns
+====  ======  ===============================  ======  ======  ======  ======  =====  =======  =========  ======
+
+What it shows:
+
+- With the pad as simulated the ring inputs miss setup against the
+  interface's 5.7 ns window at the slow corner with the slowest edges:
+  -0.047 to -0.120 ns with ramps and -0.772 ns with the measured falling
+  edge's slow tail, against sign-off's +0.708 ns. The setup and hold
+  window that the receiver needs at the pin is about 0.8 to 1.5 ns wider
+  than sign-off's, and at the fast corner hold has only +0.155 ns to give,
+  so no capture delay brings both back over their targets within the
+  5.7 ns window. Between two Furth-VP chips the sender's own
+  window is narrower than the interface's (Input timing below), and the
+  ring keeps +0.28 to +0.93 ns of setup at the pins.
+- The ring receiver's store side (``slot_place``, on the falling edge, to
+  ``store_addr``, on the next rising one) misses by 0.54 to 1.27 ns with
+  the pad as simulated and 50% at the pin, and by 2.67 ns with the upstream
+  chip's duty cycle as well: at the slow corner into 10 pF the clock's low
+  half at the receiver's registers is too short for that path. This
+  needs a change of the receiver (its slot count and place on the rising
+  edge), which the release does not make.
+- The symbol link keeps +0.814 ns of setup and +1.060 ns on its store side
+  at the card's slowest 3.4 ns edges, with a 50% clock from the DSP.
+- Hold at the fast corner holds where the data and clock edges track, as
+  on a card whose link loads match within 1 pF; a data edge much slower
+  than its clock's would miss by up to 0.404 ns (ring).
+
 Release runs
 ------------
 
@@ -232,31 +303,93 @@ named, with ``build/`` an empty link, beside the locked limits.
   of 24, +0.322 V of margin at worst), ``make ssn-bad`` failing as it
   must.
 
+- 293c9da: 2ba4236 with a capture delay of 0.9 ns (trial t13's setting).
+  ``final.def`` sha256 5cb3bacb..., the same as trial t13's. Verdict
+  ``SIGNOFF OPEN``: 28 checks passed, routing open on its listed row,
+  tried again with the same result::
+
+      PASS  slack        39 of 39 items passed, 262 s
+      PASS  electrical   19 of 19 items passed, 261 s
+      PASS  clocks       16 of 16 items passed, 337 s
+      PASS  sdc          25 of 25 items passed, 340 s
+      OPEN  routing      5 of 6 items passed, 1774 s
+              fail top_layer: 91 nets above Metal5: clk on TopMetal2 at 1009.000 2805.000 um, ...
+      PASS  lvs          21 of 21 items passed, 2920 s
+      PASS  drc          3 of 3 items passed, 4369 s
+      SIGNOFF OPEN furth (not signed off): 28 passed; open: routing
+
+  Setup +0.028 ns (a lane's multiplier, func, slow corner; shift
+  +1.364 ns), hold +0.089 ns (fast corner, func and shift), power
+  50.32 mW (pads 32.67 mW), 37,910 cells placed, 569,825 um2 of cells,
+  58.7% of the core less macros (971,428 um2), static drop 0.25%
+  (3.02 mV), clock slew 128 ps at the typical corner.
+  The run's own checks followed, 2 hours 38 minutes after the start in
+  all: scan shift, the shift-mode resets, four-state reset and
+  ``spi_miso``, the mutant 98 miter, the signal layers, the grid current
+  (0.202 of its limit), the port registers' clocks, the pinout, the output
+  paths, the routed netlist's simulation, the six-lane workload, the ring
+  of four chips, the exceptions and the switching check passed, each bad
+  input failing as it must; ``make pad-delay`` failed, the listed miss
+  (40 of 96 points, all rising, under the Liberty). The switching check:
+  ``make ssn`` SSN PASS (120 of 120 runs in 1,981 s on 14 jobs; 0.402 V
+  east and 0.398 V south at worst against 0.453 V, fast corner, 6.5 nH),
+  ``make ssn-slow`` SSN PASS (24 of 24 in 783 s, +0.322 V of margin at
+  worst), ``make ssn-bad`` SSN FAIL as it must (24 of 120 judgements).
+
+  The switching check measured the ring's edges at the receivers' pins
+  again (R18-7). The fastest, fast corner into the lightest load, are
+  0.450 ns on data (falling) and 0.498 ns on ``ring_out_clk`` (rising),
+  20 to 80%, against the constraints' 0.45 ns. The slowest, slow corner
+  into 10 pF, are 2.933 ns on data (rising) against the constraints'
+  2.99 ns, and 3.364 ns on ``ring_out_clk`` rising and 2.952 ns falling
+  against 3.35 ns: the clock's rising edge is 0.014 ns slower than the
+  constraints take. The pad's Liberty gives the rising delay no
+  dependence on the edge, so sign-off's timing does not move with it; the
+  electrical check lists these pads and does not judge their slew.
+
+After the run, the design's whole period (``scripts/ssn.py --clock-edges
+period``) ran on the same ``final.def`` with the new ``--settle 4``, which
+lets each run go on with the clocks held low until slow falling edges end,
+judgements unchanged (switching notes, Whole clock period): the slow
+corner SSN PASS (12 of 12, +0.322 V at worst, falling clocks 3.43 to
+3.70 ns into 10 pF) and the typical corner SSN PASS (20 of 20, +0.213 V at
+worst), the script of commit 66e1f08.
+
 Input timing
 ------------
 
 Worst pin of each group, with the constraints' edges, on the layout of
-2ba4236 (the same ``final.def``, sha256 ce98d284..., as trial t12), from
-``make port-clocks`` on sign-off's parasitics of t12, in ns. The
-requirements at the pins are the pinout's (Input requirements): the time
-the data must be stable before the forwarded clock's edge (setup) and
-after it (hold; negative means before it).
+293c9da's release run (the same ``final.def`` as trial t13's), from ``make
+port-clocks`` and ``make pinout`` in that run, on sign-off's parasitics,
+in ns. The requirements at the pins are the pinout's (Input requirements):
+the time the data must be stable before the forwarded clock's edge
+(setup) and after it (hold; negative means before it). 2ba4236 and
+release 1.2 in brackets.
 
 ===============================  ============  ===========  ===========  ==========
 inputs                           setup slow    hold fast    setup        hold
                                  (slack)       (slack)      requirement  requirement
 ===============================  ============  ===========  ===========  ==========
-``ring_in_data``, ``_frame``     +0.099        +0.328       5.629        -0.328
+``ring_in_data``, ``_frame``     +0.708        +0.155       5.020        -0.155
+(2ba4236)                        (+0.099)      (+0.328)     (5.629)      (-0.328)
 (release 1.2: 1.0 ns edges)      (+1.363)      (+0.467)
-``sym_in_data``, ``_frame``      +1.766        +0.246       5.662        -0.246
+``sym_in_data``, ``_frame``      +1.513        +0.250       5.915        -0.250
+(2ba4236)                        (+1.766)      (+0.246)     (5.662)      (-0.246)
 (release 1.2)                    (+2.954)      (+0.228)
 ===============================  ============  ===========  ===========  ==========
 
 At the slowest edges on every pin the ring's setup requirement is
-5.611 ns and its hold requirement -0.341 ns; at the fastest, 3.756 and
--0.345 ns (symbol link: 5.632 and -0.261 ns, 3.972 and -0.266 ns). Shift
-mode keeps +0.333 ns (ring) and +0.321 ns (symbol link) of hold at these
+5.001 ns and its hold requirement -0.168 ns; at the fastest, 3.148 and
+-0.172 ns (symbol link: 5.885 and -0.263 ns, 4.225 and -0.271 ns). Shift
+mode keeps +0.283 ns (ring) and +0.328 ns (symbol link) of hold at these
 pins at the fast corner.
+
+Between two Furth-VP chips the ring's data are valid at the pins from
+4.663 ns after ``ring_out_clk``'s edge to 0.108 ns after the next one at
+10 pF (Output timing), so the receiver's requirements at the slowest
+edges leave 11.428 - 4.663 - 5.001 = +1.764 ns of setup and 0.108 + 0.168
+= +0.276 ns of hold, against the interface's 5.7 ns window. The study of
+the pad as simulated (below) takes 0.83 to 1.48 ns of that setup.
 
 Output timing
 -------------
@@ -265,10 +398,12 @@ The same layout and source, in ns; the windows at the pins are the
 pinout's (Output windows).
 
 ===============================  ============  ===========  ==========================
-outputs                          setup slow    hold fast    release 1.2
+outputs                          setup slow    hold fast    2ba4236; release 1.2
 ===============================  ============  ===========  ==========================
-``ring_out_data``, ``_frame``    +0.553        +0.097       +0.415 / +0.103
-``sym_out_data``, ``_frame``     +0.801        +0.483       +0.619 / +0.507
+``ring_out_data``, ``_frame``    +0.565        +0.108       +0.553 / +0.097;
+                                                            +0.415 / +0.103
+``sym_out_data``, ``_frame``     +0.632        +0.516       +0.801 / +0.483;
+                                                            +0.619 / +0.507
 ===============================  ============  ===========  ==========================
 
 Each link's data change within these windows after its forwarded clock's
@@ -277,14 +412,17 @@ edge at the pins, earliest at the fast corner and latest at the slow one:
 ============  =====  ===============  =============
 clock         load   earliest change  latest change
 ============  =====  ===============  =============
-ring_out_clk  4 pF   +0.184           +4.598
-ring_out_clk  10 pF  +0.097           +4.675
-sym_out_clk   2 pF   +0.618           +6.623
-sym_out_clk   10 pF  +0.483           +6.626
+ring_out_clk  4 pF   +0.195           +4.576
+ring_out_clk  10 pF  +0.108           +4.663
+sym_out_clk   2 pF   +0.652           +6.787
+sym_out_clk   10 pF  +0.516           +6.796
 ============  =====  ===============  =============
 
 Cells on the link output paths (``make output-paths``): release 1.2 had 144
 delay cells and 168 buffers, 130 of them ``sg13g2_buf_1`` fine steps and
-38 pad buffers (312 cells). On 2ba4236's layout there are 176 delay cells
-(145 ``sd3``, 26 ``sd2``, 5 ``sd1``) and 65 buffers (27 ``sg13g2_buf_1``, 38
-pad buffers), 241 cells; at most two ``sg13g2_buf_1`` stand on one output.
+38 pad buffers (312 cells). On 293c9da's layout there are 176 delay cells
+(143 ``sd3``, 30 ``sd2``, 3 ``sd1``) and 75 buffers (37 ``sg13g2_buf_1``, 38
+pad buffers), 251 cells; at most two ``sg13g2_buf_1`` stand on one output
+(2ba4236: 176 delay cells and 65 buffers, 241 cells). Power on the
+workload is 50.32 mW against release 1.2's 50.10 mW, of which the pads
+take 32.67 mW in both.
