@@ -531,6 +531,8 @@ Results
 commit f522383 with this script, ngspice 45 and the kit's 0.3.0 models)
 ran 96 decks in 26 s on 4 jobs. It fails: the falling points pass and 40
 of the 48 rising points lie below the Liberty by more than the tolerance.
+It failed the same way, 40 of 96 points, in the release run of commit
+293c9da, and its bad input failed as it must.
 SPICE against Liberty delay in ns at 0.06 pF:
 
 =======  ===========  ===========  ===========  ============  ============  ============
