@@ -17,19 +17,21 @@ module ring_rx (
 );
 
   localparam logic [5:0] LAST_PLACE = 6'd41;
+  localparam logic [8:0] LAST_BASE = 9'd492;   // first word of place 41
 
   logic        rst_n;
-  logic [3:0]  beat_count;    // index the next beat takes, 0 while hunting
+  logic        pin_frame;     // port registers, nothing in front of them
+  logic [23:0] pin_data;
+  logic [3:0]  beat_count;    // index the beat in the port registers takes, 0 while hunting
   logic [3:0]  beat_index;
   logic        beat_take;
   logic        beat_mark;
-  logic        store_write;
-  logic [24:0] store_word;
   logic        slot_marked;
   logic        slot_end;
   logic [5:0]  slot_number;   // slot being received, mod 64
   logic [5:0]  slot_next;
   logic [5:0]  slot_place;    // store place of that slot, 0 to 41
+  logic [8:0]  slot_base;     // its first word
 
   // CLOCK AND RESET
   furth_reset_sync u_reset_sync (
@@ -44,12 +46,27 @@ module ring_rx (
     .clk_n (store_clk)
   );
 
+  // PORT REGISTERS
+  // The frame register clears with the domain, so that no write starts while it is held in reset.
+  always_ff @(posedge ring_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_frame <= 1'b0;
+    end else begin
+      pin_frame <= beat_frame;
+    end
+  end
+
+  always_ff @(posedge ring_in_clk) begin
+    pin_data <= beat_data;
+  end
+
   // FRAMING
-  assign beat_mark = beat_frame && (beat_count == 4'd1);
-  assign beat_take = beat_frame || (beat_count != 4'd0);
+  assign beat_mark = pin_frame && (beat_count == 4'd1);
+  assign beat_take = pin_frame || (beat_count != 4'd0);
+  assign slot_end = beat_take && (beat_index == 4'd11);
 
   always_comb begin
-    if (beat_frame && !beat_mark) begin
+    if (pin_frame && !beat_mark) begin
       beat_index = 4'd0;
     end else begin
       beat_index = beat_count;
@@ -77,38 +94,44 @@ module ring_rx (
   end
 
   // STORE WRITE
-  // Port A writes on the falling edge, so everything it samples loads on the rising edge of the same pulse.
+  // Port A writes on the falling edge of the pulse that loaded the beat, so
+  // a slot's last beat is stored even if the sender stops the clock after it.
+  assign store_men = beat_take;
+  assign store_wen = beat_take;
+  assign store_addr = slot_base + 9'(beat_index);
+  assign store_din = {7'd0, pin_frame, pin_data};
+
+  // SLOT COUNT AND PLACE
+  // These step on the rising edge after a slot's last beat, which is the
+  // next slot's first one; the falling-edge copies below step in the last
+  // beat's own pulse.
+  assign slot_next = slot_number + 6'd1;
+
   always_ff @(posedge ring_in_clk or negedge rst_n) begin
     if (!rst_n) begin
-      store_write <= 1'b0;
-      slot_end <= 1'b0;
-    end else begin
-      store_write <= beat_take;
-      slot_end <= beat_take && (beat_index == 4'd11);
+      slot_number <= 6'd0;
+      slot_place <= 6'd0;
+      slot_base <= 9'd0;
+    end else if (slot_end) begin
+      slot_number <= slot_next;
+      if (slot_place == LAST_PLACE) begin
+        slot_place <= 6'd0;
+        slot_base <= 9'd0;
+      end else begin
+        slot_place <= slot_place + 6'd1;
+        slot_base <= slot_base + 9'd12;
+      end
     end
   end
 
-  always_ff @(posedge ring_in_clk) begin
-    store_addr <= 9'(slot_place) * 9'd12 + 9'(beat_index);
-    store_word <= {beat_frame, beat_data};
-  end
-
-  assign store_men = store_write;
-  assign store_wen = store_write;
-  assign store_din = {7'd0, store_word};
-
-  // SLOT COUNT, PLACE AND MARK
-  assign slot_next = slot_number + 6'd1;
-
+  // COUNT AND MARK FOR THE CORE
+  // They step on the falling edge that writes the slot's last beat, and
+  // only the core's synchronizers read them.
   always_ff @(negedge ring_in_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_number <= 6'd0;
       slot_count_gray <= 6'd0;
-      slot_place <= 6'd0;
     end else if (slot_end) begin
-      slot_number <= slot_next;
       slot_count_gray <= slot_next ^ (slot_next >> 1);
-      slot_place <= (slot_place == LAST_PLACE) ? 6'd0 : slot_place + 6'd1;
     end
   end
 

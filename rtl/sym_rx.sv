@@ -15,16 +15,18 @@ module sym_rx (
   output logic [7:0]  mark_count
 );
 
-  logic       rst_n;
-  logic [3:0] beat_count;    // index the next beat takes, 0 while hunting
-  logic [3:0] beat_index;
-  logic       beat_take;
-  logic       beat_mark;
-  logic       store_write;
-  logic       tone_marked;
-  logic       tone_end;
-  logic [7:0] tone_number;   // tone being received, mod 256
-  logic [7:0] tone_next;
+  logic            rst_n;
+  logic            pin_frame;     // port registers, nothing in front of them
+  logic [7:0]      pin_data;
+  logic [3:0]      beat_count;    // index the beat in the port registers takes, 0 while hunting
+  logic [3:0]      beat_index;
+  logic            beat_take;
+  logic            beat_mark;
+  logic            tone_marked;
+  logic            tone_end;
+  logic [2:0][7:0] word_low;      // first three beats of the word being gathered
+  logic [7:0]      tone_number;   // tone being received, mod 256
+  logic [7:0]      tone_next;
 
   // CLOCK AND RESET
   furth_reset_sync u_reset_sync (
@@ -39,12 +41,27 @@ module sym_rx (
     .clk_n (store_clk)
   );
 
+  // PORT REGISTERS
+  // The frame register clears with the domain, so that no write starts while it is held in reset.
+  always_ff @(posedge sym_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pin_frame <= 1'b0;
+    end else begin
+      pin_frame <= beat_frame;
+    end
+  end
+
+  always_ff @(posedge sym_in_clk) begin
+    pin_data <= beat_data;
+  end
+
   // FRAMING
-  assign beat_mark = beat_frame && (beat_count == 4'd1);
-  assign beat_take = beat_frame || (beat_count != 4'd0);
+  assign beat_mark = pin_frame && (beat_count == 4'd1);
+  assign beat_take = pin_frame || (beat_count != 4'd0);
+  assign tone_end = beat_take && (beat_index == 4'd11);
 
   always_comb begin
-    if (beat_frame && !beat_mark) begin
+    if (pin_frame && !beat_mark) begin
       beat_index = 4'd0;
     end else begin
       beat_index = beat_count;
@@ -72,41 +89,44 @@ module sym_rx (
   end
 
   // STORE WRITE
-  // Port A writes on the falling edge, so everything it samples loads on the rising edge of the same pulse.
-  always_ff @(posedge sym_in_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      store_write <= 1'b0;
-      tone_end <= 1'b0;
-    end else begin
-      store_write <= beat_take && (beat_index[1:0] == 2'd3);
-      tone_end <= beat_take && (beat_index == 4'd11);
-    end
-  end
-
+  // Four beats make a word. The first three wait in word_low, the fourth
+  // comes straight from the port registers, and port A writes the word on
+  // the falling edge of the fourth beat's pulse, so a tone's last word is
+  // stored even if the DSP stops the clock after it.
   always_ff @(posedge sym_in_clk) begin
-    store_addr <= {tone_number[6:0], beat_index[3:2]};
-  end
-
-  always_ff @(posedge sym_in_clk) begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < 3; lane++) begin
       if (beat_take && beat_index[1:0] == 2'(lane)) begin
-        store_din[8*lane +: 8] <= beat_data;
+        word_low[lane] <= pin_data;
       end
     end
   end
 
-  assign store_men = store_write;
-  assign store_wen = store_write;
+  assign store_men = beat_take && (beat_index[1:0] == 2'd3);
+  assign store_wen = store_men;
+  assign store_addr = {tone_number[6:0], beat_index[3:2]};
+  assign store_din = {pin_data, word_low[2], word_low[1], word_low[0]};
 
-  // TONE COUNT AND MARK
+  // TONE NUMBER
+  // It steps on the rising edge after a tone's last beat, which is the next
+  // tone's first one; the falling-edge count below steps in the last beat's
+  // own pulse.
   assign tone_next = tone_number + 8'd1;
 
-  always_ff @(negedge sym_in_clk or negedge rst_n) begin
+  always_ff @(posedge sym_in_clk or negedge rst_n) begin
     if (!rst_n) begin
       tone_number <= 8'd0;
-      tone_count_gray <= 8'd0;
     end else if (tone_end) begin
       tone_number <= tone_next;
+    end
+  end
+
+  // COUNT AND MARK FOR THE CORE
+  // They step on the falling edge that writes the tone's last word, and
+  // only the core's synchronizers read them.
+  always_ff @(negedge sym_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tone_count_gray <= 8'd0;
+    end else if (tone_end) begin
       tone_count_gray <= tone_next ^ (tone_next >> 1);
     end
   end
