@@ -117,3 +117,37 @@ sim-negative: $(SIM_DIR)/verilator/furth_tb
 sim-marks:
 	$(call sim_list,$(SIM_DIR)/marks/furth_tb.f,$(SIM_CELLS_POPPY),tb/furth_tb.sv)
 	$(call sim_runs,$(SIM_DIR)/marks,poppy sim -f $(SIM_DIR)/marks/furth_tb.f --top furth_tb --seed $(SIM_SEED),marks)
+
+# RECEIVERS
+# make sim-rx       ring_rx and sym_rx with the clock stopped inside and after a unit
+# make sim-rx-bad   the same on a copy of ring_rx whose slot count steps on the rising edge, which must fail
+RX_DIR := $(BUILD)/rx
+RX_TIMEOUT := 300
+RX_RTL := $(sort $(wildcard rtl/*.sv))
+RX_BAD_RTL := $(filter-out rtl/ring_rx.sv,$(RX_RTL)) $(RX_DIR)/bad/ring_rx.sv
+RX_POPPY = timeout $(RX_TIMEOUT) poppy sim --seed $(SIM_SEED) --threads $(THREADS) --top rx_stop_tb
+
+.PHONY: sim-rx sim-rx-bad
+
+sim-rx:
+	@mkdir -p $(RX_DIR)
+	@printf '%s\n' +define+FUNCTIONAL $(RX_RTL) $(SIM_MACROS) $(SIM_CELLS_POPPY) tests/rx/rx_stop_tb.sv > $(RX_DIR)/rx_stop.f
+	$(call checks_run,$(RX_DIR)/rx_stop.log,RX,pass,$(RX_POPPY) -f $(RX_DIR)/rx_stop.f)
+
+# The always_ff that assigns slot_count_gray is the last one opened before its first
+# assignment. Exactly that line must change, from negedge to posedge ring_in_clk.
+sim-rx-bad:
+	@rm -rf $(RX_DIR)/bad && mkdir -p $(RX_DIR)/bad
+	@awk 'NR == FNR { if (/always_ff/) opened = FNR; if (!target && /slot_count_gray[ \t]*<=/) target = opened; next } \
+	    FNR == target { sub(/negedge ring_in_clk/, "posedge ring_in_clk") } 1' \
+	    rtl/ring_rx.sv rtl/ring_rx.sv > $(RX_DIR)/bad/ring_rx.sv
+	@diff rtl/ring_rx.sv $(RX_DIR)/bad/ring_rx.sv > $(RX_DIR)/bad/damage.diff; \
+	    [ $$(grep -c '^<' $(RX_DIR)/bad/damage.diff) -eq 1 ] && [ $$(grep -c '^>' $(RX_DIR)/bad/damage.diff) -eq 1 ] \
+	    && grep '^<' $(RX_DIR)/bad/damage.diff | grep -q 'negedge ring_in_clk' \
+	    && grep '^>' $(RX_DIR)/bad/damage.diff | grep -q 'posedge ring_in_clk' \
+	    || { echo "ring_rx.sv: the slot count's clock edge was not changed"; cat $(RX_DIR)/bad/damage.diff; exit 1; }; \
+	    echo "ring_rx.sv line $$(head -n 1 $(RX_DIR)/bad/damage.diff | cut -dc -f1):$$(grep '^>' $(RX_DIR)/bad/damage.diff | cut -c2-)"
+	@printf '%s\n' +define+FUNCTIONAL $(RX_BAD_RTL) $(SIM_MACROS) $(SIM_CELLS_POPPY) tests/rx/rx_stop_tb.sv > $(RX_DIR)/rx_stop_bad.f
+	@grep -qx '$(RX_DIR)/bad/ring_rx.sv' $(RX_DIR)/rx_stop_bad.f && ! grep -qx 'rtl/ring_rx.sv' $(RX_DIR)/rx_stop_bad.f \
+	    || { echo "rx_stop_bad.f does not take the damaged ring_rx.sv alone"; exit 1; }
+	$(call checks_run,$(RX_DIR)/rx_stop_bad.log,RX,fail,$(RX_POPPY) -f $(RX_DIR)/rx_stop_bad.f)
