@@ -1,4 +1,4 @@
-// Shifts a walking and a random pattern through the four scan chains of the placed netlist.
+// Shifts a walking and a random pattern through the four scan chains while the functional inputs toggle.
 `timescale 1ns/10ps
 
 module scan_shift_tb;
@@ -20,27 +20,42 @@ module scan_shift_tb;
   wire [23:0] ring_out_data;
   wire [9:0] sym_out_data;
 
+  // FUNCTIONAL INPUTS
+  localparam int INPUTS = 40;
+  logic        symbol_start = 1'b0;
+  logic        spi_sclk = 1'b0;
+  logic        spi_cs_n = 1'b1;
+  logic        spi_mosi = 1'b0;
+  logic        ring_in_clk = 1'b0;
+  logic [23:0] ring_in_data = '0;
+  logic        ring_in_frame = 1'b0;
+  logic        sym_in_clk = 1'b0;
+  logic [7:0]  sym_in_data = '0;
+  logic        sym_in_frame = 1'b0;
+  wire  [INPUTS-1:0] inputs = {symbol_start, spi_sclk, spi_cs_n, spi_mosi, ring_in_clk, ring_in_data,
+                               ring_in_frame, sym_in_clk, sym_in_data, sym_in_frame};
+
   furth_chip dut (
     .clk            (clk),
     .rst_n          (rst_n),
-    .symbol_start   (1'b0),
-    .spi_sclk       (1'b0),
-    .spi_cs_n       (1'b1),
-    .spi_mosi       (1'b0),
+    .symbol_start   (symbol_start),
+    .spi_sclk       (spi_sclk),
+    .spi_cs_n       (spi_cs_n),
+    .spi_mosi       (spi_mosi),
     .spi_miso       (spi_miso),
     .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
     .scan_out       (scan_out),
-    .ring_in_clk    (1'b0),
-    .ring_in_data   (24'd0),
-    .ring_in_frame  (1'b0),
+    .ring_in_clk    (ring_in_clk),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
     .ring_out_clk   (ring_out_clk),
     .ring_out_data  (ring_out_data),
     .ring_out_frame (ring_out_frame),
-    .sym_in_clk     (1'b0),
-    .sym_in_data    (8'd0),
-    .sym_in_frame   (1'b0),
+    .sym_in_clk     (sym_in_clk),
+    .sym_in_data    (sym_in_data),
+    .sym_in_frame   (sym_in_frame),
     .sym_out_clk    (sym_out_clk),
     .sym_out_data   (sym_out_data),
     .sym_out_frame  (sym_out_frame)
@@ -89,18 +104,31 @@ module scan_shift_tb;
 
   // SHIFT
   // The flops start unknown and the reset stays off, so scan_out holds X
-  // until the first pattern bit reaches it.
+  // until the first pattern bit reaches it. In shift no flop may take a
+  // functional input, so every one of them gets a new random value each
+  // cycle, drawn from a seed of its own to stay apart from the pattern.
   initial begin
     int cycles;
     int failed;
+    int changes [INPUTS];
+    int fewest;
+    logic [INPUTS-1:0] drawn;
     failed = 0;
     #1;
     cycles = pattern_bits + longest + 1;
+    void'($urandom(seed + 1));
+    for (int bit_index = 0; bit_index < INPUTS; bit_index++)
+      changes[bit_index] = 0;
     for (int cycle = 0; cycle < cycles; cycle++) begin
       @(posedge clk);
       #(DRIVE);
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = cycle < pattern_bits ? pattern[chain][cycle] : 1'b0;
+      drawn = INPUTS'({$urandom, $urandom});
+      for (int bit_index = 0; bit_index < INPUTS; bit_index++)
+        if (drawn[bit_index] !== inputs[bit_index]) changes[bit_index]++;
+      {symbol_start, spi_sclk, spi_cs_n, spi_mosi, ring_in_clk, ring_in_data,
+       ring_in_frame, sym_in_clk, sym_in_data, sym_in_frame} = drawn;
       #(STROBE - DRIVE);
       for (int chain = 0; chain < CHAINS; chain++)
         check(chain, cycle);
@@ -112,10 +140,17 @@ module scan_shift_tb;
       $display("SCAN chain %0d: expected length %0d, first bit at %0d, %0d of %0d bits wrong",
                chain, length[chain], arrival[chain], errors[chain], pattern_bits);
     end
-    if (failed != 0) begin
-      $error("SCAN FAIL %0d of %0d chains", failed, CHAINS);
-    end else begin
-      $display("SCAN PASS %0d chains, %0d bits each", CHAINS, pattern_bits);
+    fewest = cycles;
+    for (int bit_index = 0; bit_index < INPUTS; bit_index++)
+      fewest = changes[bit_index] < fewest ? changes[bit_index] : fewest;
+    $display("SCAN functional inputs: %0d bits new random values on each of %0d shift cycles, fewest changes of one bit %0d",
+             INPUTS, cycles, fewest);
+    if (fewest == 0)
+      $error("SCAN FAIL a functional input bit never changed");
+    if (failed != 0)
+      $error("SCAN FAIL %0d of %0d chains with the functional inputs toggling", failed, CHAINS);
+    if (fewest != 0 && failed == 0) begin
+      $display("SCAN PASS %0d chains, %0d bits each, functional inputs toggling", CHAINS, pattern_bits);
     end
     $finish;
   end
@@ -131,8 +166,8 @@ module scan_shift_tb;
     if (index < 0 || index >= pattern_bits) return;
     if (seen !== pattern[chain][index]) begin
       if (errors[chain] < 5)
-        $display("SCAN chain %0d: cycle %0d bit %0d is %b, expected %b", chain, cycle, index, seen,
-                 pattern[chain][index]);
+        $display("SCAN chain %0d: cycle %0d bit %0d is %b, expected %b, functional inputs toggling", chain,
+                 cycle, index, seen, pattern[chain][index]);
       errors[chain]++;
     end
   endtask
