@@ -34,6 +34,8 @@ CHECKS_LIBERTY := $(CHECKS_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.
     $(CHECKS_KIT)/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 CHECKS_NETLIST := $(CHECKS_DIR)/furth_chip_place.v
 CHECKS_CUT_NETLIST := $(CHECKS_DIR)/scan/furth_chip_cut.v
+CHECKS_INPUT_PORT ?= ring_in_frame
+CHECKS_INPUT_NETLIST := $(CHECKS_DIR)/scan/furth_chip_input.v
 CHECKS_BYPASS_MUX ?= u_core.u_datapath_reset_sync.u_bypass
 CHECKS_BYPASS_NETLIST := $(CHECKS_DIR)/scan/furth_chip_bypass.v
 CHECKS_BROKEN_RTL := $(CHECKS_DIR)/reset/broken_rtl
@@ -43,7 +45,7 @@ CHECKS_SCAN_SIM = $(CHECKS_POPPY) -nospecify --top scan_shift_tb -f $(CHECKS_DIR
 CHECKS_RESET_SIM = $(CHECKS_POPPY) --top reset_x_tb
 CHECKS_SCAN_RESETS = python3 scripts/check_scan_resets.py $(addprefix --liberty ,$(CHECKS_LIBERTY)) --netlist
 
-.PHONY: scan-shift scan-shift-broken check-scan-resets check-scan-resets-bad scan-shift-resets-broken checks-bypass-netlist
+.PHONY: scan-shift scan-shift-broken scan-shift-inputs-bad check-scan-resets check-scan-resets-bad scan-shift-resets-broken checks-bypass-netlist
 .PHONY: reset-x reset-x-broken reset-x-netlist checks-netlist checks-lengths
 
 # $(call checks_run,LOG,WORD,EXPECTED,COMMAND) runs COMMAND into LOG and prints its WORD lines.
@@ -93,6 +95,14 @@ scan-shift-broken: checks-lengths
 	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_CUT_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/shift_cut.f
 	$(call checks_run,$(CHECKS_DIR)/scan/trace_cut.log,TRACE,fail,python3 tests/scan/trace_chains.py --netlist $(CHECKS_CUT_NETLIST) --chains $(CHECKS_CHAINS))
 	$(call checks_run,$(CHECKS_DIR)/scan/shift_cut.log,SCAN,fail,$(CHECKS_SCAN_SIM) -f $(CHECKS_DIR)/scan/shift_cut.f)
+
+# The scan flop nearest behind one ring input pad has its scan enable tied low,
+# so in shift it loads the toggling input instead of its scan input.
+scan-shift-inputs-bad: checks-lengths
+	python3 tests/scan/take_input.py --netlist $(CHECKS_NETLIST) --chains $(CHECKS_CHAINS) \
+	    --port '$(CHECKS_INPUT_PORT)' --output $(CHECKS_INPUT_NETLIST)
+	@printf '%s\n' $(CHECKS_MODELS) $(CHECKS_INPUT_NETLIST) tests/scan/scan_shift_tb.sv > $(CHECKS_DIR)/scan/shift_input.f
+	$(call checks_run,$(CHECKS_DIR)/scan/shift_input.log,SCAN,fail,$(CHECKS_SCAN_SIM) -f $(CHECKS_DIR)/scan/shift_input.f)
 
 # RESETS IN SHIFT
 check-scan-resets: checks-netlist
