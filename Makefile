@@ -15,7 +15,8 @@ help:
 	@echo "make sim-bench         every run of the top-level testbench in the simulator"
 	@echo "make sim-lanes6        the workload with LANES = 6"
 	@echo "make sim-ring          the ring of four chips"
-	@echo "make scan-shift        shift through every scan chain of the placed netlist"
+	@echo "make scan-shift        shift through every scan chain of the placed netlist, functional inputs toggling"
+	@echo "make sim-rx            the link receivers with the clock stopped after a unit's last beat"
 	@echo "make check-scan-resets every asynchronous reset follows rst_n in shift"
 	@echo "make reset-x           four-state reset simulation"
 	@echo "make output-paths      cells between each link output's pad and its register"
@@ -23,6 +24,7 @@ help:
 	@echo "make ssn-fall          the same with the forwarded clocks' falling edges as victims"
 	@echo "make ssn-slow          the same at the slow corner, both clock edges"
 	@echo "make pad-delay         the kit's input pad in SPICE against its Liberty"
+	@echo "make link-edges        constraints/link_edges.sdc from make pad-delay's ramps (link-edges-check compares)"
 	@echo "make ring-pad-study    study: the ring receivers with the input pad as simulated (SCRIPTS_SPEF_DIR=...)"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
@@ -64,7 +66,8 @@ early: place
 ci: model-check signoff-function check-floorplan
 	$(MAKE) equivalence NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
-	$(MAKE) scan-shift scan-shift-broken check-scan-resets check-scan-resets-bad scan-shift-resets-broken
+	$(MAKE) scan-shift scan-shift-broken scan-shift-inputs-bad check-scan-resets check-scan-resets-bad scan-shift-resets-broken
+	$(MAKE) sim-rx sim-rx-bad link-edges-check link-edges-bad
 	$(MAKE) reset-x reset-x-broken miso-x miso-x-broken
 	$(MAKE) miter-98 miter-98-visible
 
@@ -76,7 +79,8 @@ SIGNOFF_SUMMARY = $(BUILD)/signoff/summary.txt
 ROUTED_NETLIST = $(BUILD)/gatesim/route/furth_chip_route.v
 SIGNOFF_STEPS = \
   "signoff:$(SIGNOFF) --record --out $(SIGNOFF_OUT)" \
-  "scan-shift:$(MAKE) scan-shift scan-shift-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
+  "scan-shift:$(MAKE) scan-shift scan-shift-broken scan-shift-inputs-bad CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
+  "receivers:$(MAKE) sim-rx sim-rx-bad" \
   "scan-resets:$(MAKE) check-scan-resets check-scan-resets-bad scan-shift-resets-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
   "reset-x:$(MAKE) reset-x reset-x-broken" \
   "miso-x:$(MAKE) miso-x miso-x-broken" \
@@ -91,6 +95,7 @@ SIGNOFF_STEPS = \
   "ring:$(MAKE) sim-ring" \
   "exceptions:$(MAKE) exceptions exceptions-bad" \
   "pad-delay:$(MAKE) -k pad-delay pad-delay-bad" \
+  "link-edges:$(MAKE) link-edges-check link-edges-bad" \
   "ssn:$(MAKE) -k ssn ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
 signoff: gds
@@ -151,6 +156,36 @@ pad-delay-bad:
 	  tail -n 1 $(PAD_DELAY_OUT)/bad.log; \
 	  if [ $$code -eq 1 ] && grep -q 'fall.*over the Liberty' $(PAD_DELAY_OUT)/bad.log; then echo "bad input rejected as expected"; \
 	  else echo "bad input gave exit $$code without a falling point over the Liberty"; exit 1; fi
+
+# LINK EDGES
+# constraints/link_edges.sdc comes from make pad-delay's ramps, the card's
+# edges at the pins, the measured falling tail and the senders' duty cycles
+# (constraints notes, Link inputs with the pad as simulated). link-edges
+# writes it; link-edges-check writes a copy into the build and compares.
+# make pad-delay ends in PAD-DELAY FAIL (exit 1), a listed miss, and still
+# writes every point; an error (exit 2) stops here.
+LINK_EDGES_ARGS = --ring-data 0.6:3.99 --ring-clock 0.6:4.49 --sym-data 0.29:3.4 --sym-clock 0.29:3.4 \
+  --ring-window 5.7 --sym-window 4.0 --ring-fall-tail 0.652 \
+  --ring-duty-slow=-0.38:1.40 --ring-duty-typ=-0.34:1.035 --ring-duty-fast=-0.30:0.67 --sym-duty=-0.571:0.571
+LINK_EDGES_RESULTS = $(PAD_DELAY_OUT)/ramps/results.tsv
+
+.PHONY: link-edges link-edges-check link-edges-bad
+$(LINK_EDGES_RESULTS):
+	@python3 scripts/pad_delay.py --out $(PAD_DELAY_OUT)/ramps > $(PAD_DELAY_OUT).log 2>&1; code=$$?; \
+	  tail -n 1 $(PAD_DELAY_OUT).log; [ $$code -le 1 ] && test -s $@
+
+link-edges: $(LINK_EDGES_RESULTS)
+	python3 scripts/link_edges.py --results $< --out constraints/link_edges.sdc $(LINK_EDGES_ARGS)
+
+link-edges-check: $(LINK_EDGES_RESULTS)
+	python3 scripts/link_edges.py --results $< --out $(BUILD)/link_edges.sdc $(LINK_EDGES_ARGS)
+	diff constraints/link_edges.sdc $(BUILD)/link_edges.sdc && echo "LINK-EDGES PASS: constraints/link_edges.sdc matches its generator"
+
+# The slow corner's falling tail left out must change the file.
+link-edges-bad: $(LINK_EDGES_RESULTS)
+	python3 scripts/link_edges.py --results $< --out $(BUILD)/link_edges_bad.sdc $(LINK_EDGES_ARGS) --ring-fall-tail 0
+	@! diff -q constraints/link_edges.sdc $(BUILD)/link_edges_bad.sdc > /dev/null || { echo "a changed input gave the same file"; exit 1; }
+	@echo "bad input rejected as expected"
 
 # SIGNAL LAYERS
 # Sign-off's top-layer check counts the bond pads under the ports; this one

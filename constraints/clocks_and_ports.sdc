@@ -41,7 +41,7 @@ set_load 10.0 [all_outputs]
 # alike, so a link's data and clock edges are not taken to track.
 set board_edges {
     {ring_in_data[*] ring_in_frame}              {0.45 2.99 0.45 2.99}
-    {ring_in_clk}                                {0.45 3.35 0.45 3.35}
+    {ring_in_clk}                                {0.45 3.37 0.45 3.37}
     {sym_in_data[*] sym_in_frame sym_in_clk}     {0.22 2.55 0.22 2.55}
     {clk}                                        {0.22 0.75 0.22 0.75}
     {symbol_start rst_n}                         {0.22 2.55 0.22 2.55}
@@ -65,14 +65,40 @@ foreach {ports edges} $board_edges {
 # Scan shift: the tester drives and strobes each pin against clk.
 set tester_delay [expr {0.4 * $clk_period}]
 
+# LINK INPUTS WITH THE PAD AS SIMULATED
+# The input pad's rising delay in SPICE falls far below its flat Liberty as
+# the edge slows, a measured falling edge's tail adds to the falling one, and
+# each sender's clock is high for longer or shorter than half a period. The
+# generated table gives, for each corner, the data's input delays against the
+# forwarded clock's rising edge and that clock's falling-edge source latency
+# (constraints notes, Link inputs with the pad as simulated). The clock's own
+# rising change is carried in the data's delays, so its rising edge keeps no
+# latency. The timer reads one value for both data edges: the later for
+# -max and the earlier for -min. Sign-off names its corner in SIGNOFF_ROLE
+# and the own scripts in LINK_CORNER; a session with several corners, as in
+# the flow, takes the slow corner's values.
+source [file join [file dirname [info script]] link_edges.sdc]
+set link_role slow
+foreach variable {SIGNOFF_ROLE LINK_CORNER} {
+    if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+        set link_role [expr {$::env($variable) eq "typ" ? "typical" : $::env($variable)}]
+    }
+}
+if {![dict exists $link_edges $link_role]} {
+    error "link_edges.sdc has no corner $link_role"
+}
+
 # RING LINK
 set ring_inputs [get_ports {ring_in_data[*] ring_in_frame}]
 if {$test_clocking} {
     set_input_delay -clock clk -min 0.0 $ring_inputs
     set_input_delay -clock clk -max $tester_delay $ring_inputs
 } else {
-    set_input_delay -clock ring_in_clk -min 0.0 $ring_inputs
-    set_input_delay -clock ring_in_clk -max 5.7 $ring_inputs
+    set ring_edges [dict get $link_edges $link_role ring]
+    set_input_delay -clock ring_in_clk -min [dict get $ring_edges min] $ring_inputs
+    set_input_delay -clock ring_in_clk -max [dict get $ring_edges max] $ring_inputs
+    set_clock_latency -source -fall -early [dict get $ring_edges fall_early] [get_clocks ring_in_clk]
+    set_clock_latency -source -fall -late [dict get $ring_edges fall_late] [get_clocks ring_in_clk]
 }
 
 # Data counts from the forwarded clock at its pin, which rises one period after the launch.
@@ -86,8 +112,11 @@ if {$test_clocking} {
     set_input_delay -clock clk -min 0.0 $sym_inputs
     set_input_delay -clock clk -max $tester_delay $sym_inputs
 } else {
-    set_input_delay -clock sym_in_clk -min 0.0 $sym_inputs
-    set_input_delay -clock sym_in_clk -max 4.0 $sym_inputs
+    set sym_edges [dict get $link_edges $link_role sym]
+    set_input_delay -clock sym_in_clk -min [dict get $sym_edges min] $sym_inputs
+    set_input_delay -clock sym_in_clk -max [dict get $sym_edges max] $sym_inputs
+    set_clock_latency -source -fall -early [dict get $sym_edges fall_early] [get_clocks sym_in_clk]
+    set_clock_latency -source -fall -late [dict get $sym_edges fall_late] [get_clocks sym_in_clk]
 }
 
 set sym_outputs [get_ports {sym_out_data[*] sym_out_frame}]

@@ -81,10 +81,10 @@ export CTS_MAX_SKEW = 0.15
 # Routing moved one port register 34 ps against the tree's estimate.
 export PORT_REGISTER_SPREAD = 0.42
 export PORT_REGISTER_BUFFER = sg13g2_buf_2
-export PORT_REGISTER_ROUNDS = 8
+export PORT_REGISTER_ROUNDS = 0
 # The ring receivers' capture clock at the slow corner, derived in the
 # specification (Receivers)
-export RING_CAPTURE_DELAY = 0.9
+export RING_CAPTURE_DELAY = 0
 export RING_CAPTURE_CELLS = sg13g2_dlygate4sd3_1:0.6 sg13g2_dlygate4sd2_1:0.3 sg13g2_dlygate4sd1_1:0.22
 export POST_CTS_TCL = $(FLOW_SOURCE)/post_cts.tcl
 export CONSTRAINTS_SDC ?= $(FLOW_SOURCE)/../constraints/flow.sdc

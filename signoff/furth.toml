@@ -74,10 +74,10 @@ reason = "the board's 10 pF lies above the output pad's Liberty limit of 2.1 pF 
 name = ["u_pad_ring_in_*/pad"]
 reason = "the upstream chip's output stage into the board's 10 pF gives edges of up to 4.5 ns at the slow corner, above the input pad's 3.5 ns tables; make pad-delay simulates the pad to 5 ns, where its falling delay stays within 0.1 ns of the timer's extrapolation"
 
-# RING RECEIVER'S PORT REGISTERS
+# LINK RECEIVERS' PORT REGISTERS
 [[timing.offset]]
-name = ["u_core.u_ring_rx.beat_count*", "u_core.u_ring_rx.slot_end*", "u_core.u_ring_rx.slot_marked*", "u_core.u_ring_rx.store_addr*", "u_core.u_ring_rx.store_word*", "u_core.u_ring_rx.store_write*"]
-reason = "the ring's falling clock edge of up to 4.5 ns reaches the receiver's falling half through the input pad's slow falling delay, about 1.7 ns after the rising half at the slow corner, which lifts ring_in_clk's mean above these rising-edge port registers; they are timed against the pins and held within 0.5 ns of their own mean by make port-clocks"
+name = ["u_core.u_ring_rx.pin_frame*", "u_core.u_ring_rx.pin_data*", "u_core.u_sym_rx.pin_frame*", "u_core.u_sym_rx.pin_data*"]
+reason = "each link clock's falling edge reaches its receiver late, through the input pad's slow falling delay and the sender's duty cycle that the constraints carry, which lifts the domain's mean arrival above its rising-edge port registers; these get no balancing buffers, so that their clock stays early against their data, are timed against the pins and are held within 0.5 ns of their own mean by make port-clocks"
 
 # SCAN
 [[inserted]]
