@@ -61,20 +61,87 @@ a ramp, for which both readings agree. In scan shift the tester's edges,
 A link's data and clock leave one chip through one pad kind, with loads
 matched within 1 pF, so their edges track: in each run of the switching
 check the ring clock's edge at the pin lies within about 0.5 ns of its
-data's. We take no credit for it, and time each pin over its whole range
-independently, which covers every combination the card allows in the
-timer's view. Little is lost that way, because the receivers capture on
-the clock's rising edge and the pad's Liberty gives a rising delay that
-hardly depends on the edge. In SPICE the pad's rising delay does depend on
-it, and the timer places a slow clock edge up to 0.94 ns too late at the
-slow corner (verification notes, Input pad delay); the constraints do not
-carry that difference, which is listed open. The paths
-that start on the rising half of a receiver and end on its falling half
-(the store writes) see the clock's falling edge at its slowest against
-its rising edge at its fastest in hold, and the other way round in setup.
+data's. The constraints take the slowest edges for the late paths and the
+fastest for the early ones on data and clock alike, and the pad's changes
+below follow the same rule.
 
-The port budgets stay as they were: ring 5.7 ns, symbol link 4.0 ns, SPI
-40% of the ``spi_sclk`` period.
+Link inputs with the pad as simulated
+-------------------------------------
+
+The timer works from the input pad's Liberty, whose rising delay is flat
+and whose falling delay comes from ramps. In SPICE the pad differs
+(specification, Input pad). Release 1.4 moves each link's edges at
+``p2c`` by SPICE minus Liberty, from ``make pad-delay``'s ramps at 0.06 pF
+(``results.tsv``), at each corner:
+
+- the forwarded clock's rising edge by the change at its slowest edge for
+  setup and at its fastest for hold,
+- its falling edge by the falling change at the same edges,
+- the data's rising and falling edges by their own changes, the slowest
+  edges for setup and the fastest for hold,
+- on the ring, the falling changes at the slowest edges by 0.652 ns more,
+  the measured falling edge's delay over a ramp of the same 10 to 90% time
+  (verification notes, Measured edges: 3.407 ns against 2.755 ns at the
+  slow corner), taken at every corner because it was measured only there,
+- and the clock's falling edge by the sender's duty cycle, the time for
+  which its clock is high beyond half a period at the pin, least and most.
+
+The ring's duty cycle is this chip's own output stage timed into 10 pF
+with sign-off's derates on trial t8 of release 1.3 (its run record, Duty
+cycle): -0.38 to +1.40 ns at the slow corner and -0.30 to +0.67 ns at the
+fast one, and their mean, -0.34 to +1.035 ns, at the typical corner,
+which was not timed. The symbol link's is what the interface notes now
+require of the DSP, 45 to 55% at the pin, -0.571 to +0.571 ns.
+
+The edges are the interface notes' (Pins) in 10 to 90% terms: ring data
+0.6 to 3.99 ns, ``ring_in_clk`` 0.6 to 4.49 ns (3.37 ns from 20 to 80%,
+release 1.3's slowest measured rising edge), symbol link 0.29 to 3.4 ns.
+``scripts/link_edges.py`` interpolates the changes between the ramps and
+writes ``constraints/link_edges.sdc``, a generated table that
+``clocks_and_ports.sdc`` reads; ``make link-edges`` writes it and ``make
+link-edges-check``, which ``make signoff`` runs, compares it with a fresh
+copy (the bad case, without the measured tail, must differ).
+
+The SDC carries the changes this way:
+
+- The clock's rising change goes into the data's input delays, not into
+  the clock's latency: moving the capturing edge earlier is the same as
+  moving the data later for every input path, and the locked limits read
+  the input delay against the interface's window (at most 0 early, at
+  least 5.7 or 4.0 ns late). ``-max`` is the window plus the data's change
+  less the clock's, at the slowest edges; ``-min`` is the same at the
+  fastest edges.
+- Sign-off's reading of the SDC keeps one input delay per port and bound,
+  so the later of the rising and falling data edges is timed for ``-max``
+  (the falling one) and the earlier for ``-min``, with ``-min`` at most 0.
+- The clock's falling edge gets source latency against its rising edge,
+  ``-early`` with the shortest high half (least duty, fastest edges) and
+  ``-late`` with the longest (most duty, slowest edges), so the rising
+  half's paths to the falling edge see the shortest high half in setup and
+  the pulse-width checks see the shortest low half.
+- Sign-off names its corner in ``SIGNOFF_ROLE``, and the table has a row
+  for each of its three. The own scripts set ``LINK_CORNER``. The layout
+  flow and the hand-off views, which have no single corner, take the slow
+  corner's values.
+
+=======  ====  =======  ========  ================  ===============
+corner   link  max      min       fall early        fall late
+=======  ====  =======  ========  ================  ===============
+slow     ring  7.341    0.000     -0.300            3.056
+typical  ring  7.551    0.000     -0.231            2.886
+fast     ring  7.763    0.000     -0.182            2.728
+slow     sym   4.703    0.000     -0.527            1.274
+typical  sym   4.866    0.000     -0.525            1.437
+fast     sym   5.032    0.000     -0.526            1.603
+=======  ====  =======  ========  ================  ===============
+
+``make pad-delay`` stays as it was and stays a listed miss, since it holds
+the pad to its Liberty, which the timer still reads. ``make
+ring-pad-study`` now starts from these constraints and adds only what they
+do not carry (release 1.4 run record).
+
+The port budgets of the locked limits stay as they were: ring 5.7 ns,
+symbol link 4.0 ns, SPI 40% of the ``spi_sclk`` period.
 
 Timing exceptions
 -----------------
@@ -118,6 +185,9 @@ exception                                                  clocks and interface 
                                                            outputs                         that nothing outside reads, and the
                                                                                            40% budget is out of the pads'
                                                                                            reach; hold stays timed.
+``set_false_path -from`` the link and SPI                  functional inputs to    shift   With ``scan_en`` high every flop      n/a          see below
+inputs                                                     the scan flops' ``D``           loads its scan input, so these pins
+                                                           pins                            carry no data (below).
 ``set_case_analysis 0 test_mode``                          clock muxes, reset      func    Functional clocking.                  see below    n/a
                                                            bypass, gate enables
 ``set_case_analysis 0 scan_en``                            scan enables            func    Functional clocking.                  see below    n/a
@@ -135,6 +205,29 @@ signoff`` runs, in the clean run of the release on commit 6475e8b
 pads and memories, without parasitics, which decide no count. Before the
 narrowing below (layout and constraints of c622896) the exceptions covered
 243 endpoints in func and 513 in shift.
+
+Functional inputs in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift, ``test_mode`` and ``scan_en`` are high and every flop of the
+chip is a scan flop that loads its scan input, so the link data and frame
+pins and the SPI inputs reach only ``D`` pins that the flops ignore. The
+kit's scan flop keeps its ``D`` checks, so without an exception shift mode
+timed these pins against ``clk`` and sized the hold cells on the ring
+inputs (release 1.3: -1.074 ns of hold at a ring port register in
+8e11ca9's run, and 2.72 ns of cells on the worst ring input path at the
+slow corner). ``shift.sdc`` therefore sets a false path from them, and the
+routed repair's shift pass, which reads ``shift.sdc``, sees no path from a
+functional input. ``make scan-shift`` supports it: the simulation toggles
+every functional input at random on every shift cycle and finds each
+chain's contents unchanged, and ``make scan-shift-inputs-bad`` must fail on
+a copy of the netlist in which one ring port register's scan enable is
+tied low, so that it takes its pin in shift. The clock inputs of the links
+and SPI and ``symbol_start`` are toggled as well; ``rst_n`` is held high,
+since it clears the registers in shift by design. Sign-off with a copy of
+this exception on release 1.3's layout passed its sdc, constrained and
+exceptions checks; with no input delay on these pins instead, its
+constrained check failed.
 
 Narrowed
 ~~~~~~~~

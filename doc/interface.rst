@@ -27,7 +27,8 @@ ring_in_frame        in     W     ring_in_clk     input delay 0 to 5.7 ns
 ring_out_clk         out    E     (clock)         clk through a clock gate
 ring_out_data[23:0]  out    E     ring_out_clk    output delay 0 to 6.2 ns
 ring_out_frame       out    E     ring_out_clk    output delay 0 to 6.2 ns
-sym_in_clk           in     S     (clock)         87.5 MHz, gated by the DSP
+sym_in_clk           in     S     (clock)         87.5 MHz, gated by the DSP; high for
+                                                  45 to 55% of each pulse's period
 sym_in_data[7:0]     in     S     sym_in_clk      input delay 0 to 4.0 ns
 sym_in_frame         in     S     sym_in_clk      input delay 0 to 4.0 ns
 sym_out_clk          out    S     (clock)         clk through a clock gate
@@ -86,6 +87,12 @@ pins                                  fastest      slowest      source
   registers and the pad's falling delay grows with the edge.
 - The ring's slowest edges lie beyond the pad's 3.5 ns tables. The pad's
   delay there was simulated (specification, Edges at the pins).
+- ``sym_in_clk`` must be high for 45 to 55% of its period at the pin
+  (5.14 to 6.29 ns at 87.5 MHz), a pulse that the DSP ends early or late
+  included. The receivers take the input pad's delays as simulated and
+  each sender's duty cycle into their timing (constraints notes, Link
+  inputs with the pad as simulated); the ring's comes from this chip's own
+  output stage.
 
 Links
 -----

@@ -91,14 +91,23 @@ the right way it adds six buffers on ``ring_in_clk`` and sign-off reads
 0.461 ns. A spread of 0.4 on the earlier netlist delayed the ring inputs
 so far that their functional setup missed by 0.32 ns.
 
-Ring receivers' capture clock. Release 1.3 clocks the whole
-``ring_in_clk`` domain later (specification, Receivers). After the port
-registers are balanced, the tree script walks from the ``ring_in_clk``
-pad's ``p2c`` through the tree's buffers to the ring clock mux and puts
-delay cells in front of its functional input, the one nearest to what is
-missing of ``RING_CAPTURE_DELAY`` (0.9 ns at the slow corner) each time,
-at most three, marked don't-touch. Shift mode reaches the domain through
-the mux's other input and does not see them.
+Ring receivers' capture clock. Release 1.3 clocked the whole
+``ring_in_clk`` domain later by delay cells that the tree script put in
+front of the ring clock mux's functional input, up to three, nearest to
+what was missing of ``RING_CAPTURE_DELAY``. The script still does so, but
+release 1.4 sets ``RING_CAPTURE_DELAY`` to 0 (specification, Capture clock
+and port registers), so it adds none.
+
+Release 1.4 also sets ``PORT_REGISTER_ROUNDS`` to 0. Both links' port
+registers now take their pins with nothing in front, and functional hold
+at the fast corner sizes their hold cells; a balancing buffer in front of
+them would only ask for more of those cells and cost setup at the slow
+corner. With the falling half's late edge in the constraints the domain's
+mean moves by more than the balancing could follow anyway (trial u1 of
+release 1.4: eight rounds on ``ring_in_clk`` moved the ring port
+registers' leaves only as the mean moved with them). The port registers of
+both links are therefore listed for sign-off's clock check, and ``make
+port-clocks`` holds them within 0.5 ns of their own mean.
 
 The forwarded clocks leave through their clock gate and pad with the data
 registers behind the launch gate of the same branch, so the data trails

@@ -475,46 +475,87 @@ ring and 1.36 ns on the symbol link at the fast corner.
 Receivers
 ---------
 
-Each link receiver captures its beats on the rising edge of its forwarded
-clock and writes them to its store on the falling edge (Symbol link and
-store, Ring link and store). Data, frame and clock enter on
-``sg13g2_IOPadIn``. By the kit's Liberty, at the slow corner, its rising
-delay stays at 0.17 ns for any edge up to 3.5 ns (10 to 90%), while its
-falling delay grows from 0.74 ns at 0.12 ns to 1.24 ns at 1.2 ns, 1.88 ns
-at 2.4 ns and 2.45 ns at 3.5 ns. The tables end at 3.5 ns, the pad's
-``max_transition``, and sign-off's electrical check fails a slower edge.
-The timer, and so sign-off, works from these tables: a slow falling data
-edge reaches the receive register late, while the capturing rising clock
-edge does not move.
+Each link receiver takes its beats on the rising edge of its forwarded
+clock and writes them to its store on the falling edge of the same pulse
+(Symbol link and store, Ring link and store). Data, frame and clock enter
+on ``sg13g2_IOPadIn``. Release 1.4 gave ``ring_rx`` and ``sym_rx`` one
+structure:
 
-The pad itself differs on the rising side. Simulated in SPICE (``make
-pad-delay``, verification notes, Input pad delay), ``p2c`` rises while the
-pad is still near 1.1 V at the slow corner, before the input's 50% point,
-so the rising delay falls as the edge slows: -0.50 ns at 3.5 ns and
--0.77 ns at 4.6 ns at the slow corner. The timer therefore puts the ring
-clock's capturing edge up to 0.94 ns too late at the slowest edge, and
-sign-off's setup slack on the ring inputs is optimistic by about as much.
-A measured falling data edge, whose tail below 10% is slower than a
-ramp's, adds 0.73 ns more than the table. The same delays came out of the
-pad with its antenna diodes free of transit time and a gmin of 1 nS, so
-they are the pad model's. This was found after the plan's review and is
-not fixed in this release (Open, in the release notes).
+- Port registers (``pin_frame``, ``pin_data``) take every data and frame
+  pin on the rising edge, with nothing in front of them. ``pin_frame``
+  clears with the domain's reset, so no write starts while the domain is
+  held.
+- The framing logic works on the port registers in the high half of the
+  same pulse. It finds the beat's index, whether it is taken, the mark and
+  the unit's end, and drives the store's port A (enable, address and data)
+  directly. Port A writes on the falling edge, so a slot's or tone's last
+  beat is written within its own pulse, and the sender may stop the clock
+  right after it.
+- The rising-edge state (beat count, mark seen, unit number, store place)
+  steps on the next rising edge, which after a unit's last beat is the
+  next unit's first.
+- The Gray count and the mark (toggle, held count and, on the ring, held
+  place) are falling-edge registers. They step on the falling edge of the
+  last beat's pulse, the edge that writes that beat, take their inputs
+  from rising-edge registers in the high half, and only the core's
+  synchronizers read them.
+- No path runs from a falling-edge register to a rising-edge one in either
+  domain. The clock's low half carries no data path; the high half carries
+  the store inputs and the count and mark.
 
-``make ring-pad-study`` times the receivers of the final layout with these
-delays (release 1.3 run record, The receivers with the pad as simulated).
-Against the interface's 5.7 ns window the ring inputs' +0.708 ns of setup
-becomes -0.047 to -0.772 ns at the slow corner, and since hold at the fast
-corner has only +0.155 ns to give, no capture delay restores both within
-that window; between two Furth-VP chips, whose own output window is
-narrower, +0.28 to +0.93 ns remain. The ring receiver's store side
-(``slot_place`` on the falling edge to ``store_addr`` on the next rising
-one) loses the clock's low half to the pad's asymmetry: -0.541 to
--1.266 ns with a 50% clock at the pin and -2.666 ns with the upstream
-chip's duty cycle, at the slow corner into 10 pF. Its fix is a change of
-the receiver, the slot count and place on the rising edge, for a later
-release. The symbol link keeps +0.814 ns of setup and +1.060 ns on its
-store side at the card's slowest 3.4 ns edges. Hold holds where data and
-clock edges track, as on a card whose link loads match within 1 pF.
+At the pins nothing changes: a beat is written on the falling edge of its
+pulse and a unit is counted on the falling edge of its last beat, as in
+release 1.3, and the locked testbench passes unchanged. The symbol
+receiver keeps the first three beats of a word in ``word_low`` and takes
+the fourth from the port registers. The ring receiver keeps the slot's
+first store word beside its place, so the address is one addition.
+
+Because the count steps on the edge that writes the unit's last word, the
+core can never see a count before its words. It reads a unit only after
+the count has passed its two synchronizer stages, one ``clk`` period and
+more after the write, far beyond the store's write cycle. A mark's held
+count and place have been stable since the same edge, and the core takes
+them two stages after the toggle; their delay is bounded to one ``clk``
+period (constraints notes, Timing exceptions).
+
+Input pad
+~~~~~~~~~
+
+By the kit's Liberty, at the slow corner, the pad's rising delay stays at
+0.17 ns for any edge, while its falling delay grows from 0.74 ns at a
+0.12 ns edge to 2.45 ns at 3.5 ns (10 to 90%), where the tables end. In
+SPICE (``make pad-delay``, verification notes, Input pad delay) ``p2c``
+rises while the pad is still near 1.1 V, before the input's 50% point, so
+the rising delay falls as the edge slows: -0.77 ns at a 4.6 ns edge at the
+slow corner and -1.37 ns at the fast one. A measured falling edge, whose
+tail below 10% is slower than a ramp's, adds 0.65 ns to the ramp's falling
+delay. The same delays came out of the pad with its antenna diodes free of
+transit time and a gmin of 1 nS, so they are the pad model's.
+
+Release 1.4's constraints carry these changes and the senders' duty
+cycles at each corner (constraints notes, Link inputs with the pad as
+simulated), so sign-off's own slack sees the pad as simulated. The ring
+inputs' late input delay at the slow corner becomes 7.34 ns against the
+interface's 5.7 ns: 0.92 ns for the clock's early rising edge and 0.73 ns
+for the data's late falling one.
+
+Clock's low half
+~~~~~~~~~~~~~~~~
+
+The pad's asymmetry and the sender's duty cycle both shorten the clock's
+low half at the receiver. At the slow corner the ring clock's slowest
+falling edge (4.5 ns) reaches ``p2c`` 2.9 ns later than its rising edge by
+the Liberty and about 1.7 ns more in SPICE, and the upstream chip's clock
+is high for up to 1.40 ns more than half a period at its pin (R18-6). With
+sign-off's derates this leaves the ring domain almost no low half at the
+slow corner into 10 pF. No data path uses it, but the ring store's port A
+clock needs 0.4 ns of high time (the receiver's low half) and every
+register a minimum pulse width. The figures of the release layout are in
+the release 1.4 run record.
+
+The symbol link keeps about 2 ns of low half at the slow corner with the
+DSP's duty cycle of 45 to 55% (interface notes, Pins) and its slowest
+3.4 ns edges.
 
 Edges at the pins
 ~~~~~~~~~~~~~~~~~
@@ -528,85 +569,47 @@ corner into the heaviest (10 pF), 6.5 nH bonds, every output switching
 10 pF they take up to 4.4 ns rising and 4.0 ns falling on data and 4.6 ns
 rising on ``ring_in_clk``, beyond the 3.5 ns where the pad's tables end.
 The board load of up to 10 pF is the customer's requirement, so the ring
-inputs are timed with them. The pad's tables end at 3.5 ns, and the timer
-extrapolates them beyond. ``make pad-delay`` simulates the kit's pad with
-ramps up to 5 ns at each corner and holds its falling delay to that
-extrapolation (verification notes, Input pad delay), and the ring input
-pads' outside pins are listed for sign-off's electrical check, which would
-stop at the tables' end, with that reason. The constraints give rising and
-falling edges one value, the slowest falling one, because the constraints
-that the timer writes back keep no separate rise and fall transitions; the
-pad's rising delay does not depend on the edge in its Liberty. A first
-version held the ring's edges at 3.5 ns and carried the pad's longer delay
-as 0.27 ns of input delay and 0.53 ns of clock latency. It left the ring's
-port registers too little setup for their hold cells, and the release run
-of commit 8e11ca9 failed hold on 14 of them (release 1.3 run record). The
-pad's rising delay, which the timer takes as flat, is not carried (below).
+inputs are timed with them. The timer extrapolates the pad's tables beyond
+their end, ``make pad-delay`` holds its falling delay to that
+extrapolation, and the ring input pads' outside pins are listed for
+sign-off's electrical check with that reason. The constraints give rising
+and falling edges one value, the slowest falling one, because the
+constraints that the timer writes back keep no separate rise and fall
+transitions. Release 1.3's run measured ``ring_in_clk``'s slowest rising
+edge at 3.364 ns (20 to 80%), and release 1.4 takes 3.37 ns for it.
 
 The symbol inputs come from the DSP, whose pads the project does not know.
 The card must deliver edges of 0.3 to 3.4 ns at the pins, within the
-pad's tables. The interface notes (Pins) give every input's edges and
-their sources.
+pad's tables, and a duty cycle of 45 to 55%. The interface notes (Pins)
+give every input's edges and their sources.
 
-Capture clock
-~~~~~~~~~~~~~
+Capture clock and port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2's layout, timed with these edges, has -0.098 ns of setup slack
-on the ring inputs at the slow corner (+1.363 ns with 1.0 ns edges) and
-+0.451 ns of hold at the fast corner. A trial layout of this release with
-one ``sg13g2_dlygate4sd3_1`` of capture delay kept +0.341 ns of setup and
-+0.295 ns of hold (the release 1.3 run record, trial t8). The whole
-``ring_in_clk`` domain is therefore clocked later, by delay cells between
-the clock pad's first tree buffer and the functional input (``A0``) of the
-ring clock mux (``u_ring_clock_mux``). The clock tree script finds the mux
-from the pad's ``p2c`` pin and adds, one at a time, the delay cell nearest
-to what is still missing of ``RING_CAPTURE_DELAY`` at the slow corner, at
-most three (``sg13g2_dlygate4sd3_1``, ``_sd2_1``, ``_sd1_1``, about 0.6,
-0.3 and 0.22 ns). Release 1.3's first runs took 0.6 ns, one ``sd3``,
-0.54 ns with sign-off's derates at the slow corner and 0.26 ns at the fast
-one, and kept +0.099 ns of setup (commit 2ba4236). At 0.9 ns it is an
-``sd3`` and an ``sd2``, 0.892 ns at the slow corner, and trial t13 kept
-+0.708 ns of setup and +0.155 ns of hold at the fast corner (the release
-1.3 run record). The arrival is
-read from ``ring_in_clk`` itself, a clock of its own, which the two
-corners in the tree session do not mix.
+Release 1.3 delayed the whole ring domain by 0.9 ns of delay cells ahead
+of the ring clock mux, to win setup against hold cells that shift mode had
+sized. In release 1.4 shift mode no longer times the functional inputs
+(constraints notes, Timing exceptions), so functional hold at the fast
+corner alone sizes the hold cells on the link inputs. A capture delay then
+buys nothing: every 0.1 ns of it at the fast corner asks for 0.1 ns more
+of hold cells there, and the slow corner takes the cells at about 3.1
+times their fast delay (``sg13g2_dlygate4sd3_1``) but the clock branch at
+about 2.3 times, so each 0.1 ns of branch at the fast corner costs about
+0.08 ns of setup at the slow one. Release 1.4 sets ``RING_CAPTURE_DELAY``
+to 0 and keeps the branch from the clock pad through the clock mux and the
+tree as short as the tree builds it. The same holds for the symbol link,
+which never had a capture delay. The budget is below (Budgets, Input
+paths).
 
-The slow falling edge also moves the receiver's falling half about 1.7 ns
-after its rising half at the slow corner, midway between the fastest and
-the slowest edge, which is how sign-off takes each register's clock. The
-domain's mean arrival rises with it, and the tree script's balancing of
-the port registers against that mean (layout notes, Clock trees) now runs
-up to eight rounds of one ``sg13g2_buf_2`` in front of the port registers
-alone, which delays them by about 0.3 ns more at the slow corner. On trial
-t11 the ring inputs kept +0.467 ns of setup at the slow corner and
-+0.238 ns of functional and +0.327 ns of shift hold at the fast corner
-(the release 1.3 run record). The port registers still stand about 0.6 ns
-before the domain's mean there, so they are listed for sign-off's clock
-check with that reason; ``make port-clocks`` holds them within 0.5 ns of
-their own mean.
-
-- Every register of the domain moves alike, so its internal paths and
-  the port registers' place around the domain's mean arrival, which
-  sign-off holds within 0.5 ns, do not change.
-- Scan shift brings ``clk`` through the mux's other input and does not
-  see the delay. The ring inputs' hold cells come from shift mode's hold
-  at the fast corner against ``clk``, repaired to a margin of 0.35 ns
-  because sign-off's extraction reads these paths up to 0.3 ns worse than
-  the flow's (layout notes, Routed repair), and they stay as they were.
-  Functional hold at the fast corner pays the capture delay from its
-  surplus. Should it fall under the flow's hold margin of 0.1 ns, the
-  hold repair adds cells, and each 0.1 ns of them at the fast corner
-  costs about 0.22 ns of setup at the slow one, more than the delay
-  gains, so the delay stops short of that.
-- The receive registers stay where placement puts them. Moving them into
-  the rows behind the west pads would save about 0.6 ns of wire and
-  buffers at the slow corner, but shift mode's hold needs the same data
-  path delay at the fast corner, so the hold repair would put that delay
-  back as delay cells.
-
-The symbol receivers keep their clock: with 3.5 ns edges release 1.2's
-layout keeps +1.751 ns of setup at the slow corner and +0.212 ns of hold
-at the fast one.
+The port registers stay where placement puts them, behind the west and
+south pads. Their clock comes from the same tree as the rest of the
+domain. Release 1.3's tree script delayed them by up to eight rounds of
+buffers towards the domain's mean arrival, which the falling half's late
+edge lifts; release 1.4 adds none (``PORT_REGISTER_ROUNDS`` 0), so both
+links' port registers stand before their domain's mean and are listed for
+sign-off's clock check with that reason. ``make port-clocks`` holds them
+within 0.5 ns of their own mean. In shift the mux's other input brings
+``clk``, which the functional branch does not see.
 
 Budgets
 -------
@@ -646,40 +649,45 @@ clock at the link's lightest load and at 10 pF.
 Input paths
 ~~~~~~~~~~~
 
-The worst path from each link's data pins, from the sender's launch edge
-to the receive register, against the next rising edge of the forwarded
-clock at its pin for setup and the same edge for hold. The figures are
-release 1.2's layout with its sign-off parasitics, timed with the edges
-of the interface notes (Pins): the slowest falling edge for setup and
-the fastest rising edge for hold, since the pad's rising delay is the
-shorter. The capture delay is this release's (Capture clock), with
-sign-off's derates.
+The worst path from each link's data pins to its port register, from the
+sender's launch edge against the next rising edge of the forwarded clock at
+its pin for setup and the same edge for hold, with the pad as simulated
+(constraints notes, Link inputs with the pad as simulated). The figures are
+the plan's, from the kit's Liberty with sign-off's derates and release
+1.3's clock tree; the release layout's own are in its run record. The pad
+changes are in the input delay, so the pads below are the Liberty's: the
+slowest falling edge for setup, the fastest rising edge for hold.
 
 =============================================  =========  =========  =========  =========
 item                                           ring slow  ring fast  sym slow   sym fast
                                                (setup)    (hold)     (setup)    (hold)
 =============================================  =========  =========  =========  =========
-sender's input delay (max, min)                5.70       0.00       4.00       0.00
-input pad (falling 4.0 or 3.5 ns, rising)      2.83       0.07       2.70       0.08
-wire and buffers                               0.61       0.00       0.00       0.00
-hold delay cells                               2.72       1.10       3.24       0.99
-logic                                          0.72       0.00       1.47       0.17
-data at the register                           12.59      1.17       11.41      1.23
-clock pin to register, release 1.2             1.73       0.76       2.41       1.07
-capture delay, this release                    0.54       0.26       n/a        n/a
+input delay with the pad's changes (max, min)  7.34       0.00       4.70       0.00
+input pad (falling 4.0 or 3.4 ns, rising)      2.92       0.07       2.70       0.08
+wire and buffers to the port register          0.30       0.05       0.30       0.05
+hold delay cells                               1.70       0.62       1.70       0.62
+logic                                          0.00       0.00       0.00       0.00
+data at the register                           12.26      0.74       9.40       0.75
+clock pin to register (pad, mux, tree)         1.50       0.65       1.50       0.65
+capture delay                                  0.00       0.00       n/a        n/a
 uncertainty                                    0.35       0.05       0.35       0.05
 register setup, hold                           0.32       -0.10      0.32       -0.10
-slack, release 1.2's layout                    -0.10      +0.45      +1.75      +0.21
-slack with the capture delay                   +0.44      +0.19      +1.75      +0.21
+slack                                          +0.00      +0.14      +2.86      +0.15
 =============================================  =========  =========  =========  =========
 
 Setup takes the data at the register against one period plus the clock,
 less uncertainty and setup time; hold takes it against the clock plus
-uncertainty and hold time. The hold delay cells come from shift mode,
-where the tester drives these pins against ``clk`` and ``clk`` reaches
-the receive registers through the test mux at 0.9 ns at the fast corner.
-They make most of the setup path at the slow corner, and shortening the
-wire would only bring more of them.
+uncertainty and hold time. The hold cells come from functional hold at the
+fast corner alone, with the flow's margin of 0.1 ns, and cost the slow
+corner their fast delay times 2.3 (buffers) to 3.1 (``dlygate4sd3``), so
+the ring's setup depends on which the repair takes, and every 0.1 ns that
+the port registers' clock lies after their data at the fast corner costs
+about 0.1 to 0.3 ns of it. The ring's setup is the tight figure: the
+interface's 5.7 ns window and the pad as simulated leave 4.1 ns of the
+period for the pad's slow falling edge, the wire and the register. We
+therefore keep the port registers' clock as early as the tree makes it:
+no capture delay, and no balancing buffers in front of the port registers
+(layout notes, Clock trees). The release layout's figures decide.
 
 Enable
 ------
