@@ -90,9 +90,13 @@ utl::info FLW 941 "[llength $flops] scan flops in [llength $domains] clock domai
 # one domain a chain while chains last, so that a chain crosses only between
 # that domain and the main one, whose crossings the constraints bound. In a
 # chain falling-edge flops come first, so that none follows a rising-edge
-# one, and the main domain last. Each group runs down the west half of the
-# strip and up the east half in bands, so the chain starts and ends near its
-# pads.
+# one: the other domains' before the main domain's, then the main domain's
+# rising-edge flops, and the other domains' last. The step from falling to
+# rising edge thus lies in the main domain or crosses into it, and no chain
+# steps from a link receiver's falling half into its own rising half, which
+# in func would be timed in that clock's shortened low half. Each group runs
+# down the west half of the strip and up the east half in bands, so the
+# chain starts and ends near its pads.
 proc serpentine { members middle band } {
   set west [lmap flop $members { expr { [lindex $flop 1] < $middle ? $flop : [continue] } }]
   set east [lmap flop $members { expr { [lindex $flop 1] >= $middle ? $flop : [continue] } }]
@@ -161,7 +165,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set band [expr { max(10.0, sqrt(3.0 * $area / max(1, [llength $members]))) }]
 
   set domains [lsort -unique [lmap flop $members { lrange $flop 3 4 }]]
-  set keyed [lmap domain $domains { list [expr { 1 - [lindex $domain 1] }] [expr { [lindex $domain 0] eq $main }] $domain }]
+  set keyed [lmap domain $domains { list [expr { 1 - [lindex $domain 1] }] \
+    [expr { ([lindex $domain 0] eq $main) == [lindex $domain 1] }] $domain }]
   set groups {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
     set domain [lindex $entry 2]
