@@ -96,6 +96,7 @@ SIGNOFF_STEPS = \
   "exceptions:$(MAKE) exceptions exceptions-bad" \
   "pad-delay:$(MAKE) -k pad-delay pad-delay-bad" \
   "link-edges:$(MAKE) link-edges-check link-edges-bad" \
+  "ring-pad-study:$(MAKE) ring-pad-study SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
   "ssn:$(MAKE) -k ssn ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
 signoff: gds

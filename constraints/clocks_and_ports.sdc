@@ -97,6 +97,8 @@ if {$test_clocking} {
     set ring_edges [dict get $link_edges $link_role ring]
     set_input_delay -clock ring_in_clk -min [dict get $ring_edges min] $ring_inputs
     set_input_delay -clock ring_in_clk -max [dict get $ring_edges max] $ring_inputs
+    # The pinout takes this part of the late delay off to give the requirement at the pin.
+    set ring_pad_margin [expr {[dict get $ring_edges max] - 5.7}]
     set_clock_latency -source -fall -early [dict get $ring_edges fall_early] [get_clocks ring_in_clk]
     set_clock_latency -source -fall -late [dict get $ring_edges fall_late] [get_clocks ring_in_clk]
 }
@@ -115,6 +117,7 @@ if {$test_clocking} {
     set sym_edges [dict get $link_edges $link_role sym]
     set_input_delay -clock sym_in_clk -min [dict get $sym_edges min] $sym_inputs
     set_input_delay -clock sym_in_clk -max [dict get $sym_edges max] $sym_inputs
+    set sym_pad_margin [expr {[dict get $sym_edges max] - 4.0}]
     set_clock_latency -source -fall -early [dict get $sym_edges fall_early] [get_clocks sym_in_clk]
     set_clock_latency -source -fall -late [dict get $sym_edges fall_late] [get_clocks sym_in_clk]
 }

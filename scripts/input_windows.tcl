@@ -84,9 +84,11 @@ puts $out "TREE_BUFFERS $buffers"
 puts $out "DELAY $delay"
 puts $out "PATHS $paths"
 puts $out "EDGES $setting"
-# The part of the ring's input delay that stands for the pad beyond its tables
-if {[info exists ::ring_pad_margin]} {
-    puts $out "PAD_MARGIN ring_in_clk $::ring_pad_margin"
+# The part of each link's input delay that stands for the pad as simulated
+foreach {clock margin} {ring_in_clk ring_pad_margin sym_in_clk sym_pad_margin} {
+    if {[info exists ::$margin]} {
+        puts $out "PAD_MARGIN $clock [set ::$margin]"
+    }
 }
 foreach port $link_ports {
     puts $out "EDGE $port [dict get $edges $port]"

@@ -44,6 +44,8 @@ foreach sram $srams { read_liberty $kit/sg13g2_sram/lib/${sram}_$memories.lib }
 # LAYOUT AND CONSTRAINTS
 read_def $layout
 set ::clock_tree_built 1
+# The constraints take each link's pad and duty figures for this corner.
+set ::env(LINK_CORNER) $corner
 read_sdc $constraints
 set_propagated_clock [all_clocks]
 

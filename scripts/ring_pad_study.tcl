@@ -1,57 +1,51 @@
-# Study: the link receivers with the input pad's delay as simulated in SPICE
-# in place of its Liberty (verification notes, Input pad delay), and with the
-# upstream chip's duty cycle. It reports figures and has no verdict.
+# Study: the link receivers on the final layout with what the constraints
+# carry of the input pad as simulated and the senders' duty cycles
+# (constraints notes, Link inputs with the pad as simulated), and with the
+# cases that they do not carry. It reports figures and has no verdict.
 #
-# Each case moves ring_in_clk's edges at the receivers' p2c pins by source
-# latency (rising and falling apart), and gives the ring data the same
-# rising change back in their input delay, so that only the clock's pad
-# moves for them; the data's own pad changes go into their input delay,
-# rising and falling apart. It then reports
-#   - the worst setup slack from the ring input ports,
-#   - the worst setup slack of paths that ring_in_clk's falling edge launches
-#     and its next rising edge captures (the receiver's store side),
-#   - the worst hold slack from the ring input ports,
-#   - for the Liberty and the harshest case, the worst falling-to-rising path
-#     and the pulse-width checks.
-# The ring inputs' budgets are the constraints' (5.7 ns late, 0 early).
+# Each case starts from the constraints' own input delays for this corner
+# and adds to the data's late (setup) and early (hold) delay. It reports
+#   - the worst setup and hold slack from the link's input ports,
+#   - the worst setup slack of paths from the rising to the falling edge
+#     (the store side) and from the falling to the rising edge, which the
+#     receivers no longer have,
+# Pulse widths are left to sign-off's slack check: the timer's own report is
+# empty for a clock that an exception starts from, as the link clocks are.
 # CORNER is slow or fast; SPEF, DEF and SDC as for load_layout.tcl.
 source [file join [file dirname [info script]] load_layout.tcl]
 set report [need REPORT]
+source [file join [file dirname [info script]] .. constraints link_edges.sdc]
 
-# CHANGES, ns, from make pad-delay's decks at 0.06 pF (verification notes,
+# CASES, ns, from make pad-delay's ramps at 0.06 pF (verification notes,
 # Input pad delay):
-# - ring, slow corner, ring_in_clk rising in 4.57 ns at the pin (measured
-#   edge): -0.581 ns in SPICE against 0.174 ns in the Liberty
-# - ring, slow corner, data falling in 3.95 ns (measured edge): 3.407 ns
-#   against 2.682 ns, of which the ramp of the same 10-90 % time gives
-#   2.755 ns
-# - symbol link, slow corner, the card's slowest 3.4 ns edge (ramps of 2.4
-#   and 3.5 ns, interpolated): rising -0.467 against 0.174 ns, falling
-#   2.455 against 2.397 ns
-# - fast corner, rising at the fastest 0.6 ns ramp: -0.047 against 0.070 ns;
-#   at 2.4 ns, about the slowest edge at the fast corner into 10 pF:
-#   -0.606 against 0.070 ns
-# The upstream chip's ring_out_clk is high up to 1.40 ns longer than half a
-# period at the slow corner (release 1.3 run record, duty cycle); the DSP's
-# sym_in_clk duty cycle is not known.
+# - as constrained: sign-off's view.
+# - data 0.5 ns slower than its clock: the loads of a link's data and clock
+#   match within 1 pF on the card, and in the switching check's runs the
+#   ring clock's edge lay within about 0.5 ns of its data's. The data's
+#   rising edge at 1.1 ns against the clock's at 0.6 ns moves it earlier by
+#   0.145 ns at the fast corner (-0.262 against -0.117 ns) and 0.083 ns at
+#   the slow one (-0.131 against -0.048 ns).
+# - data rising in 2.4 ns against a 0.6 ns clock: loads far apart, which
+#   the card does not allow; -0.606 against -0.047 ns at the fast corner
+#   (0.559 ns earlier), -0.229 against 0.126 ns at the slow one (0.355 ns).
+# - the ring clock's measured 4.57 ns rising edge in place of the 4.49 ns
+#   ramp: -0.755 against -0.915 ns at the slow corner, 0.160 ns less late
+#   delay.
 set cases {
-    {ring slow liberty        0      0      0      0      0}
-    {ring slow clock_rise    -0.755  0      0      0      0}
-    {ring slow ramp_fall     -0.755  0.073  0.073  0      0}
-    {ring slow measured_fall -0.755  0.725  0.725  0      0}
-    {ring slow sender_duty   -0.755  0.725  0.725  0      1.40}
-    {ring fast liberty        0      0      0      0      0}
-    {ring fast tracking      -0.117  0      0     -0.117  0}
-    {ring fast data_slower   -0.117  0      0     -0.676  0}
-    {sym  slow liberty        0      0      0      0      0}
-    {sym  slow clock_rise    -0.641  0      0      0      0}
-    {sym  slow ramp_fall     -0.641  0.058  0.058  0      0}
-    {sym  fast liberty        0      0      0      0      0}
-    {sym  fast tracking      -0.117  0      0     -0.117  0}
-    {sym  fast data_slower   -0.117  0      0     -0.676  0}
+    {ring slow as_constrained       0      0}
+    {ring slow measured_clock_edge -0.160  0}
+    {ring slow data_0p5_slower      0     -0.083}
+    {ring slow data_far_slower      0     -0.355}
+    {ring fast as_constrained       0      0}
+    {ring fast data_0p5_slower      0     -0.145}
+    {ring fast data_far_slower      0     -0.559}
+    {sym  slow as_constrained       0      0}
+    {sym  slow data_0p5_slower      0     -0.083}
+    {sym  fast as_constrained       0      0}
+    {sym  fast data_0p5_slower      0     -0.145}
+    {sym  fast data_far_slower      0     -0.559}
 }
-# Fields: link, corner, name, clock rise change, clock fall change, data fall
-# change, data rise change, the clock's falling source latency.
+# Fields: link, corner, name, change of the late input delay, change of the early one.
 
 proc worst {args} {
     set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1]
@@ -65,55 +59,42 @@ puts $out "CONSTRAINTS $constraints"
 puts $out "CORNER $corner"
 puts $out "PARASITICS $parasitics"
 
+set role [expr {$corner eq "typ" ? "typical" : $corner}]
 set links {
-    ring {ring_in_clk {ring_in_data[*] ring_in_frame} 24 5.7 0.0}
-    sym  {sym_in_clk {sym_in_data[*] sym_in_frame} 0 4.0 0.0}
+    ring {ring_in_clk {ring_in_data[*] ring_in_frame} 25}
+    sym  {sym_in_clk {sym_in_data[*] sym_in_frame} 9}
 }
 dict for {link fields} $links {
-    lassign $fields clock ports count late early
-    set inputs [get_ports $ports]
-    if {$count && [llength $inputs] != $count + 1} {
-        puts "ERROR: [llength $inputs] $link data ports, not [expr {$count + 1}]"
+    lassign $fields clock ports count
+    if {[llength [get_ports $ports]] != $count} {
+        puts "ERROR: [llength [get_ports $ports]] $link data ports, not $count"
         exit 2
     }
-    if {[llength $inputs] == 0} {
-        puts "ERROR: no $link data ports"
+    if {![dict exists $link_edges $role $link max]} {
+        puts "ERROR: link_edges.sdc has no $role $link row"
         exit 2
     }
 }
 
-puts $out [format "%-4s %-5s %-14s %7s %7s %7s %7s %7s  %-12s %-12s %-10s" link corner case clk_r clk_f dat_f \
-               dat_r duty input_setup fall_to_rise input_hold]
+puts $out [format "%-4s %-5s %-20s %7s %7s  %-12s %-12s %-12s %-12s" link corner case late early \
+               input_setup input_hold rise_to_fall fall_to_rise]
 foreach case $cases {
-    lassign $case link case_corner name clock_rise clock_fall data_fall data_rise duty
+    lassign $case link case_corner name late_change early_change
     if {$case_corner ne $corner} { continue }
-    lassign [dict get $links $link] clock ports count late early
+    lassign [dict get $links $link] clock ports count
     set inputs [get_ports $ports]
-    # Each case starts from the constraints' own latency and input delays.
-    set_clock_latency -source -rise $clock_rise [get_clocks $clock]
-    set_clock_latency -source -fall [expr {$clock_fall + $duty}] [get_clocks $clock]
-    foreach {edge change} [list rise $data_rise fall $data_fall] {
-        set_input_delay -clock $clock -max -$edge [expr {$late - $clock_rise + $change}] $inputs
-        set_input_delay -clock $clock -min -$edge [expr {$early - $clock_rise + $change}] $inputs
-    }
-    sta::worst_slack_cmd max
-    set input_setup [worst -from $inputs -path_delay max]
-    set fall_to_rise [worst -fall_from [get_clocks $clock] -rise_to [get_clocks $clock] -path_delay max]
-    set input_hold [worst -from $inputs -path_delay min]
-    puts $out [format "%-4s %-5s %-14s %+7.3f %+7.3f %+7.3f %+7.3f %7.2f  %-12s %-12s %-10s" $link $corner $name \
-                   $clock_rise $clock_fall $data_fall $data_rise $duty $input_setup $fall_to_rise $input_hold]
-    flush $out
-    if {$name eq "sender_duty" || ($link eq "ring" && $name eq "liberty" && $corner eq "slow")} {
-        puts $out "CASE $link $name: worst falling-to-rising path"
-        close $out
-        report_checks -fall_from [get_clocks $clock] -rise_to [get_clocks $clock] -path_delay max -digits 3 >> $report
-        report_check_types -min_pulse_width -violators >> $report
-        set out [open $report a]
-    }
-    # Back to the constraints' values for the next case.
-    set_clock_latency -source 0 [get_clocks $clock]
+    set late [expr {[dict get $link_edges $role $link max] + $late_change}]
+    set early [expr {[dict get $link_edges $role $link min] + $early_change}]
     set_input_delay -clock $clock -max $late $inputs
     set_input_delay -clock $clock -min $early $inputs
+    sta::worst_slack_cmd max
+    set input_setup [worst -from $inputs -path_delay max]
+    set input_hold [worst -from $inputs -path_delay min]
+    set rise_to_fall [worst -rise_from [get_clocks $clock] -fall_to [get_clocks $clock] -path_delay max]
+    set fall_to_rise [worst -fall_from [get_clocks $clock] -rise_to [get_clocks $clock] -path_delay max]
+    puts $out [format "%-4s %-5s %-20s %7.3f %7.3f  %-12s %-12s %-12s %-12s" $link $corner $name \
+                   $late $early $input_setup $input_hold $rise_to_fall $fall_to_rise]
+    flush $out
 }
 puts $out "DONE"
 close $out
