@@ -90,6 +90,7 @@ $(HANDOFF_DIR)/furth_chip_%.spef: $(HANDOFF_DEF) flow/handoff_parasitics.tcl
 
 $(HANDOFF_DIR)/furth_chip_%.lib: $(HANDOFF_DIR)/furth_chip_%.spef $(HANDOFF_SDC) flow/handoff.tcl
 	$(call handoff_run,$(HANDOFF_WORK)/$*_timing.log,$(HANDOFF_ENV) LIB_FILES="$(HANDOFF_LIBS_$*)" \
+	  LINK_CORNER=$(firstword $(subst _, ,$*)) \
 	  SPEF_FILE=$< LIBRARY_NAME=furth_chip_$* LIB_VIEW=$@.part $(HANDOFF_LAYPNR) flow/handoff.tcl)
 	mv $@.part $@
 
