@@ -36,7 +36,7 @@ read_rtl -top furth_chip -parameter LANES=$lanes [lsort [glob $rtl_dir/*.sv]]
 link_design
 
 # Kit cells that the RTL places stay as placed, an always-open clock gate too.
-set placed [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad* || ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_mux2_* || ref_name =~ sg13g2_inv_*}]
+set placed [get_cells -hierarchical -filter {ref_name =~ sg13g2_IOPad* || ref_name =~ sg13g2_slgcp_* || ref_name =~ sg13g2_mux2_* || ref_name =~ sg13g2_inv_* || ref_name =~ sg13g2_nand4_* || ref_name =~ sg13g2_nor4_*}]
 set_dont_touch $placed
 
 read_sdc constraints/flow.sdc
