@@ -22,6 +22,7 @@ SCRIPTS_LEFS := $(SCRIPTS_LEF_DIR)/sg13g2_stdcell.lef $(SCRIPTS_PAD_LEFS) \
 SCRIPTS_SPEF_DIR ?=
 SCRIPTS_CORNER_slow := slow_1p08V_125C
 SCRIPTS_CORNER_fast := fast_1p32V_m40C
+SCRIPTS_CORNER_typ := typ_1p20V_25C
 SCRIPTS_TIMING := $(SCRIPTS_DIR)/timing$(if $(SCRIPTS_SPEF_DIR),_extracted)
 SCRIPTS_REPORTS := $(foreach mode,func shift,$(foreach corner,slow fast,$(SCRIPTS_TIMING)/$(mode)_$(corner).txt))
 SCRIPTS_BAD := $(SCRIPTS_DIR)/bad
@@ -82,6 +83,34 @@ $(SCRIPTS_TIMING)/ring_pad_study_%.txt: $(SCRIPTS_DEF) scripts/ring_pad_study.tc
 	  || { tail -n 5 $(SCRIPTS_TIMING)/ring_pad_study_$*.log; exit 1; }
 	@grep -q '^DONE' $@.part || { echo "$@: the study did not finish"; exit 1; }
 	@mv $@.part $@
+
+# FORWARDED CLOCKS' DUTY CYCLE
+# scripts/forward_duty.tcl at each corner: the ring clock's high time at its
+# pin, which the ring receivers get from the upstream chip, must lie within
+# the range that the constraints carry (RING_DUTY_<corner>, in the Makefile).
+# The bad case narrows the slow corner's range by 0.3 ns at each end.
+.PHONY: forward-duty forward-duty-bad
+forward-duty: $(foreach corner,slow typ fast,$(SCRIPTS_TIMING)/forward_duty_$(corner).txt)
+
+$(SCRIPTS_TIMING)/forward_duty_%.txt: $(SCRIPTS_DEF) scripts/forward_duty.tcl scripts/load_layout.tcl $(SCRIPTS_CONSTRAINTS)
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_TIMING)
+	@DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=$* RING_DUTY=$(RING_DUTY_$*) REPORT=$@.part \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_$*).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/forward_duty.tcl > $(SCRIPTS_TIMING)/forward_duty_$*.log 2>&1; \
+	  code=$$?; grep '^FORWARD-DUTY' $(SCRIPTS_TIMING)/forward_duty_$*.log || tail -n 5 $(SCRIPTS_TIMING)/forward_duty_$*.log; \
+	  [ $$code -eq 0 ] && grep -q '^DONE' $@.part
+	@mv $@.part $@
+
+forward-duty-bad: $(SCRIPTS_DEF)
+	@mkdir -p $(SCRIPTS_TIMING)
+	@narrow=$$(echo $(RING_DUTY_slow) | awk -F: '{ printf "%.3f:%.3f", $$1 + 0.3, $$2 - 0.3 }'); \
+	  DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=slow RING_DUTY=$$narrow REPORT=$(SCRIPTS_TIMING)/forward_duty_bad.txt \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_slow).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/forward_duty.tcl > $(SCRIPTS_TIMING)/forward_duty_bad.log 2>&1; \
+	  code=$$?; grep '^FORWARD-DUTY' $(SCRIPTS_TIMING)/forward_duty_bad.log; \
+	  if [ $$code -eq 1 ] && grep -q '^FORWARD-DUTY FAIL' $(SCRIPTS_TIMING)/forward_duty_bad.log; then echo "bad input rejected as expected"; \
+	  else echo "bad input gave exit $$code"; exit 1; fi
 
 port-clocks: $(SCRIPTS_REPORTS)
 	python3 scripts/port_clocks.py $(SCRIPTS_REPORTS) --table $(SCRIPTS_DIR)/port_registers.tsv
