@@ -5,10 +5,12 @@
     "rtl/furth_clock_gate.sv",
     "rtl/furth_clock_invert.sv",
     "rtl/furth_clock_mux.sv",
+    "rtl/furth_clock_shape.sv",
     "rtl/furth_core.sv",
     "rtl/furth_reset_sync.sv",
     "rtl/furth_sram_1p2048x64.sv",
     "rtl/furth_sram_2p512x32.sv",
+    "rtl/furth_store_clock.sv",
     "rtl/furth_sync.sv",
     "rtl/mac_lane.sv",
     "rtl/merge.sv",

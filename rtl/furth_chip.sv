@@ -42,6 +42,7 @@ module furth_chip #(
   logic [23:0] core_ring_in_data;
   logic        core_ring_in_frame;
   logic        core_ring_out_clk;
+  logic        shaped_ring_out_clk;
   logic [23:0] core_ring_out_data;
   logic        core_ring_out_frame;
   logic        core_sym_in_clk;
@@ -165,12 +166,20 @@ module furth_chip #(
   (* keep *) sg13g2_IOPadIn u_pad_sym_in_data_7 (.pad (pad_sym_in_data[7]), .p2c (core_sym_in_data[7]));
   (* keep *) sg13g2_IOPadIn u_pad_sym_in_frame (.pad (pad_sym_in_frame), .p2c (core_sym_in_frame));
 
+  // FORWARDED RING CLOCK
+  // Its high time is cut at the sender, because the receiving pad stretches
+  // it by its slow falling delay (specification, Clock's low half).
+  furth_clock_shape #(.PAIRS(3)) u_ring_out_shape (
+    .clk     (core_ring_out_clk),
+    .clk_out (shaped_ring_out_clk)
+  );
+
   // OUTPUT PADS
   (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_0 (.pad (scan_out[0]), .c2p (core_scan_out[0]));
   (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_1 (.pad (scan_out[1]), .c2p (core_scan_out[1]));
   (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_2 (.pad (scan_out[2]), .c2p (core_scan_out[2]));
   (* keep *) sg13g2_IOPadOut16mA u_pad_scan_out_3 (.pad (scan_out[3]), .c2p (core_scan_out[3]));
-  (* keep *) sg13g2_IOPadOut16mA u_pad_ring_out_clk (.pad (ring_out_clk), .c2p (core_ring_out_clk));
+  (* keep *) sg13g2_IOPadOut16mA u_pad_ring_out_clk (.pad (ring_out_clk), .c2p (shaped_ring_out_clk));
   (* keep *) sg13g2_IOPadOut16mA u_pad_ring_out_data_0 (.pad (ring_out_data[0]), .c2p (core_ring_out_data[0]));
   (* keep *) sg13g2_IOPadOut16mA u_pad_ring_out_data_1 (.pad (ring_out_data[1]), .c2p (core_ring_out_data[1]));
   (* keep *) sg13g2_IOPadOut16mA u_pad_ring_out_data_2 (.pad (ring_out_data[2]), .c2p (core_ring_out_data[2]));

@@ -32,6 +32,9 @@ module ring_rx (
   logic [5:0]  slot_next;
   logic [5:0]  slot_place;    // store place of that slot, 0 to 41
   logic [8:0]  slot_base;     // its first word
+  logic [8:0]  count_addr;    // slot_base + beat_count, the word of a beat that continues the slot
+  logic [3:0]  count_next;
+  logic [8:0]  base_next;
 
   // CLOCK AND RESET
   furth_reset_sync u_reset_sync (
@@ -41,7 +44,9 @@ module ring_rx (
     .rst_n_out (rst_n)
   );
 
-  furth_clock_invert u_store_clock (
+  // The store's clock is this domain's low half, which the upstream chip's
+  // duty cycle and the input pad shorten (specification, Clock's low half).
+  furth_store_clock u_store_clock (
     .clk   (ring_in_clk),
     .clk_n (store_clk)
   );
@@ -73,13 +78,19 @@ module ring_rx (
     end
   end
 
+  always_comb begin
+    if (beat_take && beat_index != 4'd11) begin
+      count_next = beat_index + 4'd1;
+    end else begin
+      count_next = 4'd0;
+    end
+  end
+
   always_ff @(posedge ring_in_clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_count <= 4'd0;
-    end else if (beat_take && beat_index != 4'd11) begin
-      beat_count <= beat_index + 4'd1;
     end else begin
-      beat_count <= 4'd0;
+      beat_count <= count_next;
     end
   end
 
@@ -96,9 +107,11 @@ module ring_rx (
   // STORE WRITE
   // Port A writes on the falling edge of the pulse that loaded the beat, so
   // a slot's last beat is stored even if the sender stops the clock after it.
+  // The word's address is summed a pulse ahead, since the high half is short
+  // when the sender's clock is.
   assign store_men = beat_take;
   assign store_wen = beat_take;
-  assign store_addr = slot_base + 9'(beat_index);
+  assign store_addr = (pin_frame && !beat_mark) ? slot_base : count_addr;
   assign store_din = {7'd0, pin_frame, pin_data};
 
   // SLOT COUNT AND PLACE
@@ -107,20 +120,33 @@ module ring_rx (
   // beat's own pulse.
   assign slot_next = slot_number + 6'd1;
 
+  always_comb begin
+    if (!slot_end) begin
+      base_next = slot_base;
+    end else if (slot_place == LAST_PLACE) begin
+      base_next = 9'd0;
+    end else begin
+      base_next = slot_base + 9'd12;
+    end
+  end
+
   always_ff @(posedge ring_in_clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_number <= 6'd0;
       slot_place <= 6'd0;
-      slot_base <= 9'd0;
     end else if (slot_end) begin
       slot_number <= slot_next;
-      if (slot_place == LAST_PLACE) begin
-        slot_place <= 6'd0;
-        slot_base <= 9'd0;
-      end else begin
-        slot_place <= slot_place + 6'd1;
-        slot_base <= slot_base + 9'd12;
-      end
+      slot_place <= (slot_place == LAST_PLACE) ? 6'd0 : slot_place + 6'd1;
+    end
+  end
+
+  always_ff @(posedge ring_in_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_base <= 9'd0;
+      count_addr <= 9'd0;
+    end else begin
+      slot_base <= base_next;
+      count_addr <= base_next + 9'(count_next);
     end
   end
 

@@ -13,3 +13,11 @@ module sg13g2_slgcp_1 (output wire GCLK, input wire GATE, input wire CLK, input 
   always_latch if (!CLK) enable = GATE | SCE;
   assign GCLK = CLK & enable;
 endmodule
+
+module sg13g2_nand4_1 (output wire Y, input wire A, input wire B, input wire C, input wire D);
+  assign Y = ~(A & B & C & D);
+endmodule
+
+module sg13g2_nor4_1 (output wire Y, input wire A, input wire B, input wire C, input wire D);
+  assign Y = ~(A | B | C | D);
+endmodule
