@@ -82,6 +82,10 @@ export CTS_MAX_SKEW = 0.15
 export PORT_REGISTER_SPREAD = 0.42
 export PORT_REGISTER_BUFFER = sg13g2_buf_2
 export PORT_REGISTER_ROUNDS = 0
+export PORT_REGISTER_BRANCH = 0
+export PORT_REGISTER_BUFFER_BRANCH = sg13g2_buf_4
+# Tree buffers that the ring's forwarded-clock gate skips, for its shaper
+export RING_FORWARD_LEVELS = 4
 # The ring receivers' capture clock at the slow corner, derived in the
 # specification (Receivers)
 export RING_CAPTURE_DELAY = 0

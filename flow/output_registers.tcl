@@ -15,8 +15,8 @@ proc pin_centre { iterm } {
   return [list [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]]
 }
 
-# The cell behind a pad: back through buffers and inverters to a flop or a
-# clock gate.
+# The cell behind a pad: back through buffers, inverters and the forwarded
+# clock's shaper to a flop or a clock gate.
 proc stage_cell { iterm } {
   for { set depth 0 } { $depth < 8 } { incr depth } {
     set driver [[$iterm getNet] getFirstOutput]
@@ -25,7 +25,7 @@ proc stage_cell { iterm } {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if { ![regexp {^sg13g2_(buf|inv)_} $master] } {
+    if { ![regexp {^sg13g2_(buf|inv|nand4|nor4)_} $master] } {
       return $inst
     }
     set iterm [$inst findITerm A]

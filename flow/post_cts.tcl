@@ -102,6 +102,88 @@ foreach clock [get_clocks {ring_in_clk sym_in_clk}] {
 unset_case_analysis [get_ports test_mode]
 utl::info FLW 991 "$added buffers added before port registers."
 
+# RECEIVE CLOCK BRANCH
+# With PORT_REGISTER_BRANCH at 1 the port registers of each link leave the
+# tree for buffers of their own, at most eight registers each, driven from
+# the clock mux's output. Their clock then arrives earlier than the tree's,
+# which asks for fewer hold cells on the inputs at the fast corner
+# (specification, Capture clock and port registers).
+if { $::env(PORT_REGISTER_BRANCH) } {
+  set block [ord::get_db_block]
+  set branch_master [[ord::get_db] findMaster $::env(PORT_REGISTER_BUFFER_BRANCH)]
+  set branches 0
+  foreach {clock mux} {ring_in_clk u_core.u_ring_clock_mux.u_cell sym_in_clk u_core.u_sym_clock_mux.u_cell} {
+    set root [[[$block findInst $mux] findITerm X] getNet]
+    set registers {}
+    # A port register's D pin has a path from a data or frame pin of its link.
+    set link_ports [get_ports [expr { $clock eq "ring_in_clk" ? {ring_in_data[*] ring_in_frame} : {sym_in_data[*] sym_in_frame} }]]
+    foreach pin [all_registers -rise_clock [get_clocks $clock] -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      set data [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+      if { [llength $data] != 1 } {
+        continue
+      }
+      set starts [lmap start [get_fanin -to $data -startpoints_only -flat] { get_full_name $start }]
+      if { [llength [lmap port $link_ports { expr { [get_full_name $port] in $starts ? 1 : [continue] } }]] } {
+        set inst [$block findInst [get_full_name $cell]]
+        lassign [[$inst findITerm CLK] getAvgXY] found x y
+        lappend registers [list $inst $x $y]
+      }
+    }
+    if { [llength $registers] == 0 } {
+      utl::error FLW 992 "No port registers of $clock."
+    }
+    set order [lsort -integer -index 2 [lsort -integer -index 1 $registers]]
+    set groups [expr { ([llength $order] + 7) / 8 }]
+    set size [expr { ([llength $order] + $groups - 1) / $groups }]
+    for { set group 0 } { $group < $groups } { incr group } {
+      set members [lrange $order [expr { $group * $size }] [expr { ($group + 1) * $size - 1 }]]
+      set x [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members] }]
+      set y [expr { [tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members] }]
+      set name "port_branch_${clock}_$group"
+      set buffer [odb::dbInst_create $block $branch_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block $name]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $root
+      [$buffer findITerm X] connect $net
+      foreach member $members {
+        set clock_pin [[lindex $member 0] findITerm CLK]
+        $clock_pin disconnect
+        $clock_pin connect $net
+      }
+      set_dont_touch [get_cells $name]
+      incr branches
+    }
+  }
+  estimate_parasitics -placement
+  utl::info FLW 993 "$branches branch buffers clock the link port registers from their clock muxes."
+}
+
+# FORWARDED RING CLOCK
+# The shaper behind the ring's forwarded-clock gate delays the clock's
+# rising edge, and the stagger would put as much delay, at the slow corner
+# more, on every ring output. The gate therefore takes clk from
+# RING_FORWARD_LEVELS tree buffers higher up, so that the edge leaves the
+# gate about that much earlier (specification, Clock's low half).
+if { $::env(RING_FORWARD_LEVELS) > 0 } {
+  set block [ord::get_db_block]
+  set gate_clock [[$block findInst u_core.u_ring_tx.u_clock_gate.u_cell] findITerm CLK]
+  set net [$gate_clock getNet]
+  for { set level 0 } { $level < $::env(RING_FORWARD_LEVELS) } { incr level } {
+    set driver [[$net getFirstOutput] getInst]
+    if { ![string match sg13g2_buf_* [[$driver getMaster] getName]] } {
+      utl::error FLW 997 "[$driver getName] above the ring clock gate is no tree buffer."
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  $gate_clock disconnect
+  $gate_clock connect $net
+  estimate_parasitics -placement
+  utl::info FLW 998 "The ring clock gate takes clk from [$net getName], $::env(RING_FORWARD_LEVELS) tree buffers up."
+}
+
 # RING RECEIVERS' CAPTURE CLOCK
 # The ring inputs arrive with the slow falling edges of the upstream chip's
 # output stage, and the input pad's fall delay grows with the edge, so the
@@ -145,38 +227,41 @@ proc clock_arrival { clock pin scene } {
 
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
-set mux_input [clock_mux_input $block u_pad_ring_in_clk]
-set slow_scene [lsearch -inline -glob [lmap scene [sta::scenes] { $scene name }] *slow*]
-set start [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene]
-set capture_cells 0
-set smallest [tcl::mathfunc::min {*}[lmap entry $::env(RING_CAPTURE_CELLS) { lindex [split $entry :] 1 }]]
-while { 1 } {
-  set missing [expr { $::env(RING_CAPTURE_DELAY) - ([clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start) }]
-  if { $missing < $smallest / 2 } {
-    break
-  }
-  if { $capture_cells >= 3 } {
-    utl::error FLW 986 "Three cells did not delay ring_in_clk by $::env(RING_CAPTURE_DELAY) ns."
-  }
-
-  # The cell nearest to what is missing
-  set best {}
-  foreach entry $::env(RING_CAPTURE_CELLS) {
-    lassign [split $entry :] cell delay
-    if { $best eq "" || abs($missing - $delay) < abs($missing - [lindex $best 1]) } {
-      set best [list $cell $delay]
+# A clock shaper may stand between the pad and the mux: the walk runs only for a capture delay.
+if { $::env(RING_CAPTURE_DELAY) > 0 } {
+  set mux_input [clock_mux_input $block u_pad_ring_in_clk]
+  set slow_scene [lsearch -inline -glob [lmap scene [sta::scenes] { $scene name }] *slow*]
+  set start [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene]
+  set capture_cells 0
+  set smallest [tcl::mathfunc::min {*}[lmap entry $::env(RING_CAPTURE_CELLS) { lindex [split $entry :] 1 }]]
+  while { 1 } {
+    set missing [expr { $::env(RING_CAPTURE_DELAY) - ([clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start) }]
+    if { $missing < $smallest / 2 } {
+      break
     }
+    if { $capture_cells >= 3 } {
+      utl::error FLW 986 "Three cells did not delay ring_in_clk by $::env(RING_CAPTURE_DELAY) ns."
+    }
+
+    # The cell nearest to what is missing
+    set best {}
+    foreach entry $::env(RING_CAPTURE_CELLS) {
+      lassign [split $entry :] cell delay
+      if { $best eq "" || abs($missing - $delay) < abs($missing - [lindex $best 1]) } {
+        set best [list $cell $delay]
+      }
+    }
+    lassign [[sta::sta_to_db_pin [get_pins $mux_input]] getAvgXY] found x y
+    set inst [insert_buffer -buffer_cell [lindex $best 0] -load_pins [get_pins $mux_input] \
+      -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
+      -buffer_name ring_capture -net_name ring_capture]
+    set_dont_touch $inst
+    incr capture_cells
+    estimate_parasitics -placement
   }
-  lassign [[sta::sta_to_db_pin [get_pins $mux_input]] getAvgXY] found x y
-  set inst [insert_buffer -buffer_cell [lindex $best 0] -load_pins [get_pins $mux_input] \
-    -location [list [expr { double($x) / $micron }] [expr { double($y) / $micron }]] \
-    -buffer_name ring_capture -net_name ring_capture]
-  set_dont_touch $inst
-  incr capture_cells
-  estimate_parasitics -placement
+  utl::info FLW 989 [format "ring_in_clk delayed %.3f ns at %s by %d cells before %s." \
+    [expr { [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start }] $slow_scene $capture_cells $mux_input]
 }
-utl::info FLW 989 [format "ring_in_clk delayed %.3f ns at %s by %d cells before %s." \
-  [expr { [clock_arrival ring_in_clk [get_pins $mux_input] $slow_scene] - $start }] $slow_scene $capture_cells $mux_input]
 
 # REPAIR AT BOTH CORNERS
 # With both corners in one session the forwarded clocks' latency mixes them,
