@@ -25,6 +25,7 @@ help:
 	@echo "make ssn-slow          the same at the slow corner, both clock edges"
 	@echo "make pad-delay         the kit's input pad in SPICE against its Liberty"
 	@echo "make link-edges        constraints/link_edges.sdc from make pad-delay's ramps (link-edges-check compares)"
+	@echo "make forward-duty      the forwarded clocks' high time at their pins against what the constraints carry"
 	@echo "make ring-pad-study    study: the ring receivers with the input pad as simulated (SCRIPTS_SPEF_DIR=...)"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make model             regenerate the test vectors from the reference model"
@@ -97,6 +98,7 @@ SIGNOFF_STEPS = \
   "pad-delay:$(MAKE) -k pad-delay pad-delay-bad" \
   "link-edges:$(MAKE) link-edges-check link-edges-bad" \
   "ring-pad-study:$(MAKE) ring-pad-study SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
+  "forward-duty:$(MAKE) forward-duty forward-duty-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
   "ssn:$(MAKE) -k ssn ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
 signoff: gds
@@ -165,9 +167,15 @@ pad-delay-bad:
 # writes it; link-edges-check writes a copy into the build and compares.
 # make pad-delay ends in PAD-DELAY FAIL (exit 1), a listed miss, and still
 # writes every point; an error (exit 2) stops here.
+# The ring's duty cycle is this chip's own forwarded clock at each corner,
+# from make forward-duty on the release layout, rounded outwards; make
+# forward-duty holds every layout to it.
+RING_DUTY_slow = -1.95:0.56
+RING_DUTY_typ = -1.45:0.45
+RING_DUTY_fast = -1.10:0.50
 LINK_EDGES_ARGS = --ring-data 0.6:3.99 --ring-clock 0.6:4.49 --sym-data 0.29:3.4 --sym-clock 0.29:3.4 \
   --ring-window 5.7 --sym-window 4.0 --ring-fall-tail 0.652 \
-  --ring-duty-slow=-0.38:1.40 --ring-duty-typ=-0.34:1.035 --ring-duty-fast=-0.30:0.67 --sym-duty=-0.571:0.571
+  --ring-duty-slow=$(RING_DUTY_slow) --ring-duty-typ=$(RING_DUTY_typ) --ring-duty-fast=$(RING_DUTY_fast) --sym-duty=-0.571:0.571
 LINK_EDGES_RESULTS = $(PAD_DELAY_OUT)/ramps/results.tsv
 
 .PHONY: link-edges link-edges-check link-edges-bad

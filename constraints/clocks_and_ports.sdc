@@ -2,6 +2,16 @@
 # The mode file sets clk_period and test_clocking before it sources this one.
 create_clock -name clk -period $clk_period [get_ports clk]
 
+# The card's clock is high for 48 to 52% of its period at the pin (interface
+# notes, Pins). Its falling edge moves by that much against the rising one,
+# in the core and in the forwarded clocks, whose high time the ring
+# receivers of the next chip see; the tester's clock in shift is taken exact.
+if {!$test_clocking} {
+    set clk_duty_spread [expr {0.02 * $clk_period}]
+    set_clock_latency -source -fall -early [expr {-$clk_duty_spread}] [get_clocks clk]
+    set_clock_latency -source -fall -late $clk_duty_spread [get_clocks clk]
+}
+
 # FORWARDED CLOCKS
 # Each leaves through a clock gate and an output pad. -combinational keeps the
 # register behind the gate's enable out of the clock's latency.

@@ -3,23 +3,23 @@
 # clock's rising edge (max, min) and the clock's falling-edge source latency
 # (early, late), ns. Behind them, the pad's SPICE-minus-Liberty changes at the
 # fastest and slowest edges and the sender's duty cycle:
-#   slow ring: clock rise -0.048/-0.915, fall +0.032/+0.741; data rise -0.048/-0.795, fall +0.032/+0.727; duty -0.380/+1.400
+#   slow ring: clock rise -0.048/-0.915, fall +0.032/+0.741; data rise -0.048/-0.795, fall +0.032/+0.727; duty -1.950/+0.560
 #   slow sym: clock rise -0.025/-0.646, fall +0.019/+0.057; data rise -0.025/-0.646, fall +0.019/+0.057; duty -0.571/+0.571
-#   typical ring: clock rise -0.084/-1.157, fall +0.025/+0.695; data rise -0.084/-1.005, fall +0.025/+0.694; duty -0.340/+1.035
+#   typical ring: clock rise -0.084/-1.157, fall +0.025/+0.695; data rise -0.084/-1.005, fall +0.025/+0.694; duty -1.450/+0.450
 #   typical sym: clock rise -0.036/-0.829, fall +0.011/+0.037; data rise -0.036/-0.829, fall +0.011/+0.037; duty -0.571/+0.571
-#   fast ring: clock rise -0.117/-1.396, fall +0.001/+0.662; data rise -0.117/-1.221, fall +0.001/+0.667; duty -0.300/+0.670
+#   fast ring: clock rise -0.117/-1.396, fall +0.001/+0.662; data rise -0.117/-1.221, fall +0.001/+0.667; duty -1.100/+0.500
 #   fast sym: clock rise -0.047/-1.016, fall -0.002/+0.016; data rise -0.047/-1.016, fall -0.002/+0.016; duty -0.571/+0.571
 set link_edges {
     slow {
-        ring {max 7.341 min 0.000 fall_early -0.300 fall_late 3.056}
+        ring {max 7.341 min 0.000 fall_early -1.870 fall_late 2.216}
         sym {max 4.703 min 0.000 fall_early -0.527 fall_late 1.274}
     }
     typical {
-        ring {max 7.551 min 0.000 fall_early -0.231 fall_late 2.886}
+        ring {max 7.551 min 0.000 fall_early -1.341 fall_late 2.301}
         sym {max 4.866 min 0.000 fall_early -0.525 fall_late 1.437}
     }
     fast {
-        ring {max 7.763 min 0.000 fall_early -0.182 fall_late 2.728}
+        ring {max 7.763 min 0.000 fall_early -0.982 fall_late 2.558}
         sym {max 5.032 min 0.000 fall_early -0.526 fall_late 1.603}
     }
 }

@@ -21,6 +21,11 @@ switch $corner {
         set pads sg13g2_io_slow_1p08V_3p0V_125C
         set memories slow_1p08V_125C
     }
+    typ {
+        set cells sg13g2_stdcell_typ_1p20V_25C
+        set pads sg13g2_io_typ_1p2V_3p3V_25C
+        set memories typ_1p20V_25C
+    }
     fast {
         set cells sg13g2_stdcell_fast_1p32V_m40C
         set pads sg13g2_io_fast_1p32V_3p6V_m40C
