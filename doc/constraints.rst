@@ -86,12 +86,22 @@ and whose falling delay comes from ramps. In SPICE the pad differs
 - and the clock's falling edge by the sender's duty cycle, the time for
   which its clock is high beyond half a period at the pin, least and most.
 
-The ring's duty cycle is this chip's own output stage timed into 10 pF
-with sign-off's derates on trial t8 of release 1.3 (its run record, Duty
-cycle): -0.38 to +1.40 ns at the slow corner and -0.30 to +0.67 ns at the
-fast one, and their mean, -0.34 to +1.035 ns, at the typical corner,
-which was not timed. The symbol link's is what the interface notes now
-require of the DSP, 45 to 55% at the pin, -0.571 to +0.571 ns.
+The ring's duty cycle is this chip's own forwarded clock at its pin,
+timed into 10 pF with sign-off's derates and ``clk`` high for 48 to 52% of
+its period (below), at each corner: ``make forward-duty`` measures it on
+the layout and holds it to the range in the Makefile (``RING_DUTY_slow``,
+``_typ``, ``_fast``), which are the release layout's figures rounded
+outwards (release 1.4 run record). The symbol link's is what the interface
+notes now require of the DSP, 45 to 55% at the pin, -0.571 to +0.571 ns.
+Both chips of a ring link are taken at the same corner: each corner's row
+pairs the receiver's pad with that corner's sender, while the card's
+edges and the measured falling tail are the slowest ones at every corner.
+
+``clk`` itself gets the card's duty cycle of 48 to 52% as falling-edge
+source latency of -0.229 to +0.229 ns in func. It moves the falling edge
+of every register and clock gate on ``clk`` and, through the generated
+forwarded clocks, their high time at the pins; shift takes the tester's
+clock as exact.
 
 The edges are the interface notes' (Pins) in 10 to 90% terms: ring data
 0.6 to 3.99 ns, ``ring_in_clk`` 0.6 to 4.49 ns (3.37 ns from 20 to 80%,
@@ -119,6 +129,10 @@ The SDC carries the changes this way:
   ``-late`` with the longest (most duty, slowest edges), so the rising
   half's paths to the falling edge see the shortest high half in setup and
   the pulse-width checks see the shortest low half.
+- The pinout takes each link's pad part of the late delay (the table's
+  ``max`` less the interface's window, ``ring_pad_margin`` and
+  ``sym_pad_margin`` in the SDC) off again, so its requirement at the pin
+  is the board's and the pad's, not the window's.
 - Sign-off names its corner in ``SIGNOFF_ROLE``, and the table has a row
   for each of its three. The own scripts set ``LINK_CORNER``. The layout
   flow and the hand-off views, which have no single corner, take the slow
@@ -127,9 +141,9 @@ The SDC carries the changes this way:
 =======  ====  =======  ========  ================  ===============
 corner   link  max      min       fall early        fall late
 =======  ====  =======  ========  ================  ===============
-slow     ring  7.341    0.000     -0.300            3.056
-typical  ring  7.551    0.000     -0.231            2.886
-fast     ring  7.763    0.000     -0.182            2.728
+slow     ring  7.341    0.000     -1.870            2.216
+typical  ring  7.551    0.000     -1.341            2.301
+fast     ring  7.763    0.000     -0.982            2.558
 slow     sym   4.703    0.000     -0.527            1.274
 typical  sym   4.866    0.000     -0.525            1.437
 fast     sym   5.032    0.000     -0.526            1.603

@@ -34,7 +34,8 @@ sym_in_frame         in     S     sym_in_clk      input delay 0 to 4.0 ns
 sym_out_clk          out    S     (clock)         clk through a clock gate
 sym_out_data[9:0]    out    S     sym_out_clk     output delay 0 to 4.0 ns
 sym_out_frame        out    S     sym_out_clk     output delay 0 to 4.0 ns
-clk                  in     N     (clock)         87.5 MHz core clock; 25 MHz in scan shift
+clk                  in     N     (clock)         87.5 MHz core clock, high for 48 to 52%
+                                                  of its period; 25 MHz in scan shift
 rst_n                in     N     async           low resets every domain
 symbol_start         in     N     async           rising edge starts a symbol; high for two
                                                   clk periods or more
@@ -93,6 +94,13 @@ pins                                  fastest      slowest      source
   each sender's duty cycle into their timing (constraints notes, Link
   inputs with the pad as simulated); the ring's comes from this chip's own
   output stage.
+- The DSP's data, frame and clock lines must see loads matched within
+  1 pF, as this chip's link outputs do, so that their edges at the pins
+  track within about 0.5 ns. The symbol inputs' hold is timed with the
+  fastest edges on data and clock alike.
+- ``clk`` must be high for 48 to 52% of its period at the pin. Its duty
+  cycle passes into the forwarded clocks, and through ``ring_out_clk``
+  into the next chip's ring receivers.
 
 Links
 -----

@@ -107,7 +107,19 @@ mean moves by more than the balancing could follow anyway (trial u1 of
 release 1.4: eight rounds on ``ring_in_clk`` moved the ring port
 registers' leaves only as the mean moved with them). The port registers of
 both links are therefore listed for sign-off's clock check, and ``make
-port-clocks`` holds them within 0.5 ns of their own mean.
+port-clocks`` holds them within 0.5 ns of their own mean. Two ways to
+bring their clock earlier still were tried and dropped (release 1.4 run
+record): placing them in the free rows behind their pads, which the west
+banks keep 130 to 870 um away, and a branch of their own from the clock
+mux (``PORT_REGISTER_BRANCH``, left at 0).
+
+Forwarded ring clock. The ring's forwarded clock passes a shaper behind
+its gate (specification, Clock's low half), which delays its rising edge
+by about 1.5 ns at the slow corner. After the tree the script reconnects
+the gate's clock pin to the net ``RING_FORWARD_LEVELS`` tree buffers above
+its leaf, which it finds by walking up from the gate through buffers only,
+so that the gate's edge comes about as much earlier. The stagger then
+times the ring outputs after the shaped edge as before.
 
 The forwarded clocks leave through their clock gate and pad with the data
 registers behind the launch gate of the same branch, so the data trails

@@ -320,8 +320,9 @@ The receiver (``ring_rx``) follows the same framing rules. Each beat is
 one store word, ``{7'b0, frame, data[23:0]}``, written on the falling edge
 of its own pulse at word ``12i+b``, where ``i`` (0 to 41) is the slot's
 place in the store. The receiver counts finished slots mod 64 in Gray code
-and keeps ``i`` beside the count; both step on the falling edge of beat
-11. A finished slot that carried the slot-0 mark records count and place
+and keeps ``i`` beside the count. The Gray count steps on the falling edge
+of beat 11; ``i`` and the binary count step on the next rising edge
+(Receivers). A finished slot that carried the slot-0 mark records count and place
 and toggles the mark flag.
 
 The core (``ring_store``) reads the beats of ring slot ``s-D`` for slot
@@ -544,18 +545,51 @@ Clock's low half
 
 The pad's asymmetry and the sender's duty cycle both shorten the clock's
 low half at the receiver. At the slow corner the ring clock's slowest
-falling edge (4.5 ns) reaches ``p2c`` 2.9 ns later than its rising edge by
-the Liberty and about 1.7 ns more in SPICE, and the upstream chip's clock
-is high for up to 1.40 ns more than half a period at its pin (R18-6). With
-sign-off's derates this leaves the ring domain almost no low half at the
-slow corner into 10 pF. No data path uses it, but the ring store's port A
-clock needs 0.4 ns of high time (the receiver's low half) and every
-register a minimum pulse width. The figures of the release layout are in
-the release 1.4 run record.
+falling edge (4.5 ns) reaches ``p2c`` 2.9 ns after its rising edge by the
+Liberty and about 1.7 ns more in SPICE. Release 1.3's forwarded clock was
+high for up to 1.43 ns more than half a period at its pin (its own timing
+into 10 pF with sign-off's derates), and ``clk``'s own duty cycle of 48 to
+52% (interface notes, Pins) passes through as well. With all of it the
+ring domain has no low half left at the slow corner into 10 pF: on trial
+u3 the ring store's port A clock, which needs 0.4 ns of high time (the
+receiver's low half), missed by 0.69 ns and the registers' minimum pulse
+width by about 0.4 ns. No data path uses the low half, but the store and
+the registers do.
+
+Release 1.4 gives it back at both ends of the link:
+
+- The sender shortens its forwarded ring clock's high time. Behind the
+  forwarded-clock gate, ``u_ring_out_shape`` (``furth_clock_shape``) chains
+  pairs of ``sg13g2_nand4_1`` and ``sg13g2_nor4_1`` with their spare inputs
+  tied inactive. A rising edge takes the NAND4's slow fall through its
+  series NMOS and the NOR4's slow rise through its series PMOS, a falling
+  edge both fast transitions, so each pair delays the rising edge about
+  0.45 ns more than the falling one at the slow corner.
+- The shaper delays the forwarded clock's rising edge, and the output
+  stagger, which times each ring output after that edge at the fast
+  corner, would put the same delay on every ring output, more of it at the
+  slow corner. The forwarded-clock gate therefore takes ``clk`` from
+  ``RING_FORWARD_LEVELS`` tree buffers higher up (layout notes, Clock
+  trees), so that its edge leaves about as early as before.
+- The receiver's store clock comes from an ``sg13g2_nand4_1`` with tied
+  inputs (``furth_store_clock``) in place of an inverter. Its slow falling
+  output, at the ring clock's rising edge, lengthens the store clock's high
+  time, which the store's port A needs, by about 0.2 ns at the slow corner;
+  its rising output, the write edge, stays fast.
+- The ring receiver sums the next beat's store address a pulse ahead, so
+  the store side needs only a multiplexer in the high half, which the
+  shorter high time at the receiver's pin now asks for.
+
+The ring's duty cycle at the sender's pin is measured on the layout by
+``make forward-duty`` (``scripts/forward_duty.tcl``), which also holds it
+to the range that the constraints carry (constraints notes, Link inputs
+with the pad as simulated). The release layout's figures are in its run
+record.
 
 The symbol link keeps about 2 ns of low half at the slow corner with the
 DSP's duty cycle of 45 to 55% (interface notes, Pins) and its slowest
-3.4 ns edges.
+3.4 ns edges, and the DSP's receivers are its own, so ``sym_out_clk`` has
+no shaper.
 
 Edges at the pins
 ~~~~~~~~~~~~~~~~~

@@ -38,6 +38,33 @@ A chain's length comes from the chain list. It is the number of flops,
 less one where the chain starts with falling-edge flops: those take their
 first bit half a cycle after it is driven. Lockup latches add no cycle.
 
+Functional inputs in shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since release 1.4 the simulation also drives every functional input to a
+new random value 4 ns after each rising edge of ``clk``, with ``scan_in``:
+``ring_in_clk``, ``ring_in_frame``, ``ring_in_data``, ``sym_in_clk``,
+``sym_in_frame``, ``sym_in_data``, ``spi_sclk``, ``spi_cs_n``,
+``spi_mosi`` and ``symbol_start``, 40 bits, from a seed of their own.
+``rst_n``, ``test_mode`` and ``scan_en`` stay high. The bit-by-bit compare
+of each chain's output is then the assertion behind shift mode's false
+path from the functional inputs (constraints notes, Functional inputs in
+shift), and a failure names the toggling inputs. The bench also fails if
+any input bit never changed. On release 1.3's routed netlist it passed in
+8.1 s of simulation, 2,035 shift cycles, each input bit changing at least
+987 times.
+
+``make scan-shift-inputs-bad`` finds the scan flop that a ring input pad
+reaches through buffers alone (``tests/scan/take_input.py``, by tracing,
+not by name), ties its scan enable low in a copy of the netlist, so that
+in shift it takes its pin, and must end in ``SCAN FAIL``. The script stops
+unless exactly that pin and one tie cell changed. On release 1.3's netlist
+it took ``store_word[24]`` and failed with 503 of 1,049 bits wrong, as
+required. That damage also breaks the chain, so the run with the inputs
+held would fail too; a copy in which the flop's scan input is XORed with
+the ``ring_in_frame`` pad net instead passed the old bench (0 bits wrong)
+and failed the new one (523 bits wrong), by hand and not in make.
+
 =====  =====  ==================  ==============  ===========
 chain  flops  falling-edge flops  lockup latches  shift cycles
 =====  =====  ==================  ==============  ===========
@@ -631,3 +658,33 @@ Not checked
 - Only the kit's three corners, with no mismatch.
 - The two measured edges come from one run on an older layout and are not
   part of ``make pad-delay``.
+
+Link receivers
+--------------
+
+``make sim-rx`` runs ``tests/rx/rx_stop_tb.sv`` (tests/rx/README.rst),
+which drives ``ring_rx`` and ``sym_rx`` directly and checks every store
+write, the Gray counts and the marks against a model of the framing
+written from the specification. Its point is the clock stopped right after
+a unit's last beat: the beat must be written and counted in its own pulse,
+and nothing may change during a 20-period stop. It also stops after other
+beats, restarts a unit, drops stray beats, marks the last unit before a
+stop and wraps the ring's 42 places and both counts. On the RTL of release
+1.4 it passed: 72 ring slots, 262 tones, 1,667 store writes, 19 stops.
+``make sim-rx-bad`` runs it on a copy of ``ring_rx`` whose slot count steps
+on the rising edge, which leaves a stop after beat 11 uncounted, and must
+end in ``RX FAIL``; it does, at slot 0 beat 11.
+
+Link edges table
+----------------
+
+``make link-edges-check`` writes ``constraints/link_edges.sdc`` again from
+``make pad-delay``'s ramps into the build and compares it with the
+committed file; ``make link-edges-bad`` leaves the measured falling tail
+out, which must change the file. ``make forward-duty`` times the forwarded
+clocks at their pins on the final layout with sign-off's parasitics at
+each corner and fails when the ring clock's high time beyond half a period
+leaves the range that the table carries (``FORWARD-DUTY FAIL``);
+``make forward-duty-bad`` narrows the slow corner's range by 0.3 ns at
+each end and must fail. The figures of the release layout are in its run
+record.
