@@ -734,3 +734,138 @@ did. Trials and studies are in the release 1.3 run record.
      - note
      - Added to the interface notes (Pins) and integration notes (Board
        loads).
+
+Review of the receivers of release 1.4
+--------------------------------------
+
+Release 1.4 redesigns both link receivers and carries the input pad as
+simulated and the senders' duty cycles in the constraints (specification,
+Receivers; constraints notes, Link inputs with the pad as simulated,
+Functional inputs in shift; interface notes, Pins). Five findings came
+from reading release 1.3 (I22-1 to I22-5). The plan was then reviewed by
+a reviewer who had only the requirements and the changed plan, and who
+rejected it (R22-1 to R22-8). The table gives each finding, shortened,
+and what we did; the runs are in the release 1.4 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 52
+
+   * - No.
+     - Finding
+     - Severity
+     - Response
+   * - I22-1
+     - The link inputs' hold cells are sized by shift mode, where these
+       paths carry no data (-1.074 ns at a ring port register in 8e11ca9's
+       run, 2.72 ns of cells on the worst ring input path).
+     - serious
+     - Done. ``shift.sdc`` sets a false path from the link and SPI data
+       inputs; ``make scan-shift`` toggles every functional input at random
+       on every shift cycle and must find the chains unchanged, and ``make
+       scan-shift-inputs-bad`` fails on a netlist whose ring port register
+       takes its pin in shift. The routed repair's shift pass sees no path
+       from a functional input, and functional hold at the fast corner
+       alone sizes the cells.
+   * - I22-2
+     - Logic sits in front of the ring's port registers (0.72 ns at the
+       slow corner).
+     - serious
+     - Done. ``pin_frame`` and ``pin_data`` take every pin with nothing in
+       front, in both receivers; the framing works on them in the high
+       half. The locked testbench passes unchanged and ``make sim-rx``
+       covers the stops.
+   * - I22-3
+     - Both receivers have paths from falling-edge registers to rising-edge
+       ones, and the DSP's duty cycle is not stated.
+     - serious
+     - Done. The count and place step on the rising edge; only the Gray
+       count and the mark, which the core's synchronizers read, are
+       falling-edge registers, fed in the high half. A scan hop from a
+       receiver's falling half into its rising half (trial u2, -1.29 ns in
+       func) was removed by ordering the chains. The interface notes
+       require 45 to 55% of the DSP and the constraints carry it.
+   * - I22-4
+     - ``ring_out_clk``'s slowest measured rising edge (3.364 ns) is over
+       the constraints' 3.35 ns.
+     - minor
+     - Done. The constraints take 3.37 ns.
+   * - I22-5
+     - The ring's capture delay may no longer pay its way.
+     - minor
+     - Derived again (specification, Capture clock and port registers):
+       with functional hold alone sizing the cells, a delay costs setup in
+       the ratio of the cells' slow to fast delay against the clock
+       branch's, so ``RING_CAPTURE_DELAY`` is 0 and the port registers get
+       no balancing buffers.
+   * - R22-1
+     - The ring clock has no low half at the slow corner into 10 pF; the
+       store's port A and the registers lose their pulse width.
+     - serious
+     - Agreed: trial u3 missed the store's pulse width by 0.69 ns. Fixed at
+       both ends of the link: the sender cuts the forwarded clock's high
+       time with three NAND4/NOR4 pairs, and the ring store's clock comes
+       from a NAND4 that lengthens its high time (specification, Clock's
+       low half). The pulse widths pass at every corner in sign-off's
+       slack check (release run). Not simulated in SPICE at the pin, where
+       the pin's low level with the stretched high half was not checked.
+   * - R22-2
+     - The symbol inputs' hold assumes that the DSP's edges track
+       (-0.97 ns at the fast corner with a 3.4 ns data edge against a
+       0.3 ns clock).
+     - serious
+     - The interface notes now require the DSP's data, frame and clock
+       loads matched within 1 pF, as on the ring, and the pad study times
+       a data edge 0.5 ns slower than its clock; the symbol inputs keep
+       their hold there (release run). Edges that do not track are outside
+       the interface and listed.
+   * - R22-3
+     - The ring's duty cycle has no bound: ``clk``'s own duty cycle
+       passes into it, and the figure came from release 1.3's layout.
+     - serious
+     - Done. The interface notes require ``clk`` at 48 to 52% and the
+       constraints carry it as falling-edge latency; ``make forward-duty``
+       measures the ring's duty on the release layout at each corner and
+       holds it to the range the constraints carry. The clock pad's own
+       SPICE asymmetry at the sender (its 1.0 ns edge) is not carried.
+   * - R22-4
+     - The ring's +0.3 ns setup target is out of reach as planned.
+     - serious
+     - Confirmed. Three attempts are recorded (no capture delay and no
+       balancing, port registers behind their pads, a clock branch of
+       their own from the mux); the best trial kept +0.267 ns and the
+       release keeps the figure in its run record. Listed as a missed
+       target with what limits it: the slow falling pad and the hold
+       cells' slow-to-fast ratio.
+   * - R22-5
+     - The representation passes the locked port budgets whatever the
+       window, and hand-off figures from it would overstate the windows;
+       the falling-edge latency might be dropped when the timer writes
+       the constraints back.
+     - minor
+     - The pinout takes each link's pad part of the late delay off again
+       (``ring_pad_margin``, ``sym_pad_margin``). Sign-off's constraints
+       as read (``effective.sdc``) keep the ``-fall -early`` and ``-late``
+       latencies, and sign-off's pulse-width items moved with them on
+       every trial. A mutated table was not run through sign-off.
+   * - R22-6
+     - The corners are mixed: the slowest edges and the measured tail at
+       every corner with each corner's own duty, and the typical duty as
+       a mean.
+     - minor
+     - The typical corner's duty is now timed (``make forward-duty``). Both
+       chips of a ring link are taken at the same corner, and the card's
+       edges are the slowest at every corner; stated in the constraints
+       notes.
+   * - R22-7
+     - Capture mode (``scan_en`` low with ``test_mode`` high) times no
+       functional input.
+     - minor
+     - Agreed and listed for chip integration: the tester must hold the
+       link and SPI inputs steady, or the patterns mask the port
+       registers, in capture. No capture mode is timed.
+   * - R22-8
+     - The text contradicts itself on when the ring place steps and on
+       the cost of a capture delay.
+     - minor
+     - Fixed in the specification (Ring link and store, Budgets).
