@@ -140,6 +140,12 @@ reason = "a register value held in clk from the done toggle on, loaded into the 
 
 [[crossing]]
 scheme = "other"
+from = ["u_core.u_ring_rx.beat_count[3]", "u_core.u_spi.u_shift.shift_out[15]", "u_core.u_sym_rx.pin_data[7]"]
+to = ["scan_out"]
+reason = "the last flop of scan chains 1, 0 and 2 drives its scan_out pin with nothing between; in func the pin shows that functional register, which only the tester reads, and only in shift (the functional constraints' setup false path to scan_out), so nothing samples it across the clocks"
+
+[[crossing]]
+scheme = "other"
 from = ["u_core.u_reset_sync.stage2_q"]
 reason = "the synchronized clk reset also clears the SPI request toggle and its synchronizer; it changes only while rst_n or RESET moves, with spi_cs_n high and no spi_sclk edges"
 
