@@ -14,6 +14,11 @@ DELAY_CELLS = re.compile(r"sg13g2_dlygate4sd\d_\d+")
 BUFFERS = re.compile(r"sg13g2_(buf|inv|clkbuf|clkinv)_\d+")
 REGISTERS = re.compile(r"sg13g2_(s?dfrbpq?|sdfbbp|dlhr?q?|dllrq?)_\d+")
 CLOCK_GATES = re.compile(r"sg13g2_s?lgcp_\d+")
+# The forwarded clock's shaper (specification, Receivers, Clock's low half):
+# NAND4 and NOR4 gates with three inputs tied, walked through by their one
+# live input.
+SHAPERS = re.compile(r"sg13g2_(nand4|nor4)_\d+")
+TIES = re.compile(r"sg13g2_tie(hi|lo)(_\d+)?")
 
 
 def read_pins(paths):
@@ -39,6 +44,16 @@ def read_pins(paths):
             elif words[0] == "END" and len(words) > 1 and words[1] == pin:
                 pin = None
     return macros
+
+
+def tied(net, design, components):
+    """Whether a tie cell drives the net, or no cell at all (a constant the router connects)."""
+    if net is None:
+        raise Unreadable("a shaper gate has an unconnected input")
+    if net in design["special"]:
+        return True
+    names = [name for name, _ in design["nets"].get(net, []) if name in components]
+    return any(TIES.fullmatch(components[name]["master"]) for name in names)
 
 
 def trace(port, design, macros, net_of):
@@ -73,9 +88,11 @@ def trace(port, design, macros, net_of):
         name, master = drivers[0]
         if REGISTERS.fullmatch(master) or CLOCK_GATES.fullmatch(master):
             return pad, (name, master), list(reversed(chain))
-        if not (DELAY_CELLS.fullmatch(master) or BUFFERS.fullmatch(master)):
-            raise Unreadable(f"{port}: {name} ({master}) drives the path, neither a buffer, a delay cell, a register nor a clock gate")
         inputs = [pin for pin, entry in macros[master].items() if entry["direction"] == "INPUT" and entry["use"] == "SIGNAL"]
+        if SHAPERS.fullmatch(master):
+            inputs = [pin for pin in inputs if not tied(net_of.get((name, pin)), design, components)]
+        elif not (DELAY_CELLS.fullmatch(master) or BUFFERS.fullmatch(master)):
+            raise Unreadable(f"{port}: {name} ({master}) drives the path, neither a buffer, a delay cell, a shaper gate, a register nor a clock gate")
         if len(inputs) != 1:
             raise Unreadable(f"{port}: {master} has {len(inputs)} inputs")
         chain.append((name, master))
@@ -106,7 +123,7 @@ def main():
     # PORTS
     faults = []
     totals = {}
-    print(f"{'port':18} {'pad':24} {'driver':52} {'delay':>5} {'buf/inv':>7}  chain from the driver to the pad")
+    print(f"{'port':18} {'pad':24} {'driver':52} {'delay':>5} {'buf/inv':>7} {'shaper':>6}  chain from the driver to the pad")
     for port in ports:
         try:
             pad, (driver, kind), chain = trace(port, design, macros, net_of)
@@ -116,22 +133,24 @@ def main():
             continue
         masters = [master for _, master in chain]
         delays = sum(1 for master in masters if DELAY_CELLS.fullmatch(master))
-        buffers = len(masters) - delays
+        shapers = sum(1 for master in masters if SHAPERS.fullmatch(master))
+        buffers = len(masters) - delays - shapers
         link = "ring" if port.startswith("ring") else "sym"
-        total = totals.setdefault(link, {"ports": 0, "delay": 0, "buffers": 0, "masters": Counter()})
+        total = totals.setdefault(link, {"ports": 0, "delay": 0, "buffers": 0, "shapers": 0, "masters": Counter()})
         total["ports"] += 1
         total["delay"] += delays
         total["buffers"] += buffers
+        total["shapers"] += shapers
         total["masters"].update(masters)
         driver = f"{driver.replace(chr(92), '')} ({kind})"
-        print(f"{port:18} {pad:24} {driver:52} {delays:5d} {buffers:7d}  {' '.join(masters) or '(none)'}")
+        print(f"{port:18} {pad:24} {driver:52} {delays:5d} {buffers:7d} {shapers:6d}  {' '.join(masters) or '(none)'}")
     print()
 
     # LINKS
-    print(f"{'link':5} {'ports':>5} {'delay':>5} {'buf/inv':>7}  cells")
+    print(f"{'link':5} {'ports':>5} {'delay':>5} {'buf/inv':>7} {'shaper':>6}  cells")
     for link, total in sorted(totals.items()):
         cells = ", ".join(f"{count} {master}" for master, count in sorted(total["masters"].items()))
-        print(f"{link:5} {total['ports']:5d} {total['delay']:5d} {total['buffers']:7d}  {cells or '(none)'}")
+        print(f"{link:5} {total['ports']:5d} {total['delay']:5d} {total['buffers']:7d} {total['shapers']:6d}  {cells or '(none)'}")
     print()
 
     if not ports:
