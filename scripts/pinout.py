@@ -612,8 +612,9 @@ def input_section(receivers, inputs, paragraph):
                       "input delay less the hold slack at the fast corner. Each is the worst over rising and falling "
                       "data and over every register behind the pin. The input delays in the reports are "
                       f"{spoken(delays)}, in a period of {'/'.join(f'{value:g}' for value in periods)} ns. "
-                      + "".join(f"Of {clock}'s maximum input delay, {value:g} ns stands for the input pad's longer "
-                                "delay beyond its tables (constraints) and is left out of the setup requirement. "
+                      + "".join(f"Of {clock}'s maximum input delay, {value:g} ns is the input pad's change as "
+                                "simulated against its Liberty, the data's less the clock's (constraints notes, Link "
+                                "inputs with the pad as simulated), and is left out of the setup requirement. "
                                 for clock, value in sorted(written["margins"].items()))
                       + "Parasitics: " + "; ".join(sources) + ".")
     text += paragraph("The pads' delays depend on the board's edges, so every link was timed at three settings of its "
