@@ -231,8 +231,18 @@ chains are stitched by place:
   whose crossings the constraints bound; between two link or SPI domains
   they bound nothing.
 - In a chain falling-edge flops come first, so that none follows a
-  rising-edge flop, whose value it would copy. From falling to rising edge
-  half a period lies between launch and capture, and no latch is needed.
+  rising-edge flop, whose value it would copy: the small domain's
+  falling-edge flops, then ``clk``'s rising-edge flops, then the small
+  domain's rising-edge flops. From falling to rising edge half a period
+  lies between launch and capture, and no latch is needed. No chain steps
+  from a link receiver's falling-edge flops to its own rising-edge ones,
+  which func would time in that clock's shortened low half (release 1.4
+  run record, trials u2 and u3).
+- Chains 0 to 2 therefore end on a rising-edge flop of their small domain,
+  and in func their ``scan_out`` pins show that register across the clocks.
+  The pins carry no data in func (the functional constraints' setup false
+  path to ``scan_out``), and sign-off's crossing list names the three
+  flops with that reason (scheme other, not verified by the check).
 - Where a chain passes from one domain to another on the same edge, a
   lockup latch ``sg13g2_dllrq_1`` opens while the launching flop's clock is
   low; its ``RESET_B`` holds a tie cell of its own.
@@ -246,10 +256,10 @@ chains are stitched by place:
 ======  ======  =========================================  =======
 chain   flops   domains, in chain order                    lockups
 ======  ======  =========================================  =======
-0       981     ring falling, ring rising, clk             1
-1       981     symbol falling, symbol rising, clk         1
-2       981     SPI rising, clk                            1
-3       979     clk                                        0
+0       984     clk, SPI rising                            1
+1       984     ring falling, clk, ring rising             1
+2       984     symbol falling, clk, symbol rising         1
+3       983     clk                                        0
 ======  ======  =========================================  =======
 
 ``build/flow/scan_chains.tsv`` lists every chain in shift order, from

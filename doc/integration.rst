@@ -283,16 +283,20 @@ straight to every register; the clock gates' test enables follow
 - shifts with ``scan_en`` high and captures with one or more cycles of it
   low.
 
-The four chains hold 985, 985, 985 and 983 flops (3,938 in all), with a
-lockup latch in each of chains 0 to 2 where the clock domain changes; the
-order is ``build/flow/scan_chains.tsv`` of the release runs. A chain of
-986 elements takes 39.4 us to fill at 25 MHz. The ECO of release 1.1
-touched no flip-flop, so the chains are those of release 1.0.
+The four chains of release 1.4 hold 984, 984, 984 and 983 flops (3,935 in
+all), with a lockup latch in each of chains 0 to 2 where the clock domain
+changes; the order is ``build/flow/scan_chains.tsv`` of the release run.
+Chains 1 and 2 start with falling-edge flops and take one shift cycle
+fewer than their flops (verification notes, Scan shift). The longest,
+984 cycles, takes 39.4 us to fill at 25 MHz. Chains 0 to 2 end on a
+register of the SPI, ring and symbol receivers, so in func their
+``scan_out`` pins change with those clocks; they carry no data there.
 
 ``spi_miso`` is a primary output in test mode too. It shows the SPI
-transmit register's top bit, position 33 of chain 2 in the chain list
-(position 0 is next to ``scan_in[2]``), and is strobed like ``scan_out``
-(interface notes, Pins).
+transmit register's top bit, the last flop of chain 0 in release 1.4's
+chain list (position 983; position 0 is next to ``scan_in[0]``), so in
+shift it gives the same bit as ``scan_out[0]``. It is strobed like
+``scan_out`` (interface notes, Pins).
 
 Hand-off views
 --------------

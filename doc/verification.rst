@@ -65,13 +65,17 @@ held would fail too; a copy in which the flop's scan input is XORed with
 the ``ring_in_frame`` pad net instead passed the old bench (0 bits wrong)
 and failed the new one (523 bits wrong), by hand and not in make.
 
+The chains of release 1.4's layout (``build/flow/scan_chains.tsv`` and
+``make scan-shift`` on the routed DEF of commit ff01fa3, whose layout the
+release build repeats):
+
 =====  =====  ==================  ==============  ===========
 chain  flops  falling-edge flops  lockup latches  shift cycles
 =====  =====  ==================  ==============  ===========
-0      981    31                  1               980
-1      981    25                  1               980
-2      981    0                   1               981
-3      981    0                   0               981
+0      984    0                   1               984
+1      984    19                  1               983
+2      984    17                  1               983
+3      983    0                   0               983
 =====  =====  ==================  ==============  ===========
 
 ``make scan-shift-broken`` runs both checks on a copy of the netlist in which
