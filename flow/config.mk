@@ -114,15 +114,19 @@ export HOLD_DELAY_CELL_SETUP = 0.75
 export HOLD_BUFFER_CELL = sg13g2_buf_1
 export HOLD_BUFFER_CELL_SETUP = 0.2
 export SHIFT_INPUT_HOLD_MARGIN = 0.35
-# Output stagger at the fast corner, derived in the specification (Transmitters)
+# Output stagger at the fast corner, derived in the specification (Transmitters).
+# Each link's groups count from its own forwarded clock; ring_out_clk leaves
+# about 0.37 ns after sym_out_clk since release 1.4's shaper, so the groups
+# below interleave in common time as symbol 0.43, ring 0.70, symbol 1.03,
+# ring 1.36, symbol 1.63 ns after ring_out_clk (release 1.4 run record).
 export RING_STAGGER_PORTS = ring_out_clk ring_out_data[*] ring_out_frame
 export RING_STAGGER_GROUPS = 2
-export RING_STAGGER_FIRST = 0.62
-export RING_STAGGER_STEP = 0.74
+export RING_STAGGER_FIRST = 0.70
+export RING_STAGGER_STEP = 0.66
 export SYM_STAGGER_PORTS = sym_out_clk sym_out_data[*] sym_out_frame
 export SYM_STAGGER_GROUPS = 3
-export SYM_STAGGER_FIRST = 0.99
-export SYM_STAGGER_STEP = 0.495
+export SYM_STAGGER_FIRST = 0.80
+export SYM_STAGGER_STEP = 0.60
 export RING_STAGGER_SLOW_CEILING = 2.9
 export SYM_STAGGER_SLOW_CEILING = 4.6
 export STAGGER_SLOW_RATIO = 2.3
