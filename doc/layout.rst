@@ -187,6 +187,9 @@ what is missing, else the longest of ``sg13g2_dlygate4sd2_1``,
 ``sg13g2_buf_1``, and none that would put the output's slow-corner offset
 past its link's ceiling (``RING_STAGGER_SLOW_CEILING``, 2.9 ns; 4.6 ns on
 the symbol link), taking the cells to grow 2.3 times to the slow corner.
+The groups' times (``RING_STAGGER_FIRST`` and ``_STEP``, ``SYM_...``) are
+the specification's (Transmitters, Stagger), moved in release 1.4 to
+interleave again behind the ring's shaped clock.
 Release 1.2 used ``sg13g2_buf_1`` alone below one ``sd3``, up to seven in a
 row. The cells are kept from later repair. The hold
 repair below leaves these outputs out, because with both corners loaded

@@ -419,14 +419,29 @@ spreads over the edge's supply pads.
 link  groups at the fast        outputs a group            budget
       corner (ns)                                          (ns)
 ====  ========================  =========================  =======
-ring  0.62, 1.36                13, 12                     6.2
-sym   0.99, 1.485, 1.98         4, 4, 3                    4.0
+ring  0.70, 1.36                13, 12                     6.2
+sym   0.80, 1.40, 2.00          4, 4, 3                    4.0
 ====  ========================  =========================  =======
+
+Each link's groups count from its own forwarded clock. Up to release 1.3
+both clocks left the tree together (0.62 and 1.36 ns on the ring, 0.99,
+1.485 and 1.98 ns on the symbol link). Since release 1.4 the ring's clock
+passes its shaper (Receivers, Clock's low half) and reaches its pad's
+``c2p`` 0.37 ns after ``sym_out_clk`` at the fast corner, so the old
+times put the ring's first group on the symbol link's first: on the
+layout of commit ff01fa3 the south quiet line reached 0.526 V at the
+lightest load. The times above interleave the groups again in common
+time, symbol 0.43, ring 0.70, symbol 1.03, ring 1.36 and symbol 1.63 ns
+after ``ring_out_clk``, with the ring's groups 0.66 ns apart; on the same
+layout's arrivals moved to these times (``scripts/ssn_plan.py``) the
+quiet lines reached 0.402 V east and 0.382 V south (release 1.4 run
+record). The symbol link's first group, 0.19 ns earlier than before, takes
+its hold from the +0.54 ns that the symbol outputs had on that layout.
 
 A group's current pulse lasts about as long as the pad's output edge, 0.5
 to 0.7 ns into the lightest loads at the fast corner. The ring's two groups
-stand 0.74 ns apart, so the first group's pulse has ended before the
-second's begins. Groups closer than that overlap and add: in a study on
+stood 0.74 ns apart up to release 1.3 and 0.66 ns since, so the first
+group's pulse has about ended before the second's begins. Groups closer than that overlap and add: in a study on
 release 1.1's layout (fast corner, 3 pF, 6.5 nH bonds), four ring groups
 0.233 ns apart between 0.7 and 1.4 ns left the quiet line at 0.494 to
 0.533 V, and two groups at the ends of the same span 0.417 to 0.439 V,
