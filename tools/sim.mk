@@ -151,3 +151,21 @@ sim-rx-bad:
 	@grep -qx '$(RX_DIR)/bad/ring_rx.sv' $(RX_DIR)/rx_stop_bad.f && ! grep -qx 'rtl/ring_rx.sv' $(RX_DIR)/rx_stop_bad.f \
 	    || { echo "rx_stop_bad.f does not take the damaged ring_rx.sv alone"; exit 1; }
 	$(call checks_run,$(RX_DIR)/rx_stop_bad.log,RX,fail,$(RX_POPPY) -f $(RX_DIR)/rx_stop_bad.f)
+
+# make sim-rx-mutant-22  sign-off's surviving mutant 22 (release 1.4): the ring store's
+# clock cell takes the receiver clock inverted, so the store writes on the rising edge,
+# the beat before, and the last beat only at the next pulse. The locked bench runs the
+# clock on and cannot see it; the stop test must fail on it.
+RX_MUTANT_RTL := $(filter-out rtl/furth_store_clock.sv,$(RX_RTL)) $(RX_DIR)/mutant_22/furth_store_clock.sv
+.PHONY: sim-rx-mutant-22
+sim-rx-mutant-22:
+	@rm -rf $(RX_DIR)/mutant_22 && mkdir -p $(RX_DIR)/mutant_22
+	@sed 's/^\(    \.A (\)clk),$$/\1~clk),/' rtl/furth_store_clock.sv > $(RX_DIR)/mutant_22/furth_store_clock.sv
+	@diff rtl/furth_store_clock.sv $(RX_DIR)/mutant_22/furth_store_clock.sv > $(RX_DIR)/mutant_22/damage.diff; \
+	    [ $$(grep -c '^<' $(RX_DIR)/mutant_22/damage.diff) -eq 1 ] && grep -q '^> *\.A (~clk),' $(RX_DIR)/mutant_22/damage.diff \
+	    || { echo "furth_store_clock.sv: pin A was not inverted"; cat $(RX_DIR)/mutant_22/damage.diff; exit 1; }; \
+	    echo "furth_store_clock.sv line $$(head -n 1 $(RX_DIR)/mutant_22/damage.diff | cut -dc -f1):$$(grep '^>' $(RX_DIR)/mutant_22/damage.diff | cut -c2-)"
+	@printf '%s\n' +define+FUNCTIONAL $(RX_MUTANT_RTL) $(SIM_MACROS) $(SIM_CELLS_POPPY) tests/rx/rx_stop_tb.sv > $(RX_DIR)/rx_stop_mutant_22.f
+	@grep -qx '$(RX_DIR)/mutant_22/furth_store_clock.sv' $(RX_DIR)/rx_stop_mutant_22.f && ! grep -qx 'rtl/furth_store_clock.sv' $(RX_DIR)/rx_stop_mutant_22.f \
+	    || { echo "rx_stop_mutant_22.f does not take the mutated furth_store_clock.sv alone"; exit 1; }
+	$(call checks_run,$(RX_DIR)/rx_stop_mutant_22.log,RX,fail,$(RX_POPPY) -f $(RX_DIR)/rx_stop_mutant_22.f)
