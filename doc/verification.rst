@@ -10,7 +10,9 @@ itself. One control mutant survives the bench because no pin can show it;
 ``make miter-98`` proves that with a formal miter of the ring store, and
 ``make miter-98-visible`` shows the miter failing on a mutant that a pin
 can see (``tb/README.rst``, Surviving mutants). Both run in ``make ci`` and
-``make signoff``.
+``make signoff``. Since release 1.4 a second mutant survives the locked
+bench, an inverted input of the ring store's clock cell; the clock-stop
+test kills it (``make sim-rx-mutant-22``, in ``make ci``).
 
 Scan shift and reset
 --------------------
