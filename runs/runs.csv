@@ -31,3 +31,17 @@ release_2ba4236,2ba4236,whole signoff,func and shift,0.099,,0.083,,pass,569508,r
 trial_t13,2ba4236 + capture 0.9,signoff timing,func and shift,0.028,,0.089,,,,runs/release_1_3.rst
 study_period_slow_typ,66e1f08 on 293c9da layout,switching check,whole period,,,,,,,runs/release_1_3.rst
 release_293c9da,293c9da,whole signoff,func and shift,0.028,,0.089,,pass,569825,runs/release_1_3.rst
+trial_u1,working tree (new receivers),signoff timing,func ring inputs,0.267,,-0.459,,,,runs/release_1_4.rst
+trial_u2,working tree (no balancing buffers),signoff timing,func ring inputs,0.214,,0.044,,,,runs/release_1_4.rst
+trial_u3,working tree (scan order),signoff timing,func ring inputs,0.230,,0.032,,,,runs/release_1_4.rst
+trial_u4,working tree (port registers behind pads),signoff timing,func ring inputs,0.071,,0.054,,,,runs/release_1_4.rst
+trial_u5,working tree (sender shaper two pairs),signoff timing,func ring inputs,0.059,,0.080,,,,runs/release_1_4.rst
+trial_u6,working tree (receiver shaper),signoff timing,func ring inputs,0.113,,-0.175,,,,runs/release_1_4.rst
+trial_u7,working tree (address a pulse ahead),signoff timing,func ring inputs,0.138,,0.026,,,,runs/release_1_4.rst
+trial_u8,working tree (port register clock branch),signoff timing,func ring inputs,-0.109,,0.123,,,,runs/release_1_4.rst
+trial_u9,working tree (NAND4 store clock),signoff timing,func ring inputs,0.258,,0.006,,,,runs/release_1_4.rst
+trial_u10,working tree (gate three buffers up),signoff timing,func ring inputs,0.267,,0.014,,,,runs/release_1_4.rst
+trial_u11,working tree (three pairs; gate four up),signoff timing,func ring inputs,0.119,,0.004,,,,runs/release_1_4.rst
+release_f8b738c,f8b738c,whole signoff (stopped in own checks),func and shift,0.062,,0.014,,pass,,runs/release_1_4.rst
+trial_u12,f8b738c + ring ceiling 2.8,signoff timing,func and shift,0.061,,0.014,,,,runs/release_1_4.rst
+trial_u13,f8b738c + ring groups 0.87/1.27 and ceiling 2.8,signoff timing,func and shift,0.061,,0.014,,,,runs/release_1_4.rst
