@@ -807,8 +807,10 @@ and what we did; the runs are in the release 1.4 run record.
        time with three NAND4/NOR4 pairs, and the ring store's clock comes
        from a NAND4 that lengthens its high time (specification, Clock's
        low half). The pulse widths pass at every corner in sign-off's
-       slack check (release run). Not simulated in SPICE at the pin, where
-       the pin's low level with the stretched high half was not checked.
+       slack check: +0.306 ns at worst, the ring store's clock at the slow
+       corner, in the release run of 38975d9. Not simulated in SPICE at the
+       pin, where the pin's low level with the stretched high half was not
+       checked.
    * - R22-2
      - The symbol inputs' hold assumes that the DSP's edges track
        (-0.97 ns at the fast corner with a 3.4 ns data edge against a
@@ -817,8 +819,12 @@ and what we did; the runs are in the release 1.4 run record.
      - The interface notes now require the DSP's data, frame and clock
        loads matched within 1 pF, as on the ring, and the pad study times
        a data edge 0.5 ns slower than its clock; the symbol inputs keep
-       their hold there (release run). Edges that do not track are outside
-       the interface and listed.
+       their hold there: +0.171 ns at the fast corner and +0.675 ns at the
+       slow one in the release run of 38975d9. A data edge far slower than
+       its clock (2.4 ns against 0.6 ns) leaves -0.243 ns, outside the
+       interface, and is listed. On the ring the 0.5 ns case leaves
+       -0.130 ns at the fast corner, listed as a case the constraints do
+       not carry.
    * - R22-3
      - The ring's duty cycle has no bound: ``clk``'s own duty cycle
        passes into it, and the figure came from release 1.3's layout.
@@ -834,7 +840,7 @@ and what we did; the runs are in the release 1.4 run record.
      - Confirmed. Three attempts are recorded (no capture delay and no
        balancing, port registers behind their pads, a clock branch of
        their own from the mux); the best trial kept +0.267 ns and the
-       release keeps the figure in its run record. Listed as a missed
+       release run of 38975d9 +0.060 ns. Listed as a missed
        target with what limits it: the slow falling pad and the hold
        cells' slow-to-fast ratio.
    * - R22-5

@@ -50,25 +50,26 @@ Supply pads).
 Power
 -----
 
-Sign-off's power check gave 50.10 mW at the typical corner on the
-workload, in release 1.2's run (``make signoff`` on commit 2112723),
-against 48.57 mW in releases 1.0 and 1.1. The
+Sign-off's power check gave 50.51 mW at the typical corner on the
+workload in release 1.4's run (``make signoff`` on commit 38975d9),
+against 50.10 mW in release 1.2's (commit 2112723) and 48.57 mW in
+releases 1.0 and 1.1. The
 activity is the bench's ``workload`` run, all four clocks at their
 functional rates (``clk``, ``ring_in_clk`` and ``sym_in_clk`` at 87.5 MHz,
 ``spi_sclk`` at 20 MHz), simulated without cell delays, so glitch power is
 left out.
 
-=========================  =========  =========
-part                       1.1 (mW)   1.2 (mW)
-=========================  =========  =========
-output pads into 10 pF     30.95      32.67
-SRAMs                      5.09       5.09
-registers                  6.78       6.79
-clock network              3.80       3.37
-logic                      1.96       2.18
-leakage                    0.02       0.02
-total                      48.57      50.10
-=========================  =========  =========
+=========================  =========  =========  =========
+part                       1.1 (mW)   1.2 (mW)   1.4 (mW)
+=========================  =========  =========  =========
+output pads into 10 pF     30.95      32.67      33.11
+SRAMs                      5.09       5.09       5.10
+registers                  6.78       6.79       6.77
+clock network              3.80       3.37       3.67
+logic                      1.96       2.18       1.86
+leakage                    0.02       0.02       0.02
+total                      48.57      50.10      50.51
+=========================  =========  =========  =========
 
 The output pads take 1.72 mW more with the same activity and load. Their
 inputs now rise and fall in about 0.1 ns behind the pad buffers, where
@@ -88,43 +89,48 @@ different times within the window, never before the clock's edge. The
 pinout gives each output's window at the link's lightest load and at
 10 pF (pinout, Output windows).
 
-The slacks are sign-off's timing in release 1.2's run, worst over each group
-of pins, against the windows of the interface notes (pinout, Signal pads,
-for every pad):
+The slacks are sign-off's timing in release 1.4's run (commit 38975d9),
+worst over each group of pins, against the windows of the interface notes
+(pinout, Signal pads, for every pad). Since release 1.4 the link inputs
+are timed with the input pad as simulated in SPICE and with each sender's
+duty cycle (constraints notes, Link inputs with the pad as simulated):
 
 ======================================  ===============  ================  ===============
 pins                                    window (ns)      setup, slow (ns)  hold, fast (ns)
 ======================================  ===============  ================  ===============
-``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +1.363            +0.467
-``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.415            +0.103
-``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +2.954            +0.228
-``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.619            +0.507
+``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +0.060            +0.015
+``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.250            +0.203
+``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +1.699            +0.316
+``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.655            +0.335
 ======================================  ===============  ================  ===============
 
-The inputs are timed with the edges of the interface notes (Pins): the
-ring's as the upstream chip's output stage delivers them into 4 to 10 pF,
-and the symbol link's as the DSP must deliver them, 0.3 to 3.4 ns. With
-the 1.0 ns edges of releases 1.1 and 1.2 the ring inputs kept +1.363 ns
-of setup; the same layout with the ring's own edges into 10 pF had
--0.098 ns, which this release's capture delay makes up (specification,
-Receivers).
+The ring inputs and outputs keep less than the release's +0.3 ns target of
+setup at the slow corner (README, Open); both are met with margin at the
+typical and fast corners. Between two Furth-VP chips the ring's budget is
+the sender's window against the receiver's requirement at the pin, which
+the pinout gives (Input requirements and Output windows).
 
-- Hold at the pins assumes the same load on every ring output and on
-  ``ring_out_clk``. A data line much lighter than the clock's would switch
-  earlier against it.
-- The output pad rises about 0.6 ns more slowly than it falls into 10 pF
-  at the fast corner, so ``ring_out_clk`` is high for a little less than
-  half the period at the pins. At the slow corner the upstream chip's
-  ``clk`` pad makes it high up to 1.40 ns longer than half the period.
-  Sign-off times the neighbour's receiver with a 50% clock; a study with
-  that duty cycle and the input pad as simulated in SPICE finds the ring
-  receiver's half-cycle store path missing by up to 2.67 ns at the slow
-  corner into 10 pF (specification, Receivers). This is open.
-- The input pad's rising delay in SPICE is far shorter than its Liberty
-  for slow edges, so hold at the link inputs relies on each link's data
-  and clock edges tracking: loads matched within 1 pF. A data line much
-  more heavily loaded than its clock, at the fast corner, would miss hold
-  by up to 0.40 ns.
+- Hold at the pins assumes the same load on every output of a link and on
+  its forwarded clock, within 1 pF, on the ring and on the DSP's symbol
+  link alike (interface notes, Pins). The input pad's rising delay in
+  SPICE is far shorter than its Liberty for slow edges, so a data line
+  much more heavily loaded than its clock switches earlier against it: in
+  ``make ring-pad-study`` on the release layout, a data edge 0.5 ns slower
+  than its clock's leaves the ring inputs -0.130 ns of hold at the fast
+  corner, and one as slow as the board allows -0.544 ns.
+- ``ring_out_clk`` passes three NAND4/NOR4 pairs that cut its high time,
+  so that the neighbour's ring store and registers keep their low half
+  with the pad's slow rising edge (specification, Receivers, Clock's low
+  half). Its high time at the pin lies -1.876 to +0.549 ns from half the period at
+  the slow corner (``make forward-duty``), and the receiver is timed with
+  the table's -1.95 to +0.56 ns.
+- ``clk`` must be high for 48 to 52% of its period at the pin, and
+  ``sym_in_clk`` for 45 to 55% (interface notes, Pins); the constraints
+  time both.
+- Capture mode (``scan_en`` low with ``test_mode`` high) times no
+  functional input (design review, R22-7): in capture the tester must hold
+  the link and SPI inputs steady, or its patterns must mask the port
+  registers. No capture mode is timed.
 
 Board loads
 -----------
@@ -281,7 +287,12 @@ straight to every register; the clock gates' test enables follow
   link data inputs within 40% of the period after ``clk`` rises, and
   strobes ``scan_out[3:0]`` and the outputs 40% of the period after it;
 - shifts with ``scan_en`` high and captures with one or more cycles of it
-  low.
+  low;
+- may drive the link and SPI inputs as it likes while it shifts: since
+  release 1.4 the shift mode does not time them, and the scan shift
+  simulation toggles them at random on every shift cycle with the chains'
+  contents unchanged (verification notes, Functional inputs in shift);
+  in capture the note under Link timing at the pins applies.
 
 The four chains of release 1.4 hold 984, 984, 984 and 983 flops (3,935 in
 all), with a lockup latch in each of chains 0 to 2 where the clock domain
@@ -302,14 +313,17 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into
-``build/handoff/``. The set of release 1.3 was made by ``make handoff
+``build/handoff/``. The set of release 1.4 was made by ``make handoff
 THREADS=8`` on the build of the clean ``make signoff`` run, at the same
-commit (293c9da), without rebuilding any stage: 12 views, whose
-constraints carry the card's edges (the ring's 0.45 to 2.99 ns and
-``ring_in_clk``'s 0.45 to 3.35 ns among them). Its timing views read
-+0.027 ns of setup and +0.089 ns of hold at their slow and fast corners.
-The set of release 1.2 came the same way from 2112723's run, and the sets
-of releases 1.0 and 1.1 from ``make handoff`` at their own commits.
+commit (38975d9), without rebuilding any stage: 12 views, whose
+constraints carry the card's edges, the input pad as simulated and the
+senders' duty cycles at the slow corner's values (the ring's input
+delays of 0 to 7.341 ns and ``ring_in_clk``'s falling-edge source latency
+of -1.870 to +2.216 ns among them; constraints notes, Link inputs with the
+pad as simulated). Their timing sessions read +0.059 ns of setup at the
+slow corner and +0.015 ns of hold at the fast one. The set of release 1.3
+came the same way from 293c9da's run, that of 1.2 from 2112723's, and the
+sets of releases 1.0 and 1.1 from ``make handoff`` at their own commits.
 
 ===================================  ==========================================
 file                                 content

@@ -736,7 +736,11 @@ interface's 5.7 ns window and the pad as simulated leave 4.1 ns of the
 period for the pad's slow falling edge, the wire and the register. We
 therefore keep the port registers' clock as early as the tree makes it:
 no capture delay, and no balancing buffers in front of the port registers
-(layout notes, Clock trees). The release layout's figures decide.
+(layout notes, Clock trees). The release layout's figures decide: on
+commit 38975d9's layout sign-off gives the ring inputs +0.060 ns of setup
+at the slow corner and +0.015 ns of hold at the fast one, and the symbol
+inputs +1.699 and +0.316 ns, so the ring misses the +0.3 ns setup target
+(release 1.4 run record).
 
 Enable
 ------
