@@ -147,7 +147,7 @@ reason = "the last flop of scan chains 1, 0 and 2 drives its scan_out pin with n
 [[crossing]]
 scheme = "other"
 from = ["u_core.u_reset_sync.stage2_q"]
-reason = "the synchronized clk reset also clears the SPI request toggle and its synchronizer; it changes only while rst_n or RESET moves, with spi_cs_n high and no spi_sclk edges"
+reason = "the synchronized clk reset also clears the SPI request toggle and its synchronizer; it changes only while rst_n moves, with spi_cs_n high and no spi_sclk edges"
 
 # PAD RING
 # The layout checks load the kit's core cells only, so the platform's views
