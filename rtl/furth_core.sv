@@ -85,7 +85,7 @@ module furth_core #(
   logic                   sym_store_wen;
   logic [8:0]             sym_store_addr;
   logic [31:0]            sym_store_din;
-  logic [7:0]             tone_count_gray;
+  logic [8:0]             tone_count_gray;
   logic                   sym_mark_toggle;
   logic [7:0]             sym_mark_count;
   logic                   ring_store_clk;
@@ -93,7 +93,7 @@ module furth_core #(
   logic                   ring_store_wen;
   logic [8:0]             ring_store_addr;
   logic [31:0]            ring_store_din;
-  logic [5:0]             slot_count_gray;
+  logic [6:0]             slot_count_gray;
   logic                   ring_mark_toggle;
   logic [5:0]             ring_mark_count;
   logic [5:0]             ring_mark_place;
@@ -262,6 +262,7 @@ module furth_core #(
   // STORES
   sym_store #(.LANES(LANES)) u_sym_store (
     .clk             (clk),
+    .core_rst_n      (core_rst_n),
     .rst_n           (datapath_rst_n),
     .scan_en         (scan_en),
     .en_q            (en_q),
@@ -288,6 +289,7 @@ module furth_core #(
 
   ring_store u_ring_store (
     .clk             (clk),
+    .core_rst_n      (core_rst_n),
     .rst_n           (datapath_rst_n),
     .scan_en         (scan_en),
     .en_q            (en_q),

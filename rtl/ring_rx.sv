@@ -10,7 +10,7 @@ module ring_rx (
   output logic        store_wen,
   output logic [8:0]  store_addr,
   output logic [31:0] store_din,
-  output logic [5:0]  slot_count_gray,
+  output logic [6:0]  slot_count_gray,
   output logic        mark_toggle,
   output logic [5:0]  mark_count,
   output logic [5:0]  mark_place
@@ -28,6 +28,7 @@ module ring_rx (
   logic        beat_mark;
   logic        slot_marked;
   logic        slot_end;
+  logic        slot_begin;
   logic [5:0]  slot_number;   // slot being received, mod 64
   logic [5:0]  slot_next;
   logic [5:0]  slot_place;    // store place of that slot, 0 to 41
@@ -69,6 +70,7 @@ module ring_rx (
   assign beat_mark = pin_frame && (beat_count == 4'd1);
   assign beat_take = pin_frame || (beat_count != 4'd0);
   assign slot_end = beat_take && (beat_index == 4'd11);
+  assign slot_begin = beat_take && (beat_index == 4'd0);
 
   always_comb begin
     if (pin_frame && !beat_mark) begin
@@ -116,8 +118,8 @@ module ring_rx (
 
   // SLOT COUNT AND PLACE
   // These step on the rising edge after a slot's last beat, which is the
-  // next slot's first one; the falling-edge copies below step in the last
-  // beat's own pulse.
+  // next slot's first one; the falling-edge count and mark below step in the
+  // last beat's own pulse.
   assign slot_next = slot_number + 6'd1;
 
   always_comb begin
@@ -151,13 +153,20 @@ module ring_rx (
   end
 
   // COUNT AND MARK FOR THE CORE
-  // They step on the falling edge that writes the slot's last beat, and
-  // only the core's synchronizers read them.
+  // They step only on falling edges that write a beat, and only the
+  // core's synchronizers read them. The low Gray bit of the half count is
+  // the inverted low bit of the slot number while a slot is stored. It steps
+  // at beat 0 and the upper bits at beat 11.
   always_ff @(negedge ring_in_clk or negedge rst_n) begin
     if (!rst_n) begin
-      slot_count_gray <= 6'd0;
-    end else if (slot_end) begin
-      slot_count_gray <= slot_next ^ (slot_next >> 1);
+      slot_count_gray <= 7'd0;
+    end else begin
+      if (slot_begin) begin
+        slot_count_gray[0] <= ~slot_number[0];
+      end
+      if (slot_end) begin
+        slot_count_gray[6:1] <= slot_next ^ (slot_next >> 1);
+      end
     end
   end
 

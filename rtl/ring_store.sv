@@ -1,6 +1,7 @@
 // Ring store read side with arrival, the read pointer and the upstream beat staging.
 module ring_store (
   input  logic              clk,
+  input  logic              core_rst_n,
   input  logic              rst_n,
   input  logic              scan_en,
   input  logic              en_q,
@@ -17,7 +18,7 @@ module ring_store (
   input  logic              store_wen,
   input  logic [8:0]        store_addr,
   input  logic [31:0]       store_din,
-  input  logic [5:0]        slot_count_gray,
+  input  logic [6:0]        slot_count_gray,
   input  logic              mark_toggle,
   input  logic [5:0]        mark_count,
   input  logic [5:0]        mark_place,
@@ -30,13 +31,15 @@ module ring_store (
   localparam logic [8:0] LAST_BASE = 9'd492;   // word of place 41
   localparam logic [5:0] STORE_SLOTS = 6'd42;
 
-  logic [5:0]        count_gray;
-  logic [5:0]        count;
+  logic [6:0]        count_gray;
+  logic [6:0]        half_count;
+  logic [5:0]        count;               // finished slots
+  logic [5:0]        begun;               // slots whose beat 0 is written
   logic              toggle_sync;
   logic              mark_new;
-  logic [1:0]        settle_q;      // cycles since reset, until the toggle synchronizer holds real samples
+  logic [1:0]        settle_q;            // cycles since reset, until the toggle synchronizer holds real samples
   logic              toggle_seen_q;
-  logic              mark_fresh_q;       // a mark arrived that no symbol has taken yet
+  logic              mark_fresh_q;        // a mark arrived that no symbol has taken yet
   logic [5:0]        read_count_q;        // count of the ring slot the current or next consuming slot reads
   logic [8:0]        read_base_q;
   logic [8:0]        previous_base_q;
@@ -48,6 +51,7 @@ module ring_store (
   logic              previous_consuming;
   logic [5:0]        check_count;
   logic [5:0]        check_lead;
+  logic [5:0]        oldest_count;        // oldest ring slot still in use
   logic [5:0]        store_lead;
   logic              ready_q;
   logic              overflow_q;
@@ -73,49 +77,37 @@ module ring_store (
   );
 
   // SLOT COUNT
-  furth_sync #(.WIDTH(6)) u_count_sync (
+  furth_sync #(.WIDTH(7)) u_count_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (slot_count_gray),
     .q     (count_gray)
   );
 
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      half_count[i] = ^(count_gray >> i);
+    end
+  end
+
+  assign count = half_count[6:1];
+  assign begun = count + {5'd0, half_count[0]};
+
+  // MARK RECORD
+  // It is cleared by the chip reset and not by RESET.core, to keep a mark that arrives while the core is held.
   furth_sync u_mark_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (mark_toggle),
     .q     (toggle_sync)
   );
 
-  always_comb begin
-    for (int i = 0; i < 6; i++) begin
-      count[i] = ^(count_gray >> i);
-    end
-  end
-
-  // READ POINTER
-  assign consuming = |tone_valid[3:1];
-  assign previous_consuming = |previous_valid[3:1];
-  assign mark_new = mark_fresh_q;
-  assign take_mark = active && !pointer_ok_q && !lost_q && mark_new
-                  && (tone1 == 12'd0) && (cycle == 4'd0);
-  assign mark_base = {mark_place, 3'b000} + {1'b0, mark_place, 2'b00};
-
-  // A core reset leaves the receiver running, so whatever its toggle shows at reset release counts as used.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       settle_q <= 2'd0;
       toggle_seen_q <= 1'b0;
       mark_fresh_q <= 1'b0;
-      read_count_q <= 6'd0;
-      read_base_q <= 9'd0;
-      previous_base_q <= 9'd0;
-      pointer_ok_q <= 1'b0;
-      pointer_seen_q <= 1'b0;
-      lost_q <= 1'b0;
-      mark_set_q <= 1'b0;
     end else begin
-      mark_set_q <= 1'b0;
       toggle_seen_q <= toggle_sync;
       if (toggle_sync != toggle_seen_q) begin
         mark_fresh_q <= 1'b1;
@@ -125,14 +117,38 @@ module ring_store (
       if (strobe) begin
         mark_fresh_q <= 1'b0;
       end
-      if (en_q && cycle == 4'd11) begin
-        previous_base_q <= read_base_q;
-      end
       if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
         mark_fresh_q <= 1'b0;
-      end else if (reset_ring) begin
+      end else if (reset_ring || take_mark) begin
         mark_fresh_q <= 1'b0;
+      end
+    end
+  end
+
+  // READ POINTER
+  assign consuming = |tone_valid[3:1];
+  assign previous_consuming = |previous_valid[3:1];
+  assign mark_new = mark_fresh_q;
+  assign take_mark = active && !pointer_ok_q && !lost_q && mark_new
+                  && (tone1 == 12'd0) && (cycle == 4'd0) && !restart;
+  assign mark_base = {mark_place, 3'b000} + {1'b0, mark_place, 2'b00};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_count_q <= 6'd0;
+      read_base_q <= 9'd0;
+      previous_base_q <= 9'd0;
+      pointer_ok_q <= 1'b0;
+      pointer_seen_q <= 1'b0;
+      lost_q <= 1'b0;
+      mark_set_q <= 1'b0;
+    end else begin
+      mark_set_q <= 1'b0;
+      if (en_q && cycle == 4'd11) begin
+        previous_base_q <= read_base_q;
+      end
+      if (reset_ring) begin
         pointer_ok_q <= 1'b0;
         pointer_seen_q <= 1'b0;
         lost_q <= 1'b1;
@@ -140,7 +156,6 @@ module ring_store (
         pointer_ok_q <= 1'b0;
         lost_q <= 1'b0;
       end else if (take_mark) begin
-        mark_fresh_q <= 1'b0;
         read_count_q <= mark_count;
         read_base_q <= mark_base;
         pointer_ok_q <= 1'b1;
@@ -156,7 +171,8 @@ module ring_store (
   // ARRIVAL
   assign check_count = read_count_q + {5'd0, (cycle != 4'd0) && consuming};
   assign check_lead = count - check_count;
-  assign store_lead = count - read_count_q;
+  assign oldest_count = read_count_q - {5'd0, (cycle <= 4'd3) && previous_consuming};
+  assign store_lead = begun - oldest_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -10,7 +10,7 @@ module sym_rx (
   output logic        store_wen,
   output logic [8:0]  store_addr,
   output logic [31:0] store_din,
-  output logic [7:0]  tone_count_gray,
+  output logic [8:0]  tone_count_gray,
   output logic        mark_toggle,
   output logic [7:0]  mark_count
 );
@@ -24,6 +24,7 @@ module sym_rx (
   logic            beat_mark;
   logic            tone_marked;
   logic            tone_end;
+  logic            tone_first_word;
   logic [2:0][7:0] word_low;      // first three beats of the word being gathered
   logic [7:0]      tone_number;   // tone being received, mod 256
   logic [7:0]      tone_next;
@@ -59,6 +60,7 @@ module sym_rx (
   assign beat_mark = pin_frame && (beat_count == 4'd1);
   assign beat_take = pin_frame || (beat_count != 4'd0);
   assign tone_end = beat_take && (beat_index == 4'd11);
+  assign tone_first_word = beat_take && (beat_index == 4'd3);
 
   always_comb begin
     if (pin_frame && !beat_mark) begin
@@ -108,8 +110,8 @@ module sym_rx (
 
   // TONE NUMBER
   // It steps on the rising edge after a tone's last beat, which is the next
-  // tone's first one; the falling-edge count below steps in the last beat's
-  // own pulse.
+  // tone's first one; the upper bits of the falling-edge count below step in
+  // the last beat's own pulse.
   assign tone_next = tone_number + 8'd1;
 
   always_ff @(posedge sym_in_clk or negedge rst_n) begin
@@ -121,13 +123,20 @@ module sym_rx (
   end
 
   // COUNT AND MARK FOR THE CORE
-  // They step on the falling edge that writes the tone's last word, and
-  // only the core's synchronizers read them.
+  // They step only on falling edges that write a word, and only the
+  // core's synchronizers read them. The low Gray bit of the half count is
+  // the inverted low bit of the tone number while a tone is stored. It steps
+  // at the first word and the upper bits at the last.
   always_ff @(negedge sym_in_clk or negedge rst_n) begin
     if (!rst_n) begin
-      tone_count_gray <= 8'd0;
-    end else if (tone_end) begin
-      tone_count_gray <= tone_next ^ (tone_next >> 1);
+      tone_count_gray <= 9'd0;
+    end else begin
+      if (tone_first_word) begin
+        tone_count_gray[0] <= ~tone_number[0];
+      end
+      if (tone_end) begin
+        tone_count_gray[8:1] <= tone_next ^ (tone_next >> 1);
+      end
     end
   end
 

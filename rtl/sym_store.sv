@@ -3,6 +3,7 @@ module sym_store #(
   parameter int LANES = 8
 ) (
   input  logic             clk,
+  input  logic             core_rst_n,
   input  logic             rst_n,
   input  logic             scan_en,
   input  logic             en_q,
@@ -17,7 +18,7 @@ module sym_store #(
   input  logic             store_wen,
   input  logic [8:0]       store_addr,
   input  logic [31:0]      store_din,
-  input  logic [7:0]       tone_count_gray,
+  input  logic [8:0]       tone_count_gray,
   input  logic             mark_toggle,
   input  logic [7:0]       mark_count,
   output logic             ready,
@@ -29,13 +30,15 @@ module sym_store #(
 
   localparam logic [11:0] LAST_TONE = 12'd1535;
 
-  logic [7:0]        count_gray;
-  logic [7:0]        count;
+  logic [8:0]        count_gray;
+  logic [8:0]        half_count;
+  logic [7:0]        count;        // finished tones
+  logic [7:0]        begun;        // tones whose first word is written
   logic              toggle_sync;
   logic              mark_new;
-  logic [1:0]        settle_q;      // cycles since reset, until the toggle synchronizer holds real samples
+  logic [1:0]        settle_q;     // cycles since reset, until the toggle synchronizer holds real samples
   logic              toggle_seen_q;
-  logic              mark_fresh_q;       // a mark arrived that no symbol has taken yet
+  logic              mark_fresh_q; // a mark arrived that no symbol has taken yet
   logic [7:0]        base_q;
   logic              base_ok_q;    // base taken for the running symbol
   logic              base_seen_q;  // a base was taken since the last reset
@@ -76,30 +79,54 @@ module sym_store #(
   );
 
   // TONE COUNT
-  furth_sync #(.WIDTH(8)) u_count_sync (
+  furth_sync #(.WIDTH(9)) u_count_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (tone_count_gray),
     .q     (count_gray)
   );
 
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      half_count[i] = ^(count_gray >> i);
+    end
+  end
+
+  assign count = half_count[8:1];
+  assign begun = count + {7'd0, half_count[0]};
+
+  // MARK RECORD
+  // It is cleared by the chip reset and not by RESET.core, to keep a mark that arrives while the core is held.
   furth_sync u_mark_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (mark_toggle),
     .q     (toggle_sync)
   );
 
-  always_comb begin
-    for (int i = 0; i < 8; i++) begin
-      count[i] = ^(count_gray >> i);
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      settle_q <= 2'd0;
+      toggle_seen_q <= 1'b0;
+      mark_fresh_q <= 1'b0;
+    end else begin
+      toggle_seen_q <= toggle_sync;
+      if (toggle_sync != toggle_seen_q) begin
+        mark_fresh_q <= 1'b1;
+      end
+      if (settle_q != 2'd3) begin
+        settle_q <= settle_q + 2'd1;
+        mark_fresh_q <= 1'b0;
+      end else if (reset_sym || take_mark) begin
+        mark_fresh_q <= 1'b0;
+      end
     end
   end
 
   // BASE
   assign mark_new = mark_fresh_q;
   assign take_mark = active && !base_ok_q && !lost_q && !wait_q[13] && mark_new
-                  && (tone[0] == 12'd0) && (cycle == 4'd0);
+                  && (tone[0] == 12'd0) && (cycle == 4'd0) && !restart;
 
   // The DSP sends the next symbol's tone 0 up to its lead ahead of the strobe, so a symbol
   // whose own mark was lost must stop waiting long before that, or it takes the next one.
@@ -113,13 +140,9 @@ module sym_store #(
     end
   end
 
-  // A core reset leaves the receiver running, so whatever its toggle shows at reset release counts as used.
   // The mark count is stable around the toggle, so it is read directly once the toggle is through its synchronizer.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      settle_q <= 2'd0;
-      toggle_seen_q <= 1'b0;
-      mark_fresh_q <= 1'b0;
       base_q <= 8'd0;
       base_ok_q <= 1'b0;
       base_seen_q <= 1'b0;
@@ -127,15 +150,7 @@ module sym_store #(
       mark_set_q <= 1'b0;
     end else begin
       mark_set_q <= 1'b0;
-      toggle_seen_q <= toggle_sync;
-      if (toggle_sync != toggle_seen_q) begin
-        mark_fresh_q <= 1'b1;
-      end
-      if (settle_q != 2'd3) begin
-        settle_q <= settle_q + 2'd1;
-        mark_fresh_q <= 1'b0;
-      end else if (reset_sym) begin
-        mark_fresh_q <= 1'b0;
+      if (reset_sym) begin
         base_ok_q <= 1'b0;
         base_seen_q <= 1'b0;
         lost_q <= 1'b1;
@@ -143,7 +158,6 @@ module sym_store #(
         base_ok_q <= 1'b0;
         lost_q <= 1'b0;
       end else if (take_mark) begin
-        mark_fresh_q <= 1'b0;
         base_q <= mark_count;
         base_ok_q <= 1'b1;
         base_seen_q <= 1'b1;
@@ -170,7 +184,7 @@ module sym_store #(
 
   // FREE TRACKING
   assign oldest = base_q + (tone[3][11] ? 8'd0 : tone[3][7:0]);
-  assign oldest_lead = count - oldest;
+  assign oldest_lead = begun - oldest;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

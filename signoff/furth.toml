@@ -106,7 +106,7 @@ reason = "the board's symbol strobe, asynchronous to clk"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_ring_rx.slot_count_gray", "u_core.u_sym_rx.tone_count_gray"]
-reason = "Gray counts of finished ring slots and tones, one bit changing a step"
+reason = "Gray counts of half ring slots and half tones (begun and finished), one bit changing a step"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -189,10 +189,11 @@ module ring_tb;
     // Rebuilt from the Q pins of the store's counter flops, whose instances keep the register names;
     // -1 stands for an unknown count
     function automatic int ring_backlog();
-      logic [5:0] gray;
-      logic [5:0] count;
+      logic [6:0] gray;
+      logic [6:0] half_count;
       logic [5:0] read_count;
-      gray = {dut.\u_core.u_ring_store.u_count_sync.q[5]$_DFF_PN0_ .Q,
+      gray = {dut.\u_core.u_ring_store.u_count_sync.q[6]$_DFF_PN0_ .Q,
+              dut.\u_core.u_ring_store.u_count_sync.q[5]$_DFF_PN0_ .Q,
               dut.\u_core.u_ring_store.u_count_sync.q[4]$_DFF_PN0_ .Q,
               dut.\u_core.u_ring_store.u_count_sync.q[3]$_DFF_PN0_ .Q,
               dut.\u_core.u_ring_store.u_count_sync.q[2]$_DFF_PN0_ .Q,
@@ -204,9 +205,9 @@ module ring_tb;
                     dut.\u_core.u_ring_store.read_count_q[2]$_DFFE_PN0P_ .Q,
                     dut.\u_core.u_ring_store.read_count_q[1]$_DFFE_PN0P_ .Q,
                     dut.\u_core.u_ring_store.read_count_q[0]$_DFFE_PN0P_ .Q};
-      for (int i = 0; i < 6; i++) count[i] = ^(gray >> i);
+      for (int i = 0; i < 7; i++) half_count[i] = ^(gray >> i);
       if ($isunknown({gray, read_count})) return -1;
-      return int'(6'(count - read_count));
+      return int'(6'(half_count[6:1] - read_count));
     endfunction
 `else
     function automatic int ring_backlog();

@@ -1,6 +1,7 @@
 // Ring store against its copy with mutant 98, compared at every output the core reads.
 module mark_sync_miter (
   input logic        clk,
+  input logic        core_rst_n,
   input logic        rst_n,
   input logic        scan_en,
   input logic        en_q,
@@ -17,7 +18,7 @@ module mark_sync_miter (
   input logic        store_wen,
   input logic [8:0]  store_addr,
   input logic [31:0] store_din,
-  input logic [5:0]  slot_count_gray,
+  input logic [6:0]  slot_count_gray,
   input logic        mark_toggle,
   input logic [5:0]  mark_count,
   input logic [5:0]  mark_place
@@ -33,6 +34,7 @@ module mark_sync_miter (
 
   ring_store u_design (
     .clk             (clk),
+    .core_rst_n      (core_rst_n),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .en_q            (en_q),
@@ -61,6 +63,7 @@ module mark_sync_miter (
 
   ring_store_mutant u_mutant (
     .clk             (clk),
+    .core_rst_n      (core_rst_n),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .en_q            (en_q),
@@ -94,7 +97,7 @@ module mark_sync_miter (
 
   always_comb begin
     if (first_q) begin
-      assume (!rst_n);
+      assume (!core_rst_n && !rst_n);
     end
   end
 
