@@ -74,6 +74,14 @@ module coef_store #(
   logic [2:0]           target;
   logic                 target_clean;
   logic                 issue;
+  logic                 late_read;
+  logic                 held_q;           // read in the dropped cycle with reads of its bank in flight
+  logic [1:0]           stand_in_q;       // enabled edges for which spare_q stands in for the read register
+  logic                 recapture;
+  logic [5:0]           shift_load;
+  logic [63:0]          spare_q;
+  logic [1:0]           standing;
+  logic [63:0]          target_word;
   logic                 rdata_valid_q;
   logic [63:0]          rdata_q;
   logic [11:0]          previous_tone3;
@@ -168,10 +176,10 @@ module coef_store #(
 
     assign address_q[b] = bank_address_q;
 
-    // The read register also loads right after a command read, which is only issued once the bank holds no read in flight.
+    // The read register also loads for a command read (COMMAND SLOTS and DROPPED READS).
     furth_clock_gate u_read_gate (
       .clk         (clk),
-      .enable      ((en_q && bank_access[b]) || capture_q[b]),
+      .enable      ((en_q && bank_access[b]) || capture_q[b] || shift_load[b]),
       .test_enable (scan_en),
       .gated_clk   (read_clk[b])
     );
@@ -251,6 +259,10 @@ module coef_store #(
 
   // BANK SELECT
   // Tone pairs stop at 767, so bank 3 never occurs and shares the choice of bank 2.
+  function automatic logic [2:0] bank_number(input int column, input logic [1:0] bank);
+    return 3'(3 * column) + ((bank == 2'd3) ? 3'd2 : 3'(bank));
+  endfunction
+
   function automatic logic [63:0] bank_word(input logic [5:0][63:0] words, input int column,
                                             input logic [1:0] bank);
     case (bank)
@@ -260,8 +272,14 @@ module coef_store #(
     endcase
   endfunction
 
-  assign west_word = bank_word(word_q, WEST, e2_bank_q[WEST]);
-  assign east_word = bank_word(word_q, EAST, e2_bank_q[EAST]);
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      standing[c] = (stand_in_q != 2'd0) && (target == bank_number(c, e2_bank_q[c]));
+    end
+  end
+
+  assign west_word = standing[WEST] ? spare_q : bank_word(word_q, WEST, e2_bank_q[WEST]);
+  assign east_word = standing[EAST] ? spare_q : bank_word(word_q, EAST, e2_bank_q[EAST]);
 
   // COMMAND SLOTS
   // A bank is free next cycle when the pipeline will not access it; a command read also needs both of its stages empty.
@@ -282,12 +300,15 @@ module coef_store #(
   end
 
   assign target_clean = |(bank_clean_next & (6'd1 << target));
-  assign drop = pending_q && !issued_q && (wait_q >= 4'd12) && (write_q || target_clean);
+
+  // Below 8 lanes a read drops the enable without a clean cycle too (DROPPED READS).
+  assign drop = pending_q && !issued_q && (wait_q >= 4'd12) && (write_q || target_clean || LANES < 8);
+  assign late_read = drop && !write_q && !target_clean;
 
   always_comb begin
     for (int b = 0; b < 6; b++) begin
       select_d[b] = pending_q && !issued_q && (target == 3'(b))
-                 && !bank_busy_next[b] && (write_q || bank_clean_next[b]);
+                 && !bank_busy_next[b] && (write_q || bank_clean_next[b] || late_read);
     end
   end
 
@@ -301,8 +322,8 @@ module coef_store #(
       fetch_q <= 1'b0;
     end else begin
       select_q <= select_d;
-      capture_q <= select_q & {6{!write_q}};
-      fetch_q <= |capture_q;
+      capture_q <= select_q & {6{!write_q && !held_q}};
+      fetch_q <= |capture_q || recapture;
     end
   end
 
@@ -351,6 +372,42 @@ module coef_store #(
     end
   end
 
+  // DROPPED READS
+  // With LANES below 8 the east column can read one bank in every enabled cycle, and a read
+  // then takes the dropped cycle with reads of its bank in flight. The bank's pending word
+  // moves into the read register and the read register's word into spare_q, which stands in
+  // for the read register over the next two enabled edges. The command's word is captured
+  // from the bank at the first of them.
+  if (LANES < 8) begin : g_dropped_read
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_q <= 1'b0;
+        stand_in_q <= 2'd0;
+      end else begin
+        held_q <= late_read;
+        if (held_q) begin
+          stand_in_q <= 2'd2;
+        end else if (en_q && stand_in_q != 2'd0) begin
+          stand_in_q <= stand_in_q - 2'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (held_q || recapture) begin
+        spare_q <= target_word;
+      end
+    end
+  end else begin : g_clean_reads
+    assign held_q = 1'b0;
+    assign stand_in_q = 2'd0;
+    assign spare_q = '0;
+  end
+
+  assign recapture = en_q && (stand_in_q == 2'd2);
+  assign shift_load = {6{held_q || recapture}} & (6'd1 << target);
+  assign target_word = bank_word(word_q, int'(column_q), bank_q);
+
   // Clear writes the zero word, so the data register is cleared when a clear starts.
   always_ff @(posedge clk) begin
     if (cmd_valid) begin
@@ -368,11 +425,11 @@ module coef_store #(
 
   always_ff @(posedge clk) begin
     if (fetch_q) begin
-      rdata_q <= bank_word(word_q, int'(column_q), bank_q);
+      rdata_q <= target_word;
     end
   end
 
-  assign busy = pending_q || clear_q;
+  assign busy = pending_q || clear_q || (stand_in_q != 2'd0);
   assign clear_busy = clear_q;
   assign clear_hold = clear_q || (cmd_valid && cmd_op == OP_CLEAR);
   assign rdata_valid = rdata_valid_q;
@@ -382,6 +439,7 @@ module coef_store #(
   clear_idle: assert property (@(posedge clk) disable iff (!rst_n) !(clear_q && en_q));
   west_bank: assert property (@(posedge clk) disable iff (!rst_n) !(e0_read_q[WEST] && e0_bank_q[WEST] == 2'd3));
   east_bank: assert property (@(posedge clk) disable iff (!rst_n) !(e0_read_q[EAST] && e0_bank_q[EAST] == 2'd3));
+  held_idle: assert property (@(posedge clk) disable iff (!rst_n) !(held_q && en_q));
   command_slot: assert property (@(posedge clk) disable iff (!rst_n) (select_q & bank_hit & {6{en_q}}) == '0);
 
 endmodule
