@@ -21,8 +21,8 @@ module rx_stop_tb;
   int writes = 0;
   int stops = 0;
 
-  function automatic logic [7:0] gray(input int count);
-    logic [7:0] value = 8'(count);
+  function automatic logic [8:0] gray(input int count);
+    logic [8:0] value = 9'(count);
     return value ^ (value >> 1);
   endfunction
 
@@ -39,7 +39,8 @@ module rx_stop_tb;
   wire ring_store_clk, ring_store_men, ring_store_wen, ring_mark_toggle;
   wire [8:0] ring_store_addr;
   wire [31:0] ring_store_din;
-  wire [5:0] ring_count_gray, ring_mark_count, ring_mark_place;
+  wire [6:0] ring_count_gray;
+  wire [5:0] ring_mark_count, ring_mark_place;
 
   ring_rx u_ring_rx (
     .ring_in_clk     (ring_clk),
@@ -62,9 +63,11 @@ module rx_stop_tb;
   int ring_beat = NONE;        // last beat taken, NONE between slots
   bit ring_marked = 1'b0;
   int ring_slots = 0;          // finished since reset
+  bit ring_begun = 1'b0;       // beat 0 written, beat 11 not yet
   int ring_mark_slot = NONE;
   logic ring_toggle;
   bit ring_held = 1'b0;        // clock stopped
+  realtime ring_fall = 0.0;    // last falling edge
   write_t ring_writes[$];
 
   // Returns the beat index taken, or NONE for a dropped beat.
@@ -77,7 +80,10 @@ module rx_stop_tb;
       beat = 1;
     else
       beat = frame ? 0 : ring_beat + 1;
-    if (beat == 0) ring_marked = 1'b0;
+    if (beat == 0) begin
+      ring_marked = 1'b0;
+      ring_begun = 1'b1;
+    end
     if (beat == 1) ring_marked = frame;
 
     ring_writes.push_back('{9'(BEATS * (ring_slots % PLACES) + beat), {7'b0, frame, data}});
@@ -88,16 +94,23 @@ module rx_stop_tb;
         ring_mark_slot = ring_slots;
       end
       ring_slots++;
+      ring_begun = 1'b0;
       ring_beat = NONE;
     end
     return beat;
   endfunction
 
   function automatic void ring_check(input string when);
+    int half = 2 * ring_slots + ring_begun;
+
     if (ring_writes.size() != 0)
       fail($sformatf("ring word %0d not written %s", ring_writes[0].addr, when));
-    if (ring_count_gray !== 6'(gray(ring_slots % 64)))
-      fail($sformatf("ring slot_count_gray %h %s, expected %h", ring_count_gray, when, 6'(gray(ring_slots % 64))));
+    if (^ring_count_gray !== ring_begun)
+      fail($sformatf("ring slot_count_gray %h %s is %s", ring_count_gray, when,
+                     ring_begun ? "even inside a slot" : "odd between slots"));
+    if (ring_count_gray !== 7'(gray(half % 128)))
+      fail($sformatf("ring slot_count_gray %h %s, expected %h (half slot %0d)", ring_count_gray, when,
+                     7'(gray(half % 128)), half));
     if (ring_mark_toggle !== ring_toggle)
       fail($sformatf("ring mark_toggle %b %s, expected %b", ring_mark_toggle, when, ring_toggle));
     if (ring_mark_slot != NONE
@@ -126,6 +139,12 @@ module rx_stop_tb;
            ring_mark_toggle, ring_mark_count, ring_mark_place)
     if (ring_held) fail($sformatf("ring outputs changed at %0.3f ns with the clock stopped", $realtime));
 
+  // The sender sets ring_fall before it lowers the clock, so this sees the edge of the same time step.
+  always @(ring_count_gray, ring_mark_toggle, ring_mark_count, ring_mark_place)
+    if (ring_rst_n === 1'b1 && (ring_clk !== 1'b0 || $realtime - ring_fall >= SETTLE))
+      fail($sformatf("ring count or mark changed at %0.3f ns with the clock %b, %0.3f ns after its falling edge",
+                     $realtime, ring_clk, $realtime - ring_fall));
+
   // RING SENDER
   // Data and frame change a quarter period before each rising edge, the sender's
   // three quarters after the previous one.
@@ -138,7 +157,8 @@ module rx_stop_tb;
     ring_data = data;
     ring_frame = frame;
     #(PERIOD / 4) ring_clk = 1'b1;
-    #(PERIOD / 2) ring_clk = 1'b0;
+    #(PERIOD / 2) ring_fall = $realtime;
+    ring_clk = 1'b0;
     #(SETTLE) ring_check(when);
     #(PERIOD / 4 - SETTLE);
   endtask
@@ -176,7 +196,8 @@ module rx_stop_tb;
   endtask
 
   // RING RUN
-  // Past 42 slots the places wrap, past 64 the count.
+  // Past 42 slots the places wrap, past 64 the count. A restart leaves the count
+  // odd, so the new beat 0 must not step it again.
   task automatic ring_run();
     string when;
 
@@ -189,6 +210,7 @@ module rx_stop_tb;
 
     ring_slot(.mark(1'b0), .stop(0));
     ring_slot(.mark(1'b0), .stop(5), .restart(6));
+    ring_slot(.mark(1'b0), .stop(6), .restart(6));
     ring_slot(.mark(1'b0), .stop(17), .restart(6));
 
     repeat (2) ring_send(24'($urandom), 1'b0, when);
@@ -210,7 +232,8 @@ module rx_stop_tb;
   wire sym_store_clk, sym_store_men, sym_store_wen, sym_mark_toggle;
   wire [8:0] sym_store_addr;
   wire [31:0] sym_store_din;
-  wire [7:0] sym_count_gray, sym_mark_count;
+  wire [8:0] sym_count_gray;
+  wire [7:0] sym_mark_count;
 
   sym_rx u_sym_rx (
     .sym_in_clk      (sym_clk),
@@ -232,10 +255,12 @@ module rx_stop_tb;
   int sym_beat = NONE;
   bit sym_marked = 1'b0;
   int sym_tones = 0;
+  bit sym_begun = 1'b0;        // first word written, beat 11 not yet
   int sym_mark_tone = NONE;
   logic sym_toggle;
   logic [31:0] sym_word;       // beats packed so far
   bit sym_held = 1'b0;
+  realtime sym_fall = 0.0;
   write_t sym_writes[$];
 
   function automatic int sym_model(input logic [7:0] data, input logic frame);
@@ -252,6 +277,7 @@ module rx_stop_tb;
 
     sym_word[8 * (beat % 4) +: 8] = data;
     if (beat % 4 == 3) sym_writes.push_back('{9'(4 * (sym_tones % 128) + beat / 4), sym_word});
+    if (beat == 3) sym_begun = 1'b1;
     sym_beat = beat;
     if (beat == BEATS - 1) begin
       if (sym_marked) begin
@@ -259,16 +285,23 @@ module rx_stop_tb;
         sym_mark_tone = sym_tones;
       end
       sym_tones++;
+      sym_begun = 1'b0;
       sym_beat = NONE;
     end
     return beat;
   endfunction
 
   function automatic void sym_check(input string when);
+    int half = 2 * sym_tones + sym_begun;
+
     if (sym_writes.size() != 0)
       fail($sformatf("symbol word %0d not written %s", sym_writes[0].addr, when));
-    if (sym_count_gray !== gray(sym_tones % 256))
-      fail($sformatf("symbol tone_count_gray %h %s, expected %h", sym_count_gray, when, gray(sym_tones % 256)));
+    if (^sym_count_gray !== sym_begun)
+      fail($sformatf("symbol tone_count_gray %h %s is %s", sym_count_gray, when,
+                     sym_begun ? "even after the tone's first word" : "odd with no tone begun"));
+    if (sym_count_gray !== gray(half % 512))
+      fail($sformatf("symbol tone_count_gray %h %s, expected %h (half tone %0d)", sym_count_gray, when,
+                     gray(half % 512), half));
     if (sym_mark_toggle !== sym_toggle)
       fail($sformatf("symbol mark_toggle %b %s, expected %b", sym_mark_toggle, when, sym_toggle));
     if (sym_mark_tone != NONE && sym_mark_count !== 8'(sym_mark_tone % 256))
@@ -295,6 +328,11 @@ module rx_stop_tb;
            sym_mark_toggle, sym_mark_count)
     if (sym_held) fail($sformatf("symbol outputs changed at %0.3f ns with the clock stopped", $realtime));
 
+  always @(sym_count_gray, sym_mark_toggle, sym_mark_count)
+    if (sym_rst_n === 1'b1 && (sym_clk !== 1'b0 || $realtime - sym_fall >= SETTLE))
+      fail($sformatf("symbol count or mark changed at %0.3f ns with the clock %b, %0.3f ns after its falling edge",
+                     $realtime, sym_clk, $realtime - sym_fall));
+
   // SYMBOL SENDER
   task automatic sym_send(input logic [7:0] data, input logic frame, output string when);
     int tone = sym_tones;
@@ -305,7 +343,8 @@ module rx_stop_tb;
     sym_data = data;
     sym_frame = frame;
     #(PERIOD / 4) sym_clk = 1'b1;
-    #(PERIOD / 2) sym_clk = 1'b0;
+    #(PERIOD / 2) sym_fall = $realtime;
+    sym_clk = 1'b0;
     #(SETTLE) sym_check(when);
     #(PERIOD / 4 - SETTLE);
   endtask
@@ -341,7 +380,8 @@ module rx_stop_tb;
   endtask
 
   // SYMBOL RUN
-  // Past 128 tones the store words wrap, past 256 the count.
+  // Past 128 tones the store words wrap, past 256 the count. A restart on beat 3
+  // writes no word and leaves the count even, and one after beat 3 leaves it odd.
   task automatic sym_run();
     string when;
 
@@ -354,8 +394,11 @@ module rx_stop_tb;
 
     sym_tone(.mark(1'b0), .stop(0));
     sym_tone(.mark(1'b0), .stop(5), .restart(6));
+    sym_tone(.mark(1'b0), .stop(9), .restart(6));
     sym_tone(.mark(1'b0), .stop(17), .restart(6));
+    sym_tone(.mark(1'b0), .stop(2));
     sym_tone(.mark(1'b0), .stop(3));
+    sym_tone(.mark(1'b0), .stop(3), .restart(3));
 
     repeat (2) sym_send(8'($urandom), 1'b0, when);
     sym_tone(.mark(1'b1), .stop(11));
