@@ -169,3 +169,18 @@ sim-rx-mutant-22:
 	@grep -qx '$(RX_DIR)/mutant_22/furth_store_clock.sv' $(RX_DIR)/rx_stop_mutant_22.f && ! grep -qx 'rtl/furth_store_clock.sv' $(RX_DIR)/rx_stop_mutant_22.f \
 	    || { echo "rx_stop_mutant_22.f does not take the mutated furth_store_clock.sv alone"; exit 1; }
 	$(call checks_run,$(RX_DIR)/rx_stop_mutant_22.log,RX,fail,$(RX_POPPY) -f $(RX_DIR)/rx_stop_mutant_22.f)
+
+# FAULTS
+# make sim-faults   the fault cases of tests/faults, each of which fails on release 1.4's RTL
+# The bench hands its LANES to the chip, so -G sets it. coef_read_lanes6 runs with 6 and
+# refuses any other value, and the rest run with the build's 8.
+FAULTS_DIR := $(BUILD)/faults
+FAULTS_RUNS := core_reset_mark coef_read_lanes6 sym_overflow ring_overflow
+FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(SIM_SEED) --threads $(THREADS) \
+    -G LANES=$$([ $$run = coef_read_lanes6 ] && echo 6 || echo 8)
+
+.PHONY: sim-faults
+
+sim-faults:
+	$(call sim_list,$(FAULTS_DIR)/faults_tb.f,$(SIM_CELLS_POPPY),tests/faults/faults_tb.sv)
+	$(call sim_runs,$(FAULTS_DIR),$(FAULTS_POPPY),$(FAULTS_RUNS))
