@@ -184,3 +184,18 @@ FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(S
 sim-faults:
 	$(call sim_list,$(FAULTS_DIR)/faults_tb.f,$(SIM_CELLS_POPPY),tests/faults/faults_tb.sv)
 	$(call sim_runs,$(FAULTS_DIR),$(FAULTS_POPPY),$(FAULTS_RUNS))
+
+# make sim-faults-release-1.4   the same cases on release 1.4's RTL, every one of which must fail in the bench
+FAULTS_OLD_DIR = $(BUILD)/faults_release_1_4
+FAULTS_OLD_COMMIT ?= 38975d9
+
+.PHONY: sim-faults-release-1.4
+
+sim-faults-release-1.4:
+	@rm -rf $(FAULTS_OLD_DIR) && mkdir -p $(FAULTS_OLD_DIR) && git archive $(FAULTS_OLD_COMMIT) rtl | tar -x -C $(FAULTS_OLD_DIR)
+	@$(MAKE) --no-print-directory sim-faults SIM_RTL_DIR=$(FAULTS_OLD_DIR)/rtl FAULTS_DIR=$(FAULTS_OLD_DIR)/runs \
+	    > $(FAULTS_OLD_DIR)/runs.log 2>&1; grep -v '^make.*\*\*\*' $(FAULTS_OLD_DIR)/runs.log; \
+	  for run in $(FAULTS_RUNS); do \
+	    grep -q "^FAIL  $$run .*BENCH FAIL $$run" $(FAULTS_OLD_DIR)/runs.log \
+	      || { echo "$$run did not fail in the bench on release 1.4's RTL"; exit 1; }; \
+	  done; echo "every case fails on release 1.4's RTL, as it must"
