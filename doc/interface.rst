@@ -127,11 +127,13 @@ beats). A receiver drops beats until frame is high, which it takes as beat
 0. Frame high on beat 1 marks slot 0 or tone 0; frame high on beats 2 to
 11 restarts the unit at beat 0.
 
-The DSP may send tone ``t`` as early as it likes within the store's reach
-(the lead plus ``3D+1`` tones within 128). The chip starts slot ``s`` only
-after the last beat of tone ``s`` has been captured and synchronized, so a
-tone that ends in the cycle before its slot would start is used, at the
-cost of a stall of the synchronizer's two cycles.
+The DSP may send tone ``t`` as early as it likes within the store's reach:
+tone ``t`` may start once slot ``t+3D-128``, the last slot to read tone
+``t-128``, has ended. The chip starts slot ``s`` only after the last beat
+of tone ``s`` has been captured and synchronized, so a tone whose last
+pulse ends in cycle ``E`` starts its slot in cycle ``E+4`` at the
+earliest (two synchronizer stages and the arrival register), a stall of
+three cycles when it ends in the cycle before its slot would start.
 
 SPI
 ---
@@ -168,11 +170,13 @@ rises (fast and slow corner, the ECO stage's timing report on release
 ``spi_cs_n`` is low leaves that transaction's bit count wrong, so the
 master raises ``spi_cs_n`` before it uses SPI after a reset.
 
-A transaction starts with ``spi_cs_n`` falling and a command byte
+``spi_cs_n`` must stay high for at least half an ``spi_sclk`` period
+between transactions. A transaction starts with ``spi_cs_n`` falling and a command byte
 ``{rw, address[6:0]}``, with ``rw`` = 1 for a read. A write continues
 with 16-bit words for ``address``, ``address+1`` and so on. A read
 continues with one dummy byte, in which ``spi_miso`` is low, and then the
-16-bit words of ``address``, ``address+1`` and so on. A write takes
+16-bit words of ``address``, ``address+1`` and so on. Past 0x7F the
+address wraps to 0x00. A write takes
 effect in ``clk`` within eight ``clk`` cycles of the word's last rising
 edge. A read word is sampled from the register in the dummy byte or in
 the word before it. Raising ``spi_cs_n`` ends the transaction; a partial
@@ -196,11 +200,11 @@ addr     name        type  fields
                            [6] overrun; RO: [8] coef_busy, [9] clear_busy,
                            [10] symbol_active
 0x04     COEF_ADDR   RW    [13] column (0 west, 1 east), [12:3] tone pair p,
-                           [2:1] own line j, [0] block bit
-0x05     COEF_DATA0  RW    word bits 15:0
-0x06     COEF_DATA1  RW    word bits 31:16
-0x07     COEF_DATA2  RW    word bits 47:32
-0x08     COEF_DATA3  RW    word bits 63:48
+                           [2:1] own line j, [0] block bit (reset 0)
+0x05     COEF_DATA0  RW    word bits 15:0 (reset 0)
+0x06     COEF_DATA1  RW    word bits 31:16 (reset 0)
+0x07     COEF_DATA2  RW    word bits 47:32 (reset 0)
+0x08     COEF_DATA3  RW    word bits 63:48 (reset 0)
 0x09     COEF_CMD    WO    [0] write, [1] read, [2] clear all; reads as zero
 0x0A     SYMBOLS     RO    symbols started since reset, mod 2^16
 =======  ==========  ====  ===========================================================

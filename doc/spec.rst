@@ -122,7 +122,8 @@ LANES = 7 uses the LANES = 6 table and leaves lane 6 idle, since no
 schedule of seven lanes fits fewer than three phases with one word per
 column a cycle. A lane always sees the east broadcast symbol when it reads
 the east column. With LANES = 6 or 7 a bank has idle cycles only when its
-column reads another bank, so a coefficient write can wait (see Enable).
+column reads another bank, so a coefficient command can wait for the
+dropped cycle (see Enable).
 
 Number formats
 --------------
@@ -242,8 +243,15 @@ scheduler drop the enable for one cycle, in which it is carried out.
 
 A write lands in one cycle. Reads of that word before it get the old
 value, and reads after it the new one. A command read replaces the bank's
-output, so it takes only a cycle in which the bank holds no pipeline read
-that its read register has not yet loaded. Since both tones of a pair and
+output, so in an idle cycle it takes only one in which the bank holds no
+pipeline read that its read register has not yet loaded. With LANES = 6
+or 7 the east column can read a bank in every cycle, so such a cycle may
+never come. The read is then carried out in the dropped cycle all the
+same: the bank's pending word is loaded into its read register there, the
+word that register held moves to a spare register that stands in for it
+at the next two enabled edges, and the command's word reaches COEF_DATA
+after the next enabled cycle. The lanes get every coefficient at the same
+edge as without the command. Since both tones of a pair and
 all four stages read the same words at different slots, firmware that
 wants a tone pair to change between two symbols writes it after the pair's
 last use in one symbol (its g3, slot ``2p+1+3D``) and before its first use
@@ -271,18 +279,29 @@ frame low where beat 0 is due drops the beat. Four beats pack to one
 32-bit word (the first beat in bits 7:0), written to port A of the symbol
 store on the falling edge of the pulse that brought the fourth beat. Tone
 ``n`` (counted mod 256 from the receiver's reset) uses store words
-``{n[6:0], w}`` with ``w`` = 0, 1, 2; word 3 is not used. On the falling
-edge of beat 11 the Gray-coded tone count steps. When the finished tone
-carried the tone-0 mark, the receiver records its count and toggles its
-mark flag.
+``{n[6:0], w}`` with ``w`` = 0, 1, 2; word 3 is not used. The receiver
+counts half tones mod 512 in Gray code. The count steps on the falling
+edge that writes a tone's first word (beat 3) and again on the falling
+edge of beat 11, so it is odd while a tone is being stored, and half of it
+is the number of finished tones. A tone restarted by frame leaves it
+odd, so its first word does not step it again. When the finished tone carried the tone-0
+mark, the receiver records its tone number and toggles its mark flag.
 
 The core (``sym_store``) synchronizes the count and the mark toggle. At
 slot 0 of a symbol the scheduler waits for a tone-0 mark that it has not
-used yet, and takes that tone's count as the symbol's base. When the base
-is not the previous symbol's base plus 1,536 (mod 256), STATUS.sym_mark
-is set; the first symbol after a reset of the core or of the symbol
-receiver sets nothing. Tone ``t`` of the symbol is store tone
+used yet, and takes that tone's number as the symbol's base. When more
+than one unused mark has arrived, the symbol takes the latest. When the
+base is not the previous symbol's base plus 1,536 (mod 256),
+STATUS.sym_mark is set. The first symbol after a reset of the core or of
+the symbol receiver sets nothing, and neither does the symbol during
+which a receiver reset begins. Tone ``t`` of the symbol is store tone
 ``base+t``.
+
+The record of unused marks and the toggle's synchronizer are reset by
+``rst_n`` alone, like the receiver. A mark that arrives while RESET.core
+holds the core is therefore kept for the next symbol. A reset of the
+symbol receiver drops every unused mark, and a symbol that takes a mark
+uses it up.
 
 A symbol waits for its mark for 8,192 cycles after its strobe at most.
 If the mark was lost, the symbol takes none after that, sets
@@ -301,10 +320,19 @@ scheduler starts slot ``s`` only when the synchronized count shows tone
 tones ``s``, ``s-D``, ``s-2D`` and ``s-3D`` that are valid, 12 reads at
 most, into staging registers that drive the broadcast.
 
-A tone is free once slot ``t+3D`` has read it. STATUS.sym_overflow is set
-when the synchronized count runs more than 128 tones ahead of the oldest
-tone not yet free, which means the DSP has overwritten a tone still in
-use.
+A tone is free once slot ``t+3D`` has read it, and tone ``t`` is written
+over tone ``t-128``, so tone ``t`` may start once slot ``t+3D-128``, the
+last slot to read tone ``t-128``, has ended. STATUS.sym_overflow is set when the number of tones
+begun (the synchronized half count, rounded up) runs more than 128 ahead
+of the oldest tone not yet free, so a tone has begun while the tone 128
+before it was still to be read. A DSP that starts each tone ``t`` after
+slot ``t+3D-128`` has ended never sets it. The count reaches the core two
+to three cycles late, so a tone whose first word is written in the last
+cycles of that slot, after the slot has read that word, can go unflagged;
+it overwrites nothing still in use. The flag is judged only in a symbol
+that has taken its tone-0 mark, and not at all after a reset of the core
+or of the symbol receiver until the first symbol after it has taken its
+mark.
 
 Ring link and store
 -------------------
@@ -319,10 +347,12 @@ with frame low before ring slot 0 of every symbol.
 The receiver (``ring_rx``) follows the same framing rules. Each beat is
 one store word, ``{7'b0, frame, data[23:0]}``, written on the falling edge
 of its own pulse at word ``12i+b``, where ``i`` (0 to 41) is the slot's
-place in the store. The receiver counts finished slots mod 64 in Gray code
+place in the store. The receiver counts half slots mod 128 in Gray code
 and keeps ``i`` beside the count. The Gray count steps on the falling edge
-of beat 11; ``i`` and the binary count step on the next rising edge
-(Receivers). A finished slot that carried the slot-0 mark records count and place
+that writes a slot's beat 0 and again on that of beat 11, so it is odd
+while a slot is being stored, and half of it is the number of finished
+slots. A restarted slot leaves it odd. ``i`` and the binary slot number step on the rising edge after
+beat 11 (Receivers). A finished slot that carried the slot-0 mark records count and place
 and toggles the mark flag.
 
 The core (``ring_store``) reads the beats of ring slot ``s-D`` for slot
@@ -331,14 +361,28 @@ complete at the start of slot ``s``. The reads trail the slot start by a
 fixed number of enabled cycles, so the read side keeps the place of each
 checked slot until its reads are done. At slot ``D`` of a symbol the
 scheduler waits for an unused slot-0 mark and moves its read pointer to
-the marked slot; a move other than to the next unread slot sets
-STATUS.ring_mark, except in the first symbol after a reset. A slot-0 mark
+the marked slot. When more than one unused mark has arrived, it takes the
+latest. A move other than to the next unread slot sets STATUS.ring_mark,
+except in the first symbol after a reset of the core or of the ring
+receiver and in the symbol during which a ring receiver reset begins, as
+for sym_mark. The mark record is reset by ``rst_n`` alone, as on the
+symbol link, and a reset of the ring receiver drops every unused mark. A slot-0 mark
 that is still unused at the synchronized strobe is dropped then. It
 belongs to a symbol that never reached slot ``D``, because the upstream
 chip sends slot 0 only after the same strobe, and at small ``D`` it could
 otherwise realign the new symbol before that symbol's own mark arrives.
-STATUS.ring_overflow is set when the synchronized count runs more than 42
-slots ahead of the read pointer.
+STATUS.ring_overflow is set when the number of slots begun (the
+synchronized half count, rounded up) runs more than 42 ahead of the
+oldest ring slot still in use. That is the slot under the read pointer,
+or, in cycles 0 to 3 after a consuming slot, the slot whose beats 8 to 11
+are still being read. A ring slot ``k`` has then begun before ring slot
+``k-42`` was read out. An upstream chip that starts each ring slot ``k``
+after this chip has read the last beats of ring slot ``k-42`` (in cycle 3
+of its slot ``k-41+D``) never sets it. A slot begun up to three cycles
+before that can go unflagged, because the count reaches the core that
+late; its beats reach the places in use only after they are read. The
+flag is not judged after a reset of the core or of the ring receiver
+until the first symbol after it has taken its slot-0 mark.
 
 Transmitters
 ------------
@@ -511,8 +555,9 @@ structure:
   steps on the next rising edge, which after a unit's last beat is the
   next unit's first.
 - The Gray count and the mark (toggle, held count and, on the ring, held
-  place) are falling-edge registers. They step on the falling edge of the
-  last beat's pulse, the edge that writes that beat, take their inputs
+  place) are falling-edge registers. The count steps on the falling edge
+  that writes a unit's first word and on that of its last beat, the mark
+  on the latter, each on the edge that writes the word. They take their inputs
   from rising-edge registers in the high half, and only the core's
   synchronizers read them.
 - No path runs from a falling-edge register to a rising-edge one in either
@@ -520,8 +565,8 @@ structure:
   the store inputs and the count and mark.
 
 At the pins nothing changes: a beat is written on the falling edge of its
-pulse and a unit is counted on the falling edge of its last beat, as in
-release 1.3, and the locked testbench passes unchanged. The symbol
+pulse and a unit is counted as finished on the falling edge of its last
+beat, and the locked testbench passes unchanged. The symbol
 receiver keeps the first three beats of a word in ``word_low`` and takes
 the fourth from the port registers. The ring receiver keeps the slot's
 first store word beside its place, so the address is one addition.
@@ -758,6 +803,10 @@ The scheduler clears ``en_q`` for the next cycle when:
 - the next cycle starts slot ``s`` (``D`` up to ``1535+3D``) and ring slot
   ``s-D`` has not arrived, or it is slot ``D`` and no unused slot-0 mark
   has arrived;
+- the next cycle is one of the three at the start of slot ``D`` in which
+  the ring store takes the slot-0 mark, in every symbol and however long
+  before the mark arrived, because the store takes the mark only in the
+  first cycle of slot ``D`` and shows the slot as ready two cycles later;
 - a coefficient command has waited 12 enabled cycles (one cycle);
 - no symbol is active and the pipeline has drained.
 
@@ -787,14 +836,20 @@ The ring has no back-pressure. When one chip stalls, the three others run
 on by up to ``D``, ``2D`` and ``3D`` slots before they stall for lack of
 ring slots, and the stalled chip's ring store must take what the others
 sent meanwhile, about ``4D`` slots. The 42-slot store gives ``D`` at most
-10. A ring slot needs four hops of about 2.5 slots (the pipeline, the
+10. Ring slot ``k`` may start once the chip has read the last beats of
+ring slot ``k-42`` (in cycle 3 of its slot ``k-41+D``), so the slot being
+received and the slot whose last beats are still being read count among
+the 42. A ring slot needs four hops of about 2.5 slots (the pipeline, the
 link, the receiver's synchronizer and the store) to come round, so ``D``
 below 3 stalls every slot.
 
 The symbol store must hold tone ``s-3D`` while tone ``s`` and the DSP's
 lead arrive. A DSP that pauses stalls its own chip and, within ``3D``
-slots, the whole ring, while the other DSPs keep sending. With a lead of
-``L`` tones, the longest pause that no other store overflows is ``P =
+slots, the whole ring, while the other DSPs keep sending. The store's 128
+places count the tone being received: tone ``t`` may start once slot
+``t+3D-128``, the last slot to read tone ``t-128``, has ended. With a lead
+of ``L`` tones (the DSP starts tone ``s+L`` when slot ``s`` starts), the
+longest pause that no other store overflows is ``P =
 128 - (3D+1) - L`` tones. For a lead of two tones:
 
 =====  ======================
@@ -844,15 +899,21 @@ core           Scheduler, stores' read sides, lanes, merge and
                transmitters in ``clk`` are held. The register file,
                STATUS and the receivers are not. A symbol in flight ends
                with no further beats, and coefficient commands are
-               refused (STATUS.coef_refused). After release the next
-               strobe starts a symbol, which realigns at its marks.
+               refused (STATUS.coef_refused). A clear in progress ends,
+               and the words that it has not reached keep their
+               contents. A command not yet carried out is dropped.
+               Marks that arrive meanwhile are kept. After release the
+               next strobe starts a symbol, which realigns at its marks.
 ring receiver  ``ring_rx`` is held through its synchronizer and drops
                every beat, and the ring store's read side is emptied
                with it. The current symbol stalls at its next ring slot
                and is ended by the next strobe (STATUS.overrun). The
                receiver starts again at the first frame after its
                synchronizer has released, which needs two pulses.
-sym receiver   The same for ``sym_rx`` and the symbol store.
+sym receiver   The same for ``sym_rx`` and the symbol store: the
+               current symbol stalls at its next tone, and a symbol
+               that needs no further tone (slots 1536 to ``1535+3D``)
+               finishes.
 =============  ==========================================================
 
 ``spi_cs_n`` high holds the SPI shift logic in reset, so the first bit of

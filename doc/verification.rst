@@ -284,8 +284,8 @@ the RTL paths:
 - The coefficient banks are preloaded with ``$readmemh`` into
   ``dut.\u_core.u_coef.u_coef_<bank>.u_macro .i_SRAM_1P_behavioral_bm_bist.memory``.
 - The ring store's backlog at each strobe is rebuilt from the Q pins of
-  the 12 counter flops, ``u_core.u_ring_store.u_count_sync.q[5:0]``
-  (Gray code, decoded as the RTL does) and
+  the 13 counter flops, ``u_core.u_ring_store.u_count_sync.q[6:0]``
+  (Gray code of half slots, decoded as the RTL does) and
   ``u_core.u_ring_store.read_count_q[5:0]``. It must be 0 at every strobe;
   an unknown bit fails as an unknown count.
 
