@@ -140,7 +140,7 @@ reason = "a register value held in clk from the done toggle on, loaded into the 
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_ring_rx.beat_count[3]", "u_core.u_spi.u_shift.shift_out[15]", "u_core.u_sym_rx.pin_data[7]"]
+from = ["u_core.u_ring_rx.count_addr[3]", "u_core.u_spi.u_shift.bit_count[0]", "u_core.u_sym_rx.beat_count[3]"]
 to = ["scan_out"]
 reason = "the last flop of scan chains 1, 0 and 2 drives its scan_out pin with nothing between; in func the pin shows that functional register, which only the tester reads, and only in shift (the functional constraints' setup false path to scan_out), so nothing samples it across the clocks"
 
