@@ -675,11 +675,26 @@ written from the specification. Its point is the clock stopped right after
 a unit's last beat: the beat must be written and counted in its own pulse,
 and nothing may change during a 20-period stop. It also stops after other
 beats, restarts a unit, drops stray beats, marks the last unit before a
-stop and wraps the ring's 42 places and both counts. On the RTL of release
-1.4 it passed: 72 ring slots, 262 tones, 1,667 store writes, 19 stops.
-``make sim-rx-bad`` runs it on a copy of ``ring_rx`` whose slot count steps
-on the rising edge, which leaves a stop after beat 11 uncounted, and must
-end in ``RX FAIL``; it does, at slot 0 beat 11.
+stop and wraps the ring's 42 places and both counts. Since release 1.5 the
+counts count half units, and the test checks that a count is odd exactly
+while a unit is stored. On the RTL of commit 4f4af07 it passed: 72 ring
+slots, 262 tones, 1,674 store writes, 23 stops; release 1.4's receivers
+fail it at their first slot. ``make sim-rx-bad`` runs it on a copy of
+``ring_rx`` whose slot count steps on the rising edge and must end in
+``RX FAIL``; it does, at slot 0 beat 0.
+
+Fault bench
+-----------
+
+``make sim-faults`` runs ``tests/faults/faults_tb.sv`` (tests/faults/README.rst),
+one chip seen only at its pins and over SPI, on the four faults that
+release 1.5 mends: a symbol whose tone-0 mark came while RESET.core was
+set, a command read of an east bank in use with LANES = 6, and the two
+overflow flags, each with a control inside the store's reach that must
+leave STATUS clear and the outputs exact. ``make
+sim-faults-release-1.4`` runs the same cases on release 1.4's RTL, taken
+from git, and passes only when every case fails there in the bench. Both
+run in ``make ci`` and ``make signoff``.
 
 Link edges table
 ----------------
