@@ -35,6 +35,8 @@ help:
 	@echo "make miso-x            four-state test of spi_miso"
 	@echo "make miter-98          ring store against mutant 98 (u_mark_sync inverted), formal proof"
 	@echo "make miter-98-visible  the same miter without the settle cycles, which must fail"
+	@echo "make miter-107         ring receiver against mutant 107 (slot_begin on every beat), formal proof"
+	@echo "make miter-107-visible the same miter against slot_begin on beat 1, which must fail"
 	@echo "make final             routed layout, ECO stage included"
 	@echo "make gds               sealed and filled GDS of the final layout"
 	@echo "make signoff           everything to GDS, the whole sign-off and the own checks"
@@ -73,7 +75,7 @@ ci: model-check signoff-function check-floorplan
 	$(MAKE) scan-shift scan-shift-broken scan-shift-inputs-bad check-scan-resets check-scan-resets-bad scan-shift-resets-broken
 	$(MAKE) sim-rx sim-rx-bad sim-rx-mutant-22 sim-faults sim-faults-release-1.4 link-edges-check link-edges-bad
 	$(MAKE) reset-x reset-x-broken miso-x miso-x-broken
-	$(MAKE) miter-98 miter-98-visible
+	$(MAKE) miter-98 miter-98-visible miter-107 miter-107-visible
 
 # WHOLE SIGN-OFF
 # Every step runs even when an earlier one fails, and the summary names the failures.
@@ -90,6 +92,7 @@ SIGNOFF_STEPS = \
   "reset-x:$(MAKE) reset-x reset-x-broken" \
   "miso-x:$(MAKE) miso-x miso-x-broken" \
   "miter-98:$(MAKE) miter-98 miter-98-visible" \
+  "miter-107:$(MAKE) miter-107 miter-107-visible" \
   "signal-layers:$(MAKE) check-signal-layers check-signal-layers-bad" \
   "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(SIGNOFF_OUT)" \
   "port-clocks:$(MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
@@ -255,4 +258,48 @@ miter-98-visible:
 	    echo "miter-98-visible PASS: counterexample in step $$step as expected ($$seconds s, $(MITER_OUT)/visible/mark_sync_miter/engine_0/trace.vcd)"; \
 	  else \
 	    echo "miter-98-visible FAIL: no counterexample, sby exit $$code, status '$$status' ($$seconds s, $(MITER_OUT)/visible/sby.log)"; exit 1; \
+	  fi
+
+# SLOT BEGIN MITER
+# Mutant 107 ties the beat index test in the ring receiver's slot_begin to 1,
+# so the low bit of slot_count_gray reloads on every beat written. Make copies
+# rtl/ring_rx.sv and edits the copy, each edit matching exactly once. Both
+# edges of ring_in_clk are modelled, and the kit cells are replaced by their
+# logic. The visible case moves slot_begin to beat 1, which delays that bit
+# by one beat, so it must end in a counterexample.
+MITER_107_OUT = $(MITER_OUT)/107
+MITER_107_FILES = tests/formal/slot_begin_miter.sby tests/formal/slot_begin_miter.sv tests/formal/ring_rx_cells.sv \
+    tests/formal/first_step.v rtl/furth_reset_sync.sv rtl/furth_store_clock.sv
+MITER_107_RENAME = -v from="module ring_rx (" -v to="module ring_rx_mutant ("
+MITER_107_STUCK = -v from="assign slot_begin = beat_take && (beat_index == 4'd0);" -v to="assign slot_begin = beat_take && 1'b1;"
+MITER_107_BEAT_1 = -v from="assign slot_begin = beat_take && (beat_index == 4'd0);" -v to="assign slot_begin = beat_take && (beat_index == 4'd1);"
+MITER_107_SBY = timeout 600 sby -f slot_begin_miter.sby > sby.log 2>&1
+
+.PHONY: miter-107 miter-107-visible
+
+miter-107:
+	@rm -rf $(MITER_107_OUT)/proof && mkdir -p $(MITER_107_OUT)/proof
+	cp $(MITER_107_FILES) rtl/ring_rx.sv $(MITER_107_OUT)/proof/
+	$(MITER_EDIT) $(MITER_107_RENAME) rtl/ring_rx.sv > $(MITER_107_OUT)/proof/renamed.sv
+	$(MITER_EDIT) $(MITER_107_STUCK) $(MITER_107_OUT)/proof/renamed.sv > $(MITER_107_OUT)/proof/ring_rx_mutant.sv
+	@cd $(MITER_107_OUT)/proof && start=$$(date +%s); $(MITER_107_SBY); code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); status=$$(cat slot_begin_miter/status 2>/dev/null); \
+	  if [ $$code -eq 0 ] && [ "$${status%% *}" = PASS ]; then \
+	    echo "miter-107 PASS: proved, the mutant changes no ring receiver output ($$seconds s)"; \
+	  else \
+	    echo "miter-107 FAIL: sby exit $$code, status '$$status' ($$seconds s, $(MITER_107_OUT)/proof/sby.log)"; exit 1; \
+	  fi
+
+miter-107-visible:
+	@rm -rf $(MITER_107_OUT)/visible && mkdir -p $(MITER_107_OUT)/visible
+	cp $(MITER_107_FILES) rtl/ring_rx.sv $(MITER_107_OUT)/visible/
+	$(MITER_EDIT) $(MITER_107_RENAME) rtl/ring_rx.sv > $(MITER_107_OUT)/visible/renamed.sv
+	$(MITER_EDIT) $(MITER_107_BEAT_1) $(MITER_107_OUT)/visible/renamed.sv > $(MITER_107_OUT)/visible/ring_rx_mutant.sv
+	@cd $(MITER_107_OUT)/visible && start=$$(date +%s); $(MITER_107_SBY); code=$$?; \
+	  seconds=$$(( $$(date +%s) - start )); status=$$(cat slot_begin_miter/status 2>/dev/null); \
+	  step=$$(grep -o 'failed assertion .* step [0-9]*' sby.log | sed 's/.* step //' | sort -n | head -1); \
+	  if [ $$code -eq 2 ] && [ "$${status%% *}" = FAIL ] && [ -n "$$step" ] && [ -s slot_begin_miter/engine_0/trace.vcd ]; then \
+	    echo "miter-107-visible PASS: counterexample in step $$step as expected ($$seconds s, $(MITER_107_OUT)/visible/slot_begin_miter/engine_0/trace.vcd)"; \
+	  else \
+	    echo "miter-107-visible FAIL: no counterexample, sby exit $$code, status '$$status' ($$seconds s, $(MITER_107_OUT)/visible/sby.log)"; exit 1; \
 	  fi
