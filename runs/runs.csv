@@ -45,3 +45,5 @@ trial_u11,working tree (three pairs; gate four up),signoff timing,func ring inpu
 release_f8b738c,f8b738c,whole signoff (stopped in own checks),func and shift,0.062,,0.014,,pass,,runs/release_1_4.rst
 trial_u12,f8b738c + ring ceiling 2.8,signoff timing,func and shift,0.061,,0.014,,,,runs/release_1_4.rst
 trial_u13,f8b738c + ring groups 0.87/1.27 and ceiling 2.8,signoff timing,func and shift,0.061,,0.014,,,,runs/release_1_4.rst
+trial_v1,33d81d7 (working tree),signoff timing and crossings,func and shift,0.112,,0.007,,,567653,runs/release_1_5.rst
+release_4f4af07,4f4af07,whole signoff,func and shift,0.112,,0.007,,pass,567653,runs/release_1_5.rst
