@@ -50,26 +50,26 @@ Supply pads).
 Power
 -----
 
-Sign-off's power check gave 50.51 mW at the typical corner on the
-workload in release 1.4's run (``make signoff`` on commit 38975d9),
-against 50.10 mW in release 1.2's (commit 2112723) and 48.57 mW in
-releases 1.0 and 1.1. The
+Sign-off's power check gave 49.60 mW at the typical corner on the
+workload in release 1.5's run (``make signoff`` on commit 4f4af07),
+against 50.51 mW in release 1.4's (commit 38975d9), 50.10 mW in release
+1.2's (commit 2112723) and 48.57 mW in releases 1.0 and 1.1. The
 activity is the bench's ``workload`` run, all four clocks at their
 functional rates (``clk``, ``ring_in_clk`` and ``sym_in_clk`` at 87.5 MHz,
 ``spi_sclk`` at 20 MHz), simulated without cell delays, so glitch power is
 left out.
 
-=========================  =========  =========  =========
-part                       1.1 (mW)   1.2 (mW)   1.4 (mW)
-=========================  =========  =========  =========
-output pads into 10 pF     30.95      32.67      33.11
-SRAMs                      5.09       5.09       5.10
-registers                  6.78       6.79       6.77
-clock network              3.80       3.37       3.67
-logic                      1.96       2.18       1.86
-leakage                    0.02       0.02       0.02
-total                      48.57      50.10      50.51
-=========================  =========  =========  =========
+=========================  =========  =========  =========  =========
+part                       1.1 (mW)   1.2 (mW)   1.4 (mW)   1.5 (mW)
+=========================  =========  =========  =========  =========
+output pads into 10 pF     30.95      32.67      33.11      32.38
+SRAMs                      5.09       5.09       5.10       5.10
+registers                  6.78       6.79       6.77       6.79
+clock network              3.80       3.37       3.67       3.40
+logic                      1.96       2.18       1.86       1.92
+leakage                    0.02       0.02       0.02       0.02
+total                      48.57      50.10      50.51      49.60
+=========================  =========  =========  =========  =========
 
 The output pads take 1.72 mW more with the same activity and load. Their
 inputs now rise and fall in about 0.1 ns behind the pad buffers, where
@@ -89,7 +89,7 @@ different times within the window, never before the clock's edge. The
 pinout gives each output's window at the link's lightest load and at
 10 pF (pinout, Output windows).
 
-The slacks are sign-off's timing in release 1.4's run (commit 38975d9),
+The slacks are sign-off's timing in release 1.5's run (commit 4f4af07),
 worst over each group of pins, against the windows of the interface notes
 (pinout, Signal pads, for every pad). Since release 1.4 the link inputs
 are timed with the input pad as simulated in SPICE and with each sender's
@@ -98,13 +98,13 @@ duty cycle (constraints notes, Link inputs with the pad as simulated):
 ======================================  ===============  ================  ===============
 pins                                    window (ns)      setup, slow (ns)  hold, fast (ns)
 ======================================  ===============  ================  ===============
-``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +0.060            +0.015
-``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.250            +0.203
-``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +1.699            +0.316
-``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.655            +0.335
+``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +0.112            +0.007
+``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.255            +0.219
+``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +1.902            +0.276
+``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.699            +0.323
 ======================================  ===============  ================  ===============
 
-The ring inputs and outputs keep less than the release's +0.3 ns target of
+The ring inputs and outputs keep less than release 1.4's +0.3 ns target of
 setup at the slow corner (README, Open); both are met with margin at the
 typical and fast corners. Between two Furth-VP chips the ring's budget is
 the sender's window against the receiver's requirement at the pin, which
@@ -116,13 +116,13 @@ the pinout gives (Input requirements and Output windows).
   SPICE is far shorter than its Liberty for slow edges, so a data line
   much more heavily loaded than its clock switches earlier against it: in
   ``make ring-pad-study`` on the release layout, a data edge 0.5 ns slower
-  than its clock's leaves the ring inputs -0.130 ns of hold at the fast
-  corner, and one as slow as the board allows -0.544 ns.
+  than its clock's leaves the ring inputs -0.138 ns of hold at the fast
+  corner, and one as slow as the board allows -0.552 ns.
 - ``ring_out_clk`` passes three NAND4/NOR4 pairs that cut its high time,
   so that the neighbour's ring store and registers keep their low half
   with the pad's slow rising edge (specification, Receivers, Clock's low
-  half). Its high time at the pin lies -1.876 to +0.549 ns from half the period at
-  the slow corner (``make forward-duty``), and the receiver is timed with
+  half). Its high time at the pin lies -1.883 to +0.485 ns from half the
+  period at the slow corner (``make forward-duty``), and the receiver is timed with
   the table's -1.95 to +0.56 ns.
 - ``clk`` must be high for 48 to 52% of its period at the pin, and
   ``sym_in_clk`` for 45 to 55% (interface notes, Pins); the constraints
@@ -302,35 +302,36 @@ straight to every register; the clock gates' test enables follow
   contents unchanged (verification notes, Functional inputs in shift);
   in capture the note under Link timing at the pins applies.
 
-The four chains of release 1.4 hold 984, 984, 984 and 983 flops (3,935 in
-all), with a lockup latch in each of chains 0 to 2 where the clock domain
-changes; the order is ``build/flow/scan_chains.tsv`` of the release run.
+The four chains of release 1.5 hold 985 flops each (3,940 in all), with a
+lockup latch in each of chains 0 to 2 where the clock domain changes; the order is ``build/flow/scan_chains.tsv`` of the release run.
 Chains 1 and 2 start with falling-edge flops and take one shift cycle
 fewer than their flops (verification notes, Scan shift). The longest,
-984 cycles, takes 39.4 us to fill at 25 MHz. Chains 0 to 2 end on a
+985 cycles, takes 39.4 us to fill at 25 MHz. Chains 0 to 2 end on a
 register of the SPI, ring and symbol receivers, so in func their
 ``scan_out`` pins change with those clocks; they carry no data there.
 
 ``spi_miso`` is a primary output in test mode too. It shows the SPI
-transmit register's top bit, the last flop of chain 0 in release 1.4's
-chain list (position 983; position 0 is next to ``scan_in[0]``), so in
-shift it gives the same bit as ``scan_out[0]``. It is strobed like
+transmit register's top bit, at position 964 of chain 0 in release 1.5's
+chain list (position 0 is next to ``scan_in[0]``, and the chain ends at
+984 on the SPI bit counter), so in shift it gives the bit that
+``scan_out[0]`` gives 20 shift cycles later. It is strobed like
 ``scan_out`` (interface notes, Pins).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into
-``build/handoff/``. The set of release 1.4 was made by ``make handoff
+``build/handoff/``. The set of release 1.5 was made by ``make handoff
 THREADS=8`` on the build of the clean ``make signoff`` run, at the same
-commit (38975d9), without rebuilding any stage: 12 views, whose
+commit (4f4af07), without rebuilding any stage: 12 views, whose
 constraints carry the card's edges, the input pad as simulated and the
 senders' duty cycles at the slow corner's values (the ring's input
 delays of 0 to 7.341 ns and ``ring_in_clk``'s falling-edge source latency
 of -1.870 to +2.216 ns among them; constraints notes, Link inputs with the
-pad as simulated). Their timing sessions read +0.059 ns of setup at the
-slow corner and +0.015 ns of hold at the fast one. The set of release 1.3
-came the same way from 293c9da's run, that of 1.2 from 2112723's, and the
+pad as simulated). Their timing sessions read +0.111 ns of setup at the
+slow corner and +0.007 ns of hold at the fast one. The set of release 1.4
+came the same way from 38975d9's run, that of 1.3 from 293c9da's, that of
+1.2 from 2112723's, and the
 sets of releases 1.0 and 1.1 from ``make handoff`` at their own commits.
 
 ===================================  ==========================================
