@@ -255,17 +255,11 @@ Each chip is brought up the same way, over SPI:
    find the tone-0 and slot-0 marks and produces no flag.
 
 After a RESET bit is cleared, the core's domain starts the next symbol at
-the next strobe and realigns at its marks; a receiver's domain restarts
-at the first frame after two pulses of its link clock. While the core bit
-is set, coefficient commands are refused (STATUS.coef_refused).
-
-Marks that arrive while the core is held are kept, so the DSP may send
-the next symbol's tone 0 before RESET.core is cleared. A strobe that comes
-while the core is held starts nothing, and the marks of that symbol stay
-unused too. The next symbol takes the latest unused mark, so if its own
-tone-0 mark can come only after its strobe, reset the symbol receiver
-before the next symbol's preamble to drop them. The ring store drops an
-unused slot-0 mark at each strobe by itself.
+the next strobe and realigns at its own marks, whether the DSP sends its
+tone 0 before or after the strobe (specification, Symbol link and store);
+a receiver's domain restarts at the first frame after two pulses of its
+link clock. While the core bit is set, coefficient commands are refused
+(STATUS.coef_refused).
 
 Coefficient updates in operation follow the rule in the specification
 (Coefficient store, Writes and reads from SPI): a tone pair's words are

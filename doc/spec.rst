@@ -298,10 +298,22 @@ which a receiver reset begins. Tone ``t`` of the symbol is store tone
 ``base+t``.
 
 The record of unused marks and the toggle's synchronizer are reset by
-``rst_n`` alone, like the receiver. A mark that arrives while RESET.core
-holds the core is therefore kept for the next symbol. A reset of the
-symbol receiver drops every unused mark, and a symbol that takes a mark
-uses it up.
+``rst_n`` alone, like the receiver, and so is the strobe's synchronizer,
+which the record watches too. A mark that arrives while RESET.core holds
+the core is therefore kept for the next symbol. A reset of the symbol
+receiver drops every unused mark, and a symbol that takes a mark uses it
+up.
+
+Every strobe uses up one mark for its symbol: the latest unused at the
+strobe, or else the first to arrive in the 8,192 cycles after it, even
+where no symbol can take it. That is the case for a strobe that comes
+while RESET.core holds the core or within five cycles of its release
+(it starts no symbol), for a symbol that RESET.core ends before it has
+taken its mark, and for a symbol during which a receiver reset began
+before it had taken its mark. The record drops that mark, so a later
+symbol never takes an earlier symbol's mark, whether the DSP sends tone 0
+before or after its strobe. A mark that arrives later than 8,192 cycles
+after the last strobe is kept for the next symbol.
 
 A symbol waits for its mark for 8,192 cycles after its strobe at most.
 If the mark was lost, the symbol takes none after that, sets
@@ -902,8 +914,10 @@ core           Scheduler, stores' read sides, lanes, merge and
                refused (STATUS.coef_refused). A clear in progress ends,
                and the words that it has not reached keep their
                contents. A command not yet carried out is dropped.
-               Marks that arrive meanwhile are kept. After release the
-               next strobe starts a symbol, which realigns at its marks.
+               Marks that arrive meanwhile are kept, except the mark
+               that a strobe of the held core uses up (Symbol link and
+               store). After release the next strobe starts a symbol,
+               which realigns at its own marks.
 ring receiver  ``ring_rx`` is held through its synchronizer and drops
                every beat, and the ring store's read side is emptied
                with it. The current symbol stalls at its next ring slot

@@ -73,6 +73,7 @@ module furth_core #(
   logic                   active;
   logic                   restart;
   logic                   strobe;
+  logic                   strobe_level;
   logic                   coef_drop;
   logic                   sym_ready;
   logic                   ring_ready;
@@ -221,6 +222,7 @@ module furth_core #(
   // SCHEDULE
   scheduler u_scheduler (
     .clk              (clk),
+    .core_rst_n       (core_rst_n),
     .rst_n            (datapath_rst_n),
     .symbol_start     (symbol_start),
     .cfg_delay        (cfg_delay),
@@ -243,6 +245,7 @@ module furth_core #(
     .symbol_active    (symbol_active),
     .restart          (restart),
     .strobe           (strobe),
+    .strobe_level     (strobe_level),
     .overrun_set      (overrun_set)
   );
 
@@ -268,6 +271,8 @@ module furth_core #(
     .en_q            (en_q),
     .reset_sym       (reset_sym),
     .restart         (restart),
+    .strobe          (strobe),
+    .strobe_level    (strobe_level),
     .active          (active),
     .cycle           (cycle),
     .tone            (tone),

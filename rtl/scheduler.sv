@@ -1,6 +1,7 @@
 // Symbol start, slot and cycle counters and the tone-slot enable.
 module scheduler (
   input  logic             clk,
+  input  logic             core_rst_n,
   input  logic             rst_n,
   input  logic             symbol_start,
   input  logic [3:0]       cfg_delay,
@@ -23,6 +24,7 @@ module scheduler (
   output logic             symbol_active,     // for command refusal, already high in the start cycle
   output logic             restart,
   output logic             strobe,            // synchronized strobe edge, also while a clear holds the start
+  output logic             strobe_level,      // synchronized strobe, also while RESET.core holds the core
   output logic             overrun_set
 );
 
@@ -58,9 +60,10 @@ module scheduler (
   logic             slot_go;
 
   // STROBE
+  // On the chip reset, so that the mark record sees the strobes that RESET.core keeps from starting a symbol.
   furth_sync u_strobe_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (core_rst_n),
     .d     (symbol_start),
     .q     (strobe_sync)
   );
@@ -82,6 +85,7 @@ module scheduler (
   assign start_request = strobe_rise || start_held_q;
   assign restart = start_request && !clear_hold;
   assign strobe = strobe_rise;
+  assign strobe_level = strobe_sync;
   assign overrun_set = restart && active_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
