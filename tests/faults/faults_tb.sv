@@ -1,4 +1,4 @@
-// Release 1.4's faults in marks, coefficient reads and overflow flags, seen at the pins and over SPI.
+// Faults of releases 1.4 and 1.5 in marks, coefficient reads and overflow flags, seen at the pins and over SPI.
 `timescale 1ns/1ps
 
 module faults_tb #(
@@ -16,6 +16,9 @@ module faults_tb #(
   localparam logic [6:0] NONE = 7'b0000000;
   localparam logic [6:0] RING_OVERFLOW = 7'b0000001;
   localparam logic [6:0] SYM_OVERFLOW = 7'b0000010;
+  localparam logic [6:0] RING_MARK = 7'b0000100;
+  localparam logic [6:0] SYM_MARK = 7'b0001000;
+  localparam logic [6:0] OVERRUN = 7'b1000000;
   localparam int COEF_BUSY = 8;
   localparam int CLEAR_BUSY = 9;
 
@@ -776,6 +779,159 @@ module faults_tb #(
     finish_run();
   endtask
 
+  // CASE HELD_STROBE_MARK
+  // Beats of one symbol as they leave, for a compare that counts the units in error
+  int capture_symbol = -1;
+  logic [24:0] ring_sample;
+  logic [10:0] sym_sample;
+  logic [24:0] ring_captured [$];
+  logic [10:0] sym_captured [$];
+
+  always @(negedge clk) begin
+    ring_sample = {ring_out_frame, ring_out_data};
+    sym_sample = {sym_out_frame, sym_out_data};
+  end
+
+  always @(posedge ring_out_clk) if (capture_symbol >= 0 && symbol_now == capture_symbol) ring_captured.push_back(ring_sample);
+  always @(posedge sym_out_clk) if (capture_symbol >= 0 && symbol_now == capture_symbol) sym_captured.push_back(sym_sample);
+
+  // Ring slots or output tones whose beats differ from the vectors; preamble beats count as unit 0
+  function automatic int wrong_units(bit ring, output int first_unit, output int first_beat);
+    int unit;
+    int beat;
+    int wrong;
+    int last;
+    logic [24:0] got;
+    logic [24:0] want;
+    wrong = 0;
+    last = -1;
+    first_unit = -1;
+    first_beat = 0;
+    for (int i = 0; i < (ring ? ring_captured.size() : sym_captured.size()); i++) begin
+      unit = i < 3 ? 0 : (i - 3) / 12;
+      beat = i < 3 ? i - 3 : (i - 3) % 12;
+      if (ring) got = ring_captured[i];
+      else got = {sym_captured[i][10], 14'b0, sym_captured[i][9:0]};
+      if (i < 3) want = '0;
+      else if (ring) want = {beat == 0 || (unit == 0 && beat == 1), u_ring_rx.expected[i - 3]};
+      else want = {beat == 0 || (unit == 0 && beat == 1), 14'b0, u_sym_rx.expected[i - 3]};
+      if (got !== want) begin
+        if (first_unit < 0) begin
+          first_unit = unit;
+          first_beat = beat;
+        end
+        if (unit != last) wrong++;
+        last = unit;
+      end
+    end
+    return wrong;
+  endfunction
+
+  function automatic string first_wrong(string unit_name, int unit, int beat);
+    return beat < 0 ? $sformatf("%s preamble beat %0d", unit_name, beat + 3) : $sformatf("%s %0d beat %0d", unit_name, unit, beat);
+  endfunction
+
+  task automatic check_captured(int n);
+    int ring_wrong;
+    int ring_unit;
+    int ring_beat;
+    int sym_wrong;
+    int sym_unit;
+    int sym_beat;
+    string where;
+    if (ring_captured.size() != 3 + 12 * slots || sym_captured.size() != 3 + 12 * TONES)
+      fail($sformatf("symbol %0d sent %0d ring and %0d output beats, expected %0d and %0d", n, ring_captured.size(),
+                     sym_captured.size(), 3 + 12 * slots, 3 + 12 * TONES));
+    ring_wrong = wrong_units(1'b1, ring_unit, ring_beat);
+    sym_wrong = wrong_units(1'b0, sym_unit, sym_beat);
+    $display("NOTE symbol %0d: %0d of %0d ring slots and %0d of %0d output tones differ from the vectors", n, ring_wrong,
+             slots, sym_wrong, TONES);
+    where = ring_wrong > 0 ? first_wrong("ring slot", ring_unit, ring_beat) : "";
+    if (sym_wrong > 0) where = {where, ring_wrong > 0 ? " and " : "", first_wrong("output tone", sym_unit, sym_beat)};
+    if (ring_wrong + sym_wrong > 0)
+      fail($sformatf("symbol %0d is wrong in %0d of %0d ring slots and %0d of %0d output tones, first at %s", n, ring_wrong,
+                     slots, sym_wrong, TONES, where));
+  endtask
+
+  // The DSP begins every symbol 20 tones after its strobe, so each tone-0 mark comes after
+  // the strobe. RESET.core is held across strobe 2, and the DSP restarts in symbol 4.
+  task automatic run_held_strobe_mark();
+    int cut;
+    real held_ns;
+    logic [15:0] value;
+    configure("w6", 1, 7);
+    cut = 60;
+    for (int n = 0; n < count; n++) dsp_offset[n] = 240.0;
+    check_mode[1] = SKIP;
+    check_mode[2] = SKIP;
+    check_mode[5] = SKIP;
+
+    // The DSP stops at beat 5 of tone 60 of symbol 4 and begins symbol 5 after strobe 5 as usual
+    u_dsp.add_hold(4, u_dsp.unit_beat(4, cut, 5), 1 << 30);
+    u_dsp.abandon = 1'b1;
+    start_senders();
+    prepare();
+    start_traffic();
+    wait_done(0);
+    status_expect(NONE, "after symbol 0");
+
+    phase = "core held across strobe 2";
+    write_at(RESET, 16'h0001, strobe_plan[1] + 6000.0 * period_ns);
+    held_ns = u_spi.last_edge_ns;
+
+    // Nothing may leave from the hold until strobe 3
+    cycles(20);
+    u_ring_rx.go_silent();
+    u_sym_rx.go_silent();
+    wait (symbol_now == 2);
+    cycles(2);
+    u_ring_rx.go_silent();
+    u_sym_rx.go_silent();
+    write_at(RESET, 16'h0000, strobe_plan[2] + 4000.0 * period_ns);
+    if (dsp_symbol != 2 || u_dsp.position <= u_dsp.unit_beat(2, 1, 1))
+      fail("the DSP had not sent tone 0 of symbol 2 when RESET.core was cleared");
+    $display("NOTE RESET.core set %0.0f cycles after strobe 1 and cleared %0.0f cycles after strobe 2; the DSP began symbol 2 %0.0f cycles after its strobe",
+             (held_ns - strobe_plan[1]) / period_ns, (u_spi.last_edge_ns - strobe_plan[2]) / period_ns,
+             (u_dsp.began_ns[2] - strobe_plan[2]) / period_ns);
+
+    phase = "symbols 3 and 4";
+    wait_done(3);
+    status_expect(NONE, "after symbol 3, the first after RESET.core");
+
+    // Symbol 4 is compared up to the slot where the chip waits for tone 60. The last few
+    // slots before it stay in the chip's pipeline while it waits.
+    wait_until(strobe_plan[5] - 1000.0 * period_ns);
+    $display("NOTE symbol 4: the DSP stopped at tone %0d; %0d ring slots and %0d output tones compared", cut,
+             u_ring_rx.units_done, u_sym_rx.units_done);
+    if (u_ring_rx.units_done < cut - 4 || u_ring_rx.units_done > cut ||
+        u_sym_rx.units_done < cut - 3 * delay - 4 || u_sym_rx.units_done > cut - 3 * delay)
+      fail($sformatf("symbol 4 did not run up to tone %0d, where the DSP stopped", cut));
+    u_ring_rx.mode[4] = SKIP;
+    u_sym_rx.mode[4] = SKIP;
+    check_mode[4] = SKIP;
+    status_expect(NONE, "in symbol 4, waiting for the tone after the DSP stopped");
+
+    phase = "symbol 5 after the DSP restart";
+    capture_symbol = 5;
+    wait_until(u_dsp.start_ns[5]);
+    u_dsp.hold_left = 0;
+    wait_sent(5);
+    $display("NOTE symbol 5: the DSP began %0.0f cycles after strobe 5", (u_dsp.began_ns[5] - strobe_plan[5]) / period_ns);
+    check_captured(5);
+
+    // Overrun and ring_mark come from the cut symbol 4, and symbol 5 may set sym_mark because
+    // its tone 0 follows tone 60 of symbol 4. ring_overflow may be set too, because the 4D
+    // ring slots that the upstream sent past the stall and its 3D lead in symbol 5 pass the
+    // 42 places before symbol 5 moves its read pointer at slot D.
+    reg_read(STATUS, value);
+    $display("NOTE STATUS[6:0] after symbol 5: %b", value[6:0]);
+    if ((value[6:0] & ~(SYM_MARK | RING_OVERFLOW)) !== (OVERRUN | RING_MARK))
+      fail($sformatf("STATUS[6:0] is %b, expected %b with sym_mark and ring_overflow free (after symbol 5)", value[6:0],
+                     OVERRUN | RING_MARK));
+    status_clear();
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     #1.0;
@@ -789,6 +945,7 @@ module faults_tb #(
       "coef_read_lanes6": run_coef_read_lanes6();
       "sym_overflow": run_sym_overflow();
       "ring_overflow": run_ring_overflow();
+      "held_strobe_mark": run_held_strobe_mark();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
