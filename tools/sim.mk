@@ -171,11 +171,13 @@ sim-rx-mutant-22:
 	$(call checks_run,$(RX_DIR)/rx_stop_mutant_22.log,RX,fail,$(RX_POPPY) -f $(RX_DIR)/rx_stop_mutant_22.f)
 
 # FAULTS
-# make sim-faults   the fault cases of tests/faults, each of which fails on release 1.4's RTL
+# make sim-faults   the fault cases of tests/faults, each of which fails on the release whose fault it covers
 # The bench hands its LANES to the chip, so -G sets it. coef_read_lanes6 runs with 6 and
 # refuses any other value, and the rest run with the build's 8.
 FAULTS_DIR := $(BUILD)/faults
-FAULTS_RUNS := core_reset_mark coef_read_lanes6 sym_overflow ring_overflow
+FAULTS_RUNS_1_4 := core_reset_mark coef_read_lanes6 sym_overflow ring_overflow
+FAULTS_RUNS_1_5 := held_strobe_mark
+FAULTS_RUNS := $(FAULTS_RUNS_1_4) $(FAULTS_RUNS_1_5)
 FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(SIM_SEED) --threads $(THREADS) \
     -G LANES=$$([ $$run = coef_read_lanes6 ] && echo 6 || echo 8)
 
@@ -185,17 +187,26 @@ sim-faults:
 	$(call sim_list,$(FAULTS_DIR)/faults_tb.f,$(SIM_CELLS_POPPY),tests/faults/faults_tb.sv)
 	$(call sim_runs,$(FAULTS_DIR),$(FAULTS_POPPY),$(FAULTS_RUNS))
 
-# make sim-faults-release-1.4   the same cases on release 1.4's RTL, every one of which must fail in the bench
-FAULTS_OLD_DIR = $(BUILD)/faults_release_1_4
-FAULTS_OLD_COMMIT ?= 38975d9
+# make sim-faults-release-1.4   release 1.4's cases on its RTL, every one of which must fail in the bench
+# make sim-faults-release-1.5   release 1.5's case on its RTL, which must fail in the bench
+FAULTS_COMMIT_1_4 ?= 38975d9
+FAULTS_COMMIT_1_5 ?= 4f4af07
 
-.PHONY: sim-faults-release-1.4
+# $(call faults_release,RELEASE,COMMIT,RUNS,DIR) runs RUNS on the RTL of COMMIT, taken into DIR
+define faults_release
+	@rm -rf $(4) && mkdir -p $(4) && git archive $(2) rtl | tar -x -C $(4)
+	@$(MAKE) --no-print-directory sim-faults SIM_RTL_DIR=$(4)/rtl FAULTS_DIR=$(4)/runs FAULTS_RUNS="$(3)" \
+	    > $(4)/runs.log 2>&1; grep -v '^make.*\*\*\*' $(4)/runs.log; \
+	  for run in $(3); do \
+	    grep -q "^FAIL  $$run .*BENCH FAIL $$run" $(4)/runs.log \
+	      || { echo "$$run did not fail in the bench on release $(1)'s RTL"; exit 1; }; \
+	  done; echo "every case fails on release $(1)'s RTL, as it must"
+endef
+
+.PHONY: sim-faults-release-1.4 sim-faults-release-1.5
 
 sim-faults-release-1.4:
-	@rm -rf $(FAULTS_OLD_DIR) && mkdir -p $(FAULTS_OLD_DIR) && git archive $(FAULTS_OLD_COMMIT) rtl | tar -x -C $(FAULTS_OLD_DIR)
-	@$(MAKE) --no-print-directory sim-faults SIM_RTL_DIR=$(FAULTS_OLD_DIR)/rtl FAULTS_DIR=$(FAULTS_OLD_DIR)/runs \
-	    > $(FAULTS_OLD_DIR)/runs.log 2>&1; grep -v '^make.*\*\*\*' $(FAULTS_OLD_DIR)/runs.log; \
-	  for run in $(FAULTS_RUNS); do \
-	    grep -q "^FAIL  $$run .*BENCH FAIL $$run" $(FAULTS_OLD_DIR)/runs.log \
-	      || { echo "$$run did not fail in the bench on release 1.4's RTL"; exit 1; }; \
-	  done; echo "every case fails on release 1.4's RTL, as it must"
+	$(call faults_release,1.4,$(FAULTS_COMMIT_1_4),$(FAULTS_RUNS_1_4),$(BUILD)/faults_release_1_4)
+
+sim-faults-release-1.5:
+	$(call faults_release,1.5,$(FAULTS_COMMIT_1_5),$(FAULTS_RUNS_1_5),$(BUILD)/faults_release_1_5)
