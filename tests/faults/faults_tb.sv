@@ -932,6 +932,111 @@ module faults_tb #(
     finish_run();
   endtask
 
+  // CASES CUT_SYMBOL_MARK AND LOST_SYMBOL_MARK
+  // The DSP begins every symbol 20 tones after its strobe. A reset before the tone-0 mark of
+  // symbol 1 keeps symbol 1 from taking it, and the DSP restarts in symbol 3, so a symbol 4
+  // that took the mark of symbol 3 reads its tones from the wrong store places.
+  localparam int RESTART_TONE = 40;
+
+  task automatic start_unused_mark();
+    configure("w6", 1, 6);
+    for (int n = 0; n < count; n++) dsp_offset[n] = 240.0;
+    check_mode[1] = SKIP;
+    check_mode[4] = SKIP;
+
+    // The DSP stops at beat 5 of tone 40 of symbol 3 and begins symbol 4 after strobe 4 as usual
+    u_dsp.add_hold(3, u_dsp.unit_beat(3, RESTART_TONE, 5), 1 << 30);
+    u_dsp.abandon = 1'b1;
+    start_senders();
+    prepare();
+    start_traffic();
+    wait_done(0);
+    status_expect(NONE, "after symbol 0");
+  endtask
+
+  // The write lands within eight cycles of its last spi_sclk edge, before write_at returns
+  task automatic reset_before_dsp(logic [15:0] value, real cycles_after_strobe);
+    write_at(RESET, value, strobe_plan[1] + cycles_after_strobe * period_ns);
+    if (u_dsp.began_ns[1] != 0.0) fail($sformatf("the DSP began symbol 1 before RESET = 0x%04h landed", value));
+    $display("NOTE RESET = 0x%04h: last spi_sclk edge %0.0f cycles after strobe 1, the DSP begins symbol 1 %0.0f cycles after it",
+             value, (u_spi.last_edge_ns - strobe_plan[1]) / period_ns, (u_dsp.start_ns[1] - strobe_plan[1]) / period_ns);
+  endtask
+
+  task automatic status_flags(logic [6:0] want, logic [6:0] free, string what);
+    logic [15:0] value;
+    reg_read(STATUS, value);
+    $display("NOTE STATUS[6:0] %s: %b", what, value[6:0]);
+    if ((value[6:0] & ~free) !== want)
+      fail($sformatf("STATUS[6:0] is %b, expected %b with %b free (%s)", value[6:0], want, free, what));
+  endtask
+
+  task automatic restart_in_symbol_3();
+    phase = "symbol 3 up to the DSP's stop";
+    wait_until(strobe_plan[4] - 1000.0 * period_ns);
+    $display("NOTE symbol 3: the DSP stopped at tone %0d; %0d ring slots and %0d output tones compared", RESTART_TONE,
+             u_ring_rx.units_done, u_sym_rx.units_done);
+    if (u_ring_rx.units_done < RESTART_TONE - 4 || u_ring_rx.units_done > RESTART_TONE ||
+        u_sym_rx.units_done < RESTART_TONE - 3 * delay - 4 || u_sym_rx.units_done > RESTART_TONE - 3 * delay)
+      fail($sformatf("symbol 3 did not run up to tone %0d, where the DSP stopped", RESTART_TONE));
+    u_ring_rx.mode[3] = SKIP;
+    u_sym_rx.mode[3] = SKIP;
+    check_mode[3] = SKIP;
+    status_expect(NONE, "in symbol 3, waiting for the tone after the DSP stopped");
+
+    phase = "symbol 4 after the DSP restart";
+    capture_symbol = 4;
+    wait_until(u_dsp.start_ns[4]);
+    u_dsp.hold_left = 0;
+    wait_sent(4);
+    $display("NOTE symbol 4: the DSP began %0.0f cycles after strobe 4", (u_dsp.began_ns[4] - strobe_plan[4]) / period_ns);
+    check_captured(4);
+
+    // Symbol 4 sets sym_mark because its tone 0 follows tone 40 of symbol 3, and ring_mark
+    // because the upstream ran 3D slots past the stall. ring_overflow may come as in
+    // held_strobe_mark.
+    status_flags(OVERRUN | SYM_MARK | RING_MARK, RING_OVERFLOW, "after symbol 4");
+    status_clear();
+    finish_run();
+  endtask
+
+  // RESET.core holds the core from before the DSP's tone 0 of symbol 1 until after it
+  task automatic run_cut_symbol_mark();
+    start_unused_mark();
+    phase = "core held in symbol 1";
+    reset_before_dsp(16'h0001, 80.0);
+    u_ring_rx.go_silent();
+    u_sym_rx.go_silent();
+    write_at(RESET, 16'h0000, strobe_plan[1] + 4000.0 * period_ns);
+    if (dsp_symbol != 1 || u_dsp.position <= u_dsp.unit_beat(1, 1, 1))
+      fail("the DSP had not sent tone 0 of symbol 1 when RESET.core was cleared");
+
+    phase = "symbols 2 and 3";
+    wait_done(2);
+    status_expect(NONE, "after symbol 2, the first after RESET.core");
+    restart_in_symbol_3();
+  endtask
+
+  // The DSP's clock has no edges between symbols, so the symbol receiver, released before
+  // symbol 1, restarts on its preamble and records the tone-0 mark of symbol 1. Symbol 1
+  // stays at slot 0 and sends nothing until strobe 2 ends it.
+  task automatic run_lost_symbol_mark();
+    start_unused_mark();
+    phase = "symbol receiver reset in symbol 1";
+    reset_before_dsp(16'h0004, 70.0);
+    u_ring_rx.go_silent();
+    u_sym_rx.go_silent();
+    reset_before_dsp(16'h0000, 195.0);
+
+    // Symbol 2 moves its read pointer past the 3D ring slots of symbol 1 that were never read,
+    // so it sets ring_mark. With up to 4D slots of symbol 2 begun before slot D the ring store
+    // is full to its 42 places, and ring_overflow may come.
+    phase = "symbols 2 and 3";
+    wait_done(2);
+    status_flags(OVERRUN | RING_MARK, RING_OVERFLOW, "after symbol 2");
+    status_clear();
+    restart_in_symbol_3();
+  endtask
+
   // MAIN
   initial begin
     #1.0;
@@ -946,6 +1051,8 @@ module faults_tb #(
       "sym_overflow": run_sym_overflow();
       "ring_overflow": run_ring_overflow();
       "held_strobe_mark": run_held_strobe_mark();
+      "cut_symbol_mark": run_cut_symbol_mark();
+      "lost_symbol_mark": run_lost_symbol_mark();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
