@@ -176,7 +176,7 @@ sim-rx-mutant-22:
 # refuses any other value, and the rest run with the build's 8.
 FAULTS_DIR := $(BUILD)/faults
 FAULTS_RUNS_1_4 := core_reset_mark coef_read_lanes6 sym_overflow ring_overflow
-FAULTS_RUNS_1_5 := held_strobe_mark
+FAULTS_RUNS_1_5 := held_strobe_mark cut_symbol_mark lost_symbol_mark
 FAULTS_RUNS := $(FAULTS_RUNS_1_4) $(FAULTS_RUNS_1_5)
 FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(SIM_SEED) --threads $(THREADS) \
     -G LANES=$$([ $$run = coef_read_lanes6 ] && echo 6 || echo 8)
@@ -188,7 +188,7 @@ sim-faults:
 	$(call sim_runs,$(FAULTS_DIR),$(FAULTS_POPPY),$(FAULTS_RUNS))
 
 # make sim-faults-release-1.4   release 1.4's cases on its RTL, every one of which must fail in the bench
-# make sim-faults-release-1.5   release 1.5's case on its RTL, which must fail in the bench
+# make sim-faults-release-1.5   release 1.5's cases on its RTL, every one of which must fail in the bench
 FAULTS_COMMIT_1_4 ?= 38975d9
 FAULTS_COMMIT_1_5 ?= 4f4af07
 
@@ -210,3 +210,29 @@ sim-faults-release-1.4:
 
 sim-faults-release-1.5:
 	$(call faults_release,1.5,$(FAULTS_COMMIT_1_5),$(FAULTS_RUNS_1_5),$(BUILD)/faults_release_1_5)
+
+# make sim-faults-mutant-101  sign-off's surviving mutant 101 (release 1.6): '!base_ok_q' inverted
+# in the logic of u_core.u_sym_store.owed_q, so a symbol that RESET.core ends before it has
+# taken its tone-0 mark leaves that mark to the next. cut_symbol_mark must fail on it.
+FAULTS_MUTANT_DIR := $(BUILD)/faults_mutant_101
+
+.PHONY: sim-faults-mutant-101
+
+sim-faults-mutant-101:
+	@rm -rf $(FAULTS_MUTANT_DIR) && mkdir -p $(FAULTS_MUTANT_DIR) && cp -r rtl $(FAULTS_MUTANT_DIR)/rtl
+	@sed 's/^\(      owed_q <= (active && \)!\(base_ok_q) || restart;\)$$/\1\2/' rtl/sym_store.sv > $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv
+	@diff rtl/sym_store.sv $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv > $(FAULTS_MUTANT_DIR)/damage.diff; \
+	    [ $$(grep -c '^<' $(FAULTS_MUTANT_DIR)/damage.diff) -eq 1 ] && [ $$(grep -c '^>' $(FAULTS_MUTANT_DIR)/damage.diff) -eq 1 ] \
+	    && grep -qx '<       owed_q <= (active && !base_ok_q) || restart;' $(FAULTS_MUTANT_DIR)/damage.diff \
+	    && grep -qx '>       owed_q <= (active && base_ok_q) || restart;' $(FAULTS_MUTANT_DIR)/damage.diff \
+	    || { echo "sym_store.sv: owed_q's '!base_ok_q' was not inverted"; cat $(FAULTS_MUTANT_DIR)/damage.diff; exit 1; }; \
+	    echo "sym_store.sv line $$(head -n 1 $(FAULTS_MUTANT_DIR)/damage.diff | cut -dc -f1):$$(grep '^>' $(FAULTS_MUTANT_DIR)/damage.diff | cut -c2-)"
+	@diff -r -q rtl $(FAULTS_MUTANT_DIR)/rtl | grep -qvx 'Files rtl/sym_store.sv and $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv differ' \
+	    && { echo "the mutated RTL differs from rtl/ in more than sym_store.sv"; exit 1; }; true
+	@$(MAKE) --no-print-directory sim-faults SIM_RTL_DIR=$(FAULTS_MUTANT_DIR)/rtl FAULTS_DIR=$(FAULTS_MUTANT_DIR)/runs \
+	    FAULTS_RUNS=cut_symbol_mark > $(FAULTS_MUTANT_DIR)/runs.log 2>&1; grep -v '^make.*\*\*\*' $(FAULTS_MUTANT_DIR)/runs.log; \
+	  grep -qx '$(FAULTS_MUTANT_DIR)/rtl/sym_store.sv' $(FAULTS_MUTANT_DIR)/runs/faults_tb.f \
+	    || { echo "faults_tb.f does not take the mutated sym_store.sv"; exit 1; }; \
+	  grep -q '^FAIL  cut_symbol_mark .*BENCH FAIL cut_symbol_mark' $(FAULTS_MUTANT_DIR)/runs.log \
+	    || { echo "cut_symbol_mark did not fail in the bench on mutant 101"; exit 1; }; \
+	  echo "cut_symbol_mark fails on mutant 101, as it must"
