@@ -114,6 +114,7 @@ export HOLD_DELAY_CELL_SETUP = 0.75
 export HOLD_BUFFER_CELL = sg13g2_buf_1
 export HOLD_BUFFER_CELL_SETUP = 0.2
 export SHIFT_INPUT_HOLD_MARGIN = 0.35
+export SYM_INPUT_HOLD_MARGIN = 0.3
 # Output stagger at the fast corner, derived in the specification (Transmitters).
 # Each link's groups count from its own forwarded clock; ring_out_clk leaves
 # about 0.37 ns after sym_out_clk since release 1.4's shaper, so the groups
@@ -131,6 +132,13 @@ export RING_STAGGER_SLOW_CEILING = 2.9
 export SYM_STAGGER_SLOW_CEILING = 4.6
 export STAGGER_SLOW_RATIO = 2.3
 export STAGGER_TOLERANCE = 0.03
+# Least setup slack of a link output on the routed wires, at the slow corner
+# in the flow's reading, which ran about 0.04 ns under sign-off's on a
+# trial layout. The ring's target is +0.3 ns at sign-off (specification,
+# Budgets); the stagger's switching plan keeps it from that, and the floor
+# keeps the ring outputs at the +0.255 ns that release 1.5 listed or above.
+export RING_OUTPUT_SETUP_FLOOR = 0.26
+export SYM_OUTPUT_SETUP_FLOOR = 0.3
 # Delay cells of the stagger, longest first, with their delay at the fast
 # corner in front of a pad buffer
 export STAGGER_CELLS = sg13g2_dlygate4sd3_1:0.24 sg13g2_dlygate4sd2_1:0.14 sg13g2_dlygate4sd1_1:0.10 sg13g2_buf_1:0.05

@@ -212,9 +212,17 @@ set refused 0
 # corners in one session the forwarded clocks' latency mixes them, so the
 # repair would read these outputs against the wrong corner.
 set_false_path -hold -to [get_ports {ring_out_data[*] ring_out_frame sym_out_data[*] sym_out_frame}]
-foreach mode {flow shift} {
+# The symbol link's inputs get a wider margin of their own: with a data edge
+# slower than its clock, which the card allows and the constraints do not
+# carry, the input pad takes about 0.15 ns from their hold at the fast
+# corner (make ring-pad-study), and their setup has nanoseconds to spare.
+foreach mode {flow link shift} {
   set from {}
   set margin $::env(HOLD_SLACK_MARGIN)
+  if { $mode eq "link" } {
+    set from [list -from [get_ports {sym_in_data[*] sym_in_frame}]]
+    set margin $::env(SYM_INPUT_HOLD_MARGIN)
+  }
   if { $mode eq "shift" } {
     # The flow's constraints cut the SPI inputs from clk, which in shift is
     # the clock that the tester drives them against.
