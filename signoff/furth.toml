@@ -124,6 +124,12 @@ from = ["rst_n", "u_core.u_spi.u_registers.reset_ring", "u_core.u_spi.u_register
 reason = "the chip reset, and the register bits that hold one receiver in reset, each through the receiving domain's reset synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["u_core.u_ring_rx.pin_data[23]", "u_core.u_spi.u_shift.request_data[15]", "u_core.u_sym_rx.word_low[1]"]
+to = ["scan_out"]
+reason = "the last flop of scan chains 0, 1 and 2 drives its scan_out pin with nothing between; in func the pin shows that functional register, which only the tester reads, and only in shift (the functional constraints' setup false path to scan_out), so nothing samples it across the clocks"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_core.u_sym_rx.mark_count", "u_core.u_ring_rx.mark_count", "u_core.u_ring_rx.mark_place"]
 reason = "the place of the last mark, stable for a symbol around its toggle and read only after the toggle is synchronized"
@@ -137,12 +143,6 @@ reason = "an SPI request held from its toggle until the done toggle returns"
 scheme = "qualified"
 from = ["u_core.u_spi.u_registers.read_data"]
 reason = "a register value held in clk from the done toggle on, loaded into the shift register only after that toggle is synchronized"
-
-[[crossing]]
-scheme = "other"
-from = ["u_core.u_ring_rx.count_addr[3]", "u_core.u_spi.u_shift.bit_count[0]", "u_core.u_sym_rx.beat_count[3]"]
-to = ["scan_out"]
-reason = "the last flop of scan chains 1, 0 and 2 drives its scan_out pin with nothing between; in func the pin shows that functional register, which only the tester reads, and only in shift (the functional constraints' setup false path to scan_out), so nothing samples it across the clocks"
 
 [[crossing]]
 scheme = "other"
