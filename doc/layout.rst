@@ -200,8 +200,13 @@ but on the scan outputs, whose functional paths the constraints now set
 false, and a setup repair on the repairer's own estimates only made those
 worse. Each endpoint under the margin gets
 an ``sg13g2_dlygate4sd3_1`` in front of it, placed at its pin, one a round:
-first in the flow's constraints (0.1 ns margin), then in the shift mode's
-for paths from inputs. In shift the tester drives the link and SPI inputs
+first in the flow's constraints (0.1 ns margin), then for paths from the
+symbol link's inputs (``SYM_INPUT_HOLD_MARGIN``, 0.3 ns), then in the shift
+mode's for paths from inputs. The symbol inputs' margin covers a data edge
+0.5 ns slower than its clock, which the card allows and the constraints do
+not carry: the input pad then takes about 0.15 ns from their hold at the
+fast corner (``make ring-pad-study``), and their setup has nanoseconds to
+spare. The ring inputs have no such room, and keep the flow's margin. In shift the tester drives the link and SPI inputs
 against ``clk``, which reaches their registers through the test muxes
 about 2.4 ns late; the flow's constraints time these inputs against their
 own clocks, so no earlier stage saw them. Their margin is 0.35 ns, because
@@ -219,7 +224,20 @@ setup repair and reroute the nets that they touch. On trial t6 of release
 0.044 ns. ``flow/eco_setup.tcl`` therefore loads the repaired layout
 afresh in the flow's own constraints, extracts the new routes, repairs
 what misses ``SETUP_ECO_MARGIN`` once more with the link and scan outputs
-held out, and routes the touched nets again. It runs in a session of its
+held out, and routes the touched nets again.
+
+Before that repair it checks the stagger on these routed wires. The
+stagger's cells were placed beside the pad buffer and measured before the
+legaliser spread them and the router joined them, so an output can come
+out later at the slow corner than its estimate (0.17 ns on the first trial
+layout of release 1.6, ``ring_out_data[1]``). Each link output whose setup
+slack reads below its link's floor (``RING_OUTPUT_SETUP_FLOOR``, 0.26 ns;
+0.3 ns on the symbol link) has a stagger cell of its chain swapped for a
+shorter one: the smallest swap that makes up the difference, taking the
+cells' fast delays times 2.3, else the largest, one a round. Swapped cells
+count as changed pins, so their nets are routed again with the rest. On
+that layout the flow read the two outputs below the floor within 5 ps of
+sign-off. It runs in a session of its
 own because the routed repair leaves the shift mode's constraints loaded
 from its hold repair; a first version inside that session read shift
 timing and resized 653 cells (trial t7, stopped).

@@ -133,10 +133,10 @@ export SYM_STAGGER_SLOW_CEILING = 4.6
 export STAGGER_SLOW_RATIO = 2.3
 export STAGGER_TOLERANCE = 0.03
 # Least setup slack of a link output on the routed wires, at the slow corner
-# in the flow's reading, which ran about 0.04 ns under sign-off's on a
-# trial layout. The ring's target is +0.3 ns at sign-off (specification,
-# Budgets); the stagger's switching plan keeps it from that, and the floor
-# keeps the ring outputs at the +0.255 ns that release 1.5 listed or above.
+# in the flow's reading before the second setup repair (within 5 ps of
+# sign-off's on a trial layout). The ring's target is +0.3 ns at sign-off
+# (specification, Stagger); the switching plan keeps the stagger's last
+# group close to it, and the floor keeps each ring output near it.
 export RING_OUTPUT_SETUP_FLOOR = 0.26
 export SYM_OUTPUT_SETUP_FLOOR = 0.3
 # Delay cells of the stagger, longest first, with their delay at the fast
