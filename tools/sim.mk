@@ -178,7 +178,8 @@ FAULTS_DIR := $(BUILD)/faults
 FAULTS_RUNS_1_4 := core_reset_mark coef_read_lanes6 sym_overflow ring_overflow
 FAULTS_RUNS_1_5 := held_strobe_mark cut_symbol_mark lost_symbol_mark
 FAULTS_RUNS := $(FAULTS_RUNS_1_4) $(FAULTS_RUNS_1_5)
-FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(SIM_SEED) --threads $(THREADS) \
+# The bench draws its senders' phases from the plusarg, so SIM_SEED reaches it there too.
+FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) --threads $(THREADS) \
     -G LANES=$$([ $$run = coef_read_lanes6 ] && echo 6 || echo 8)
 
 .PHONY: sim-faults
