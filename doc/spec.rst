@@ -542,7 +542,12 @@ fast corner to the slow one. On the trial layouts a ring output at 1.4 ns
 kept +0.28 ns of setup at sign-off's slow corner, and a symbol output at
 2.09 ns +0.18 ns. So the last groups stand at 1.36 and 1.98 ns, for
 +0.3 ns at least. The window between the two bounds is 0.74 ns on the
-ring and 1.36 ns on the symbol link at the fast corner.
+ring and 1.36 ns on the symbol link at the fast corner. The stagger's
+cells are placed and routed after they are measured, and a chain that the
+legaliser spreads comes out later at the slow corner, so the layout checks
+each output's setup on the routed wires and shortens a stagger cell where
+a ring output would keep less than about +0.26 ns (layout notes, Second
+setup repair).
 
 Receivers
 ---------
@@ -784,7 +789,8 @@ slack                                          +0.00      +0.14      +2.86      
 Setup takes the data at the register against one period plus the clock,
 less uncertainty and setup time; hold takes it against the clock plus
 uncertainty and hold time. The hold cells come from functional hold at the
-fast corner alone, with the flow's margin of 0.1 ns, and cost the slow
+fast corner alone, with the flow's margin of 0.1 ns (0.3 ns on the
+symbol link's inputs, for a data edge slower than its clock), and cost the slow
 corner their fast delay times 2.3 (buffers) to 3.1 (``dlygate4sd3``), so
 the ring's setup depends on which the repair takes, and every 0.1 ns that
 the port registers' clock lies after their data at the fast corner costs
@@ -794,10 +800,10 @@ period for the pad's slow falling edge, the wire and the register. We
 therefore keep the port registers' clock as early as the tree makes it:
 no capture delay, and no balancing buffers in front of the port registers
 (layout notes, Clock trees). The release layout's figures decide: on
-commit 38975d9's layout sign-off gives the ring inputs +0.060 ns of setup
-at the slow corner and +0.015 ns of hold at the fast one, and the symbol
-inputs +1.699 and +0.316 ns, so the ring misses the +0.3 ns setup target
-(release 1.4 run record).
+commit 45c1019's layout sign-off gives the ring inputs +0.239 ns of setup
+at the slow corner and +0.056 ns of hold at the fast one, and the symbol
+inputs +2.073 and +0.316 ns, so the ring misses the +0.3 ns setup target
+(release 1.6 run record).
 
 Enable
 ------
