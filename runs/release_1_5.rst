@@ -196,4 +196,4 @@ Not run or not checked
   6 and 7 coefficient store was not laid out or timed, since the chip is
   built with LANES = 8.
 - The weaknesses listed in the README (Open) were found by reasoning or
-  by the helpers' probes and were not simulated on the chip.
+  by probe runs and were not simulated on the chip.

@@ -47,3 +47,6 @@ trial_u12,f8b738c + ring ceiling 2.8,signoff timing,func and shift,0.061,,0.014,
 trial_u13,f8b738c + ring groups 0.87/1.27 and ceiling 2.8,signoff timing,func and shift,0.061,,0.014,,,,runs/release_1_4.rst
 trial_v1,33d81d7 (working tree),signoff timing and crossings,func and shift,0.112,,0.007,,,567653,runs/release_1_5.rst
 release_4f4af07,4f4af07,whole signoff,func and shift,0.112,,0.007,,pass,567653,runs/release_1_5.rst
+trial_w1,RTL of a98024a with the flow of 101fc4e (working tree),signoff timing and crossings,func and shift,0.170,,0.056,,,,runs/release_1_6.rst
+trial_w2,0247eca before 489d8e3 (working tree),signoff timing and crossings,func and shift,0.239,,0.056,,,563153,runs/release_1_6.rst
+release_45c1019,45c1019,whole signoff,func and shift,0.239,,0.056,,pass,563153,runs/release_1_6.rst
