@@ -46,7 +46,7 @@ Sign-off verdict
 
 One whole run on a clean clone of commit 45c1019 (``make signoff
 THREADS=8``, ``build/`` an empty link, beside the locked limits), 03:11
-to 04:00 UTC: SIGNOFF OPEN, not signed off. 28 checks passed, among them
+to 03:57 UTC: SIGNOFF OPEN, not signed off. 28 checks passed, among them
 DRC with the kit's extra rules, LVS, crossings, electrical, clocks, sdc,
 constrained, exceptions, size and timing in func and shift at three
 corners (setup +0.239 ns, hold +0.056 ns), and routing is open on its
