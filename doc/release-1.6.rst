@@ -36,8 +36,9 @@ What changed
   symbol that RESET.core ends before its lagging mark, a symbol that a
   receiver reset makes lose it), each failing on release 1.5's RTL (``make
   sim-faults-release-1.5``), and ``make sim-faults-mutant-101`` for
-  sign-off's new surviving control mutant. ``make sim-faults`` now passes
-  ``SIM_SEED`` to the bench as its ``+seed``.
+  sign-off's new surviving control mutant. After the release commit,
+  ``make sim-faults`` also passes ``SIM_SEED`` to the bench as its
+  ``+seed`` (default 1, the bench's own).
 - Documents: the integration notes no longer ask for a symbol receiver
   reset after a held strobe.
 
