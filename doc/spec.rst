@@ -288,9 +288,10 @@ odd, so its first word does not step it again. When the finished tone carried th
 mark, the receiver records its tone number and toggles its mark flag.
 
 The core (``sym_store``) synchronizes the count and the mark toggle. At
-slot 0 of a symbol the scheduler waits for a tone-0 mark that it has not
-used yet, and takes that tone's number as the symbol's base. When more
-than one unused mark has arrived, the symbol takes the latest. When the
+slot 0 of a symbol the scheduler waits for an unused tone-0 mark that
+belongs to the symbol (below), and takes that tone's number as the
+symbol's base. When more than one has arrived, the symbol takes the
+latest. When the
 base is not the previous symbol's base plus 1,536 (mod 256),
 STATUS.sym_mark is set. The first symbol after a reset of the core or of
 the symbol receiver sets nothing, and neither does the symbol during
@@ -299,24 +300,28 @@ which a receiver reset begins. Tone ``t`` of the symbol is store tone
 
 The record of unused marks and the toggle's synchronizer are reset by
 ``rst_n`` alone, like the receiver, and so is the strobe's synchronizer,
-which the record watches too. A mark that arrives while RESET.core holds
-the core is therefore kept for the next symbol. A reset of the symbol
-receiver drops every unused mark, and a symbol that takes a mark uses it
-up.
+which the record watches too, so the rule below holds for the strobes
+and marks that come while RESET.core holds the core as well. A reset of
+the symbol receiver drops every unused mark, and a symbol that takes a
+mark uses it up.
 
-Every strobe uses up one mark for its symbol: the latest unused at the
-strobe, or else the first to arrive in the 8,192 cycles after it, even
-where no symbol can take it. That is the case for a strobe that comes
-while RESET.core holds the core or within five cycles of its release
-(it starts no symbol), for a symbol that RESET.core ends before it has
-taken its mark, and for a symbol during which a receiver reset began
-before it had taken its mark. The record drops that mark, so a later
-symbol never takes an earlier symbol's mark, whether the DSP sends tone 0
-before or after its strobe. A mark that arrives later than 8,192 cycles
-after the last strobe is kept for the next symbol.
+One rule holds for every strobe. A mark that arrives in the 8,192
+cycles after a strobe belongs to that strobe's symbol; a mark that
+arrives later is kept for the next strobe's symbol, and so is unused at
+that strobe. A symbol takes one of its own marks if it can, and the
+record drops the others, whatever became of the symbol: it started and
+took its base, a clear held its start and RESET.core dropped it, the
+strobe came while RESET.core held the core or within five cycles of its
+release, RESET.core ended the symbol, or a receiver reset made it lose
+its base. Each strobe drops the marks of the strobe before it that are
+still unused. A later symbol therefore never takes an earlier symbol's
+mark, whether the DSP sends tone 0 before or after its strobe, and even
+where it sends a symbol again within the 8,192 cycles.
 
-A symbol waits for its mark for 8,192 cycles after its strobe at most.
-If the mark was lost, the symbol takes none after that, sets
+A symbol takes no mark that arrives later than 8,192 cycles after its
+strobe, and waits for one for 8,192 cycles after its start at most (its
+strobe, unless a clear held the start). If the mark was lost, the symbol
+takes none after that, sets
 STATUS.sym_mark (except as the first symbol after a reset) and stays at
 slot 0 until the next strobe ends it, and a mark that arrives meanwhile is
 left for the next symbol. The limit lies between the latest start at which
@@ -920,10 +925,10 @@ core           Scheduler, stores' read sides, lanes, merge and
                refused (STATUS.coef_refused). A clear in progress ends,
                and the words that it has not reached keep their
                contents. A command not yet carried out is dropped.
-               Marks that arrive meanwhile are kept, except the mark
-               that a strobe of the held core uses up (Symbol link and
-               store). After release the next strobe starts a symbol,
-               which realigns at its own marks.
+               Marks that arrive meanwhile are kept or dropped by the
+               rule for every strobe (Symbol link and store), the
+               strobes of the held core included. After release the next
+               strobe starts a symbol, which realigns at its own marks.
 ring receiver  ``ring_rx`` is held through its synchronizer and drops
                every beat, and the ring store's read side is emptied
                with it. The current symbol stalls at its next ring slot

@@ -271,7 +271,6 @@ module furth_core #(
     .en_q            (en_q),
     .reset_sym       (reset_sym),
     .restart         (restart),
-    .strobe          (strobe),
     .strobe_level    (strobe_level),
     .active          (active),
     .cycle           (cycle),

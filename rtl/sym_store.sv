@@ -9,7 +9,6 @@ module sym_store #(
   input  logic             en_q,
   input  logic             reset_sym,
   input  logic             restart,
-  input  logic             strobe,
   input  logic             strobe_level,
   input  logic             active,
   input  logic [3:0]       cycle,
@@ -42,16 +41,11 @@ module sym_store #(
   logic              toggle_seen_q;
   logic              mark_fresh_q; // a mark arrived that no symbol has taken yet
   logic              mark_arrival;
+  logic              mark_own_q;   // the unused mark belongs to the last strobe's symbol, not to the next
   logic              strobe_last_q;
   logic              strobe_seen;
-  logic              strobe_missed;  // a strobe that RESET.core kept from starting a symbol
-  logic              owed_q;         // the running symbol has no base yet
-  logic              symbol_cut;     // RESET.core ended that symbol
-  logic [12:0]       since_q;        // cycles since the last strobe, up to the end of its symbol's wait
+  logic [12:0]       since_q;      // cycles since the last strobe, up to 8,191
   logic              window_open;
-  logic              unable_q;       // the last strobe's symbol cannot take a mark
-  logic              mark_unable;
-  logic              use_up;
   logic [7:0]        base_q;
   logic              base_ok_q;    // base taken for the running symbol
   logic              base_seen_q;  // a base was taken since the last reset
@@ -110,10 +104,11 @@ module sym_store #(
 
   // MARK RECORD
   // It is cleared by the chip reset and not by RESET.core, to keep a mark that arrives while the core is held.
-  // A symbol that cannot take its mark drops the mark unused at its strobe, or at its end, and every mark
-  // that arrives in the 8,192 cycles that it would wait: a strobe that RESET.core keeps from starting a
-  // symbol, a symbol that RESET.core ends before it has its base, and a symbol that a receiver reset has
-  // made lose its base. A later symbol therefore never takes an earlier symbol's mark.
+  // A mark that arrives in the 8,192 cycles after a strobe, or is unused at it, belongs to that strobe's
+  // symbol; a mark that arrives later belongs to the next strobe's. A symbol takes only a mark of its own
+  // strobe, and each strobe drops a mark of the strobe before it that is still unused, whether that symbol
+  // took another, could not take one, or never started. A later symbol therefore never takes an earlier
+  // symbol's mark.
   furth_sync u_mark_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -123,33 +118,27 @@ module sym_store #(
 
   assign mark_arrival = toggle_sync != toggle_seen_q;
   assign strobe_seen = (settle_q == 2'd3) && strobe_level && !strobe_last_q;
-  assign strobe_missed = strobe_seen && !strobe;
-  assign symbol_cut = owed_q && !active;
   assign window_open = !(&since_q);
-  assign mark_unable = unable_q || symbol_cut || (active && !base_ok_q && lost_q);
-  // A receiver reset moves the toggle, which is no mark.
-  assign use_up = window_open && mark_unable && (mark_fresh_q || (mark_arrival && !reset_sym));
 
+  // A receiver reset drops every unused mark, and the toggle that it moves is no mark.
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       settle_q <= 2'd0;
       toggle_seen_q <= 1'b0;
       strobe_last_q <= 1'b0;
-      owed_q <= 1'b0;
       since_q <= 13'h1fff;
-      unable_q <= 1'b0;
       mark_fresh_q <= 1'b0;
+      mark_own_q <= 1'b0;
     end else begin
       toggle_seen_q <= toggle_sync;
       strobe_last_q <= strobe_level;
-      owed_q <= (active && !base_ok_q) || restart;
       if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
         mark_fresh_q <= 1'b0;
       end else if (strobe_seen) begin
         since_q <= 13'd0;
-        unable_q <= strobe_missed;
-        if (strobe_missed || reset_sym) begin
+        mark_own_q <= 1'b1;
+        if (reset_sym || (mark_fresh_q && mark_own_q && !mark_arrival)) begin
           mark_fresh_q <= 1'b0;
         end else if (mark_arrival) begin
           mark_fresh_q <= 1'b1;
@@ -158,20 +147,18 @@ module sym_store #(
         if (window_open) begin
           since_q <= since_q + 13'd1;
         end
-        if (symbol_cut) begin
-          unable_q <= 1'b1;
-        end
-        if (reset_sym || take_mark || use_up) begin
+        if (reset_sym || take_mark) begin
           mark_fresh_q <= 1'b0;
         end else if (mark_arrival) begin
           mark_fresh_q <= 1'b1;
+          mark_own_q <= window_open;
         end
       end
     end
   end
 
   // BASE
-  assign mark_new = mark_fresh_q;
+  assign mark_new = mark_fresh_q && mark_own_q;
   assign take_mark = active && !base_ok_q && !lost_q && !wait_q[13] && mark_new
                   && (tone[0] == 12'd0) && (cycle == 4'd0) && !restart;
 
