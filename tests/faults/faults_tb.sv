@@ -1,4 +1,4 @@
-// Faults of releases 1.4 and 1.5 in marks, coefficient reads and overflow flags, seen at the pins and over SPI.
+// Faults of releases 1.4 to 1.6 in marks, coefficient reads and overflow flags, seen at the pins and over SPI.
 `timescale 1ns/1ps
 
 module faults_tb #(
@@ -12,6 +12,7 @@ module faults_tb #(
   localparam logic [6:0] COEF_ADDR = 7'h04;
   localparam logic [6:0] COEF_DATA0 = 7'h05;
   localparam logic [6:0] COEF_CMD = 7'h09;
+  localparam logic [6:0] SYMBOLS = 7'h0A;
 
   localparam logic [6:0] NONE = 7'b0000000;
   localparam logic [6:0] RING_OVERFLOW = 7'b0000001;
@@ -21,6 +22,7 @@ module faults_tb #(
   localparam logic [6:0] OVERRUN = 7'b1000000;
   localparam int COEF_BUSY = 8;
   localparam int CLEAR_BUSY = 9;
+  localparam int SYMBOL_ACTIVE = 10;
 
   localparam int TONES = 1536;
   localparam int STROBE_CYCLES = 21875;
@@ -31,6 +33,7 @@ module faults_tb #(
 
   localparam int SKIP = 0;
   localparam int COMPARE = 1;
+  localparam int SILENT = 2;
 
   // Pace of the upstream
   localparam int FREE = 0;
@@ -106,6 +109,7 @@ module faults_tb #(
   int writes;
   int check_mode [MAX_SYMBOLS];
   real dsp_offset [MAX_SYMBOLS];        // cycles from the strobe to the DSP's first preamble beat
+  real upstream_offset [MAX_SYMBOLS];   // the same for the upstream
   int pace_plan [MAX_SYMBOLS];
   real strobe_plan [MAX_SYMBOLS + 1];
 
@@ -139,6 +143,7 @@ module faults_tb #(
     for (int n = 0; n < MAX_SYMBOLS; n++) begin
       check_mode[n] = COMPARE;
       dsp_offset[n] = -27.0;
+      upstream_offset[n] = 21.0;
       pace_plan[n] = RING;
       sym_edges[n] = 0;
     end
@@ -311,21 +316,25 @@ module faults_tb #(
     u_sym_rx.armed = 1'b1;
   endtask
 
-  task automatic prepare();
+  task automatic coef_write(logic [15:0] address, logic [63:0] data);
+    coef_setup(address, data);
+    reg_write(COEF_CMD, 16'h0001);
+    shadow[address] = data;
+  endtask
+
+  // Reset, a cleared store and CONFIG
+  task automatic bring_up();
     logic [15:0] value;
-    logic [15:0] address;
     reset_chip();
     phase = "setup";
     reg_write(COEF_CMD, 16'h0004);
     do reg_read(STATUS, value); while (value[CLEAR_BUSY]);
     reg_write(CONFIG, 16'(delay << 4 | chip));
-    for (int i = 0; i < writes; i++) begin
-      if (coef_lines[i][95:80] != 0) continue;
-      address = coef_lines[i][79:64];
-      coef_setup(address, coef_lines[i][63:0]);
-      reg_write(COEF_CMD, 16'h0001);
-      shadow[address] = coef_lines[i][63:0];
-    end
+  endtask
+
+  task automatic prepare();
+    bring_up();
+    for (int i = 0; i < writes; i++) if (coef_lines[i][95:80] == 0) coef_write(coef_lines[i][79:64], coef_lines[i][63:0]);
     status_expect(NONE, "after setup");
   endtask
 
@@ -366,7 +375,7 @@ module faults_tb #(
       u_ring_rx.mode[n] = check_mode[n];
       u_sym_rx.mode[n] = check_mode[n];
       u_dsp.start_ns[n] = strobe_plan[n] + dsp_offset[n] * period_ns;
-      u_upstream.start_ns[n] = strobe_plan[n] + 21.0 * period_ns;
+      u_upstream.start_ns[n] = strobe_plan[n] + upstream_offset[n] * period_ns;
       u_upstream.gated[n] = pace_plan[n] != FREE;
     end
     u_dsp.symbols = count;
@@ -801,8 +810,10 @@ module faults_tb #(
     int beat;
     int wrong;
     int last;
+    int base;
     logic [24:0] got;
     logic [24:0] want;
+    base = ring ? u_ring_rx.vector[capture_symbol] * slots * 12 : u_sym_rx.vector[capture_symbol] * TONES * 12;
     wrong = 0;
     last = -1;
     first_unit = -1;
@@ -813,8 +824,8 @@ module faults_tb #(
       if (ring) got = ring_captured[i];
       else got = {sym_captured[i][10], 14'b0, sym_captured[i][9:0]};
       if (i < 3) want = '0;
-      else if (ring) want = {beat == 0 || (unit == 0 && beat == 1), u_ring_rx.expected[i - 3]};
-      else want = {beat == 0 || (unit == 0 && beat == 1), 14'b0, u_sym_rx.expected[i - 3]};
+      else if (ring) want = {beat == 0 || (unit == 0 && beat == 1), u_ring_rx.expected[base + i - 3]};
+      else want = {beat == 0 || (unit == 0 && beat == 1), 14'b0, u_sym_rx.expected[base + i - 3]};
       if (got !== want) begin
         if (first_unit < 0) begin
           first_unit = unit;
@@ -937,6 +948,7 @@ module faults_tb #(
   // symbol 1 keeps symbol 1 from taking it, and the DSP restarts in symbol 3, so a symbol 4
   // that took the mark of symbol 3 reads its tones from the wrong store places.
   localparam int RESTART_TONE = 40;
+  localparam int RESTART_BEAT = 5;
 
   task automatic start_unused_mark();
     configure("w6", 1, 6);
@@ -945,7 +957,7 @@ module faults_tb #(
     check_mode[4] = SKIP;
 
     // The DSP stops at beat 5 of tone 40 of symbol 3 and begins symbol 4 after strobe 4 as usual
-    u_dsp.add_hold(3, u_dsp.unit_beat(3, RESTART_TONE, 5), 1 << 30);
+    u_dsp.add_hold(3, u_dsp.unit_beat(3, RESTART_TONE, RESTART_BEAT), 1 << 30);
     u_dsp.abandon = 1'b1;
     start_senders();
     prepare();
@@ -970,18 +982,28 @@ module faults_tb #(
       fail($sformatf("STATUS[6:0] is %b, expected %b with %b free (%s)", value[6:0], want, free, what));
   endtask
 
+  // Symbol n is compared up to the slot where the chip waits for the tone after the DSP's stop.
+  // The last few slots before it stay in the chip's pipeline while it waits.
+  task automatic check_stopped(int n, int tone, int beat);
+    int waited;
+    int outputs;
+    waited = beat == 11 ? tone + 1 : tone;
+    outputs = waited > 3 * delay ? waited - 3 * delay : 0;
+    phase = $sformatf("symbol %0d up to the DSP's stop", n);
+    wait_until(strobe_plan[n + 1] - 1000.0 * period_ns);
+    $display("NOTE symbol %0d: the DSP stopped after beat %0d of tone %0d; %0d ring slots and %0d output tones compared", n,
+             beat, tone, u_ring_rx.units_done, u_sym_rx.units_done);
+    if (u_ring_rx.units_done < waited - 4 || u_ring_rx.units_done > waited ||
+        u_sym_rx.units_done < outputs - 4 || u_sym_rx.units_done > outputs)
+      fail($sformatf("symbol %0d did not run up to tone %0d, where the DSP stopped", n, waited));
+    u_ring_rx.mode[n] = SKIP;
+    u_sym_rx.mode[n] = SKIP;
+    check_mode[n] = SKIP;
+    status_expect(NONE, $sformatf("in symbol %0d, waiting for the tone after the DSP stopped", n));
+  endtask
+
   task automatic restart_in_symbol_3();
-    phase = "symbol 3 up to the DSP's stop";
-    wait_until(strobe_plan[4] - 1000.0 * period_ns);
-    $display("NOTE symbol 3: the DSP stopped at tone %0d; %0d ring slots and %0d output tones compared", RESTART_TONE,
-             u_ring_rx.units_done, u_sym_rx.units_done);
-    if (u_ring_rx.units_done < RESTART_TONE - 4 || u_ring_rx.units_done > RESTART_TONE ||
-        u_sym_rx.units_done < RESTART_TONE - 3 * delay - 4 || u_sym_rx.units_done > RESTART_TONE - 3 * delay)
-      fail($sformatf("symbol 3 did not run up to tone %0d, where the DSP stopped", RESTART_TONE));
-    u_ring_rx.mode[3] = SKIP;
-    u_sym_rx.mode[3] = SKIP;
-    check_mode[3] = SKIP;
-    status_expect(NONE, "in symbol 3, waiting for the tone after the DSP stopped");
+    check_stopped(3, RESTART_TONE, RESTART_BEAT);
 
     phase = "symbol 4 after the DSP restart";
     capture_symbol = 4;
@@ -1037,6 +1059,322 @@ module faults_tb #(
     restart_in_symbol_3();
   endtask
 
+  // EXPECTED BEATS FROM THE BENCH'S OWN STORE
+  // The words in shadow and zero elsewhere, as after a clear. Group g reads the west column
+  // for g0 and g2 and the east column for g1 and g3, block bit 0 for g0 and g1.
+  function automatic logic [63:0] stored(int group, int tone, int line);
+    logic [15:0] address;
+    address = 16'((group % 2) << 13 | (tone / 2) << 3 | line << 1 | group / 2);
+    return shadow.exists(address) ? shadow[address] : 64'h0;
+  endfunction
+
+  // Sum at scale 2^-32 of one part (0 re, 1 im) of one victim, upstream sum and own symbol included
+  function automatic longint exact_sum(int v, int group, int tone, int victim, logic [23:0] upstream, int part);
+    longint sum;
+    longint x_re;
+    longint x_im;
+    longint m_re;
+    longint m_im;
+    logic [23:0] own;
+    logic [63:0] word;
+    sum = longint'($signed(upstream[12 * part +: 12])) <<< 21;
+    if (group == 3) begin
+      own = sym_in[v * TONES + tone][24 * victim +: 24];
+      sum += longint'($signed(own[12 * part +: 12])) <<< 21;
+    end
+    for (int line = 0; line < 4; line++) begin
+      word = stored(group, tone, line);
+      own = sym_in[v * TONES + tone][24 * line +: 24];
+      x_re = longint'($signed(own[11:0]));
+      x_im = longint'($signed(own[23:12]));
+      m_re = longint'($signed(word[14 * victim +: 7]));
+      m_im = longint'($signed(word[14 * victim + 7 +: 7]));
+      if (part == 0) sum += (x_re * m_re - x_im * m_im) <<< (15 - int'(word[59:56]));
+      else sum += (x_re * m_im + x_im * m_re) <<< (15 - int'(word[59:56]));
+    end
+    return sum;
+  endfunction
+
+  // Half to even at scale 2^-11, then saturated to the given width
+  function automatic longint rounded(longint sum, int bits);
+    longint result;
+    longint rest;
+    result = sum >>> 21;
+    rest = sum - (result <<< 21);
+    if (rest > (longint'(1) <<< 20) || (rest == (longint'(1) <<< 20) && result[0])) result++;
+    if (result > (longint'(1) <<< (bits - 1)) - 1) result = (longint'(1) <<< (bits - 1)) - 1;
+    if (result < -(longint'(1) <<< (bits - 1))) result = -(longint'(1) <<< (bits - 1));
+    return result;
+  endfunction
+
+  // Ring and output beats of every vector symbol of the case, and the senders' beats with them
+  task automatic load_expected();
+    int tone;
+    logic [23:0] upstream;
+    logic [23:0] beat;
+    logic [111:0] word;
+    for (int v = 0; v < params[1]; v++) begin
+      for (int k = 0; k < slots; k++) begin
+        for (int group = 0; group < 3; group++) begin
+          tone = k - group * delay;
+          for (int victim = 0; victim < 4; victim++) begin
+            beat = '0;
+            if (tone >= 0 && tone < TONES) begin
+              upstream = group == 0 ? 24'h0 : ring_in[(v * slots + k - delay) * 12 + 4 * (group - 1) + victim];
+              beat[11:0] = 12'(rounded(exact_sum(v, group, tone, victim, upstream, 0), 12));
+              beat[23:12] = 12'(rounded(exact_sum(v, group, tone, victim, upstream, 1), 12));
+            end
+            u_ring_rx.expected[(v * slots + k) * 12 + 4 * group + victim] = beat;
+          end
+        end
+        for (int b = 0; b < 12; b++) u_upstream.beats[(v * slots + k) * 12 + b] = ring_in[(v * slots + k) * 12 + b];
+      end
+      for (int t = 0; t < TONES; t++) begin
+        word = '0;
+        for (int victim = 0; victim < 4; victim++) begin
+          upstream = ring_in[(v * slots + t + 2 * delay) * 12 + 8 + victim];
+          word[28 * victim +: 14] = 14'(rounded(exact_sum(v, 3, t, victim, upstream, 0), 14));
+          word[28 * victim + 14 +: 14] = 14'(rounded(exact_sum(v, 3, t, victim, upstream, 1), 14));
+        end
+        for (int b = 0; b < 12; b++) begin
+          u_sym_rx.expected[(v * TONES + t) * 12 + b] = 10'({8'b0, word} >> (10 * b));
+          u_dsp.beats[(v * TONES + t) * 12 + b] = sym_in[v * TONES + t][8 * b +: 8];
+        end
+      end
+    end
+  endtask
+
+  // From the case's own words the arithmetic must give the case's vector symbol 0
+  task automatic check_model();
+    shadow.delete();
+    for (int i = 0; i < writes; i++) if (coef_lines[i][95:80] == 0) shadow[coef_lines[i][79:64]] = coef_lines[i][63:0];
+    load_expected();
+    for (int i = 0; i < slots * 12; i++)
+      if (u_ring_rx.expected[i] !== ring_out[i])
+        fail($sformatf("the bench's arithmetic gives %h for ring slot %0d beat %0d of %s, the case %h", u_ring_rx.expected[i],
+                       i / 12, i % 12, case_name, ring_out[i]));
+    for (int t = 0; t < TONES; t++)
+      for (int b = 0; b < 12; b++)
+        if (u_sym_rx.expected[t * 12 + b] !== 10'({8'b0, sym_out[t]} >> (10 * b)))
+          fail($sformatf("the bench's arithmetic differs from %s in output tone %0d beat %0d", case_name, t, b));
+    shadow.delete();
+  endtask
+
+  // A word of random mantissas and exponent, with bits 63:60 zero as written
+  function automatic logic [63:0] random_word();
+    return {4'b0, 4'($urandom_range(0, 15)), 24'($urandom), $urandom};
+  endfunction
+
+  // The 16 words of tone pair p: both columns, four own lines, both block bits
+  task automatic write_pair(int p);
+    for (int column = 0; column < 2; column++)
+      for (int line = 0; line < 4; line++)
+        for (int block = 0; block < 2; block++)
+          coef_write(16'(column << 13 | p << 3 | line << 1 | block), random_word());
+  endtask
+
+  task automatic symbols_expect(int want, string what);
+    logic [15:0] value;
+    reg_read(SYMBOLS, value);
+    if (value !== 16'(want)) fail($sformatf("SYMBOLS is %0d, expected %0d (%s)", value, want, what));
+  endtask
+
+  // Symbol n carries vector symbol n mod N of the case, so that no two symbols in a row agree
+  task automatic vary_vectors();
+    for (int n = 0; n < count; n++) begin
+      u_ring_rx.vector[n] = n % params[1];
+      u_sym_rx.vector[n] = n % params[1];
+      u_upstream.vector[n] = n % params[1];
+      u_dsp.vector[n] = n % params[1];
+    end
+  endtask
+
+  // The DSP begins 0 to 40 tones after each strobe and the upstream 4 to 30 cycles after it
+  task automatic draw_lags();
+    for (int n = 0; n < count; n++) begin
+      dsp_offset[n] = real'($urandom_range(0, 40 * 12));
+      upstream_offset[n] = real'($urandom_range(4, 30));
+      $display("NOTE symbol %0d: the DSP begins %0.0f cycles and the upstream %0.0f cycles after the strobe", n,
+               dsp_offset[n], upstream_offset[n]);
+    end
+  endtask
+
+  // CASE DROPPED_START_MARK
+  // Strobe 1 comes during a clear, and RESET.core ends the clear and drops the held start
+  // while the DSP sends symbol 1 as usual. In symbol 3 the DSP stops and then begins
+  // symbol 4 after its strobe, so a symbol 4 that took the mark of symbol 3 reads its
+  // tones from the wrong store places.
+  task automatic run_dropped_start_mark();
+    int lead;
+    int lag;
+    int release_cycles;
+    int pair;
+    int tone;
+    int beat;
+    logic [15:0] value;
+    configure("w6", 1, 5);
+    check_model();
+    draw_lags();
+    vary_vectors();
+    check_mode[1] = SILENT;
+    check_mode[4] = SKIP;
+
+    // The RESET write needs about 120 cycles after the clear's last edge
+    do begin
+      lead = $urandom_range(100, 1500);
+      lag = $urandom_range(10, 150);
+    end while (lead + lag < 130);
+    release_cycles = $urandom_range(2000, 6000);
+    pair = $urandom_range(0, 767);
+    tone = $urandom_range(4, 100);
+    beat = $urandom_range(0, 11);
+    $display("NOTE clear %0d cycles before strobe 1, RESET = 1 %0d and RESET = 0 %0d cycles after it; tone pair %0d; the DSP stops after beat %0d of tone %0d in symbol 3",
+             lead, lag, release_cycles, pair, beat, tone);
+
+    // The DSP stops in symbol 3 and begins symbol 4 after strobe 4 as usual
+    u_dsp.add_hold(3, u_dsp.unit_beat(3, tone, beat), 1 << 30);
+    u_dsp.abandon = 1'b1;
+    start_senders();
+    bring_up();
+    load_expected();
+    status_expect(NONE, "after setup");
+    start_traffic();
+    wait_done(0);
+    status_expect(NONE, "after symbol 0");
+    symbols_expect(1, "after symbol 0");
+
+    // A clear makes no difference to a cleared store
+    phase = "strobe 1 held by a clear";
+    write_at(COEF_CMD, 16'h0004, strobe_plan[1] - real'(lead) * period_ns);
+    write_at(RESET, 16'h0001, strobe_plan[1] + real'(lag) * period_ns);
+    reg_read(STATUS, value);
+    if (value[6:0] !== NONE || value[CLEAR_BUSY] || value[SYMBOL_ACTIVE])
+      fail($sformatf("STATUS is %h, expected the clear ended and no symbol active (RESET.core set during the clear)", value));
+    symbols_expect(1, "after strobe 1, whose start the clear held and RESET.core dropped");
+
+    phase = "release and one tone pair";
+    write_at(RESET, 16'h0000, strobe_plan[1] + real'(release_cycles) * period_ns);
+    write_pair(pair);
+    status_expect(NONE, "after the coefficient writes");
+    symbols_expect(1, "after RESET.core was cleared");
+    load_expected();
+
+    phase = "symbols 2 and 3";
+    wait_done(2);
+    status_expect(NONE, "after symbol 2, the first after RESET.core");
+    symbols_expect(2, "after symbol 2");
+    check_stopped(3, tone, beat);
+
+    phase = "symbol 4 after the DSP restart";
+    capture_symbol = 4;
+    wait_until(u_dsp.start_ns[4]);
+    u_dsp.hold_left = 0;
+    wait_sent(4);
+    check_captured(4);
+
+    // Overrun from the cut symbol 3 and ring_mark because the upstream ran 3D slots past the
+    // stall. Symbol 4 may set sym_mark because its tone 0 follows a tone of symbol 3 other
+    // than 1535, and ring_overflow as in held_strobe_mark.
+    status_flags(OVERRUN | RING_MARK, SYM_MARK | RING_OVERFLOW, "after symbol 4");
+    status_clear();
+    symbols_expect(4, "after symbol 4");
+    finish_run();
+  endtask
+
+  // CASE RESTART_MARK
+  // In symbol 2, after the chip has taken its mark, the DSP stops and sends a whole symbol
+  // from its preamble. That restart is an extra symbol of the DSP's own (3), so chip symbol
+  // n of 3 or more is DSP symbol n+1. In symbol 4 the DSP stops again and begins symbol 5
+  // after its strobe.
+  task automatic run_restart_mark();
+    int pairs [2];
+    int tone;
+    int beat;
+    int last_tone;
+    int last_beat;
+    int lowest;
+    int highest;
+    real mark_cycles;
+    configure("w10", 3, 6);
+    check_model();
+    draw_lags();
+    vary_vectors();
+    check_mode[2] = SKIP;
+    check_mode[5] = SKIP;
+
+    // The restart's tone-0 mark reaches the pin 12*tone + beat + 19 DSP cycles after the DSP
+    // began symbol 2 (the beats of the stop, one preamble and tone 0 up to its beat 11), so the
+    // tone is drawn to place it 1,050 to 1,750 cycles after strobe 2
+    pairs[0] = $urandom_range(0, 767);
+    do pairs[1] = $urandom_range(0, 767); while (pairs[1] == pairs[0]);
+    beat = $urandom_range(0, 11);
+    lowest = (1050 - 19 - beat - int'(dsp_offset[2]) + 11) / 12;
+    highest = (1750 - 19 - beat - int'(dsp_offset[2])) / 12;
+    tone = $urandom_range(lowest < 4 ? 4 : lowest, highest > 100 ? 100 : highest);
+    last_tone = $urandom_range(4, 100);
+    last_beat = $urandom_range(0, 11);
+    $display("NOTE tone pairs %0d and %0d; the DSP restarts after beat %0d of tone %0d in symbol 2 and stops after beat %0d of tone %0d in symbol 4",
+             pairs[0], pairs[1], beat, tone, last_beat, last_tone);
+
+    u_dsp.add_hold(2, u_dsp.unit_beat(2, tone, beat), 1 << 30);
+    u_dsp.add_hold(5, u_dsp.unit_beat(5, last_tone, last_beat), 1 << 30);
+    u_dsp.abandon = 1'b1;
+    start_senders();
+    bring_up();
+    write_pair(pairs[0]);
+    write_pair(pairs[1]);
+    status_expect(NONE, "after setup");
+    load_expected();
+    start_traffic();
+    for (int n = count; n > 3; n--) begin
+      u_dsp.start_ns[n] = u_dsp.start_ns[n - 1];
+      u_dsp.vector[n] = u_dsp.vector[n - 1];
+    end
+    u_dsp.start_ns[3] = 1.0e15;         // set when the DSP stops
+    u_dsp.vector[3] = u_dsp.vector[2];
+    u_dsp.symbols = count + 1;
+    wait_done(0);
+    status_expect(NONE, "after symbol 0");
+    wait_done(1);
+    status_expect(NONE, "after symbol 1");
+
+    // The restart follows the last beat before the stop at once
+    phase = "DSP restart in symbol 2";
+    while (!(u_dsp.current == 2 && u_dsp.hold_left > 0)) @(negedge u_dsp.source_clk);
+    if (ring_edges[2].size() < 3 + 12) fail("symbol 2 had not begun slot 0 when the DSP stopped");
+    u_dsp.start_ns[3] = $realtime;
+    u_dsp.hold_left = 0;
+    cycles(4);
+    if (u_dsp.began_ns[3] == 0.0) fail("the DSP did not restart in symbol 2");
+    mark_cycles = (u_dsp.began_ns[3] + real'(u_dsp.unit_beat(3, 0, 11) + 1) * u_dsp.period_ns - strobe_plan[2]) / period_ns;
+    $display("NOTE symbol 2: the chip had sent %0d ring slots when the DSP restarted; its tone-0 mark comes %0.0f cycles after strobe 2",
+             (ring_edges[2].size() - 3) / 12, mark_cycles);
+    if (mark_cycles < 1000.0 || mark_cycles > 1800.0)
+      fail($sformatf("the restart's tone-0 mark came %0.0f cycles after strobe 2, not 1,000 to 1,800", mark_cycles));
+    wait_until(strobe_plan[3] - 300.0 * period_ns);
+    status_expect(NONE, "after symbol 2, in which the DSP restarted");
+
+    // Symbol 3 may set sym_mark because its base lies 1,536 tones after the restart's tone 0,
+    // not after that of symbol 2
+    phase = "symbols 3 and 4";
+    wait_done(3);
+    status_flags(NONE, SYM_MARK, "after symbol 3");
+    status_clear();
+    check_stopped(4, last_tone, last_beat);
+
+    phase = "symbol 5 after the DSP restart";
+    capture_symbol = 5;
+    wait_until(u_dsp.start_ns[6]);
+    u_dsp.hold_left = 0;
+    wait_sent(5);
+    check_captured(5);
+
+    // The flags of symbol 4 in dropped_start_mark, for the same reasons
+    status_flags(OVERRUN | RING_MARK, SYM_MARK | RING_OVERFLOW, "after symbol 5");
+    status_clear();
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     #1.0;
@@ -1053,6 +1391,8 @@ module faults_tb #(
       "held_strobe_mark": run_held_strobe_mark();
       "cut_symbol_mark": run_cut_symbol_mark();
       "lost_symbol_mark": run_lost_symbol_mark();
+      "dropped_start_mark": run_dropped_start_mark();
+      "restart_mark": run_restart_mark();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
