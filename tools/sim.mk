@@ -177,7 +177,8 @@ sim-rx-mutant-22:
 FAULTS_DIR := $(BUILD)/faults
 FAULTS_RUNS_1_4 := core_reset_mark coef_read_lanes6 sym_overflow ring_overflow
 FAULTS_RUNS_1_5 := held_strobe_mark cut_symbol_mark lost_symbol_mark
-FAULTS_RUNS := $(FAULTS_RUNS_1_4) $(FAULTS_RUNS_1_5)
+FAULTS_RUNS_1_6 := dropped_start_mark restart_mark
+FAULTS_RUNS := $(FAULTS_RUNS_1_4) $(FAULTS_RUNS_1_5) $(FAULTS_RUNS_1_6)
 # The bench draws its senders' phases from the plusarg, so SIM_SEED reaches it there too.
 FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) --threads $(THREADS) \
     -G LANES=$$([ $$run = coef_read_lanes6 ] && echo 6 || echo 8)
@@ -190,8 +191,10 @@ sim-faults:
 
 # make sim-faults-release-1.4   release 1.4's cases on its RTL, every one of which must fail in the bench
 # make sim-faults-release-1.5   release 1.5's cases on its RTL, every one of which must fail in the bench
+# make sim-faults-release-1.6   release 1.6's cases on its RTL, every one of which must fail in the bench
 FAULTS_COMMIT_1_4 ?= 38975d9
 FAULTS_COMMIT_1_5 ?= 4f4af07
+FAULTS_COMMIT_1_6 ?= 45c1019
 
 # $(call faults_release,RELEASE,COMMIT,RUNS,DIR) runs RUNS on the RTL of COMMIT, taken into DIR
 define faults_release
@@ -204,7 +207,7 @@ define faults_release
 	  done; echo "every case fails on release $(1)'s RTL, as it must"
 endef
 
-.PHONY: sim-faults-release-1.4 sim-faults-release-1.5
+.PHONY: sim-faults-release-1.4 sim-faults-release-1.5 sim-faults-release-1.6
 
 sim-faults-release-1.4:
 	$(call faults_release,1.4,$(FAULTS_COMMIT_1_4),$(FAULTS_RUNS_1_4),$(BUILD)/faults_release_1_4)
@@ -212,23 +215,29 @@ sim-faults-release-1.4:
 sim-faults-release-1.5:
 	$(call faults_release,1.5,$(FAULTS_COMMIT_1_5),$(FAULTS_RUNS_1_5),$(BUILD)/faults_release_1_5)
 
-# make sim-faults-mutant-101  sign-off's surviving mutant 101 (release 1.6): '!base_ok_q' inverted
+sim-faults-release-1.6:
+	$(call faults_release,1.6,$(FAULTS_COMMIT_1_6),$(FAULTS_RUNS_1_6),$(BUILD)/faults_release_1_6)
+
+# make sim-faults-mutant-101  sign-off's surviving mutant 101 of release 1.6: '!base_ok_q' inverted
 # in the logic of u_core.u_sym_store.owed_q, so a symbol that RESET.core ends before it has
-# taken its tone-0 mark leaves that mark to the next. cut_symbol_mark must fail on it.
+# taken its tone-0 mark leaves that mark to the next. cut_symbol_mark must fail on it. The
+# register is gone from later RTL, so the mutant is made from release 1.6's RTL.
 FAULTS_MUTANT_DIR := $(BUILD)/faults_mutant_101
+FAULTS_MUTANT_BASE := $(FAULTS_MUTANT_DIR)/base
 
 .PHONY: sim-faults-mutant-101
 
 sim-faults-mutant-101:
-	@rm -rf $(FAULTS_MUTANT_DIR) && mkdir -p $(FAULTS_MUTANT_DIR) && cp -r rtl $(FAULTS_MUTANT_DIR)/rtl
-	@sed 's/^\(      owed_q <= (active && \)!\(base_ok_q) || restart;\)$$/\1\2/' rtl/sym_store.sv > $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv
-	@diff rtl/sym_store.sv $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv > $(FAULTS_MUTANT_DIR)/damage.diff; \
+	@rm -rf $(FAULTS_MUTANT_DIR) && mkdir -p $(FAULTS_MUTANT_BASE) && git archive $(FAULTS_COMMIT_1_6) rtl | tar -x -C $(FAULTS_MUTANT_BASE) \
+	    && cp -r $(FAULTS_MUTANT_BASE)/rtl $(FAULTS_MUTANT_DIR)/rtl
+	@sed 's/^\(      owed_q <= (active && \)!\(base_ok_q) || restart;\)$$/\1\2/' $(FAULTS_MUTANT_BASE)/rtl/sym_store.sv > $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv
+	@diff $(FAULTS_MUTANT_BASE)/rtl/sym_store.sv $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv > $(FAULTS_MUTANT_DIR)/damage.diff; \
 	    [ $$(grep -c '^<' $(FAULTS_MUTANT_DIR)/damage.diff) -eq 1 ] && [ $$(grep -c '^>' $(FAULTS_MUTANT_DIR)/damage.diff) -eq 1 ] \
 	    && grep -qx '<       owed_q <= (active && !base_ok_q) || restart;' $(FAULTS_MUTANT_DIR)/damage.diff \
 	    && grep -qx '>       owed_q <= (active && base_ok_q) || restart;' $(FAULTS_MUTANT_DIR)/damage.diff \
 	    || { echo "sym_store.sv: owed_q's '!base_ok_q' was not inverted"; cat $(FAULTS_MUTANT_DIR)/damage.diff; exit 1; }; \
 	    echo "sym_store.sv line $$(head -n 1 $(FAULTS_MUTANT_DIR)/damage.diff | cut -dc -f1):$$(grep '^>' $(FAULTS_MUTANT_DIR)/damage.diff | cut -c2-)"
-	@diff -r -q rtl $(FAULTS_MUTANT_DIR)/rtl | grep -qvx 'Files rtl/sym_store.sv and $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv differ' \
+	@diff -r -q $(FAULTS_MUTANT_BASE)/rtl $(FAULTS_MUTANT_DIR)/rtl | grep -qvx 'Files $(FAULTS_MUTANT_BASE)/rtl/sym_store.sv and $(FAULTS_MUTANT_DIR)/rtl/sym_store.sv differ' \
 	    && { echo "the mutated RTL differs from rtl/ in more than sym_store.sv"; exit 1; }; true
 	@$(MAKE) --no-print-directory sim-faults SIM_RTL_DIR=$(FAULTS_MUTANT_DIR)/rtl FAULTS_DIR=$(FAULTS_MUTANT_DIR)/runs \
 	    FAULTS_RUNS=cut_symbol_mark > $(FAULTS_MUTANT_DIR)/runs.log 2>&1; grep -v '^make.*\*\*\*' $(FAULTS_MUTANT_DIR)/runs.log; \
