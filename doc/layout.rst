@@ -206,7 +206,16 @@ mode's for paths from inputs. The symbol inputs' margin covers a data edge
 0.5 ns slower than its clock, which the card allows and the constraints do
 not carry: the input pad then takes about 0.15 ns from their hold at the
 fast corner (``make ring-pad-study``), and their setup has nanoseconds to
-spare. The ring inputs have no such room, and keep the flow's margin. In shift the tester drives the link and SPI inputs
+spare. The ring inputs' setup has a few tenths on some bits and none on
+others. Their registers keep ``RING_INPUT_SETUP_FLOOR`` (0.25 ns) of setup
+in every mode of the repair, and a ring mode after the flow's raises their
+hold towards ``RING_INPUT_HOLD_MARGIN`` (0.2 ns) with ``sg13g2_buf_1``
+alone, reading each register's setup afresh before each buffer and
+stopping at the floor. That mode reads the functional mode (``test_mode``
+at 0): with ``test_mode`` free, ``clk`` also reaches the port registers
+through the test clock mux, and the crossing bound from ``ring_in_clk`` to
+``clk`` then times the inputs' late delay against ``clk``, a path of
+neither mode that reads their setup about 0.8 ns short. In shift the tester drives the link and SPI inputs
 against ``clk``, which reaches their registers through the test muxes
 about 2.4 ns late; the flow's constraints time these inputs against their
 own clocks, so no earlier stage saw them. Their margin is 0.35 ns, because

@@ -115,6 +115,13 @@ export HOLD_BUFFER_CELL = sg13g2_buf_1
 export HOLD_BUFFER_CELL_SETUP = 0.2
 export SHIFT_INPUT_HOLD_MARGIN = 0.35
 export SYM_INPUT_HOLD_MARGIN = 0.3
+# The ring inputs' hold margin, and the setup that their registers keep in
+# this repair's functional reading, which stood up to about 0.08 ns above
+# sign-off's on release 1.7's trials (floor 0.25: +0.148 ns at sign-off).
+# A buffer costs them about 0.06 ns of setup at the slow corner.
+export RING_INPUT_HOLD_MARGIN = 0.2
+export RING_INPUT_SETUP_FLOOR = 0.25
+export RING_HOLD_BUFFER_SETUP = 0.08
 # Output stagger at the fast corner, derived in the specification (Transmitters).
 # Each link's groups count from its own forwarded clock; ring_out_clk leaves
 # about 0.37 ns after sym_out_clk since release 1.4's shaper, so the groups

@@ -208,17 +208,45 @@ foreach path [find_timing_paths -path_delay max -slack_max 3.0 -group_path_count
 }
 set refused 0
 
+# The ring inputs' port registers keep RING_INPUT_SETUP_FLOOR of setup
+# rather than the flow's margin.
+set setup_floor [dict create]
+foreach path [find_timing_paths -path_delay min -from [get_ports {ring_in_data[*] ring_in_frame}] \
+                -group_path_count 1000 -endpoint_path_count 1] {
+  dict set setup_floor [get_full_name [$path pin]] $::env(RING_INPUT_SETUP_FLOOR)
+}
+
+proc setup_at { pin } {
+  set paths [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if { [llength $paths] == 0 } {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
+}
+
 # The link outputs have their hold from the stagger's first group. With both
 # corners in one session the forwarded clocks' latency mixes them, so the
 # repair would read these outputs against the wrong corner.
 set_false_path -hold -to [get_ports {ring_out_data[*] ring_out_frame sym_out_data[*] sym_out_frame}]
-# The symbol link's inputs get a wider margin of their own: with a data edge
-# slower than its clock, which the card allows and the constraints do not
-# carry, the input pad takes about 0.15 ns from their hold at the fast
-# corner (make ring-pad-study), and their setup has nanoseconds to spare.
-foreach mode {flow link shift} {
+# The link inputs get wider margins of their own: with a data edge slower
+# than its clock, which the card allows and the constraints do not carry,
+# the input pad takes about 0.15 ns from their hold at the fast corner (make
+# ring-pad-study). The symbol inputs' setup has nanoseconds to spare. The
+# ring inputs' setup has a few tenths on some bits and none on others, so
+# there the repair adds small buffers alone, reads each register's setup
+# afresh before each one, and stops at the floor.
+foreach mode {flow ring link shift} {
   set from {}
   set margin $::env(HOLD_SLACK_MARGIN)
+  if { $mode eq "ring" } {
+    # Functional mode: with test_mode free, clk also reaches the port
+    # registers through the test clock mux, and the crossing bound from
+    # ring_in_clk to clk then times the inputs' late delay against clk, a
+    # path of neither mode that reads their setup about 0.8 ns short.
+    set_case_analysis 0 [get_ports test_mode]
+    set from [list -from [get_ports {ring_in_data[*] ring_in_frame}]]
+    set margin $::env(RING_INPUT_HOLD_MARGIN)
+  }
   if { $mode eq "link" } {
     set from [list -from [get_ports {sym_in_data[*] sym_in_frame}]]
     set margin $::env(SYM_INPUT_HOLD_MARGIN)
@@ -246,12 +274,22 @@ foreach mode {flow link shift} {
       }
       set name [get_full_name $pin]
       set cell $::env(HOLD_DELAY_CELL)
-      if { [dict exists $setup_left $name] } {
+      set floor [expr { [dict exists $setup_floor $name] ? [dict get $setup_floor $name] : $::env(SETUP_SLACK_MARGIN) }]
+      if { $mode eq "ring" } {
+        set slack [setup_at $pin]
+        if { $slack - $::env(RING_HOLD_BUFFER_SETUP) < $floor } {
+          utl::info FLW 983 "No delay cell at $name: [format %.3f $slack] ns of setup slack left."
+          incr refused
+          continue
+        }
+        set cell $::env(HOLD_BUFFER_CELL)
+        dict set setup_left $name [expr { $slack - $::env(RING_HOLD_BUFFER_SETUP) }]
+      } elseif { [dict exists $setup_left $name] } {
         # Where a delay cell would cost too much setup, a small buffer may still fit.
         set slack [dict get $setup_left $name]
-        if { $slack - $::env(HOLD_DELAY_CELL_SETUP) >= $::env(SETUP_SLACK_MARGIN) } {
+        if { $slack - $::env(HOLD_DELAY_CELL_SETUP) >= $floor } {
           dict set setup_left $name [expr { $slack - $::env(HOLD_DELAY_CELL_SETUP) }]
-        } elseif { $slack - $::env(HOLD_BUFFER_CELL_SETUP) >= $::env(SETUP_SLACK_MARGIN) } {
+        } elseif { $slack - $::env(HOLD_BUFFER_CELL_SETUP) >= $floor } {
           set cell $::env(HOLD_BUFFER_CELL)
           dict set setup_left $name [expr { $slack - $::env(HOLD_BUFFER_CELL_SETUP) }]
         } else {
@@ -267,6 +305,9 @@ foreach mode {flow link shift} {
       incr added
     }
     utl::info FLW 981 "Hold in $mode mode, round $round: [llength $ends] endpoints under $margin ns."
+  }
+  if { $mode eq "ring" } {
+    unset_case_analysis [get_ports test_mode]
   }
 }
 utl::info FLW 982 "$added delay cells added for hold, $refused refused for setup."
