@@ -253,7 +253,7 @@ chains are stitched by place:
 - ``scan_en`` reaches its loads through a tree of at most eight loads a
   buffer, clustered by place.
 
-In release 1.6 (commit 45c1019) the chains are:
+In release 1.7 (commit 0d0eecc) the chains are:
 
 ======  ======  =========================================  =======
 chain   flops   domains, in chain order                    lockups
@@ -261,7 +261,7 @@ chain   flops   domains, in chain order                    lockups
 0       989     ring falling, clk, ring rising             1
 1       989     clk, SPI rising                            1
 2       989     symbol falling, clk, symbol rising         1
-3       989     clk                                        0
+3       988     clk                                        0
 ======  ======  =========================================  =======
 
 ``build/flow/scan_chains.tsv`` lists every chain in shift order, from

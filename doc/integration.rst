@@ -50,9 +50,10 @@ Supply pads).
 Power
 -----
 
-Sign-off's power check gave 48.92 mW at the typical corner on the
-workload in release 1.6's run (``make signoff`` on commit 45c1019),
-against 49.60 mW in release 1.5's (commit 4f4af07), 50.51 mW in release
+Sign-off's power check gave 50.39 mW at the typical corner on the
+workload in release 1.7's run (``make signoff`` on commit 0d0eecc),
+against 48.92 mW in release 1.6's (commit 45c1019), 49.60 mW in release
+1.5's (commit 4f4af07), 50.51 mW in release
 1.4's (commit 38975d9), 50.10 mW in release
 1.2's (commit 2112723) and 48.57 mW in releases 1.0 and 1.1. The
 activity is the bench's ``workload`` run, all four clocks at their
@@ -60,17 +61,17 @@ functional rates (``clk``, ``ring_in_clk`` and ``sym_in_clk`` at 87.5 MHz,
 ``spi_sclk`` at 20 MHz), simulated without cell delays, so glitch power is
 left out.
 
-=========================  =========  =========  =========  =========  =========
-part                       1.1 (mW)   1.2 (mW)   1.4 (mW)   1.5 (mW)   1.6 (mW)
-=========================  =========  =========  =========  =========  =========
-output pads into 10 pF     30.95      32.67      33.11      32.38      31.41
-SRAMs                      5.09       5.09       5.10       5.10       5.10
-registers                  6.78       6.79       6.77       6.79       6.84
-clock network              3.80       3.37       3.67       3.40       3.37
-logic                      1.96       2.18       1.86       1.92       2.19
-leakage                    0.02       0.02       0.02       0.02       0.02
-total                      48.57      50.10      50.51      49.60      48.92
-=========================  =========  =========  =========  =========  =========
+=========================  =========  =========  =========  =========  =========  =========
+part                       1.1 (mW)   1.2 (mW)   1.4 (mW)   1.5 (mW)   1.6 (mW)   1.7 (mW)
+=========================  =========  =========  =========  =========  =========  =========
+output pads into 10 pF     30.95      32.67      33.11      32.38      31.41      32.71
+SRAMs                      5.09       5.09       5.10       5.10       5.10       5.10
+registers                  6.78       6.79       6.77       6.79       6.84       6.81
+clock network              3.80       3.37       3.67       3.40       3.37       3.60
+logic                      1.96       2.18       1.86       1.92       2.19       2.17
+leakage                    0.02       0.02       0.02       0.02       0.02       0.02
+total                      48.57      50.10      50.51      49.60      48.92      50.39
+=========================  =========  =========  =========  =========  =========  =========
 
 The output pads take 1.72 mW more with the same activity and load. Their
 inputs now rise and fall in about 0.1 ns behind the pad buffers, where
@@ -90,7 +91,7 @@ different times within the window, never before the clock's edge. The
 pinout gives each output's window at the link's lightest load and at
 10 pF (pinout, Output windows).
 
-The slacks are sign-off's timing in release 1.6's run (commit 45c1019),
+The slacks are sign-off's timing in release 1.7's run (commit 0d0eecc),
 worst over each group of pins, against the windows of the interface notes
 (pinout, Signal pads, for every pad). Since release 1.4 the link inputs
 are timed with the input pad as simulated in SPICE and with each sender's
@@ -99,16 +100,15 @@ duty cycle (constraints notes, Link inputs with the pad as simulated):
 ======================================  ===============  ================  ===============
 pins                                    window (ns)      setup, slow (ns)  hold, fast (ns)
 ======================================  ===============  ================  ===============
-``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +0.239            +0.056
-``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.300            +0.197
-``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +2.073            +0.316
-``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.880            +0.313
+``ring_in_data``, ``ring_in_frame``     in, 0 to 5.7     +0.148            +0.027
+``ring_out_data``, ``ring_out_frame``   out, 0 to 6.2    +0.315            +0.207
+``sym_in_data``, ``sym_in_frame``       in, 0 to 4.0     +1.582            +0.234
+``sym_out_data``, ``sym_out_frame``     out, 0 to 4.0    +0.668            +0.325
 ======================================  ===============  ================  ===============
 
 The ring inputs keep less than release 1.4's +0.3 ns target of setup at
-the slow corner (README, Open), and the ring outputs meet it with no
-margin to spare (+0.300 ns); both have margin at the typical and fast
-corners. Between two Furth-VP chips the ring's budget is
+the slow corner (README, Open), and the ring outputs meet it with 15 ps to
+spare (+0.315 ns); both have margin at the typical and fast corners. Between two Furth-VP chips the ring's budget is
 the sender's window against the receiver's requirement at the pin, which
 the pinout gives (Input requirements and Output windows).
 
@@ -118,14 +118,14 @@ the pinout gives (Input requirements and Output windows).
   SPICE is far shorter than its Liberty for slow edges, so a data line
   much more heavily loaded than its clock switches earlier against it: in
   ``make ring-pad-study`` on the release layout, a data edge 0.5 ns slower
-  than its clock's leaves the ring inputs -0.089 ns of hold at the fast
-  corner, and one as slow as the board allows -0.503 ns. The symbol
-  inputs keep +0.171 ns in the first case, which their own hold margin in
-  the layout provides (layout notes, Routed repair).
+  than its clock's leaves the ring inputs -0.118 ns of hold at the fast
+  corner, and one as slow as the board allows -0.532 ns. The symbol
+  inputs keep +0.089 ns in the first case. Both links' inputs have hold
+  margins of their own in the layout (layout notes, Routed repair).
 - ``ring_out_clk`` passes three NAND4/NOR4 pairs that cut its high time,
   so that the neighbour's ring store and registers keep their low half
   with the pad's slow rising edge (specification, Receivers, Clock's low
-  half). Its high time at the pin lies -1.884 to +0.509 ns from half the
+  half). Its high time at the pin lies -1.879 to +0.492 ns from half the
   period at the slow corner (``make forward-duty``), and the receiver is timed with
   the table's -1.95 to +0.56 ns.
 - ``clk`` must be high for 48 to 52% of its period at the pin, and
@@ -300,7 +300,7 @@ straight to every register; the clock gates' test enables follow
   contents unchanged (verification notes, Functional inputs in shift);
   in capture the note under Link timing at the pins applies.
 
-The four chains of release 1.6 hold 989 flops each (3,956 in all), with a
+The four chains of release 1.7 hold 989, 989, 989 and 988 flops (3,955 in all), with a
 lockup latch in each of chains 0 to 2 where the clock domain changes; the order is ``build/flow/scan_chains.tsv`` of the release run.
 Chains 0 and 2 start with falling-edge flops and take one shift cycle
 fewer than their flops (verification notes, Scan shift). The longest,
@@ -309,26 +309,27 @@ register of the ring receiver, the SPI and the symbol receiver, so in func
 their ``scan_out`` pins change with those clocks; they carry no data there.
 
 ``spi_miso`` is a primary output in test mode too. It shows the SPI
-transmit register's top bit, at position 918 of chain 1 in release 1.6's
+transmit register's top bit, at position 930 of chain 1 in release 1.7's
 chain list (position 0 is next to ``scan_in[1]``, and the chain ends at
-988 on an SPI request register), so in shift it gives the bit that
-``scan_out[1]`` gives 70 shift cycles later. It is strobed like
+988 on a bit of the SPI bit counter), so in shift it gives the bit that
+``scan_out[1]`` gives 58 shift cycles later. It is strobed like
 ``scan_out`` (interface notes, Pins).
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of the final layout into
-``build/handoff/``. The set of release 1.6 was made by ``make handoff
+``build/handoff/``. The set of release 1.7 was made by ``make handoff
 THREADS=8`` on the build of the clean ``make signoff`` run, at the same
-commit (45c1019), without rebuilding any stage: 12 views, whose
+commit (0d0eecc), without rebuilding any stage: 12 views, whose
 constraints carry the card's edges, the input pad as simulated and the
 senders' duty cycles at the slow corner's values (the ring's input
 delays of 0 to 7.341 ns and ``ring_in_clk``'s falling-edge source latency
 of -1.870 to +2.216 ns among them; constraints notes, Link inputs with the
-pad as simulated). Their timing sessions read +0.239 ns of setup at the
-slow corner and +0.057 ns of hold at the fast one. The set of release 1.5
-came the same way from 4f4af07's run, that of 1.4 from 38975d9's, that of
+pad as simulated). Their timing sessions read +0.147 ns of setup at the
+slow corner and +0.027 ns of hold at the fast one. The set of release 1.6
+came the same way from 45c1019's run, that of 1.5 from 4f4af07's, that of
+1.4 from 38975d9's, that of
 1.3 from 293c9da's, that of
 1.2 from 2112723's, and the
 sets of releases 1.0 and 1.1 from ``make handoff`` at their own commits.

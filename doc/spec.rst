@@ -805,10 +805,10 @@ period for the pad's slow falling edge, the wire and the register. We
 therefore keep the port registers' clock as early as the tree makes it:
 no capture delay, and no balancing buffers in front of the port registers
 (layout notes, Clock trees). The release layout's figures decide: on
-commit 45c1019's layout sign-off gives the ring inputs +0.239 ns of setup
-at the slow corner and +0.056 ns of hold at the fast one, and the symbol
-inputs +2.073 and +0.316 ns, so the ring misses the +0.3 ns setup target
-(release 1.6 run record).
+commit 0d0eecc's layout sign-off gives the ring inputs +0.148 ns of setup
+at the slow corner and +0.027 ns of hold at the fast one, and the symbol
+inputs +1.582 and +0.234 ns, so the ring misses the +0.3 ns setup target
+(release 1.7 run record).
 
 Enable
 ------

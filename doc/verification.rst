@@ -677,7 +677,7 @@ and nothing may change during a 20-period stop. It also stops after other
 beats, restarts a unit, drops stray beats, marks the last unit before a
 stop and wraps the ring's 42 places and both counts. Since release 1.5 the
 counts count half units, and the test checks that a count is odd exactly
-while a unit is stored. On the RTL of commit 45c1019 it passed: 72 ring
+while a unit is stored. On the RTL of commit 0d0eecc it passed: 72 ring
 slots, 262 tones, 1,674 store writes, 23 stops; release 1.4's receivers
 fail it at their first slot. ``make sim-rx-bad`` runs it on a copy of
 ``ring_rx`` whose slot count steps on the rising edge and must end in

@@ -50,3 +50,8 @@ release_4f4af07,4f4af07,whole signoff,func and shift,0.112,,0.007,,pass,567653,r
 trial_w1,RTL of a98024a with the flow of 101fc4e (working tree),signoff timing and crossings,func and shift,0.170,,0.056,,,,runs/release_1_6.rst
 trial_w2,0247eca before 489d8e3 (working tree),signoff timing and crossings,func and shift,0.239,,0.056,,,563153,runs/release_1_6.rst
 release_45c1019,45c1019,whole signoff,func and shift,0.239,,0.056,,pass,563153,runs/release_1_6.rst
+trial_x1,RTL of aa8f595 with the flow of a95c953 (working tree),signoff timing and crossings,func and shift,0.138,,0.005,,,,runs/release_1_7.rst
+trial_x2,trial_x1 with a ring setup floor in the routed repair (working tree),signoff timing and crossings,func and shift,0.144,,-0.037,,,,runs/release_1_7.rst
+trial_x3,ring hold mode with a 0.1 ns floor (working tree),signoff timing and crossings,func and shift,0.025,,0.066,,,,runs/release_1_7.rst
+trial_x4,57204b5 before d6f4cfa (working tree),signoff timing and crossings,func and shift,0.148,,0.027,,,567058,runs/release_1_7.rst
+release_0d0eecc,0d0eecc,whole signoff,func and shift,0.148,,0.027,,pass,567058,runs/release_1_7.rst
