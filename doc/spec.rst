@@ -316,7 +316,10 @@ release, RESET.core ended the symbol, or a receiver reset made it lose
 its base. Each strobe drops the marks of the strobe before it that are
 still unused. A later symbol therefore never takes an earlier symbol's
 mark, whether the DSP sends tone 0 before or after its strobe, and even
-where it sends a symbol again within the 8,192 cycles.
+where it sends a symbol again within the 8,192 cycles. The mark of a
+symbol that the DSP sends again later than that is kept for the next
+strobe's symbol, which takes it unless the DSP sends the next symbol's
+tone 0 before that strobe.
 
 A symbol takes no mark that arrives later than 8,192 cycles after its
 strobe, and waits for one for 8,192 cycles after its start at most (its
