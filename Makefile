@@ -4,7 +4,7 @@ BUILD ?= build
 LANES ?= 8
 THREADS ?= 4
 
-.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad ssn ssn-fall ssn-slow ssn-bad pad-delay pad-delay-bad
+.PHONY: all help model model-check signoff-function early ci signoff check-signal-layers check-signal-layers-bad check-wide-space check-wide-space-bad ssn ssn-fall ssn-slow ssn-bad pad-delay pad-delay-bad
 all: place
 
 help:
@@ -34,6 +34,8 @@ help:
 	@echo "make forward-duty      the forwarded clocks' high time at their pins against what the constraints carry"
 	@echo "make ring-pad-study    study: the ring receivers with the input pad as simulated (SCRIPTS_SPEF_DIR=...)"
 	@echo "make exceptions        endpoints that each timing exception covers"
+	@echo "make check-wide-space  space beside wide TopMetal2 lines in the GDS (the kit's rule TM2.bR)"
+	@echo "make check-wide-space-bad  the same check on drawn cases, which must mark exactly the breaking ones"
 	@echo "make model             regenerate the test vectors from the reference model"
 	@echo "make miso-x            four-state test of spi_miso"
 	@echo "make miter-98          ring store against mutant 98 (u_mark_sync inverted), formal proof"
@@ -72,7 +74,7 @@ early: place
 	$(SIGNOFF) --early $(BUILD)/flow/6_place.def --out $(BUILD)/signoff/early
 
 # CI
-ci: model-check signoff-function check-floorplan
+ci: model-check signoff-function check-floorplan check-wide-space-bad
 	$(MAKE) equivalence NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
 	$(MAKE) scan-shift scan-shift-broken scan-shift-inputs-bad check-scan-resets check-scan-resets-bad scan-shift-resets-broken
@@ -97,6 +99,7 @@ SIGNOFF_STEPS = \
   "miter-98:$(MAKE) miter-98 miter-98-visible" \
   "miter-107:$(MAKE) miter-107 miter-107-visible" \
   "signal-layers:$(MAKE) check-signal-layers check-signal-layers-bad" \
+  "wide-space:$(MAKE) check-wide-space check-wide-space-bad" \
   "grid-current:$(MAKE) grid-current grid-current-bad SCRIPTS_SIGNOFF=$(SIGNOFF_OUT)" \
   "port-clocks:$(MAKE) port-clocks port-clocks-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
   "pinout:$(MAKE) pinout pinout-bad pinout-inputs-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
@@ -219,6 +222,21 @@ check-signal-layers-bad:
 	@! python3 scripts/check_signal_layers.py --def $(BUILD)/checks/bad/top_wire.def \
 	    || { echo "a wire on TopMetal1 passed"; exit 1; }
 	@echo "bad input rejected as expected"
+
+# SPACE BESIDE WIDE TOPMETAL2 LINES
+# The kit's rule TM2.bR (5 um beside a line wider than 5 um over a run of
+# more than 50 um), which sign-off's DRC does not report, checked on the GDS
+# that make gds writes. The bad case draws known cases and fails unless the
+# check marks exactly those that break the rule.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+
+check-wide-space:
+	@mkdir -p $(BUILD)/checks
+	$(KLAYOUT_PYTHON) scripts/check_wide_space.py --gds $(BUILD)/flow/final.gds --top furth_chip \
+	    --report $(BUILD)/checks/wide_space.txt
+
+check-wide-space-bad:
+	$(KLAYOUT_PYTHON) scripts/check_wide_space.py --self-test
 
 # MARK SYNCHRONIZER MITER
 # Mutant 98 inverts u_mark_sync's output in the ring store. Both sides of the
