@@ -16,9 +16,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # The ring and straps on the two top metals carry the current from the pads;
 # Metal1 rails join the straps through via stacks.
+# The ring's two lines stand 5 um apart: beside a TopMetal2 line wider than
+# 5 um, over a parallel run of more than 50 um, the kit's least space is 5 um
+# (its rule TM2.bR and the spacing table of the technology LEF). The offset of
+# 13.5 um keeps the ring's TopMetal2 sides 5 um or more from the supply pins
+# of the pads next to the die's corners, so that each pad strap runs straight
+# from its pin: the grid generator moves a strap that would overlap a ring side
+# of its own net, and the moved strap can then stand closer than 5 um to the
+# pad's other strap. make check-wide-space holds the GDS to the rule.
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
-  -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 \
+  -core_offsets 13.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -pitch 75.6 -offset 13.6 \
   -extend_to_core_ring
