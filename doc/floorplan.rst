@@ -195,7 +195,7 @@ Power grid
 ==============  ==========  ===========  ========  ==============================
 grid            layer       width (um)   pitch     note
 ==============  ==========  ===========  ========  ==============================
-core ring       TopMetal1,  10           3 apart   4.5 um outside the core,
+core ring       TopMetal1,  10           5 apart   13.5 um outside the core,
                 TopMetal2                          joined to every pad
 straps          TopMetal1   6            75.6      vertical
 straps          TopMetal2   6            75.6      horizontal
@@ -203,6 +203,17 @@ rails           Metal1      0.44         rows      via stacks to TopMetal1
 banks           Metal5      2.5          30        across VSS!, VDD!, VDDARRAY!
 stores          TopMetal1   3            20        onto the turned Metal4 pins
 ==============  ==========  ===========  ========  ==============================
+
+The ring's two lines stand 5 um apart, the kit's least space beside a
+TopMetal2 line wider than 5 um over a parallel run of more than 50 um (its
+rule TM2.bR; the technology LEF's spacing table gives the same). Its
+offset of 13.5 um keeps its TopMetal2 sides 5 um or more from the supply
+pins of the pads next to the die's corners, so that each pad's two straps
+run straight from their pins to the ring, 13.3 um apart. Where a ring
+side overlaps a pin of its own net, the grid generator moves that strap,
+and the moved strap can stand closer than 5 um to the pad's other strap.
+``make check-wide-space`` holds the GDS to the rule (verification notes,
+Space beside wide TopMetal2 lines).
 
 The banks' Metal4 supply pins run upright: ``VSS!`` over the whole height,
 ``VDD!`` only over the 39 um periphery at the pin edge and ``VDDARRAY!``

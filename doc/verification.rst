@@ -514,6 +514,59 @@ Not checked
   ``scan_en`` is held constant in both modes and has no slack. The pad ring's
   order along an edge is left to ``make check-floorplan``.
 
+Space beside wide TopMetal2 lines
+---------------------------------
+
+Sign-off's DRC does not report the kit's recommended rule TM2.bR: between
+TopMetal2 lines, at least one of them wider than 5.0 um, whose parallel run
+is more than 50.0 um, the space is 5.0 um at least (not checked inside an
+inductor's IND region). ``make check-wide-space`` (``scripts/
+check_wide_space.py``, KLayout's Python module) holds ``build/flow/
+final.gds`` to it. It reads the three figures from the kit's rule values at
+run time and TopMetal2's drawing layer flat, takes the parts of the layer
+wider than 5.0 um (sized in by 2.5 um and out again, so a line of exactly
+5.0 um is not wide), finds every pair of facing edges closer than 5.0 um
+whose projection onto each other is longer than 50.0 um, between shapes and
+within one shape, and marks a pair when one of its edges lies on a wide part
+over more than 50.0 um. It writes ``build/checks/wide_space.txt``, exits 1
+on any marker and stops with an error when the GDS, the top cell, TopMetal2
+or a rule value is missing.
+
+Results: on release 1.7's GDS (the layout of commit 401429e, made again on
+24 December with the same final.def, sha256 fd461f07...) it gives the four
+markers of the customer's run, at the same places: the core ring's two
+TopMetal2 sides, 3.00 um apart over 2,082 um, at the south (1454.88, 407.36)
+and north (1454.88, 2495.68) edges, and two pad straps 4.95 um apart over
+about 110 um at (355.33, 439.51) and (2554.55, 439.51). On release 1.8's
+layout it gives none (``runs/release_1_8.rst``).
+
+``make check-wide-space-bad`` draws nine cases on TopMetal2 and fails unless
+the check marks exactly the four that break the rule: wide against wide,
+wide against narrow, a notch between two wide arms, and a run of 51 um; and
+none of a run of 40 um, two 4 um lines, two lines of exactly 5.0 um, two wide
+lines exactly 5.0 um apart, and a close pair inside an IND region. It failed,
+as it should, on a copy of the check with the run limit doubled (the four
+breaking cases unmarked) and on one that does not take IND out (the IND case
+marked). It runs in ``make ci``; both targets run in ``make signoff``.
+
+The kit's own deck, run on release 1.7's GDS with its topmetal2 table and
+recommended rules, reports no TM2.bR marker there: its check is a
+separation between TopMetal2 and its wide parts, which did not report the
+pairs between two wide lines. The project does not rely on it.
+
+Not checked
+~~~~~~~~~~~
+
+- The other recommended rules of the kit are not held by an own check. A
+  probe run of the kit's pad table with its recommended rules, on release
+  1.7's GDS and on the trial layout of release 1.8 alike, marked Pad.fR (the
+  metal's exit length from a pad, 7 um recommended) at the bond pads: 626
+  markers on Metal2, 112 on each of Metal3 to TopMetal1 and 133 on
+  TopMetal2. Pads and their bond pads are the kit's cells, placed as in
+  release 1.7; nothing was changed for it, and it was not worked further.
+- Fill (TopMetal2's datatype 22) is not part of the rule's lines here, as in
+  the kit's deck, which reads the drawing layer.
+
 Input pad delay
 ---------------
 
