@@ -55,3 +55,5 @@ trial_x2,trial_x1 with a ring setup floor in the routed repair (working tree),si
 trial_x3,ring hold mode with a 0.1 ns floor (working tree),signoff timing and crossings,func and shift,0.025,,0.066,,,,runs/release_1_7.rst
 trial_x4,57204b5 before d6f4cfa (working tree),signoff timing and crossings,func and shift,0.148,,0.027,,,567058,runs/release_1_7.rst
 release_0d0eecc,0d0eecc,whole signoff,func and shift,0.148,,0.027,,pass,567058,runs/release_1_7.rst
+trial_y1,d3e0912 before its commit (working tree),signoff timing and crossings,func and shift,0.187,,0.043,,,569370,runs/release_1_8.rst
+release_d3e0912,d3e0912,whole signoff,func and shift,0.187,,0.043,,pass,569370,runs/release_1_8.rst
