@@ -306,28 +306,28 @@ the symbol receiver drops every unused mark, and a symbol that takes a
 mark uses it up.
 
 One rule holds for every strobe. A mark that arrives in the 8,192
-cycles after a strobe belongs to that strobe's symbol; a mark that
-arrives later is kept for the next strobe's symbol, and so is unused at
-that strobe. A symbol takes one of its own marks if it can, and the
-record drops the others, whatever became of the symbol: it started and
-took its base, a clear held its start and RESET.core dropped it, the
+cycles after a strobe belongs to that strobe's symbol. A mark that
+arrives later belongs to the next strobe's symbol if it arrives in the
+1,600 cycles before that strobe, and to no symbol if it arrives earlier.
+The DSP sends tone 0 at most 128 tones (1,536 cycles) ahead of its
+strobe, and the rest of the 1,600 cycles covers the synchronizers of the
+mark and the strobe. A symbol takes one of its own marks if it can, and
+the record drops the others, whatever became of the symbol: it started
+and took its base, a clear held its start and RESET.core dropped it, the
 strobe came while RESET.core held the core or within five cycles of its
 release, RESET.core ended the symbol, or a receiver reset made it lose
-its base. Each strobe drops the marks of the strobe before it that are
-still unused. A later symbol therefore never takes an earlier symbol's
-mark, whether the DSP sends tone 0 before or after its strobe, and even
-where it sends a symbol again within the 8,192 cycles. The mark of a
-symbol that the DSP sends again later than that is kept for the next
-strobe's symbol, which takes it unless the DSP sends the next symbol's
-tone 0 before that strobe.
+its base. Each strobe drops every unused mark that does not belong to
+its own symbol. A later symbol therefore never takes an earlier symbol's
+mark, whether the DSP sends tone 0 before or after its strobe, and
+however late it sends a symbol again.
 
 A symbol takes no mark that arrives later than 8,192 cycles after its
 strobe, and waits for one for 8,192 cycles after its start at most (its
 strobe, unless a clear held the start). If the mark was lost, the symbol
 takes none after that, sets
 STATUS.sym_mark (except as the first symbol after a reset) and stays at
-slot 0 until the next strobe ends it, and a mark that arrives meanwhile is
-left for the next symbol. The limit lies between the latest start at which
+slot 0 until the next strobe ends it. A mark that arrives meanwhile
+belongs to the next symbol only under the rule above. The limit lies between the latest start at which
 a symbol can still finish before the next strobe (about 3,200 cycles
 late) and the earliest the DSP can send the next symbol's tone 0, its
 lead of at most 128 tones (1,536 cycles) ahead of the next strobe. Without

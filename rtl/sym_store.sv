@@ -30,6 +30,7 @@ module sym_store #(
 );
 
   localparam logic [11:0] LAST_TONE = 12'd1535;
+  localparam logic [10:0] MARK_AGE = 11'd1600;
 
   logic [8:0]        count_gray;
   logic [8:0]        half_count;
@@ -46,6 +47,8 @@ module sym_store #(
   logic              strobe_seen;
   logic [12:0]       since_q;      // cycles since the last strobe, up to 8,191
   logic              window_open;
+  logic [10:0]       age_q;        // cycles since the last mark, up to MARK_AGE
+  logic              mark_stale;
   logic [7:0]        base_q;
   logic              base_ok_q;    // base taken for the running symbol
   logic              base_seen_q;  // a base was taken since the last reset
@@ -105,10 +108,9 @@ module sym_store #(
   // MARK RECORD
   // It is cleared by the chip reset and not by RESET.core, to keep a mark that arrives while the core is held.
   // A mark that arrives in the 8,192 cycles after a strobe, or is unused at it, belongs to that strobe's
-  // symbol; a mark that arrives later belongs to the next strobe's. A symbol takes only a mark of its own
-  // strobe, and each strobe drops a mark of the strobe before it that is still unused, whether that symbol
-  // took another, could not take one, or never started. A later symbol therefore never takes an earlier
-  // symbol's mark.
+  // symbol. A later mark belongs to the next strobe's symbol only if it is at most MARK_AGE cycles old
+  // at that strobe, because the DSP sends tone 0 at most 128 tones (1,536 cycles) ahead of its strobe.
+  // Each strobe drops every other unused mark, so a later symbol never takes an earlier symbol's mark.
   furth_sync u_mark_sync (
     .clk   (clk),
     .rst_n (core_rst_n),
@@ -119,6 +121,7 @@ module sym_store #(
   assign mark_arrival = toggle_sync != toggle_seen_q;
   assign strobe_seen = (settle_q == 2'd3) && strobe_level && !strobe_last_q;
   assign window_open = !(&since_q);
+  assign mark_stale = age_q == MARK_AGE;
 
   // A receiver reset drops every unused mark, and the toggle that it moves is no mark.
   always_ff @(posedge clk or negedge core_rst_n) begin
@@ -127,18 +130,24 @@ module sym_store #(
       toggle_seen_q <= 1'b0;
       strobe_last_q <= 1'b0;
       since_q <= 13'h1fff;
+      age_q <= 11'd0;
       mark_fresh_q <= 1'b0;
       mark_own_q <= 1'b0;
     end else begin
       toggle_seen_q <= toggle_sync;
       strobe_last_q <= strobe_level;
+      if (mark_arrival) begin
+        age_q <= 11'd0;
+      end else if (!mark_stale) begin
+        age_q <= age_q + 11'd1;
+      end
       if (settle_q != 2'd3) begin
         settle_q <= settle_q + 2'd1;
         mark_fresh_q <= 1'b0;
       end else if (strobe_seen) begin
         since_q <= 13'd0;
         mark_own_q <= 1'b1;
-        if (reset_sym || (mark_fresh_q && mark_own_q && !mark_arrival)) begin
+        if (reset_sym || (mark_fresh_q && (mark_own_q || mark_stale) && !mark_arrival)) begin
           mark_fresh_q <= 1'b0;
         end else if (mark_arrival) begin
           mark_fresh_q <= 1'b1;
