@@ -178,7 +178,8 @@ FAULTS_DIR := $(BUILD)/faults
 FAULTS_RUNS_1_4 := core_reset_mark coef_read_lanes6 sym_overflow ring_overflow
 FAULTS_RUNS_1_5 := held_strobe_mark cut_symbol_mark lost_symbol_mark
 FAULTS_RUNS_1_6 := dropped_start_mark restart_mark
-FAULTS_RUNS := $(FAULTS_RUNS_1_4) $(FAULTS_RUNS_1_5) $(FAULTS_RUNS_1_6)
+FAULTS_RUNS_1_8 := late_restart_mark
+FAULTS_RUNS := $(FAULTS_RUNS_1_4) $(FAULTS_RUNS_1_5) $(FAULTS_RUNS_1_6) $(FAULTS_RUNS_1_8)
 # The bench draws its senders' phases from the plusarg, so SIM_SEED reaches it there too.
 FAULTS_POPPY = poppy sim -f $(FAULTS_DIR)/faults_tb.f --top faults_tb --seed $(SIM_SEED) +seed=$(SIM_SEED) --threads $(THREADS) \
     -G LANES=$$([ $$run = coef_read_lanes6 ] && echo 6 || echo 8)
@@ -192,9 +193,11 @@ sim-faults:
 # make sim-faults-release-1.4   release 1.4's cases on its RTL, every one of which must fail in the bench
 # make sim-faults-release-1.5   release 1.5's cases on its RTL, every one of which must fail in the bench
 # make sim-faults-release-1.6   release 1.6's cases on its RTL, every one of which must fail in the bench
+# make sim-faults-release-1.8   release 1.8's case on its RTL, which must fail in the bench
 FAULTS_COMMIT_1_4 ?= 38975d9
 FAULTS_COMMIT_1_5 ?= 4f4af07
 FAULTS_COMMIT_1_6 ?= 45c1019
+FAULTS_COMMIT_1_8 ?= d3e0912
 
 # $(call faults_release,RELEASE,COMMIT,RUNS,DIR) runs RUNS on the RTL of COMMIT, taken into DIR
 define faults_release
@@ -207,7 +210,7 @@ define faults_release
 	  done; echo "every case fails on release $(1)'s RTL, as it must"
 endef
 
-.PHONY: sim-faults-release-1.4 sim-faults-release-1.5 sim-faults-release-1.6
+.PHONY: sim-faults-release-1.4 sim-faults-release-1.5 sim-faults-release-1.6 sim-faults-release-1.8
 
 sim-faults-release-1.4:
 	$(call faults_release,1.4,$(FAULTS_COMMIT_1_4),$(FAULTS_RUNS_1_4),$(BUILD)/faults_release_1_4)
@@ -217,6 +220,9 @@ sim-faults-release-1.5:
 
 sim-faults-release-1.6:
 	$(call faults_release,1.6,$(FAULTS_COMMIT_1_6),$(FAULTS_RUNS_1_6),$(BUILD)/faults_release_1_6)
+
+sim-faults-release-1.8:
+	$(call faults_release,1.8,$(FAULTS_COMMIT_1_8),$(FAULTS_RUNS_1_8),$(BUILD)/faults_release_1_8)
 
 # make sim-faults-mutant-101  sign-off's surviving mutant 101 of release 1.6: '!base_ok_q' inverted
 # in the logic of u_core.u_sym_store.owed_q, so a symbol that RESET.core ends before it has
