@@ -741,7 +741,7 @@ Fault bench
 
 ``make sim-faults`` runs ``tests/faults/faults_tb.sv`` (tests/faults/README.rst),
 one chip seen only at its pins and over SPI, on the faults that releases
-1.5, 1.6 and 1.7 mend. Release 1.5's four: a symbol whose tone-0 mark came
+1.5, 1.6, 1.7 and 1.9 mend. Release 1.5's four: a symbol whose tone-0 mark came
 while RESET.core was set, a command read of an east bank in use with LANES
 = 6, and the two overflow flags, each with a control inside the store's
 reach that must leave STATUS clear and the outputs exact. Release 1.6's
@@ -751,10 +751,15 @@ reset makes lose that mark, each followed by a DSP restart whose next
 symbol must be exact. Release 1.7's two: a start that a clear held and
 RESET.core dropped (dropped_start_mark), and a DSP that sends a symbol
 again inside a symbol that has its base (restart_mark), each followed by
-a DSP stop whose next symbol must be exact. ``make
-sim-faults-release-1.4``, ``make sim-faults-release-1.5`` and ``make
-sim-faults-release-1.6`` run each release's cases on that release's RTL,
-taken from git, and pass only when every case fails there in the bench.
+a DSP stop whose next symbol must be exact. Release 1.9's one: a DSP
+that sends a symbol again so late that the restart's tone-0 mark comes
+8,400 to 11,300 cycles after the strobe, whose next symbol must wait for
+its own mark and send only exact beats (late_restart_mark). ``make
+sim-faults-release-1.4``, ``make sim-faults-release-1.5``, ``make
+sim-faults-release-1.6`` and ``make sim-faults-release-1.8`` run each
+release's cases on the RTL of the release before the mend (1.4's, 1.5's,
+1.6's and 1.8's), taken from git, and pass only when every case fails
+there in the bench.
 ``make sim-faults-mutant-101`` runs cut_symbol_mark on release 1.6's
 surviving control mutant 101 (the cut symbol's owed flag inverted in
 ``sym_store``), made from release 1.6's RTL, where it must fail. All run

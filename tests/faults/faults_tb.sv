@@ -1,4 +1,4 @@
-// Faults of releases 1.4 to 1.6 in marks, coefficient reads and overflow flags, seen at the pins and over SPI.
+// Faults of releases 1.4 to 1.6 and 1.8 in marks, coefficient reads and overflow flags, seen at the pins and over SPI.
 `timescale 1ns/1ps
 
 module faults_tb #(
@@ -791,6 +791,7 @@ module faults_tb #(
   // CASE HELD_STROBE_MARK
   // Beats of one symbol as they leave, for a compare that counts the units in error
   int capture_symbol = -1;
+  bit capture_tail = 1'b0;              // on past the next strobe
   logic [24:0] ring_sample;
   logic [10:0] sym_sample;
   logic [24:0] ring_captured [$];
@@ -801,8 +802,10 @@ module faults_tb #(
     sym_sample = {sym_out_frame, sym_out_data};
   end
 
-  always @(posedge ring_out_clk) if (capture_symbol >= 0 && symbol_now == capture_symbol) ring_captured.push_back(ring_sample);
-  always @(posedge sym_out_clk) if (capture_symbol >= 0 && symbol_now == capture_symbol) sym_captured.push_back(sym_sample);
+  always @(posedge ring_out_clk)
+    if (capture_symbol >= 0 && (symbol_now == capture_symbol || capture_tail)) ring_captured.push_back(ring_sample);
+  always @(posedge sym_out_clk)
+    if (capture_symbol >= 0 && (symbol_now == capture_symbol || capture_tail)) sym_captured.push_back(sym_sample);
 
   // Ring slots or output tones whose beats differ from the vectors; preamble beats count as unit 0
   function automatic int wrong_units(bit ring, output int first_unit, output int first_beat);
@@ -842,7 +845,8 @@ module faults_tb #(
     return beat < 0 ? $sformatf("%s preamble beat %0d", unit_name, beat + 3) : $sformatf("%s %0d beat %0d", unit_name, unit, beat);
   endfunction
 
-  task automatic check_captured(int n);
+  // Every captured beat of symbol n, which sent the given numbers of ring slots and output tones
+  task automatic compare_captured(int n, int ring_units, int sym_units);
     int ring_wrong;
     int ring_unit;
     int ring_beat;
@@ -850,18 +854,22 @@ module faults_tb #(
     int sym_unit;
     int sym_beat;
     string where;
-    if (ring_captured.size() != 3 + 12 * slots || sym_captured.size() != 3 + 12 * TONES)
-      fail($sformatf("symbol %0d sent %0d ring and %0d output beats, expected %0d and %0d", n, ring_captured.size(),
-                     sym_captured.size(), 3 + 12 * slots, 3 + 12 * TONES));
     ring_wrong = wrong_units(1'b1, ring_unit, ring_beat);
     sym_wrong = wrong_units(1'b0, sym_unit, sym_beat);
     $display("NOTE symbol %0d: %0d of %0d ring slots and %0d of %0d output tones differ from the vectors", n, ring_wrong,
-             slots, sym_wrong, TONES);
+             ring_units, sym_wrong, sym_units);
     where = ring_wrong > 0 ? first_wrong("ring slot", ring_unit, ring_beat) : "";
     if (sym_wrong > 0) where = {where, ring_wrong > 0 ? " and " : "", first_wrong("output tone", sym_unit, sym_beat)};
     if (ring_wrong + sym_wrong > 0)
       fail($sformatf("symbol %0d is wrong in %0d of %0d ring slots and %0d of %0d output tones, first at %s", n, ring_wrong,
-                     slots, sym_wrong, TONES, where));
+                     ring_units, sym_wrong, sym_units, where));
+  endtask
+
+  task automatic check_captured(int n);
+    if (ring_captured.size() != 3 + 12 * slots || sym_captured.size() != 3 + 12 * TONES)
+      fail($sformatf("symbol %0d sent %0d ring and %0d output beats, expected %0d and %0d", n, ring_captured.size(),
+                     sym_captured.size(), 3 + 12 * slots, 3 + 12 * TONES));
+    compare_captured(n, slots, TONES);
   endtask
 
   // The DSP begins every symbol 20 tones after its strobe, so each tone-0 mark comes after
@@ -1375,6 +1383,187 @@ module faults_tb #(
     finish_run();
   endtask
 
+  // CASE LATE_RESTART_MARK
+  // In symbol 2 the DSP stops at the start of a tone and at once sends a whole symbol again,
+  // whose tone-0 mark comes more than 8,192 cycles after strobe 2. From then on it sends every
+  // symbol to its end, so its symbol 3 begins about 5,000 to 7,900 cycles after strobe 3 and
+  // strobe 4 ends it. As in restart_mark, chip symbol n of 3 or more is DSP symbol n+1.
+
+  // Tones of DSP symbol d that had left the DSP by now
+  function automatic int dsp_tones(int d);
+    if (u_dsp.current == d)
+      return u_dsp.position > u_dsp.preamble[d] ? (u_dsp.position - u_dsp.preamble[d]) / 12 : 0;
+    return u_dsp.began_ns[d] != 0.0 ? TONES : 0;
+  endfunction
+
+  // Edge of beat 11 of tone 0 of DSP symbol d at the pin
+  function automatic real dsp_mark_ns(int d);
+    return u_dsp.began_ns[d] + real'(u_dsp.unit_beat(d, 0, 11) + 1) * u_dsp.period_ns;
+  endfunction
+
+  // A symbol that a strobe ends still sends the beats that it launched before the chip saw
+  // the strobe, within about five cycles of it. The next symbol's preamble waits for its
+  // tone-0 mark, which comes 15 cycles or more after the strobe, so the capture of symbol n
+  // runs on for 10 cycles past strobe n+1.
+  task automatic end_capture(int n);
+    capture_tail = 1'b1;
+    wait (symbol_now == n + 1);
+    #(10.0 * period_ns);
+    capture_tail = 1'b0;
+  endtask
+
+  task automatic next_capture(int n);
+    ring_captured.delete();
+    sym_captured.delete();
+    capture_symbol = n;
+  endtask
+
+  // Symbol n as captured up to strobe n+1, which may have ended it. Every beat it sent must
+  // match, and it must have kept up with the DSP, which had sent the given tones of it. A
+  // slot's last beats leave 30 cycles or more after its tone has arrived, and the chip sees
+  // the strobe a few cycles late, so it trails the DSP by a few units there. Eight units allow
+  // for that and still catch a stall.
+  task automatic check_sent(int n, int tones);
+    int ring_done;
+    int sym_done;
+    int least;
+    ring_done = ring_captured.size() > 3 ? (ring_captured.size() - 3) / 12 : 0;
+    sym_done = sym_captured.size() > 3 ? (sym_captured.size() - 3) / 12 : 0;
+    compare_captured(n, ring_captured.size() > 3 ? (ring_captured.size() - 3 + 11) / 12 : 0,
+                     sym_captured.size() > 3 ? (sym_captured.size() - 3 + 11) / 12 : 0);
+    least = tones < TONES ? tones : TONES;
+    $display("NOTE symbol %0d: %0d ring slots and %0d output tones sent by strobe %0d, when the DSP had sent %0d tones of it",
+             n, ring_done, sym_done, n + 1, tones);
+    if (ring_done < least - 8 || sym_done < least - 3 * delay - 8)
+      fail($sformatf("symbol %0d sent %0d ring slots and %0d output tones by strobe %0d, when the DSP had sent %0d tones of it",
+                     n, ring_done, sym_done, n + 1, tones));
+  endtask
+
+  task automatic run_late_restart_mark();
+    int pairs [2];
+    int tone;
+    int lowest;
+    int highest;
+    int ring_done;
+    bit complete;
+    real mark_cycles;
+    real start_cycles;
+    real last_cycles;
+    logic [6:0] want;
+    logic [6:0] free;
+    configure("w10", 3, 7);
+    check_model();
+    draw_lags();
+    vary_vectors();
+    check_mode[2] = SKIP;
+    check_mode[3] = SKIP;
+    check_mode[4] = SKIP;
+
+    // The restart's tone-0 mark reaches the pin 12*tone + 18 DSP cycles after the DSP began
+    // symbol 2 (the beats up to the stop, one preamble and tone 0 up to its beat 11), so the
+    // tone is drawn to place it 8,450 to 11,250 cycles after strobe 2
+    pairs[0] = $urandom_range(0, 767);
+    do pairs[1] = $urandom_range(0, 767); while (pairs[1] == pairs[0]);
+    lowest = (8450 - 18 - int'(dsp_offset[2]) + 11) / 12;
+    highest = (11250 - 18 - int'(dsp_offset[2])) / 12;
+    tone = $urandom_range(lowest, highest);
+    $display("NOTE tone pairs %0d and %0d; the DSP restarts at the start of tone %0d in symbol 2", pairs[0], pairs[1], tone);
+
+    u_dsp.add_hold(2, u_dsp.unit_beat(2, tone - 1, 11), 1 << 30);
+    start_senders();
+    bring_up();
+    write_pair(pairs[0]);
+    write_pair(pairs[1]);
+    status_expect(NONE, "after setup");
+    load_expected();
+    start_traffic();
+    for (int n = count; n > 3; n--) begin
+      u_dsp.start_ns[n] = u_dsp.start_ns[n - 1];
+      u_dsp.vector[n] = u_dsp.vector[n - 1];
+    end
+    u_dsp.start_ns[3] = 1.0e15;         // set when the DSP stops
+    u_dsp.vector[3] = u_dsp.vector[2];
+    u_dsp.symbols = count + 1;
+    wait_done(0);
+    status_expect(NONE, "after symbol 0");
+    wait_done(1);
+    status_expect(NONE, "after symbol 1");
+
+    // The restart drops the rest of symbol 2, and each later symbol waits for the end of the
+    // one before, so the DSP abandons a symbol only while the restart begins
+    phase = "DSP restart in symbol 2";
+    while (!(u_dsp.current == 2 && u_dsp.hold_left > 0)) @(negedge u_dsp.source_clk);
+    u_dsp.start_ns[3] = $realtime;
+    u_dsp.abandon = 1'b1;
+    u_dsp.hold_left = 0;
+    cycles(4);
+    u_dsp.abandon = 1'b0;
+    if (u_dsp.began_ns[3] == 0.0) fail("the DSP did not restart in symbol 2");
+    mark_cycles = (dsp_mark_ns(3) - strobe_plan[2]) / period_ns;
+    $display("NOTE symbol 2: the chip had sent %0d ring slots when the DSP restarted; its tone-0 mark comes %0.0f cycles after strobe 2",
+             (ring_edges[2].size() - 3) / 12, mark_cycles);
+    if (mark_cycles < 8400.0 || mark_cycles > 11300.0)
+      fail($sformatf("the restart's tone-0 mark came %0.0f cycles after strobe 2, not 8,400 to 11,300", mark_cycles));
+    wait_sent(2);
+    wait_until(strobe_plan[3] - 300.0 * period_ns);
+    capture_symbol = 3;
+    status_expect(NONE, "after symbol 2, in which the DSP restarted");
+
+    // The restart's mark is kept past 8,192 cycles, but it came 10,500 cycles or more
+    // before strobe 3, further than the DSP's lead of 128 tones allows a mark of symbol 3
+    phase = "symbol 3 after the late restart";
+    end_capture(3);
+    mark_cycles = (dsp_mark_ns(4) - strobe_plan[3]) / period_ns;
+    $display("NOTE symbol 3: the DSP began %0.0f cycles after strobe 3 and its tone-0 mark came %0.0f cycles after it",
+             (u_dsp.began_ns[4] - strobe_plan[3]) / period_ns, mark_cycles);
+    if (mark_cycles > 8192.0)
+      fail($sformatf("the tone-0 mark of symbol 3 came %0.0f cycles after strobe 3, past the 8,192", mark_cycles));
+    check_sent(3, dsp_tones(4));
+    start_cycles = (ring_edges[3][3] - strobe_plan[3]) / period_ns;
+    $display("NOTE symbol 3: ring slot 0 left %0.0f cycles after strobe 3", start_cycles);
+    if (start_cycles < mark_cycles)
+      fail($sformatf("symbol 3 sent ring slot 0 %0.0f cycles after strobe 3, before its tone-0 mark came", start_cycles));
+    next_capture(4);
+
+    // Overrun because strobe 4 ended symbol 3. Symbol 3 may set sym_mark because its base lies
+    // 1,536 tones after the restart's tone 0, not after that of symbol 2, and ring_overflow may
+    // come as soon as the upstream begins symbol 4 over the 4D ring slots that symbol 3 left
+    // unread. That flag can come again until symbol 4 moves its read pointer, so the clear is
+    // not read back.
+    status_flags(OVERRUN, SYM_MARK | RING_OVERFLOW, "after strobe 4 ended symbol 3");
+    reg_write(STATUS, 16'h007F);
+
+    // Symbol 4 moves its ring read pointer past what symbol 3 left unread, and its tone 0
+    // follows tone 1535 of symbol 3. The read, the clear and its read-back take some 400
+    // cycles and must end before strobe 5 can set overrun.
+    phase = "symbol 4";
+    wait_until(strobe_plan[5] - 1000.0 * period_ns);
+    status_flags(RING_MARK, RING_OVERFLOW, "before strobe 5, in symbol 4");
+    status_clear();
+    end_capture(4);
+    $display("NOTE symbol 4: its tone-0 mark came %0.0f cycles after strobe 4", (dsp_mark_ns(5) - strobe_plan[4]) / period_ns);
+    check_sent(4, dsp_tones(5));
+    capture_symbol = -1;
+
+    // Symbol 4 finishes only when its tone-0 mark comes early enough. If strobe 5 ended it,
+    // overrun is set and symbol 5 moves its read pointer past the ring slots left unread,
+    // unless symbol 4 had begun its last ring slots. A symbol that sent its last beat just
+    // before strobe 5 may not have drained.
+    complete = ring_captured.size() == 3 + 12 * slots && sym_captured.size() == 3 + 12 * TONES;
+    ring_done = (ring_captured.size() - 3) / 12;
+    last_cycles = (strobe_plan[5] - ring_edges[4][ring_edges[4].size() - 1]) / period_ns;
+    want = complete ? NONE : OVERRUN | RING_MARK;
+    free = complete ? (last_cycles < 50.0 ? OVERRUN : NONE) : (ring_done >= slots - 4 ? RING_MARK | RING_OVERFLOW : RING_OVERFLOW);
+    want = want & ~free;
+    $display("NOTE symbol 4 %s", complete ? $sformatf("finished %0.0f cycles before strobe 5", last_cycles) : "was ended by strobe 5");
+
+    phase = "symbols 5 and 6";
+    wait_done(5);
+    status_flags(want, free, "after symbol 5");
+    status_clear();
+    finish_run();
+  endtask
+
   // MAIN
   initial begin
     #1.0;
@@ -1393,6 +1582,7 @@ module faults_tb #(
       "lost_symbol_mark": run_lost_symbol_mark();
       "dropped_start_mark": run_dropped_start_mark();
       "restart_mark": run_restart_mark();
+      "late_restart_mark": run_late_restart_mark();
       default: fail($sformatf("unknown test %s", test));
     endcase
   end
