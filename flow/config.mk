@@ -109,6 +109,11 @@ export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export SLOW_CAP_SCALE = 1.12
 export FAST_CAP_SCALE = 0.88
 export SETUP_ECO_MARGIN = 0.1
+# The flow's two-corner sessions read a lane's multiplier path 0.116 ns
+# above sign-off's one-corner reading on the first trial of the tone-0 mark
+# mend (+0.113 against -0.003 ns, the same extraction and constraints), so
+# the second setup repair, which leaves the ring inputs alone, goes to 0.25 ns.
+export SECOND_SETUP_ECO_MARGIN = 0.25
 export HOLD_DELAY_CELL = sg13g2_dlygate4sd3_1
 export HOLD_DELAY_CELL_SETUP = 0.75
 export HOLD_BUFFER_CELL = sg13g2_buf_1

@@ -7,8 +7,9 @@ set block [ord::get_db_block]
 # The stagger, the hold cells and their legalisation come after the routed
 # setup repair and reroute the nets that they touch. On a trial layout this
 # cost a lane's multiplier path 0.3 ns, so the routes are extracted again
-# here, in the flow's own constraints, and what misses SETUP_ECO_MARGIN is
-# repaired once more. The link outputs keep their stagger.
+# here, in the flow's own constraints, and what misses
+# SECOND_SETUP_ECO_MARGIN is repaired once more. The link outputs keep their
+# stagger.
 source $::env(FLOW_SOURCE)/corner_parasitics.tcl
 read_corner_parasitics 5_5_rerouted
 
@@ -128,7 +129,10 @@ global_route -start_incremental
 set held_outputs [get_ports {ring_out_data[*] ring_out_frame sym_out_data[*] sym_out_frame scan_out[*]}]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 set_false_path -setup -to $held_outputs
-repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
+# The ring inputs' setup and hold were balanced by the hold repair, which
+# this repair must not undo.
+set_false_path -setup -from [get_ports {ring_in_data[*] ring_in_frame}]
+repair_timing -setup -setup_margin $::env(SECOND_SETUP_ECO_MARGIN) -repair_tns 100 -skip_pin_swap -verbose
 detailed_placement
 
 # NETS TO ROUTE AGAIN
