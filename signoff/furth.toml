@@ -125,7 +125,7 @@ reason = "the chip reset, and the register bits that hold one receiver in reset,
 
 [[crossing]]
 scheme = "other"
-from = ["u_core.u_ring_rx.pin_data[21]", "u_core.u_spi.u_shift.bit_count[3]", "u_core.u_sym_rx.pin_data[7]"]
+from = ["u_core.u_ring_rx.pin_data[22]", "u_core.u_spi.u_shift.bit_count[1]", "u_core.u_sym_rx.tone_marked"]
 to = ["scan_out"]
 reason = "the last flop of scan chains 0, 1 and 2 drives its scan_out pin with nothing between; in func the pin shows that functional register, which only the tester reads, and only in shift (the functional constraints' setup false path to scan_out), so nothing samples it across the clocks"
 
