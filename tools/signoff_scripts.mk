@@ -112,6 +112,31 @@ forward-duty-bad: $(SCRIPTS_DEF)
 	  if [ $$code -eq 1 ] && grep -q '^FORWARD-DUTY FAIL' $(SCRIPTS_TIMING)/forward_duty_bad.log; then echo "bad input rejected as expected"; \
 	  else echo "bad input gave exit $$code"; exit 1; fi
 
+# STORE WRITE SIDES
+# scripts/store_sides.tcl at the slow and fast corners: setup and hold into
+# port A of both skew buffers. The bad case asks for more setup slack than
+# half a period can give.
+STORE_SIDES_LEAST := 0.0
+STORE_SIDES_BAD_LEAST := 6.0
+.PHONY: store-sides store-sides-bad
+store-sides: $(foreach corner,slow fast,$(SCRIPTS_TIMING)/store_sides_$(corner).txt)
+
+$(SCRIPTS_TIMING)/store_sides_%.txt: $(SCRIPTS_DEF) scripts/store_sides.tcl scripts/load_layout.tcl $(SCRIPTS_CONSTRAINTS)
+	@test -n "$(SCRIPTS_DEF)" || { echo "no layout in $(BUILD)/flow"; exit 1; }
+	@mkdir -p $(SCRIPTS_TIMING)
+	@DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=$* LEAST=$(STORE_SIDES_LEAST) REPORT=$@.part \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_$*).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/store_sides.tcl > $(SCRIPTS_TIMING)/store_sides_$*.log 2>&1; \
+	  code=$$?; grep '^STORE-SIDES' $(SCRIPTS_TIMING)/store_sides_$*.log || tail -n 5 $(SCRIPTS_TIMING)/store_sides_$*.log; \
+	  [ $$code -eq 0 ] && grep -q '^DONE' $@.part
+	@mv $@.part $@
+
+store-sides-bad: $(SCRIPTS_DEF)
+	$(call scripts_expect_failure,$(SCRIPTS_BAD)/store_sides.log,STORE-SIDES,\
+	  DEF=$(SCRIPTS_DEF) SDC=constraints/func.sdc CORNER=slow LEAST=$(STORE_SIDES_BAD_LEAST) REPORT=$(SCRIPTS_BAD)/store_sides.txt \
+	  SPEF=$(if $(SCRIPTS_SPEF_DIR),$(SCRIPTS_SPEF_DIR)/$(SCRIPTS_CORNER_slow).spef) \
+	  timeout $(SCRIPTS_TIMEOUT) openroad -no_init -no_splash -exit scripts/store_sides.tcl)
+
 port-clocks: $(SCRIPTS_REPORTS)
 	python3 scripts/port_clocks.py $(SCRIPTS_REPORTS) --table $(SCRIPTS_DIR)/port_registers.tsv
 
