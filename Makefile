@@ -34,6 +34,7 @@ help:
 	@echo "make link-edges        constraints/link_edges.sdc from make pad-delay's ramps (link-edges-check compares)"
 	@echo "make forward-duty      the forwarded clocks' high time at their pins against what the constraints carry"
 	@echo "make ring-pad-study    study: the ring receivers with the input pad as simulated (SCRIPTS_SPEF_DIR=...)"
+	@echo "make store-sides       setup and hold into port A of both skew buffers (SCRIPTS_SPEF_DIR=...)"
 	@echo "make exceptions        endpoints that each timing exception covers"
 	@echo "make check-wide-space  space beside wide TopMetal2 lines in the GDS (the kit's rule TM2.bR)"
 	@echo "make check-wide-space-bad  the same check on drawn cases, which must mark exactly the breaking ones"
@@ -113,6 +114,7 @@ SIGNOFF_STEPS = \
   "link-edges:$(MAKE) link-edges-check link-edges-bad" \
   "ring-pad-study:$(MAKE) ring-pad-study SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
   "forward-duty:$(MAKE) forward-duty forward-duty-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
+  "store-sides:$(MAKE) store-sides store-sides-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)" \
   "ssn:$(MAKE) -k ssn ssn-slow ssn-bad SCRIPTS_SPEF_DIR=$(SIGNOFF_SPEF_DIR)"
 
 signoff: gds

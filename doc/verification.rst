@@ -779,3 +779,16 @@ leaves the range that the table carries (``FORWARD-DUTY FAIL``);
 ``make forward-duty-bad`` narrows the slow corner's range by 0.3 ns at
 each end and must fail. The figures of the release layout are in its run
 record.
+
+Store write sides
+-----------------
+
+The receivers write port A of the two skew buffers on their own clocks,
+a half period after the launching edge. ``make store-sides`` times the
+paths into port A of the ring store and the symbol store on the final
+layout with sign-off's parasitics, in the functional constraints with
+each link's pad and duty cycle, for setup at the slow corner and hold at
+the fast one (each run gives both). It fails when either store's setup or
+hold slack is below zero (``STORE-SIDES FAIL``) and when a store has no
+such path. ``make store-sides-bad`` asks for 6 ns of setup slack, more than
+half a period can leave, and must fail. Both run in ``make signoff``.
