@@ -224,6 +224,30 @@ sim-faults-release-1.6:
 sim-faults-release-1.8:
 	$(call faults_release,1.8,$(FAULTS_COMMIT_1_8),$(FAULTS_RUNS_1_8),$(BUILD)/faults_release_1_8)
 
+# make sim-faults-mutant-age  sign-off's surviving control mutant 107 of release 1.9's draw: bit 6
+# of 'age_q + 11'd1' stuck at 0 in u_core.u_sym_store.age_q, so the mark's age never reaches
+# MARK_AGE and a strobe keeps a mark of any age for its symbol. late_restart_mark must fail on it.
+FAULTS_AGE_DIR := $(BUILD)/faults_mutant_age
+
+.PHONY: sim-faults-mutant-age
+
+sim-faults-mutant-age:
+	@rm -rf $(FAULTS_AGE_DIR) && mkdir -p $(FAULTS_AGE_DIR) && cp -r $(SIM_RTL_DIR) $(FAULTS_AGE_DIR)/rtl
+	@sed "s/^\(        age_q <= \)age_q + 11'd1;\$$/\1(age_q + 11'd1) \& ~11'd64;/" $(SIM_RTL_DIR)/sym_store.sv > $(FAULTS_AGE_DIR)/rtl/sym_store.sv
+	@diff $(SIM_RTL_DIR)/sym_store.sv $(FAULTS_AGE_DIR)/rtl/sym_store.sv > $(FAULTS_AGE_DIR)/damage.diff; \
+	    [ $$(grep -c '^<' $(FAULTS_AGE_DIR)/damage.diff) -eq 1 ] && [ $$(grep -c '^>' $(FAULTS_AGE_DIR)/damage.diff) -eq 1 ] \
+	    && grep -qx "<         age_q <= age_q + 11'd1;" $(FAULTS_AGE_DIR)/damage.diff \
+	    && grep -qx ">         age_q <= (age_q + 11'd1) & ~11'd64;" $(FAULTS_AGE_DIR)/damage.diff \
+	    || { echo "sym_store.sv: bit 6 of age_q's increment was not held at 0"; cat $(FAULTS_AGE_DIR)/damage.diff; exit 1; }; \
+	    echo "sym_store.sv line $$(head -n 1 $(FAULTS_AGE_DIR)/damage.diff | cut -dc -f1):$$(grep '^>' $(FAULTS_AGE_DIR)/damage.diff | cut -c2-)"
+	@$(MAKE) --no-print-directory sim-faults SIM_RTL_DIR=$(FAULTS_AGE_DIR)/rtl FAULTS_DIR=$(FAULTS_AGE_DIR)/runs \
+	    FAULTS_RUNS=late_restart_mark > $(FAULTS_AGE_DIR)/runs.log 2>&1; grep -v '^make.*\*\*\*' $(FAULTS_AGE_DIR)/runs.log; \
+	  grep -qx '$(FAULTS_AGE_DIR)/rtl/sym_store.sv' $(FAULTS_AGE_DIR)/runs/faults_tb.f \
+	    || { echo "faults_tb.f does not take the mutated sym_store.sv"; exit 1; }; \
+	  grep -q '^FAIL  late_restart_mark .*BENCH FAIL late_restart_mark' $(FAULTS_AGE_DIR)/runs.log \
+	    || { echo "late_restart_mark did not fail in the bench on the age mutant"; exit 1; }; \
+	  echo "late_restart_mark fails on the age mutant, as it must"
+
 # make sim-faults-mutant-101  sign-off's surviving mutant 101 of release 1.6: '!base_ok_q' inverted
 # in the logic of u_core.u_sym_store.owed_q, so a symbol that RESET.core ends before it has
 # taken its tone-0 mark leaves that mark to the next. cut_symbol_mark must fail on it. The
