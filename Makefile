@@ -24,6 +24,7 @@ help:
 	@echo "make sim-faults-release-1.6  release 1.6's two tone-0 mark cases on its RTL, where each must fail"
 	@echo "make sim-faults-release-1.8  release 1.8's late-restart mark case on its RTL, where it must fail"
 	@echo "make sim-faults-mutant-101   the cut-symbol mark case on release 1.6's surviving mutant 101, which must fail"
+	@echo "make sim-faults-mutant-age   the late-restart mark case on release 1.9's surviving mutant 107 (the mark's age), which must fail"
 	@echo "make check-scan-resets every asynchronous reset follows rst_n in shift"
 	@echo "make reset-x           four-state reset simulation"
 	@echo "make output-paths      cells between each link output's pad and its register"
@@ -80,7 +81,7 @@ ci: model-check signoff-function check-floorplan check-wide-space-bad
 	$(MAKE) equivalence NETLIST=$(BUILD)/checks/furth_chip_place.v
 	$(MAKE) early
 	$(MAKE) scan-shift scan-shift-broken scan-shift-inputs-bad check-scan-resets check-scan-resets-bad scan-shift-resets-broken
-	$(MAKE) sim-rx sim-rx-bad sim-rx-mutant-22 sim-faults-mutant-101 sim-faults sim-faults-release-1.4 sim-faults-release-1.5 sim-faults-release-1.6 sim-faults-release-1.8 link-edges-check link-edges-bad
+	$(MAKE) sim-rx sim-rx-bad sim-rx-mutant-22 sim-faults-mutant-101 sim-faults sim-faults-release-1.4 sim-faults-release-1.5 sim-faults-release-1.6 sim-faults-release-1.8 sim-faults-mutant-age link-edges-check link-edges-bad
 	$(MAKE) reset-x reset-x-broken miso-x miso-x-broken
 	$(MAKE) miter-98 miter-98-visible miter-107 miter-107-visible
 
@@ -94,7 +95,7 @@ SIGNOFF_STEPS = \
   "signoff:$(SIGNOFF) --record --out $(SIGNOFF_OUT)" \
   "scan-shift:$(MAKE) scan-shift scan-shift-broken scan-shift-inputs-bad CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
   "receivers:$(MAKE) sim-rx sim-rx-bad sim-rx-mutant-22" \
-  "faults:$(MAKE) sim-faults sim-faults-release-1.4 sim-faults-release-1.5 sim-faults-release-1.6 sim-faults-release-1.8 sim-faults-mutant-101" \
+  "faults:$(MAKE) sim-faults sim-faults-release-1.4 sim-faults-release-1.5 sim-faults-release-1.6 sim-faults-release-1.8 sim-faults-mutant-101 sim-faults-mutant-age" \
   "scan-resets:$(MAKE) check-scan-resets check-scan-resets-bad scan-shift-resets-broken CHECKS_DEF=$(BUILD)/flow/final.def CHECKS_LAYOUT=" \
   "reset-x:$(MAKE) reset-x reset-x-broken" \
   "miso-x:$(MAKE) miso-x miso-x-broken" \

@@ -762,8 +762,11 @@ release's cases on the RTL of the release before the mend (1.4's, 1.5's,
 there in the bench.
 ``make sim-faults-mutant-101`` runs cut_symbol_mark on release 1.6's
 surviving control mutant 101 (the cut symbol's owed flag inverted in
-``sym_store``), made from release 1.6's RTL, where it must fail. All run
-in ``make ci`` and ``make signoff``. ``SIM_SEED`` sets the bench's
+``sym_store``), made from release 1.6's RTL, where it must fail, and
+``make sim-faults-mutant-age`` runs late_restart_mark on release 1.9's
+surviving control mutant 107 (bit 6 of the mark age's increment held at
+0), made from ``rtl/``, where it must fail. All run in ``make ci`` and
+``make signoff``. ``SIM_SEED`` sets the bench's
 ``+seed``.
 
 Link edges table
