@@ -30,7 +30,7 @@ RTL by ``make sim-faults-release-1.8``) fails there at seeds 1 to 3:
 The mend
 --------
 
-``rtl/sym_store.sv`` (ce7e863): the record counts the cycles since the
+``rtl/sym_store.sv`` (2e5aba8): the record counts the cycles since the
 last mark arrived, in 11 bits that stop at 1,600, and each strobe drops an
 unused mark that does not belong to its own symbol once it is that old.
 The DSP's lead is 1,536 cycles at most, and the rest covers the mark's
@@ -41,7 +41,7 @@ the DSP sends ahead of an early strobe (one that ends a symbol with
 overrun), so that symbol would be lost. The specification states the rule
 once (Symbol link and store).
 
-On ce7e863 ``late_restart_mark`` passes at seeds 1 to 3, all ten fault
+On 2e5aba8 ``late_restart_mark`` passes at seeds 1 to 3, all ten fault
 cases pass, and so do the 12 runs of ``make sim-bench`` and ``make
 sim-marks``. Every earlier fault case still fails on the RTL of the
 release before its mend, with the lines of the fault bench's table.

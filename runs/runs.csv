@@ -57,7 +57,7 @@ trial_x4,57204b5 before d6f4cfa (working tree),signoff timing and crossings,func
 release_0d0eecc,0d0eecc,whole signoff,func and shift,0.148,,0.027,,pass,567058,runs/release_1_7.rst
 trial_y1,d3e0912 before its commit (working tree),signoff timing and crossings,func and shift,0.187,,0.043,,,569370,runs/release_1_8.rst
 release_d3e0912,d3e0912,whole signoff,func and shift,0.187,,0.043,,pass,569370,runs/release_1_8.rst
-trial_z1,ce7e863 before its commit (working tree),signoff timing and crossings,func and shift,-0.003,,0.061,,,,runs/release_1_9.rst
+trial_z1,2e5aba8 before its commit (working tree),signoff timing and crossings,func and shift,-0.003,,0.061,,,,runs/release_1_9.rst
 trial_z2,24cf57c before its commit (working tree; SETUP_ECO_MARGIN 0.25),layout only,func,,,,,,,runs/release_1_9.rst
 trial_z3,24cf57c before its commit (working tree),signoff timing and crossings,func and shift,0.016,,0.061,,,574181,runs/release_1_9.rst
 release_d063136,d063136,whole signoff,func and shift,0.016,,0.061,,pass,574181,runs/release_1_9.rst
